@@ -1,0 +1,517 @@
+Horsham-SUE block plan
+======================
+
+Horsham-SUE registers and unmixes the spectral pixels of an imaging flow
+cytometer. The sensor front-end delivers one pixel every 64 core cycles: sixteen
+12-bit spectral channels and an 8-bit object label. The block aligns each
+channel against three buffered lines, projects the aligned pixel onto eight
+reference spectra, and solves for eight non-negative abundances by coordinate
+descent in a solver lane. Abundances leave on a valid/ready stream. An object
+unit sums the autofluorescence abundance of each segmented object and reports
+it when the object closes. A 128-bit raw stream crosses the block on its own
+clock for the frame store.
+
+The block is one flat level in IHP SG13G2 with 15 SRAM macros. The core clock
+is 133.12 MHz (7.512 ns), which gives 2.08 Mpixel/s at 64 cycles a pixel, or
+256-pixel lines at 8.125 kHz.
+
+This document is the specification. Port and register behaviour is in
+``interface.rst``, which is complete enough to verify from. The reference model
+in ``model/`` follows both.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   pix_* -> pixel_input -> line_buffer (12 SRAMs) -> registration -> projection (spectra SRAM)
+         -> dispatcher queue -> solver_lane x LANES (Gram SRAM via gram_fetch)
+         -> result_output -> res_*
+                          \-> object_unit (object SRAM) -> result_output
+
+   raw_in_* -> raw_pipe stage 1 (west) -> raw_pipe stage 2 (east) -> raw_out_*
+   cfg_*    -> cfg_clk port registers -> synchronizers -> register_file (core)
+
+Number formats
+--------------
+
+We use the following formats throughout. All arithmetic is two's complement,
+and every shift right of a signed value rounds towards minus infinity (floor).
+
+================  ======  =========================================================
+quantity          bits    format
+================  ======  =========================================================
+raw sample        12      unsigned integer
+weight            6       unsigned, w / 64
+aligned sample s  14      unsigned, 2 fraction bits (LSB = 1/4 sample)
+spectrum A[c][k]  16      signed Q1.15
+Gram G[k][j]      16      signed Q1.15, diagonal ignored and taken as exactly 1
+projection b_k    24      signed, LSB = 1/4 sample
+residual r_k      24      signed, LSB = 1/4 sample
+abundance x_k     16      unsigned, LSB = 1/4 sample, saturates at XMAX = 65535
+step d            17      signed, LSB = 1/4 sample
+threshold T       16      unsigned, compared with the magnitude of d
+object sum        26      unsigned, saturating
+object count      16      unsigned, saturating
+================  ======  =========================================================
+
+Q1.15 cannot hold 1.0, which is why the Gram diagonal is implied. The residuals
+never overflow for tables within range: ``|b| < 2^20`` and each of the seven
+off-diagonal products is below ``2^16``, so the 24-bit range keeps more than two
+guard bits and the residual update needs no saturation.
+
+Pipeline
+--------
+
+Frame geometry
+~~~~~~~~~~~~~~
+
+A beat with ``pix_sof`` starts a frame at line 0, x 0. A beat with ``pix_sol``
+(and no ``pix_sof``) starts the next line at x 0. Any other accepted beat is the
+next pixel of the current line, x + 1. A line holds 16 to 256 beats, and a frame
+holds any number of lines. Lines are nominally 256 beats. The lower limit of 16
+keeps the pixels in flight within two lines, which the object unit's line
+tracking relies on. Lines shorter than 64 beats can let the close scans fall
+behind, which holds pixels in the dispatcher and can cause drops.
+
+Beats are accepted at most once every 64 cycles. A beat with ``pix_valid`` less
+than 64 cycles after the previous accepted beat, and a beat that would take x
+past 255, is ignored and sets the sticky ``FRAMING`` status bit.
+
+After a core reset the pixel port ignores every beat until the memory clear has
+finished and a beat with ``pix_sof`` arrives. That beat is accepted as line 0, so
+no result ever carries coordinates counted from the middle of a frame.
+
+Each accepted beat is stamped with its frame parity ``F``, toggled by every
+``pix_sof`` beat (the first frame after reset has ``F = 1``), and with its line
+record (see the object unit).
+
+The panel set for a frame is the ``PANEL`` field of ``CONTROL`` as read when the
+frame's ``pix_sof`` beat is accepted. Every pixel of the frame carries it.
+
+Line buffer and registration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Twelve 256x48 SRAMs hold three line slots of four channel groups. Group g holds
+channels 4g to 4g + 3, channel 4g + i in bits 12i + 11 to 12i, at address x.
+Line y is written into slot ``y mod 3``, counted by a slot pointer that is reset
+to 0 by ``pix_sof`` and advanced by ``pix_sol``.
+
+For each pixel the line buffer writes the current pixel into its slot and reads
+address x of the two older slots (lines y - 1 and y - 2), eight reads and four
+writes on twelve distinct macros. The words read for the previous pixel are kept
+as the column x - 1, and the previous beat of the current line is kept likewise,
+so the registration unit has a 3 x 2 window of every channel in registers.
+
+Registration then processes one channel a cycle. Channel c has a line offset
+``L_c`` in {0, 1} and weights ``WX_c`` and ``WY_c``. Its taps are
+
+* ``P00`` line y - L - 1, column x - 1; ``P01`` line y - L - 1, column x;
+* ``P10`` line y - L, column x - 1; ``P11`` line y - L, column x.
+
+A column below 0 is replaced by column 0, and a line below 0 by line 0 of the
+same frame. Edge taps are chosen from x and y, never from SRAM contents. The
+aligned sample is
+
+.. code-block:: text
+
+   top = P00 * (64 - WX) + P01 * WX
+   bot = P10 * (64 - WX) + P11 * WX
+   s   = (top * (64 - WY) + bot * WY) >> 10
+
+which is at most 16380 and fits 14 bits.
+
+Projection
+~~~~~~~~~~
+
+Projection forms four products a cycle, so each channel takes two cycles, one
+for components 0 to 3 and one for 4 to 7, and a pixel takes 32 cycles. The
+spectra SRAM word for panel p, channel c and half h is at address
+``32p + 2c + h`` and holds ``A[c][4h + i]`` in bits 16i + 15 to 16i. The sums
+keep full precision and are scaled once:
+
+.. code-block:: text
+
+   b_k = (sum over c of s_c * A[c][k]) >> 15
+
+A register-port access to the spectra table takes a cycle in which projection
+does not read it. There are 32 such cycles in every pixel.
+
+Pipeline latency
+~~~~~~~~~~~~~~~~
+
+The pixel pipeline is paced by a counter started by the accepted beat, so its
+latency is fixed. A beat accepted at clock edge e reaches the dispatcher at edge
+e + 48. Registration and projection finish by about edge e + 40.
+
+Dispatcher and lanes
+--------------------
+
+Cycle rules
+~~~~~~~~~~~
+
+The rules below are exact, because the early-retire rule makes results depend
+on queue occupancy. Each rule reads the state as it stands in a cycle (after
+the previous edge) and changes it at the edge that ends the cycle.
+
+The lane step counter counts cycles modulo 16. It reads 0 in the first cycle
+after the core leaves reset (two edges after the first edge at which ``rst_n`` is
+sampled high) and advances every cycle. Cycles with an even count are cycle A
+of step ``count / 2``, odd counts are cycle B. A sweep is the 16 cycles from
+count 0 to count 15. All lanes share this counter.
+
+#. Push. A pixel that reaches the dispatcher at edge n is pushed into the queue
+   if the queue held fewer than six entries in the cycle ending at n. Otherwise
+   it is dropped: ``DROP_COUNT`` advances, the next pixel result loaded into the
+   output register carries the gap flag, and a labelled pixel sets its frame's
+   drop flag in the object unit.
+#. Staging. Each lane has a staging register. At an edge where the queue is not
+   empty and some staging register is empty, the queue head moves to the
+   lowest-numbered empty one, if the head may be released. At most one entry
+   moves at an edge. The head may be released when
+
+   * its panel set equals the lanes' panel set,
+   * its line record is one or two after the last scanned record, modulo 4
+     (see the object unit), and
+   * with ``LANES`` = 2 only: no lane or staging register holds a pixel of an
+     earlier line.
+
+#. Panel switch. At the edge ending count 13, if every lane and staging
+   register is empty and the queue head's panel set differs from the lanes'
+   panel set, the lanes' panel set takes the head's. The Gram column for step 0
+   is fetched during counts 14 and 15, so a switch can't be later.
+#. Retire and refill. At the edge ending count 15, each busy lane completes a
+   sweep: its sweep count s advances and its sweep maximum m includes step 7.
+   The lane retires if its result register is empty, the object FIFO has at
+   least ``LANES`` free entries, and one of these holds:
+
+   * converged: m < T;
+   * cap: s >= CAP;
+   * early: s >= 3 and W >= 3, where W is the number of queue entries plus full
+     staging registers in the cycle ending at this edge.
+
+   A lane that retires, or was empty, takes the pixel in its staging register,
+   if there is one, and starts it at step 0 with ``r = b`` and ``x = 0``. A lane
+   that would retire but finds its result register full or the FIFO short keeps
+   its pixel unchanged, holding r, x, s and m, and tries again at each later
+   count 15 until it can retire.
+
+A pixel that retires by the cap or early rule without m < T carries the capped
+flag. The early flag marks the early rule, so it is set only when s < CAP.
+
+Solver step
+~~~~~~~~~~~
+
+A lane holds one pixel as residuals ``r[8]``, abundances ``x[8]``, the sweep
+count and the sweep maximum. Step j takes two cycles:
+
+* cycle A: ``d = clamp(r_j, -x_j, XMAX - x_j)``; register d (one copy for each
+  multiplier) and note whether ``|d| < T``;
+* cycle B: ``x_j += d``; ``r_j -= d``; for every k other than j,
+  ``r_k -= (d * G[k][j]) >> 15``.
+
+The Gram column j arrives from ``gram_fetch`` one step ahead, already
+Booth-encoded. The Gram SRAM word for panel p, column j and half h is at
+address ``16p + 2j + h`` and holds ``G[4h + i][j]`` in bits 16i + 15 to 16i.
+Cycle B is the block's critical loop. A third cycle is not allowed, because it
+would cut throughput by a third. Residuals in carry-save form are the
+cycle-exact fallback if cycle B cannot close.
+
+A register-port access to the Gram table waits for a cycle in which no lane
+and no staging register holds a pixel. During acquisition that can take until
+the end of a frame, so Gram tables are written between acquisitions.
+
+Queue bound
+~~~~~~~~~~~
+
+With ``LANES`` = 1 and ``res_ready`` high the queue holds at most five entries,
+so six never drops. A pixel arrives every 64 cycles or more, and a sweep takes 16.
+
+* While W < 3 the queue and staging hold at most two pixels.
+* Once W reaches 3, the lane retires its pixel at the first boundary at which it
+  has done three sweeps, at most 48 cycles after it started, and takes the next
+  at once. Each later pixel is served in three sweeps (48 cycles) against 64
+  cycles between arrivals, so W falls by one every three pixels or so.
+* W reaches 3 while the lane is working on a pixel that started when W was at
+  most 2. That pixel needs at most three more sweeps, in which at most one
+  pixel arrives, so W reaches at most 4.
+* A panel-set change holds the new set's first pixel until the lane is empty at
+  count 13. The lane retires its last old pixel within three sweeps and idles
+  at most one more sweep, 64 cycles in all, so one more pixel can arrive: W is
+  at most 5.
+
+With ``LANES`` = 2 the same argument gives at most 4. The workload bench reports
+the high-water mark (``QUEUE_MAX``) and fails if any pixel is dropped.
+
+Object unit
+-----------
+
+Entries
+~~~~~~~
+
+Label 0 is background and never touches the object SRAM. Each other label has
+one 48-bit entry at its own address.
+
+========  ========  ====================================================
+bits      field     meaning
+========  ========  ====================================================
+25:0      SUM       saturating sum of abundance x_7 (autofluorescence)
+41:26     COUNT     saturating pixel count
+42        VALID     the entry holds an open object
+43        SAT       SUM or COUNT saturated
+44        F         frame parity of the object's pixels
+46:45     TAG       line record of the object's latest pixel
+47        (zero)
+========  ========  ====================================================
+
+The twelve line buffers and the object SRAM are written to zero in the 256
+cycles after a core reset, so no read ever returns an unwritten word. The
+spectra and Gram SRAMs are not cleared, and their contents survive a core
+reset.
+
+Line records
+~~~~~~~~~~~~
+
+Pixels are grouped into line records, numbered modulo 4. Normally a record is
+one line. Every accepted beat is stamped with the current record, and the
+block counts the pixels of each record that are still in flight (accepted but
+not yet retired or dropped).
+
+A line is complete when the next line's first beat (``pix_sol`` or ``pix_sof``)
+is accepted. The current record then becomes pending and the next record
+starts, unless two records are already pending. In that case the record simply
+grows by the next line. A record that ends before a ``pix_sof`` beat is marked
+as ending its frame. After reset the current record is 0 and record 3 counts as
+scanned.
+
+A pending record's close scan starts when every pixel of it has left the
+lanes, the previous record's scan has finished, and the object unit is idle. The
+scan visits labels 1 to 255 and closes each valid entry except
+
+* entries of the next record (their pixels may retire during the scan), and
+* entries of this record, unless the record ends its frame.
+
+A close emits one report and clears the entry. A scan takes 1,020 cycles,
+against 16,384 cycles of a nominal line.
+
+The dispatcher releases a pixel only if its record is one or two after the
+last scanned record. Open entries during the scan of record k therefore belong
+to records k - 1, k and k + 1 only, so two bits of tag tell them apart. In
+normal traffic nothing waits on a scan. A long output stall holds pixels in the
+dispatcher instead, and the scans catch up when it ends.
+
+Records grow past one line only when scans fall behind, which needs an output
+stall long enough to drop pixels, or lines shorter than 64 beats. An object
+that ends inside a grown record is closed at the next scan rather than the
+line after its last pixel, and two objects with one label inside one grown
+record are reported as one. Reports of such frames carry the partial flag when
+labelled pixels were dropped.
+
+Drops
+~~~~~
+
+A dropped pixel counts as finished for its record. If its label is not zero, it
+sets the drop flag of its frame parity. Every report of an object of that
+parity carries the partial flag while the flag is set. The flag clears when the
+scan of the record that ends that frame completes, and both flags clear when a
+flush starts. The flag is conservative: it marks every object of the frame
+that closes after the drop, not only the dropped pixel's own.
+
+Operations
+~~~~~~~~~~
+
+The object unit does one operation at a time. Each operation takes exactly four
+cycles (read, capture, compute, write), and the next can start in the fifth. An
+operation that has to emit a report waits in its fourth cycle until the report
+register is free. Updates come first, scan steps second.
+
+* Update, from the two-entry object FIFO, for a retired pixel with a non-zero
+  label. The entry is current for the pixel if it is valid, its F equals the
+  pixel's, and its tag is the pixel's record or the one before. A current entry
+  adds x_7 to SUM and 1 to COUNT, and takes the pixel's record as its tag. An
+  entry that is valid but not current is reported (reused flag) and then
+  restarted with this pixel alone. An empty entry starts with this pixel.
+* Scan step, of the running close scan or flush, one label.
+
+With ``LANES`` = 2 the release rule also keeps every lane on one line at a time,
+so an update never meets an entry of a later record or frame than its own
+pixel.
+
+Flush
+~~~~~
+
+A write of 1 to ``CONTROL.FLUSH`` requests a flush. It waits until no pixel is
+in flight, the object FIFO is empty and no operation is running, then clears
+both drop flags and closes every valid entry with the flush flag. A close scan
+that was running completes first. ``STATUS.FLUSH_BUSY`` is high from the write
+until the flush's last report has left the output register. A flush requested
+while one is pending is merged with it.
+
+Results
+-------
+
+The output register ``res_*`` is loaded when it is empty or transfers at that
+edge (``res_valid`` and ``res_ready`` both high). Its sources, in priority: lane
+0's result register, lane 1's result register, the object unit's report
+register. A lane's result register is freed when the output register takes it.
+Pixel results therefore always win over reports, and the close scan waits.
+Every pixel result of an object reaches the output register before the
+object's report, because the update that could report it is queued behind the
+pixel result.
+
+Reset
+-----
+
+Each of the three domains has its own active-low reset.
+
+* ``rst_n`` is synchronized in two stages, for assertion as well as release.
+  The synchronized level first clears every SRAM enable register at one edge,
+  and drives the core's asynchronous resets one edge later. A reset that falls
+  during a table write therefore cannot change an SRAM's address or data
+  inside the cycle in which its write enable is captured. ``rst_n`` must stay
+  low for at least four ``clk`` cycles.
+* ``raw_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
+  through two-stage synchronizers of their own clocks.
+* ``scan_mode`` bypasses all three synchronizers, so that reset is
+  controllable in test.
+
+The effect of each reset alone:
+
+==============  ====================================================================================
+reset           effect
+==============  ====================================================================================
+``rst_n``       Pixels in flight, the queue, lanes, objects and results are lost; configuration
+                registers return to their reset values; spectra and Gram tables are kept; the
+                line buffers and object SRAM are cleared; the pixel port opens at the next
+                ``pix_sof`` after the clear. The pass-through stream is unaffected. A register
+                access already acknowledged completes with its data; any other is performed
+                after the reset ends (see ``interface.rst``).
+``raw_rst_n``   The two pass-through stages drop their valid bits; ``raw_out_valid`` is low
+                until a new beat passes. Nothing else is affected.
+``cfg_rst_n``   The port registers and ``cfg_ack`` clear. An access in progress in the core
+                completes there, and the port accepts no new request until the core is idle.
+                Configuration and processing are unaffected.
+==============  ====================================================================================
+
+Clocking
+--------
+
+===========  =========  ===================================  ====================
+clock        period     domain                               sinks (estimate)
+===========  =========  ===================================  ====================
+``clk``      7.512 ns   everything but the two below         4,900 flops, 15 SRAMs
+``raw_clk``  6.024 ns   ``raw_pipe``                         258 flops
+``cfg_clk``  20 ns      ``cfg_*`` port registers             about 110 flops
+===========  =========  ===================================  ====================
+
+The clocks are asynchronous to each other. The only crossings are between the
+register port's ``cfg_clk`` registers and the core:
+
+* ``cfg_clk`` to ``clk``: the forwarded request level through a two-stage
+  synchronizer; address, write flag and write data as held data qualified by it.
+* ``clk`` to ``cfg_clk``: the acknowledge and busy levels through two-stage
+  synchronizers; read data as held data qualified by the acknowledge.
+
+Held data is stable for at least two cycles of the receiving clock before its
+qualifier arrives. Each such path carries a maximum delay of one period of the
+faster clock (7.512 ns) and no hold check, and the constraints give that reason.
+
+Clock gates are instances of ``sg13g2_slgcp_1`` behind a wrapper, one per
+register group with an enable (window registers, queue entries, lane registers,
+result registers, configuration), with the test enable on ``scan_en``.
+
+Test
+----
+
+Every flop is a scan flop. There are ten chains: eight on ``clk``, one on
+``raw_clk`` and one on ``cfg_clk``, so no chain crosses a domain. They are
+stitched by location after the first global placement. In the ``shift`` mode all
+clocks run at 40 ns, ``scan_mode`` is high and ``scan_en`` is high. No chain ends
+on the first stage of a synchronizer.
+
+Late change
+-----------
+
+The late change alters the occupancy rule. Bits 26 to 24 of ``SOLVER`` are
+reserved for its 3-bit shift field and read zero. In the revised rule the early
+rule applies only if m < (T << SHIFT), and a pixel that is not retired early
+runs to the cap. A field of zero keeps the base rule exactly. With a non-zero
+field the queue is loss-free only for a cap of about 4 x ``LANES`` sweeps or less.
+
+The solver control register has its own clock gate whose leaf keeps at most
+five sinks, so the change's three flops keep it within the fanout limit of 8.
+The floorplan leaves room beside the lane's retire logic and the register file.
+
+Size
+----
+
+=====================================================================  ==================
+part                                                                   estimate (cells)
+=====================================================================  ==================
+line buffer and registration                                           5,500
+projection                                                             5,000
+dispatcher (six entries)                                               2,500
+one solver lane                                                        12,000
+Gram fetch, object unit, output, register file, pass-through, gates    6,000
+total with ``LANES`` = 1, at synthesis                                 31,000
+SRAM input hold cells added by the flow                                about 900
+=====================================================================  ==================
+
+The first synthesis replaces these estimates.
+
+Floorplan
+---------
+
+The outline is about 1.6:1, long west to east, between neighbours on the north
+and south edges. At 48% utilization, with 1.11 mm2 of macros and about 0.6 mm2
+of cells with scan, the core is about 3.5 mm2, or 2.37 x 1.48 mm.
+
+* The line buffer takes the west: two columns by six rows of 256x48 macros
+  (596.48 x 118.78 um each), behind an 80 um strip along the west edge. The strip
+  holds ``pixel_input`` and the 192-bit vertical write bus on Metal2 and Metal4,
+  with the ``pix_*`` pins spread along it.
+* Each line slot is a facing pair: groups 0 and 1 above in R0 with pins down,
+  groups 2 and 3 below in MX with pins up, around a channel of about 100 um that
+  holds the slot's capture registers, write registers and hold cells. A 55 um
+  channel would need 117% of its Metal3 and Metal5 tracks at the column seam.
+  The stack of three slots is 3 x (2 x 118.78 + 100) = 1,013 um tall.
+* The spectra SRAM (784.48 x 118.78 um) lies along the north edge, pins down,
+  above projection. The Gram SRAM lies along the south edge, pins up, below the
+  lanes. The object SRAM and the object unit take the south-west, with the
+  register file beside the register-port pins.
+* SRAMs block Metal1 to Metal4, so only Metal5 crosses them. The pass-through
+  bus uses that: stage 1 at the west edge, stage 2 at the east edge, 129 wires
+  on Metal5 over the south macro row, with repeaters in the gaps between
+  macros. At least 70 um of the south row's height stays free of Metal5 straps.
+* Macros lie on the manufacturing grid, keep halos for the macro grid, and use
+  only R0 and MX.
+* Pins on the west and east edges are on Metal3, those on the south edge on
+  Metal2 or Metal4, placed in the order of the data they carry. Clocks and
+  resets sit near the middle of the south edge.
+
+Power grid
+----------
+
+Metal1 rails, TopMetal1 straps over the whole core, and Metal5 straps only over
+the macros, joining their Metal4 supply pins to TopMetal1. The block's supply
+pins are its TopMetal1 straps. TopMetal2 is left to the chip top. Strap width
+and pitch are chosen for well under the 2.5% static drop per rail at the
+workload's power, and the integration notes give the block's own drop.
+
+Timing budgets
+--------------
+
+==================================================  ==========================================
+path                                                budget at slow, 1.08 V, 125 C
+==================================================  ==========================================
+SRAM clock to capture register                      5.3 ns access, about 1.5 ns for the rest
+pixel pins to first register                        7.512 - 3.0 - 0.225 = 4.29 ns
+result register to pins                             7.512 - 3.8 - 0.225 = 3.49 ns
+pass-through pin to stage 1, stage 2 to pin         6.024 - 3.0 - 0.18 = 2.84 ns
+pass-through stage 1 to stage 2, about 2.3 mm       6.024 - 0.18 = 5.84 ns
+register port pin to port register                  20 - 8 - 0.6 = 11.4 ns
+solver cycles A and B                               7.512 - 0.225 = 7.29 ns before derate
+==================================================  ==========================================
+
+SRAM inputs need about 0.4 ns of hold at the fast corner, about 0.3 ns more
+than a register gives, which the flow fixes with delay cells beside the macros.
