@@ -192,9 +192,10 @@ count 0 to count 15. All lanes share this counter.
 
    A lane that retires, or was empty, takes the pixel in its staging register,
    if there is one, and starts it at step 0 with ``r = b`` and ``x = 0``. A lane
-   that would retire but finds its result register full or the FIFO short keeps
-   its pixel unchanged, holding r, x, s and m, and tries again at each later
-   count 15 until it can retire.
+   that would retire but finds its result register full or the FIFO short holds
+   its pixel, r, x, s and m unchanged. At each later count 15 it applies the
+   whole test again with the held s and m and the current W. If no rule holds
+   any more (W has fallen), it resumes sweeping.
 
 A pixel that retires by the cap or early rule without m < T carries the capped
 flag. The early flag marks the early rule, so it is set only when s < CAP.
@@ -218,7 +219,8 @@ would cut throughput by a third. Residuals in carry-save form are the
 cycle-exact fallback if cycle B cannot close.
 
 A register-port access to the Gram table waits for a cycle in which no lane
-and no staging register holds a pixel. During acquisition that can take until
+and no staging register holds a pixel, outside counts 12 to 14, in which the
+next sweep's first column is read. During acquisition that can take until
 the end of a frame, so Gram tables are written between acquisitions.
 
 Queue bound

@@ -1,0 +1,735 @@
+import argparse
+import filecmp
+import math
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import horsham_sue_model as model  # noqa: E402
+
+# TIMING OF THE STIMULUS
+ACCESS_IDLE = 80           # clk cycles kept free for one register access while idle
+ACCESS_BUSY = 160          # the same during traffic, which adds the wait for a free table cycle
+FIRST_ACCESS = 16
+SETTLE = 400               # idle cycles left between the last pixel work and a checked read
+DRAIN = 3000               # cycles from the last beat until every result and report has left
+
+
+# SPECTRA
+DYE_CENTERS = (1.0, 3.0, 5.0, 7.0, 9.0, 11.0, 13.0)
+
+
+def bump(center, width, tail):
+    values = []
+    for c in range(model.CHANNELS):
+        spread = width if c <= center else width * tail
+        values.append(math.exp(-0.5 * ((c - center) / spread) ** 2))
+    return values
+
+
+def unit_columns(vectors):
+    columns = []
+    for vector in vectors:
+        norm = math.sqrt(sum(v * v for v in vector))
+        columns.append([v / norm for v in vector])
+    return columns
+
+
+def quantize(columns):
+    return [[max(-32767, min(32767, round(v * 32768))) for v in column] for column in columns]
+
+
+def gram_matrix(quantized):
+    size = len(quantized)
+    gram = [[0] * size for _ in range(size)]
+    for k in range(size):
+        for j in range(size):
+            if k == j:
+                gram[k][j] = 0x7FFF
+                continue
+            dot = sum(quantized[k][c] * quantized[j][c] for c in range(model.CHANNELS))
+            gram[k][j] = max(-32767, min(32767, round(dot / 32768)))
+    return gram
+
+
+class Panel:
+    def __init__(self, vectors):
+        self.columns = unit_columns(vectors)
+        self.quantized = quantize(self.columns)
+        self.gram = gram_matrix(self.quantized)
+
+    def table_writes(self, panel):
+        writes = []
+        for c in range(model.CHANNELS):
+            for h in range(2):
+                word = 32 * panel + 2 * c + h
+                entries = [self.quantized[4 * h + i][c] & 0xFFFF for i in range(4)]
+                writes.append((model.ADDR_SPECTRA + 2 * word, entries[0] | (entries[1] << 16)))
+                writes.append((model.ADDR_SPECTRA + 2 * word + 1, entries[2] | (entries[3] << 16)))
+        for j in range(model.COMPONENTS):
+            for h in range(2):
+                word = 16 * panel + 2 * j + h
+                entries = [self.gram[4 * h + i][j] & 0xFFFF for i in range(4)]
+                writes.append((model.ADDR_GRAM + 2 * word, entries[0] | (entries[1] << 16)))
+                writes.append((model.ADDR_GRAM + 2 * word + 1, entries[2] | (entries[3] << 16)))
+        return writes
+
+
+def standard_panel():
+    vectors = [bump(center, 0.6, 1.4) for center in DYE_CENTERS]
+    return Panel(vectors + [bump(5.0, 2.5, 1.6)])
+
+
+def shifted_panel():
+    vectors = [bump(center + 1.0, 0.65, 1.3) for center in DYE_CENTERS[:6]]
+    vectors.append(bump(14.2, 0.7, 1.0))
+    return Panel(vectors + [bump(6.0, 3.0, 1.4)])
+
+
+def signed_panel():
+    # Cosine columns are orthogonal. Components 6 and 7 are opposed (G = -0.7) across the two
+    # lowest, so a bright flat pixel drives both to XMAX within three sweeps.
+    def cosine(order):
+        return [math.cos(math.pi * order * (c + 0.5) / model.CHANNELS) for c in range(model.CHANNELS)]
+    flat, ramp = unit_columns([cosine(0), cosine(1)])
+    common = math.sqrt(0.15)
+    split = math.sqrt(0.85)
+    pair = [[common * f + split * r for f, r in zip(flat, ramp)],
+            [common * f - split * r for f, r in zip(flat, ramp)]]
+    return Panel([cosine(order) for order in range(2, 8)] + pair)
+
+
+PANEL_STANDARD = 0
+PANEL_SHIFTED = 2
+PANEL_SIGNED = 5
+PANEL_SPARE = 6
+
+
+# SCENES
+class Blob:
+    def __init__(self, label, cx, cy, rx, ry, alpha):
+        self.label = label
+        self.cx = cx
+        self.cy = cy
+        self.rx = rx
+        self.ry = ry
+        self.alpha = alpha
+
+    def weight(self, x, y):
+        distance = ((x - self.cx) / self.rx) ** 2 + ((y - self.cy) / self.ry) ** 2
+        if distance > 1.0:
+            return None
+        return 1.0 - 0.5 * distance
+
+
+def random_composition(rng, dyes=(1, 3), amplitude=(300, 2500)):
+    alpha = [0.0] * model.COMPONENTS
+    for k in rng.sample(range(7), rng.randint(*dyes)):
+        alpha[k] = rng.uniform(*amplitude)
+    alpha[7] = rng.uniform(50, 400)
+    return alpha
+
+
+def pixel_channels(rng, panel, alpha, dark=20.0, noise=3.0):
+    channels = []
+    for c in range(model.CHANNELS):
+        value = dark + rng.gauss(0.0, noise)
+        for k in range(model.COMPONENTS):
+            value += alpha[k] * panel.columns[k][c]
+        channels.append(max(0, min(4095, int(round(value)))))
+    return channels
+
+
+def scene_pixel(rng, panel, blobs, x, y):
+    for blob in blobs:
+        weight = blob.weight(x, y)
+        if weight is not None:
+            return blob.label, pixel_channels(rng, panel, [a * weight for a in blob.alpha])
+    background = [0.0] * 7 + [rng.uniform(10, 80)]
+    return 0, pixel_channels(rng, panel, background)
+
+
+def random_blobs(rng, width, height, labels, size=(2.0, 6.0)):
+    blobs = []
+    for label in labels:
+        rx = rng.uniform(*size)
+        ry = rng.uniform(0.8, min(size[1], height / 2.0 + 0.5))
+        cx = rng.uniform(rx, width - rx)
+        cy = rng.uniform(0, height - 1)
+        blobs.append(Blob(label, cx, cy, rx, ry, random_composition(rng)))
+    return blobs
+
+
+# CASE BUILDER
+class Case:
+    def __init__(self, name, lanes=1, seed=1):
+        self.name = name
+        self.lanes = lanes
+        self.rng = random.Random(seed)
+        self.events = []
+        self.access_cycle = FIRST_ACCESS
+        self.pixel_cycle = 0
+        self.pixels = 0
+        self.notes = []
+
+    def add(self, cycle, *event):
+        self.events.append((cycle, len(self.events)) + event)
+
+    # REGISTER PORT
+    def access(self, kind, address, data=None, at=None, spacing=ACCESS_IDLE):
+        cycle = max(self.access_cycle, at or 0)
+        if kind == "WR":
+            self.add(cycle, "WR", address, data)
+        else:
+            self.add(cycle, "RD", address, None)
+        self.access_cycle = cycle + spacing
+        return cycle
+
+    def write(self, address, data, at=None, spacing=ACCESS_IDLE):
+        return self.access("WR", address, data, at, spacing)
+
+    def read(self, address, at=None, spacing=ACCESS_IDLE):
+        return self.access("RD", address, None, at, spacing)
+
+    def load_panel(self, panel, number, at=None):
+        for address, data in panel.table_writes(number):
+            self.write(address, data, at)
+            at = None
+
+    def configure(self, threshold=48, cap=8, offsets=0, weights=None, panel=0, at=None):
+        self.write(model.ADDR_SOLVER, threshold | (cap << 16), at)
+        self.write(model.ADDR_OFFSETS, offsets)
+        weights = weights or [(0, 0)] * model.CHANNELS
+        for c, (wx, wy) in enumerate(weights):
+            self.write(model.ADDR_WEIGHT + c, wx | (wy << 8))
+        self.write(model.ADDR_CONTROL, panel)
+
+    def random_weights(self):
+        return [(self.rng.randint(0, 63), self.rng.randint(0, 63)) for _ in range(model.CHANNELS)]
+
+    # PIXEL INPUT
+    def beat(self, cycle, sof, sol, label, channels):
+        self.add(cycle, "PIX", int(sof), int(sol), label, list(channels))
+        self.pixel_cycle = max(self.pixel_cycle, cycle + model.BEAT_SPACING)
+
+    def frame(self, panel, width, height, blobs, start=None, spacing=model.BEAT_SPACING, line_gap=0):
+        cycle = max(start or 0, self.pixel_cycle, self.access_cycle)
+        for y in range(height):
+            for x in range(width):
+                label, channels = scene_pixel(self.rng, panel, blobs, x, y)
+                self.beat(cycle, x == 0 and y == 0, x == 0 and y > 0, label, channels)
+                self.pixels += 1
+                cycle += spacing
+            cycle += line_gap
+        self.pixel_cycle = cycle
+        return cycle
+
+    def ready(self, cycle, value):
+        self.add(cycle, "READY", int(value))
+
+    def idle_after_pixels(self, extra=DRAIN):
+        self.access_cycle = max(self.access_cycle, self.pixel_cycle + extra)
+        return self.access_cycle
+
+    def finish(self, flush_panel=None, flush=True):
+        self.idle_after_pixels()
+        if flush:
+            panel = 0 if flush_panel is None else flush_panel
+            self.write(model.ADDR_CONTROL, 0x100 | panel)
+            self.access_cycle += 2 * model.LABELS * model.OPERATION_CYCLES
+        self.access_cycle += SETTLE
+        self.read(model.ADDR_DROPS)
+        self.read(model.ADDR_STATUS)
+        self.add(self.access_cycle + SETTLE, "END")
+
+    # OUTPUT
+    def model_events(self):
+        ordered = sorted(self.events, key=lambda event: (event[0], event[1]))
+        return [(event[0],) + event[2:] for event in ordered]
+
+    def run(self):
+        self.result = model.simulate(self.lanes, self.model_events())
+        return self.result
+
+    def stim_text(self):
+        reads = iter(self.result.reads)
+        lines = ["LANES %d" % self.lanes, "CLEAR %d" % model.CLEAR_CYCLES]
+        lines += ["# " + note for note in self.notes]
+        for event in self.model_events():
+            cycle, kind = event[0], event[1]
+            if kind == "WR":
+                lines.append("WR %d %03x %08x" % (cycle, event[2], event[3]))
+            elif kind == "RD":
+                read_cycle, address, value = next(reads)
+                assert (read_cycle, address) == (cycle, event[2])
+                data = "X" if value is None else "%08x" % value
+                lines.append("RD %d %03x %s" % (cycle, address, data))
+            elif kind == "PIX":
+                value = 0
+                for c, sample in enumerate(event[5]):
+                    value |= sample << (12 * c)
+                lines.append("PIX %d %d %d %d %048x" % (cycle, event[2], event[3], event[4], value))
+            elif kind == "READY":
+                lines.append("READY %d %d" % (cycle, event[2]))
+            elif kind in ("RST", "CFGRST", "RAWRST"):
+                lines.append("%s %d %d" % (kind, cycle, event[2]))
+            elif kind == "END":
+                lines.append("END %d" % cycle)
+        return "\n".join(lines) + "\n"
+
+    def exp_text(self):
+        lines = []
+        for beat in self.result.beats:
+            if beat[0] == "PIX":
+                _, x, y, label, abundance, flags = beat
+                value = 0
+                for k, a in enumerate(abundance):
+                    value |= a << (16 * k)
+                lines.append("PIX %d %d %d %032x %d" % (x, y, label, value, flags))
+            else:
+                _, label, total, count, flags = beat
+                lines.append("OBJ %d %d %d %d" % (label, total, count, flags))
+        lines.append("DROPS %d" % self.result.drops)
+        lines.append("QMAX %d" % self.result.queue_max)
+        return "\n".join(lines) + "\n"
+
+
+# CASES
+COMPOSITIONS = {
+    "fast": [1500, 0, 0, 0, 0, 0, 0, 100],
+    "three": [0, 0, 0, 600, 0, 0, 0, 100],
+    "four": [0, 0, 0, 1200, 0, 0, 0, 100],
+    "five": [0, 0, 0, 0, 0, 0, 0, 300],
+    "seven": [0, 0, 0, 1500, 1500, 1500, 0, 400],
+    "slow": [0, 0, 0, 0, 0, 0, 0, 600],
+}
+
+
+def setup(case, panels, threshold=48, cap=8, offsets=None, weights=None, panel=PANEL_STANDARD):
+    for table, number in panels:
+        case.load_panel(table, number)
+    if offsets is None:
+        offsets = case.rng.getrandbits(16)
+    case.configure(threshold, cap, offsets, weights or case.random_weights(), panel)
+
+
+def sharp_weights():
+    # Weights of 63 keep each aligned sample within 3% of the pixel itself.
+    return [(63, 63)] * model.CHANNELS
+
+
+def case_smoke():
+    case = Case("smoke", seed=11)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)], offsets=0x00F0)
+    blobs = [Blob(3, 4.0, 1.0, 3.0, 1.5, random_composition(case.rng)),
+             Blob(9, 11.0, 1.5, 2.5, 1.2, random_composition(case.rng))]
+    case.frame(panel, 16, 3, blobs)
+    case.finish()
+    return case
+
+
+def case_workload():
+    case = Case("workload", seed=21)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)])
+    width, height = 128, 4
+    for first_label in (1, 12):
+        blobs = random_blobs(case.rng, width, height, range(first_label, first_label + 22), size=(1.5, 5.0))
+        case.frame(panel, width, height, blobs)
+    case.finish()
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", seed=31)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)])
+    width = 32
+    line = width * model.BEAT_SPACING
+    blobs = [Blob(40, 10.0, 1.5, 4.0, 1.0, COMPOSITIONS["four"]),
+             Blob(41, 22.0, 3.0, 5.0, 0.6, COMPOSITIONS["three"]),
+             Blob(7, 5.0, 5.0, 4.0, 1.2, COMPOSITIONS["seven"]),
+             Blob(90, 25.0, 6.0, 4.0, 1.5, random_composition(case.rng)),
+             Blob(41, 8.0, 8.5, 4.0, 0.7, COMPOSITIONS["four"]),
+             Blob(40, 20.0, 10.0, 5.0, 1.2, COMPOSITIONS["three"]),
+             Blob(12, 14.0, 11.0, 4.0, 0.6, COMPOSITIONS["slow"])]
+    start = max(case.access_cycle, case.pixel_cycle)
+    case.frame(panel, width, 12, blobs, start=start)
+
+    # short stalls, a toggling stretch, a stall that freezes the lane, then three lines
+    case.ready(start + line // 2, 0)
+    case.ready(start + line // 2 + 150, 1)
+    for i in range(60):
+        case.ready(start + line + 200 + 3 * i, i % 2)
+    case.ready(start + 2 * line + 300, 0)
+    case.ready(start + 2 * line + 1200, 1)
+    case.ready(start + 4 * line, 0)
+    case.ready(start + 7 * line, 1)
+    case.ready(start + 7 * line + 700, 0)
+    case.ready(start + 7 * line + 760, 1)
+
+    blobs = random_blobs(case.rng, width, 4, range(40, 48))
+    case.frame(panel, width, 4, blobs)
+    case.notes.append("res_ready stalled for lines 4 to 6 of the first frame; labels 40 and 41 return after it")
+    case.finish()
+    return case
+
+
+def case_panel():
+    case = Case("panel", seed=41)
+    standard = standard_panel()
+    shifted = shifted_panel()
+    setup(case, [(standard, PANEL_STANDARD), (shifted, PANEL_SHIFTED)])
+    width = 32
+    line = width * model.BEAT_SPACING
+
+    # frame 1 ends with slow pixels, so the lane is busy when frame 2 starts
+    blobs = random_blobs(case.rng, width, 4, range(1, 8))
+    blobs.append(Blob(60, 27.0, 3.0, 5.0, 0.5, COMPOSITIONS["slow"]))
+    start = case.frame(standard, width, 4, blobs)
+    case.write(model.ADDR_CONTROL, PANEL_SHIFTED, at=start - 2 * line, spacing=ACCESS_BUSY)
+
+    blobs = random_blobs(case.rng, width, 4, range(5, 12))
+    blobs.append(Blob(61, 28.0, 3.0, 4.0, 0.5, COMPOSITIONS["seven"]))
+    start = case.frame(shifted, width, 4, blobs)
+    case.write(model.ADDR_CONTROL, PANEL_STANDARD, at=start - 2 * line, spacing=ACCESS_BUSY)
+
+    blobs = random_blobs(case.rng, width, 3, range(1, 6))
+    case.frame(standard, width, 3, blobs)
+    case.finish()
+    return case
+
+
+def case_registers():
+    case = Case("registers", seed=51)
+    panel = standard_panel()
+    spare = shifted_panel()
+    setup(case, [(panel, PANEL_STANDARD)], threshold=40, cap=10)
+    width = 64
+    start = max(case.access_cycle, case.pixel_cycle)
+    blobs = random_blobs(case.rng, width, 6, range(1, 14))
+    case.frame(panel, width, 6, blobs, start=start)
+
+    # accesses while pixels flow
+    case.access_cycle = start + 100
+    busy = ACCESS_BUSY
+    plain = [model.ADDR_ID, model.ADDR_CONTROL, model.ADDR_SOLVER, model.ADDR_STATUS, model.ADDR_DROPS,
+             model.ADDR_CLEAR, model.ADDR_OFFSETS, 0x007, 0x00F, 0x020, 0x3FF, 0x800, 0xFFF]
+    for address in plain + [model.ADDR_WEIGHT + c for c in range(model.CHANNELS)]:
+        case.read(address, spacing=busy)
+    case.write(model.ADDR_SOLVER, 0x07000000 | 40 | (10 << 16), spacing=busy)
+    case.read(model.ADDR_SOLVER, spacing=busy)
+    case.write(0x007, 0x12345678, spacing=busy)
+    case.read(0x007, spacing=busy)
+    spectra = [item for item in spare.table_writes(PANEL_SPARE) if item[0] < model.ADDR_GRAM]
+    for i, (address, data) in enumerate(spectra):
+        case.write(address, data, spacing=busy)
+        if i % 4 == 3:
+            case.read(model.ADDR_STATUS, spacing=busy)
+    for address, _ in spectra[::5]:
+        case.read(address, spacing=busy)
+    assert case.access_cycle < case.pixel_cycle, "register traffic outlasts the pixels"
+
+    # idle: Gram of the spare set, every register, the clear bits
+    case.idle_after_pixels()
+    gram = [item for item in spare.table_writes(PANEL_SPARE) if item[0] >= model.ADDR_GRAM]
+    for address, data in gram:
+        case.write(address, data)
+    for address, _ in gram[::3] + spectra[1::7]:
+        case.read(address)
+    for address in plain + [model.ADDR_WEIGHT + c for c in range(model.CHANNELS)]:
+        case.read(address)
+    case.read(model.ADDR_SPECTRA + 5)
+    case.read(model.ADDR_GRAM + 7)
+    case.write(model.ADDR_CLEAR, 7)
+    case.read(model.ADDR_STATUS)
+    case.read(model.ADDR_DROPS)
+
+    blobs = random_blobs(case.rng, width, 2, range(20, 26))
+    case.frame(panel, width, 2, blobs)
+    case.finish()
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", seed=61)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)])
+    width = 32
+    line = width * model.BEAT_SPACING
+    start = max(case.access_cycle, case.pixel_cycle)
+    blobs = random_blobs(case.rng, width, 6, range(1, 12))
+    blobs.append(Blob(30, 12.0, 3.5, 6.0, 1.0, COMPOSITIONS["seven"]))
+    case.ready(start + 3 * line + 500, 0)
+    case.ready(start + 3 * line + 1400, 1)
+    reset_cycle = start + 3 * line + 1000 + 23
+    frame_end = case.frame(panel, width, 6, blobs, start=start)
+
+    # the sensor keeps streaming through the reset and the clear, and the port ignores it until a frame start
+    reset_length = 9
+    reset_end = reset_cycle + reset_length
+    case.add(reset_cycle, "RST", reset_length)
+    case.read(model.ADDR_ID, at=reset_cycle - 12, spacing=12)
+    case.read(model.ADDR_SOLVER, at=reset_end)
+    case.beat(reset_end + 1, 1, 0, 5, [100] * model.CHANNELS)
+    case.beat(reset_end + 3 + 40, 1, 0, 5, [200] * model.CHANNELS)
+    case.pixel_cycle = frame_end
+    case.configure(offsets=0x3C3C, weights=case.random_weights(), panel=PANEL_STANDARD)
+    case.read(model.ADDR_STATUS)
+    blobs = random_blobs(case.rng, width, 5, range(3, 10))
+    case.frame(panel, width, 5, blobs)
+    case.notes.append("rst_n low at %d for %d cycles, with pixels, results and reports in flight"
+                      % (reset_cycle, reset_length))
+    case.finish()
+    return case
+
+
+def cfg_cycles_to_clk(cfg_cycles):
+    return int(math.ceil(cfg_cycles * 20.0 / 7.512))
+
+
+def case_port_resets():
+    case = Case("port_resets", seed=71)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)])
+    width = 32
+    line = width * model.BEAT_SPACING
+    start = max(case.access_cycle, case.pixel_cycle)
+    blobs = random_blobs(case.rng, width, 6, range(1, 12))
+    case.frame(panel, width, 6, blobs, start=start)
+
+    cfg_reset = start + line + 777
+    case.add(cfg_reset, "CFGRST", 3)
+    case.read(model.ADDR_ID, at=cfg_reset + cfg_cycles_to_clk(3 + 1) + 1, spacing=ACCESS_BUSY)
+    case.read(model.ADDR_SOLVER, spacing=ACCESS_BUSY)
+    raw_reset = start + 3 * line + 333
+    case.add(raw_reset, "RAWRST", 3)
+    case.read(model.ADDR_OFFSETS, at=raw_reset + int(math.ceil(4 * 6.024 / 7.512)) + 1, spacing=ACCESS_BUSY)
+    case.read(model.ADDR_ID, spacing=ACCESS_BUSY)
+    case.finish()
+    return case
+
+
+def case_objects():
+    case = Case("objects", seed=81)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)])
+    width = 32
+    rng = case.rng
+
+    # frame of 4 lines: many small objects close in one burst at the next frame start
+    blobs = [Blob(250, 28.0, 3.0, 3.0, 0.6, COMPOSITIONS["four"]),
+             Blob(2, 4.0, 3.0, 3.0, 0.6, COMPOSITIONS["three"]),
+             Blob(17, 16.0, 1.0, 6.0, 1.0, random_composition(rng))]
+    labels = iter(range(100, 160))
+    for y in (2, 3):
+        for x in range(8, 26, 2):
+            blobs.append(Blob(next(labels), float(x), float(y), 0.9, 0.4, random_composition(rng)))
+    case.frame(panel, width, 4, blobs)
+
+    # frame of 5 lines: 250 and 2 return at line 0, 201 and 3 return two lines later
+    blobs = [Blob(250, 1.0, 0.0, 2.0, 0.6, COMPOSITIONS["fast"]),
+             Blob(2, 12.0, 0.0, 3.0, 0.6, COMPOSITIONS["three"]),
+             Blob(201, 2.0, 0.0, 3.0, 0.6, COMPOSITIONS["three"]),
+             Blob(3, 26.0, 0.0, 3.0, 0.6, COMPOSITIONS["four"]),
+             Blob(201, 1.0, 2.0, 2.0, 0.6, COMPOSITIONS["fast"]),
+             Blob(3, 20.0, 2.0, 3.0, 0.6, COMPOSITIONS["three"]),
+             Blob(120, 10.0, 3.5, 4.0, 1.0, random_composition(rng))]
+    case.frame(panel, width, 5, blobs)
+
+    # frame of 4 lines left open for the flush
+    blobs = random_blobs(rng, width, 4, range(100, 112))
+    blobs.append(Blob(250, 30.0, 3.0, 2.0, 0.6, COMPOSITIONS["three"]))
+    case.frame(panel, width, 4, blobs)
+    case.finish()
+    return case
+
+
+def case_edges():
+    case = Case("edges", seed=91)
+    standard = standard_panel()
+    signed = signed_panel()
+    weights = [(0, 0), (63, 63), (0, 63), (63, 0), (32, 32), (1, 62), (62, 1), (0, 0),
+               (63, 63), (17, 45), (45, 17), (0, 63), (63, 0), (5, 5), (58, 58), (31, 33)]
+    setup(case, [(standard, PANEL_STANDARD), (signed, PANEL_SIGNED)],
+          offsets=0xA5C3, weights=weights, panel=PANEL_SIGNED)
+
+    # a line start before any frame start is ignored quietly
+    case.beat(max(case.access_cycle, case.pixel_cycle), 0, 1, 9, [4000] * model.CHANNELS)
+
+    # flat bright pixels saturate components 6 and 7, and label 77's sum saturates
+    width, height = model.LINE_WIDTH, 5
+    start = max(case.access_cycle, case.pixel_cycle) + 500
+    cycle = start
+    rng = case.rng
+    for y in range(height):
+        for x in range(width):
+            label = 77 if 8 <= x < 248 and y < 5 else (0 if x < 4 else 78)
+            level = 3900 if label == 77 else 800 + 40 * (x % 5)
+            channels = [max(0, min(4095, level + rng.randint(-6, 6))) for _ in range(model.CHANNELS)]
+            case.beat(cycle, x == 0 and y == 0, x == 0 and y > 0, label, channels)
+            case.pixels += 1
+            if y == 1 and x == 100:
+                case.beat(cycle + 32, 0, 0, 77, [4095] * model.CHANNELS)
+            cycle += model.BEAT_SPACING
+        if y == 2:
+            case.beat(cycle, 0, 0, 78, [1234] * model.CHANNELS)
+            cycle += model.BEAT_SPACING
+    case.pixel_cycle = cycle
+    case.notes.append("beat too soon on line 1 and a 257th beat on line 2 are ignored and set FRAMING")
+
+    # rough data, cap 0 and threshold 0: every pixel leaves after one sweep, capped
+    case.idle_after_pixels()
+    case.configure(threshold=0, cap=0, offsets=0x5A3C, weights=list(reversed(weights)), panel=PANEL_STANDARD)
+    cycle = case.access_cycle
+    for y in range(5):
+        for x in range(20):
+            channels = [rng.randint(0, 4095) for _ in range(model.CHANNELS)]
+            case.beat(cycle, x == 0 and y == 0, x == 0 and y > 0, (x // 5) * 3, channels)
+            case.pixels += 1
+            cycle += model.BEAT_SPACING
+    case.pixel_cycle = cycle
+    case.finish()
+    return case
+
+
+def pattern_frame(case, panel, width, height, pattern, spacing=model.BEAT_SPACING):
+    cycle = max(case.access_cycle, case.pixel_cycle)
+    for y in range(height):
+        for x in range(width):
+            label, name = pattern(x, y)
+            alpha = COMPOSITIONS[name] if name else [0.0] * 7 + [case.rng.uniform(10, 80)]
+            channels = pixel_channels(case.rng, panel, alpha)
+            case.beat(cycle, x == 0 and y == 0, x == 0 and y > 0, label, channels)
+            case.pixels += 1
+            cycle += spacing
+    case.pixel_cycle = cycle
+    return cycle
+
+
+def case_dual_retire():
+    case = Case("dual_retire", lanes=2, seed=101)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)], offsets=0, weights=sharp_weights())
+    cycle_of_names = ["seven", "fast", "fast", "three", "seven", "fast", "four", "slow", "three", "five"]
+
+    def pattern(x, y):
+        if 4 <= x < 28:
+            return 10 + y % 3, cycle_of_names[(x + 3 * y) % len(cycle_of_names)]
+        if x == 30 and y % 2 == 0:
+            return 0, "slow"
+        return 0, None
+    start = pattern_frame(case, panel, 32, 6, pattern)
+    line = 32 * model.BEAT_SPACING
+    case.ready(start - 3 * line + 400, 0)
+    case.ready(start - 3 * line + 1300, 1)
+    case.finish()
+    return case
+
+
+def case_dual_reuse():
+    case = Case("dual_reuse", lanes=2, seed=111)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)], cap=12, offsets=0, weights=sharp_weights())
+    width = 24
+
+    # the last line of each frame holds label 33 with a slow pixel ahead of fast ones
+    def first(x, y):
+        if y == 3 and 10 <= x < 16:
+            return 33, ("slow" if x == 11 else "fast")
+        if y == 3 and 18 <= x < 23:
+            return 34, ("seven" if x == 19 else ("slow" if x == 22 else "three"))
+        if y < 3 and 4 <= x < 10:
+            return 5, "four"
+        return 0, None
+
+    def second(x, y):
+        if y == 0 and x < 3:
+            return 33, "fast"
+        if y == 0 and 6 <= x < 9:
+            return 34, "four"
+        if y == 2 and 10 <= x < 14:
+            return 33, ("seven" if x == 10 else "fast")
+        return 0, None
+    pattern_frame(case, panel, width, 4, first)
+    pattern_frame(case, panel, width, 4, second)
+    pattern_frame(case, panel, width, 3, first)
+    case.finish()
+    return case
+
+
+CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
+         case_port_resets, case_objects, case_edges, case_dual_retire, case_dual_reuse]
+
+
+# MAIN
+def write_cases(folder, names=None):
+    os.makedirs(folder, exist_ok=True)
+    summary = []
+    for builder in CASES:
+        case = builder()
+        if names and case.name not in names:
+            continue
+        result = case.run()
+        with open(os.path.join(folder, case.name + ".stim"), "w") as stim:
+            stim.write(case.stim_text())
+        with open(os.path.join(folder, case.name + ".exp"), "w") as expected:
+            expected.write(case.exp_text())
+        summary.append((case, result))
+    return summary
+
+
+def print_summary(summary):
+    for case, result in summary:
+        statistics = result.statistics
+        sweeps = statistics["sweeps"]
+        mean = sum(sweeps) / len(sweeps) if sweeps else 0.0
+        pixel_beats = sum(1 for beat in result.beats if beat[0] == "PIX")
+        object_beats = len(result.beats) - pixel_beats
+        print("%-12s lanes %d cycles %7d pixels %5d results %5d reports %4d drops %4d "
+              "queue_max %d mean_sweeps %.2f kinds %s"
+              % (case.name, case.lanes, result.end, case.pixels, pixel_beats, object_beats,
+                 result.drops, result.queue_max, mean, dict(sorted(statistics["retire_kinds"].items()))))
+
+
+def check(folder):
+    scratch = tempfile.mkdtemp()
+    try:
+        write_cases(scratch)
+        produced = sorted(os.listdir(scratch))
+        committed = sorted(name for name in os.listdir(folder)
+                           if name.endswith(".stim") or name.endswith(".exp"))
+        failed = False
+        for name in sorted(set(produced) | set(committed)):
+            if name not in produced or name not in committed:
+                print("differs: %s" % os.path.join(folder, name))
+                failed = True
+            elif not filecmp.cmp(os.path.join(scratch, name), os.path.join(folder, name), shallow=False):
+                print("differs: %s" % os.path.join(folder, name))
+                failed = True
+        return 1 if failed else 0
+    finally:
+        shutil.rmtree(scratch)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build the test cases from the reference model.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with --out")
+    parser.add_argument("--case", action="append", help="build only this case")
+    arguments = parser.parse_args()
+    if arguments.check:
+        return check(arguments.out)
+    print_summary(write_cases(arguments.out, arguments.case))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
