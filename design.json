@@ -50,7 +50,9 @@
       "+case=objects",
       "+case=panel",
       "+case=port_resets",
-      "+case=registers"
+      "+case=registers",
+      "+case=scrambled",
+      "+case=stalls"
     ]
   },
   "spec": "doc/plan.rst",

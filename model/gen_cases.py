@@ -103,8 +103,20 @@ def signed_panel():
     return Panel([cosine(order) for order in range(2, 8)] + pair)
 
 
+def scrambled_panel(rng):
+    # The standard spectra with random off-diagonal Gram entries of either sign, which give the
+    # residual trees far more varied digits than a real table. Pixels need not converge on it.
+    panel = standard_panel()
+    for k in range(model.COMPONENTS):
+        for j in range(model.COMPONENTS):
+            if k != j:
+                panel.gram[k][j] = rng.randint(-32767, 32767)
+    return panel
+
+
 PANEL_STANDARD = 0
 PANEL_SHIFTED = 2
+PANEL_SCRAMBLED = 3
 PANEL_SIGNED = 5
 PANEL_SPARE = 6
 
@@ -612,6 +624,69 @@ def pattern_frame(case, panel, width, height, pattern, spacing=model.BEAT_SPACIN
     return cycle
 
 
+def case_scrambled():
+    case = Case("scrambled", seed=121)
+    rng = case.rng
+    panel = scrambled_panel(rng)
+    setup(case, [(panel, PANEL_SCRAMBLED)], threshold=8, cap=12, offsets=0, weights=sharp_weights(),
+          panel=PANEL_SCRAMBLED)
+
+    # bright mixtures of most components, for large b and steps
+    cycle = max(case.access_cycle, case.pixel_cycle)
+    for y in range(4):
+        for x in range(32):
+            alpha = [rng.uniform(0, 4000) if rng.random() < 0.6 else 0.0 for _ in range(model.COMPONENTS)]
+            channels = pixel_channels(rng, panel, alpha, noise=40.0)
+            case.beat(cycle, x == 0 and y == 0, x == 0 and y > 0, 1 + x // 8, channels)
+            case.pixels += 1
+            cycle += model.BEAT_SPACING
+    case.pixel_cycle = cycle
+    case.finish()
+    return case
+
+
+def case_stalls():
+    case = Case("stalls", seed=131)
+    rng = case.rng
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)], offsets=0, weights=sharp_weights())
+    width = 32
+    line = width * model.BEAT_SPACING
+
+    # stalls that fill the queue with its head in varying entries
+    start = max(case.access_cycle, case.pixel_cycle)
+    blobs = random_blobs(rng, width, 10, range(1, 30))
+    case.frame(panel, width, 10, blobs, start=start)
+    cycle = start + 300
+    for _ in range(6):
+        case.ready(cycle, 0)
+        case.ready(cycle + 1000, 1)
+        cycle += 1000 + rng.randint(300, 2000)
+
+    # The objects of line 0 close in the scan after line 1, while the output stalls from the
+    # start of line 2 and its background pixels are dropped. The stall ends two cycles before
+    # the one labelled pixel of line 2 is dropped, at the edge that loads the scan's waiting
+    # report, which must leave without the partial flag. The frames start at each cycle modulo
+    # four, so the stall ends at every phase of the object unit's four-cycle operations.
+    def pattern(x, y):
+        if y == 0 and x % 4 == 1:
+            return 1 + x // 4, "three"
+        if y == 2 and x == 20:
+            return 50, "four"
+        return 0, None
+    for shift in range(4):
+        start = case.pixel_cycle + DRAIN
+        start += (shift - start) % 4
+        case.pixel_cycle = start
+        pattern_frame(case, panel, width, 4, pattern)
+        case.ready(start + 2 * line, 0)
+        case.ready(start + 2 * line + 20 * model.BEAT_SPACING + model.PIPE_LATENCY - 2, 1)
+    case.notes.append("queue-filling stalls in the first frame; in each later frame one labelled pixel "
+                      "is dropped as its stall ends")
+    case.finish()
+    return case
+
+
 def case_dual_retire():
     case = Case("dual_retire", lanes=2, seed=101)
     panel = standard_panel()
@@ -664,7 +739,8 @@ def case_dual_reuse():
 
 
 CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
-         case_port_resets, case_objects, case_edges, case_dual_retire, case_dual_reuse]
+         case_port_resets, case_objects, case_edges, case_scrambled, case_stalls, case_dual_retire,
+         case_dual_reuse]
 
 
 # MAIN

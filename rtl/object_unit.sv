@@ -121,40 +121,45 @@ module object_unit #(
   logic        mem_enable;
   logic        mem_write;
   logic        mem_read;
-  logic [7:0]  mem_address;      // also the label of the running operation
+  logic [7:0]  mem_address;       // also the label of the running operation
   logic [46:0] mem_write_data;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] mem_read_data;    // bit 47 is always written as zero
+  logic [47:0] mem_read_data;     // bit 47 is always written as zero
   /* verilator lint_on UNUSEDSIGNAL */
-  logic       op_busy;
-  logic [1:0] op_phase;
-  logic       op_update;          // else a scan step
-  logic       op_flush;
+
+  logic        op_busy;
+  logic [1:0]  op_phase;
+  logic        op_update;         // else a scan or flush step
+  logic        op_flush;
   logic [15:0] op_abund;
-  logic       op_frame;
-  logic [1:0] op_record;
-  logic       report_needed;
-  logic       write_needed;
-  logic       report_needed_q;
-  logic       op_done;
-  logic       engine_free;
-  logic       start_op;
-  logic       start_scan;
-  logic       start_close;
-  logic       start_flush;
-  logic       scan_step_ready;
-  logic       close_ready;
-  logic       flush_ready;
-  logic       report_load;
+  logic        op_frame;
+  logic [1:0]  op_record;
+  logic        report_needed;
+  logic        report_needed_q;
+  logic        write_needed;
+  logic        op_done;
+  logic        engine_free;
+  logic        start_op;
+  logic        start_scan;
+  logic        start_close;
+  logic        start_flush;
+  logic        scan_step_ready;
+  logic        close_ready;
+  logic        flush_ready;
+  logic        last_step_done;
+  logic        flush_complete;
+  logic        report_load;
 
-  logic       scan_active;
-  logic       scan_flush;
-  logic [7:0] scan_label;         // next label to visit, 0 once all are issued
-  logic [7:0] issue_label;
-  logic       flush_pending;
-  logic       flush_draining;
-  logic [1:0] drop_flag;
+  logic        scan_active;
+  logic        scan_flush;
+  logic [7:0]  scan_label;        // next label to visit, 0 once all are issued
+  logic [7:0]  issue_label;
+  logic        flush_pending;
+  logic        flush_draining;
+  logic [1:0]  drop_flag;
 
+  // A report waits for an empty report register, not for one that empties in
+  // the same cycle, which keeps res_ready out of the sequencer.
   assign op_done = op_busy & (op_phase == PHASE_WRITE) & (~report_needed_q | ~report_valid);
   assign engine_free = ~op_busy | op_done;
 
@@ -171,7 +176,9 @@ module object_unit #(
 
   assign issue_label = scan_active ? scan_label : 8'd1;
   assign report_load = op_done & report_needed_q;
-  assign scan_complete = op_done & ~op_update & ~op_flush & (mem_address == 8'd255);
+  assign last_step_done = op_done & ~op_update & (mem_address == 8'd255);
+  assign scan_complete = last_step_done & ~op_flush;
+  assign flush_complete = last_step_done & op_flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,7 +212,7 @@ module object_unit #(
       if (start_scan) begin
         scan_active <= 1'b1;
         scan_label <= issue_label + 8'd1;
-      end else if (op_done && !op_update && mem_address == 8'd255) begin
+      end else if (last_step_done) begin
         scan_active <= 1'b0;
       end
       if (start_close) begin
@@ -220,7 +227,7 @@ module object_unit #(
         flush_pending <= 1'b1;
       end
 
-      if (op_done && op_flush && mem_address == 8'd255) begin
+      if (flush_complete) begin
         flush_draining <= 1'b1;
       end else if (!report_valid && !output_has_report) begin
         flush_draining <= 1'b0;
