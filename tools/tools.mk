@@ -1,0 +1,21 @@
+# SYNTHESIS
+# $(call synthesize,OUT_DIR,SDC,RTL_FILES)
+define synthesize
+	mkdir -p $(1)
+	THREADS=$(THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+	@if grep -E '\[SDC-[0-9]+\]' $(1)/synth.log; then echo "synthesis: a constraint was not read"; false; fi
+endef
+
+# PLACE AND ROUTE
+# $(call layout,SCRIPT,LOG)
+define layout
+	laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
+endef
+
+# EQUIVALENCE
+# $(call prove,NETLIST,OUT_DIR,STAGES,RTL_FILES)
+define prove
+	THREADS=$(THREADS) tools/eqcheck.sh $(1) $(2) $(3) $(4)
+endef
+
+export LAYOUT_SETTINGS := tools/layout_settings.tcl
