@@ -59,7 +59,7 @@
   "model": "model/horsham_sue_model.py",
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_throughput_mpix_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

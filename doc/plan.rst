@@ -447,19 +447,27 @@ The floorplan leaves room beside the lane's retire logic and the register file.
 Size
 ----
 
-=====================================================================  ==================
-part                                                                   estimate (cells)
-=====================================================================  ==================
-line buffer and registration                                           5,500
-projection                                                             5,000
-dispatcher (six entries)                                               2,500
-one solver lane                                                        12,000
-Gram fetch, object unit, output, register file, pass-through, gates    6,000
-total with ``LANES`` = 1, at synthesis                                 31,000
-SRAM input hold cells added by the flow                                about 900
-=====================================================================  ==================
+The first synthesis of the full block, at the slow corner with every register
+kept, gave 29,139 cells (6,201 registers) with ``LANES`` = 1 and 41,063 (7,302
+registers) with ``LANES`` = 2. The first is 3,900 below the planned 33,000 and
+the second 8,100 above, so the block ships with ``LANES`` = 1. The split by unit
+comes from synthesizing each unit alone, so it adds up only roughly.
 
-The first synthesis replaces these estimates.
+==============================================================  ==========  ==========
+part                                                            plan        synthesis
+==============================================================  ==========  ==========
+line buffer, registration and pixel input                       5,500       6,640
+projection                                                      5,000       5,660
+dispatcher (six entries) and Gram fetch                         2,500       3,530
+one solver lane                                                 12,000      11,030
+object unit, output, register file and port, pass-through       6,000       about 2,300
+total with ``LANES`` = 1                                        31,000      29,139
+SRAM input hold cells added by the flow                         about 900   (layout)
+==============================================================  ==========  ==========
+
+The lane came in under its estimate because the residual update is one tree a
+residual. The line buffer and registration came in over because the 3 x 2
+window of every channel is held in registers.
 
 Floorplan
 ---------

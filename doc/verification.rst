@@ -1,0 +1,80 @@
+Verification
+============
+
+The block is verified by a self-checking top-level testbench against a
+bit-exact, cycle-accurate reference model. The model in ``model/`` was written
+from the specification, and the testbench in ``tb/`` from the specification and
+the case format, each independently of the RTL.
+
+Model and cases
+---------------
+
+``model/gen_cases.py`` builds every case from fixed seeds and writes its
+stimulus (``tests/cases/NAME.stim``) and expected results (``NAME.exp``).
+``python3 model/gen_cases.py --check`` regenerates them in a scratch folder and
+fails on any difference from the committed files, and CI runs it.
+
+The model simulates, cycle by cycle, everything that decides a result or its
+order: acceptance, the 48-cycle pipeline, the queue and staging registers, the
+lanes' shared step counter with the retire and refill rules, the result and
+output registers, and the object unit's four-cycle operations and close scans.
+The arithmetic of registration, projection and the solver step is exact.
+Register accesses are modelled by their effect only, because cases change the
+configuration only while no pixel is in flight.
+
+Bench runs
+----------
+
+The testbench instantiates the block as it ships (``LANES`` = 1). A run is
+selected by ``+case=NAME``.
+
+================  ===================================================================
+case              what it exercises
+================  ===================================================================
+``workload``      1,024 pixels at one per 64 cycles with ``res_ready`` high; prints
+                  the throughput figure and gives the activity for power
+``smoke``         a short frame, every result checked
+``backpressure``  long output stalls with drops, gap and partial flags, a stall of
+                  three lines with labels reused after it
+``core_reset``    ``rst_n`` in mid-traffic with a lane held, a register access that
+                  straddles it, an access and a ``pix_sof`` right after it
+``edges``         saturating abundances, edge taps, both line offsets, extreme
+                  weights, beats too soon and past 256 in a line, CAP 0
+``objects``       frame heights 4 and 5, labels reused at the next frame and two
+                  lines later, a close burst at a frame start, a flush at the end
+``panel``         panel-set changes at frame starts with pixels in flight
+``port_resets``   ``cfg_rst_n`` and ``raw_rst_n`` in mid-traffic, accesses right after
+``registers``     register and spectra-table traffic during processing
+``scrambled``     random Gram entries of both signs with bright pixels
+``stalls``        output stalls from every queue position, stalls that end while a
+                  report waits
+================  ===================================================================
+
+Besides the expected beats, the testbench checks on its own that outputs hold
+while stalled, that no result leaves during reset, that every pixel result of
+an object precedes its report, the pass-through delay and reset, and the
+register map after its own core reset at the end of every run.
+
+``LANES`` = 2 is tested by a separate build of the same testbench with the
+parameter set (``make bench-lanes2``), on the cases ``dual_retire`` and
+``dual_reuse``.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The
+testbench catches 29 of 30 and 16 of 20. The survivors change nothing at the
+ports:
+
+* ``line_buffer``, a slot's read enable stuck at 1: the extra read only
+  rewrites that slot's capture register while it holds the current line, and
+  every later use reads it again first.
+* ``pixel_input``, a bit of the clear address inverted: the clear visits all
+  256 addresses in another order and ends in the same cycle.
+* ``gram_fetch``, the table-start guard stuck open: a table access can repeat in
+  the next cycle, which rewrites the same word or repeats the read while every
+  lane is empty.
+* ``projection``, the multiplicand load window stuck open: the extra loads
+  before phase 8 are overwritten before the first product.
+* ``solver_lane``, the stall flag without reset: it is read only while the lane
+  is busy, and the refill that sets busy also clears it.

@@ -1,0 +1,72 @@
+# PLATFORM
+set design horsham_sue
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib
+set site CoreSite
+set line_buffer_pattern {u_line_buffer\.u_slot(\d)_group(\d)\.}   ;# regular expression, slot and group
+set spectra_pattern *u_spectra.*
+set gram_pattern *u_gram_fetch.*
+set objects_pattern *u_objects.*
+set macro_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# FLOORPLAN
+set core_utilization 0.48          ;# cells with scan and macros over the core
+set max_placed_utilization 0.54    ;# after port buffers and repair
+set aspect_ratio 1.6               ;# width over height
+set core_margin 11.34              ;# three rows between core and die
+set macro_halo 8.0
+set west_strip 110.0               ;# pixel input and the vertical write bus
+set slot_channel 100.0             ;# between the facing macros of a line slot
+set slot_gap 14.0                  ;# between the back-to-back pairs
+set column_gap 12.0                ;# between the two line-buffer columns
+set east_channel 48.0              ;# between the line buffer and the spectra and Gram SRAMs
+set pass_band 70.0                 ;# Metal5 kept free of straps over the south row
+set pass_band_offset 24.0          ;# band bottom above the south macros' lower edge
+set lane_max_density 40            ;# percent, over the solver lanes above the Gram SRAM
+set lane_height 420.0
+set pin_layer_side Metal3
+set pin_layers_south {Metal2 Metal4}
+set pin_pitch_side 1.26
+set pin_pitch_south 2.88
+
+# SCAN
+set scan_map {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains {clk 8 raw_clk 1 cfg_clk 1}   ;# clock and chain count, in port order
+set scan_band 60.0                 ;# row band of the serpentine stitch order
+set solver_gate_pattern {u_register_file.*solver*gate*}
+set solver_leaf_limit 5
+
+# POWER GRID
+set rail_width 0.44
+set core_strap_width 2.2           ;# TopMetal1
+set core_strap_pitch 75.0
+set macro_strap_width 1.84         ;# Metal5
+set macro_strap_pitch 9.0
+
+# PLACEMENT
+set place_density 0.60
+set held_port_patterns {pix_* raw_in_* raw_out_*}   ;# port registers held at their pins
+set held_port_inset 36.0
+set place_seed 1
+
+# CLOCK TREE
+set cts_cluster_size 8             ;# fanout limit of the kit
+set cts_buffer_distance 100
+set cts_max_skew 0.15
+set cts_leaf_buffer sg13g2_buf_4
+set hold_margin 0.1                ;# SRAM inputs at the fast corner
+
+# ROUTING
+set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+
+# FINISH
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

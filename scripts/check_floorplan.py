@@ -1,0 +1,545 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import sys
+from collections import defaultdict
+
+SCAN_MASTERS = re.compile(r"^sg13g2_sdf")
+REPEATERS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+CLOCK_CELLS = re.compile(r"^sg13g2_(buf|inv|slgcp|lgcp)")
+EDGE_OF_PREFIX = [
+    ("pix_", "west"),
+    ("raw_in_", "west"),
+    ("res_", "east"),
+    ("raw_out_", "east"),
+    ("cfg_", "south"),
+    ("scan_", "south"),
+]
+SOUTH_PORTS = {"clk", "rst_n", "raw_clk", "raw_rst_n", "cfg_clk", "cfg_rst_n"}
+ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "E": "R270", "W": "R90", "FE": "MY90", "FW": "MX90"}
+
+
+# SETTINGS
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.*)$", line)
+        if not match:
+            continue
+        value = re.sub(r"\s*;#.*$", "", match.group(2)).strip()
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1]
+        settings[match.group(1)] = value
+    return settings
+
+
+# LEF
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "block": False, "pins": {}}
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "CLASS":
+                masters[name]["block"] = words[1] == "BLOCK"
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return masters
+
+
+# DEF
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "specialnets": [], "rows": [], "units": 1000, "die": None}
+    section = None
+    statement = ""
+    for line in open(path):
+        text = line.strip()
+        if not text:
+            continue
+        words = text.split()
+        if section is None:
+            if words[0] == "UNITS":
+                design["units"] = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(value) for value in re.findall(r"-?\d+", text)]
+                design["die"] = numbers[:4]
+            elif words[0] == "ROW":
+                design["rows"].append((int(words[3]), int(words[4]), words[5], int(words[7]), int(words[9]), int(words[11])))
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                section = words[0]
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        statement += " " + text
+        if not text.endswith(";"):
+            continue
+        parse_statement(design, section, statement.strip())
+        statement = ""
+    return design
+
+
+def parse_statement(design, section, text):
+    if not text.startswith("-"):
+        return
+    if section == "COMPONENTS":
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", text)
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        design["components"][name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) if place else 0,
+            "y": int(place.group(3)) if place else 0,
+            "orient": place.group(4) if place else "N",
+        }
+    elif section == "PINS":
+        name = text.split()[1]
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", text)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", text)
+        net = re.search(r"\+\s+NET\s+(\S+)", text)
+        use = re.search(r"\+\s+USE\s+(\S+)", text)
+        design["pins"][name] = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+            "direction": direction.group(1) if direction else None,
+            "net": net.group(1) if net else name,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+    elif section == "NETS":
+        name = text.split()[1]
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0])
+        layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", text))
+        design["nets"][name] = {"connections": connections, "layers": layers}
+    elif section == "SPECIALNETS":
+        name = text.split()[1]
+        for match in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)\s+(\d+)(?:\s+\+\s+\w+\s+\w+)*((?:\s+\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\))+)", text):
+            layer, width, points = match.group(1), int(match.group(2)), match.group(3)
+            coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+            resolved = []
+            for x, y in coordinates:
+                x = resolved[-1][0] if x == "*" else int(x)
+                y = resolved[-1][1] if y == "*" else int(y)
+                resolved.append((x, y))
+            design["specialnets"].append((name, layer, width, resolved))
+
+
+# REPORT
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def item(self, ok, name, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+    def note(self, name, detail):
+        print(f"NOTE  {name}: {detail}")
+
+
+def box_of(component, masters, units):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x = component["x"] / units
+    y = component["y"] / units
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef"))
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    macro_masters = settings["macro_masters"].split()
+    lef_files = [os.path.join(args.lef_dir, name + ".lef") for name in ["sg13g2_stdcell"] + macro_masters]
+    masters = read_lef(lef_files)
+    design = read_def(args.def_file)
+    units = design["units"]
+    report = Report()
+
+    die = [value / units for value in design["die"]]
+    components = design["components"]
+    unknown = sorted({component["master"] for component in components.values() if component["master"] not in masters})
+    if unknown:
+        report.item(False, "masters", f"no view of {', '.join(unknown[:5])}")
+        components = {name: component for name, component in components.items() if component["master"] in masters}
+    macros = {name: component for name, component in components.items() if masters[component["master"]]["block"]}
+    cells = {name: component for name, component in components.items() if not masters[component["master"]]["block"]}
+
+    # UTILIZATION
+    if design["rows"]:
+        row_height = masters["sg13g2_inv_1"]["size"][1]
+        core = [
+            min(row[0] for row in design["rows"]) / units,
+            min(row[1] for row in design["rows"]) / units,
+            max(row[0] + row[3] * row[5] for row in design["rows"]) / units,
+            max(row[1] for row in design["rows"]) / units + row_height,
+        ]
+    else:
+        core = die
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in macros.values())
+    cell_area = sum(
+        masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+        for c in cells.values()
+        if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap"))
+    )
+    utilization = (macro_area + cell_area) / core_area if core_area else 1.0
+    start = float(settings["core_utilization"])
+    ceiling = float(settings["max_placed_utilization"])
+    report.item(
+        start - 0.05 <= utilization <= ceiling,
+        "utilization",
+        f"{utilization:.1%} of a {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um core, "
+        f"started at {start:.0%}, at most {ceiling:.0%} after repair",
+    )
+
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    aspect = float(settings["aspect_ratio"])
+    report.item(abs(width / height - aspect) <= 0.15 * aspect, "outline", f"{width / height:.2f}:1 against {aspect}:1")
+
+    # MACROS
+    boxes = {name: box_of(component, masters, units) for name, component in macros.items()}
+    bad = []
+    for name, component in macros.items():
+        orient = ORIENT_NAMES.get(component["orient"], component["orient"])
+        box = boxes[name]
+        if orient not in ("R0", "MX"):
+            bad.append(f"{name} is {orient}")
+        if component["x"] % 5 or component["y"] % 5:
+            bad.append(f"{name} is off the 5 nm grid")
+        if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
+            bad.append(f"{name} leaves the core")
+        if component["status"] not in ("FIXED", "FIRM"):
+            bad.append(f"{name} is {component['status']}")
+    names = sorted(macros)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlaps(boxes[first], boxes[second]):
+                bad.append(f"{first} overlaps {second}")
+    report.item(not bad and len(macros) > 0, "macros", "; ".join(bad[:6]) or f"{len(macros)} macros in R0 or MX, on the grid, inside the core, apart")
+
+    # LINE-BUFFER PAIRS
+    pattern = re.compile(settings["line_buffer_pattern"])
+    slots = defaultdict(dict)
+    for name in macros:
+        match = pattern.search(name.replace("\\", ""))
+        if match:
+            slots[int(match.group(1))][int(match.group(2))] = name
+    channel = float(settings["slot_channel"])
+    bad = []
+    for slot, groups in sorted(slots.items()):
+        for upper, lower in ((0, 2), (1, 3)):
+            if upper not in groups or lower not in groups:
+                bad.append(f"slot {slot} lacks group {upper if upper not in groups else lower}")
+                continue
+            top, bottom = groups[upper], groups[lower]
+            top_orient = ORIENT_NAMES.get(macros[top]["orient"])
+            bottom_orient = ORIENT_NAMES.get(macros[bottom]["orient"])
+            gap = boxes[top][1] - boxes[bottom][3]
+            if top_orient != "R0" or bottom_orient != "MX":
+                bad.append(f"slot {slot}: {top} is {top_orient} and {bottom} {bottom_orient}")
+            elif abs(gap - channel) > 5.0 or abs(boxes[top][0] - boxes[bottom][0]) > 1.0:
+                bad.append(f"slot {slot}: groups {upper} and {lower} face across {gap:.1f} um")
+    report.item(
+        not bad and len(slots) == 3,
+        "line-buffer pairs",
+        "; ".join(bad[:6]) or f"{len(slots)} slots, each pair faces across a {channel:.0f} um channel",
+    )
+
+    bad = []
+    for key, edge, orient in (("spectra_pattern", "north", "R0"), ("gram_pattern", "south", "MX"), ("objects_pattern", "south", "MX")):
+        found = [name for name in macros if fnmatch.fnmatchcase(name.replace("\\", ""), settings[key])]
+        if len(found) != 1:
+            bad.append(f"{settings[key]} matches {len(found)} macros")
+            continue
+        box = boxes[found[0]]
+        at_edge = abs(box[3] - core[3]) < 5.0 if edge == "north" else abs(box[1] - core[1]) < 5.0
+        if ORIENT_NAMES.get(macros[found[0]]["orient"]) != orient or not at_edge:
+            bad.append(f"{found[0]} is not at the {edge} edge in {orient}")
+    report.item(not bad, "table and object SRAMs", "; ".join(bad) or "spectra north with pins down, Gram and objects south with pins up")
+
+    # KEEP-OUTS
+    halo = float(settings["macro_halo"])
+    bad = []
+    for name, component in cells.items():
+        if component["status"] == "UNPLACED":
+            bad.append(f"{name} is not placed")
+            continue
+        box = box_of(component, masters, units)
+        for macro, macro_box in boxes.items():
+            keep_out = (macro_box[0] - halo + 1e-3, macro_box[1] - halo + 1e-3, macro_box[2] + halo - 1e-3, macro_box[3] + halo - 1e-3)
+            if overlaps(box, keep_out):
+                bad.append(f"{name} lies within {halo} um of {macro}")
+                break
+    report.item(not bad, "halos", "; ".join(bad[:5]) or f"no cell within {halo} um of a macro")
+
+    band = float(settings["pass_band"])
+    offset = float(settings["pass_band_offset"])
+    south_row = [name for name, box in boxes.items() if abs(box[1] - core[1]) < 1.0]
+    bad = []
+    for name in south_row:
+        box = boxes[name]
+        band_box = (box[0], box[1] + offset, box[2], box[1] + offset + band)
+        for net, layer, wire_width, points in design["specialnets"]:
+            if layer != "Metal5" or len(points) < 2:
+                continue
+            half = wire_width / units / 2
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                shape = (min(x1, x2) / units - half, min(y1, y2) / units - half, max(x1, x2) / units + half, max(y1, y2) / units + half)
+                if overlaps(shape, band_box):
+                    bad.append(f"{net} Metal5 at y {shape[1]:.1f} over {name}")
+    report.item(
+        not bad and len(south_row) > 0,
+        "pass-through band",
+        "; ".join(bad[:4]) or f"{band:.0f} um of Metal5 free of straps over {len(south_row)} south macros",
+    )
+
+    # PINS
+    tolerance = 1.0
+    bad = []
+    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in signal_pins.items():
+        if pin["x"] is None:
+            bad.append(f"{name} is not placed")
+            continue
+        x, y = pin["x"] / units, pin["y"] / units
+        if x <= die[0] + tolerance:
+            edge = "west"
+        elif x >= die[2] - tolerance:
+            edge = "east"
+        elif y <= die[1] + tolerance:
+            edge = "south"
+        elif y >= die[3] - tolerance:
+            edge = "north"
+        else:
+            edge = "inside"
+        expected = "south" if name in SOUTH_PORTS else next((side for prefix, side in EDGE_OF_PREFIX if name.startswith(prefix)), None)
+        layers = settings["pin_layers_south"].split() if expected == "south" else [settings["pin_layer_side"]]
+        if expected is None:
+            bad.append(f"{name} has no side")
+        elif edge != expected:
+            bad.append(f"{name} on the {edge} edge, not {expected}")
+        elif pin["layer"] not in layers:
+            bad.append(f"{name} on {pin['layer']}")
+    report.item(not bad, "pin sides", "; ".join(bad[:6]) or f"{len(signal_pins)} pins by prefix on their edges and layers")
+
+    bad = []
+    buses = defaultdict(list)
+    for name, pin in design["pins"].items():
+        match = re.match(r"(\w+)\[(\d+)\]$", name)
+        if match and pin["x"] is not None:
+            buses[match.group(1)].append((int(match.group(2)), pin["x"], pin["y"]))
+    for bus, bits in buses.items():
+        bits.sort()
+        steps = [(b[1] - a[1], b[2] - a[2]) for a, b in zip(bits, bits[1:])]
+        if not (all(dx >= 0 and dy >= 0 for dx, dy in steps) or all(dx <= 0 and dy <= 0 for dx, dy in steps)):
+            bad.append(bus)
+    report.item(not bad, "pin order", "buses out of bit order: " + ", ".join(bad[:6]) if bad else f"{len(buses)} buses in bit order")
+
+    # ROUTING LAYERS
+    low, high = settings["signal_layers"].split("-")
+    allowed = {f"Metal{level}" for level in range(1, 6)}
+    bad = sorted({layer for net in design["nets"].values() for layer in net["layers"] if layer not in allowed and layer.startswith(("Metal", "Top"))})
+    bad += sorted({f"pin {name} on {pin['layer']}" for name, pin in design["pins"].items() if pin["use"] == "SIGNAL" and pin["layer"] not in allowed})
+    supply_top = sorted({layer for _, layer, _, _ in design["specialnets"] if layer == "TopMetal2"})
+    report.item(
+        not bad and not supply_top and low in allowed and high in allowed,
+        "routing layers",
+        "; ".join(bad[:5] + [f"supply on {layer}" for layer in supply_top]) or f"signals on {low} to {high}, nothing on TopMetal2",
+    )
+
+    # SCAN CHAINS
+    drivers = {}
+    loads = defaultdict(list)
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            if instance == "PIN":
+                direction = design["pins"].get(pin, {}).get("direction")
+                if direction == "INPUT":
+                    drivers[net_name] = ("PIN", pin)
+                else:
+                    loads[net_name].append(("PIN", pin))
+                continue
+            component = components.get(instance)
+            if component is None:
+                continue
+            direction = masters[component["master"]]["pins"].get(pin)
+            if direction == "OUTPUT":
+                drivers[net_name] = (instance, pin)
+            elif direction == "INPUT":
+                loads[net_name].append((instance, pin))
+    net_of = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            net_of[(instance, pin)] = net_name
+
+    def input_of(instance):
+        for pin in ("A", "CLK"):
+            if (instance, pin) in net_of:
+                return net_of[(instance, pin)]
+        return None
+
+    def output_of(instance):
+        for pin in ("X", "Y", "GCLK"):
+            if (instance, pin) in net_of:
+                return net_of[(instance, pin)]
+        return None
+
+    def clock_of(instance):
+        net = net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None or net not in drivers:
+                return None
+            source, pin = drivers[net]
+            if source == "PIN":
+                return pin
+            if not CLOCK_CELLS.match(components[source]["master"]):
+                return None
+            net = input_of(source)
+        return None
+
+    def scan_loads(net):
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN":
+                    found.append(("PIN", pin))
+                elif pin == "SCD" and SCAN_MASTERS.match(components[instance]["master"]):
+                    found.append((instance, pin))
+                elif REPEATERS.match(components[instance]["master"]) and output_of(instance):
+                    pending.append(output_of(instance))
+        return found
+
+    flops = {name for name, component in cells.items() if SCAN_MASTERS.match(component["master"])}
+    plain = [name for name, component in cells.items() if re.match(r"^sg13g2_dfrbp", component["master"])]
+    chains = {}
+    problems = []
+    for pin in sorted(design["pins"], key=lambda text: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]):
+        match = re.match(r"scan_in\[(\d+)\]$", pin)
+        if not match:
+            continue
+        index = int(match.group(1))
+        chain = []
+        net = design["pins"][pin]["net"]
+        while True:
+            following = [entry for entry in scan_loads(net) if entry[0] != "PIN"]
+            if len(following) != 1:
+                if not any(entry == ("PIN", f"scan_out[{index}]") for entry in scan_loads(net)):
+                    problems.append(f"chain {index} branches or stops after {len(chain)} flops")
+                break
+            flop = following[0][0]
+            if flop in chain:
+                problems.append(f"chain {index} loops at {flop}")
+                break
+            chain.append(flop)
+            net = net_of.get((flop, "Q"))
+            if net is None:
+                problems.append(f"chain {index} stops at {flop}")
+                break
+            if ("PIN", f"scan_out[{index}]") in scan_loads(net):
+                break
+        if chain:
+            chains[index] = chain
+
+    expected_count = sum(int(count) for count in settings["scan_chains"].split()[1::2])
+    stitched = set().union(*chains.values()) if chains else set()
+    report.item(
+        len(chains) == expected_count and not problems and stitched == flops and not plain,
+        "scan chains",
+        "; ".join(problems[:4])
+        or (f"{len(plain)} flops without scan; " if plain else "")
+        + f"{len(chains)} chains of {expected_count}, {len(stitched)} of {len(flops)} scan flops stitched",
+    )
+
+    mixed = []
+    for index, chain in sorted(chains.items()):
+        clocks = {clock_of(flop) for flop in chain}
+        if len(clocks) != 1 or None in clocks:
+            mixed.append(f"chain {index} on {', '.join(sorted(str(clock) for clock in clocks))}")
+    order = settings["scan_chains"].split()
+    expected_clocks = [clock for clock, count in zip(order[0::2], order[1::2]) for _ in range(int(count))]
+    for index, chain in sorted(chains.items()):
+        if index < len(expected_clocks) and clock_of(chain[0]) != expected_clocks[index]:
+            mixed.append(f"chain {index} shifts on {clock_of(chain[0])}, not {expected_clocks[index]}")
+    report.item(chains and not mixed, "chain clocks", "; ".join(mixed[:4]) or "each chain on one clock, in port order")
+
+    bad = []
+    for index, chain in sorted(chains.items()):
+        last = chain[-1]
+        data = net_of.get((last, "D"))
+        source = drivers.get(data)
+        if source and source[0] != "PIN" and source[0] in components:
+            master = components[source[0]]["master"]
+            if master.startswith("sg13g2_tie") or (source[0] in flops and clock_of(source[0]) != clock_of(last)):
+                bad.append(f"chain {index} ends on first stage {last}")
+    report.item(chains and not bad, "chain ends", "; ".join(bad) or "no chain ends on a first synchronizer stage")
+
+    # SOLVER CONTROL LEAF
+    gate_pattern = settings["solver_gate_pattern"]
+    limit = int(settings["solver_leaf_limit"])
+    gates = [name for name in cells if fnmatch.fnmatchcase(name.replace("\\", ""), gate_pattern)]
+    if len(gates) != 1:
+        report.item(False, "solver leaf", f"{gate_pattern} matches {len(gates)} cells")
+    else:
+        leaves = []
+        pending = [output_of(gates[0])]
+        while pending:
+            net = pending.pop()
+            sinks = 0
+            for instance, pin in loads.get(net, []):
+                if instance != "PIN" and CLOCK_CELLS.match(components[instance]["master"]) and pin in ("A", "CLK"):
+                    pending.append(output_of(instance))
+                else:
+                    sinks += 1
+            if sinks:
+                leaves.append(sinks)
+        built = len(leaves) > 1 or any(
+            CLOCK_CELLS.match(components[instance]["master"]) for instance, _ in loads.get(output_of(gates[0]), []) if instance != "PIN"
+        )
+        if built:
+            report.item(max(leaves) <= limit, "solver leaf", f"leaves of {sorted(leaves)} sinks under {gates[0]}, at most {limit}")
+        else:
+            report.note("solver leaf", f"{gates[0]} drives {sum(leaves)} sinks before the clock tree; each leaf must keep {limit} or fewer")
+
+    print(f"Floorplan check: {report.passed} items pass, {report.failed} fail")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
