@@ -4,4 +4,4 @@ read_lef $lef_dir/sg13g2_stdcell.lef
 read_lef $lef_dir/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 read_lef $lef_dir/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_def $::env(DEF)
-save_image -resolution 2.0 $::env(PNG)
+save_image -resolution 3.2 $::env(PNG)
