@@ -110,28 +110,34 @@ cases:
 # LANES = 2 is built from a copy of the testbench with the parameter set,
 # because the sign-off bench instantiates the block as it ships.
 LANES2_CASES := dual_retire dual_reuse
-KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,\
-	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-	sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v)
-
 bench-lanes2:
 	@mkdir -p $(BUILD)/bench_lanes2
 	sed -e 's/^  horsham_sue dut (/  horsham_sue #(.LANES(2)) dut (/' \
 		-e 's/^  int    bench_lanes    = 1;/  int    bench_lanes    = 2;/' tb/horsham_sue_tb.sv > $(BUILD)/bench_lanes2/horsham_sue_tb.sv
 	grep -q 'LANES(2)' $(BUILD)/bench_lanes2/horsham_sue_tb.sv
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-		--top-module horsham_sue_tb --Mdir $(BUILD)/bench_lanes2/obj -o bench -j $(THREADS) \
-		$(KIT_MODELS) $(RTL) $(BUILD)/bench_lanes2/horsham_sue_tb.sv > $(BUILD)/bench_lanes2/build.log 2>&1 \
-		|| (tail -20 $(BUILD)/bench_lanes2/build.log; false)
+	scripts/build_bench.sh $(BUILD)/bench_lanes2 $(THREADS) $(RTL) $(BUILD)/bench_lanes2/horsham_sue_tb.sv
 	for name in $(LANES2_CASES); do \
 		$(BUILD)/bench_lanes2/obj/bench +case=$$name +period_ns=7.512 > $(BUILD)/bench_lanes2/$$name.log 2>&1; \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(BUILD)/bench_lanes2/$$name.log | tail -1); \
 		echo "$$name: $${verdict:-no verdict}"; \
 		[ "$$verdict" = "BENCH PASS" ] || exit 1; \
 	done
+
+# LOCKSTEP
+# The first frozen candidate. Every later RTL must deliver the workload's
+# beats in exactly the same cycles.
+FROZEN_COMMIT ?=
+
+lockstep:
+	@test -n "$(FROZEN_COMMIT)" || (echo "lockstep: no frozen commit is named"; false)
+	scripts/lockstep.sh $(FROZEN_COMMIT) $(BUILD)/lockstep $(THREADS) rtl workload
+
+# The comparison must fail when one beat of the trace leaves a cycle late.
+lockstep-bad: lockstep
+	awk 'NR == 100 { $$2 = $$2 + 1 } { print }' $(BUILD)/lockstep/current.trace > $(BUILD)/lockstep/late.trace
+	if scripts/compare_traces.sh $(BUILD)/lockstep/frozen.trace $(BUILD)/lockstep/late.trace; then \
+		echo "lockstep-bad: the late beat was not found"; false; \
+	else echo "lockstep-bad: the late beat fails, as it must"; fi
 
 CI_STEPS := cases bench bench-lanes2 place check-floorplan check-floorplan-bad early eqcheck
 

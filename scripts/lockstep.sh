@@ -1,0 +1,31 @@
+#!/bin/bash
+# usage: lockstep.sh FROZEN_COMMIT OUT_DIR THREADS RTL_DIR [CASE]
+# Runs the testbench on the frozen RTL and on the current RTL and requires
+# the two to deliver the same beats in the same cycles.
+set -euo pipefail
+frozen=$1
+out=$2
+threads=$3
+rtl_dir=$4
+case_name=${5:-workload}
+
+mkdir -p "$out"
+rm -rf "$out/frozen" "$out"/*.trace "$out"/*.log
+mkdir -p "$out/frozen"
+git archive "$frozen" rtl | tar -x -C "$out/frozen"
+
+scripts/build_bench.sh "$out/frozen_bench" "$threads" "$out"/frozen/rtl/*.sv tb/horsham_sue_tb.sv
+scripts/build_bench.sh "$out/current_bench" "$threads" "$rtl_dir"/*.sv tb/horsham_sue_tb.sv
+
+for side in frozen current; do
+    "$out/${side}_bench/obj/bench" +case="$case_name" +trace +period_ns=7.512 > "$out/$side.log" 2>&1 || true
+    verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$out/$side.log" | tail -1)
+    if [ "$verdict" != "BENCH PASS" ]; then
+        echo "lockstep: the $side RTL fails the bench on $case_name"
+        exit 1
+    fi
+    grep '^TRACE ' "$out/$side.log" > "$out/$side.trace"
+done
+
+scripts/compare_traces.sh "$out/frozen.trace" "$out/current.trace"
+echo "lockstep: $case_name on the current RTL equals the frozen RTL's ($frozen)"
