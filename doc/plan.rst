@@ -473,13 +473,22 @@ Floorplan
 ---------
 
 The outline is about 1.6:1, long west to east, between neighbours on the north
-and south edges. At 48% utilization, with 1.11 mm2 of macros and about 0.6 mm2
-of cells with scan, the core is about 3.5 mm2, or 2.37 x 1.48 mm.
+and south edges. Utilization counts cells and macros over the core, as the
+placer and sign-off count it. The floorplan script derives the core from the
+synthesized netlist: 1.107 mm2 of macros and 0.618 mm2 of cells counted as
+their scan twins, at 48%, give 3.60 mm2. At 1.6:1 that is a core of
+2399.0 x 1500.7 um and a die of 2421.7 x 1523.3 um, with three rows between
+core and die. The stack of line-buffer slots needs 1,013 um of the height and
+the south macro row another 119 um, which leaves the 70 um Metal5 band and
+the register file room above the south row.
 
 * The line buffer takes the west: two columns by six rows of 256x48 macros
-  (596.48 x 118.78 um each), behind an 80 um strip along the west edge. The strip
+  (596.48 x 118.78 um each), behind a 110 um strip along the west edge. The strip
   holds ``pixel_input`` and the 192-bit vertical write bus on Metal2 and Metal4,
-  with the ``pix_*`` pins spread along it.
+  with the ``pix_*`` pins spread along it. The plan's 80 um left the router's
+  estimate about 6,900 tracks over capacity at the strip's south end, and
+  110 um with the capture registers held at their SRAM pins brought it to
+  2,600 (see the run records).
 * Each line slot is a facing pair: groups 0 and 1 above in R0 with pins down,
   groups 2 and 3 below in MX with pins up, around a channel of about 100 um that
   holds the slot's capture registers, write registers and hold cells. A 55 um
