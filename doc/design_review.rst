@@ -13,13 +13,13 @@ First review
 =====  ========  ==================================================  =====================================================  ==========================================
 id     severity  failing case                                        fix                                                    test or run
 =====  ========  ==================================================  =====================================================  ==========================================
-O1     serious   Two lanes retire at one boundary: one staging       A staging register per lane, fixed-priority merge,     ``lanes2_retire`` (``LANES`` = 2 build)
+O1     serious   Two lanes retire at one boundary: one staging       A staging register per lane, fixed-priority merge,     ``dual_retire`` (``LANES`` = 2 build)
                  register idles a lane, and two results and two      two-entry object FIFO and a retire condition that
                  object updates arrive in one cycle.                 needs room for both.
 B1     serious   Back-to-back line-buffer pairs block all vertical   80 um west strip for the write bus and pins, about     first placement and global route,
                  paths; a 55 um channel needs 117% of its Metal3     100 um channels between facing pairs.                  congestion map in ``runs/``
                  and Metal5 tracks.
-L1     serious   The close scan races later retirements, so a        Line-record tag and frame parity in every entry; an    ``objects``, ``lanes2_frames``
+L1     serious   The close scan races later retirements, so a        Line-record tag and frame parity in every entry; an    ``objects``, ``dual_reuse``
                  reused label merges into the old object.            update that finds a stale tag reports first; scans
                                                                      close only stale entries.
 L2     serious   Edge taps read unwritten SRAM words (X in           Edge taps chosen from x and y; all line buffers and    ``edges``; four-state reset simulation
@@ -78,7 +78,7 @@ S3     serious   After a core reset in mid-frame, results carry      After a res
 S4     serious   After a register-port reset, a new access takes     The core exports a busy level, synchronized with a     ``cfg_reset``
                  the old access's acknowledge.                       reset value of busy; the port forwards nothing until
                                                                      it is low.
-S5     serious   With two lanes, pixels of consecutive frames        With ``LANES`` = 2, a pixel is released only when no   ``lanes2_frames``
+S5     serious   With two lanes, pixels of consecutive frames        With ``LANES`` = 2, a pixel is released only when no   ``dual_reuse``
                  retire out of order and split objects.              lane holds a pixel of an earlier line.
 S6     serious   Reset assertion races a table write, and the        The core reset is synchronized for assertion too;      ``core_reset``; review of the reset
                  address changes while the write enable is still     SRAM enables clear one edge before the core's          synchronizer RTL

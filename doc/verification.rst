@@ -19,8 +19,10 @@ order: acceptance, the 48-cycle pipeline, the queue and staging registers, the
 lanes' shared step counter with the retire and refill rules, the result and
 output registers, and the object unit's four-cycle operations and close scans.
 The arithmetic of registration, projection and the solver step is exact.
-Register accesses are modelled by their effect only, because cases change the
-configuration only while no pixel is in flight.
+Register accesses are modelled by their effect on the core. The crossing puts
+that effect 9 to 11 clock edges after the access starts, so the model applies
+every access both 8 and 20 edges after it and requires the two results to be
+equal. A read whose value differs between the two is not checked.
 
 Bench runs
 ----------
@@ -34,16 +36,20 @@ case              what it exercises
 ``workload``      1,024 pixels at one per 64 cycles with ``res_ready`` high; prints
                   the throughput figure and gives the activity for power
 ``smoke``         a short frame, every result checked
-``backpressure``  long output stalls with drops, gap and partial flags, a stall of
-                  three lines with labels reused after it
+``backpressure``  long output stalls with drops, gap and partial flags; a stall of
+                  three lines after which a new object takes the label of one
+                  whose close scan the stall held
 ``core_reset``    ``rst_n`` in mid-traffic with a lane held, a register access that
                   straddles it, an access and a ``pix_sof`` right after it
 ``edges``         saturating abundances, edge taps, both line offsets, extreme
                   weights, beats too soon and past 256 in a line, CAP 0
 ``objects``       frame heights 4 and 5, labels reused at the next frame and two
-                  lines later, a close burst at a frame start, a flush at the end
+                  lines later, a close burst at a frame start, and a flush written
+                  while an object's last three pixels are still in flight
 ``panel``         panel-set changes at frame starts with pixels in flight
-``port_resets``   ``cfg_rst_n`` and ``raw_rst_n`` in mid-traffic, accesses right after
+``port_resets``   ``cfg_rst_n`` and ``raw_rst_n`` in mid-traffic, accesses right after;
+                  a port reset while a Gram read waits in the core, then a write
+                  in the first cycle after it
 ``registers``     register and spectra-table traffic during processing
 ``scrambled``     random Gram entries of both signs with bright pixels
 ``stalls``        output stalls from every queue position, stalls that end while a

@@ -17,6 +17,7 @@ ACCESS_BUSY = 160          # the same during traffic, which adds the wait for a 
 FIRST_ACCESS = 16
 SETTLE = 400               # idle cycles left between the last pixel work and a checked read
 DRAIN = 3000               # cycles from the last beat until every result and report has left
+MICROSECOND = 133          # clk cycles
 
 
 # SPECTRA
@@ -187,25 +188,25 @@ class Case:
         self.pixel_cycle = 0
         self.pixels = 0
         self.notes = []
+        self.checks = []
 
     def add(self, cycle, *event):
         self.events.append((cycle, len(self.events)) + event)
 
     # REGISTER PORT
-    def access(self, kind, address, data=None, at=None, spacing=ACCESS_IDLE):
+    # A cut access is one that the case ends with a port reset. The bench drops it instead of
+    # starting it again, so its read data is never checked.
+    def access(self, kind, address, data=None, at=None, spacing=ACCESS_IDLE, cut=False):
         cycle = max(self.access_cycle, at or 0)
-        if kind == "WR":
-            self.add(cycle, "WR", address, data)
-        else:
-            self.add(cycle, "RD", address, None)
+        self.add(cycle, kind, address, data if kind == "WR" else None, cut)
         self.access_cycle = cycle + spacing
         return cycle
 
     def write(self, address, data, at=None, spacing=ACCESS_IDLE):
         return self.access("WR", address, data, at, spacing)
 
-    def read(self, address, at=None, spacing=ACCESS_IDLE):
-        return self.access("RD", address, None, at, spacing)
+    def read(self, address, at=None, spacing=ACCESS_IDLE, cut=False):
+        return self.access("RD", address, None, at, spacing, cut)
 
     def load_panel(self, panel, number, at=None):
         for address, data in panel.table_writes(number):
@@ -265,6 +266,8 @@ class Case:
 
     def run(self):
         self.result = model.simulate(self.lanes, self.model_events())
+        for check in self.checks:
+            check(self.result)
         return self.result
 
     def stim_text(self):
@@ -274,12 +277,12 @@ class Case:
         for event in self.model_events():
             cycle, kind = event[0], event[1]
             if kind == "WR":
-                lines.append("WR %d %03x %08x" % (cycle, event[2], event[3]))
+                lines.append("WR %d %03x %08x%s" % (cycle, event[2], event[3], " cut" if event[4] else ""))
             elif kind == "RD":
                 read_cycle, address, value = next(reads)
                 assert (read_cycle, address) == (cycle, event[2])
-                data = "X" if value is None else "%08x" % value
-                lines.append("RD %d %03x %s" % (cycle, address, data))
+                data = "X" if value is None or event[4] else "%08x" % value
+                lines.append("RD %d %03x %s%s" % (cycle, address, data, " cut" if event[4] else ""))
             elif kind == "PIX":
                 value = 0
                 for c, sample in enumerate(event[5]):
@@ -387,7 +390,19 @@ def case_backpressure():
 
     blobs = random_blobs(case.rng, width, 4, range(40, 48))
     case.frame(panel, width, 4, blobs)
+
+    # Label 200 ends on line 1 and returns on line 5, right after a stall of lines 2 to 4 that
+    # holds the scan which closes it. Both objects must be reported whole, and apart.
+    def reuse(x, y):
+        if y in (1, 5) and x < 6:
+            return 200, "five"
+        return 0, None
+    start = case.idle_after_pixels()
+    pattern_frame(case, panel, width, 7, reuse)
+    case.ready(start + 2 * line, 0)
+    case.ready(start + 5 * line, 1)
     case.notes.append("res_ready stalled for lines 4 to 6 of the first frame; labels 40 and 41 return after it")
+    case.notes.append("res_ready stalled for lines 2 to 4 of the third frame; label 200 returns right after it")
     case.finish()
     return case
 
@@ -523,6 +538,26 @@ def case_port_resets():
     case.add(raw_reset, "RAWRST", 3)
     case.read(model.ADDR_OFFSETS, at=raw_reset + int(math.ceil(4 * 6.024 / 7.512)) + 1, spacing=ACCESS_BUSY)
     case.read(model.ADDR_ID, spacing=ACCESS_BUSY)
+
+    # A Gram read waits in the core behind busy lanes when the port is reset for one cycle. The
+    # write started right after the reset must land, and not take the read's acknowledge. A
+    # threshold of 0 keeps every pixel in the lane for three sweeps or more.
+    case.idle_after_pixels()
+    case.write(model.ADDR_SOLVER, 8 << 16)
+    start = max(case.access_cycle, case.pixel_cycle)
+    blobs = random_blobs(case.rng, width, 4, range(20, 30))
+    case.frame(panel, width, 4, blobs, start=start)
+    gram_read = case.read(model.ADDR_GRAM + 9, at=start + line, cut=True)
+    port_reset = gram_read + 120
+    case.add(port_reset, "CFGRST", 1)
+    case.write(model.ADDR_CONTROL, 5, at=port_reset)
+    case.read(model.ADDR_CONTROL)
+
+    def read_waits(result):
+        assert any(first <= gram_read and port_reset + 200 <= last
+                   for first, last in result.statistics["lanes_occupied"]), "the Gram read does not wait"
+    case.checks.append(read_waits)
+    case.notes.append("port reset at %d under a Gram read that waits for the lanes" % port_reset)
     case.finish()
     return case
 
@@ -554,11 +589,27 @@ def case_objects():
              Blob(120, 10.0, 3.5, 4.0, 1.0, random_composition(rng))]
     case.frame(panel, width, 5, blobs)
 
-    # frame of 4 lines left open for the flush
-    blobs = random_blobs(rng, width, 4, range(100, 112))
-    blobs.append(Blob(250, 30.0, 3.0, 2.0, 0.6, COMPOSITIONS["three"]))
-    case.frame(panel, width, 4, blobs)
-    case.finish()
+    # Frame of 4 lines left open, ending inside label 250. A threshold of 0 and a cap of 32 keep its
+    # last three pixels in the lane and the queue for about 1,500 cycles, and the flush is written
+    # 1 us after the last beat, so it has to wait for them.
+    case.idle_after_pixels()
+    case.write(model.ADDR_SOLVER, 32 << 16)
+    blobs = [Blob(250, 30.5, 3.0, 1.6, 0.5, COMPOSITIONS["three"])]
+    blobs += random_blobs(rng, width, 4, range(100, 112))
+    last_beat = case.frame(panel, width, 4, blobs) - model.BEAT_SPACING
+    case.write(model.ADDR_CONTROL, 0x100, at=last_beat + MICROSECOND, spacing=ACCESS_BUSY)
+    waiting_read = case.read(model.ADDR_STATUS)
+
+    def flush_waits(result):
+        status = {cycle: value for cycle, address, value in result.reads if address == model.ADDR_STATUS}
+        assert status[waiting_read] is not None and status[waiting_read] & 2, "FLUSH_BUSY low while waiting"
+        assert status[max(status)] & 2 == 0, "FLUSH_BUSY high after the flush"
+        last = [i for i, beat in enumerate(result.beats) if beat[0] == "PIX" and beat[3] == 250][-1]
+        reports = [beat for beat in result.beats[last:] if beat[0] == "OBJ" and beat[1] == 250]
+        assert len(reports) == 1 and reports[0][3] == 3 and reports[0][4] == 4, "label 250 not closed once by the flush"
+    case.checks.append(flush_waits)
+    case.notes.append("flush written at %d with three pixels in flight" % (last_beat + MICROSECOND))
+    case.finish(flush=False)
     return case
 
 
@@ -710,13 +761,15 @@ def case_dual_retire():
 def case_dual_reuse():
     case = Case("dual_reuse", lanes=2, seed=111)
     panel = standard_panel()
-    setup(case, [(panel, PANEL_STANDARD)], cap=12, offsets=0, weights=sharp_weights())
+    setup(case, [(panel, PANEL_STANDARD)], cap=8, offsets=0, weights=sharp_weights())
     width = 24
 
-    # the last line of each frame holds label 33 with a slow pixel ahead of fast ones
+    # The last line of the first frame holds label 33 with slow pixels ahead of fast ones and as
+    # its last beat. The next frame starts with fast pixels of label 33, which the free lane must
+    # not retire before the slow one.
     def first(x, y):
-        if y == 3 and 10 <= x < 16:
-            return 33, ("slow" if x == 11 else "fast")
+        if y == 3 and (10 <= x < 16 or x == 23):
+            return 33, ("slow" if x in (11, 23) else "fast")
         if y == 3 and 18 <= x < 23:
             return 34, ("seven" if x == 19 else ("slow" if x == 22 else "three"))
         if y < 3 and 4 <= x < 10:

@@ -13,6 +13,8 @@ BEAT_SPACING = 64
 PIPE_LATENCY = 48
 RESET_LATENCY = 3          # first cycle out of reset after rst_n is sampled high
 RESET_CUT = 2              # last edge that still updates the core after rst_n is sampled low
+ACCESS_EARLIEST = 8        # clk edges from a WR or RD cycle to the core acting on it
+ACCESS_LATEST = 20
 CLEAR_CYCLES = 256
 OPERATION_CYCLES = 4
 LABELS = 256
@@ -206,7 +208,8 @@ class Core:
                            "frozen_edges": 0, "double_retire": 0, "double_retire_same_label": 0,
                            "reports": 0, "framing_errors": 0, "reused": 0,
                            "out_of_order": 0, "last_retired": -1, "held_panel": 0, "held_record": 0,
-                           "held_line": 0, "panel_switches": 0}
+                           "held_line": 0, "panel_switches": 0, "lanes_occupied": []}
+        self.occupied_from = None
         self.reset_state(active_from=RESET_LATENCY)
 
     def reset_state(self, active_from):
@@ -257,6 +260,7 @@ class Core:
         self.scan = None
         self.flush = None
         self.flush_pending = False
+        self.flush_draining = False
 
     def step_count(self, n):
         return (n - self.active_from) % 16
@@ -272,6 +276,11 @@ class Core:
                 and not self.fifo and self.operation is None and self.report is None
                 and self.scan is None and self.flush is None and not self.flush_pending
                 and not self.pending)
+
+    def flush_busy(self):
+        report_out = self.output is not None and self.output[0] == "OBJ"
+        return (self.flush_pending or self.flush is not None
+                or (self.flush_draining and (self.report is not None or report_out)))
 
     # REGISTER ACCESS
     def register_write(self, address, data):
@@ -312,13 +321,10 @@ class Core:
         if address == ADDR_SOLVER:
             return registers.threshold | (registers.cap << 16)
         if address == ADDR_STATUS:
-            if not self.idle():
-                return None
             ready = 1 if n >= self.clear_end else 0
-            return ready | (int(self.framing) << 2) | (min(self.queue_max, 15) << 4)
+            return (ready | (int(self.flush_busy()) << 1) | (int(self.framing) << 2)
+                    | (min(self.queue_max, 15) << 4))
         if address == ADDR_DROPS:
-            if not self.idle():
-                return None
             return self.drop_count
         if address == ADDR_OFFSETS:
             return registers.offsets
@@ -416,9 +422,18 @@ class Core:
         drop_flags_now = list(self.drop_flags)
         scan_now = self.scan
         flush_now = self.flush
+        report_out_now = self.output is not None and self.output[0] == "OBJ"
         lanes_panel_now = self.lanes_panel
         in_flight_changes = []
         fifo_pushes = []
+
+        # spans in which a table access to the Gram SRAM has to wait
+        occupied = any(p is not None for p in lanes_now + staging_now)
+        if occupied and self.occupied_from is None:
+            self.occupied_from = n
+        elif not occupied and self.occupied_from is not None:
+            self.statistics["lanes_occupied"].append((self.occupied_from, n - 1))
+            self.occupied_from = None
 
         # PIXEL INPUT
         if self.pin_beat is not None:
@@ -546,6 +561,10 @@ class Core:
         # OBJECT UNIT
         self.object_unit_edge(n, report_full, fifo_length, in_flight_now, pending_now,
                               drop_flags_now, scan_now, flush_now)
+        if flush_now is not None and self.flush is None:
+            self.flush_draining = True
+        elif not report_full and not report_out_now:
+            self.flush_draining = False
         if dropped and arriving.label:
             self.drop_flags[arriving.frame] = True
         self.fifo.extend(fifo_pushes)
@@ -679,6 +698,19 @@ class Result:
 
 
 def simulate(lanes, events):
+    # The crossing delay of a register access is known only within bounds, so a case is run at
+    # both and must not depend on it. A read that differs between the two is left unchecked.
+    early = run(lanes, events, ACCESS_EARLIEST)
+    late = run(lanes, events, ACCESS_LATEST)
+    for name in ("beats", "drops", "queue_max"):
+        assert getattr(early, name) == getattr(late, name), \
+            "%s depend on when register accesses reach the core" % name
+    late.reads = [first if first == second else first[:2] + (None,)
+                  for first, second in zip(early.reads, late.reads)]
+    return late
+
+
+def run(lanes, events, access_latency):
     tables = Tables()
     core = Core(lanes, tables)
     result = Result()
@@ -706,7 +738,7 @@ def simulate(lanes, events):
                 pending_access.append(event)
 
         if core.active(n) and (reset_until is None or n <= core_cut):
-            while pending_access:
+            while pending_access and pending_access[0][0] + access_latency <= n:
                 event = pending_access.pop(0)
                 if event[1] == "WR":
                     core.register_write(event[2], event[3])
