@@ -75,7 +75,7 @@ S2     serious   A flush overtakes queued pixels, which then open    The flush w
                                                                      left.
 S3     serious   After a core reset in mid-frame, results carry      After a reset the port ignores beats until a           ``core_reset``
                  coordinates counted from the middle of a frame.     ``pix_sof`` beat arrives after the memory clear.
-S4     serious   After a register-port reset, a new access takes     The core exports a busy level, synchronized with a     ``cfg_reset``
+S4     serious   After a register-port reset, a new access takes     The core exports a busy level, synchronized with a     ``port_resets``
                  the old access's acknowledge.                       reset value of busy; the port forwards nothing until
                                                                      it is low.
 S5     serious   With two lanes, pixels of consecutive frames        With ``LANES`` = 2, a pixel is released only when no   ``dual_reuse``
