@@ -19,3 +19,10 @@ define prove
 endef
 
 export LAYOUT_SETTINGS := tools/layout_settings.tcl
+
+# SIMULATION
+# $(call simulate,TOP,LOG,FILES) runs a gate netlist in four states without
+# delays and leaves the simulator's exit status to the recipe.
+define simulate
+poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 --top $(1) $(3) > $(2) 2>&1
+endef
