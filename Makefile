@@ -16,7 +16,8 @@ export NETLIST FLOW_BUILD THREADS
 export SDC_FILE := constraints/func.sdc
 
 .PHONY: all synth floorplan place picture early eqcheck check-floorplan check-floorplan-bad \
-	bench ci ci-steps cts route gds signoff clean FORCE
+	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
+	reset-x reset-x-bad signoff clean FORCE
 
 all: place
 
@@ -35,7 +36,8 @@ $(eval $(call content_stamp,grid,$(FLOW_BUILD)/floorplan.odb $(FLOW_SETTINGS) fl
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/grid.odb $(FLOW_SETTINGS) $(SDC) flow/place.tcl))
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb $(FLOW_SETTINGS) $(SDC) flow/cts.tcl))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb $(FLOW_SETTINGS) $(SDC) flow/route.tcl))
-$(eval $(call content_stamp,finish,$(FLOW_BUILD)/route.odb $(FLOW_SETTINGS) $(SDC) flow/finish.tcl))
+$(eval $(call content_stamp,eco_timing,$(FLOW_BUILD)/route.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/eco_timing.tcl))
+$(eval $(call content_stamp,finish,$(FLOW_BUILD)/eco_timing.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/finish.tcl))
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -49,6 +51,7 @@ floorplan: $(FLOW_BUILD)/grid.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco-timing: $(FLOW_BUILD)/eco_timing.odb
 gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sha256
@@ -67,6 +70,9 @@ $(FLOW_BUILD)/cts.odb: $(BUILD)/stamps/cts.sha256
 $(FLOW_BUILD)/route.odb: $(BUILD)/stamps/route.sha256
 	$(call layout,flow/route.tcl,$(FLOW_BUILD)/route.log)
 
+$(FLOW_BUILD)/eco_timing.odb: $(BUILD)/stamps/eco_timing.sha256
+	$(call layout,flow/eco_timing.tcl,$(FLOW_BUILD)/eco_timing.log)
+
 $(FLOW_BUILD)/final.odb: $(BUILD)/stamps/finish.sha256
 	$(call layout,flow/finish.tcl,$(FLOW_BUILD)/finish.log)
 
@@ -74,11 +80,43 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb scripts/merge_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
 		-rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/ihp-sg13g2
 
-picture: $(FLOW_BUILD)/place.png
+picture: $(FLOW_BUILD)/place.png $(FLOW_BUILD)/route.png
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb scripts/picture.tcl
 	DEF=$(FLOW_BUILD)/place.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl \
 		> $(FLOW_BUILD)/picture.log 2>&1
+
+# The routed picture leaves out the filler cells.
+$(FLOW_BUILD)/route.png: $(FLOW_BUILD)/eco_timing.odb scripts/picture.tcl
+	DEF=$(FLOW_BUILD)/eco_timing.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl \
+		> $(FLOW_BUILD)/picture_route.log 2>&1
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(addprefix $(VIEWS)/horsham_sue,.lef .sdc .v .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/horsham_sue_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(@D)
+	CORNER=$* VIEWS=$(VIEWS) $(call layout,flow/views.tcl,$(VIEWS)/views_$*.log)
+
+$(VIEWS)/horsham_sue.lef $(VIEWS)/horsham_sue.sdc: $(VIEWS)/horsham_sue_slow.lib
+	test -s $@
+
+$(VIEWS)/horsham_sue_%.spef: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final_$*.spef $@
+
+$(VIEWS)/horsham_sue.v: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.v $@
+
+$(VIEWS)/horsham_sue.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # CHECKS
 early: $(FLOW_BUILD)/place.odb
@@ -89,6 +127,9 @@ eqcheck: $(FLOW_BUILD)/place.odb
 
 check-floorplan: $(FLOW_BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --settings flow/config.tcl
+
+check-floorplan-routed: $(FLOW_BUILD)/final.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --settings flow/config.tcl
 
 # The floorplan check must fail on a layout that breaks its targets, by its
 # own verdict and not by a crash.
@@ -101,7 +142,7 @@ check-floorplan-bad:
 	else echo "check-floorplan-bad: the check did not fail the wrong floorplan"; false; fi
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_bench -j $(THREADS)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j $(THREADS)
 
 # The committed cases must be exactly what the model generates.
 cases:
@@ -146,8 +187,67 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 
-signoff: $(FLOW_BUILD)/final.gds
-	signoff run $(SIGNOFF) -j $(THREADS)
+# ROUTED NETLIST SIMULATIONS
+# Both run the final netlist with the kit's cell and SRAM models. Chain
+# lengths come from tracing the netlist.
+SCAN_BUILD := $(BUILD)/scan
+RESET_BUILD := $(BUILD)/reset_x
+GATE_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,\
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v)
+
+scan-shift: $(FLOW_BUILD)/final.odb scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(SCAN_BUILD)
+	python3 scripts/scan_chains.py --netlist $(FLOW_BUILD)/final.v --header $(SCAN_BUILD)/chains.svh
+	$(call simulate,scan_shift_tb,$(SCAN_BUILD)/shift.log,-I $(SCAN_BUILD) $(GATE_MODELS) $(FLOW_BUILD)/final.v tb/scan_shift_tb.sv); \
+	status=$$?; tail -3 $(SCAN_BUILD)/shift.log; [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(SCAN_BUILD)/shift.log
+
+# A copy of the netlist with chain 3 one flop short must fail the shift.
+scan-shift-bad: $(FLOW_BUILD)/final.odb scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(SCAN_BUILD)
+	python3 scripts/scan_chains.py --netlist $(FLOW_BUILD)/final.v --header $(SCAN_BUILD)/chains.svh \
+		--break-chain 3 --broken $(SCAN_BUILD)/broken.v > /dev/null
+	$(call simulate,scan_shift_tb,$(SCAN_BUILD)/broken.log,-I $(SCAN_BUILD) $(GATE_MODELS) $(SCAN_BUILD)/broken.v tb/scan_shift_tb.sv); \
+	status=$$?; tail -3 $(SCAN_BUILD)/broken.log; \
+	if [ $$status -ne 0 ] && grep -q 'SCAN SHIFT FAIL' $(SCAN_BUILD)/broken.log; then \
+		echo "scan-shift-bad: the broken chain fails, as it must"; \
+	else echo "scan-shift-bad: the broken chain was not caught"; false; fi
+
+reset-x: $(FLOW_BUILD)/final.odb tb/reset_x_tb.sv
+	@mkdir -p $(RESET_BUILD)
+	$(call simulate,reset_x_tb,$(RESET_BUILD)/reset_x.log,$(GATE_MODELS) $(FLOW_BUILD)/final.v tb/reset_x_tb.sv); \
+	status=$$?; tail -3 $(RESET_BUILD)/reset_x.log; [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(RESET_BUILD)/reset_x.log
+
+# A copy of the netlist in which one THRESHOLD flop has lost its reset must
+# leave a control output unknown.
+UNRESET_FLOP := u_register_file.cfg_threshold[4]
+reset-x-bad: $(FLOW_BUILD)/final.odb tb/reset_x_tb.sv
+	@mkdir -p $(RESET_BUILD)
+	FLOP='$(UNRESET_FLOP)' perl -0pe 's/(\\\Q$$ENV{FLOP}\E\$$\w+\s+\(.*?\.RESET_B\()[^)]*\)/$${1}1'"'"'b1)/s' \
+		$(FLOW_BUILD)/final.v > $(RESET_BUILD)/unreset.v
+	! cmp -s $(FLOW_BUILD)/final.v $(RESET_BUILD)/unreset.v
+	$(call simulate,reset_x_tb,$(RESET_BUILD)/unreset.log,$(GATE_MODELS) $(RESET_BUILD)/unreset.v tb/reset_x_tb.sv); \
+	status=$$?; tail -3 $(RESET_BUILD)/unreset.log; \
+	if [ $$status -ne 0 ] && grep -q 'RESET X FAIL' $(RESET_BUILD)/unreset.log; then \
+		echo "reset-x-bad: the unreset flop is caught, as it must be"; \
+	else echo "reset-x-bad: the unreset flop was not caught"; false; fi
+
+# SIGN-OFF
+# The command and the project's own checks all run, and any failure fails
+# the target. The recursive make stands on a line of its own, because make -n
+# runs every line that names it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
+signoff: $(FLOW_BUILD)/final.gds views
+	@rm -f $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) -k scan-shift reset-x check-floorplan-routed || touch $(BUILD)/signoff.failed
+	@if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a check failed"; false; fi
 
 clean:
-	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff_early $(BUILD)/signoff_bench
+	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff_early $(BUILD)/signoff_bench \
+		$(VIEWS) $(SCAN_BUILD) $(RESET_BUILD)

@@ -1,5 +1,9 @@
 # DRIVERS, LOADS AND DERATES
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views for the chip top are written without the driving cell,
+# which their models would otherwise count into every input arc.
+if {!([info exists ::sdc_for_views] && $::sdc_for_views)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_load 0.020 [all_inputs]
 set_max_fanout 8 [current_design]

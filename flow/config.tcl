@@ -9,7 +9,7 @@ set spectra_pattern *u_spectra.*
 set gram_pattern *u_gram_fetch.*
 set objects_pattern *u_objects.*
 set macro_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}   ;# latches, not the delay cells
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
@@ -22,7 +22,7 @@ set macro_halo 8.0
 set west_strip 110.0               ;# pixel input and the vertical write bus
 set slot_channel 100.0             ;# between the facing macros of a line slot
 set slot_gap 14.0                  ;# between the back-to-back pairs
-set column_gap 12.0                ;# between the two line-buffer columns
+set column_gap 40.0                ;# between the line-buffer columns, the clock trunk's way up the stack
 set east_channel 48.0              ;# between the line buffer and the spectra and Gram SRAMs
 set pass_band 70.0                 ;# Metal5 kept free of straps over the south row
 set pass_band_offset 24.0          ;# band bottom above the south macros' lower edge
@@ -63,10 +63,24 @@ set cts_cluster_size 8             ;# fanout limit of the kit
 set cts_buffer_distance 100
 set cts_max_skew 0.15
 set cts_leaf_buffer sg13g2_buf_4
-set hold_margin 0.1                ;# SRAM inputs at the fast corner
+set cts_hold_margin 0.0            ;# real misses only, before the clock nets are routed
+
+# REPAIR AFTER THE TREE AND ON GLOBAL ROUTES
+set setup_margin 0.15              ;# for what extraction adds over the estimate
+set cap_margin 15                  ;# percent, for the slow corner's extra capacitance
+
+# PARASITICS
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohms, the kit's LEF
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}   ;# extracted capacitance scaled per corner
 
 # ROUTING
 set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+set hold_margin 0.02               ;# on global routes, before the timing ECO
+
+# TIMING ECO
+set eco_setup_margin 0.05          ;# on extracted wires, close to sign-off
+set eco_hold_margin 0.02
+set eco_limit_margin 5             ;# percent of the slew and capacitance limits
 
 # FINISH
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -49,8 +49,8 @@ source flow/timing.tcl
 # REPAIR
 # The SRAM inputs need some hold margin at the fast corner.
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_design -cap_margin $cap_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $cts_hold_margin
 detailed_placement
 check_placement
 

@@ -193,9 +193,37 @@ foreach {clock count} $scan_chains {
     }
 }
 
-# REPAIR
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and its logic.
+# buffer_ports leaves out rst_n, which gets one here, and setup repair would
+# take some of the others out again, so all of them are kept.
 estimate_parasitics -placement
 buffer_ports
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    set buffers [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+        $inst getName
+    }]
+    if {![llength $buffers] && [$bterm getIoType] eq "INPUT"} {
+        set name [regsub -all {\W} [$bterm getName] _]
+        set buffers [get_full_name [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+            -buffer_name ${name}_port -net_name ${name}_buffered]]
+    }
+    lappend port_buffers {*}$buffers
+}
+set_dont_touch [get_cells $port_buffers]
+puts "Place: [llength $port_buffers] port buffers kept"
+
+# REPAIR
 repair_design
 repair_timing -setup
 detailed_placement

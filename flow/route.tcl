@@ -12,8 +12,8 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $::env(FLOW_BUILD)/route_congestion.rpt
 
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_design -cap_margin $cap_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -59,6 +59,17 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin after the floorplan and stitches the chains by location after the first placement"
+
+# POWER
+[power]
+workload = "case=workload"
+
 # FILES
 [files]
 synth = "build/synth/horsham_sue.v"
