@@ -78,7 +78,8 @@ $(FLOW_BUILD)/final.odb: $(BUILD)/stamps/finish.sha256
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb scripts/merge_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
-		-rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/ihp-sg13g2
+		-rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		-rd pdk_dir=$(PDK_ROOT)/ihp-sg13g2
 
 picture: $(FLOW_BUILD)/place.png $(FLOW_BUILD)/route.png
 
@@ -167,7 +168,7 @@ bench-lanes2:
 # LOCKSTEP
 # The first frozen candidate. Every later RTL must deliver the workload's
 # beats in exactly the same cycles.
-FROZEN_COMMIT ?=
+FROZEN_COMMIT ?= d35801a
 
 lockstep:
 	@test -n "$(FROZEN_COMMIT)" || (echo "lockstep: no frozen commit is named"; false)
@@ -180,7 +181,7 @@ lockstep-bad: lockstep
 		echo "lockstep-bad: the late beat was not found"; false; \
 	else echo "lockstep-bad: the late beat fails, as it must"; fi
 
-CI_STEPS := cases bench bench-lanes2 place check-floorplan check-floorplan-bad early eqcheck
+CI_STEPS := cases bench bench-lanes2 lockstep lockstep-bad place check-floorplan check-floorplan-bad early eqcheck
 
 ci: $(CI_STEPS)
 

@@ -5,6 +5,41 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# UNUSED SRAM OUTPUTS
+# An output that nothing reads keeps only its pin square, which is under the
+# kit's Metal2 minimum area. Each gets a fixed stub away from the macro.
+set block [ord::get_db_block]
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set stub_length 440
+
+foreach inst [$block getInsts] {
+    if {![string match BLOCK* [[$inst getMaster] getType]]} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set net [$iterm getNet]
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "OUTPUT"} continue
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [regsub -all {\W} "[$inst getName]_[$mterm getName]" _]_unused]
+            $iterm connect $net
+        }
+        set pin [$iterm getBBox]
+        set x1 [$pin xMin]
+        set x2 [$pin xMax]
+        if {[$pin yMin] == [$outline yMin]} {
+            set y1 [expr {[$pin yMin] - $stub_length}]
+            set y2 [$pin yMax]
+        } else {
+            set y1 [$pin yMin]
+            set y2 [expr {[$pin yMax] + $stub_length}]
+        }
+        $net setSpecial
+        odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $metal2 $x1 $y1 $x2 $y2 STRIPE
+        puts "Route: stub on [$inst getName]/[$mterm getName]"
+    }
+}
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
