@@ -59,6 +59,45 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# CROSSINGS
+# The register port is a four-phase handshake. Request, acknowledge and the
+# core's busy level cross through two flops each, and the address, write data
+# and read data are held stable until the other side has seen the level that
+# qualifies them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.fwd_req", "u_register_file.core_ack", "u_register_file.core_busy"]
+reason = "handshake levels of the register port, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.hold_addr", "u_cfg_port.hold_wdata", "u_cfg_port.hold_we"]
+reason = "held from before the request rises until the acknowledge is seen; the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.core_rdata"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "held from before the acknowledge rises until the request falls; the port takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_stage1"]
+reason = "the core reset is synchronized for assertion and release, so that the SRAM enables clear one edge before the core's reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["raw_rst_n"]
+to = ["u_raw_reset.u_sync.sync_stage1", "u_raw_reset.u_sync.sync_stage2"]
+reason = "asynchronous assertion, release after two raw_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.u_sync.sync_stage1", "u_cfg_reset.u_sync.sync_stage2"]
+reason = "asynchronous assertion, release after two cfg_clk edges"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

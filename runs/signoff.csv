@@ -1,0 +1,16 @@
+name,figure,value
+horsham_sue,bench_cycles,77899
+horsham_sue,bench_throughput_mpix_s,2.08001
+horsham_sue,cell_area_um2,738455
+horsham_sue,core_area_um2,3.59942e+06
+horsham_sue,die_area_um2,3.6891e+06
+horsham_sue,excepted_endpoints,7738
+horsham_sue,exceptions,18
+horsham_sue,hold_slack_ns,0.065391
+horsham_sue,max_delays_ns,73.536
+horsham_sue,period_ns,7.512
+horsham_sue,power_mw,36.1356
+horsham_sue,setup_slack_ns,0.138805
+horsham_sue,synth_cells,29124
+horsham_sue,timed_endpoints,33810
+horsham_sue,wire_length_um,4.48546e+06
