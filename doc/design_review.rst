@@ -33,9 +33,9 @@ O4     moderate  A frame-start close burst delays pixel results      Pixel resul
                  and overflows the queue.
 B6     moderate  ``cfg_*`` ports went straight to core registers.    Every ``cfg_*`` port is registered on ``cfg_clk``;     sign-off ``sdc``, ``slack``, ``crossings``
                                                                      crossings are bounded by maximum delays.
-L4     moderate  The late change's non-zero field makes             Drops are counted and flagged; a field of zero is an   ``backpressure``; late-change workload
+L4     moderate  The late change's non-zero field makes              Drops are counted and flagged; a field of zero is an   ``backpressure``; late-change workload
                  unconverged pixels run to the cap and overflow.     explicit bypass; the loss-free condition is stated.
-L5     moderate  A register access straddles a core reset.          Hold registers have no reset; an acknowledged access   ``core_reset``
+L5     moderate  A register access straddles a core reset.           Hold registers have no reset; an acknowledged access   ``core_reset``
                                                                      completes, any other is performed after the reset.
 L6     moderate  A dropped pixel never leaves the lanes, so its      A drop finishes the pixel for its line record, sets    ``backpressure``
                  line's scan never runs and its object is short      the gap flag on the next result and the frame's drop
@@ -43,12 +43,12 @@ L6     moderate  A dropped pixel never leaves the lanes, so its      A drop fini
                                                                      partial.
 L7     moderate  Reset during a table write moves an SRAM's          SRAM address and data registers have no reset; see     ``core_reset``; review of the SRAM
                  address inside its setup window.                    also S6.                                               wrapper RTL
-L8     moderate  Objects of the last line never close.              Flush command, after every pixel in flight.            ``objects``
-B3     moderate  A 60 um band leaves fewer than 129 Metal5          70 um of the south row kept free of Metal5 straps.     global route along the south row
+L8     moderate  Objects of the last line never close.               Flush command, after every pixel in flight.            ``objects``
+B3     moderate  A 60 um band leaves fewer than 129 Metal5           70 um of the south row kept free of Metal5 straps.     global route along the south row
                  tracks for the pass-through bus.
-B4     moderate  SRAM inputs are about 0.3 ns short of hold at      Delay cells budgeted beside the macros.                sign-off ``slack``, hold at the fast corner
+B4     moderate  SRAM inputs are about 0.3 ns short of hold at       Delay cells budgeted beside the macros.                sign-off ``slack``, hold at the fast corner
                  the fast corner.
-B5     moderate  Cycle B leaves little margin without full-adder    Replicated step register, pre-encoded Gram column,     placed slack at the slow corner
+B5     moderate  Cycle B leaves little margin without full-adder     Replicated step register, pre-encoded Gram column,     placed slack at the slow corner
                  cells.                                              one compressor tree; carry-save as fallback.
 O6     minor     Registration makes a sample a cycle, projection     Projection takes one channel every two cycles from     ``workload``
                  takes one every two.                                a buffered sample.

@@ -3,7 +3,7 @@ Integration notes
 
 Horsham-SUE is delivered as one hard block with ``LANES`` = 1. These notes give
 what the chip top needs to place, connect, time and power it. Port behaviour is
-in ``interface.rst``.
+in the interface specification.
 
 Outline and pins
 ----------------
@@ -31,21 +31,22 @@ Routing and power
 
 Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1
 straps (``VDD`` and ``VSS``). TopMetal2 is left entirely to the chip top, which
-joins the block's straps from TopMetal2. The block's own static IR drop is
-given with the sign-off figures in the README, and the chip top's share must
-be added to it. The sum must stay within 2.5% per rail.
+joins the block's straps from TopMetal2. The block's own static drop on the
+sustained workload, with its TopMetal1 pins held ideal, is 0.092% on VDD and
+0.136% on VSS (run ``route-9``). The chip top's share must be added to it, and
+the sum must stay within 2.5% per rail.
 
 Clocks and timing
 -----------------
 
-=============  =========  ===================  =======================================
-clock          period     port budget          notes
-=============  =========  ===================  =======================================
-``clk``        7.512 ns   3.0 ns in (pixels),  ``res_ready`` 3.8 ns in
+=============  =========  =====================  =======================================
+clock          period     port budget            notes
+=============  =========  =====================  =======================================
+``clk``        7.512 ns   3.0 ns in (pixels),    ``res_ready`` 3.8 ns in
                           3.8 ns out (results)
-``raw_clk``    6.024 ns   3.0 ns in and out    two registered stages inside the block
-``cfg_clk``    20 ns      8 ns in and out      every ``cfg_*`` port is registered
-=============  =========  ===================  =======================================
+``raw_clk``    6.024 ns   3.0 ns in and out      two registered stages inside the block
+``cfg_clk``    20 ns      8 ns in and out        every ``cfg_*`` port is registered
+=============  =========  =====================  =======================================
 
 The three clocks are asynchronous to each other, and the chip top may treat
 them as unrelated. Budgets count from the mean clock arrival at the block's
@@ -71,4 +72,7 @@ Views
 
 ``make views`` builds the hand-off views into ``build/views/``: GDS, LEF
 abstract, Liberty at the slow, typical and fast corners, the final netlist,
-SPEF at each corner and the SDC of each mode.
+SPEF at each corner and the function mode's SDC. Each Liberty model is
+written in a session that loads only its own corner, from the constraints
+without input driving cells, so that the chip top's drivers are not counted
+twice.

@@ -9,43 +9,43 @@ count ``clk`` edges unless a port says otherwise.
 Ports
 -----
 
-=====================  =====  ===========  ======  ==============================================
-port                   dir    clock        edge    meaning
-=====================  =====  ===========  ======  ==============================================
-``clk``                in                  south   core clock, 7.512 ns
-``rst_n``              in     (async)      south   core reset, active low, at least 4 cycles
-``raw_clk``            in                  south   pass-through clock, 6.024 ns
-``raw_rst_n``          in     (async)      south   pass-through reset, active low
-``cfg_clk``            in                  south   register-port clock, 20 ns
-``cfg_rst_n``          in     (async)      south   register-port reset, active low
-``pix_valid``          in     ``clk``      west    pixel beat
-``pix_sof``            in     ``clk``      west    first pixel of a frame
-``pix_sol``            in     ``clk``      west    first pixel of a line
-``pix_label[7:0]``     in     ``clk``      west    object label, 0 is background
-``pix_data[191:0]``    in     ``clk``      west    channel c in bits 12c + 11 to 12c
-``res_valid``          out    ``clk``      east    result beat valid
-``res_ready``          in     ``clk``      east    result beat accepted
-``res_kind``           out    ``clk``      east    0 pixel result, 1 object report
-``res_x[7:0]``         out    ``clk``      east    pixel column (0 in a report)
-``res_y[15:0]``        out    ``clk``      east    pixel line within its frame (0 in a report)
-``res_label[7:0]``     out    ``clk``      east    object label
-``res_abund[127:0]``   out    ``clk``      east    see below
-``res_flags[3:0]``     out    ``clk``      east    see below
-``raw_in_valid``       in     ``raw_clk``  west    raw beat valid
-``raw_in_data[127:0]`` in     ``raw_clk``  west    raw beat
-``raw_out_valid``      out    ``raw_clk``  east    raw beat valid, two cycles later
-``raw_out_data[127:0]``out    ``raw_clk``  east    raw beat, two cycles later
-``cfg_req``            in     ``cfg_clk``  south   access request (four-phase)
-``cfg_we``             in     ``cfg_clk``  south   1 write, 0 read
-``cfg_addr[11:0]``     in     ``cfg_clk``  south   word address
-``cfg_wdata[31:0]``    in     ``cfg_clk``  south   write data
-``cfg_ack``            out    ``cfg_clk``  south   access done (four-phase)
-``cfg_rdata[31:0]``    out    ``cfg_clk``  south   read data, valid while ``cfg_ack`` is high
-``scan_en``            in     (test)       south   scan shift enable, 0 in function
-``scan_mode``          in     (test)       south   test mode, 0 in function
-``scan_in[9:0]``       in     (test)       south   scan chain inputs
-``scan_out[9:0]``      out    (test)       south   scan chain outputs
-=====================  =====  ===========  ======  ==============================================
+=======================  =====  ===========  ======  ==============================================
+port                     dir    clock        edge    meaning
+=======================  =====  ===========  ======  ==============================================
+``clk``                  in                  south   core clock, 7.512 ns
+``rst_n``                in     (async)      south   core reset, active low, at least 4 cycles
+``raw_clk``              in                  south   pass-through clock, 6.024 ns
+``raw_rst_n``            in     (async)      south   pass-through reset, active low
+``cfg_clk``              in                  south   register-port clock, 20 ns
+``cfg_rst_n``            in     (async)      south   register-port reset, active low
+``pix_valid``            in     ``clk``      west    pixel beat
+``pix_sof``              in     ``clk``      west    first pixel of a frame
+``pix_sol``              in     ``clk``      west    first pixel of a line
+``pix_label[7:0]``       in     ``clk``      west    object label, 0 is background
+``pix_data[191:0]``      in     ``clk``      west    channel c in bits 12c + 11 to 12c
+``res_valid``            out    ``clk``      east    result beat valid
+``res_ready``            in     ``clk``      east    result beat accepted
+``res_kind``             out    ``clk``      east    0 pixel result, 1 object report
+``res_x[7:0]``           out    ``clk``      east    pixel column (0 in a report)
+``res_y[15:0]``          out    ``clk``      east    pixel line within its frame (0 in a report)
+``res_label[7:0]``       out    ``clk``      east    object label
+``res_abund[127:0]``     out    ``clk``      east    see below
+``res_flags[3:0]``       out    ``clk``      east    see below
+``raw_in_valid``         in     ``raw_clk``  west    raw beat valid
+``raw_in_data[127:0]``   in     ``raw_clk``  west    raw beat
+``raw_out_valid``        out    ``raw_clk``  east    raw beat valid, two cycles later
+``raw_out_data[127:0]``  out    ``raw_clk``  east    raw beat, two cycles later
+``cfg_req``              in     ``cfg_clk``  south   access request (four-phase)
+``cfg_we``               in     ``cfg_clk``  south   1 write, 0 read
+``cfg_addr[11:0]``       in     ``cfg_clk``  south   word address
+``cfg_wdata[31:0]``      in     ``cfg_clk``  south   write data
+``cfg_ack``              out    ``cfg_clk``  south   access done (four-phase)
+``cfg_rdata[31:0]``      out    ``cfg_clk``  south   read data, valid while ``cfg_ack`` is high
+``scan_en``              in     (test)       south   scan shift enable, 0 in function
+``scan_mode``            in     (test)       south   test mode, 0 in function
+``scan_in[9:0]``         in     (test)       south   scan chain inputs
+``scan_out[9:0]``        out    (test)       south   scan chain outputs
+=======================  =====  ===========  ======  ==============================================
 
 Pixel input
 -----------
@@ -89,17 +89,17 @@ field                meaning
 
 Object report (``res_kind`` 1):
 
-===================  ===========================================================
-field                meaning
-===================  ===========================================================
-``res_abund[25:0]``  SUM of x_7 over the object's pixels, saturating
-``res_abund[47:32]`` COUNT of the object's pixels, saturating
-other bits           zero
-``res_flags[0]``     partial: a labelled pixel of the object's frame was dropped
-``res_flags[1]``     saturated: SUM or COUNT saturated
-``res_flags[2]``     flush: closed by a flush
-``res_flags[3]``     reused: closed because a new object took its label
-===================  ===========================================================
+=====================  ===========================================================
+field                  meaning
+=====================  ===========================================================
+``res_abund[25:0]``    SUM of x_7 over the object's pixels, saturating
+``res_abund[47:32]``   COUNT of the object's pixels, saturating
+other bits             zero
+``res_flags[0]``       partial: a labelled pixel of the object's frame was dropped
+``res_flags[1]``       saturated: SUM or COUNT saturated
+``res_flags[2]``       flush: closed by a flush
+``res_flags[3]``       reused: closed because a new object took its label
+=====================  ===========================================================
 
 Pixel results leave in retirement order. With ``LANES`` = 1 this is input order.
 With ``LANES`` = 2 two pixels of one line can leave in either order, and lane 0
@@ -136,24 +136,24 @@ Registers
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 Reset values apply at a core reset.
 
-=============  ==========  ======  ==========  =============================================================
-address        name        access  reset       fields
-=============  ==========  ======  ==========  =============================================================
-0x000          ID          RO      0x53550100  block identifier and revision
-0x001          CONTROL     RW      0           [2:0] PANEL, panel set of the next frame; [8] FLUSH, write 1
-                                               to request a flush, reads 0
-0x002          SOLVER      RW      0x00080010  [15:0] THRESHOLD; [21:16] CAP, sweeps; [26:24] reserved for
-                                               the late change, read 0, writes ignored
-0x003          STATUS      RO      see         [0] READY, memory clear done; [1] FLUSH_BUSY; [2] FRAMING,
-                                               sticky; [3] reserved 0; [7:4] QUEUE_MAX, high-water mark of W
-0x004          DROPS       RO      0           [15:0] dropped pixels, saturating
-0x005          CLEAR       WO      0           write 1 to clear: [0] DROPS; [1] QUEUE_MAX; [2] FRAMING
-0x006          OFFSETS     RW      0           [15:0] line offset L_c of channel c in bit c
-0x010 + c      WEIGHT_c    RW      0           [5:0] WX_c; [13:8] WY_c; c = 0 to 15
-0x400 to 0x5FF SPECTRA     RW      (kept)      word (addr - 0x400) >> 1 of the spectra SRAM; addr[0] = 0 bits
-                                               31:0, addr[0] = 1 bits 63:32
-0x600 to 0x7FF GRAM        RW      (kept)      word (addr - 0x600) >> 1 of the Gram SRAM, halves as above
-=============  ==========  ======  ==========  =============================================================
+===============  ==========  ======  ==========  =============================================================
+address          name        access  reset       fields
+===============  ==========  ======  ==========  =============================================================
+0x000            ID          RO      0x53550100  block identifier and revision
+0x001            CONTROL     RW      0           [2:0] PANEL, panel set of the next frame; [8] FLUSH, write 1
+                                                 to request a flush, reads 0
+0x002            SOLVER      RW      0x00080010  [15:0] THRESHOLD; [21:16] CAP, sweeps; [26:24] reserved for
+                                                 the late change, read 0, writes ignored
+0x003            STATUS      RO      see         [0] READY, memory clear done; [1] FLUSH_BUSY; [2] FRAMING,
+                                                 sticky; [3] reserved 0; [7:4] QUEUE_MAX, high-water mark of W
+0x004            DROPS       RO      0           [15:0] dropped pixels, saturating
+0x005            CLEAR       WO      0           write 1 to clear: [0] DROPS; [1] QUEUE_MAX; [2] FRAMING
+0x006            OFFSETS     RW      0           [15:0] line offset L_c of channel c in bit c
+0x010 + c        WEIGHT_c    RW      0           [5:0] WX_c; [13:8] WY_c; c = 0 to 15
+0x400 to 0x5FF   SPECTRA     RW      (kept)      word (addr - 0x400) >> 1 of the spectra SRAM; addr[0] = 0 bits
+                                                 31:0, addr[0] = 1 bits 63:32
+0x600 to 0x7FF   GRAM        RW      (kept)      word (addr - 0x600) >> 1 of the Gram SRAM, halves as above
+===============  ==========  ======  ==========  =============================================================
 
 A CAP of 0 acts as 1. THRESHOLD, CAP, OFFSETS and WEIGHT take effect at an
 unspecified cycle after the write, so they are changed between acquisitions.

@@ -16,7 +16,7 @@ is 133.12 MHz (7.512 ns), which gives 2.08 Mpixel/s at 64 cycles a pixel, or
 256-pixel lines at 8.125 kHz.
 
 This document is the specification. Port and register behaviour is in
-``interface.rst``, which is complete enough to verify from. The reference model
+the interface specification, which is complete enough to verify from. The reference model
 in ``model/`` follows both.
 
 Data flow
@@ -387,7 +387,7 @@ reset           effect
                 line buffers and object SRAM are cleared; the pixel port opens at the next
                 ``pix_sof`` after the clear. The pass-through stream is unaffected. A register
                 access already acknowledged completes with its data; any other is performed
-                after the reset ends (see ``interface.rst``).
+                after the reset ends (see the interface specification, Resets at the ports).
 ``raw_rst_n``   The two pass-through stages drop their valid bits; ``raw_out_valid`` is low
                 until a new beat passes. Nothing else is affected.
 ``cfg_rst_n``   The port registers and ``cfg_ack`` clear. An access in progress in the core
@@ -534,3 +534,14 @@ solver cycles A and B                               7.512 - 0.225 = 7.29 ns befo
 
 SRAM inputs need about 0.4 ns of hold at the fast corner, about 0.3 ns more
 than a register gives, which the flow fixes with delay cells beside the macros.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d35801a``, the first frozen candidate. The
+routed block built from it has a die of 2421.7 x 1523.3 um (3.689 mm2) around
+a core of 2399.0 x 1500.7 um, and a utilization of 51.3% of the core, cells
+and macros counted, after the last repair. From here on an RTL change needs
+a reason from a report, a review or a failing test. The lockstep bench
+(``make lockstep``) runs the sustained workload on the frozen RTL and on the
+current one and requires every output beat in the same cycle.

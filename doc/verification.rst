@@ -84,3 +84,39 @@ ports:
   before phase 8 are overwritten before the first product.
 * ``solver_lane``, the stall flag without reset: it is read only while the lane
   is busy, and the refill that sets busy also clears it.
+
+Coverage
+--------
+
+CI runs sign-off's coverage check with the bench. On the frozen RTL the bench
+covers 99.6% of lines and 98.1% of branches, against 90% for each.
+
+Lockstep
+--------
+
+The RTL is frozen at ``d35801a``. ``make lockstep`` builds the testbench on
+that commit's RTL and on the current one, runs the sustained workload with a
+trace of every transferred output beat, and requires the two traces to be
+equal, cycle for cycle (1,066 beats). ``make lockstep-bad`` moves one beat of
+the current trace a cycle later and must see the comparison fail. CI runs
+both.
+
+Routed netlist
+--------------
+
+Two short simulations run the final netlist with the kit's cell and SRAM
+models, in four states and without delays.
+
+* ``make scan-shift`` traces the ten chains in the netlist, shifts a pattern
+  through each with ``scan_en`` high and compares every bit that comes out
+  (3,639 on ``route-9``). ``make scan-shift-bad`` cuts one flop out of chain 3
+  in a copy of the netlist and must see it fail.
+* ``make reset-x`` starts every flop unknown, applies the three resets, writes
+  the tables and runs two short lines with two objects. It fails if any
+  control output (``res_valid``, ``raw_out_valid``, ``cfg_ack``, and the kind
+  and flags of a valid result) is unknown after its reset has acted.
+  ``make reset-x-bad`` removes the reset of one ``THRESHOLD`` flop in a copy of
+  the netlist and must see an unknown ``res_valid``.
+
+Sign-off's gate simulation check also runs the bench on the synthesized and
+final netlists from random and all-ones starts.

@@ -3,19 +3,31 @@ Runs
 
 Every run that decided something is listed here. Timing is at the slow corner
 (1.08 V, 125 C) in ``func`` with 5% derates and the specification's
-uncertainty; before the clock tree it uses ideal clocks. Overflow is the global
-router's estimate, in tracks over the adjusted capacity. Area is standard-cell
-area without macros.
+uncertainty; before the clock tree it uses ideal clocks. Hold is at the fast
+corner. Figures marked (so) come from the sign-off checks ``slack``,
+``electrical`` and ``clocks``, the others from the flow's own reports.
+Overflow is the global router's estimate, in tracks over the adjusted
+capacity. Area is standard-cell area without macros. DRC counts the kit's
+deck on the GDS where it was run, and the router's own count before that.
 
-==========  ===========  =================  ==========  ==========  ==========  ==========  =====  ===========
-run         commit       stage reached      WNS (ns)    TNS (ns)    hold (ns)   overflow    DRC    cell area
-==========  ===========  =================  ==========  ==========  ==========  ==========  =====  ===========
-synth-1     47070a5      synthesis          0.01 (est)  0           n/a         n/a         n/a    0.527 mm2
-synth-2     47070a5      synthesis, L = 2   0.005 (est) 0           n/a         n/a         n/a    0.688 mm2
-place-0     (working)    global placement   n/a         n/a         n/a         6,900       n/a    n/a
-place-1     1c4ca88      detailed place     0.00        0.00        -0.72       2,601       n/a    0.698 mm2
-route-0     1c4ca88      detailed route     +1.21 (ext) 0.00        -0.83 fast  0           0      n/a
-==========  ===========  =================  ==========  ==========  ==========  ==========  =====  ===========
+=======  =========  ================  ===========  ===========  ===========  ========  ===  =========
+run      commit     stage reached     WNS (ns)     TNS (ns)     hold (ns)    overflow  DRC  cell area
+=======  =========  ================  ===========  ===========  ===========  ========  ===  =========
+synth-1  47070a5    synthesis         0.01 (est)   0            n/a          n/a       n/a  0.527 mm2
+synth-2  47070a5    synthesis, L = 2  0.005 (est)  0            n/a          n/a       n/a  0.688 mm2
+place-0  (working)  global placement  n/a          n/a          n/a          6,900     n/a  n/a
+place-1  1c4ca88    detailed place    0.00         0.00         -0.72        2,601     n/a  0.698 mm2
+route-0  1c4ca88    detailed route    +1.21 (ext)  0.00         -0.83 fast   0         0    n/a
+route-1  (working)  detailed route    -0.327 (so)  -1.683 (so)  +0.04        2,553     0    n/a
+route-2  (working)  detailed route    +0.221 (so)  0.00         +0.011 (so)  1,639     0    0.727 mm2
+route-3  (working)  detailed route    +0.05        0.00         +0.02        2,134     0    0.735 mm2
+route-4  (working)  detailed route    +0.131 (so)  0.00         +0.018 (so)  2,106     0    n/a
+route-5  (working)  timing ECO        +0.139 (so)  0.00         +0.066 (so)  2,258     0    0.718 mm2
+route-6  (working)  timing ECO        +0.139 (so)  0.00         +0.066 (so)  2,258     0    0.718 mm2
+route-7  (working)  timing ECO        +0.161 (so)  0.00         +0.059 (so)  2,243     0    0.718 mm2
+route-8  d12b5d9    GDS               +0.161 (so)  0.00         +0.059 (so)  2,243     1    0.738 mm2
+route-9  c857b9f    GDS               +0.139 (so)  0.00         +0.065 (so)  2,109     0    0.738 mm2
+=======  =========  ================  ===========  ===========  ===========  ========  ===  =========
 
 ``synth-1`` and ``synth-2``
 ---------------------------
@@ -50,3 +62,216 @@ routed with no violation. Extracted setup slack was +1.21 ns, but hold at the
 fast corner was -0.83 ns into the spectra SRAM's data inputs, after 1,691 hold
 buffers. The SRAM's clock pin is not balanced with its capture registers yet,
 so the next run balances it before any more hold buffers are added.
+
+``route-0`` measured again
+--------------------------
+
+The -0.83 ns of ``route-0`` was read in the finish stage after an extraction
+that was never read back, so the timer saw no wires at all::
+
+   [WARNING STA-9772] The design is placed, but its wires have no parasitics: see estimate_parasitics.
+   worst slack min -0.83
+
+The same database with its extraction written to SPEF and read again gave
++0.58 ns of setup and -0.12 ns of hold. It held 4,297 hold cells and 7,105
+rebuffer cells. The hold cells were strings of ``sg13g2_buf_1``, because the
+layout's ``dont_use`` pattern ``sg13g2_dl*`` meant the latches but also barred
+the delay cells ``sg13g2_dlygate4sd*``. The pattern now names the latches
+alone. The finish stage reads its SPEF back before it reports.
+
+``route-1``
+-----------
+
+With the delay cells free, hold repair needed 587 cells after the tree and 402
+on global routes, and the block routed clean. After the tree each SRAM clock
+pin arrived within 70 ps of its capture registers (SRAM first), so no clock
+change was needed for balance. The flow read +0.13 ns of setup and +0.04 ns
+of hold, but sign-off failed::
+
+   fail setup/func/slow_1p08V_125C: -0.32695 ns (at least 0), u_line_buffer.slot[0]$_DFFE_PP0P_/Q
+        to u_registration.p01[10]$_DFF_P_/D; 8 of 13515 endpoints miss, by 1.683 ns in all
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_line_buffer.g_capture[0].word[17]$_DFF_P_/Q
+        314.2 fF (at most 300)
+
+The failing paths are the registration taps, where the slot pointer selects
+words from all three slots through a 202 fF net with a 1.3 ns edge. Sign-off
+extracts with the kit's via resistance (20 ohm on Via1 to Via4) where the
+platform's ``setRC.tcl`` sets 2 ohm, and it scales the extracted capacitance
+by 1.12 at the slow corner and 0.88 at the fast one. The flow now puts the
+kit's via values back after ``setRC.tcl``, writes a SPEF copy for each corner
+with its capacitance unit scaled, and repairs with a 0.15 ns setup margin and
+a 15% capacitance margin. Read this way, the ``route-1`` database gave
+-0.37 ns and the same 314 fF pin, close to sign-off's figures.
+
+``route-2``
+-----------
+
+Setup and hold then passed sign-off (+0.221 ns and +0.011 ns), and so did the
+clock checks. One electrical item failed::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+``buffer_ports`` leaves out ``rst_n``, and setup repair had removed its
+buffer on other runs. Placement now gives every switching input without a
+port buffer one of its own, and marks all port buffers ``dont_touch``.
+
+``route-3``
+-----------
+
+The next run, with only the port buffers changed, needed 1,851 hold cells
+and read +0.05 ns of setup. The clock tree was the cause. At the tree the
+``clk`` skew was 90 ps, on global routes it was 0.95 ns::
+
+   clk all regs  slow 2.770 .. 3.770 ns   fast 1.145 .. 1.801 ns
+   clkbuf_11_11_0_clk/X (sg13g2_buf_16)  196 fF, 0.534 ns   (71 fF, 0.151 ns at the tree)
+
+The trunk into the line buffer runs from the slot 1 channel up to the slot 0
+channel and back. SRAMs close Metal2 and Metal4, so a vertical wire through
+the stack can only use the gaps between macros, and the 12 um column gap was
+full (its vertical overflow was 581 tracks against 61 in the east channel).
+The trunks went round by the east channel, three to four times their
+estimated length. Evening the tree out on global routes brought the
+estimated skew only to 0.57 ns, with hold still at -0.55 ns, so we widened the
+column gap to 40 um instead. On global routes
+the skew fell to 0.27 ns, and hold before repair went from -0.62 ns and
+-74.6 ns in all to -0.18 ns and -3.5 ns.
+
+``route-4``
+-----------
+
+With the wider gap all three checks passed: setup +0.131 ns, hold +0.018 ns,
+``clk`` skew 0.27 ns and port skew 89 ps. Hold took 1,379 cells (768 after
+the tree, 611 on global routes). The registration taps still moved by up to
+0.4 ns between runs of equal settings, so closing them before detailed
+routing alone was not reliable.
+
+``route-5`` to ``route-7``
+--------------------------
+
+A timing ECO stage now runs on the routed database. It reads the per-corner
+SPEF, repairs slew and capacitance with a 5% margin, setup with 0.05 ns and
+hold with a small margin, using only sizing and new buffers, then removes the
+wires of every changed net and routes again. On ``route-5`` it started from::
+
+   worst slack max -0.28
+   worst slack min -0.01
+
+and sign-off confirmed setup at +0.139 ns after it. Hold
+repair after the tree now fixes only real misses, and on global routes it
+keeps 0.05 ns in hand. Sign-off then failed two electrical items that the ECO
+had not looked at::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_line_buffer.u_slot0_group0.u_macro/A_DIN[47]
+        0.7729 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_line_buffer.g_capture[2].word[142]$_DFF_P_/Q
+        318.1 fF (at most 300)
+
+``route-6`` added ``repair_design`` to the ECO, which put 4 buffers on 3
+nets, and passed all three checks. ``route-7`` lowered the hold margin to
+0.02 ns on global routes and in the ECO, because the flow's extracted hold had
+matched sign-off within 5 ps on two runs. Its ECO started from -0.37 ns of
+setup on 10 endpoints and -0.02 ns of hold, resized 14 cells and added 84
+hold cells, and routed 218 nets again in about 25 s.
+
+=============================  =========  =========  =========
+figure                         route-1    route-4    route-7
+=============================  =========  =========  =========
+setup, slow, func (so)         -0.327 ns  +0.131 ns  +0.161 ns
+hold, fast, func (so)          pass       +0.018 ns  +0.059 ns
+setup, slow, shift (so)        n/a        +1.582 ns  +1.679 ns
+hold, fast, shift (so)         n/a        +0.018 ns  +0.059 ns
+``clk`` skew (so)              n/a        0.270 ns   0.273 ns
+hold cells                     989        1,379      1,075
+cells without fill             n/a        n/a        42,736
+=============================  =========  =========  =========
+
+Hold cells stay above the plan's 900. About 1,000 SRAM input pins are driven
+by logic, and each needs about 0.3 ns at the fast corner even with its clock
+balanced, so one delay cell a pin is the floor unless the SRAM clocks are
+moved early.
+
+On ``route-7`` the sign-off checks ``structure`` and ``sdc`` passed as well,
+with no ``[[allow]]`` entry. Not checked here: the full sign-off, whose DRC,
+LVS, IR drop, power and equivalence checks were not run on these layouts. The scan shift and the
+four-state reset simulation pass on the ``route-7`` netlist, and each fails
+on its prepared bad input (a chain one flop short, a THRESHOLD flop without
+its reset).
+
+``route-8``: the first whole sign-off run
+-----------------------------------------
+
+``route-8`` is the committed flow of ``d12b5d9``, rebuilt from a clean build
+folder. It reproduced ``route-7`` exactly (the ECO again started from -0.37 ns
+and routed 218 nets again). The whole run of ``signoff`` on it took 10 minutes
+on 8 threads and failed three checks; every other check passed::
+
+   FAIL  crossings    1 of 2 items passed
+         fail unlisted/func: 1246 crossings with no [[crossing]] entry
+   FAIL  lvs          8 of 67 items passed
+         fail gds/macros: 2 macros differ from their own GDS files
+         fail cell_pins: 309 LEF pins have no label in their cell's layout
+         fail shorts: 43869 shorts
+   FAIL  drc          3 of 4 items passed
+         fail rule/M2.d: 1 of 'Min. Metal2 area (um2) = 0.144' at (707.17, 129.99)
+   SIGNOFF FAIL horsham_sue (not signed off): 26 passed; failed: crossings, drc, lvs
+
+The causes:
+
+* Crossings. The configuration listed no crossing. The 1,246 crossings are
+  all of the register port and the three resets: the request, acknowledge and
+  busy levels, the held address, write data and read data, and the reset
+  inputs. Each group now has its scheme and reason.
+* LVS. The GDS merge let the DEF reader substitute the platform's layouts for
+  the abstracts. The cells came through without their pin labels, so the
+  extractor saw every cell's pins as one net. The merge now replaces each
+  abstract cell with the kit's own layout and fails if any placed cell has
+  none.
+* DRC. The marker is a 0.26 x 0.26 um Metal2 square at the top edge of the
+  object SRAM, the pin of ``A_DOUT[47]``. Bit 47 of an object word is written
+  as zero and never read, so no wire lands on that pin and the square stands
+  alone under the kit's minimum area. The route stage now finds every macro
+  output that nothing reads and puts a fixed 0.26 x 0.70 um Metal2 stub on it,
+  pointing away from the macro, before global routing. It found this one pin.
+
+``route-9``: sign-off passes
+----------------------------
+
+With the stub, detailed routing and the timing ECO ran again (121 cells
+changed, 219 nets routed again). The whole run on ``b2ff4f0`` took 26 minutes,
+25 of them in the DRC deck, and passed::
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   figures: synth_cells=29124 die_area_um2=3.6891e+06 core_area_um2=3.5994e+06
+            cell_area_um2=7.3846e+05 power_mw=36.136 setup_slack_ns=0.13881
+            hold_slack_ns=0.065391 timed_endpoints=33810
+   SIGNOFF PASS horsham_sue: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================================  ====================================================
+item                                ``route-9``, whole run
+==================================  ====================================================
+setup, func, slow                   +0.139 ns, ``u_pixel_input.meta_y[15]`` to ``u_registration.p11[6]``
+hold, func, fast                    +0.065 ns, into the Gram SRAM's ``A_WEN``
+setup, shift, slow                  +1.610 ns
+hold, shift, fast                   +0.065 ns
+recovery and removal, func          +0.950 ns and +0.309 ns
+port skew, ``clk``, slow            91 ps over 385 port registers (at most 0.5 ns)
+static drop                         VDD 0.092%, VSS 0.136% (at most 2.5%)
+power, workload, typical            36.1 mW
+DRC and LVS                         clean, 175,817 instances and 737 ports compared
+==================================  ====================================================
+
+The project's own checks passed on the same layout: the scan shift through
+all ten chains (3,639 bits compared), the four-state reset simulation, and the
+floorplan check (utilization 51.3%, 14 items). Each fails on its prepared bad
+input.
+
+Left out or only estimated, as the run's notes say: metal and active density
+(the deck's density rules were not run, and fill is left to the chip top), the
+inside of the SRAMs, glitch power, and 338 of 22,734 compare points of the RTL
+check, which rest on 20,000 random cycles instead of a proof. The IR drop is
+static with the block's TopMetal1 pins as ideal supplies.

@@ -8,37 +8,49 @@ non-negative abundances by coordinate descent. Results leave on a valid/ready
 stream, and an object unit reports the autofluorescence of each segmented
 object. It is one flat block in IHP SG13G2 at 133.12 MHz with 15 SRAM macros.
 
-![Placed block](doc/placement.png)
+![Routed block](doc/layout.png)
 
-The block is **not signed off**. It is placed, with RTL and testbench complete;
-clock tree, routing, GDS and the whole sign-off run are the next steps.
+The base revision is **signed off**. The whole `signoff` run on commit
+`b2ff4f0` gave `SIGNOFF PASS` (run `route-9` in [runs/runs.rst](runs/runs.rst)),
+and the project's own scan shift, four-state reset and floorplan checks passed
+on the same layout. The RTL is frozen at commit `d35801a`. The revision with
+the late change to the retire rule, and its sign-off and hand-off, are still
+to come.
 
 ## Targets and results
 
-Figures are from commit `1c4ca88` and the runs named in `runs/runs.rst`.
+Figures are from the whole sign-off run on commit `b2ff4f0` (`route-9`)
+unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, slow corner | 7.512 ns, setup | WNS 0 ns, worst slack +0.58 ns after placement | `place-1` |
+| core clock, func, slow corner | 7.512 ns, no negative setup slack | +0.139 ns | `route-9` |
+| hold, every mode, fast corner | no negative slack | +0.065 ns | `route-9` |
+| pass-through and register-port clocks | 6.024 ns and 20 ns | met, in the same checks | `route-9` |
+| scan shift | 25 MHz | setup +1.61 ns at 40 ns, hold +0.065 ns | `route-9` |
 | throughput | at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop | bench `workload` |
-| size | about 33,000 cells | 29,139 cells at synthesis (`LANES` = 1) | `synth-1` |
-| SRAM macros | 15 | 15 | `place-1` |
-| starting utilization | 48%, lowered for lanes and bus | 48% start, 50.2% after placement | `place-1` |
-| outline | about 1.6:1 | die 2421.7 x 1523.3 um | `place-1` |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 16/20 | `bench-1` |
-| equivalence of the placed netlist | proved | proved | `place-1` |
-| setup and hold in both modes, every corner | no negative slack | not yet run on a routed layout | |
-| static IR drop | 2.5% per rail | not yet run | |
-| DRC and LVS | clean | not yet run | |
+| size | about 33,000 cells | 29,124 cells at synthesis (`LANES` = 1) | `route-9` |
+| SRAM macros | 15 | 15 | `route-9` |
+| utilization | 48% at the start | 48% at the start, 51.3% routed | `route-9` |
+| outline | about 1.6:1 | die 2421.7 x 1523.3 um (3.689 mm2), 1.60:1 | `route-9` |
+| static IR drop | 2.5% per rail | VDD 0.092%, VSS 0.136% | `route-9` |
+| DRC and LVS | clean, no waiver | clean | `route-9` |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 16/20 | `route-9` |
+| equivalence | proved | final netlist equal to synthesis; to RTL with 338 of 22,734 points by random cycles | `route-9` |
+| lockstep | equal to the frozen RTL | 1,066 beats equal, cycle for cycle | `make lockstep` |
+
+Power on the sustained workload is 36.1 mW at the typical corner.
 
 ## Open
 
-- Clock tree, routing, GDS and the whole sign-off run. A trial route was clean
-  but left fast-corner hold at -0.83 ns into the spectra SRAM, whose clock pin
-  is not yet balanced with its capture registers.
-- Hand-off views (LEF, Liberty, SPEF) and the scan shift and four-state reset
-  simulations.
-- RTL freeze, the lockstep bench and the late change.
+- The late change to the retire rule, as a functional ECO on the routed
+  database with its own sign-off configuration, and the hand-off of both
+  revisions.
+- Metal and active density were not checked by the sign-off deck, and no fill
+  shapes are drawn. Density fill is left to the chip top.
+- Four mutants survive (one of 30, three of 20); each is argued in
+  [doc/verification.rst](doc/verification.rst) to change nothing at the ports.
+- Hold repair adds 1,104 cells on `route-9`, above the plan's estimate of 900.
 
 ## Using it
 
@@ -50,9 +62,11 @@ Sign-off is the installed `signoff` command, configured in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: case check, bench with mutants, `LANES` = 2 bench, flow through placement, floorplan check, early sign-off, equivalence |
+| `make ci` | the test command: case check, bench with coverage and mutants, `LANES` = 2 bench, lockstep against the frozen RTL, flow through placement, floorplan check, early sign-off, equivalence |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching |
-| `make signoff` | the whole flow to GDS and the whole sign-off |
+| `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off, and the scan shift, reset and floorplan checks on the routed design |
+| `make views` | LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC and GDS in `build/views/` |
 
 Documents: [plan](doc/plan.rst) (the specification), [interface](doc/interface.rst),
-[design review](doc/design_review.rst), [verification](doc/verification.rst).
+[design review](doc/design_review.rst), [verification](doc/verification.rst),
+[integration](doc/integration.rst), [runs](runs/runs.rst).
