@@ -15,7 +15,7 @@ FLOW_SETTINGS := flow/config.tcl flow/libraries.tcl flow/timing.tcl $(LAYOUT_SET
 export NETLIST FLOW_BUILD THREADS
 export SDC_FILE := constraints/func.sdc
 
-.PHONY: all synth floorplan place picture early eqcheck check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
 	reset-x reset-x-bad signoff clean FORCE
 
@@ -123,7 +123,7 @@ $(VIEWS)/horsham_sue.gds: $(FLOW_BUILD)/final.gds
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff_early -j $(THREADS)
 
-eqcheck: $(FLOW_BUILD)/place.odb
+equivalence: $(FLOW_BUILD)/place.odb
 	$(call prove,$(FLOW_BUILD)/place.v,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL))
 
 check-floorplan: $(FLOW_BUILD)/place.odb
@@ -181,7 +181,7 @@ lockstep-bad: lockstep
 		echo "lockstep-bad: the late beat was not found"; false; \
 	else echo "lockstep-bad: the late beat fails, as it must"; fi
 
-CI_STEPS := cases bench bench-lanes2 lockstep lockstep-bad place check-floorplan check-floorplan-bad early eqcheck
+CI_STEPS := cases bench bench-lanes2 lockstep lockstep-bad place check-floorplan check-floorplan-bad early equivalence
 
 ci: $(CI_STEPS)
 
@@ -251,4 +251,4 @@ signoff: $(FLOW_BUILD)/final.gds views
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff_early $(BUILD)/signoff_bench \
-		$(VIEWS) $(SCAN_BUILD) $(RESET_BUILD)
+		$(BUILD)/bench_lanes2 $(BUILD)/lockstep $(VIEWS) $(SCAN_BUILD) $(RESET_BUILD)
