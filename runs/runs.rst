@@ -275,3 +275,15 @@ Left out or only estimated, as the run's notes say: metal and active density
 inside of the SRAMs, glitch power, and 338 of 22,734 compare points of the RTL
 check, which rest on 20,000 random cycles instead of a proof. The IR drop is
 static with the block's TopMetal1 pins as ideal supplies.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+A fresh clone of ``4d7e1f9`` with an empty build folder ran ``make signoff``
+on 8 threads in 28 minutes 43 seconds: synthesis, the flow to GDS, the views,
+the whole sign-off run and the project's three checks on the routed design.
+It rebuilt the ``route-9`` layout exactly (the same figures to the last digit)
+and gave ``SIGNOFF PASS``, with the record check comparing all 17 items with
+``runs/signoff.csv``. The clone lies outside the folder that holds the locked
+limits, so the lock check was not applicable there; it passed in the
+``route-9`` run.

@@ -37,6 +37,7 @@ unless another run is named.
 | DRC and LVS | clean, no waiver | clean | `route-9` |
 | bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 16/20 | `route-9` |
 | equivalence | proved | final netlist equal to synthesis; to RTL with 338 of 22,734 points by random cycles | `route-9` |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` and the own checks | pass, 28 min 43 s on 8 threads, same figures | clean run of `4d7e1f9` |
 | lockstep | equal to the frozen RTL | 1,066 beats equal, cycle for cycle | `make lockstep` |
 
 Power on the sustained workload is 36.1 mW at the typical corner.
