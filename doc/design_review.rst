@@ -52,7 +52,7 @@ B5     moderate  Cycle B leaves little margin without full-adder     Replicated 
                  cells.                                              one compressor tree; carry-save as fallback.
 O6     minor     Registration makes a sample a cycle, projection     Projection takes one channel every two cycles from     ``workload``
                  takes one every two.                                a buffered sample.
-O7     minor     Mixed line offsets need more line-buffer reads.     Column x - 1 is kept in registers, so a pixel needs    none needed
+O7     minor     Mixed line offsets need more line-buffer reads.     Column x - 1 is kept in registers, so a pixel needs    ``smoke`` and ``edges``, mixed offsets
                                                                      eight reads on distinct macros.
 O8     minor     An unclamped step desynchronizes r and x at XMAX.   The step is clamped to [-x_j, XMAX - x_j].             ``edges``
 B8     minor     Drops of the chip top and the block add.            The grid is sized well under 2.5%; the integration     sign-off ``ir``
