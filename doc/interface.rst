@@ -139,11 +139,13 @@ Reset values apply at a core reset.
 ===============  ==========  ======  ==========  =============================================================
 address          name        access  reset       fields
 ===============  ==========  ======  ==========  =============================================================
-0x000            ID          RO      0x53550100  block identifier and revision
+0x000            ID          RO      0x53550100  block identifier; [7:0] revision, 0x00 base, 0x01 with the
+                                                 late change
 0x001            CONTROL     RW      0           [2:0] PANEL, panel set of the next frame; [8] FLUSH, write 1
                                                  to request a flush, reads 0
-0x002            SOLVER      RW      0x00080010  [15:0] THRESHOLD; [21:16] CAP, sweeps; [26:24] reserved for
-                                                 the late change, read 0, writes ignored
+0x002            SOLVER      RW      0x00080010  [15:0] THRESHOLD; [21:16] CAP, sweeps; [26:24] SHIFT with the
+                                                 late change, reserved (read 0, writes ignored) in the base
+                                                 revision
 0x003            STATUS      RO      see         [0] READY, memory clear done; [1] FLUSH_BUSY; [2] FRAMING,
                                                  sticky; [3] reserved 0; [7:4] QUEUE_MAX, high-water mark of W
 0x004            DROPS       RO      0           [15:0] dropped pixels, saturating

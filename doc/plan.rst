@@ -434,15 +434,32 @@ on the first stage of a synchronizer.
 Late change
 -----------
 
-The late change alters the occupancy rule. Bits 26 to 24 of ``SOLVER`` are
-reserved for its 3-bit shift field and read zero. In the revised rule the early
-rule applies only if m < (T << SHIFT), and a pixel that is not retired early
-runs to the cap. A field of zero keeps the base rule exactly. With a non-zero
-field the queue is loss-free only for a cap of about 4 x ``LANES`` sweeps or less.
+The late change alters the early rule and ships as a second revision, built
+by a functional ECO on the routed base block. Bits 26 to 24 of ``SOLVER`` hold
+its 3-bit field SHIFT. In the base revision they are reserved, read zero and
+ignore writes.
 
-The solver control register has its own clock gate whose leaf keeps at most
-five sinks, so the change's three flops keep it within the fanout limit of 8.
-The floorplan leaves room beside the lane's retire logic and the register file.
+In the revision with the late change, SHIFT is read and written like the
+other ``SOLVER`` fields and resets to 0, and ``ID`` reads 0x53550101. The
+early rule of the retire test becomes:
+
+* early: s >= 3 and W >= 3, and either SHIFT = 0 or m < (T << SHIFT).
+
+The comparison is at 23 bits, so T << SHIFT never overflows. The converged and
+cap rules are unchanged, so a pixel that the early rule no longer retires
+sweeps on until it converges or reaches the cap. A held lane applies the
+revised test with its held m. The flags follow the same rule as before, so an
+early-retired pixel still carries the capped flag, and the early flag. A field
+of zero keeps the base rule exactly, and with it the changed block must
+deliver every beat of the sustained workload in the same cycle as the frozen
+RTL. With a non-zero field the queue is loss-free only for a cap of about
+4 x ``LANES`` sweeps or less.
+
+The lane computes ``|d| < (T << SHIFT)`` beside its ``|d| < T`` test in cycle A
+and keeps a second sweep flag beside the first, two flops a lane. The solver
+control register has its own clock gate whose leaf keeps at most five sinks,
+so the three SHIFT flops keep it within the fanout limit of 8. The floorplan
+leaves room beside the lane's retire logic and the register file.
 
 Size
 ----
