@@ -17,7 +17,7 @@ export SDC_FILE := constraints/func.sdc
 
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
-	reset-x reset-x-bad signoff clean FORCE
+	reset-x reset-x-bad signoff eco-sources eco-cases eco-synth clean FORCE
 
 all: place
 
@@ -234,6 +234,37 @@ reset-x-bad: $(FLOW_BUILD)/final.odb tb/reset_x_tb.sv
 	if [ $$status -ne 0 ] && grep -q 'RESET X FAIL' $(RESET_BUILD)/unreset.log; then \
 		echo "reset-x-bad: the unreset flop is caught, as it must be"; \
 	else echo "reset-x-bad: the unreset flop was not caught"; false; fi
+
+# LATE CHANGE
+# The frozen RTL, model and testbench stay as they are. The revision with the
+# late change is built from copies with the patches in eco/ applied.
+ECO := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL))
+
+$(eval $(call content_stamp,eco_sources,$(RTL) $(sort $(wildcard model/*.py)) tb/horsham_sue_tb.sv $(ECO_PATCHES)))
+
+$(ECO_SOURCES)/patched: $(BUILD)/stamps/eco_sources.sha256
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl model tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_SOURCES)/patched
+
+# The late change's cases must be exactly what its model generates.
+eco-cases: $(ECO_SOURCES)/patched
+	python3 $(ECO_SOURCES)/model/gen_cases.py --check --out tests/cases/late_change
+
+$(eval $(call content_stamp,eco_synth,$(ECO_SOURCES)/patched $(SDC) tools/synth.tcl tools/tools.mk))
+
+eco-synth: $(ECO)/synth/horsham_sue.v
+
+$(ECO)/synth/horsham_sue.v: $(BUILD)/stamps/eco_synth.sha256
+	rm -rf $(ECO)/synth/stages
+	$(call synthesize,$(ECO)/synth,$(SDC_FILE),$(ECO_RTL))
 
 # SIGN-OFF
 # The command and the project's own checks all run, and any failure fails

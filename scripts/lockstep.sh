@@ -1,13 +1,16 @@
 #!/bin/bash
-# usage: lockstep.sh FROZEN_COMMIT OUT_DIR THREADS RTL_DIR [CASE]
+# usage: lockstep.sh FROZEN_COMMIT OUT_DIR THREADS RTL_DIR [CASE [TESTBENCH CASE_DIR]]
 # Runs the testbench on the frozen RTL and on the current RTL and requires
-# the two to deliver the same beats in the same cycles.
+# the two to deliver the same beats in the same cycles. A revision with its
+# own testbench and cases names them for the current side.
 set -euo pipefail
 frozen=$1
 out=$2
 threads=$3
 rtl_dir=$4
 case_name=${5:-workload}
+testbench=${6:-tb/horsham_sue_tb.sv}
+case_dir=${7:-tests/cases}
 
 mkdir -p "$out"
 rm -rf "$out/frozen" "$out"/*.trace "$out"/*.log
@@ -15,10 +18,15 @@ mkdir -p "$out/frozen"
 git archive "$frozen" rtl | tar -x -C "$out/frozen"
 
 scripts/build_bench.sh "$out/frozen_bench" "$threads" "$out"/frozen/rtl/*.sv tb/horsham_sue_tb.sv
-scripts/build_bench.sh "$out/current_bench" "$threads" "$rtl_dir"/*.sv tb/horsham_sue_tb.sv
+scripts/build_bench.sh "$out/current_bench" "$threads" "$rtl_dir"/*.sv "$testbench"
 
 for side in frozen current; do
-    "$out/${side}_bench/obj/bench" +case="$case_name" +trace +period_ns=7.512 > "$out/$side.log" 2>&1 || true
+    directory=tests/cases
+    if [ "$side" = current ]; then
+        directory=$case_dir
+    fi
+    "$out/${side}_bench/obj/bench" +case="$case_name" +case_dir="$directory" +trace +period_ns=7.512 \
+        > "$out/$side.log" 2>&1 || true
     verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$out/$side.log" | tail -1)
     if [ "$verdict" != "BENCH PASS" ]; then
         echo "lockstep: the $side RTL fails the bench on $case_name"
