@@ -17,7 +17,7 @@ export SDC_FILE := constraints/func.sdc
 
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
-	reset-x reset-x-bad signoff eco-sources eco-cases eco-synth clean FORCE
+	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-lockstep eco-synth clean FORCE
 
 all: place
 
@@ -181,7 +181,7 @@ lockstep-bad: lockstep
 		echo "lockstep-bad: the late beat was not found"; false; \
 	else echo "lockstep-bad: the late beat fails, as it must"; fi
 
-CI_STEPS := cases bench bench-lanes2 lockstep lockstep-bad place check-floorplan check-floorplan-bad early equivalence
+CI_STEPS := cases bench bench-lanes2 lockstep lockstep-bad eco-cases eco-bench eco-lockstep place check-floorplan check-floorplan-bad early equivalence
 
 ci: $(CI_STEPS)
 
@@ -241,6 +241,7 @@ reset-x-bad: $(FLOW_BUILD)/final.odb tb/reset_x_tb.sv
 ECO := $(BUILD)/eco
 ECO_SOURCES := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+SIGNOFF_LATE := signoff/horsham_sue_late_change.toml
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL))
 
 $(eval $(call content_stamp,eco_sources,$(RTL) $(sort $(wildcard model/*.py)) tb/horsham_sue_tb.sv $(ECO_PATCHES)))
@@ -257,6 +258,16 @@ eco-sources: $(ECO_SOURCES)/patched
 # The late change's cases must be exactly what its model generates.
 eco-cases: $(ECO_SOURCES)/patched
 	python3 $(ECO_SOURCES)/model/gen_cases.py --check --out tests/cases/late_change
+
+eco-bench: $(ECO_SOURCES)/patched
+	signoff run $(SIGNOFF_LATE) --only lock,design,bench,coverage,mutants --out $(ECO)/signoff_bench -j $(THREADS)
+
+# With SHIFT at 0 the revision must deliver the workload exactly as the
+# frozen RTL does.
+eco-lockstep: $(ECO_SOURCES)/patched
+	@test -n "$(FROZEN_COMMIT)" || (echo "eco-lockstep: no frozen commit is named"; false)
+	scripts/lockstep.sh $(FROZEN_COMMIT) $(ECO)/lockstep $(THREADS) $(ECO_SOURCES)/rtl workload \
+		$(ECO_SOURCES)/tb/horsham_sue_tb.sv tests/cases
 
 $(eval $(call content_stamp,eco_synth,$(ECO_SOURCES)/patched $(SDC) tools/synth.tcl tools/tools.mk))
 

@@ -157,9 +157,13 @@ address          name        access  reset       fields
 0x600 to 0x7FF   GRAM        RW      (kept)      word (addr - 0x600) >> 1 of the Gram SRAM, halves as above
 ===============  ==========  ======  ==========  =============================================================
 
-A CAP of 0 acts as 1. THRESHOLD, CAP, OFFSETS and WEIGHT take effect at an
-unspecified cycle after the write, so they are changed between acquisitions.
-PANEL is sampled at each accepted ``pix_sof`` beat.
+A CAP of 0 acts as 1. THRESHOLD, CAP, SHIFT, OFFSETS and WEIGHT take effect at
+an unspecified cycle after the write, so they are changed between
+acquisitions. SHIFT is tested at every step of a sweep, so a change within a
+sweep can give that sweep a mixed test. With the late change and THRESHOLD
+at 0, the early rule never holds for a non-zero SHIFT.
+Bits that no field names read 0 and ignore writes. PANEL is sampled at each
+accepted ``pix_sof`` beat.
 
 Table layout: spectra word ``32p + 2c + h`` holds ``A[c][4h + i]`` of panel set p
 in bits 16i + 15 to 16i. Gram word ``16p + 2j + h`` holds ``G[4h + i][j]``. Tables
