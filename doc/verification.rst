@@ -120,3 +120,36 @@ models, in four states and without delays.
 
 Sign-off's gate simulation check also runs the bench on the synthesized and
 final netlists from random and all-ones starts.
+
+Late change
+-----------
+
+The revision with the late change is verified from patches, so the frozen
+RTL, model and testbench stay as they are. ``eco/rtl.patch``,
+``eco/model.patch`` and ``eco/tb.patch`` are applied to copies by
+``make eco-sources``. The patched model builds the cases whose stimulus or
+results differ from the base revision's into ``tests/cases/late_change/``, and
+``make eco-cases`` regenerates and compares them. Only three base cases
+differ, and only in register reads (the ID revision byte, and the SHIFT that
+``registers`` writes). The ``late_change`` case runs four frames with a cap of
+12 under queue pressure, with SHIFT at 1, 7 (two thresholds) and 0:
+
+=====  =========  =====  =========  ======  ==================================
+SHIFT  THRESHOLD  early  converged  capped  early retirement refused
+=====  =========  =====  =========  ======  ==================================
+1      48         39     6          0       3 (2 retire early later, 1 capped)
+7      2          42     2          2       2 (both capped)
+7      1024       13     35         0       none
+0      48         41     7          0       none
+=====  =========  =====  =========  ======  ==================================
+
+One pixel has a sweep maximum of exactly T << SHIFT under pressure, T << 7
+needs 18 bits at a THRESHOLD of 1024, and two output stalls hold the lane.
+Running the base model on the same stimulus changes 29 expected lines.
+
+``make eco-bench`` runs sign-off's bench, coverage and mutant checks on the
+patched RTL with twelve runs: the eleven base cases, three with their revised
+stimulus, and ``late_change``. They pass, with the base's mutant score (29 of
+30, 16 of 20) and survivors. ``make eco-lockstep`` requires the workload's
+1,066 beats from the patched RTL with SHIFT at 0 in the frozen RTL's cycles.
+CI runs all three. The ``LANES`` = 2 build was not run with the late change.

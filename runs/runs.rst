@@ -27,6 +27,7 @@ route-6  (working)  timing ECO        +0.139 (so)  0.00         +0.066 (so)  2,2
 route-7  (working)  timing ECO        +0.161 (so)  0.00         +0.059 (so)  2,243     0    0.718 mm2
 route-8  d12b5d9    GDS               +0.161 (so)  0.00         +0.059 (so)  2,243     1    0.738 mm2
 route-9  c857b9f    GDS               +0.139 (so)  0.00         +0.065 (so)  2,109     0    0.738 mm2
+synth-3  2209491    synthesis, late   0.03 (est)   0            n/a          n/a       n/a  0.529 mm2
 =======  =========  ================  ===========  ===========  ===========  ========  ===  =========
 
 ``synth-1`` and ``synth-2``
@@ -287,3 +288,17 @@ and gave ``SIGNOFF PASS``, with the record check comparing all 17 items with
 ``runs/signoff.csv``. The clone lies outside the folder that holds the locked
 limits, so the lock check was not applicable there; it passed in the
 ``route-9`` run.
+
+``synth-3``: the late change at synthesis
+------------------------------------------
+
+The revision with the late change (``make eco-synth``) synthesized to 29,346
+cells, 6,206 of them registers, against 29,139 and 6,201 for the base
+(``synth-1``). Its cells take 1,916 um2 more. The synthesis estimate still
+meets the clock, with its latest path in the residual update as before::
+
+   29346 cells, 6206 of them registers, area 1636788.2; the clock of 6.02 ns is met with 0.03 ns to spare
+
+The 207 extra cells overstate what the layout ECO must add, because the
+whole block was mapped again. The layout ECO on the ``route-9`` database has
+not been run yet.

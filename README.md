@@ -13,9 +13,12 @@ object. It is one flat block in IHP SG13G2 at 133.12 MHz with 15 SRAM macros.
 The base revision is **signed off**. The whole `signoff` run on commit
 `b2ff4f0` gave `SIGNOFF PASS` (run `route-9` in [runs/runs.rst](runs/runs.rst)),
 and the project's own scan shift, four-state reset and floorplan checks passed
-on the same layout. The RTL is frozen at commit `d35801a`. The revision with
-the late change to the retire rule, and its sign-off and hand-off, are still
-to come.
+on the same layout. The RTL is frozen at commit `d35801a`.
+
+The revision with the late change to the retire rule exists as RTL, model and
+testbench patches in `eco/`, and passes its bench, coverage, mutant and
+lockstep checks. Its layout ECO on the routed base block, its sign-off and
+the hand-off of both revisions are still to come.
 
 ## Targets and results
 
@@ -44,9 +47,10 @@ Power on the sustained workload is 36.1 mW at the typical corner.
 
 ## Open
 
-- The late change to the retire rule, as a functional ECO on the routed
-  database with its own sign-off configuration, and the hand-off of both
-  revisions.
+- The late change on the layout: the functional ECO on the routed base
+  database, the whole sign-off of that revision
+  (`signoff/horsham_sue_late_change.toml`, whose layout files do not exist
+  yet), and the hand-off of both revisions.
 - Metal and active density were not checked by the sign-off deck, and no fill
   shapes are drawn. Density fill is left to the chip top.
 - Four mutants survive (one of 30, three of 20); each is argued in
@@ -63,9 +67,10 @@ Sign-off is the installed `signoff` command, configured in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: case check, bench with coverage and mutants, `LANES` = 2 bench, lockstep against the frozen RTL, flow through placement, floorplan check, early sign-off, equivalence |
+| `make ci` | the test command: case check, bench with coverage and mutants, `LANES` = 2 bench, lockstep against the frozen RTL, the late change's cases, bench and lockstep, flow through placement, floorplan check, early sign-off, equivalence |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching |
 | `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off, and the scan shift, reset and floorplan checks on the routed design |
+| `make eco-bench`, `make eco-lockstep` | the late change's bench, coverage and mutants, and its lockstep against the frozen RTL with SHIFT at 0 |
 | `make views` | LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC and GDS in `build/views/` |
 
 Documents: [plan](doc/plan.rst) (the specification), [interface](doc/interface.rst),
