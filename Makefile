@@ -17,7 +17,8 @@ export SDC_FILE := constraints/func.sdc
 
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
-	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-lockstep eco-synth clean FORCE
+	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
+	eco-check-places eco-check-places-bad eco-views clean FORCE
 
 all: place
 
@@ -277,6 +278,94 @@ $(ECO)/synth/horsham_sue.v: $(BUILD)/stamps/eco_synth.sha256
 	rm -rf $(ECO)/synth/stages
 	$(call synthesize,$(ECO)/synth,$(SDC_FILE),$(ECO_RTL))
 
+# LAYOUT ECO
+# The patch is computed against the signed-off base netlist and applied to
+# a copy of the base database. Only new cells are placed.
+KIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+$(eval $(call content_stamp,eco_patch,$(FLOW_BUILD)/final.odb $(ECO)/synth/horsham_sue.v scripts/eco_patch.py))
+$(eval $(call content_stamp,eco_layout,$(ECO)/patch.tcl $(FLOW_BUILD)/final.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/late_change.tcl))
+
+eco-layout: $(ECO)/flow/final.gds
+
+$(ECO)/patch.tcl: $(BUILD)/stamps/eco_patch.sha256
+	python3 scripts/eco_patch.py --base $(FLOW_BUILD)/final.v --revised $(ECO)/synth/horsham_sue.v \
+		--liberty $(KIT_LIBERTY) --neutral 'u_register_file\.cfg_shift' \
+		--output $(ECO)/patch.json --tcl $@ > $(ECO)/patch.log 2>&1 || (tail -5 $(ECO)/patch.log; false)
+
+# The base flow's routed timing ECO and finish stages run again on the
+# changed database, from a build folder of their own.
+$(ECO)/flow/route.odb: $(BUILD)/stamps/eco_layout.sha256
+	@mkdir -p $(ECO)/flow
+	ECO_BUILD=$(ECO) $(call layout,flow/late_change.tcl,$(ECO)/flow/late_change.log)
+
+$(ECO)/flow/eco_timing.odb: $(ECO)/flow/route.odb flow/eco_timing.tcl
+	FLOW_BUILD=$(ECO)/flow $(call layout,flow/eco_timing.tcl,$(ECO)/flow/eco_timing.log)
+
+$(ECO)/flow/final.odb: $(ECO)/flow/eco_timing.odb flow/finish.tcl
+	FLOW_BUILD=$(ECO)/flow $(call layout,flow/finish.tcl,$(ECO)/flow/finish.log)
+
+$(ECO)/flow/final.gds: $(ECO)/flow/final.odb scripts/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
+		-rd def_file=$(ECO)/flow/final.def -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		-rd pdk_dir=$(PDK_ROOT)/ihp-sg13g2
+
+# LATE CHANGE CHECKS
+# The routed netlist simulations, the floorplan check and the hand-off views
+# of the base, on the revision's layout. The revision's own reset testbench
+# expects its ID.
+eco-scan-shift: $(ECO)/flow/final.odb scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(ECO)/scan
+	python3 scripts/scan_chains.py --netlist $(ECO)/flow/final.v --header $(ECO)/scan/chains.svh
+	$(call simulate,scan_shift_tb,$(ECO)/scan/shift.log,-I $(ECO)/scan $(GATE_MODELS) $(ECO)/flow/final.v tb/scan_shift_tb.sv); \
+	status=$$?; tail -3 $(ECO)/scan/shift.log; [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(ECO)/scan/shift.log
+
+eco-reset-x: $(ECO)/flow/final.odb $(ECO_SOURCES)/patched
+	@mkdir -p $(ECO)/reset_x
+	$(call simulate,reset_x_tb,$(ECO)/reset_x/reset_x.log,$(GATE_MODELS) $(ECO)/flow/final.v $(ECO_SOURCES)/tb/reset_x_tb.sv); \
+	status=$$?; tail -3 $(ECO)/reset_x/reset_x.log; [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(ECO)/reset_x/reset_x.log
+
+eco-check-floorplan: $(ECO)/flow/final.odb
+	python3 scripts/check_floorplan.py --def $(ECO)/flow/final.def --settings flow/config.tcl
+
+# The macros and pass-through flops keep their base places, and at most 300
+# base instances move.
+eco-check-places: $(ECO)/flow/final.odb scripts/check_eco_places.py
+	python3 scripts/check_eco_places.py --base $(FLOW_BUILD)/final.def --revision $(ECO)/flow/final.def
+
+# A copy of the revision's layout with one pass-through flop moved must fail.
+eco-check-places-bad: $(ECO)/flow/final.odb scripts/check_eco_places.py
+	awk '/^COMPONENTS/ { inside = 1 } inside && !done && /^ *- u_raw_stage2\./ { $$(NF-3) = $$(NF-3) + 480; done = 1 } { print }' \
+		$(ECO)/flow/final.def > $(ECO)/moved_flop.def
+	! cmp -s $(ECO)/flow/final.def $(ECO)/moved_flop.def
+	if python3 scripts/check_eco_places.py --base $(FLOW_BUILD)/final.def --revision $(ECO)/moved_flop.def; then \
+		echo "eco-check-places-bad: the moved flop was not caught"; false; \
+	else echo "eco-check-places-bad: the moved flop fails, as it must"; fi
+
+ECO_VIEWS := $(ECO)/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/horsham_sue,.lef .sdc .v .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS)/horsham_sue_%.lib: $(ECO)/flow/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(@D)
+	CORNER=$* VIEWS=$(ECO_VIEWS) FLOW_BUILD=$(ECO)/flow $(call layout,flow/views.tcl,$(ECO_VIEWS)/views_$*.log)
+
+$(ECO_VIEWS)/horsham_sue.lef $(ECO_VIEWS)/horsham_sue.sdc: $(ECO_VIEWS)/horsham_sue_slow.lib
+	test -s $@
+
+$(ECO_VIEWS)/horsham_sue_%.spef: $(ECO)/flow/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO)/flow/final_$*.spef $@
+
+$(ECO_VIEWS)/horsham_sue.v: $(ECO)/flow/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO)/flow/final.v $@
+
+$(ECO_VIEWS)/horsham_sue.gds: $(ECO)/flow/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # SIGN-OFF
 # The command and the project's own checks all run, and any failure fails
 # the target. The recursive make stands on a line of its own, because make -n
@@ -285,10 +374,12 @@ $(ECO)/synth/horsham_sue.v: $(BUILD)/stamps/eco_synth.sha256
 # the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_BUILD)/final.gds views
+signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views
 	@rm -f $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k scan-shift reset-x check-floorplan-routed || touch $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_LATE) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) -k eco-scan-shift eco-reset-x eco-check-floorplan eco-check-places || touch $(BUILD)/signoff.failed
 	@if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a check failed"; false; fi
 
 clean:

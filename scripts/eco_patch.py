@@ -1312,6 +1312,34 @@ def check_patch(base_netlist, revised_netlist, library, patch, arguments, neutra
 
 
 # MAIN
+def write_tcl(patch, path):
+    def item(text):
+        return "{" + text + "}"
+
+    def pins(connections):
+        return "{" + " ".join(f"{item(pin)} {item(net)}" for pin, net in sorted(connections.items())) + "}"
+
+    lines = ["set eco_nets {"]
+    lines += [f"    {item(net)}" for net in patch["new_nets"]]
+    lines += ["}", "set eco_cells {"]
+    lines += [f"    {{{item(cell['name'])} {item(cell['master'])} {pins(cell['pins'])}}}" for cell in patch["new_cells"]]
+    lines += ["}", "set eco_moves {"]
+    lines += [f"    {{{item(move['instance'])} {item(move['pin'])} {item(move['new_net'])}}}" for move in patch["pin_moves"]]
+    lines += ["}", "set eco_removals {"]
+    lines += [f"    {item(name)}" for name in patch["removed_cells"]]
+    lines += ["}", "set eco_registers {"]
+
+    # The clock and reset pins are left to the layout, which picks a leaf of
+    # each tree near the new register.
+    for register in patch["new_registers"]:
+        data = {pin: net for pin, net in register["pins"].items() if pin not in ("CLK", "RESET_B")}
+        source = register["clock"].get("clock_gate") or register["clock"]["net"]
+        lines.append(f"    {{{item(register['name'])} {pins(data)} {item(source)} {item(register['reset_net'])}}}")
+    lines.append("}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Functional ECO patch from a routed netlist to a revised synthesized netlist.")
     parser.add_argument("--base", required=True, help="netlist of the routed base block")
@@ -1324,6 +1352,7 @@ def main():
                         help="regular expression for the new registers whose zero state keeps the base function")
     parser.add_argument("--output", help="patch file to write")
     parser.add_argument("--verify", help="check an existing patch file instead of writing one")
+    parser.add_argument("--tcl", help="the patch as Tcl lists, for the layout stage")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--patterns", type=int, default=16384, help="random patterns")
     parser.add_argument("--focus", type=int, default=8192, help="patterns near those where the netlists differ")
@@ -1395,6 +1424,9 @@ def main():
             json.dump(patch, handle, indent=1)
             handle.write("\n")
         print(f"wrote {arguments.output}")
+    if arguments.tcl:
+        write_tcl(patch, arguments.tcl)
+        print(f"wrote {arguments.tcl}")
     print(f"run time {time.time() - start:.1f} s")
     return 0
 

@@ -8,3 +8,16 @@ design = "designs/late_change.json"
 synth = "build/eco/synth/horsham_sue.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
+
+# FROZEN
+# The ECO keeps the ports, pins, outline and clock tree of the signed-off
+# base layout. Its five new registers join existing clock leaves.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_register_file.cfg_shift*", "u_solver_core.g_lane*.u_lane.step_loose*", "u_solver_core.g_lane*.u_lane.sweep_loose*"]
+reason = "the late change adds three SHIFT flops under the solver control register's clock gate and two flag flops in the lane"
+
+[[goal]]
+figure = "cells_moved"
+max = 300
