@@ -212,6 +212,9 @@ proc chain_link {leaf resets} {
 foreach register $eco_registers {
     lassign $register name pins clock_source reset_root
     set resets [tree_nets [find_net $reset_root]]
+
+    # The database keeps the synthesized names' brackets escaped.
+    set name [string map {[ \\[ ] \\]} $name]
     set inst [odb::dbInst_create $block $scan_master $name]
     dict for {pin net_name} $pins {
         set net [find_net $net_name]
