@@ -76,3 +76,14 @@ SPEF at each corner and the function mode's SDC. Each Liberty model is
 written in a session that loads only its own corner, from the constraints
 without input driving cells, so that the chip top's drivers are not counted
 twice.
+
+Revisions
+---------
+
+The block ships in two revisions with the same outline, pins, macros, clock
+tree and pass-through flops. The base revision reads ``ID`` 0x53550100. The
+revision with the late change reads 0x53550101 and adds the SHIFT field of
+``SOLVER``, and is built by a functional ECO on the base layout
+(``make eco-layout``). ``make eco-views`` writes its views into
+``build/eco/views/`` as ``make views`` does for the base, each from its own
+layout, so the chip top is timed with the views of the revision it uses.

@@ -153,3 +153,11 @@ stimulus, and ``late_change``. They pass, with the base's mutant score (29 of
 30, 16 of 20) and survivors. ``make eco-lockstep`` requires the workload's
 1,066 beats from the patched RTL with SHIFT at 0 in the frozen RTL's cycles.
 CI runs all three. The ``LANES`` = 2 build was not run with the late change.
+
+The layout ECO's patch is computed by ``scripts/eco_patch.py``, which also
+checks it before writing it: the base netlist with the patch applied is
+simulated against the revision's synthesized netlist on 24,576 patterns,
+SHIFT zero and non-zero, and every register input, clock-gate enable, SRAM
+input and output port must agree. That is random simulation, not a proof.
+The proof is sign-off's equivalence check of the revision's final netlist
+against its synthesized netlist, which passed on ``eco-1``.

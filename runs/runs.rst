@@ -28,6 +28,7 @@ route-7  (working)  timing ECO        +0.161 (so)  0.00         +0.059 (so)  2,2
 route-8  d12b5d9    GDS               +0.161 (so)  0.00         +0.059 (so)  2,243     1    0.738 mm2
 route-9  c857b9f    GDS               +0.139 (so)  0.00         +0.065 (so)  2,109     0    0.738 mm2
 synth-3  2209491    synthesis, late   0.03 (est)   0            n/a          n/a       n/a  0.529 mm2
+eco-1    5ca9b40    ECO to GDS, late  +0.259 (so)  0.00         +0.065 (so)  n/a       0    0.745 mm2
 =======  =========  ================  ===========  ===========  ===========  ========  ===  =========
 
 ``synth-1`` and ``synth-2``
@@ -302,3 +303,80 @@ meets the clock, with its latest path in the residual update as before::
 The 207 extra cells overstate what the layout ECO must add, because the
 whole block was mapped again. The layout ECO on the ``route-9`` database has
 not been run yet.
+
+``eco-1``: the late change on the routed base
+---------------------------------------------
+
+The layout ECO starts from the ``route-9`` database. ``scripts/eco_patch.py``
+compared the routed base netlist with the revision's synthesized netlist by
+random simulation (24,576 patterns, a third of them near patterns where the
+two differ) and found a patch of 137 cells, five moved pins and three dead
+cells::
+
+   cut: base net _00861_ (driver _23707_ sg13g2_a22oi_1, fanout 1) takes revised net _01326_ inverted, 12 cells, fixes 380 observation points
+   cut: base net _02138_ (driver _24984_ sg13g2_nand2_1, fanout 1) takes revised net _02039_, 1 cells, fixes 1 observation points
+   check: 16205 observation points, 0 differ from the revision
+
+The first cut is the lane's early-retire term. Everything behind it (retire,
+take, the residual and abundance loads, the result register and the object
+FIFO) is reused, not copied. 112 of the 137 cells are the new comparison
+``|d| < (T << SHIFT)``. The other cut and three gates at the read-data flops
+add SHIFT and the ID revision byte to register reads.
+
+``flow/late_change.tcl`` applied the patch with every base cell locked, so
+none moved there, and put the five new registers as scan flops on clock
+leaves of their own gates (the SHIFT flops on a solver control leaf, which
+went from 1 to 4 sinks, and ``step_loose`` on a step leaf, which went to 8).
+Its routing left the new comparison 0.97 ns short at the slow corner::
+
+   u_solver_core.g_lane[0].u_lane.step_loose$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    9.22   10.19   -0.97 (VIOLATED)
+   u_solver_core.g_lane[0].u_lane.step_below$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    9.25    9.36   -0.11 (VIOLATED)
+
+The base flow's timing ECO stage, run unchanged on this database, closed it
+(+0.16 ns in the flow's report), but with 510 buffers and 168 resized cells
+for two endpoints. A comparison restructured in the RTL patch would need
+fewer, and this is left as it is for now.
+
+==============================  ===========================
+figure (sign-off ``frozen``)    ``eco-1``
+==============================  ===========================
+cells added                     675
+cells removed                   3
+cells resized                   202
+base cells moved                69 (at most 300)
+nets routed again               1,646
+ports, pins, outline, tree      unchanged, five sinks added
+==============================  ===========================
+
+The project's own checks pass on the revision: the scan shift through the ten
+chains (3,664 bits), the four-state reset simulation with the revision's ID,
+the floorplan check, and the check that the 15 macros and 258 pass-through
+flops keep their base places, which fails on a copy with one flop moved.
+
+The first whole run of the revision's sign-off failed one check::
+
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 24 of 44551 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_14__00771_, clknet_leaf_54_clk, eco_net_1, eco_net_2, eco_net_25 and 19 more
+
+All 24 nets touch the five new registers, which the ECO script had created
+with unescaped brackets in their names, unlike every synthesized name in the
+database. With the names escaped (``5ca9b40``) the whole run passed in 30
+minutes on 8 threads::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   figures: synth_cells=29331 cell_area_um2=7.4516e+05 power_mw=36.24 setup_slack_ns=0.25909 hold_slack_ns=0.065391
+   SIGNOFF PASS horsham_sue-late_change: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The final netlist is proved equal to the revision's synthesized netlist (all
+6,206 registers), and to its RTL with the same 338 projection points as the
+base resting on random cycles. Setup at the slow corner is +0.259 ns against
+the base's +0.139 ns. The timing ECO repaired with a 0.05 ns margin over the
+whole block, and the worst path is now in the residual update instead of the
+registration taps; which of its changes moved the taps was not traced. Hold
+is +0.065 ns, and the static drop reads the same as the base's to the last
+digit (VDD 0.092%, VSS 0.136%), although power rose from 36.14 to 36.24 mW.

@@ -15,10 +15,13 @@ The base revision is **signed off**. The whole `signoff` run on commit
 and the project's own scan shift, four-state reset and floorplan checks passed
 on the same layout. The RTL is frozen at commit `d35801a`.
 
-The revision with the late change to the retire rule exists as RTL, model and
-testbench patches in `eco/`, and passes its bench, coverage, mutant and
-lockstep checks. Its layout ECO on the routed base block, its sign-off and
-the hand-off of both revisions are still to come.
+The revision with the late change to the retire rule is **signed off** too.
+Its RTL, model and testbench changes are patches in `eco/`, and its layout is
+a functional ECO on the routed base database (run `eco-1`): 675 cells added,
+3 removed and 69 base cells moved, with ports, pins, outline, macros, clock
+tree and pass-through flops unchanged. The whole `signoff` run of
+`signoff/horsham_sue_late_change.toml` on commit `5ca9b40` gave
+`SIGNOFF PASS`, and the project's own checks passed on that layout.
 
 ## Targets and results
 
@@ -40,6 +43,9 @@ unless another run is named.
 | DRC and LVS | clean, no waiver | clean | `route-9` |
 | bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 16/20 | `route-9` |
 | equivalence | proved | final netlist equal to synthesis; to RTL with 338 of 22,734 points by random cycles | `route-9` |
+| late change: sign-off | `SIGNOFF PASS`, same targets | pass; setup +0.259 ns, hold +0.065 ns, DRC and LVS clean, equal to its synthesized netlist | `eco-1` |
+| late change: ECO bounds | at most 300 base cells moved; macros, clock tree, pass-through flops and pins in place | 69 moved; all kept (sign-off `frozen` and the places check) | `eco-1` |
+| late change: lockstep | SHIFT = 0 equal to the frozen RTL | 1,066 beats equal, cycle for cycle | `make eco-lockstep` |
 | `make signoff` from a clean checkout | `SIGNOFF PASS` and the own checks | pass, 28 min 43 s on 8 threads, same figures | clean run of `4d7e1f9` |
 | lockstep | equal to the frozen RTL | 1,066 beats equal, cycle for cycle | `make lockstep` |
 
@@ -47,10 +53,13 @@ Power on the sustained workload is 36.1 mW at the typical corner.
 
 ## Open
 
-- The late change on the layout: the functional ECO on the routed base
-  database, the whole sign-off of that revision
-  (`signoff/horsham_sue_late_change.toml`, whose layout files do not exist
-  yet), and the hand-off of both revisions.
+- `make signoff` now covers both revisions. The clean-checkout run in the
+  table above was made before the late change was added and covers the base
+  alone.
+- The timing ECO of the late change closed the new comparison (-0.97 ns after
+  routing) with 510 buffers. A comparison restructured in the RTL patch would
+  need fewer.
+- The release bars (`signoff run --release`) were not run.
 - Metal and active density were not checked by the sign-off deck, and no fill
   shapes are drawn. Density fill is left to the chip top.
 - Four mutants survive (one of 30, three of 20); each is argued in
@@ -69,8 +78,9 @@ Sign-off is the installed `signoff` command, configured in
 |---|---|
 | `make ci` | the test command: case check, bench with coverage and mutants, `LANES` = 2 bench, lockstep against the frozen RTL, the late change's cases, bench and lockstep, flow through placement, floorplan check, early sign-off, equivalence |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching |
-| `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off, and the scan shift, reset and floorplan checks on the routed design |
+| `make signoff` | both revisions to GDS with their views, both whole sign-off runs, and the own checks on each routed design |
 | `make eco-bench`, `make eco-lockstep` | the late change's bench, coverage and mutants, and its lockstep against the frozen RTL with SHIFT at 0 |
+| `make eco-layout`, `make eco-views` | the late change's layout ECO on the base database to GDS, and its views in `build/eco/views/` |
 | `make views` | LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC and GDS in `build/views/` |
 
 Documents: [plan](doc/plan.rst) (the specification), [interface](doc/interface.rst),
