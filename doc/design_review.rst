@@ -33,8 +33,8 @@ O4     moderate  A frame-start close burst delays pixel results      Pixel resul
                  and overflows the queue.
 B6     moderate  ``cfg_*`` ports went straight to core registers.    Every ``cfg_*`` port is registered on ``cfg_clk``;     sign-off ``sdc``, ``slack``, ``crossings``
                                                                      crossings are bounded by maximum delays.
-L4     moderate  The late change's non-zero field makes              Drops are counted and flagged; a field of zero is an   ``backpressure``; late-change workload
-                 unconverged pixels run to the cap and overflow.     explicit bypass; the loss-free condition is stated.
+L4     moderate  The late change's non-zero field makes              Drops are counted and flagged; a field of zero is an   ``backpressure``; ``late_change`` case and the
+                 unconverged pixels run to the cap and overflow.     explicit bypass; the loss-free condition is stated.    lockstep of the revision
 L5     moderate  A register access straddles a core reset.           Hold registers have no reset; an acknowledged access   ``core_reset``
                                                                      completes, any other is performed after the reset.
 L6     moderate  A dropped pixel never leaves the lanes, so its      A drop finishes the pixel for its line record, sets    ``backpressure``
