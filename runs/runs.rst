@@ -380,3 +380,19 @@ whole block, and the worst path is now in the residual update instead of the
 registration taps; which of its changes moved the taps was not traced. Hold
 is +0.065 ns, and the static drop reads the same as the base's to the last
 digit (VDD 0.092%, VSS 0.136%), although power rose from 36.14 to 36.24 mW.
+
+``make signoff`` of both revisions from a clean checkout
+--------------------------------------------------------
+
+A fresh clone of ``49023d0`` with an empty build folder ran ``make signoff``
+on 8 threads in 67 minutes 19 seconds: the base flow to GDS and its views,
+the revision's synthesis, patch, layout ECO and views, both whole sign-off
+runs and the own checks on each layout. Both layouts came out with the same
+figures as ``route-9`` and ``eco-1``, and both runs passed with their record
+checks (17 items each)::
+
+   SIGNOFF PASS horsham_sue: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS horsham_sue-late_change: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check is not applicable in a clone outside the folder that holds the
+locked limits; it passed in the ``route-9`` and ``eco-1`` runs.

@@ -46,16 +46,13 @@ unless another run is named.
 | late change: sign-off | `SIGNOFF PASS`, same targets | pass; setup +0.259 ns, hold +0.065 ns, DRC and LVS clean, equal to its synthesized netlist | `eco-1` |
 | late change: ECO bounds | at most 300 base cells moved; macros, clock tree, pass-through flops and pins in place | 69 moved; all kept (sign-off `frozen` and the places check) | `eco-1` |
 | late change: lockstep | SHIFT = 0 equal to the frozen RTL | 1,066 beats equal, cycle for cycle | `make eco-lockstep` |
-| `make signoff` from a clean checkout | `SIGNOFF PASS` and the own checks | pass, 28 min 43 s on 8 threads, same figures | clean run of `4d7e1f9` |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` and the own checks, both revisions | pass, 67 min 19 s on 8 threads, same figures | clean run of `49023d0` |
 | lockstep | equal to the frozen RTL | 1,066 beats equal, cycle for cycle | `make lockstep` |
 
 Power on the sustained workload is 36.1 mW at the typical corner.
 
 ## Open
 
-- `make signoff` now covers both revisions. The clean-checkout run in the
-  table above was made before the late change was added and covers the base
-  alone.
 - The timing ECO of the late change closed the new comparison (-0.97 ns after
   routing) with 510 buffers. A comparison restructured in the RTL patch would
   need fewer.
