@@ -270,7 +270,10 @@ eco-lockstep: $(ECO_SOURCES)/patched
 	scripts/lockstep.sh $(FROZEN_COMMIT) $(ECO)/lockstep $(THREADS) $(ECO_SOURCES)/rtl workload \
 		$(ECO_SOURCES)/tb/horsham_sue_tb.sv tests/cases
 
-$(eval $(call content_stamp,eco_synth,$(ECO_SOURCES)/patched $(SDC) tools/synth.tcl tools/tools.mk))
+# The patched files come with the marker, and synthesis follows their content.
+$(ECO_RTL): $(ECO_SOURCES)/patched ;
+
+$(eval $(call content_stamp,eco_synth,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk))
 
 eco-synth: $(ECO)/synth/horsham_sue.v
 
@@ -290,7 +293,7 @@ eco-layout: $(ECO)/flow/final.gds
 
 $(ECO)/patch.tcl: $(BUILD)/stamps/eco_patch.sha256
 	python3 scripts/eco_patch.py --base $(FLOW_BUILD)/final.v --revised $(ECO)/synth/horsham_sue.v \
-		--liberty $(KIT_LIBERTY) --neutral 'u_register_file\.cfg_shift' \
+		--liberty $(KIT_LIBERTY) --neutral 'u_register_file\.cfg_shift|u_lane\.shift_set' \
 		--output $(ECO)/patch.json --tcl $@ > $(ECO)/patch.log 2>&1 || (tail -5 $(ECO)/patch.log; false)
 
 # The base flow's routed timing ECO and finish stages run again on the

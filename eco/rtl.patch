@@ -106,34 +106,62 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    input  logic [191:0] gram_digits,
  
    input  logic         stage_full,
-@@ -39,6 +40,8 @@
+@@ -39,6 +40,10 @@
    logic [16:0] step_copy [9];    // one per residual tree, the last for x
    logic        step_below;       // |d| < T for the step in flight
    logic        sweep_below;      // every earlier step of the sweep had |d| < T
 +  logic        step_loose;       // |d| < T << SHIFT for the step in flight
 +  logic        sweep_loose;      // every earlier step of the sweep had |d| < T << SHIFT
++  logic [22:0] loose_limit;      // T << SHIFT
++  logic        shift_set;        // SHIFT is not 0
    logic [5:0]  sweeps;
    logic        stalled;          // would retire, waits for result register or FIFO
  
-@@ -61,6 +64,8 @@
+@@ -61,6 +66,8 @@
    logic [16:0] step_next;
    logic [16:0] step_size;
    logic        below_next;
-+  logic [22:0] loose_threshold;
++  logic [16:0] r_size;
 +  logic        loose_next;
  
    assign r_pick = residual[step];
    assign x_pick = abundance[step];
-@@ -82,6 +87,8 @@
- 
+@@ -83,6 +90,34 @@
    assign step_size = step_next[16] ? 17'd0 - step_next : step_next;
    assign below_next = step_size < {1'b0, cfg_threshold};
-+  assign loose_threshold = {7'd0, cfg_threshold} << cfg_shift;
-+  assign loose_next = {6'd0, step_size} < loose_threshold;
  
++  // The loose test compares each candidate for the step beside the select,
++  // so that it is not in series with the sum that picks the candidate.
++  assign r_size = r_pick[16] ? 17'd0 - r_pick[16:0] : r_pick[16:0];
++
++  always_comb begin
++    if (under_zero) begin
++      loose_next = {7'd0, x_pick} < loose_limit;
++    end else if (over_max) begin
++      loose_next = {7'd0, ~x_pick} < loose_limit;
++    end else begin
++      loose_next = {6'd0, r_size} < loose_limit;
++    end
++  end
++
++  // Late change limits
++  // The shifted threshold and the SHIFT test are copied every cycle, so
++  // that neither the shift nor the wire from the register file is in series
++  // with the step or the retire test. A write takes effect one cycle later.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      loose_limit <= '0;
++      shift_set <= 1'b0;
++    end else begin
++      loose_limit <= {7'd0, cfg_threshold} << cfg_shift;
++      shift_set <= cfg_shift != 3'd0;
++    end
++  end
++
    // Step registers
    logic step_clk;
-@@ -102,11 +109,13 @@
+   logic step_load;
+@@ -102,11 +137,13 @@
          step_copy[k] <= '0;
        end
        step_below <= 1'b0;
@@ -147,7 +175,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
      end
    end
  
-@@ -173,6 +182,7 @@
+@@ -173,6 +210,7 @@
    logic [5:0] cap_limit;
    logic       converged;
    logic       cap_reached;
@@ -155,17 +183,17 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    logic       early_allowed;
    logic       finish;
  
-@@ -180,7 +190,8 @@
+@@ -180,7 +218,8 @@
    assign cap_limit = (cfg_cap == 6'd0) ? 6'd1 : cfg_cap;
    assign converged = sweep_below & step_below;
    assign cap_reached = sweeps_done >= cap_limit;
 -  assign early_allowed = (sweeps_done >= 6'd3) && (waiting >= 4'd3);
-+  assign loose = (cfg_shift == 3'd0) | (sweep_loose & step_loose);
++  assign loose = ~shift_set | (sweep_loose & step_loose);
 +  assign early_allowed = (sweeps_done >= 6'd3) && (waiting >= 4'd3) && loose;
    assign finish = busy & sweep_end & (converged | cap_reached | early_allowed);
    assign retire = finish & result_free & fifo_room;
    assign take = sweep_end & stage_full & (~busy | retire);
-@@ -226,12 +237,14 @@
+@@ -226,12 +265,14 @@
        stalled <= 1'b0;
        sweeps <= '0;
        sweep_below <= 1'b1;
@@ -180,7 +208,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
        end else if (retire) begin
          busy <= 1'b0;
          stalled <= 1'b0;
-@@ -239,13 +252,16 @@
+@@ -239,13 +280,16 @@
          stalled <= 1'b1;
          sweeps <= sweeps_done;
          sweep_below <= converged;

@@ -11,12 +11,13 @@ gds = "build/eco/flow/final.gds"
 
 # FROZEN
 # The ECO keeps the ports, pins, outline and clock tree of the signed-off
-# base layout. Its five new registers join existing clock leaves.
+# base layout. Its new registers join existing clock leaves.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_register_file.cfg_shift*", "u_solver_core.g_lane*.u_lane.step_loose*", "u_solver_core.g_lane*.u_lane.sweep_loose*"]
-reason = "the late change adds three SHIFT flops under the solver control register's clock gate and two flag flops in the lane"
+except = ["u_register_file.cfg_shift*", "u_solver_core.g_lane*.u_lane.step_loose*", "u_solver_core.g_lane*.u_lane.sweep_loose*",
+          "u_solver_core.g_lane*.u_lane.loose_limit*", "u_solver_core.g_lane*.u_lane.shift_set*"]
+reason = "the late change adds three SHIFT flops under the solver control register's clock gate, and in the lane two flag flops and the copies of the shifted threshold and the SHIFT test"
 
 [[goal]]
 figure = "cells_moved"
