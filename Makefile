@@ -94,31 +94,53 @@ $(FLOW_BUILD)/route.png: $(FLOW_BUILD)/eco_timing.odb scripts/picture.tcl
 		> $(FLOW_BUILD)/picture_route.log 2>&1
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model is written in a session of its own. Both
+# revisions get the same set, from their own layout folders.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEW_FILES := $(addprefix $(VIEWS)/horsham_sue,.lef .sdc .v .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_MODES := func shift
+view_files = $(addprefix $(1)/horsham_sue,.lef .v .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc)) $(1)/lockstep.txt
+VIEW_FILES := $(call view_files,$(VIEWS))
+
+# $(call hand_off_views,VIEWS_DIR,LAYOUT_DIR)
+define hand_off_views
+$(1)/horsham_sue_%.lib: $(2)/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $$(@D)
+	CORNER=$$* VIEWS=$(1) FLOW_BUILD=$(2) $$(call layout,flow/views.tcl,$(1)/views_$$*.log)
+
+$(1)/horsham_sue.lef: $(1)/horsham_sue_slow.lib
+	test -s $$@
+
+$(1)/horsham_sue_%.sdc: $(2)/final.odb flow/mode_sdc.tcl $(SDC)
+	@mkdir -p $$(@D)
+	MODE=$$* VIEWS=$(1) FLOW_BUILD=$(2) $$(call layout,flow/mode_sdc.tcl,$(1)/sdc_$$*.log)
+
+$(1)/horsham_sue_%.spef: $(2)/final.odb
+	@mkdir -p $$(@D)
+	cp $(2)/final_$$*.spef $$@
+
+$(1)/horsham_sue.v: $(2)/final.odb
+	@mkdir -p $$(@D)
+	cp $(2)/final.v $$@
+
+$(1)/horsham_sue.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call hand_off_views,$(VIEWS),$(FLOW_BUILD)))
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/horsham_sue_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl $(SDC)
+# The lockstep result goes with the views: the RTL against the first frozen
+# candidate, beat for beat on the sustained workload.
+$(VIEWS)/lockstep.txt: $(RTL) tb/horsham_sue_tb.sv tests/cases/workload.stim scripts/lockstep.sh scripts/compare_traces.sh
 	@mkdir -p $(@D)
-	CORNER=$* VIEWS=$(VIEWS) $(call layout,flow/views.tcl,$(VIEWS)/views_$*.log)
-
-$(VIEWS)/horsham_sue.lef $(VIEWS)/horsham_sue.sdc: $(VIEWS)/horsham_sue_slow.lib
-	test -s $@
-
-$(VIEWS)/horsham_sue_%.spef: $(FLOW_BUILD)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/final_$*.spef $@
-
-$(VIEWS)/horsham_sue.v: $(FLOW_BUILD)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/final.v $@
-
-$(VIEWS)/horsham_sue.gds: $(FLOW_BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+	@test -n "$(FROZEN_COMMIT)" || (echo "lockstep: no frozen commit is named"; false)
+	scripts/lockstep.sh $(FROZEN_COMMIT) $(BUILD)/lockstep $(THREADS) rtl workload > $(VIEWS)/lockstep.log 2>&1 \
+		|| (tail -5 $(VIEWS)/lockstep.log; false)
+	grep -E '^(compare_traces|lockstep):' $(VIEWS)/lockstep.log > $@
 
 # CHECKS
 early: $(FLOW_BUILD)/place.odb
@@ -346,28 +368,19 @@ eco-check-places-bad: $(ECO)/flow/final.odb scripts/check_eco_places.py
 	else echo "eco-check-places-bad: the moved flop fails, as it must"; fi
 
 ECO_VIEWS := $(ECO)/views
-ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/horsham_sue,.lef .sdc .v .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+ECO_VIEW_FILES := $(call view_files,$(ECO_VIEWS))
+
+$(eval $(call hand_off_views,$(ECO_VIEWS),$(ECO)/flow))
 
 eco-views: $(ECO_VIEW_FILES)
 
-$(ECO_VIEWS)/horsham_sue_%.lib: $(ECO)/flow/final.odb flow/views.tcl $(SDC)
+# With SHIFT at 0, against the same frozen candidate.
+$(ECO_VIEWS)/lockstep.txt: $(ECO_SOURCES)/patched tests/cases/workload.stim scripts/lockstep.sh scripts/compare_traces.sh
 	@mkdir -p $(@D)
-	CORNER=$* VIEWS=$(ECO_VIEWS) FLOW_BUILD=$(ECO)/flow $(call layout,flow/views.tcl,$(ECO_VIEWS)/views_$*.log)
-
-$(ECO_VIEWS)/horsham_sue.lef $(ECO_VIEWS)/horsham_sue.sdc: $(ECO_VIEWS)/horsham_sue_slow.lib
-	test -s $@
-
-$(ECO_VIEWS)/horsham_sue_%.spef: $(ECO)/flow/final.odb
-	@mkdir -p $(@D)
-	cp $(ECO)/flow/final_$*.spef $@
-
-$(ECO_VIEWS)/horsham_sue.v: $(ECO)/flow/final.odb
-	@mkdir -p $(@D)
-	cp $(ECO)/flow/final.v $@
-
-$(ECO_VIEWS)/horsham_sue.gds: $(ECO)/flow/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+	@test -n "$(FROZEN_COMMIT)" || (echo "eco-lockstep: no frozen commit is named"; false)
+	scripts/lockstep.sh $(FROZEN_COMMIT) $(ECO)/lockstep $(THREADS) $(ECO_SOURCES)/rtl workload \
+		$(ECO_SOURCES)/tb/horsham_sue_tb.sv tests/cases > $(ECO_VIEWS)/lockstep.log 2>&1 || (tail -5 $(ECO_VIEWS)/lockstep.log; false)
+	grep -E '^(compare_traces|lockstep):' $(ECO_VIEWS)/lockstep.log > $@
 
 # SIGN-OFF
 # The command and the project's own checks all run, and any failure fails

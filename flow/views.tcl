@@ -30,5 +30,4 @@ read_spef $::env(FLOW_BUILD)/final_$corner.spef
 write_timing_model -library_name horsham_sue_$corner $views/horsham_sue_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef $views/horsham_sue.lef
-    write_sdc $views/horsham_sue.sdc
 }
