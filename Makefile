@@ -18,7 +18,7 @@ export SDC_FILE := constraints/func.sdc
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
 	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
-	eco-check-places eco-check-places-bad eco-views clean FORCE
+	eco-check-places eco-check-places-bad eco-views density eco-density clean FORCE
 
 all: place
 
@@ -82,16 +82,22 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb scripts/merge_gds.py
 		-rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 		-rd pdk_dir=$(PDK_ROOT)/ihp-sg13g2
 
-picture: $(FLOW_BUILD)/place.png $(FLOW_BUILD)/route.png
+# Pictures are drawn from the DEF: macros, cell density and muted routing,
+# without filler cells or supply straps.
+LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PICTURE_LEFS := $(addprefix --lef $(LEF_DIR)/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+	RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
-$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb scripts/picture.tcl
-	DEF=$(FLOW_BUILD)/place.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl \
-		> $(FLOW_BUILD)/picture.log 2>&1
+picture: $(FLOW_BUILD)/place.png $(FLOW_BUILD)/route.png $(BUILD)/eco/flow/route.png
 
-# The routed picture leaves out the filler cells.
-$(FLOW_BUILD)/route.png: $(FLOW_BUILD)/eco_timing.odb scripts/picture.tcl
-	DEF=$(FLOW_BUILD)/eco_timing.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl \
-		> $(FLOW_BUILD)/picture_route.log 2>&1
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb scripts/draw_layout.py
+	python3 scripts/draw_layout.py --def $(FLOW_BUILD)/place.def $(PICTURE_LEFS) --no-routing --width 800 --output $@
+
+$(FLOW_BUILD)/route.png: $(FLOW_BUILD)/final.odb scripts/draw_layout.py
+	python3 scripts/draw_layout.py --def $(FLOW_BUILD)/final.def $(PICTURE_LEFS) --width 800 --output $@
+
+$(BUILD)/eco/flow/route.png: $(BUILD)/eco/flow/final.odb scripts/draw_layout.py
+	python3 scripts/draw_layout.py --def $(BUILD)/eco/flow/final.def $(PICTURE_LEFS) --width 800 --output $@
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own. Both
@@ -141,6 +147,21 @@ $(VIEWS)/lockstep.txt: $(RTL) tb/horsham_sue_tb.sv tests/cases/workload.stim scr
 	scripts/lockstep.sh $(FROZEN_COMMIT) $(BUILD)/lockstep $(THREADS) rtl workload > $(VIEWS)/lockstep.log 2>&1 \
 		|| (tail -5 $(VIEWS)/lockstep.log; false)
 	grep -E '^(compare_traces|lockstep):' $(VIEWS)/lockstep.log > $@
+
+# DENSITY
+# The kit's density rules on each revision's GDS, for the chip top's fill.
+# The block draws no fill, so this is information and not a sign-off check.
+PYTHON_EXE ?= python3
+
+density: $(BUILD)/density/density.txt
+
+$(BUILD)/density/density.txt: $(FLOW_BUILD)/final.gds scripts/density.py
+	$(PYTHON_EXE) scripts/density.py --gds $< --out $(@D) --threads $(THREADS) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)
+
+eco-density: $(BUILD)/eco/density/density.txt
+
+$(BUILD)/eco/density/density.txt: $(BUILD)/eco/flow/final.gds scripts/density.py
+	$(PYTHON_EXE) scripts/density.py --gds $< --out $(@D) --threads $(THREADS) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)
 
 # CHECKS
 early: $(FLOW_BUILD)/place.odb

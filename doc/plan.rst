@@ -455,11 +455,18 @@ deliver every beat of the sustained workload in the same cycle as the frozen
 RTL. With a non-zero field the queue is loss-free only for a cap of about
 4 x ``LANES`` sweeps or less.
 
-The lane computes ``|d| < (T << SHIFT)`` beside its ``|d| < T`` test in cycle A
-and keeps a second sweep flag beside the first, two flops a lane. The solver
-control register has its own clock gate whose leaf keeps at most five sinks,
-so the three SHIFT flops keep it within the fanout limit of 8. The floorplan
-leaves room beside the lane's retire logic and the register file.
+The lane keeps its own copy of ``T << SHIFT`` (23 bits) and of the test
+SHIFT = 0, loaded every cycle from the register file, so a write reaches the
+test one cycle later. Neither the shift nor the long wire from the register
+file is then in series with the step. The test ``|d| < (T << SHIFT)`` is made
+in cycle A on each of the three candidates for the clamped step (``x_j``,
+``XMAX - x_j`` and ``|r_j|``) beside the select, not on the selected step, so
+it does not follow the sum ``r_j + x_j``. A second sweep flag sits beside the
+first. The lane gains 26 flops in all, on leaves of its free-running clock and
+of its step gate. The solver control register has its own clock gate whose
+leaf keeps at most five sinks, so the three SHIFT flops keep it within the
+fanout limit of 8. The floorplan leaves room beside the lane's retire logic
+and the register file.
 
 Size
 ----
