@@ -18,7 +18,7 @@ export SDC_FILE := constraints/func.sdc
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
 	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
-	eco-check-places eco-check-places-bad eco-views density eco-density clean FORCE
+	eco-check-places eco-check-places-bad eco-views eco-path density eco-density clean FORCE
 
 all: place
 
@@ -344,6 +344,10 @@ $(ECO)/patch.tcl: $(BUILD)/stamps/eco_patch.sha256
 $(ECO)/flow/route.odb: $(BUILD)/stamps/eco_layout.sha256
 	@mkdir -p $(ECO)/flow
 	ECO_BUILD=$(ECO) $(call layout,flow/late_change.tcl,$(ECO)/flow/late_change.log)
+
+# The revision's worst paths before the timing ECO.
+eco-path: $(ECO)/flow/route.odb flow/eco_path.tcl
+	FLOW_BUILD=$(ECO)/flow $(call layout,flow/eco_path.tcl,$(ECO)/flow/eco_path.rpt)
 
 $(ECO)/flow/eco_timing.odb: $(ECO)/flow/route.odb flow/eco_timing.tcl
 	FLOW_BUILD=$(ECO)/flow $(call layout,flow/eco_timing.tcl,$(ECO)/flow/eco_timing.log)
