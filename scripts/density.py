@@ -41,7 +41,10 @@ def run_kit(gds, top, out_dir, threads):
                f"--density_thr={threads}", f"--run_dir={out_dir}"]
     with open(os.path.join(out_dir, "kit.log"), "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-    if status != 0:
+    # The kit's script ends with status 1 when it finds violations.
+    with open(os.path.join(out_dir, "kit.log")) as log:
+        completed = "Completed running Density checks." in log.read()
+    if status not in (0, 1) or not completed:
         fail(f"the kit's density run ended with status {status}, see {out_dir}/kit.log")
 
 
