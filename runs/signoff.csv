@@ -16,16 +16,16 @@ horsham_sue,timed_endpoints,33810
 horsham_sue,wire_length_um,4.48546e+06
 horsham_sue-late_change,bench_cycles,77899
 horsham_sue-late_change,bench_throughput_mpix_s,2.08001
-horsham_sue-late_change,cell_area_um2,745160
+horsham_sue-late_change,cell_area_um2,743002
 horsham_sue-late_change,core_area_um2,3.59942e+06
 horsham_sue-late_change,die_area_um2,3.6891e+06
-horsham_sue-late_change,excepted_endpoints,7764
+horsham_sue-late_change,excepted_endpoints,7812
 horsham_sue-late_change,exceptions,18
 horsham_sue-late_change,hold_slack_ns,0.065391
 horsham_sue-late_change,max_delays_ns,73.536
 horsham_sue-late_change,period_ns,7.512
-horsham_sue-late_change,power_mw,36.2401
-horsham_sue-late_change,setup_slack_ns,0.259093
-horsham_sue-late_change,synth_cells,29331
-horsham_sue-late_change,timed_endpoints,33840
-horsham_sue-late_change,wire_length_um,4.5144e+06
+horsham_sue-late_change,power_mw,36.4085
+horsham_sue-late_change,setup_slack_ns,0.134445
+horsham_sue-late_change,synth_cells,29416
+horsham_sue-late_change,timed_endpoints,33984
+horsham_sue-late_change,wire_length_um,4.53686e+06
