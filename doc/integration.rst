@@ -70,12 +70,67 @@ clock runs at 40 ns, and the scan ports have 10 ns budgets on each side.
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/views/``: GDS, LEF
-abstract, Liberty at the slow, typical and fast corners, the final netlist,
-SPEF at each corner and the function mode's SDC. Each Liberty model is
-written in a session that loads only its own corner, from the constraints
-without input driving cells, so that the chip top's drivers are not counted
-twice.
+``make views`` builds the base revision's hand-off set into ``build/views/``
+and ``make eco-views`` the revision's into ``build/eco/views/``, each from its
+own layout. The base files come from the layout of run ``route-9``, the
+revision's from ``eco-2``, and both sets were rebuilt by the clean-checkout
+run recorded in the run notes.
+
+===============================  ===================================================
+file                             content
+===============================  ===================================================
+``horsham_sue.gds``              the layout, with the kit's own layouts of the cells
+                                 and SRAMs merged in; no fill
+``horsham_sue.v``                the final netlist, with scan, clock tree and fill
+``horsham_sue.lef``              abstract: outline, pins, blockages, supply straps
+``horsham_sue_slow.lib``         timing model at 1.08 V, 125 C (cells), slow SRAMs
+``horsham_sue_typ.lib``          timing model at 1.20 V, 25 C
+``horsham_sue_fast.lib``         timing model at 1.32 V, -40 C (cells), -55 C (SRAMs)
+``horsham_sue_slow.spef``        parasitics with the slow corner's capacitance
+``horsham_sue_typ.spef``         parasitics at nominal capacitance
+``horsham_sue_fast.spef``        parasitics with the fast corner's capacitance
+``horsham_sue_func.sdc``         function mode constraints, written out flat
+``horsham_sue_shift.sdc``        scan shift mode constraints, written out flat
+``lockstep.txt``                 the workload's beats against the first frozen RTL
+===============================  ===================================================
+
+Each Liberty model is written in a session that loads only its own corner,
+from the constraints without input driving cells, so that the chip top's
+drivers are not counted twice. The mode SDC files leave out the driving cell
+for the same reason and need none of the block's other files. ``lockstep.txt``
+records the run of the sustained workload on the RTL of that revision against
+the first frozen RTL (``d35801a``). The base must deliver every one of its
+1,066 beats in the same cycle, and so must the revision with SHIFT at 0.
+
+Density
+-------
+
+The block draws no fill, and sign-off does not judge density. ``make
+density`` and ``make eco-density`` run the kit's density rules (its DRC
+script in density-only mode) on each revision's GDS and list each layer's
+global density, measured again from the GDS and held to the kit's own
+figures. The figures are information for the chip top's fill and not a check
+of the block. The die area of 3,689,103 um2 is the reference.
+
+==========  ==========  ==========  ================  ====================
+layer       base %      revision %  kit's global      outside before fill
+==========  ==========  ==========  ================  ====================
+Activ       31.73       31.74       35 to 55          yes (AFil.g)
+GatPoly     24.10       24.07       at least 15       no
+Metal1      25.04       25.08       35 to 60          yes (M1.j)
+Metal2      15.81       15.84       35 to 60          yes (M2.j)
+Metal3      18.87       18.94       35 to 60          yes (M3.j)
+Metal4      20.19       20.28       35 to 60          yes (M4.j)
+Metal5      18.70       18.80       35 to 60          yes (M5.j)
+TopMetal1   5.76        5.76        25 to 70          yes (TM1.c)
+TopMetal2   0.00        0.00        25 to 70          yes (TM2.c)
+==========  ==========  ==========  ================  ====================
+
+Every layer but GatPoly is below the kit's global minimum, so the chip top's
+fill must bring Activ and Metal1 to Metal5 to 35% and the two top metals to
+25%. The local rules also flag 800 x 800 um windows below 25% on Metal1 (5
+windows in each revision), Metal2 (16), Metal3 (14), Metal4 (12) and Metal5 (11).
+Where these windows lie was not examined. No layer is above a maximum.
 
 Revisions
 ---------
@@ -87,3 +142,6 @@ revision with the late change reads 0x53550101 and adds the SHIFT field of
 (``make eco-layout``). ``make eco-views`` writes its views into
 ``build/eco/views/`` as ``make views`` does for the base, each from its own
 layout, so the chip top is timed with the views of the revision it uses.
+The revision adds 336 cells and moves 4 base cells (run ``eco-2``); its
+worst setup slack is +0.134 ns against the base's +0.139 ns, and hold is
++0.065 ns in both.

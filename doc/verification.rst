@@ -149,8 +149,16 @@ Running the base model on the same stimulus changes 29 expected lines.
 
 ``make eco-bench`` runs sign-off's bench, coverage and mutant checks on the
 patched RTL with twelve runs: the eleven base cases, three with their revised
-stimulus, and ``late_change``. They pass, with the base's mutant score (29 of
-30, 16 of 20) and survivors. ``make eco-lockstep`` requires the workload's
+stimulus, and ``late_change``. They pass. Mutants are drawn afresh from the
+patched RTL, and the bench catches 29 of 30 and 17 of 20 (run ``eco-2``).
+The survivors are the base's ``line_buffer``, ``pixel_input`` and
+``gram_fetch`` mutants above, and one of the revision's drawing:
+
+* ``solver_lane``, the ``stalled`` flag never reset: it is read only while
+  the lane is busy, and the take that makes the lane busy clears it, so its
+  value after reset never reaches a port.
+
+``make eco-lockstep`` requires the workload's
 1,066 beats from the patched RTL with SHIFT at 0 in the frozen RTL's cycles.
 CI runs all three. The ``LANES`` = 2 build was not run with the late change.
 
@@ -160,4 +168,4 @@ simulated against the revision's synthesized netlist on 24,576 patterns,
 SHIFT zero and non-zero, and every register input, clock-gate enable, SRAM
 input and output port must agree. That is random simulation, not a proof.
 The proof is sign-off's equivalence check of the revision's final netlist
-against its synthesized netlist, which passed on ``eco-1``.
+against its synthesized netlist, which passed on ``eco-1`` and ``eco-2``.

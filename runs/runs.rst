@@ -29,6 +29,8 @@ route-8  d12b5d9    GDS               +0.161 (so)  0.00         +0.059 (so)  2,2
 route-9  c857b9f    GDS               +0.139 (so)  0.00         +0.065 (so)  2,109     0    0.738 mm2
 synth-3  2209491    synthesis, late   0.03 (est)   0            n/a          n/a       n/a  0.529 mm2
 eco-1    5ca9b40    ECO to GDS, late  +0.259 (so)  0.00         +0.065 (so)  n/a       0    0.745 mm2
+synth-4  9a3ecab    synthesis, late   0.01 (est)   0            n/a          n/a       n/a  0.531 mm2
+eco-2    9a3ecab    ECO to GDS, late  +0.134 (so)  0.00         +0.065 (so)  n/a       0    0.743 mm2
 =======  =========  ================  ===========  ===========  ===========  ========  ===  =========
 
 ``synth-1`` and ``synth-2``
@@ -380,6 +382,98 @@ whole block, and the worst path is now in the residual update instead of the
 registration taps; which of its changes moved the taps was not traced. Hold
 is +0.065 ns, and the static drop reads the same as the base's to the last
 digit (VDD 0.092%, VSS 0.136%), although power rose from 36.14 to 36.24 mW.
+
+``eco-2``: the late change's comparison fixed at its cause
+-----------------------------------------------------------
+
+In ``eco-1`` the new comparison missed setup by 0.97 ns after routing, and the
+timing ECO closed it with 510 buffers. Read on the routed database before the
+timing ECO (``make eco-path`` writes the same report for the current build),
+the path ran from the step counter through the residual select to a bit of
+the clamped step, and from there through the 12 levels of the new
+comparison::
+
+   Startpoint: u_solver_core.u_dispatcher.step_count[2]$_DFF_PP0_
+   Endpoint: u_solver_core.g_lane[0].u_lane.step_loose$_DFF_PP0_
+        4    0.061    0.806    0.709    7.820 ^ _46393_/Y (sg13g2_xnor2_1)
+        1    0.025    0.462    0.627    8.460 v eco_90/Y (sg13g2_nand3_1)
+        1    0.014    0.262    0.272   10.185 ^ eco_137/Y (sg13g2_o21ai_1)
+                                       -0.971   slack (VIOLATED)
+
+Of the 2.37 ns from the step bit to the flop, about 0.9 ns was wire: the step
+bit's ``xnor2_1`` drove 61 fF and a 0.81 ns slew, and the first comparison
+gate took 0.63 ns on that slew. The rest was the comparison's depth, a chain
+built for ``|d| < (T << SHIFT)`` with the shift folded into it. The step logic
+and ``step_below`` lay at x 1713 to 1799 um, y 692 to 700 um. The layout ECO
+puts each new cell at the mean of its placed neighbours, and the comparison's
+gates shared nets with the threshold and SHIFT flops of the register file
+(x 1300 to 1640 um, y 360 to 510 um), so they spread over x 1521 to 1749 um and
+y 536 to 703 um. The first gate stood 330 um from the step bit, and
+``step_loose`` at (1607, 593), 200 um from it. The SHIFT test also sat in the
+retire path, where ``cfg_shift[2]`` drove 15 loads through 0.10 pF on its way
+to the object FIFO (-0.10 ns).
+
+The fix is in ``eco/rtl.patch``. The lane copies ``T << SHIFT`` and the test
+SHIFT = 0 into its own flops every cycle, so that neither the shift nor the
+register file's wire is in series with the step or the retire test, and the
+comparison is made on each of the three step candidates beside the select
+(``x_j``, ``XMAX - x_j`` and ``|r_j|``), so it starts from the residual and
+abundance registers and not after the sum that selects the candidate. The
+two forms of the comparison were proved equal for every input by a SAT run
+in Yosys outside the repository (a copy with one candidate's bound changed
+failed it). A write of SHIFT now reaches the test one cycle later, which the
+interface allows. The revision's synthesis (``synth-4``) has 29,431 cells and
+6,230 registers. The new register copies' fan-in then goes to the register
+file's side and the comparison's gates to the lane, with no change to the
+layout ECO's placement rule. Before its timing ECO the path is -0.25 ns::
+
+   Endpoint: u_solver_core.g_lane[0].u_lane.step_loose$_DFF_PP0_
+        9    0.046    0.850    0.793    4.891 v _24047_/Y (sg13g2_nand4_1)
+        1    0.043    0.282    0.365    9.431 ^ eco_259/X (sg13g2_or3_1)
+                                       -0.247   slack (VIOLATED)
+
+It starts at the residual select (4.89 ns), and the comparison is a 14-level
+chain of ``a221oi`` gates that synthesis chose at its 0.01 ns estimate. The
+timing ECO closed it with three resized cells, 33 buffers from its slew and
+capacitance repair and ten hold buffers. The whole sign-off of the revision
+passed on 8 threads in 34 minutes::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   figures: synth_cells=29416 die_area_um2=3.6891e+06 cell_area_um2=7.43e+05 power_mw=36.408 setup_slack_ns=0.13445 hold_slack_ns=0.065391
+   SIGNOFF PASS horsham_sue-late_change: 30 passed; not applicable: rebuilt, levels, faults, record
+
+==================================  =============  =============
+figure                              ``eco-1``      ``eco-2``
+==================================  =============  =============
+setup before the timing ECO         -0.97 ns       -0.25 ns
+patch cells (logic)                 137            264
+new registers                       5              29
+cells added (sign-off)              675            336
+buffers among them                  510            43
+cells resized (sign-off)            202            11
+base cells moved (at most 300)      69             4
+nets routed again                   1,646          683
+setup at sign-off                   +0.259 ns      +0.134 ns
+hold at sign-off                    +0.065 ns      +0.065 ns
+power on the workload               36.24 mW       36.41 mW
+==================================  =============  =============
+
+The patch is larger, since three comparisons and 24 copy flops replace one
+comparison, but the buffers fall from 510 to 43 and the moved base cells from
+69 to 4. The 43 buffers and 29 registers are counted from the DEF against the
+base. Setup at sign-off is now the base's own path in the registration taps
+(+0.134 ns against the base's +0.139 ns); ``eco-1``'s +0.259 ns came from the
+timing ECO's repair with a margin over the whole block, which ``eco-2`` no
+longer needed. The copy flops, clocked every cycle, add 0.17 mW. The
+revision's bench passes with coverage and mutants (29 of 30, 17 of 20; the
+survivors are in the verification notes), its lockstep with SHIFT = 0 gives
+the workload's 1,066 beats in the frozen RTL's cycles, and the frozen check
+finds ports, pins, outline and clock tree unchanged apart from the 29 new
+sinks.
 
 ``make signoff`` of both revisions from a clean checkout
 --------------------------------------------------------
