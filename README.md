@@ -8,60 +8,75 @@ non-negative abundances by coordinate descent. Results leave on a valid/ready
 stream, and an object unit reports the autofluorescence of each segmented
 object. It is one flat block in IHP SG13G2 at 133.12 MHz with 15 SRAM macros.
 
-![Routed block](doc/layout.png)
+![Routed block: SRAM macros outlined in navy, standard-cell density in sand, signal routing on Metal1 to Metal4 in slate and on Metal5 in violet, clock nets in faint red; supply straps and fill are left out](doc/layout.png)
 
-The base revision is **signed off**. The whole `signoff` run on commit
-`b2ff4f0` gave `SIGNOFF PASS` (run `route-9` in [runs/runs.rst](runs/runs.rst)),
-and the project's own scan shift, four-state reset and floorplan checks passed
-on the same layout. The RTL is frozen at commit `d35801a`.
+The picture is drawn from the routed DEF by `scripts/draw_layout.py`
+(`make picture`); the placement is in [doc/placement.png](doc/placement.png).
+West of the middle, three pairs of line-buffer SRAMs face each other across
+their slot channels, under the spectra SRAMs on the north edge; the solver
+lanes and projection fill the east half above the Gram SRAM, and the violet
+band over the south row is the pass-through bus.
 
-The revision with the late change to the retire rule is **signed off** too.
-Its RTL, model and testbench changes are patches in `eco/`, and its layout is
-a functional ECO on the routed base database (run `eco-1`): 675 cells added,
-3 removed and 69 base cells moved, with ports, pins, outline, macros, clock
-tree and pass-through flops unchanged. The whole `signoff` run of
-`signoff/horsham_sue_late_change.toml` on commit `5ca9b40` gave
-`SIGNOFF PASS`, and the project's own checks passed on that layout.
+Both revisions are **signed off**:
+
+- The base revision, with the RTL frozen at commit `d35801a`. Its layout is
+  run `route-9` (commit `b2ff4f0`).
+- The revision with the late change to the retire rule (`ID` 0x53550101).
+  Its RTL, model and testbench changes are patches in `eco/`, and its layout
+  is a functional ECO on the routed base database (run `eco-2`, commit
+  `9a3ecab`): 336 cells added, 4 base cells moved, with ports, pins, outline,
+  macros, clock tree and pass-through flops unchanged.
+
+Both whole `signoff` runs gave `SIGNOFF PASS`, with the project's own scan
+shift, four-state reset, floorplan and ECO placement checks. Every figure
+below is from those runs, as [runs/runs.rst](runs/runs.rst) records.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on commit `b2ff4f0` (`route-9`)
-unless another run is named.
-
-| target | specification | measured | run |
+| target | specification | base (`route-9`) | late change (`eco-2`) |
 |---|---|---|---|
-| core clock, func, slow corner | 7.512 ns, no negative setup slack | +0.139 ns | `route-9` |
-| hold, every mode, fast corner | no negative slack | +0.065 ns | `route-9` |
-| pass-through and register-port clocks | 6.024 ns and 20 ns | met, in the same checks | `route-9` |
-| scan shift | 25 MHz | setup +1.61 ns at 40 ns, hold +0.065 ns | `route-9` |
-| throughput | at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop | bench `workload` |
-| size | about 33,000 cells | 29,124 cells at synthesis (`LANES` = 1) | `route-9` |
-| SRAM macros | 15 | 15 | `route-9` |
-| utilization | 48% at the start | 48% at the start, 51.3% routed | `route-9` |
-| outline | about 1.6:1 | die 2421.7 x 1523.3 um (3.689 mm2), 1.60:1 | `route-9` |
-| static IR drop | 2.5% per rail | VDD 0.092%, VSS 0.136% | `route-9` |
-| DRC and LVS | clean, no waiver | clean | `route-9` |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 16/20 | `route-9` |
-| equivalence | proved | final netlist equal to synthesis; to RTL with 338 of 22,734 points by random cycles | `route-9` |
-| late change: sign-off | `SIGNOFF PASS`, same targets | pass; setup +0.259 ns, hold +0.065 ns, DRC and LVS clean, equal to its synthesized netlist | `eco-1` |
-| late change: ECO bounds | at most 300 base cells moved; macros, clock tree, pass-through flops and pins in place | 69 moved; all kept (sign-off `frozen` and the places check) | `eco-1` |
-| late change: lockstep | SHIFT = 0 equal to the frozen RTL | 1,066 beats equal, cycle for cycle | `make eco-lockstep` |
-| `make signoff` from a clean checkout | `SIGNOFF PASS` and the own checks, both revisions | pass, 67 min 19 s on 8 threads, same figures | clean run of `49023d0` |
-| lockstep | equal to the frozen RTL | 1,066 beats equal, cycle for cycle | `make lockstep` |
+| core clock, func, slow corner | 7.512 ns, no negative setup slack | +0.139 ns | +0.134 ns |
+| hold, every mode, fast corner | no negative slack | +0.065 ns | +0.065 ns |
+| pass-through and register-port clocks | 6.024 ns and 20 ns | met | met |
+| scan shift | 25 MHz | setup +1.61 ns at 40 ns | setup +1.50 ns at 40 ns |
+| throughput | at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop | 2.08001 Mpixel/s |
+| size | about 33,000 cells | 29,124 cells at synthesis (`LANES` = 1) | 29,416 |
+| SRAM macros | 15 | 15 | 15 |
+| utilization | 48% at the start | 51.3% routed | 51.4% routed |
+| outline | die at most 3,690,000 um2, about 1.6:1 | 2421.7 x 1523.3 um (3,689,103 um2), 1.60:1 | same |
+| static IR drop | 2.5% per rail | VDD 0.092%, VSS 0.136% | VDD 0.092%, VSS 0.136% |
+| DRC and LVS | clean, no waiver | clean | clean |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 16/20 | pass; 99.6%, 98.1%; 29/30 and 17/20 |
+| equivalence | proved | final netlist equal to synthesis; to RTL with 338 points by random cycles | same |
+| lockstep | equal to the frozen RTL (the revision with SHIFT = 0) | 1,066 beats equal, cycle for cycle | 1,066 beats equal |
+| ECO bounds | at most 300 base cells moved; macros, clock tree, pass-through flops and pins in place | n/a | 4 moved; all kept |
+| power on the workload | (typical corner) | 36.1 mW | 36.4 mW |
 
-Power on the sustained workload is 36.1 mW at the typical corner.
+The late change's timing was fixed at its cause in the RTL patch: the
+threshold shift and the configuration wire are out of the step's path, and
+the timing ECO adds 43 buffers where the first layout ECO (`eco-1`) needed
+510.
 
 ## Open
 
-- The timing ECO of the late change closed the new comparison (-0.97 ns after
-  routing) with 510 buffers. A comparison restructured in the RTL patch would
-  need fewer.
-- The release bars (`signoff run --release`) were not run.
-- Metal and active density were not checked by the sign-off deck, and no fill
-  shapes are drawn. Density fill is left to the chip top.
-- Four mutants survive (one of 30, three of 20); each is argued in
-  [doc/verification.rst](doc/verification.rst) to change nothing at the ports.
+Nothing fails at sign-off. The release bars (`signoff run --release`) have
+not yet been run from a clean checkout. These are known and left as they
+are:
+
+- Density is not checked by sign-off, and no fill is drawn: every layer but
+  GatPoly is below the kit's global minimum until the chip top's fill (see
+  [doc/integration.rst](doc/integration.rst)).
+- The weaknesses listed in [doc/design_review.rst](doc/design_review.rst):
+  drops are marked by frame, not by object; line records grow past one line
+  when close scans fall behind; a register access that straddles a core
+  reset may be performed twice.
+- Four mutants survive in each revision (one of 30, three of 20); each is
+  argued in [doc/verification.rst](doc/verification.rst) to change nothing at
+  the ports.
+- 338 compare points of the projection products are settled by sign-off's RTL
+  check over random cycles, not by proof.
 - Hold repair adds 1,104 cells on `route-9`, above the plan's estimate of 900.
+- The `LANES` = 2 build was not run with the late change.
 
 ## Using it
 
@@ -77,8 +92,10 @@ Sign-off is the installed `signoff` command, configured in
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching |
 | `make signoff` | both revisions to GDS with their views, both whole sign-off runs, and the own checks on each routed design |
 | `make eco-bench`, `make eco-lockstep` | the late change's bench, coverage and mutants, and its lockstep against the frozen RTL with SHIFT at 0 |
-| `make eco-layout`, `make eco-views` | the late change's layout ECO on the base database to GDS, and its views in `build/eco/views/` |
-| `make views` | LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC and GDS in `build/views/` |
+| `make eco-layout`, `make eco-views` | the late change's layout ECO on the base database to GDS, and its hand-off set in `build/eco/views/` |
+| `make views` | the base revision's hand-off set in `build/views/`: GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, an SDC per mode, and the lockstep result |
+| `make density`, `make eco-density` | the kit's density rules on each revision's GDS, per layer |
+| `make picture` | the placement and routed pictures |
 
 Documents: [plan](doc/plan.rst) (the specification), [interface](doc/interface.rst),
 [design review](doc/design_review.rst), [verification](doc/verification.rst),
