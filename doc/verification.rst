@@ -68,9 +68,10 @@ parameter set (``make bench-lanes2``), on the cases ``dual_retire`` and
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-testbench catches 29 of 30 and 16 of 20. The survivors change nothing at the
-ports:
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+the draw is not the same in every run. The testbench caught 29 of 30 and 16
+of 20 in ``route-9``, and 29 of 30 and 17 of 20 in the clean-checkout run of
+both revisions. The survivors change nothing at the ports:
 
 * ``line_buffer``, a slot's read enable stuck at 1: the extra read only
   rewrites that slot's capture register while it holds the current line, and
@@ -80,10 +81,11 @@ ports:
 * ``gram_fetch``, the table-start guard stuck open: a table access can repeat in
   the next cycle, which rewrites the same word or repeats the read while every
   lane is empty.
-* ``projection``, the multiplicand load window stuck open: the extra loads
-  before phase 8 are overwritten before the first product.
-* ``solver_lane``, the stall flag without reset: it is read only while the lane
-  is busy, and the refill that sets busy also clears it.
+* ``projection``, the multiplicand load window stuck open (``route-9`` only):
+  the extra loads before phase 8 are overwritten before the first product.
+* ``solver_lane``, the ``stalled`` flag never reset (the clean run, and
+  ``eco-2``): it is read only while the lane is busy, and the take that makes
+  the lane busy clears it, so its value after reset never reaches a port.
 
 Coverage
 --------
@@ -151,12 +153,8 @@ Running the base model on the same stimulus changes 29 expected lines.
 patched RTL with twelve runs: the eleven base cases, three with their revised
 stimulus, and ``late_change``. They pass. Mutants are drawn afresh from the
 patched RTL, and the bench catches 29 of 30 and 17 of 20 (run ``eco-2``).
-The survivors are the base's ``line_buffer``, ``pixel_input`` and
-``gram_fetch`` mutants above, and one of the revision's drawing:
-
-* ``solver_lane``, the ``stalled`` flag never reset: it is read only while
-  the lane is busy, and the take that makes the lane busy clears it, so its
-  value after reset never reaches a port.
+The survivors are the ``line_buffer``, ``pixel_input``, ``gram_fetch`` and
+``solver_lane`` mutants above.
 
 ``make eco-lockstep`` requires the workload's
 1,066 beats from the patched RTL with SHIFT at 0 in the frozen RTL's cycles.

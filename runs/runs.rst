@@ -336,8 +336,7 @@ Its routing left the new comparison 0.97 ns short at the slow corner::
 
 The base flow's timing ECO stage, run unchanged on this database, closed it
 (+0.16 ns in the flow's report), but with 510 buffers and 168 resized cells
-for two endpoints. A comparison restructured in the RTL patch would need
-fewer, and this is left as it is for now.
+for two endpoints. ``eco-2`` fixes the comparison at its cause.
 
 ==============================  ===========================
 figure (sign-off ``frozen``)    ``eco-1``
@@ -490,3 +489,48 @@ checks (17 items each)::
 
 The lock check is not applicable in a clone outside the folder that holds the
 locked limits; it passed in the ``route-9`` and ``eco-1`` runs.
+
+``make signoff`` of both revisions after ``eco-2``
+--------------------------------------------------
+
+A fresh clone of ``ded7ccd`` with no build folder ran ``make signoff`` on 8
+threads in 58 minutes 38 seconds: both flows to GDS with their views, both
+whole sign-off runs and the own checks. The clone sat beside the locked
+limits, so the lock check ran too, and both runs passed with their record
+checks::
+
+   figures: synth_cells=29124 die_area_um2=3.6891e+06 cell_area_um2=7.3846e+05 power_mw=36.136 setup_slack_ns=0.13881 hold_slack_ns=0.065391
+   SIGNOFF PASS horsham_sue: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: synth_cells=29416 die_area_um2=3.6891e+06 cell_area_um2=7.43e+05 power_mw=36.408 setup_slack_ns=0.13445 hold_slack_ns=0.065391
+   SIGNOFF PASS horsham_sue-late_change: 31 passed; not applicable: rebuilt, levels, faults
+
+The base layout equals ``route-9`` and the revision's ``eco-2`` in every
+figure, and the outline goal holds in both (3,689,103 um2 against at most
+3,690,000). The own checks passed on both layouts: scan shift through the ten
+chains, the four-state reset simulation, the floorplan check (14 items) and,
+for the revision, the places of the 15 macros and 258 pass-through flops.
+Sign-off drew other mutants for the base than in ``route-9``: 29 of 30 and 17
+of 20 were caught, and the new survivor, the lane's ``stalled`` flag without
+reset, is argued in the verification notes. ``make density`` and ``make
+eco-density`` in the same clone gave the figures in the integration notes.
+The density script was seen to fail on a report whose Metal1 figure had been
+changed by hand (25.041% to 27.041%).
+
+Release bars
+------------
+
+``signoff run --release`` ran on the build of that clean clone, one
+configuration at a time, on 8 threads. Both passed, with no pending row in
+the project::
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS horsham_sue: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS horsham_sue-late_change: 31 passed; not applicable: rebuilt, levels, faults
+
+They took 9 minutes 6 seconds and 9 minutes 43 seconds, and gave the same
+figures as the whole runs. At a release the sign-off deck leaves out the kit's
+extra DRC rules for a block of this size; the whole runs above printed no
+such note, and their DRC check took about half an hour against minutes here.
+Release 1.0 is the commit that records these runs. Its build inputs are those
+of ``ded7ccd``; only the README and the run notes differ.
+

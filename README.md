@@ -12,12 +12,14 @@ object. It is one flat block in IHP SG13G2 at 133.12 MHz with 15 SRAM macros.
 
 The picture is drawn from the routed DEF by `scripts/draw_layout.py`
 (`make picture`); the placement is in [doc/placement.png](doc/placement.png).
-West of the middle, three pairs of line-buffer SRAMs face each other across
-their slot channels, under the spectra SRAMs on the north edge; the solver
-lanes and projection fill the east half above the Gram SRAM, and the violet
-band over the south row is the pass-through bus.
+West of the middle, the twelve line-buffer SRAMs stand in three pairs of rows
+that face each other across their 100 um slot channels. The spectra SRAM is
+on the north edge to the east, and the object and Gram SRAMs form the south
+row. The solver (dispatcher and lane) and the projection fill the east half
+above the Gram SRAM, and the violet band over the south row is the
+pass-through bus.
 
-Both revisions are **signed off**:
+This is **release 1.0**. Both revisions are **signed off**:
 
 - The base revision, with the RTL frozen at commit `d35801a`. Its layout is
   run `route-9` (commit `b2ff4f0`).
@@ -28,8 +30,12 @@ Both revisions are **signed off**:
   macros, clock tree and pass-through flops unchanged.
 
 Both whole `signoff` runs gave `SIGNOFF PASS`, with the project's own scan
-shift, four-state reset, floorplan and ECO placement checks. Every figure
-below is from those runs, as [runs/runs.rst](runs/runs.rst) records.
+shift, four-state reset, floorplan and ECO placement checks. `make signoff`
+from a clean checkout of commit `ded7ccd`, whose sources, scripts and
+configuration are those of this release, rebuilt both revisions with exactly
+these figures and passed again, and `signoff run --release` then gave
+`SIGNOFF PASS` for both configurations on that build. Every figure below is
+from those runs, as [runs/runs.rst](runs/runs.rst) records.
 
 ## Targets and results
 
@@ -46,7 +52,7 @@ below is from those runs, as [runs/runs.rst](runs/runs.rst) records.
 | outline | die at most 3,690,000 um2, about 1.6:1 | 2421.7 x 1523.3 um (3,689,103 um2), 1.60:1 | same |
 | static IR drop | 2.5% per rail | VDD 0.092%, VSS 0.136% | VDD 0.092%, VSS 0.136% |
 | DRC and LVS | clean, no waiver | clean | clean |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 16/20 | pass; 99.6%, 98.1%; 29/30 and 17/20 |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 17/20 (16/20 in `route-9`) | pass; 99.6%, 98.1%; 29/30 and 17/20 |
 | equivalence | proved | final netlist equal to synthesis; to RTL with 338 points by random cycles | same |
 | lockstep | equal to the frozen RTL (the revision with SHIFT = 0) | 1,066 beats equal, cycle for cycle | 1,066 beats equal |
 | ECO bounds | at most 300 base cells moved; macros, clock tree, pass-through flops and pins in place | n/a | 4 moved; all kept |
@@ -59,9 +65,8 @@ the timing ECO adds 43 buffers where the first layout ECO (`eco-1`) needed
 
 ## Open
 
-Nothing fails at sign-off. The release bars (`signoff run --release`) have
-not yet been run from a clean checkout. These are known and left as they
-are:
+Nothing fails at sign-off or at the release bars, and no pending row
+stands. These are known and left as they are:
 
 - Density is not checked by sign-off, and no fill is drawn: every layer but
   GatPoly is below the kit's global minimum until the chip top's fill (see
@@ -70,15 +75,20 @@ are:
   drops are marked by frame, not by object; line records grow past one line
   when close scans fall behind; a register access that straddles a core
   reset may be performed twice.
-- Four mutants survive in each revision (one of 30, three of 20); each is
-  argued in [doc/verification.rst](doc/verification.rst) to change nothing at
-  the ports.
+- Four mutants survive in each revision's last run (one of 30, three of 20),
+  and sign-off's draw differs from run to run; each survivor seen is argued in
+  [doc/verification.rst](doc/verification.rst) to change nothing at the ports.
 - 338 compare points of the projection products are settled by sign-off's RTL
   check over random cycles, not by proof.
 - Hold repair adds 1,104 cells on `route-9`, above the plan's estimate of 900.
 - The `LANES` = 2 build was not run with the late change.
 
 ## Using it
+
+Every view of both revisions is rebuilt from this checkout by `make signoff`
+(or `make views eco-views` for the views alone) into `build/views/` and
+`build/eco/views/`; [doc/integration.rst](doc/integration.rst) lists each
+file.
 
 The project needs the IHP SG13G2 PDK (`$PDK_ROOT`), OpenROAD flow platform
 files (`$FLOW_HOME`), Verilator, KLayout, Python 3, and the synthesis, layout,
