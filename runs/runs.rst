@@ -534,3 +534,17 @@ such note, and their DRC check took about half an hour against minutes here.
 Release 1.0 is the commit that records these runs. Its build inputs are those
 of ``ded7ccd``; only the README and the run notes differ.
 
+The clean-checkout run of the release
+-------------------------------------
+
+``make signoff`` from a fresh clone of ``bcff6f6``, the release commit, passed
+again on 8 threads in 62 minutes 7 seconds, with the same figures as the run
+of ``ded7ccd`` and the record checks of both runs::
+
+   SIGNOFF PASS horsham_sue: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS horsham_sue-late_change: 31 passed; not applicable: rebuilt, levels, faults
+
+The README's figures were compared with this run's reports and agree. The
+one figure there from another run is ``route-9``'s mutant count, named as
+such. The own checks passed on both layouts.
+
