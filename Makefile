@@ -225,7 +225,7 @@ lockstep-bad: lockstep
 		echo "lockstep-bad: the late beat was not found"; false; \
 	else echo "lockstep-bad: the late beat fails, as it must"; fi
 
-CI_STEPS := cases bench bench-lanes2 lockstep lockstep-bad eco-cases eco-bench eco-lockstep place check-floorplan check-floorplan-bad early equivalence
+CI_STEPS := cases bench bench-lanes2 lockstep lockstep-bad eco-cases eco-bench eco-lockstep loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence
 
 ci: $(CI_STEPS)
 
@@ -312,6 +312,33 @@ eco-lockstep: $(ECO_SOURCES)/patched
 	@test -n "$(FROZEN_COMMIT)" || (echo "eco-lockstep: no frozen commit is named"; false)
 	scripts/lockstep.sh $(FROZEN_COMMIT) $(ECO)/lockstep $(THREADS) $(ECO_SOURCES)/rtl workload \
 		$(ECO_SOURCES)/tb/horsham_sue_tb.sv tests/cases
+
+# The loose test compares the three step candidates beside the select. For
+# every value of the lane's inputs and flops it must equal the direct form
+# on the clamped step (|d| < T << SHIFT).
+LOOSE_PROOF := $(ECO)/loose_proof
+prove_loose = rm -f $(2); LANE_RTL=$(1) timeout 600 yosys -q -l $(2) -c formal/loose_proof.tcl > /dev/null 2>&1
+
+loose-proof: $(ECO_SOURCES)/patched formal/loose_check.sv formal/loose_proof.tcl
+	@mkdir -p $(LOOSE_PROOF)
+	$(call prove_loose,$(ECO_SOURCES)/rtl,$(LOOSE_PROOF)/proof.log); status=$$?; \
+	grep -E '^(SAT proof finished|ERROR)' $(LOOSE_PROOF)/proof.log; \
+	[ $$status -eq 0 ] && grep -qx 'SAT proof finished - no model found: SUCCESS!' $(LOOSE_PROOF)/proof.log
+
+# A copy in which the x_j candidate takes <= for < must fail the proof with
+# a counterexample, and not by a parse error or a time-out.
+loose-proof-bad: $(ECO_SOURCES)/patched formal/loose_check.sv formal/loose_proof.tcl
+	@mkdir -p $(LOOSE_PROOF)/bad
+	cp $(ECO_SOURCES)/rtl/clock_gate.sv $(LOOSE_PROOF)/bad/
+	sed "s/loose_next = {7'd0, x_pick} < loose_limit;/loose_next = {7'd0, x_pick} <= loose_limit;/" \
+		$(ECO_SOURCES)/rtl/solver_lane.sv > $(LOOSE_PROOF)/bad/solver_lane.sv
+	! cmp -s $(ECO_SOURCES)/rtl/solver_lane.sv $(LOOSE_PROOF)/bad/solver_lane.sv
+	$(call prove_loose,$(LOOSE_PROOF)/bad,$(LOOSE_PROOF)/bad.log); status=$$?; \
+	grep -E '^( +1 \\|SAT proof finished|ERROR)' $(LOOSE_PROOF)/bad.log; \
+	if [ $$status -ne 0 ] && grep -qx 'SAT proof finished - model found: FAIL!' $(LOOSE_PROOF)/bad.log \
+		&& grep -qx 'ERROR: Called with -verify and proof did fail!' $(LOOSE_PROOF)/bad.log; then \
+		echo "loose-proof-bad: the changed bound fails the proof, as it must"; \
+	else echo "loose-proof-bad: the changed bound was not caught"; false; fi
 
 # The patched files come with the marker, and synthesis follows their content.
 $(ECO_RTL): $(ECO_SOURCES)/patched ;
