@@ -434,6 +434,40 @@ $(ECO_VIEWS)/lockstep.txt: $(ECO_SOURCES)/patched tests/cases/workload.stim scri
 		$(ECO_SOURCES)/tb/horsham_sue_tb.sv tests/cases > $(ECO_VIEWS)/lockstep.log 2>&1 || (tail -5 $(ECO_VIEWS)/lockstep.log; false)
 	grep -E '^(compare_traces|lockstep):' $(ECO_VIEWS)/lockstep.log > $@
 
+# REPORTS
+# The hold-cell tables read the routed netlists as they stand, so that no
+# layout stage reruns for them. The SRAM report reads the corners that the
+# flow's timing reads.
+.PHONY: hold-cells eco-hold-cells sram-liberty sram-clocks eco-sram-clocks
+
+hold-cells: $(FLOW_BUILD)/hold_cells.txt
+eco-hold-cells: $(ECO)/flow/hold_cells.txt
+sram-liberty: $(BUILD)/sram_liberty.txt
+
+%/hold_cells.txt: %/final.v scripts/hold_cells.py
+	python3 scripts/hold_cells.py --netlist $< > $@.part || (cat $@.part; rm -f $@.part; false)
+	mv $@.part $@
+	cat $@
+
+# SRAM clock arrivals and slacks on the routed layout, with the parasitics
+# that sign-off extracted.
+sram-clocks: $(FLOW_BUILD)/sram_clocks.rpt
+eco-sram-clocks: $(ECO)/flow/sram_clocks.rpt
+
+$(FLOW_BUILD)/sram_clocks.rpt: $(FLOW_BUILD)/final.odb flow/sram_clocks.tcl flow/sram_report.tcl $(BUILD)/signoff/horsham_sue/report.json
+	PARASITICS=$(BUILD)/signoff/horsham_sue/parasitics $(call layout,flow/sram_clocks.tcl,$@)
+	sed -n '/^worst slack/,$$p' $@
+
+$(ECO)/flow/sram_clocks.rpt: $(ECO)/flow/final.odb flow/sram_clocks.tcl flow/sram_report.tcl $(BUILD)/signoff/horsham_sue-late_change/report.json
+	FLOW_BUILD=$(ECO)/flow PARASITICS=$(BUILD)/signoff/horsham_sue-late_change/parasitics $(call layout,flow/sram_clocks.tcl,$@)
+	sed -n '/^worst slack/,$$p' $@
+
+$(BUILD)/sram_liberty.txt: scripts/sram_liberty.py flow/config.tcl flow/libraries.tcl
+	@mkdir -p $(@D)
+	python3 scripts/sram_liberty.py --lib-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib > $@.part || (cat $@.part; rm -f $@.part; false)
+	mv $@.part $@
+	cat $@
+
 # SIGN-OFF
 # The command and the project's own checks all run, and any failure fails
 # the target. The recursive make stands on a line of its own, because make -n
