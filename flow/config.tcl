@@ -65,6 +65,14 @@ set cts_max_skew 0.15
 set cts_leaf_buffer sg13g2_buf_4
 set cts_hold_margin 0.0            ;# real misses only, before the clock nets are routed
 
+# CLOCK SCHEDULE
+# Advance over the balanced tree at the fast corner, in ns
+set sram_clock_advance {line_buffer 0.40 spectra 0.30 gram 0.40 objects 0.45}
+set early_clock_buffer sg13g2_buf_8
+set early_buffer_delay 0.05        ;# the added buffer and its wire, fast corner
+set early_port_inputs {pix_* raw_in_*}
+set port_register_advance 0.06
+
 # REPAIR AFTER THE TREE AND ON GLOBAL ROUTES
 set setup_margin 0.15              ;# for what extraction adds over the estimate
 set cap_margin 15                  ;# percent, for the slow corner's extra capacitance

@@ -41,6 +41,183 @@ while {[llength $pending]} {
 }
 puts "Clock tree: $split solver control leaves split to $solver_leaf_limit sinks"
 
+# CLOCK SCHEDULE
+# The SRAMs take their clock earlier than the balanced tree gives, so that
+# their inputs meet hold at the fast corner without delay cells. Their write
+# inputs have setup to spare, and their read paths gain what those give up.
+# The registers behind the input ports are moved early for the same reason.
+# A moved sink or subtree is fed from the ancestor net of the same polarity
+# whose arrival comes nearest the aim, within the fanout limit.
+estimate_parasitics -placement
+
+proc tree_cell {inst} {
+    set cell [get_cells [$inst getName]]
+    expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
+}
+
+proc clock_driver {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} {
+        return NULL
+    }
+    return $driver
+}
+
+proc input_iterm {inst} {
+    lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0
+}
+
+proc output_net {inst} {
+    [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getNet
+}
+
+proc load_iterms {net} {
+    lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+# Behind inverters either edge at the root may be the rising one.
+proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+}
+
+proc early_source {net aim} {
+    set best NULL
+    set inverted 0
+    while {[set driver [clock_driver $net]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[get_property [get_cells [$inst getName]] is_inverter]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[input_iterm $inst] getNet]
+        if {[clock_driver $net] eq "NULL"} break
+        set arrival [net_arrival $net]
+        if {!$inverted && [llength [load_iterms $net]] < $::cts_cluster_size &&
+            ($best eq "NULL" || abs($arrival - $aim) < abs([net_arrival $best] - $aim))} {
+            set best $net
+        }
+        if {$arrival < $aim} break
+    }
+    return $best
+}
+
+# SRAM clock pins
+# Each SRAM's clock pin leaves its leaf for a buffer of its own, and a branch
+# left without sinks is removed.
+set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+set early_buffers 0
+foreach inst $srams {
+    set name [$inst getName]
+    if {[regexp $line_buffer_pattern $name]} {
+        set group line_buffer
+    } elseif {[string match $spectra_pattern $name]} {
+        set group spectra
+    } elseif {[string match $gram_pattern $name]} {
+        set group gram
+    } elseif {[string match $objects_pattern $name]} {
+        set group objects
+    } else {
+        error "Clock schedule: $name is in no SRAM group"
+    }
+    set clock_pin [$inst findITerm A_CLK]
+    set leaf [$clock_pin getNet]
+    set aim [expr {[get_property [get_pins $name/A_CLK] arrival_min_rise] - [dict get $sram_clock_advance $group] - $early_buffer_delay}]
+    set source [early_source $leaf $aim]
+    if {$source eq "NULL"} {
+        error "Clock schedule: no ancestor net of $name"
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_clock_buffer] early_clock_$early_buffers]
+    $buffer setLocation {*}[[[$source getFirstOutput] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block early_clock_net_$early_buffers]
+    $branch setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $branch
+    [$buffer findITerm X] connect $branch
+    [$buffer findITerm A] connect $source
+    incr early_buffers
+    puts "Clock schedule: $name ($group) from [$source getName], aim [format %.3f $aim] ns, [format %.3f [net_arrival $source]] ns"
+
+    while {![llength [load_iterms $leaf]]} {
+        set cell [[clock_driver $leaf] getInst]
+        set parent [[input_iterm $cell] getNet]
+        puts "Clock schedule: [$cell getName] removed with its last sink"
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $leaf
+        set leaf $parent
+    }
+}
+
+# Port registers
+# Subtrees whose sinks all capture input ports move whole. One that finds no
+# ancestor early enough hands the move to its branches.
+set early_sinks [dict create]
+foreach endpoint [get_fanout -from [get_ports $early_port_inputs] -endpoints_only] {
+    if {[regexp {^(.*)/(D|SCD)$} [get_full_name $endpoint] -> register]} {
+        dict set early_sinks [[$block findInst $register] findITerm CLK] 1
+    }
+}
+
+proc early_only {inst early_sinks} {
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set cell [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [load_iterms [output_net $cell]] {
+            if {[dict exists $early_sinks $iterm]} continue
+            if {![tree_cell [$iterm getInst]]} {
+                return 0
+            }
+            lappend pending [$iterm getInst]
+        }
+    }
+    return 1
+}
+
+set tops [dict create]
+set pure [dict create]
+dict for {sink unused} $early_sinks {
+    set top NULL
+    set net [$sink getNet]
+    while {[set driver [clock_driver $net]] ne "NULL"} {
+        set cell [$driver getInst]
+        if {![dict exists $pure $cell]} {
+            dict set pure $cell [early_only $cell $early_sinks]
+        }
+        if {![dict get $pure $cell]} break
+        set top $cell
+        set net [[input_iterm $cell] getNet]
+    }
+    if {$top ne "NULL"} {
+        dict set tops $top 1
+    }
+}
+
+set pending [dict keys $tops]
+set early_subtrees 0
+while {[llength $pending]} {
+    set cell [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set input [input_iterm $cell]
+    set aim [expr {[net_arrival [$input getNet]] - $port_register_advance}]
+    set source [early_source [$input getNet] $aim]
+    if {$source eq "NULL" || [net_arrival $source] > $aim + $port_register_advance / 2} {
+        foreach iterm [load_iterms [output_net $cell]] {
+            if {[tree_cell [$iterm getInst]]} {
+                lappend pending [$iterm getInst]
+            }
+        }
+        continue
+    }
+    $input disconnect
+    $input connect $source
+    incr early_subtrees
+    puts "Clock schedule: [$cell getName] from [$source getName], aim [format %.3f $aim] ns, [format %.3f [net_arrival $source]] ns"
+}
+puts "Clock schedule: $early_buffers SRAMs, $early_subtrees subtrees over [dict size $early_sinks] port registers"
+
 # PORT BUDGETS
 # Port delays follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -63,3 +240,4 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
+source flow/sram_report.tcl
