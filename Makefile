@@ -485,5 +485,5 @@ signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views
 	@if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a check failed"; false; fi
 
 clean:
-	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff_early $(BUILD)/signoff_bench \
+	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff_early $(BUILD)/signoff_bench $(BUILD)/sram_liberty.txt \
 		$(BUILD)/bench_lanes2 $(BUILD)/lockstep $(VIEWS) $(SCAN_BUILD) $(RESET_BUILD)
