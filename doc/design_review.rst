@@ -46,8 +46,9 @@ L7     moderate  Reset during a table write moves an SRAM's          SRAM addres
 L8     moderate  Objects of the last line never close.               Flush command, after every pixel in flight.            ``objects``
 B3     moderate  A 60 um band leaves fewer than 129 Metal5           70 um of the south row kept free of Metal5 straps.     global route along the south row
                  tracks for the pass-through bus.
-B4     moderate  SRAM inputs are about 0.3 ns short of hold at       Delay cells budgeted beside the macros.                sign-off ``slack``, hold at the fast corner
-                 the fast corner.
+B4     moderate  SRAM inputs are about 0.3 ns short of hold at       The SRAM clocks are scheduled 0.30 to 0.45 ns early    sign-off ``slack``, hold at the fast corner;
+                 the fast corner.                                    at the fast corner after the tree is built; delay      ``make hold-cells`` and ``make sram-clocks``
+                                                                     cells for the few pins that still miss.
 B5     moderate  Cycle B leaves little margin without full-adder     Replicated step register, pre-encoded Gram column,     placed slack at the slow corner
                  cells.                                              one compressor tree; carry-save as fallback.
 O6     minor     Registration makes a sample a cycle, projection     Projection takes one channel every two cycles from     ``workload``

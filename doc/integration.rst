@@ -32,9 +32,10 @@ Routing and power
 Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1
 straps (``VDD`` and ``VSS``). TopMetal2 is left entirely to the chip top, which
 joins the block's straps from TopMetal2. The block's own static drop on the
-sustained workload, with its TopMetal1 pins held ideal, is 0.092% on VDD and
-0.136% on VSS (run ``route-9``). The chip top's share must be added to it, and
-the sum must stay within 2.5% per rail.
+sustained workload, with its TopMetal1 pins held ideal, is 0.185% on VDD and
+0.164% on VSS (run ``route-11``), worst where the SRAMs' early clock buffers
+stand together next to the tree net that feeds them. The chip top's share
+must be added to it, and the sum must stay within 2.5% per rail.
 
 Clocks and timing
 -----------------
@@ -52,6 +53,11 @@ The three clocks are asynchronous to each other, and the chip top may treat
 them as unrelated. Budgets count from the mean clock arrival at the block's
 port registers, and every input is assumed driven by ``sg13g2_buf_4`` with
 20 fF on every output. The Liberty views give the port timing at each corner.
+
+Inside the block the SRAM clock pins are scheduled ahead of the registers:
+0.30 to 0.45 ns at the fast corner and about 2.3 times that at the slow one.
+This is part of the layout and shows in the views; the chip top needs no
+latency of its own for it.
 
 Resets are active low and asynchronous at the pins. ``rst_n`` must be low for at
 least four ``clk`` cycles with the clock running, because its assertion is
@@ -72,9 +78,9 @@ Views
 
 ``make views`` builds the base revision's hand-off set into ``build/views/``
 and ``make eco-views`` the revision's into ``build/eco/views/``, each from its
-own layout. The base files come from the layout of run ``route-9``, the
-revision's from ``eco-2``, and both sets were rebuilt by the clean-checkout
-run recorded in the run notes.
+own layout. The base files come from the layout of run ``route-11``, the
+revision's from ``eco-3``, and both sets were rebuilt by the clean-checkout
+run of release 1.1 recorded in the run notes.
 
 ===============================  ===================================================
 file                             content
@@ -110,18 +116,19 @@ density`` and ``make eco-density`` run the kit's density rules (its DRC
 script in density-only mode) on each revision's GDS and list each layer's
 global density, measured again from the GDS and held to the kit's own
 figures. The figures are information for the chip top's fill and not a check
-of the block. The die area of 3,689,103 um2 is the reference.
+of the block. The die area of 3,689,103 um2 is the reference. The figures
+are those of release 1.1 (``route-11`` and ``eco-3``).
 
 ==========  ==========  ==========  ================  ====================
 layer       base %      revision %  kit's global      outside before fill
 ==========  ==========  ==========  ================  ====================
-Activ       31.73       31.74       35 to 55          yes (AFil.g)
-GatPoly     24.10       24.07       at least 15       no
-Metal1      25.04       25.08       35 to 60          yes (M1.j)
-Metal2      15.81       15.84       35 to 60          yes (M2.j)
-Metal3      18.87       18.94       35 to 60          yes (M3.j)
-Metal4      20.19       20.28       35 to 60          yes (M4.j)
-Metal5      18.70       18.80       35 to 60          yes (M5.j)
+Activ       31.72       31.74       35 to 55          yes (AFil.g)
+GatPoly     24.14       24.12       at least 15       no
+Metal1      24.99       25.03       35 to 60          yes (M1.j)
+Metal2      15.79       15.82       35 to 60          yes (M2.j)
+Metal3      18.88       18.95       35 to 60          yes (M3.j)
+Metal4      20.14       20.24       35 to 60          yes (M4.j)
+Metal5      18.62       18.72       35 to 60          yes (M5.j)
 TopMetal1   5.76        5.76        25 to 70          yes (TM1.c)
 TopMetal2   0.00        0.00        25 to 70          yes (TM2.c)
 ==========  ==========  ==========  ================  ====================
@@ -142,6 +149,6 @@ revision with the late change reads 0x53550101 and adds the SHIFT field of
 (``make eco-layout``). ``make eco-views`` writes its views into
 ``build/eco/views/`` as ``make views`` does for the base, each from its own
 layout, so the chip top is timed with the views of the revision it uses.
-The revision adds 336 cells and moves 4 base cells (run ``eco-2``); its
-worst setup slack is +0.134 ns against the base's +0.139 ns, and hold is
-+0.065 ns in both.
+The revision adds 323 cells and moves 1 base cell (run ``eco-3``); its
+worst setup slack is +0.156 ns against the base's +0.341 ns, and hold is
++0.059 ns in both.
