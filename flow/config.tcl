@@ -58,11 +58,32 @@ set held_port_patterns {pix_* raw_in_* raw_out_*}   ;# port registers held at th
 set held_port_inset 36.0
 set place_seed 1
 
+# SPARE CELLS
+# Islands of unused cells for a later metal-only change, on a grid that is
+# twice as dense over the solver core and the register file.
+set spare_dense_pitch 100.0        ;# island grid in the solver region, twice this elsewhere
+set spare_region_patterns {u_solver_core.* u_register_file.*}
+set spare_region_min_flops 8       ;# per grid square, to count as solver region
+set spare_island_rows 2
+set spare_tie_fanout 8             ;# fanout limit of the kit
+set spare_clock clk
+set spare_flop_min_registers 16    ;# registers of the spare clock in the square
+# Two recipes alternate from island to island, for halves on average.
+set spare_dense_islands {
+    {inv_1 2 nand2_1 3 nor2_1 2 a21oi_1 2 a22oi_1 1 o21ai_1 2 mux2_1 1 xnor2_1 1 buf_1 1 sdfrbpq_1 2}
+    {inv_1 2 nand2_1 2 nor2_1 2 a21oi_1 1 a22oi_1 1 o21ai_1 2 mux2_1 1 xor2_1 1 buf_4 1 dlygate4sd3_1 1 sdfrbpq_1 1}
+}
+set spare_islands {
+    {inv_1 1 nand2_1 1 nor2_1 1 a21oi_1 1 mux2_1 1 sdfrbpq_1 1}
+    {inv_1 1 nand2_1 1 o21ai_1 1 xnor2_1 1 buf_4 1 dlygate4sd3_1 1}
+}
+
 # CLOCK TREE
 set cts_cluster_size 8             ;# fanout limit of the kit
-set cts_buffer_distance 100
+set cts_buffer_distance 300       ;# the builder keeps no less on this floorplan
 set cts_max_skew 0.15
 set cts_leaf_buffer sg13g2_buf_4
+set spare_leaf_reach 150.0         ;# um, from a spare flop to its leaf's driver
 set cts_hold_margin 0.0            ;# real misses only, before the clock nets are routed
 
 # CLOCK SCHEDULE

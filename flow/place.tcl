@@ -82,6 +82,11 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# SPARE CELLS
+# Inserted here, so that the spare flops join the scan chains and the clock
+# tree like every other register.
+source flow/spares.tcl
+
 # SCAN CHAINS
 # The flops of each clock are ordered in a serpentine over bands of rows, so
 # that a chain follows the placement, and then cut into that clock's chains.
@@ -228,6 +233,9 @@ repair_design
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+foreach inst [concat $spares $ties] {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
 # SUPPLIES

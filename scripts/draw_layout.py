@@ -20,6 +20,8 @@ MACRO_EDGE = (0.12, 0.19, 0.36)
 PIN = (0.35, 0.35, 0.35)
 SUPPLY = (0.55, 0.55, 0.60)
 CLOCK = (0.78, 0.30, 0.28)
+SPARE = (0.10, 0.55, 0.30)
+SPARE_MARGIN = 4.0  # um around each spare cell, so that the islands show
 
 # routing groups: layers, colour, density for 63% of full opacity, full opacity
 ROUTING_GROUPS = [
@@ -262,7 +264,7 @@ def read_paths(tokens, index, context, special):
 
 # DEF
 
-def read_def(path, library, with_routing, with_supply):
+def read_def(path, library, with_routing, with_supply, spare_prefix="spare_"):
     try:
         with open(path) as handle:
             text = handle.read()
@@ -311,6 +313,7 @@ def read_def(path, library, with_routing, with_supply):
     body, count = section(text, "COMPONENTS", path)
     cells = []
     macros = []
+    spares = []
     skipped = 0
     for tokens in statements(body, "COMPONENTS", count, path):
         if len(tokens) < 3:
@@ -338,9 +341,12 @@ def read_def(path, library, with_routing, with_supply):
         box = (x, y, x + width, y + height)
         if kind and kind[0] in ("BLOCK", "RING", "PAD", "COVER"):
             macros.append(box)
+        elif tokens[1].startswith(spare_prefix):
+            spares.append(box)
         else:
             cells.append(box)
     result["cells"] = cells
+    result["spares"] = spares
     result["macros"] = macros
     result["skipped"] = skipped
 
@@ -488,6 +494,11 @@ def draw(design, width, routing, supply):
     # at a few um a pixel the 3.78 um rows beat against the pixel grid unless smoothed
     cells = smooth(np.clip(raster.coverage(design["cells"]), 0, 1), CELL_SMOOTHING)
     blend(image, CELL, CELL_OPACITY * cells)
+
+    margin = SPARE_MARGIN * design["scale"]
+    spares = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in design["spares"]]
+    if spares:
+        blend(image, SPARE, np.clip(raster.coverage(spares), 0, 1))
 
     macros = np.clip(raster.coverage(design["macros"]), 0, 1)
     blend(image, MACRO_FILL, MACRO_FILL_OPACITY * macros)
