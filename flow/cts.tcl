@@ -248,8 +248,9 @@ while {[llength $pending]} {
             incr sinks
         }
     }
-    if {$sinks > 0 && $sinks < $cts_cluster_size && [clock_driver $net] ne "NULL"} {
-        lappend leaves [list $net $sinks {*}[[[$net getFirstOutput] getInst] getLocation] [net_arrival $net]]
+    set loads [llength [load_iterms $net]]
+    if {$sinks > 0 && $loads < $cts_cluster_size && [clock_driver $net] ne "NULL"} {
+        lappend leaves [list $net $loads {*}[[[$net getFirstOutput] getInst] getLocation] [net_arrival $net]]
     }
 }
 
