@@ -18,7 +18,7 @@ export SDC_FILE := constraints/func.sdc
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
 	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
-	eco-check-places eco-check-places-bad eco-views eco-path density eco-density clean FORCE
+	eco-check-places eco-check-places-bad eco-views eco-path density eco-density eco-masks eco-functional clean FORCE
 
 all: place
 
@@ -34,7 +34,7 @@ endef
 $(eval $(call content_stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl))
 $(eval $(call content_stamp,grid,$(FLOW_BUILD)/floorplan.odb $(FLOW_SETTINGS) flow/grid.tcl))
-$(eval $(call content_stamp,place,$(FLOW_BUILD)/grid.odb $(FLOW_SETTINGS) $(SDC) flow/place.tcl))
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/grid.odb $(FLOW_SETTINGS) $(SDC) flow/place.tcl flow/spares.tcl))
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb $(FLOW_SETTINGS) $(SDC) flow/cts.tcl flow/sram_report.tcl))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb $(FLOW_SETTINGS) $(SDC) flow/route.tcl))
 $(eval $(call content_stamp,eco_timing,$(FLOW_BUILD)/route.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/eco_timing.tcl))
@@ -351,40 +351,104 @@ $(ECO)/synth/horsham_sue.v: $(BUILD)/stamps/eco_synth.sha256
 	rm -rf $(ECO)/synth/stages
 	$(call synthesize,$(ECO)/synth,$(SDC_FILE),$(ECO_RTL))
 
-# LAYOUT ECO
-# The patch is computed against the signed-off base netlist and applied to
-# a copy of the base database. Only new cells are placed.
+# METAL-ONLY ECO
+# The patch is computed against the signed-off base netlist, mapped onto the
+# base's free spare cells and wired in on a copy of the base database. Only
+# the nets whose pins change are routed, every other wire is held.
 KIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+METAL := $(ECO)/metal
+SPARE_TYPES := inv_1 nand2_1 nor2_1 a21oi_1 a22oi_1 o21ai_1 mux2_1 xor2_1 xnor2_1 buf_1
 
 $(eval $(call content_stamp,eco_patch,$(FLOW_BUILD)/final.odb $(ECO)/synth/horsham_sue.v scripts/eco_patch.py))
-$(eval $(call content_stamp,eco_layout,$(ECO)/patch.tcl $(FLOW_BUILD)/final.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/late_change.tcl))
+$(eval $(call content_stamp,spare_map,$(ECO)/patch.tcl $(FLOW_BUILD)/final.odb scripts/spare_eco.py))
+$(eval $(call content_stamp,metal_route,$(METAL)/metal_patch.tcl $(FLOW_BUILD)/final.odb $(FLOW_SETTINGS) \
+	flow/metal_eco.tcl flow/metal_route.tcl scripts/metal_route.py))
+$(eval $(call content_stamp,metal_finish,$(METAL)/routed.def $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/metal_finish.tcl))
 
 eco-layout: $(ECO)/flow/final.gds
 
 $(ECO)/patch.tcl: $(BUILD)/stamps/eco_patch.sha256
 	python3 scripts/eco_patch.py --base $(FLOW_BUILD)/final.v --revised $(ECO)/synth/horsham_sue.v \
-		--liberty $(KIT_LIBERTY) --neutral 'u_register_file\.cfg_shift|u_lane\.shift_set' \
+		--liberty $(KIT_LIBERTY) --neutral 'u_register_file\.cfg_shift|u_lane\.shift_set' --spares '^spare_' \
 		--output $(ECO)/patch.json --tcl $@ > $(ECO)/patch.log 2>&1 || (tail -5 $(ECO)/patch.log; false)
 
-# The base flow's routed timing ECO and finish stages run again on the
-# changed database, from a build folder of their own.
-$(ECO)/flow/route.odb: $(BUILD)/stamps/eco_layout.sha256
+$(METAL)/metal_patch.tcl: $(BUILD)/stamps/spare_map.sha256
+	@mkdir -p $(METAL)
+	python3 scripts/spare_eco.py --patch $(ECO)/patch.json --def $(FLOW_BUILD)/final.def \
+		--islands $(FLOW_BUILD)/spare_islands.txt --liberty $(KIT_LIBERTY) --types '$(SPARE_TYPES)' \
+		--work $(METAL)/map --tcl $@ --report $(METAL)/spare_eco.json > $(METAL)/spare_eco.log 2>&1 \
+		|| (tail -5 $(METAL)/spare_eco.log; false)
+	cat $(METAL)/spare_eco.log
+
+# A spare output that the base never wired can lie under held wires. The
+# router names such pins, and the held nets over them are routed again too,
+# as are the held nets beside any violation that the router leaves.
+$(METAL)/routed.def: $(BUILD)/stamps/metal_route.sha256
+	METAL_BUILD=$(METAL) $(call layout,flow/metal_eco.tcl,$(METAL)/metal_eco.log)
+	cp $(METAL)/touched_nets.txt $(METAL)/route_nets.txt
+	for round in 1 2 3 4; do \
+		python3 scripts/metal_route.py hold --def $(METAL)/patched.def --nets $(METAL)/route_nets.txt --tech-lef $(TECH_LEF) \
+			--output $(METAL)/metal_route_held.def || exit 1; \
+		if FLOW_BUILD=$(METAL) laypnr -threads $(THREADS) -exit flow/metal_route.tcl > $(METAL)/metal_route.log 2>&1 \
+			&& ! grep -q '^violation type' $(METAL)/metal_route_drc.rpt; then break; fi; \
+		python3 scripts/metal_route.py blockers --def $(METAL)/patched.def --nets $(METAL)/route_nets.txt --tech-lef $(TECH_LEF) \
+			--cell-lef $(CELL_LEF) --log $(METAL)/metal_route.log --drc $(METAL)/metal_route_drc.rpt \
+			|| (tail -5 $(METAL)/metal_route.log; exit 1) || exit 1; \
+	done
+	python3 scripts/metal_route.py splice --def $(METAL)/patched.def --nets $(METAL)/route_nets.txt --tech-lef $(TECH_LEF) \
+		--routed $(METAL)/metal_route_routed.def --drc $(METAL)/metal_route_drc.rpt --output $@ --report $(METAL)/metal_route.rpt
+
+$(ECO)/flow/final.odb: $(BUILD)/stamps/metal_finish.sha256
 	@mkdir -p $(ECO)/flow
-	ECO_BUILD=$(ECO) $(call layout,flow/late_change.tcl,$(ECO)/flow/late_change.log)
-
-# The revision's worst paths before the timing ECO.
-eco-path: $(ECO)/flow/route.odb flow/eco_path.tcl
-	FLOW_BUILD=$(ECO)/flow $(call layout,flow/eco_path.tcl,$(ECO)/flow/eco_path.rpt)
-
-$(ECO)/flow/eco_timing.odb: $(ECO)/flow/route.odb flow/eco_timing.tcl
-	FLOW_BUILD=$(ECO)/flow $(call layout,flow/eco_timing.tcl,$(ECO)/flow/eco_timing.log)
-
-$(ECO)/flow/final.odb: $(ECO)/flow/eco_timing.odb flow/finish.tcl
-	FLOW_BUILD=$(ECO)/flow $(call layout,flow/finish.tcl,$(ECO)/flow/finish.log)
+	FLOW_BUILD=$(ECO)/flow METAL_BUILD=$(METAL) $(call layout,flow/metal_finish.tcl,$(ECO)/flow/finish.log)
 
 $(ECO)/flow/final.gds: $(ECO)/flow/final.odb scripts/merge_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
 		-rd def_file=$(ECO)/flow/final.def -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		-rd pdk_dir=$(PDK_ROOT)/ihp-sg13g2
+
+# The masks that the revision changes, from an XOR of the two GDS files. Any
+# change outside the metal and via layers fails.
+eco-masks: $(ECO)/masks/masks.txt
+
+$(ECO)/masks/masks.txt: $(FLOW_BUILD)/final.gds $(ECO)/flow/final.gds scripts/mask_diff.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/mask_diff.py --base $(FLOW_BUILD)/final.gds --revision $(ECO)/flow/final.gds --top horsham_sue \
+		--out $(@D) --threads $(THREADS) > $(@D)/masks.log 2>&1 || (tail -5 $(@D)/masks.log; rm -f $@; false)
+	tail -3 $@
+
+# FUNCTIONAL ECO
+# The fallback should the metal-only form be refused: the same patch as new
+# cells placed beside their neighbours, with the base flow's routed timing
+# ECO and finish stages, in a build folder of its own.
+FUNCTIONAL := $(ECO)/functional
+
+$(eval $(call content_stamp,eco_layout,$(ECO)/patch.tcl $(FLOW_BUILD)/final.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/late_change.tcl))
+$(eval $(call content_stamp,eco_functional_timing,$(FUNCTIONAL)/flow/route.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/eco_timing.tcl))
+$(eval $(call content_stamp,eco_functional_finish,$(FUNCTIONAL)/flow/eco_timing.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/finish.tcl))
+
+eco-functional: $(FUNCTIONAL)/flow/final.gds
+
+$(FUNCTIONAL)/flow/route.odb: $(BUILD)/stamps/eco_layout.sha256
+	@mkdir -p $(FUNCTIONAL)/flow
+	cp $(ECO)/patch.tcl $(FUNCTIONAL)/patch.tcl
+	ECO_BUILD=$(FUNCTIONAL) $(call layout,flow/late_change.tcl,$(FUNCTIONAL)/flow/late_change.log)
+
+# The revision's worst paths before the timing ECO.
+eco-path: $(FUNCTIONAL)/flow/route.odb flow/eco_path.tcl
+	FLOW_BUILD=$(FUNCTIONAL)/flow $(call layout,flow/eco_path.tcl,$(FUNCTIONAL)/flow/eco_path.rpt)
+
+$(FUNCTIONAL)/flow/eco_timing.odb: $(BUILD)/stamps/eco_functional_timing.sha256
+	FLOW_BUILD=$(FUNCTIONAL)/flow $(call layout,flow/eco_timing.tcl,$(FUNCTIONAL)/flow/eco_timing.log)
+
+$(FUNCTIONAL)/flow/final.odb: $(BUILD)/stamps/eco_functional_finish.sha256
+	FLOW_BUILD=$(FUNCTIONAL)/flow $(call layout,flow/finish.tcl,$(FUNCTIONAL)/flow/finish.log)
+
+$(FUNCTIONAL)/flow/final.gds: $(FUNCTIONAL)/flow/final.odb scripts/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
+		-rd def_file=$(FUNCTIONAL)/flow/final.def -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 		-rd pdk_dir=$(PDK_ROOT)/ihp-sg13g2
 
 # LATE CHANGE CHECKS
@@ -481,7 +545,7 @@ signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k scan-shift reset-x check-floorplan-routed || touch $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF_LATE) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	$(MAKE) -k eco-scan-shift eco-reset-x eco-check-floorplan eco-check-places || touch $(BUILD)/signoff.failed
+	$(MAKE) -k eco-scan-shift eco-reset-x eco-check-floorplan eco-check-places eco-masks || touch $(BUILD)/signoff.failed
 	@if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a check failed"; false; fi
 
 clean:

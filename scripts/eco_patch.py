@@ -1354,6 +1354,7 @@ def main():
     parser.add_argument("--verify", help="check an existing patch file instead of writing one")
     parser.add_argument("--tcl", help="the patch as Tcl lists, for the layout stage")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--spares", help="regular expression of base instances to leave out")
     parser.add_argument("--patterns", type=int, default=16384, help="random patterns")
     parser.add_argument("--focus", type=int, default=8192, help="patterns near those where the netlists differ")
     parser.add_argument("--seed", type=int, default=1)
@@ -1372,6 +1373,13 @@ def main():
         base_netlist = Netlist().read(arguments.base)
         revised_netlist = Netlist().read(arguments.revised)
         log(f"read {len(library)} Liberty cells and both netlists")
+        if arguments.spares:
+            # Spare cells and their ties drive nothing that the function reads,
+            # so the patch is computed without them.
+            spares = re.compile(arguments.spares)
+            kept = {name: cell for name, cell in base_netlist.instances.items() if not spares.match(name)}
+            log(f"base: {len(base_netlist.instances) - len(kept)} spare and tie cells left out")
+            base_netlist.instances = kept
         if arguments.verify:
             with open(arguments.verify) as handle:
                 patch = json.load(handle)

@@ -3,21 +3,19 @@ include = ["signoff/horsham_sue.limits.toml", "signoff/horsham_sue.common.toml"]
 design = "designs/late_change.json"
 
 # FILES
-# The revision is an ECO on the signed-off base layout.
+# The revision is a metal-only ECO on the signed-off base layout.
 [files]
 synth = "build/eco/synth/horsham_sue.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
 # FROZEN
-# The ECO keeps the ports, pins, outline and clock tree of the signed-off
-# base layout. Its new registers join existing clock leaves.
+# The revision is a metal-only change on the signed-off base layout: the same
+# cells in the same places, fill included. The new logic and flops are spare
+# cells of the base, already on clock leaves and in the scan chains.
 [frozen]
 start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_register_file.cfg_shift*", "u_solver_core.g_lane*.u_lane.step_loose*", "u_solver_core.g_lane*.u_lane.sweep_loose*",
-          "u_solver_core.g_lane*.u_lane.loose_limit*", "u_solver_core.g_lane*.u_lane.shift_set*"]
-reason = "the late change adds three SHIFT flops under the solver control register's clock gate, and in the lane two flag flops and the copies of the shifted threshold and the SHIFT test"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 
 [[goal]]
 figure = "cells_moved"
