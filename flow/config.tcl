@@ -83,7 +83,6 @@ set cts_cluster_size 8             ;# fanout limit of the kit
 set cts_buffer_distance 300       ;# the builder keeps no less on this floorplan
 set cts_max_skew 0.15
 set cts_leaf_buffer sg13g2_buf_4
-set spare_leaf_reach 150.0         ;# um, from a spare flop to its leaf's driver
 set cts_hold_margin 0.0            ;# real misses only, before the clock nets are routed
 
 # CLOCK SCHEDULE

@@ -8,16 +8,8 @@ set block [ord::get_db_block]
 
 # CLOCK TREES
 # The fanout limit of 8 binds the tree too, and a skew bound keeps the
-# builder from spending skew on timing. The spare flops leave the root for
-# the tree's build and join its leaves afterwards, so that they add no
-# branch of their own.
-set spare_flops {}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-        [$inst findITerm CLK] disconnect
-        lappend spare_flops $inst
-    }
-}
+# builder from spending skew on timing. The spare flops are sinks like any
+# other register.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
     -max_skew $cts_max_skew
@@ -227,86 +219,68 @@ while {[llength $pending]} {
 }
 puts "Clock schedule: $early_buffers SRAMs, $early_subtrees subtrees over [dict size $early_sinks] port registers"
 
-# SPARE FLOPS
-# Each spare flop joins a leaf of the free-running core clock within reach
-# that has room under the fanout limit and serves no early subtree. Of
-# those, it takes the leaf whose arrival comes nearest the mean of its two
-# scan neighbours' clocks, so that the shift through it meets hold about as
-# the shift between those neighbours did.
-set leaves {}
-set pending [list [[$block findBTerm $spare_clock] getNet]]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set sinks 0
-    foreach iterm [load_iterms $net] {
-        if {[tree_cell [$iterm getInst]]} {
-            lappend pending [output_net [$iterm getInst]]
-        } elseif {[dict exists $early_sinks $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
-            set sinks -1
-            break
-        } else {
-            incr sinks
-        }
-    }
-    set loads [llength [load_iterms $net]]
-    if {$sinks > 0 && $loads < $cts_cluster_size && [clock_driver $net] ne "NULL"} {
-        lappend leaves [list $net $loads {*}[[[$net getFirstOutput] getInst] getLocation] [net_arrival $net]]
-    }
-}
-
-proc neighbour_arrival {inst} {
-    set neighbours {}
-    foreach iterm [load_iterms [[$inst findITerm Q] getNet]] {
+# SCAN ORDER
+# Within each chain the registers of one clock leaf now follow each other,
+# in the order in which their leaves first appear along the chain's
+# placement order, and the last register stays last. The shift between
+# registers of one leaf has no skew, so only the steps between leaves can
+# need hold repair.
+proc scan_load {net} {
+    foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend neighbours [$iterm getInst]
+            return $iterm
         }
     }
-    set driver [[[$inst findITerm SCD] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-        lappend neighbours [$driver getInst]
-    }
-    set arrivals {}
-    foreach neighbour $neighbours {
-        set clock [$neighbour findITerm CLK]
-        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-            lappend arrivals [get_property [get_pins [$neighbour getName]/CLK] arrival_min_rise]
-        }
-    }
-    if {![llength $arrivals]} {
-        return ""
-    }
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+    return NULL
 }
 
-set reach [expr {round($spare_leaf_reach * [$block getDefUnits])}]
-set joined 0
-foreach inst $spare_flops {
-    lassign [$inst getLocation] x y
-    set aim [neighbour_arrival $inst]
-    set best -1
-    for {set index 0} {$index < [llength $leaves]} {incr index} {
-        lassign [lindex $leaves $index] net sinks leaf_x leaf_y arrival
-        if {$sinks >= $cts_cluster_size} continue
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$aim ne "" && $distance <= $reach} {
-            set cost [expr {abs($arrival - $aim)}]
-        } else {
-            set cost [expr {1000.0 + $distance}]
+set reordered 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    set net [$bterm getNet]
+    while {[set first [scan_load $net]] eq "NULL"} {
+        set buffer ""
+        foreach iterm [load_iterms $net] {
+            if {[tree_cell [$iterm getInst]]} { set buffer [$iterm getInst] }
         }
-        if {$best < 0 || $cost < $best_cost} {
-            set best $index
-            set best_cost $cost
+        if {$buffer eq ""} { error "Scan order: chain $chain has no first register" }
+        set net [output_net $buffer]
+    }
+    set head $net
+    set flops {}
+    set iterm $first
+    while {$iterm ne "NULL"} {
+        set inst [$iterm getInst]
+        lappend flops $inst
+        set iterm [scan_load [[$inst findITerm Q] getNet]]
+        if {[llength $flops] > 100000} { error "Scan order: chain $chain loops" }
+    }
+    set last [lindex $flops end]
+    set leaf_rank [dict create]
+    set order {}
+    set position 0
+    foreach inst [lrange $flops 0 end-1] {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $leaf_rank $leaf]} {
+            dict set leaf_rank $leaf $position
         }
+        lappend order [list [dict get $leaf_rank $leaf] $position $inst]
+        incr position
     }
-    if {$best < 0} {
-        error "Clock tree: no leaf has room for [$inst getName]"
+    set order [concat [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $entry 2}] [list $last]]
+
+    set feed $head
+    foreach inst $order {
+        set input [$inst findITerm SCD]
+        if {[$input getNet] ne $feed} {
+            $input disconnect
+            $input connect $feed
+            incr reordered
+        }
+        set feed [[$inst findITerm Q] getNet]
     }
-    lassign [lindex $leaves $best] net sinks
-    [$inst findITerm CLK] connect $net
-    lset leaves $best 1 [expr {$sinks + 1}]
-    incr joined
 }
-puts "Clock tree: $joined spare flops on leaves of $spare_clock"
+puts "Scan order: $reordered scan inputs moved to group registers by clock leaf"
 
 # PORT BUDGETS
 # Port delays follow the built tree, so the constraints are read again.
