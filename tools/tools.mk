@@ -7,6 +7,9 @@ define synthesize
 endef
 
 # PLACE AND ROUTE
+# LAYOUT_RUN runs one layout script, for scripts that drive several stages.
+LAYOUT_RUN = laypnr -threads $(THREADS) -exit
+
 # $(call layout,SCRIPT,LOG)
 define layout
 	laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
