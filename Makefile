@@ -360,12 +360,13 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 METAL := $(ECO)/metal
 SPARE_TYPES := inv_1 nand2_1 nor2_1 a21oi_1 a22oi_1 o21ai_1 mux2_1 xor2_1 xnor2_1 buf_1
+METAL_ROUNDS := 4
+METAL_SLACK_WEIGHT := 30
 
 $(eval $(call content_stamp,eco_patch,$(FLOW_BUILD)/final.odb $(ECO)/synth/horsham_sue.v scripts/eco_patch.py))
-$(eval $(call content_stamp,spare_map,$(ECO)/patch.tcl $(FLOW_BUILD)/final.odb scripts/spare_eco.py))
-$(eval $(call content_stamp,metal_route,$(METAL)/metal_patch.tcl $(FLOW_BUILD)/final.odb $(FLOW_SETTINGS) \
-	flow/metal_eco.tcl flow/metal_route.tcl scripts/metal_route.py))
-$(eval $(call content_stamp,metal_finish,$(METAL)/routed.def $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/metal_finish.tcl))
+$(eval $(call content_stamp,metal,$(ECO)/patch.tcl $(FLOW_BUILD)/final.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl \
+	scripts/spare_eco.py scripts/metal_rounds.sh scripts/metal_route.py flow/metal_eco.tcl flow/metal_route.tcl \
+	flow/metal_finish.tcl flow/metal_slack.tcl))
 
 eco-layout: $(ECO)/flow/final.gds
 
@@ -374,35 +375,16 @@ $(ECO)/patch.tcl: $(BUILD)/stamps/eco_patch.sha256
 		--liberty $(KIT_LIBERTY) --neutral 'u_register_file\.cfg_shift|u_lane\.shift_set' --spares '^spare_' \
 		--output $(ECO)/patch.json --tcl $@ > $(ECO)/patch.log 2>&1 || (tail -5 $(ECO)/patch.log; false)
 
-$(METAL)/metal_patch.tcl: $(BUILD)/stamps/spare_map.sha256
-	@mkdir -p $(METAL)
-	python3 scripts/spare_eco.py --patch $(ECO)/patch.json --def $(FLOW_BUILD)/final.def \
-		--islands $(FLOW_BUILD)/spare_islands.txt --liberty $(KIT_LIBERTY) --types '$(SPARE_TYPES)' \
-		--work $(METAL)/map --tcl $@ --report $(METAL)/spare_eco.json > $(METAL)/spare_eco.log 2>&1 \
-		|| (tail -5 $(METAL)/spare_eco.log; false)
-	cat $(METAL)/spare_eco.log
-
-# A spare output that the base never wired can lie under held wires. The
-# router names such pins, and the held nets over them are routed again too,
-# as are the held nets beside any violation that the router leaves.
-$(METAL)/routed.def: $(BUILD)/stamps/metal_route.sha256
-	METAL_BUILD=$(METAL) $(call layout,flow/metal_eco.tcl,$(METAL)/metal_eco.log)
-	cp $(METAL)/touched_nets.txt $(METAL)/route_nets.txt
-	for round in 1 2 3 4; do \
-		python3 scripts/metal_route.py hold --def $(METAL)/patched.def --nets $(METAL)/route_nets.txt --tech-lef $(TECH_LEF) \
-			--output $(METAL)/metal_route_held.def || exit 1; \
-		if FLOW_BUILD=$(METAL) laypnr -threads $(THREADS) -exit flow/metal_route.tcl > $(METAL)/metal_route.log 2>&1 \
-			&& ! grep -q '^violation type' $(METAL)/metal_route_drc.rpt; then break; fi; \
-		python3 scripts/metal_route.py blockers --def $(METAL)/patched.def --nets $(METAL)/route_nets.txt --tech-lef $(TECH_LEF) \
-			--cell-lef $(CELL_LEF) --log $(METAL)/metal_route.log --drc $(METAL)/metal_route_drc.rpt \
-			|| (tail -5 $(METAL)/metal_route.log; exit 1) || exit 1; \
-	done
-	python3 scripts/metal_route.py splice --def $(METAL)/patched.def --nets $(METAL)/route_nets.txt --tech-lef $(TECH_LEF) \
-		--routed $(METAL)/metal_route_routed.def --drc $(METAL)/metal_route_drc.rpt --output $@ --report $(METAL)/metal_route.rpt
-
-$(ECO)/flow/final.odb: $(BUILD)/stamps/metal_finish.sha256
-	@mkdir -p $(ECO)/flow
-	FLOW_BUILD=$(ECO)/flow METAL_BUILD=$(METAL) $(call layout,flow/metal_finish.tcl,$(ECO)/flow/finish.log)
+# Each round maps the patch onto free spares, wires it in, routes the changed
+# nets with every other wire held and times the result. A spare output that
+# the base never wired can lie under held wires: the router names such pins,
+# and the held nets over them, or beside a violation that the router leaves,
+# are routed again too.
+$(ECO)/flow/final.odb: $(BUILD)/stamps/metal.sha256
+	@mkdir -p $(METAL) $(ECO)/flow
+	LAYOUT_RUN='$(LAYOUT_RUN)' TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LIBERTY=$(KIT_LIBERTY) PATCH=$(ECO)/patch.json \
+	SPARE_TYPES='$(SPARE_TYPES)' SLACK_WEIGHT=$(METAL_SLACK_WEIGHT) \
+		scripts/metal_rounds.sh $(FLOW_BUILD) $(METAL) $(ECO)/flow $(METAL_ROUNDS)
 
 $(ECO)/flow/final.gds: $(ECO)/flow/final.odb scripts/merge_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \

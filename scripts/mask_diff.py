@@ -186,6 +186,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (MaskError, OSError, RuntimeError) as error:
+    except Exception as error:
         print(f"mask_diff: error: {error}", file=sys.stderr)
         sys.exit(2)

@@ -189,9 +189,13 @@ def main():
     parser.add_argument("--depth-weight", type=float, default=9.0)
     parser.add_argument("--neighbours", type=int, default=24)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--slack", help="worst setup slack of each net from an earlier round, in ns")
+    parser.add_argument("--slack-weight", type=float, default=10.0)
+    parser.add_argument("--slack-margin", type=float, default=0.3)
     parser.add_argument("--buffer", default="buf_4")
     parser.add_argument("--buffers", type=int, default=16)
     parser.add_argument("--buffer-span", type=float, default=150.0)
+    parser.add_argument("--buffer-loads", type=int, default=1)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     types = arguments.types.split()
@@ -324,7 +328,15 @@ def main():
 
     # Annealing on the weighted half-perimeter of every net, with each net
     # weighted by the logic depth of the longest path through it, so that
-    # the deep comparator paths get the shortest wires.
+    # the deep comparator paths get the shortest wires. Where an earlier
+    # round's routed timing is given, each net also weighs by how far its
+    # worst setup slack falls short.
+    slack = {}
+    if arguments.slack:
+        with open(arguments.slack) as handle:
+            for line in handle:
+                name, value = line.split()
+                slack[plain(name)] = float(value)
     output_pins = {"Y", "X", "Q"}
     driver_of, loads_of = {}, defaultdict(list)
     for number, (_, pins) in enumerate(items):
@@ -375,6 +387,8 @@ def main():
     for net, numbers in net_members.items():
         depth = max(arrive[number] + remain[number] for number in numbers)
         weight[net] = 1.0 + arguments.depth_weight * (depth / deepest) ** 4
+        if net not in register_q and renamed.get(net, net) in slack:
+            weight[net] += arguments.slack_weight * max(0.0, arguments.slack_margin - slack[renamed.get(net, net)])
     nets_of = defaultdict(list)
     for net, numbers in net_members.items():
         for number in numbers:
@@ -448,7 +462,7 @@ def main():
     ranking = []
     for net, numbers in net_members.items():
         loads = [number for number in numbers if number != driver_of.get(net)]
-        if len(loads) < 1:
+        if len(loads) < arguments.buffer_loads:
             continue
         if net in driver_of:
             source = position[driver_of[net]]
