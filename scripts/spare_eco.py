@@ -425,6 +425,7 @@ def main():
         affected = set(nets_of[number])
         if other is not None:
             affected |= set(nets_of[other])
+        affected = sorted(affected)
         before = sum(cost[net] for net in affected)
         old_place = choice[number]
         choice[number] = target
