@@ -1,31 +1,31 @@
 name,figure,value
 horsham_sue,bench_cycles,77899
 horsham_sue,bench_throughput_mpix_s,2.08001
-horsham_sue,cell_area_um2,731270
+horsham_sue,cell_area_um2,746604
 horsham_sue,core_area_um2,3.59942e+06
 horsham_sue,die_area_um2,3.6891e+06
 horsham_sue,excepted_endpoints,7738
 horsham_sue,exceptions,18
-horsham_sue,hold_slack_ns,0.059268
+horsham_sue,hold_slack_ns,0.066042
 horsham_sue,max_delays_ns,73.536
 horsham_sue,period_ns,7.512
-horsham_sue,power_mw,35.965
-horsham_sue,setup_slack_ns,0.341052
+horsham_sue,power_mw,34.2574
+horsham_sue,setup_slack_ns,0.074944
 horsham_sue,synth_cells,29124
-horsham_sue,timed_endpoints,33810
-horsham_sue,wire_length_um,4.45968e+06
+horsham_sue,timed_endpoints,33984
+horsham_sue,wire_length_um,4.51554e+06
 horsham_sue-late_change,bench_cycles,77899
 horsham_sue-late_change,bench_throughput_mpix_s,2.08001
-horsham_sue-late_change,cell_area_um2,735710
+horsham_sue-late_change,cell_area_um2,746604
 horsham_sue-late_change,core_area_um2,3.59942e+06
 horsham_sue-late_change,die_area_um2,3.6891e+06
-horsham_sue-late_change,excepted_endpoints,7812
+horsham_sue-late_change,excepted_endpoints,7818
 horsham_sue-late_change,exceptions,18
-horsham_sue-late_change,hold_slack_ns,0.059268
+horsham_sue-late_change,hold_slack_ns,0.066036
 horsham_sue-late_change,max_delays_ns,73.536
 horsham_sue-late_change,period_ns,7.512
-horsham_sue-late_change,power_mw,36.243
-horsham_sue-late_change,setup_slack_ns,0.155602
+horsham_sue-late_change,power_mw,34.4694
+horsham_sue-late_change,setup_slack_ns,-2.79303
 horsham_sue-late_change,synth_cells,29416
-horsham_sue-late_change,timed_endpoints,33984
-horsham_sue-late_change,wire_length_um,4.5133e+06
+horsham_sue-late_change,timed_endpoints,34100
+horsham_sue-late_change,wire_length_um,4.62226e+06
