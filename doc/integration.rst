@@ -32,9 +32,9 @@ Routing and power
 Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1
 straps (``VDD`` and ``VSS``). TopMetal2 is left entirely to the chip top, which
 joins the block's straps from TopMetal2. The block's own static drop on the
-sustained workload, with its TopMetal1 pins held ideal, is 0.185% on VDD and
-0.164% on VSS (run ``route-11``), worst where the SRAMs' early clock buffers
-stand together next to the tree net that feeds them. The chip top's share
+sustained workload, with its TopMetal1 pins held ideal, is 0.114% on VDD and
+0.135% on VSS (run ``route-30``), worst at an SRAM's early clock buffer on VDD
+and at an output buffer on the east edge on VSS. The chip top's share
 must be added to it, and the sum must stay within 2.5% per rail.
 
 Clocks and timing
@@ -78,9 +78,9 @@ Views
 
 ``make views`` builds the base revision's hand-off set into ``build/views/``
 and ``make eco-views`` the revision's into ``build/eco/views/``, each from its
-own layout. The base files come from the layout of run ``route-11``, the
-revision's from ``eco-3``, and both sets were rebuilt by the clean-checkout
-run of release 1.1 recorded in the run notes.
+own layout. The base files come from the layout of run ``route-30``, the
+revision's from ``metal-4``, and both sets were rebuilt by the clean-checkout
+run of release 1.2 recorded in the run notes.
 
 ===============================  ===================================================
 file                             content
@@ -145,10 +145,48 @@ Revisions
 The block ships in two revisions with the same outline, pins, macros, clock
 tree and pass-through flops. The base revision reads ``ID`` 0x53550100. The
 revision with the late change reads 0x53550101 and adds the SHIFT field of
-``SOLVER``, and is built by a functional ECO on the base layout
-(``make eco-layout``). ``make eco-views`` writes its views into
-``build/eco/views/`` as ``make views`` does for the base, each from its own
-layout, so the chip top is timed with the views of the revision it uses.
-The revision adds 323 cells and moves 1 base cell (run ``eco-3``); its
-worst setup slack is +0.156 ns against the base's +0.341 ns, and hold is
-+0.059 ns in both.
+``SOLVER``. It is a metal-only change on the base layout (``make
+eco-layout``): the same cells in the same places, with spare cells of the base
+wired in and only the changed nets routed, so its front-end masks are the
+base's. ``make eco-views`` writes its views into ``build/eco/views/`` as
+``make views`` does for the base, each from its own layout, so the chip top is
+timed with the views of the revision it uses.
+
+The metal-only revision is not signed off: its new comparison misses setup at
+the slow corner, and some of its spare gates miss the slew, capacitance and
+fanout limits (the run notes give the figures). Should the metal-only form be
+refused, ``make eco-functional`` builds the late change as the earlier
+functional ECO on the same base (new cells placed beside their neighbours,
+with the flow's timing ECO), into ``build/eco/functional/``. Built once on
+this base it added 293 cells and moved none, and met setup and hold on the
+flow's own extraction. It is not signed off in this release.
+
+Spare cells
+-----------
+
+The base holds 1,213 spare cells and 360 tie cells in 100 islands, placed by
+the placement stage. The plan's section on spare cells gives the mix, the
+grid and the table of spares by type and region, with what the late change
+uses and leaves. ``make place`` writes the islands, one a line with its
+region and place, to ``build/flow/spare_islands.txt``. Every spare is named
+``spare_x<column>_y<row>_<cell>_<index>``, its inputs tied high through the
+island's ``spare_x<column>_y<row>_high_<n>`` nets, its output open. The spare
+flops are on leaves of ``clk`` and in the scan chains.
+
+A later metal-only change follows the late change's flow:
+
+* Compute the change as a patch against the base netlist with the spares left
+  out (``scripts/eco_patch.py --spares '^spare_'``).
+* Map the patch onto the spare types and assign each gate and flop to a free
+  spare (``scripts/spare_eco.py``). A register behind a clock gate takes a
+  spare flop on the free-running clock with a spare multiplexer on the gate's
+  enable.
+* Wire it in on a copy of the base database and route only the changed nets,
+  with every other wire held (``flow/metal_eco.tcl``,
+  ``scripts/metal_route.py``, ``flow/metal_route.tcl``), then extract and
+  time it (``flow/metal_finish.tcl``). ``scripts/metal_rounds.sh`` runs these
+  steps in rounds weighted by the last round's slack.
+* ``make eco-masks`` compares the two GDS files layer by layer and fails if a
+  layer other than Metal1 to Metal5 and Via1 to Via4 changed. The sign-off
+  configuration's ``[frozen]`` table holds base layers, pins, outline, ports
+  and clock tree to the base.

@@ -427,7 +427,10 @@ Test
 
 Every flop is a scan flop. There are ten chains: eight on ``clk``, one on
 ``raw_clk`` and one on ``cfg_clk``, so no chain crosses a domain. They are
-stitched by location after the first global placement. In the ``shift`` mode all
+stitched by location after the first global placement. Once the clock tree is
+built, the registers of each clock leaf are brought together within their
+chain, in the order in which the leaves first appear along it, so that only
+the steps between leaves can need hold repair. In the ``shift`` mode all
 clocks run at 40 ns, ``scan_mode`` is high and ``scan_en`` is high. No chain ends
 on the first stage of a synchronizer.
 
@@ -435,7 +438,7 @@ Late change
 -----------
 
 The late change alters the early rule and ships as a second revision, built
-by a functional ECO on the routed base block. Bits 26 to 24 of ``SOLVER`` hold
+as a metal-only ECO on the spare cells of the routed base block. Bits 26 to 24 of ``SOLVER`` hold
 its 3-bit field SHIFT. In the base revision they are reserved, read zero and
 ignore writes.
 
@@ -466,7 +469,73 @@ first. The lane gains 26 flops in all, on leaves of its free-running clock and
 of its step gate. The solver control register has its own clock gate whose
 leaf keeps at most five sinks, so the three SHIFT flops keep it within the
 fanout limit of 8. The floorplan leaves room beside the lane's retire logic
-and the register file.
+and the register file. In the metal-only form of the change (release 1.2)
+every new flop is a spare flop on a leaf of the free-running clock, and the
+enables of the step gate and the solver control register's gate become
+spare multiplexers ahead of the flops that they gate.
+
+Spare cells
+-----------
+
+The base carries spare cells, so that a change made after its layers are
+committed (the late change, if the assay validation asks for it, or a change
+not known yet) can be made in metal alone: the same cells in the same places,
+only wires and vias changed. The set is about 3% of the cells without fill,
+in a mix that builds control logic, comparators and multiplexers:
+inverters, NAND2 and NOR2, AOI21 and AOI22, OAI21, MUX2, XOR2 and XNOR2,
+buffers at 1x and 4x drive, a delay cell (``dlygate4sd3``) and the scan flop
+with reset (``sdfrbpq``).
+
+* Spares stand in islands on a regular grid over the standard-cell area:
+  every 100 um over the solver region and every 200 um elsewhere. The solver
+  region is each 100 um square in which the registers of the solver core
+  (dispatcher, lane, Gram fetch) and the register file are the majority and
+  number at least eight. An island whose cells would touch a macro halo or
+  leave the core is dropped.
+* An island holds 11 to 16 cells in two rows. Two recipes alternate from
+  island to island in each region, so that the less common types come at
+  half an island on average. Spare flops stand only where the island's
+  square already holds at least 16 registers of ``clk`` and none that is
+  held beside a port or an SRAM, so that the clock tree needs no new branch
+  and the early port subtrees keep to their own registers.
+* Every spare input is tied high through ``sg13g2_tiehi`` cells, at most
+  eight loads each (the kit's fanout limit), and every output is open.
+  Spare gates and ties are kept from repair by ``dont_touch``.
+* Spare flops take ``clk`` itself, ``scan_en`` and a place in the chains like
+  every other register, so the tree builder puts them on leaves of the
+  free-running ``clk`` tree. Such a leaf serves any register of a change,
+  because an enable can be built with a spare multiplexer.
+* The spares are inserted by the placement stage, after global placement and
+  before scan stitching. Every later stage keeps them.
+
+The set comes to 1,213 spares and 360 tie cells in 100 islands. The late
+change, made in metal on them, uses 375: 330 gates mapped onto the spare
+types, 16 spare buffers and 29 flops, 8 of them outside the solver region.
+
+=================  ==============  =========  ==========================  ==========================
+type               solver region   elsewhere  late change, solver region  left in the solver region
+=================  ==============  =========  ==========================  ==========================
+``inv_1``          128             36         63                          65
+``nand2_1``        160             36         70                          90
+``nor2_1``         128             18         44                          84
+``a21oi_1``        96              18         30                          66
+``a22oi_1``        64              0          31                          33
+``o21ai_1``        128             18         54                          74
+``mux2_1``         64              18         19                          45
+``xor2_1``         32              0          4                           28
+``xnor2_1``        32              18         9                           23
+``buf_1``          32              0          0                           32
+``buf_4``          32              18         15                          17
+``dlygate4sd3``    32              18         0                           32
+``sdfrbpq_1``      80              7          28                          52
+total              1,008           205        367                         641
+=================  ==============  =========  ==========================  ==========================
+
+The late change leaves at least half of every type in the solver region for
+a later change. The mix was set from twice its use of each type, rounded up
+to whole recipes. It covers the late change's cells, not its speed: its
+comparison, 16 spare gates deep, misses the clock by about 2.8 ns in metal
+(see the run notes).
 
 Size
 ----

@@ -8,7 +8,7 @@ non-negative abundances by coordinate descent. Results leave on a valid/ready
 stream, and an object unit reports the autofluorescence of each segmented
 object. It is one flat block in IHP SG13G2 at 133.12 MHz with 15 SRAM macros.
 
-![Routed block: SRAM macros outlined in navy, standard-cell density in sand, signal routing on Metal1 to Metal4 in slate and on Metal5 in violet, clock nets in faint red; supply straps and fill are left out](doc/layout.png)
+![Routed block: SRAM macros outlined in navy, standard-cell density in sand, spare-cell islands in green, signal routing on Metal1 to Metal4 in slate and on Metal5 in violet, clock nets in faint red; supply straps and fill are left out](doc/layout.png)
 
 The picture is drawn from the routed DEF by `scripts/draw_layout.py`
 (`make picture`); the placement is in [doc/placement.png](doc/placement.png).
@@ -17,67 +17,83 @@ that face each other across their 100 um slot channels. The spectra SRAM is
 on the north edge to the east, and the object and Gram SRAMs form the south
 row. The solver (dispatcher and lane) and the projection fill the east half
 above the Gram SRAM, and the violet band over the south row is the
-pass-through bus.
+pass-through bus. The green islands are the spare cells, every 100 um over
+the solver and the register file and every 200 um elsewhere.
 
-This is **release 1.1**. Both revisions are **signed off**; one target of
-this release, the number of hold-repair cells, is missed and stands in
-`signoff/pending` (see Open).
+This is **release 1.2**. The base revision is **signed off**. The revision
+with the late change, now a metal-only change on the base's spare cells, is
+**not signed off**: its setup at the slow corner and its slew, capacitance
+and fanout limits are missed and stand in `signoff/pending` (see Open). The
+project's hold-cell target is also still missed.
 
 - The base revision, with the RTL frozen at commit `d35801a`. Its layout is
-  run `route-11`: release 1.0's flow with the SRAM clocks and the input-port
-  registers scheduled early in the clock-tree stage.
+  run `route-30`: release 1.1's flow with 1,213 spare cells and 360 tie cells
+  in islands (marked green in the [placement picture](doc/placement.png)),
+  the spare flops clocked and stitched like every other register, and each
+  scan chain regrouped by clock leaf after the tree.
 - The revision with the late change to the retire rule (`ID` 0x53550101).
-  Its RTL, model and testbench changes are patches in `eco/`, and its layout
-  is a functional ECO on the routed base database (run `eco-3`): 323 cells
-  added, 1 base cell moved, with ports, pins, outline, macros, clock tree and
-  pass-through flops unchanged.
+  Its RTL, model and testbench changes are patches in `eco/`. Its layout is a
+  metal-only ECO on the routed base (run `metal-4`): the same cells in the
+  same places, with 375 spare cells wired in and 770 nets routed again,
+  every other wire held. Metal1 to Metal5 and Via1 to Via4 change;
+  the front-end layers, TopMetal1 and the power grid are the base's. The
+  earlier functional form of the change (`make eco-functional`) stays
+  buildable as the fallback, and is not signed off in this release.
 
-`make signoff` from a clean checkout of commit `76394d6` rebuilt both
-revisions and gave `SIGNOFF PASS` for both whole `signoff` runs, with the
-project's own scan shift, four-state reset, floorplan and ECO placement
-checks; `signoff run --release` then gave `SIGNOFF PASS` for both
-configurations on that build. Every figure below is from those runs, as
-[runs/runs.rst](runs/runs.rst) records.
-The previous release, 1.0, is commit `bcff6f6`.
+`make signoff` from a clean checkout of commit `9f8aa4d` rebuilt both
+revisions: `SIGNOFF PASS` for the base and `SIGNOFF OPEN` for the revision
+(every failure on the pending list), with the project's own scan shift,
+four-state reset, floorplan, ECO placement and mask checks passing on both.
+`signoff run --release` then gave `SIGNOFF PASS` for the base and
+`SIGNOFF FAIL` for the revision, on exactly its two pending checks. Every
+figure below is from those runs, as [runs/runs.rst](runs/runs.rst) records. The previous release, 1.1, is
+commit `d58d709`.
 
 ## Targets and results
 
-| target | specification | base (`route-11`) | late change (`eco-3`) |
+| target | specification | base (`route-30`) | late change (`metal-4`) |
 |---|---|---|---|
-| core clock, func, slow corner | 7.512 ns, no negative setup slack | +0.341 ns | +0.156 ns |
-| hold, every mode, fast corner | no negative slack | +0.059 ns | +0.059 ns |
+| core clock, func, slow corner | 7.512 ns, no negative setup slack | +0.075 ns | **-2.793 ns, missed** |
+| hold, every mode, fast corner | no negative slack | +0.066 ns | +0.066 ns |
 | pass-through and register-port clocks | 6.024 ns and 20 ns | met | met |
-| scan shift | 25 MHz | setup +1.29 ns at 40 ns | setup +1.17 ns at 40 ns |
+| scan shift | 25 MHz | setup +1.23 ns at 40 ns | **-2.32 ns, missed** |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | **missed: slew on 59 pins, capacitance on 4, fanout on 8** |
 | throughput | at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop | 2.08001 Mpixel/s |
 | size | about 33,000 cells | 29,124 cells at synthesis (`LANES` = 1) | 29,416 |
 | SRAM macros | 15 | 15 | 15 |
-| utilization | 48% at the start | 51.1% routed | 51.2% routed |
+| utilization | 48% at the start | 51.5% routed | 51.5% routed |
 | outline | die at most 3,690,000 um2, about 1.6:1 | 2421.7 x 1523.3 um (3,689,103 um2), 1.60:1 | same |
-| static IR drop | 2.5% per rail | VDD 0.185%, VSS 0.164% | VDD 0.185%, VSS 0.164% |
+| spare cells | 2 to 3% of the cells without fill, half of each type left in the solver region after the late change | 1,213 (2.9% of 41,931) | 375 used, at least half of each type left |
+| static IR drop | 2.5% per rail | VDD 0.114%, VSS 0.135% | VDD 0.114%, VSS 0.135% |
 | DRC and LVS | clean, no waiver | clean | clean |
 | bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 17/20 | pass; 99.6%, 98.1%; 29/30 and 17/20 |
 | equivalence | proved | final netlist equal to synthesis; to RTL with 338 points by random cycles | same |
 | lockstep | equal to the frozen RTL (the revision with SHIFT = 0) | 1,066 beats equal, cycle for cycle | 1,066 beats equal |
-| ECO bounds | at most 300 base cells moved; macros, clock tree, pass-through flops and pins in place | n/a | 1 moved; all kept |
-| power on the workload | (typical corner), not above release 1.0's 36.1 mW | 35.97 mW | 36.24 mW (release 1.0: 36.41) |
-| hold-repair cells | at most 300 (release 1.0: 1,104) | **383, missed** | 384 |
-| cell area, cells without fill | below release 1.0's (738,455 um2, 42,732) | 731,270 um2, 41,931 | 735,710 um2, 42,244 (release 1.0: 743,002, 43,060) |
+| ECO bounds | metal only: 0 cells added, removed, moved or resized; base layers, pins, outline, ports and clock tree kept | n/a | 0, 0, 0, 0; all kept |
+| power on the workload | (typical corner), at most 36.5 mW | 34.26 mW | 34.47 mW |
+| hold-repair cells | not above release 1.1's 383 (the project's target: at most 300) | 361 (**above 300**) | 361 |
+| cell area, cells without fill | (release 1.1: 731,270 um2, 41,931) | 746,604 um2, 43,334 | same cells |
 
-The SRAM clocks now arrive 0.30 to 0.45 ns ahead of the balanced tree at the
-fast corner (about 2.3 times that at the slow corner), so their write inputs
-meet hold without delay cells and their read paths gain the same time. The
-registers behind the input ports are moved up the tree by 0.06 ns. Hold
-repair falls from 1,104 cells to 383, and the base gains 0.2 ns of setup.
+The spares cost 15,300 um2 of cell area and 1,403 cells without fill against
+release 1.1. Power fell by 1.7 mW because the clock tree came out with 1,591
+buffers instead of 1,858 (6.17 mW of clock power against 8.43): the flow now
+gives the tree builder the 300 um buffer distance that it had used on
+release 1.1's layout, which with the spares in the rows it would otherwise
+not keep.
 
 ## Open
 
-- Hold repair keeps 383 cells in the base against the target of 300
-  (`signoff/pending`, key `hold_cells`). 208 of them are one delay cell on
-  each pixel input bit: their hold at the fast corner lies at the repair
-  margin on extracted wires and about 0.075 ns below it on global routes.
-  Moving those registers earlier moves the miss to the next stage or takes
-  them past the 300 ps that the clock check allows; the attempts are in
-  the run notes.
+- The metal-only revision misses setup by 2.79 ns at the slow corner. The
+  late change's comparator, mapped onto two-input spare gates, is 16 gates
+  deep, and each gate takes 0.3 to 0.8 ns with its wire to the next island;
+  the best of three assignment methods is kept (run notes). Some of its 1x
+  spare gates over long wires exceed the slew limit, and the new threshold
+  flops, with up to 23 loads each, the fanout and capacitance limits. Both
+  stand in `signoff/pending`. The functional form of the change met every
+  target in release 1.1 and is the fallback.
+- Hold repair keeps 361 cells in the base against the project's target of
+  300 (`signoff/pending`, key `hold_cells`); 203 are one delay cell on each
+  pixel input bit, at the repair margin on extracted wires.
 - Density is not checked by sign-off, and no fill is drawn: every layer but
   GatPoly is below the kit's global minimum until the chip top's fill (see
   [doc/integration.rst](doc/integration.rst)).
@@ -85,7 +101,7 @@ repair falls from 1,104 cells to 383, and the base gains 0.2 ns of setup.
   drops are marked by frame, not by object; line records grow past one line
   when close scans fall behind; a register access that straddles a core
   reset may be performed twice.
-- Four mutants survive in each revision's last run (one of 30, three of 20),
+- Mutants surviving in each revision's last run (one of 30, three of 20),
   and sign-off's draw differs from run to run; each survivor seen is argued in
   [doc/verification.rst](doc/verification.rst) to change nothing at the ports.
 - 338 compare points of the projection products are settled by sign-off's RTL
@@ -111,7 +127,8 @@ Sign-off is the installed `signoff` command, configured in
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching |
 | `make signoff` | both revisions to GDS with their views, both whole sign-off runs, and the own checks on each routed design |
 | `make eco-bench`, `make eco-lockstep` | the late change's bench, coverage and mutants, and its lockstep against the frozen RTL with SHIFT at 0 |
-| `make eco-layout`, `make eco-views` | the late change's layout ECO on the base database to GDS, and its hand-off set in `build/eco/views/` |
+| `make eco-layout`, `make eco-views`, `make eco-masks` | the late change as a metal-only ECO on the base's spares to GDS, its hand-off set in `build/eco/views/`, and the masks it changes |
+| `make eco-functional` | the fallback: the late change as a functional ECO (new cells) on the base database, in `build/eco/functional/` |
 | `make views` | the base revision's hand-off set in `build/views/`: GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, an SDC per mode, and the lockstep result |
 | `make density`, `make eco-density` | the kit's density rules on each revision's GDS, per layer |
 | `make picture` | the placement and routed pictures |
