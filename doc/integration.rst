@@ -117,18 +117,20 @@ script in density-only mode) on each revision's GDS and list each layer's
 global density, measured again from the GDS and held to the kit's own
 figures. The figures are information for the chip top's fill and not a check
 of the block. The die area of 3,689,103 um2 is the reference. The figures
-are those of release 1.1 (``route-11`` and ``eco-3``).
+are those of release 1.2 (``route-30`` and ``metal-4``). Activ, GatPoly and
+Metal1 are the same in both revisions, because the metal-only change adds
+no cell and almost no Metal1.
 
 ==========  ==========  ==========  ================  ====================
 layer       base %      revision %  kit's global      outside before fill
 ==========  ==========  ==========  ================  ====================
-Activ       31.72       31.74       35 to 55          yes (AFil.g)
-GatPoly     24.14       24.12       at least 15       no
-Metal1      24.99       25.03       35 to 60          yes (M1.j)
-Metal2      15.79       15.82       35 to 60          yes (M2.j)
-Metal3      18.88       18.95       35 to 60          yes (M3.j)
-Metal4      20.14       20.24       35 to 60          yes (M4.j)
-Metal5      18.62       18.72       35 to 60          yes (M5.j)
+Activ       31.77       31.77       35 to 55          yes (AFil.g)
+GatPoly     24.05       24.05       at least 15       no
+Metal1      25.10       25.10       35 to 60          yes (M1.j)
+Metal2      15.82       15.90       35 to 60          yes (M2.j)
+Metal3      19.09       19.22       35 to 60          yes (M3.j)
+Metal4      20.23       20.45       35 to 60          yes (M4.j)
+Metal5      18.59       18.74       35 to 60          yes (M5.j)
 TopMetal1   5.76        5.76        25 to 70          yes (TM1.c)
 TopMetal2   0.00        0.00        25 to 70          yes (TM2.c)
 ==========  ==========  ==========  ================  ====================
@@ -136,7 +138,7 @@ TopMetal2   0.00        0.00        25 to 70          yes (TM2.c)
 Every layer but GatPoly is below the kit's global minimum, so the chip top's
 fill must bring Activ and Metal1 to Metal5 to 35% and the two top metals to
 25%. The local rules also flag 800 x 800 um windows below 25% on Metal1 (5
-windows in each revision), Metal2 (16), Metal3 (14), Metal4 (12) and Metal5 (11).
+windows in each revision), Metal2 (17), Metal3 (14), Metal4 (12) and Metal5 (11).
 Where these windows lie was not examined. No layer is above a maximum.
 
 Revisions
