@@ -18,7 +18,9 @@ export SDC_FILE := constraints/func.sdc
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
 	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
-	eco-check-places eco-check-places-bad eco-views eco-path density eco-density eco-masks eco-functional clean FORCE
+	eco-check-places eco-check-places-bad eco-views eco-path density eco-density eco-masks eco-functional validate \
+	eco-cells-scan-shift eco-cells-reset-x eco-cells-check-floorplan eco-cells-check-places eco-cells-check-places-bad \
+	eco-cells-views clean FORCE
 
 all: place
 
@@ -225,7 +227,11 @@ lockstep-bad: lockstep
 		echo "lockstep-bad: the late beat was not found"; false; \
 	else echo "lockstep-bad: the late beat fails, as it must"; fi
 
-CI_STEPS := cases bench bench-lanes2 lockstep lockstep-bad eco-cases eco-bench eco-lockstep loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence
+# Every sign-off configuration must read, whether or not its layout is built.
+validate:
+	for config in $(SIGNOFF) $(SIGNOFF_LATE) $(SIGNOFF_CELLS); do signoff validate $$config || exit 1; done
+
+CI_STEPS := validate cases bench bench-lanes2 lockstep lockstep-bad eco-cases eco-bench eco-lockstep loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence
 
 ci: $(CI_STEPS)
 
@@ -286,6 +292,7 @@ ECO := $(BUILD)/eco
 ECO_SOURCES := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 SIGNOFF_LATE := signoff/horsham_sue_late_change.toml
+SIGNOFF_CELLS := signoff/horsham_sue_late_change_cells.toml
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL))
 
 $(eval $(call content_stamp,eco_sources,$(RTL) $(sort $(wildcard model/*.py)) tb/horsham_sue_tb.sv $(ECO_PATCHES)))
@@ -435,50 +442,54 @@ $(FUNCTIONAL)/flow/final.gds: $(FUNCTIONAL)/flow/final.odb scripts/merge_gds.py
 
 # LATE CHANGE CHECKS
 # The routed netlist simulations, the floorplan check and the hand-off views
-# of the base, on the revision's layout. The revision's own reset testbench
+# of the base, on each layout of the revision: the metal-only form (eco-) and
+# the functional form (eco-cells-). The revision's own reset testbench
 # expects its ID.
-eco-scan-shift: $(ECO)/flow/final.odb scripts/scan_chains.py tb/scan_shift_tb.sv
-	@mkdir -p $(ECO)/scan
-	python3 scripts/scan_chains.py --netlist $(ECO)/flow/final.v --header $(ECO)/scan/chains.svh
-	$(call simulate,scan_shift_tb,$(ECO)/scan/shift.log,-I $(ECO)/scan $(GATE_MODELS) $(ECO)/flow/final.v tb/scan_shift_tb.sv); \
-	status=$$?; tail -3 $(ECO)/scan/shift.log; [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(ECO)/scan/shift.log
+# $(call revision_checks,PREFIX,LAYOUT_DIR,WORK_DIR)
+define revision_checks
+$(1)-scan-shift: $(2)/final.odb scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(3)/scan
+	python3 scripts/scan_chains.py --netlist $(2)/final.v --header $(3)/scan/chains.svh
+	$$(call simulate,scan_shift_tb,$(3)/scan/shift.log,-I $(3)/scan $$(GATE_MODELS) $(2)/final.v tb/scan_shift_tb.sv); \
+	status=$$$$?; tail -3 $(3)/scan/shift.log; [ $$$$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(3)/scan/shift.log
 
-eco-reset-x: $(ECO)/flow/final.odb $(ECO_SOURCES)/patched
-	@mkdir -p $(ECO)/reset_x
-	$(call simulate,reset_x_tb,$(ECO)/reset_x/reset_x.log,$(GATE_MODELS) $(ECO)/flow/final.v $(ECO_SOURCES)/tb/reset_x_tb.sv); \
-	status=$$?; tail -3 $(ECO)/reset_x/reset_x.log; [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(ECO)/reset_x/reset_x.log
+$(1)-reset-x: $(2)/final.odb $$(ECO_SOURCES)/patched
+	@mkdir -p $(3)/reset_x
+	$$(call simulate,reset_x_tb,$(3)/reset_x/reset_x.log,$$(GATE_MODELS) $(2)/final.v $$(ECO_SOURCES)/tb/reset_x_tb.sv); \
+	status=$$$$?; tail -3 $(3)/reset_x/reset_x.log; [ $$$$status -eq 0 ] && grep -qx 'RESET X PASS' $(3)/reset_x/reset_x.log
 
-eco-check-floorplan: $(ECO)/flow/final.odb
-	python3 scripts/check_floorplan.py --def $(ECO)/flow/final.def --settings flow/config.tcl
+$(1)-check-floorplan: $(2)/final.odb
+	python3 scripts/check_floorplan.py --def $(2)/final.def --settings flow/config.tcl --revision
 
 # The macros and pass-through flops keep their base places, and at most 300
 # base instances move.
-eco-check-places: $(ECO)/flow/final.odb scripts/check_eco_places.py
-	python3 scripts/check_eco_places.py --base $(FLOW_BUILD)/final.def --revision $(ECO)/flow/final.def
+$(1)-check-places: $(2)/final.odb scripts/check_eco_places.py
+	python3 scripts/check_eco_places.py --base $$(FLOW_BUILD)/final.def --revision $(2)/final.def
 
-# A copy of the revision's layout with one pass-through flop moved must fail.
-eco-check-places-bad: $(ECO)/flow/final.odb scripts/check_eco_places.py
-	awk '/^COMPONENTS/ { inside = 1 } inside && !done && /^ *- u_raw_stage2\./ { $$(NF-3) = $$(NF-3) + 480; done = 1 } { print }' \
-		$(ECO)/flow/final.def > $(ECO)/moved_flop.def
-	! cmp -s $(ECO)/flow/final.def $(ECO)/moved_flop.def
-	if python3 scripts/check_eco_places.py --base $(FLOW_BUILD)/final.def --revision $(ECO)/moved_flop.def; then \
-		echo "eco-check-places-bad: the moved flop was not caught"; false; \
-	else echo "eco-check-places-bad: the moved flop fails, as it must"; fi
+# A copy of the layout with one pass-through flop moved must fail.
+$(1)-check-places-bad: $(2)/final.odb scripts/check_eco_places.py
+	awk '/^COMPONENTS/ { inside = 1 } inside && !done && /^ *- u_raw_stage2\./ { $$$$(NF-3) = $$$$(NF-3) + 480; done = 1 } { print }' \
+		$(2)/final.def > $(3)/moved_flop.def
+	! cmp -s $(2)/final.def $(3)/moved_flop.def
+	if python3 scripts/check_eco_places.py --base $$(FLOW_BUILD)/final.def --revision $(3)/moved_flop.def; then \
+		echo "$(1)-check-places-bad: the moved flop was not caught"; false; \
+	else echo "$(1)-check-places-bad: the moved flop fails, as it must"; fi
 
-ECO_VIEWS := $(ECO)/views
-ECO_VIEW_FILES := $(call view_files,$(ECO_VIEWS))
+$$(eval $$(call hand_off_views,$(3)/views,$(2)))
 
-$(eval $(call hand_off_views,$(ECO_VIEWS),$(ECO)/flow))
-
-eco-views: $(ECO_VIEW_FILES)
+$(1)-views: $$(call view_files,$(3)/views)
 
 # With SHIFT at 0, against the same frozen candidate.
-$(ECO_VIEWS)/lockstep.txt: $(ECO_SOURCES)/patched tests/cases/workload.stim scripts/lockstep.sh scripts/compare_traces.sh
-	@mkdir -p $(@D)
-	@test -n "$(FROZEN_COMMIT)" || (echo "eco-lockstep: no frozen commit is named"; false)
-	scripts/lockstep.sh $(FROZEN_COMMIT) $(ECO)/lockstep $(THREADS) $(ECO_SOURCES)/rtl workload \
-		$(ECO_SOURCES)/tb/horsham_sue_tb.sv tests/cases > $(ECO_VIEWS)/lockstep.log 2>&1 || (tail -5 $(ECO_VIEWS)/lockstep.log; false)
-	grep -E '^(compare_traces|lockstep):' $(ECO_VIEWS)/lockstep.log > $@
+$(3)/views/lockstep.txt: $$(ECO_SOURCES)/patched tests/cases/workload.stim scripts/lockstep.sh scripts/compare_traces.sh
+	@mkdir -p $$(@D)
+	@test -n "$$(FROZEN_COMMIT)" || (echo "$(1)-lockstep: no frozen commit is named"; false)
+	scripts/lockstep.sh $$(FROZEN_COMMIT) $(3)/views/lockstep $$(THREADS) $$(ECO_SOURCES)/rtl workload \
+		$$(ECO_SOURCES)/tb/horsham_sue_tb.sv tests/cases > $(3)/views/lockstep.log 2>&1 || (tail -5 $(3)/views/lockstep.log; false)
+	grep -E '^(compare_traces|lockstep):' $(3)/views/lockstep.log > $$@
+endef
+
+$(eval $(call revision_checks,eco,$(ECO)/flow,$(ECO)))
+$(eval $(call revision_checks,eco-cells,$(FUNCTIONAL)/flow,$(FUNCTIONAL)))
 
 # REPORTS
 # The hold-cell tables read the routed netlists as they stand, so that no
@@ -522,12 +533,14 @@ $(BUILD)/sram_liberty.txt: scripts/sram_liberty.py flow/config.tcl flow/librarie
 # the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views
+signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views $(FUNCTIONAL)/flow/final.gds eco-cells-views
 	@rm -f $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k scan-shift reset-x check-floorplan-routed || touch $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF_LATE) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k eco-scan-shift eco-reset-x eco-check-floorplan eco-check-places eco-masks || touch $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_CELLS) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) -k eco-cells-scan-shift eco-cells-reset-x eco-cells-check-floorplan eco-cells-check-places || touch $(BUILD)/signoff.failed
 	@if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a check failed"; false; fi
 
 clean:

@@ -246,6 +246,20 @@ foreach register $eco_registers {
         error "late change: no leaf under $clock_source has room and a chain link for $name"
     }
     lassign $best distance leaf neighbour successor
+
+    # The register then moves beside the leaf's own sinks, so that the leaf's
+    # wire, and with it the clock slew, stays short. Its data wires take the
+    # distance instead.
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$leaf getITerms] {
+        lassign [[$iterm getInst] getLocation] sx sy
+        incr x $sx
+        incr y $sy
+        incr count
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
     [$inst findITerm CLK] connect $leaf
     [$inst findITerm RESET_B] connect [[$neighbour findITerm RESET_B] getNet]
     [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]

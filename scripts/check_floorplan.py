@@ -174,6 +174,8 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--revision", action="store_true",
+                        help="a layout with the late change, whose SHIFT flops have joined the solver leaves")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef"))
     args = parser.parse_args()
 
@@ -512,7 +514,10 @@ def main():
 
     # SOLVER CONTROL LEAF
     gate_pattern = settings["solver_gate_pattern"]
-    limit = int(settings["solver_leaf_limit"])
+    # The base keeps room on the solver control leaves for the late change's
+    # SHIFT flops. With the change in, the leaves may fill up to the tree's
+    # cluster size.
+    limit = int(settings["cts_cluster_size" if args.revision else "solver_leaf_limit"])
     gates = [name for name in cells if fnmatch.fnmatchcase(name.replace("\\", ""), gate_pattern)]
     if len(gates) != 1:
         report.item(False, "solver leaf", f"{gate_pattern} matches {len(gates)} cells")

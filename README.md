@@ -49,6 +49,16 @@ four-state reset, floorplan, ECO placement and mask checks passing on both.
 figure below is from those runs, as [runs/runs.rst](runs/runs.rst) records. The previous release, 1.1, is
 commit `d58d709`.
 
+After release 1.2, the functional form of the change (new cells placed on
+the routed base, `make eco-functional`) gained a sign-off configuration of
+its own, `signoff/horsham_sue_late_change_cells.toml`, and `make signoff` now
+builds and signs off all three layouts. Each new register of that form now
+also moves beside the clock leaf that it joins, which keeps the leaf's slew
+within the limit. A whole sign-off run of that layout, built from the files of
+the commit that added the configuration, passed 30 checks (setup +0.075 ns,
+hold +0.076 ns, 34.48 mW on the workload) and failed only `record`, because
+`runs/signoff.csv` has no row for it until a run with `--record`.
+
 ## Targets and results
 
 | target | specification | base (`route-30`) | late change (`metal-4`) |
@@ -89,8 +99,8 @@ not keep.
   the best of three assignment methods is kept (run notes). Some of its 1x
   spare gates over long wires exceed the slew limit, and the new threshold
   flops, with up to 23 loads each, the fanout and capacitance limits. Both
-  stand in `signoff/pending`. The functional form of the change met every
-  target in release 1.1 and is the fallback.
+  stand in `signoff/pending`. The functional form of the change is the
+  fallback, with its own sign-off configuration.
 - Hold repair keeps 361 cells in the base against the project's target of
   300 (`signoff/pending`, key `hold_cells`); 203 are one delay cell on each
   pixel input bit, at the repair margin on extracted wires.
@@ -123,12 +133,12 @@ Sign-off is the installed `signoff` command, configured in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: case check, bench with coverage and mutants, `LANES` = 2 bench, lockstep against the frozen RTL, the late change's cases, bench, lockstep and the proof of its loose test, flow through placement, floorplan check, early sign-off, equivalence |
+| `make ci` | the test command: the three sign-off configurations read, case check, bench with coverage and mutants, `LANES` = 2 bench, lockstep against the frozen RTL, the late change's cases, bench, lockstep and the proof of its loose test, flow through placement, floorplan check, early sign-off, equivalence |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching |
-| `make signoff` | both revisions to GDS with their views, both whole sign-off runs, and the own checks on each routed design |
+| `make signoff` | the base and both forms of the revision to GDS with their views, the three whole sign-off runs, and the own checks on each routed design |
 | `make eco-bench`, `make eco-lockstep` | the late change's bench, coverage and mutants, and its lockstep against the frozen RTL with SHIFT at 0 |
 | `make eco-layout`, `make eco-views`, `make eco-masks` | the late change as a metal-only ECO on the base's spares to GDS, its hand-off set in `build/eco/views/`, and the masks it changes |
-| `make eco-functional` | the fallback: the late change as a functional ECO (new cells) on the base database, in `build/eco/functional/` |
+| `make eco-functional`, `make eco-cells-views` | the fallback: the late change as a functional ECO (new cells) on the base database, in `build/eco/functional/`, signed off by `signoff/horsham_sue_late_change_cells.toml`, and its hand-off set in `build/eco/functional/views/` |
 | `make views` | the base revision's hand-off set in `build/views/`: GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, an SDC per mode, and the lockstep result |
 | `make density`, `make eco-density` | the kit's density rules on each revision's GDS, per layer |
 | `make picture` | the placement and routed pictures |
