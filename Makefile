@@ -17,7 +17,7 @@ export SDC_FILE := constraints/func.sdc
 
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
-	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
+	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-bench-lanes2 eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
 	eco-check-places eco-check-places-bad eco-views eco-path density eco-density eco-masks eco-functional clean FORCE
 
 all: place
@@ -225,7 +225,8 @@ lockstep-bad: lockstep
 		echo "lockstep-bad: the late beat was not found"; false; \
 	else echo "lockstep-bad: the late beat fails, as it must"; fi
 
-CI_STEPS := cases bench bench-lanes2 lockstep lockstep-bad eco-cases eco-bench eco-lockstep loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence
+CI_STEPS := cases bench bench-lanes2 lockstep lockstep-bad eco-cases eco-bench eco-bench-lanes2 eco-lockstep eco-lockstep-forms \
+	eco-lockstep-forms-bad loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence
 
 ci: $(CI_STEPS)
 
@@ -306,6 +307,27 @@ eco-cases: $(ECO_SOURCES)/patched
 eco-bench: $(ECO_SOURCES)/patched
 	signoff run $(SIGNOFF_LATE) --only lock,design,bench,coverage,mutants --out $(ECO)/signoff_bench -j $(THREADS)
 
+# The late change at LANES = 2, on every run that its bench makes. The
+# testbench refuses a case made for another lane count and the committed
+# cases are made for one lane, so the patched model builds each case again
+# for two lanes in the build folder. Its stimulus must equal the committed
+# case's, save the read data that the model expects back. A model check that
+# fails at two lanes is listed, and the case still runs.
+# ECO_BENCH_DESIGN can name another design file, one whose case folder holds
+# an altered case for instance, to see the target fail.
+ECO_LANES2 := $(ECO)/bench_lanes2
+ECO_BENCH_DESIGN ?= designs/late_change.json
+
+eco-bench-lanes2: $(ECO_SOURCES)/patched scripts/run_cases.py
+	@mkdir -p $(ECO_LANES2)
+	sed -e 's/^  horsham_sue dut (/  horsham_sue #(.LANES(2)) dut (/' \
+		-e 's/^  int    bench_lanes    = 1;/  int    bench_lanes    = 2;/' $(ECO_SOURCES)/tb/horsham_sue_tb.sv > $(ECO_LANES2)/horsham_sue_tb.sv
+	[ $$(grep -c '^  horsham_sue #(.LANES(2)) dut ($$' $(ECO_LANES2)/horsham_sue_tb.sv) -eq 1 ]
+	[ $$(grep -c '^  int    bench_lanes    = 2;' $(ECO_LANES2)/horsham_sue_tb.sv) -eq 1 ]
+	scripts/build_bench.sh $(ECO_LANES2) $(THREADS) $(ECO_RTL) $(ECO_LANES2)/horsham_sue_tb.sv
+	python3 scripts/run_cases.py --bench $(ECO_LANES2)/obj/bench --design $(ECO_BENCH_DESIGN) \
+		--model $(ECO_SOURCES)/model --lanes 2 --out $(ECO_LANES2)/runs
+
 # With SHIFT at 0 the revision must deliver the workload exactly as the
 # frozen RTL does.
 eco-lockstep: $(ECO_SOURCES)/patched
@@ -313,32 +335,73 @@ eco-lockstep: $(ECO_SOURCES)/patched
 	scripts/lockstep.sh $(FROZEN_COMMIT) $(ECO)/lockstep $(THREADS) $(ECO_SOURCES)/rtl workload \
 		$(ECO_SOURCES)/tb/horsham_sue_tb.sv tests/cases
 
-# The loose test compares the three step candidates beside the select. For
-# every value of the lane's inputs and flops it must equal the direct form
-# on the clamped step (|d| < T << SHIFT).
+# The loose test compares the three step candidates against the copied bound
+# and registers the results, and the step's second cycle picks one. Over every
+# value of the lane's inputs and flops, the pick must equal the direct form on
+# the clamped step of the first cycle (|d| < T << SHIFT).
+# The lane's proof assumes that the register file's copies of T - 1 and T = 0
+# match THRESHOLD, and a second proof, by induction from reset, shows that
+# they always do.
 LOOSE_PROOF := $(ECO)/loose_proof
+LOOSE_FORMAL := formal/loose_check.sv formal/loose_proof.tcl formal/threshold_copy_check.sv formal/threshold_copy_proof.tcl
 prove_loose = rm -f $(2); LANE_RTL=$(1) timeout 600 yosys -q -l $(2) -c formal/loose_proof.tcl > /dev/null 2>&1
+prove_copy = rm -f $(2); REGISTER_RTL=$(1) timeout 600 yosys -q -l $(2) -c formal/threshold_copy_proof.tcl > /dev/null 2>&1
 
-loose-proof: $(ECO_SOURCES)/patched formal/loose_check.sv formal/loose_proof.tcl
+loose-proof: $(ECO_SOURCES)/patched $(LOOSE_FORMAL)
 	@mkdir -p $(LOOSE_PROOF)
 	$(call prove_loose,$(ECO_SOURCES)/rtl,$(LOOSE_PROOF)/proof.log); status=$$?; \
 	grep -E '^(SAT proof finished|ERROR)' $(LOOSE_PROOF)/proof.log; \
 	[ $$status -eq 0 ] && grep -qx 'SAT proof finished - no model found: SUCCESS!' $(LOOSE_PROOF)/proof.log
+	$(call prove_copy,$(ECO_SOURCES)/rtl,$(LOOSE_PROOF)/copy.log); status=$$?; \
+	grep -E '^(Induction step|SAT temporal|ERROR)' $(LOOSE_PROOF)/copy.log; \
+	[ $$status -eq 0 ] && grep -qx 'Induction step proven: SUCCESS!' $(LOOSE_PROOF)/copy.log
 
-# A copy in which the x_j candidate takes <= for < must fail the proof with
-# a counterexample, and not by a parse error or a time-out.
-loose-proof-bad: $(ECO_SOURCES)/patched formal/loose_check.sv formal/loose_proof.tcl
+# A copy in which a negative r_j is compared with <= for < must fail the proof
+# with a counterexample, and not by a parse error or a time-out.
+# A register file whose copy of T - 1 takes T - 2 must fail the second proof
+# in the same way.
+loose-proof-bad: $(ECO_SOURCES)/patched $(LOOSE_FORMAL)
 	@mkdir -p $(LOOSE_PROOF)/bad
-	cp $(ECO_SOURCES)/rtl/clock_gate.sv $(LOOSE_PROOF)/bad/
-	sed "s/loose_next = {7'd0, x_pick} < loose_limit;/loose_next = {7'd0, x_pick} <= loose_limit;/" \
+	cp $(ECO_SOURCES)/rtl/clock_gate.sv $(ECO_SOURCES)/rtl/sync_2ff.sv $(LOOSE_PROOF)/bad/
+	sed "s/r_pick\[16\] ? {1'b0, ~r_pick\[15:0\]} < loose_bound/r_pick[16] ? {1'b0, ~r_pick[15:0]} <= loose_bound/" \
 		$(ECO_SOURCES)/rtl/solver_lane.sv > $(LOOSE_PROOF)/bad/solver_lane.sv
 	! cmp -s $(ECO_SOURCES)/rtl/solver_lane.sv $(LOOSE_PROOF)/bad/solver_lane.sv
 	$(call prove_loose,$(LOOSE_PROOF)/bad,$(LOOSE_PROOF)/bad.log); status=$$?; \
-	grep -E '^( +1 \\|SAT proof finished|ERROR)' $(LOOSE_PROOF)/bad.log; \
+	grep -E '^( +[12] \\|SAT proof finished|ERROR)' $(LOOSE_PROOF)/bad.log; \
 	if [ $$status -ne 0 ] && grep -qx 'SAT proof finished - model found: FAIL!' $(LOOSE_PROOF)/bad.log \
 		&& grep -qx 'ERROR: Called with -verify and proof did fail!' $(LOOSE_PROOF)/bad.log; then \
-		echo "loose-proof-bad: the changed bound fails the proof, as it must"; \
-	else echo "loose-proof-bad: the changed bound was not caught"; false; fi
+		echo "loose-proof-bad: the changed compare fails the proof, as it must"; \
+	else echo "loose-proof-bad: the changed compare was not caught"; false; fi
+	sed "s/threshold_less_one <= hold_wdata\[15:0\] - 16'd1;/threshold_less_one <= hold_wdata[15:0] - 16'd2;/" \
+		$(ECO_SOURCES)/rtl/register_file.sv > $(LOOSE_PROOF)/bad/register_file.sv
+	! cmp -s $(ECO_SOURCES)/rtl/register_file.sv $(LOOSE_PROOF)/bad/register_file.sv
+	$(call prove_copy,$(LOOSE_PROOF)/bad,$(LOOSE_PROOF)/bad_copy.log); status=$$?; \
+	grep -E '^(Induction step|SAT temporal|ERROR)' $(LOOSE_PROOF)/bad_copy.log; \
+	if [ $$status -ne 0 ] && grep -q '^SAT temporal induction proof finished - model found.*: FAIL!$$' $(LOOSE_PROOF)/bad_copy.log \
+		&& grep -qx 'ERROR: Called with -verify and proof did fail!' $(LOOSE_PROOF)/bad_copy.log; then \
+		echo "loose-proof-bad: the wrong copy fails the proof, as it must"; \
+	else echo "loose-proof-bad: the wrong copy was not caught"; false; fi
+
+# FORMS OF THE LATE CHANGE
+# The revision as released in 1.2 against the patches as they stand, beat for
+# beat, on the workload and the late change's cases. Each case runs as
+# committed and with every solver write forced to SHIFT 0, 1, 3 and 7.
+.PHONY: eco-lockstep-forms eco-lockstep-forms-bad
+RELEASED := 2fb85f1
+FORMS := $(ECO)/lockstep_forms
+
+eco-lockstep-forms: $(ECO_SOURCES)/patched scripts/lockstep_forms.sh scripts/shift_variants.py scripts/compare_traces.sh
+	scripts/lockstep_forms.sh $(RELEASED) $(FORMS) $(THREADS) $(ECO_SOURCES)
+
+# The comparison must fail when one beat of a SHIFT copy leaves a cycle late.
+eco-lockstep-forms-bad: eco-lockstep-forms
+	awk 'NR == 100 { $$2 = $$2 + 1 } { print }' $(FORMS)/runs/late_change_shift3.current.trace > $(FORMS)/late.trace
+	! cmp -s $(FORMS)/runs/late_change_shift3.current.trace $(FORMS)/late.trace
+	@scripts/compare_traces.sh $(FORMS)/runs/late_change_shift3.released.trace $(FORMS)/late.trace > $(FORMS)/late.txt; \
+	status=$$?; cat $(FORMS)/late.txt; \
+	if [ $$status -ne 0 ] && grep -qx 'compare_traces: the beats differ' $(FORMS)/late.txt; then \
+		echo "eco-lockstep-forms-bad: the late beat fails, as it must"; \
+	else echo "eco-lockstep-forms-bad: the late beat was not found"; false; fi
 
 # The patched files come with the marker, and synthesis follows their content.
 $(ECO_RTL): $(ECO_SOURCES)/patched ;

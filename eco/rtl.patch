@@ -1,42 +1,50 @@
 diff -ruN a/rtl/horsham_sue.sv b/rtl/horsham_sue.sv
 --- a/rtl/horsham_sue.sv
 +++ b/rtl/horsham_sue.sv
-@@ -102,6 +102,7 @@
+@@ -102,6 +102,9 @@
    logic [2:0]   cfg_panel;
    logic [15:0]  cfg_threshold;
    logic [5:0]   cfg_cap;
 +  logic [2:0]   cfg_shift;
++  logic [15:0]  threshold_less_one;
++  logic         threshold_zero;
    logic [15:0]  cfg_offsets;
    logic [191:0] cfg_weights;
    logic         flush_request;
-@@ -138,6 +139,7 @@
+@@ -138,6 +141,9 @@
      .cfg_panel       (cfg_panel),
      .cfg_threshold   (cfg_threshold),
      .cfg_cap         (cfg_cap),
 +    .cfg_shift       (cfg_shift),
++    .threshold_less_one (threshold_less_one),
++    .threshold_zero  (threshold_zero),
      .cfg_offsets     (cfg_offsets),
      .cfg_weights     (cfg_weights),
      .flush_request   (flush_request),
-@@ -298,6 +300,7 @@
+@@ -298,6 +304,9 @@
      .meta_record        (meta_record),
      .cfg_threshold      (cfg_threshold),
      .cfg_cap            (cfg_cap),
 +    .cfg_shift          (cfg_shift),
++    .threshold_less_one (threshold_less_one),
++    .threshold_zero     (threshold_zero),
      .gram_req           (gram_req),
      .gram_we            (gram_we),
      .gram_addr          (gram_addr),
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -15,6 +15,7 @@
+@@ -15,6 +15,9 @@
    output logic [2:0]   cfg_panel,
    output logic [15:0]  cfg_threshold,
    output logic [5:0]   cfg_cap,
 +  output logic [2:0]   cfg_shift,
++  output logic [15:0]  threshold_less_one,
++  output logic         threshold_zero,
    output logic [15:0]  cfg_offsets,
    output logic [191:0] cfg_weights,
    output logic         flush_request,
-@@ -50,7 +51,7 @@
+@@ -50,7 +53,7 @@
    localparam logic [2:0]  PAGE_SPECTRA = 3'b010;   // 0x400 to 0x5FF
    localparam logic [2:0]  PAGE_GRAM    = 3'b011;   // 0x600 to 0x7FF
  
@@ -45,29 +53,35 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    localparam logic [15:0] THRESHOLD_RESET = 16'h0010;
    localparam logic [5:0]  CAP_RESET       = 6'd8;
  
-@@ -212,9 +213,6 @@
+@@ -212,9 +215,8 @@
    end
  
    // SOLVER
 -  // Bits 26:24 are reserved for the retire shift and have no flops yet.
 -  // The register keeps its own clock gate so that the later flops can join
 -  // a clock leaf with few sinks.
++  // The threshold less one and its zero test are prepared as the register is
++  // written, so that the lane's shifted bound needs no carry chain.
    logic solver_clk;
  
    clock_gate u_solver_gate (
-@@ -228,9 +226,11 @@
+@@ -228,9 +230,15 @@
      if (!rst_n) begin
        cfg_threshold <= THRESHOLD_RESET;
        cfg_cap       <= CAP_RESET;
 +      cfg_shift     <= '0;
++      threshold_less_one <= THRESHOLD_RESET - 16'd1;
++      threshold_zero <= 1'b0;
      end else begin
        cfg_threshold <= hold_wdata[15:0];
        cfg_cap       <= hold_wdata[21:16];
 +      cfg_shift     <= hold_wdata[26:24];
++      threshold_less_one <= hold_wdata[15:0] - 16'd1;
++      threshold_zero <= hold_wdata[15:0] == 16'd0;
      end
    end
  
-@@ -324,7 +324,7 @@
+@@ -324,7 +332,7 @@
      case (hold_addr)
        ADDR_ID:      read_value = BLOCK_ID;
        ADDR_CONTROL: read_value[2:0] = cfg_panel;
@@ -79,81 +93,96 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 diff -ruN a/rtl/solver_core.sv b/rtl/solver_core.sv
 --- a/rtl/solver_core.sv
 +++ b/rtl/solver_core.sv
-@@ -18,6 +18,7 @@
+@@ -18,6 +18,9 @@
  
    input  logic [15:0]          cfg_threshold,
    input  logic [5:0]           cfg_cap,
 +  input  logic [2:0]           cfg_shift,
++  input  logic [15:0]          threshold_less_one,
++  input  logic                 threshold_zero,
  
    input  logic                 gram_req,
    input  logic                 gram_we,
-@@ -124,6 +125,7 @@
+@@ -124,6 +127,9 @@
        .waiting       (waiting),
        .cfg_threshold (cfg_threshold),
        .cfg_cap       (cfg_cap),
 +      .cfg_shift     (cfg_shift),
++      .threshold_less_one (threshold_less_one),
++      .threshold_zero (threshold_zero),
        .gram_digits   (gram_digits[192*l +: 192]),
        .stage_full    (stage_full[l]),
        .stage_b       (stage_b[192*l +: 192]),
 diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
 --- a/rtl/solver_lane.sv
 +++ b/rtl/solver_lane.sv
-@@ -8,6 +8,7 @@
+@@ -8,6 +8,9 @@
    input  logic [3:0]   waiting,
    input  logic [15:0]  cfg_threshold,
    input  logic [5:0]   cfg_cap,
 +  input  logic [2:0]   cfg_shift,
++  input  logic [15:0]  threshold_less_one,   // T - 1, written with T
++  input  logic         threshold_zero,       // T is 0, written with T
    input  logic [191:0] gram_digits,
  
    input  logic         stage_full,
-@@ -39,6 +40,10 @@
+@@ -39,6 +42,15 @@
    logic [16:0] step_copy [9];    // one per residual tree, the last for x
    logic        step_below;       // |d| < T for the step in flight
    logic        sweep_below;      // every earlier step of the sweep had |d| < T
-+  logic        step_loose;       // |d| < T << SHIFT for the step in flight
 +  logic        sweep_loose;      // every earlier step of the sweep had |d| < T << SHIFT
-+  logic [22:0] loose_limit;      // T << SHIFT
++  logic [16:0] loose_bound;      // (T << SHIFT) - 1, bit 16 for 65536 and above, 0 for T = 0
++  logic        threshold_set;    // T is not 0
 +  logic        shift_set;        // SHIFT is not 0
++  logic        step_under;       // the step in flight clamps at zero
++  logic        step_over;        // the step in flight clamps at XMAX
++  logic        fit_abundance;    // x_j < T << SHIFT
++  logic        fit_headroom;     // XMAX - x_j < T << SHIFT
++  logic        fit_residual;     // |r_j| < T << SHIFT
    logic [5:0]  sweeps;
    logic        stalled;          // would retire, waits for result register or FIFO
  
-@@ -61,6 +66,8 @@
+@@ -61,6 +73,9 @@
    logic [16:0] step_next;
    logic [16:0] step_size;
    logic        below_next;
-+  logic [16:0] r_size;
-+  logic        loose_next;
++  logic        fit_abundance_next;
++  logic        fit_headroom_next;
++  logic        fit_residual_next;
  
    assign r_pick = residual[step];
    assign x_pick = abundance[step];
-@@ -83,6 +90,34 @@
+@@ -83,6 +98,37 @@
    assign step_size = step_next[16] ? 17'd0 - step_next : step_next;
    assign below_next = step_size < {1'b0, cfg_threshold};
  
-+  // The loose test compares each candidate for the step beside the select,
-+  // so that it is not in series with the sum that picks the candidate.
-+  assign r_size = r_pick[16] ? 17'd0 - r_pick[16:0] : r_pick[16:0];
-+
-+  always_comb begin
-+    if (under_zero) begin
-+      loose_next = {7'd0, x_pick} < loose_limit;
-+    end else if (over_max) begin
-+      loose_next = {7'd0, ~x_pick} < loose_limit;
-+    end else begin
-+      loose_next = {6'd0, r_size} < loose_limit;
-+    end
-+  end
++  // The loose test compares each candidate for the step against the bound,
++  // beside the select and without taking a magnitude, and registers the
++  // results. The second cycle of the step picks one. Neither the sum that
++  // picks the candidate nor a negation is then in series with a comparison.
++  // A negative r_j has |r_j| = ~r_j + 1, hence the strict compare.
++  assign fit_abundance_next = threshold_set & ({1'b0, x_pick} <= loose_bound);
++  assign fit_headroom_next = threshold_set & ({1'b0, ~x_pick} <= loose_bound);
++  assign fit_residual_next = r_pick[16] ? {1'b0, ~r_pick[15:0]} < loose_bound
++                                        : threshold_set & ({1'b0, r_pick[15:0]} <= loose_bound);
 +
 +  // Late change limits
-+  // The shifted threshold and the SHIFT test are copied every cycle, so
-+  // that neither the shift nor the wire from the register file is in series
-+  // with the step or the retire test. A write takes effect one cycle later.
++  // The bound and the SHIFT test are copied every cycle, so that neither the
++  // shift nor the wire from the register file is in series with the step or
++  // the retire test. A write takes effect one cycle later. Shifting T - 1
++  // left with ones shifted in gives (T << SHIFT) - 1 without a carry.
++  logic [22:0] bound_shifted;
++
++  assign bound_shifted = ({7'd0, threshold_less_one} << cfg_shift) | ((23'd1 << cfg_shift) - 23'd1);
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      loose_limit <= '0;
++      loose_bound <= '0;
++      threshold_set <= 1'b0;
 +      shift_set <= 1'b0;
 +    end else begin
-+      loose_limit <= {7'd0, cfg_threshold} << cfg_shift;
++      loose_bound <= threshold_zero ? 17'd0 : {|bound_shifted[22:16], bound_shifted[15:0]};
++      threshold_set <= ~threshold_zero;
 +      shift_set <= cfg_shift != 3'd0;
 +    end
 +  end
@@ -161,21 +190,42 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    // Step registers
    logic step_clk;
    logic step_load;
-@@ -102,11 +137,13 @@
+@@ -102,11 +148,34 @@
          step_copy[k] <= '0;
        end
        step_below <= 1'b0;
-+      step_loose <= 1'b0;
++      step_under <= 1'b0;
++      step_over <= 1'b0;
++      fit_abundance <= 1'b0;
++      fit_headroom <= 1'b0;
++      fit_residual <= 1'b0;
      end else begin
        for (int k = 0; k < 9; k++) begin
          step_copy[k] <= step_next;
        end
        step_below <= below_next;
-+      step_loose <= loose_next;
++      step_under <= under_zero;
++      step_over <= over_max;
++      fit_abundance <= fit_abundance_next;
++      fit_headroom <= fit_headroom_next;
++      fit_residual <= fit_residual_next;
++    end
++  end
++
++  // Loose test of the step in flight, in its second cycle
++  logic step_loose;
++
++  always_comb begin
++    if (step_under) begin
++      step_loose = fit_abundance;
++    end else if (step_over) begin
++      step_loose = fit_headroom;
++    end else begin
++      step_loose = fit_residual;
      end
    end
  
-@@ -173,6 +210,7 @@
+@@ -173,6 +242,7 @@
    logic [5:0] cap_limit;
    logic       converged;
    logic       cap_reached;
@@ -183,7 +233,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    logic       early_allowed;
    logic       finish;
  
-@@ -180,7 +218,8 @@
+@@ -180,7 +250,8 @@
    assign cap_limit = (cfg_cap == 6'd0) ? 6'd1 : cfg_cap;
    assign converged = sweep_below & step_below;
    assign cap_reached = sweeps_done >= cap_limit;
@@ -193,7 +243,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    assign finish = busy & sweep_end & (converged | cap_reached | early_allowed);
    assign retire = finish & result_free & fifo_room;
    assign take = sweep_end & stage_full & (~busy | retire);
-@@ -226,12 +265,14 @@
+@@ -226,12 +297,14 @@
        stalled <= 1'b0;
        sweeps <= '0;
        sweep_below <= 1'b1;
@@ -208,7 +258,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
        end else if (retire) begin
          busy <= 1'b0;
          stalled <= 1'b0;
-@@ -239,13 +280,16 @@
+@@ -239,13 +312,16 @@
          stalled <= 1'b1;
          sweeps <= sweeps_done;
          sweep_below <= converged;
