@@ -19,9 +19,12 @@ gds = "build/eco/functional/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_register_file.cfg_shift*", "u_solver_core.g_lane*.u_lane.step_loose*", "u_solver_core.g_lane*.u_lane.sweep_loose*",
-          "u_solver_core.g_lane*.u_lane.loose_limit*", "u_solver_core.g_lane*.u_lane.shift_set*"]
-reason = "the late change adds three SHIFT flops under the solver control register's clock gate, and in the lane two flag flops and the copies of the shifted threshold and the SHIFT test"
+except = ["u_register_file.cfg_shift*", "u_register_file.threshold_less_one*", "u_register_file.threshold_zero*",
+          "u_solver_core.g_lane*.u_lane.loose_bound*", "u_solver_core.g_lane*.u_lane.threshold_set*",
+          "u_solver_core.g_lane*.u_lane.shift_set*", "u_solver_core.g_lane*.u_lane.step_under*",
+          "u_solver_core.g_lane*.u_lane.step_over*", "u_solver_core.g_lane*.u_lane.fit_*",
+          "u_solver_core.g_lane*.u_lane.sweep_loose*"]
+reason = "the late change adds, under the solver control register's clock gate, the three SHIFT flops and the prepared T - 1 and T = 0, and in the lane the copied bound and tests, the registered candidate tests with their clamp flags, and the second sweep flag"
 
 [[goal]]
 figure = "cells_moved"
