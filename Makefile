@@ -423,11 +423,18 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 METAL := $(ECO)/metal
 SPARE_TYPES := inv_1 nand2_1 nor2_1 a21oi_1 a22oi_1 o21ai_1 mux2_1 xor2_1 xnor2_1 buf_1
-METAL_ROUNDS := 4
+METAL_ROUNDS := 12
 METAL_SLACK_WEIGHT := 30
 
 $(eval $(call content_stamp,eco_patch,$(FLOW_BUILD)/final.odb $(ECO)/synth/horsham_sue.v scripts/eco_patch.py))
-$(eval $(call content_stamp,metal,$(ECO)/patch.tcl $(FLOW_BUILD)/final.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl \
+# The settings above are written to a file of their own, so that the stage
+# follows them too.
+$(ECO)/metal_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo 'rounds $(METAL_ROUNDS) slack weight $(METAL_SLACK_WEIGHT) types $(SPARE_TYPES)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_stamp,metal,$(ECO)/patch.tcl $(ECO)/metal_settings.txt $(FLOW_BUILD)/final.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl \
 	scripts/spare_eco.py scripts/metal_rounds.sh scripts/metal_route.py flow/metal_eco.tcl flow/metal_route.tcl \
 	flow/metal_finish.tcl flow/metal_slack.tcl))
 

@@ -34,8 +34,9 @@ route() {
 
 # ROUNDS
 # Round 0 weighs the nets by logic depth alone, and every later round also by
-# the worst setup slack that each net had in any round before. The round with
-# the best worst slack is kept.
+# the worst setup slack that each net had in any round before. A later round
+# starts from the best round so far and anneals at a low temperature, so the
+# rounds refine one assignment. The round with the best worst slack is kept.
 rm -f "$metal/slack.txt" "$metal/rounds.txt"
 best=""
 for round in $(seq 0 $((rounds - 1))); do
@@ -46,12 +47,16 @@ for round in $(seq 0 $((rounds - 1))); do
     if [ -s "$metal/slack.txt" ]; then
         slack=(--slack "$metal/slack.txt")
     fi
+    start=()
+    if [ -n "$best" ]; then
+        start=(--start "$metal/round_$best/spare_eco.json" --start-temperature 5)
+    fi
 
     # MAP, WIRE AND ROUTE
     python3 scripts/spare_eco.py --patch "$PATCH" --def "$base/final.def" \
         --islands "$base/spare_islands.txt" --liberty "$LIBERTY" --types "$SPARE_TYPES" --slack-weight "$SLACK_WEIGHT" \
         --work "$dir/map" --tcl "$dir/metal_patch.tcl" \
-        --report "$dir/spare_eco.json" "${slack[@]}" > "$dir/spare_eco.log"
+        --report "$dir/spare_eco.json" "${slack[@]}" "${start[@]}" > "$dir/spare_eco.log"
     FLOW_BUILD=$base METAL_BUILD=$dir layout flow/metal_eco.tcl "$dir/metal_eco.log"
     route "$dir"
     FLOW_BUILD=$dir/flow METAL_BUILD=$dir layout flow/metal_finish.tcl "$dir/flow/finish.log"

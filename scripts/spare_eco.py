@@ -50,7 +50,7 @@ def verilog_name(name):
     return "\\" + name + " "
 
 
-def write_cone(patch, enables, path):
+def write_cone(patch, enables, path, isolate=()):
     cells = patch["new_cells"]
     driven, read = set(), set()
     for cell in cells:
@@ -75,18 +75,32 @@ def write_cone(patch, enables, path):
     lines += [f"  input {verilog_name(net)};" for net in inputs]
     lines += [f"  output {verilog_name(net)};" for net in sorted(outputs) + sorted(sources)]
     lines += [f"  wire {verilog_name(net)};" for net in sorted(driven - outputs)]
+    isolated = {net: f"{net}_isolated" for net in isolate}
+    lines += [f"  wire {verilog_name(net + '_isolated')}, {verilog_name(net + '_inverted')};" for net in sorted(isolated)]
+    for number, net in enumerate(sorted(isolated)):
+        lines.append(f"  isolation_inverter isolate_{number} (.A({verilog_name(net)}), .Y({verilog_name(net + '_inverted')}));")
+        lines.append(f"  assign {verilog_name(net + '_isolated')} = ~{verilog_name(net + '_inverted')};")
     for cell in cells:
-        connections = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in cell["pins"].items())
+        connections = ", ".join(f".{pin}({verilog_name(isolated.get(net, net))})" for pin, net in cell["pins"].items())
         lines.append(f"  {cell['master']} {verilog_name(cell['name'])} ({connections});")
     for name, (data, enable, q) in sorted(sources.items()):
         if enable:
-            lines.append(f"  assign {verilog_name(name)} = {verilog_name(enable)} ? {verilog_name(data)} : {verilog_name(q)};")
+            lines.append(f"  assign {verilog_name(name)} = {verilog_name(enable)} ? {verilog_name(isolated.get(data, data))} : {verilog_name(q)};")
         else:
-            lines.append(f"  assign {verilog_name(name)} = {verilog_name(data)};")
+            lines.append(f"  assign {verilog_name(name)} = {verilog_name(isolated.get(data, data))};")
     lines.append("endmodule")
+    if isolated:
+        lines += ["", "(* blackbox *)", "module isolation_inverter (input A, output Y);", "endmodule"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return inputs, sorted(outputs), sorted(sources)
+
+
+# The cone comes from a netlist that synthesis built for area, with ripple
+# comparators and a ripple decrement. SOP balancing between two rounds of
+# choice-based resynthesis turns them into trees before the mapping: 10 gate
+# levels in place of 18, for 4% more gates.
+DEPTH_SCRIPT = "strash;&get,-n;&st;&synch2;&if,-g,-K,6;&synch2;&nf,-D,500;&put"
 
 
 def map_cone(cone, liberty, types, work):
@@ -99,7 +113,7 @@ def map_cone(cone, liberty, types, work):
         handle.write(f"read_liberty -ignore_miss_func {liberty}\n"
                      f"read_verilog {cone}\n"
                      "hierarchy -top cone\nflatten\nsynth -top cone -flatten\n"
-                     f"abc -liberty {liberty} {barred}\n"
+                     f"abc -liberty {liberty} {barred} -script +{DEPTH_SCRIPT}\n"
                      f"opt_clean\nstat\nwrite_verilog -noattr {mapped}\n")
     log = os.path.join(work, "map.log")
     result = subprocess.run(["yosys", "-q", "-l", log, script], capture_output=True, text=True,
@@ -114,9 +128,10 @@ def read_mapped(path):
         text = handle.read()
     token = r"(\\\S+ |[\w$.\[\]]+|1'h[01])"
     gates, aliases = [], {}
-    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+\S+\s*\((.*?)\);", text, re.M | re.S):
+    for match in re.finditer(r"^\s*(sg13g2_\w+|isolation_inverter)\s+\S+\s*\((.*?)\);", text, re.M | re.S):
         pins = {pin: plain(net).strip() for pin, net in re.findall(r"\.(\w+)\(" + token + r"\)", match.group(2))}
-        gates.append((match.group(1).removeprefix("sg13g2_"), pins))
+        kind = "inv_1" if match.group(1) == "isolation_inverter" else match.group(1).removeprefix("sg13g2_")
+        gates.append((kind, pins))
     for match in re.finditer(r"^\s*assign\s+" + token + r"\s*=\s*" + token + r"\s*;", text, re.M):
         aliases[plain(match.group(1)).strip()] = plain(match.group(2)).strip()
     for gate in gates:
@@ -186,6 +201,7 @@ def main():
     parser.add_argument("--rounds", type=int, default=12)
     parser.add_argument("--anneal-steps", type=int, default=400000)
     parser.add_argument("--start-temperature", type=float, default=50.0)
+    parser.add_argument("--start", help="an earlier round's report, whose assignment the annealing starts from")
     parser.add_argument("--depth-weight", type=float, default=9.0)
     parser.add_argument("--neighbours", type=int, default=24)
     parser.add_argument("--seed", type=int, default=1)
@@ -193,9 +209,18 @@ def main():
     parser.add_argument("--slack-weight", type=float, default=10.0)
     parser.add_argument("--slack-margin", type=float, default=0.3)
     parser.add_argument("--buffer", default="buf_4")
-    parser.add_argument("--buffers", type=int, default=16)
+    parser.add_argument("--buffers", type=int, default=36)
+    parser.add_argument("--buffer-fanout", type=int, default=6)
+    parser.add_argument("--small-buffer", default="buf_1")
+    parser.add_argument("--isolate-span", type=float, default=60.0)
+    parser.add_argument("--isolate-loads", type=int, default=3)
+    parser.add_argument("--pin-weight", type=float, default=20.0)
+    parser.add_argument("--enable-weight", type=float, default=20.0)
+    parser.add_argument("--isolate-reach", type=float, default=40.0)
+    parser.add_argument("--buffer-reach", type=float, default=60.0)
+    parser.add_argument("--group-reach", type=float, default=250.0)
+    parser.add_argument("--max-fanout", type=int, default=7)
     parser.add_argument("--buffer-span", type=float, default=150.0)
-    parser.add_argument("--buffer-loads", type=int, default=1)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     types = arguments.types.split()
@@ -243,6 +268,18 @@ def main():
     cone = os.path.join(arguments.work, "cone.v")
     inputs, outputs, sources = write_cone(patch, enables, cone)
     gates, aliases = map_cone(cone, arguments.liberty, types, arguments.work)
+
+    # ISOLATION
+    # A base net that the mapped cone reads at several pins gets one spare
+    # inverter of its own, kept out of the mapping, so that the base paths
+    # through it see a single new pin. The cone is then mapped again.
+    register_nets = {register["pins"]["Q"] for register in patch["new_registers"]}
+    readers = Counter(net for _, pins in gates for pin, net in pins.items() if pin not in OUTPUT_PINS)
+    isolate = sorted(net for net in inputs if net not in register_nets and net not in set(enables.values())
+                     and readers[net] >= arguments.isolate_loads and not TIE_NET.match(net))
+    if isolate:
+        inputs, outputs, sources = write_cone(patch, enables, cone, isolate)
+        gates, aliases = map_cone(cone, arguments.liberty, types, arguments.work)
     demand = Counter(kind for kind, _ in gates)
     demand[FLOP] = len(patch["new_registers"])
     for kind, count in demand.items():
@@ -290,11 +327,22 @@ def main():
     for number, (_, pins) in enumerate(items):
         for net in pins.values():
             members[aliases.get(net, net)].append(number)
+    # An isolating inverter stands beside its base net's driver, whatever
+    # the rest of the cone does.
+    pinned = {}
+    for number, (kind, pins) in enumerate(items):
+        if pins.get("Y", "").endswith("_inverted") and pins.get("A") in isolate:
+            drivers = [cells[inst][1:] for inst, pin in nets.get(pins["A"], []) if pin in OUTPUT_PINS and inst in cells]
+            if drivers:
+                pinned[number] = drivers[0]
     choice = {}
     history = []
     for round_number in range(arguments.rounds):
         aims = []
         for number, (_, pins) in enumerate(items):
+            if number in pinned:
+                aims.append(pinned[number])
+                continue
             points = []
             for net in pins.values():
                 net = aliases.get(net, net)
@@ -316,7 +364,8 @@ def main():
         for kind in demand:
             numbers = [number for number, item in enumerate(items) if item[0] == kind]
             candidates = free[kind]
-            costs = [[abs(x - aims[number][0]) + abs(y - aims[number][1]) for _, x, y in candidates] for number in numbers]
+            costs = [[(arguments.pin_weight if number in pinned else 1.0) * (abs(x - aims[number][0]) + abs(y - aims[number][1]))
+                      for _, x, y in candidates] for number in numbers]
             for number, column in zip(numbers, assign(costs)):
                 choice[number] = candidates[column]
                 position[number] = candidates[column][1:]
@@ -325,6 +374,22 @@ def main():
         if total <= min(history):
             best_choice = dict(choice)
     choice = best_choice
+
+    # A later round may start from an earlier round's assignment, where the
+    # mapping is the same, and anneal from there at a lower temperature.
+    if arguments.start:
+        with open(arguments.start) as handle:
+            earlier = json.load(handle)["assignment"]
+        names = {entry[0]: entry for kind in free for entry in free[kind]}
+        if len(earlier) != len(items):
+            raise EcoError(f"{arguments.start} assigns {len(earlier)} cells, the cone has {len(items)}")
+        choice = {}
+        for key, name in earlier.items():
+            kind, number = key.split(":")
+            number = int(number)
+            if items[number][0] != kind or name not in names:
+                raise EcoError(f"{arguments.start} does not fit this cone at {key}")
+            choice[number] = names[name]
 
     # Annealing on the weighted half-perimeter of every net, with each net
     # weighted by the logic depth of the longest path through it, so that
@@ -389,6 +454,11 @@ def main():
         weight[net] = 1.0 + arguments.depth_weight * (depth / deepest) ** 4
         if net not in register_q and renamed.get(net, net) in slack:
             weight[net] += arguments.slack_weight * max(0.0, arguments.slack_margin - slack[renamed.get(net, net)])
+        # A gate's enable reaches its hold multiplexers through a register
+        # port crossing with a budget of one cycle, so they gather near its
+        # driver.
+        if net in enables.values():
+            weight[net] += arguments.enable_weight
     nets_of = defaultdict(list)
     for net, numbers in net_members.items():
         for number in numbers:
@@ -422,6 +492,9 @@ def main():
         name = choice[number][0]
         target = generator.choice(nearby[name])
         other = occupant.get(target[0])
+        if number in pinned or other in pinned:
+            temperature *= cooling
+            continue
         affected = set(nets_of[number])
         if other is not None:
             affected |= set(nets_of[other])
@@ -454,38 +527,104 @@ def main():
     flop_of = {index: choice[len(gates) + index][0] for index in range(len(patch["new_registers"]))}
 
     # BUFFERS
-    # The nets with the most weighted length get a spare buffer beside their
-    # driver, which then drives only the spare loads.
+    # Three kinds of net get a spare buffer beside their driver, which then
+    # drives only the spare loads, in this order:
+    # - a clock gate's enable, which comes from the base, often from a small
+    #   gate, and reaches the hold multiplexers of the spare flops;
+    # - the nets with the most weighted length or with many loads;
+    # - a base net that the cone reads, so that the base paths through it see
+    #   one short wire more and not the cone's wires (where an earlier round
+    #   gave slack, the nets with the least go first).
+    # Only a buffer within reach of the driver serves, since a far one turns
+    # the net into a detour.
+    # Strong buffers serve the first two kinds and the busier base nets,
+    # small ones the rest, while they last.
     buffer_kind = arguments.buffer
     used_names = {choice[number][0] for number in range(len(items))}
-    spare_buffers = [entry for entry in free.get(buffer_kind, []) if entry[0] not in used_names]
-    limit = min(arguments.buffers, len(spare_buffers) // 2)
-    ranking = []
-    for net, numbers in net_members.items():
-        loads = [number for number in numbers if number != driver_of.get(net)]
-        if len(loads) < arguments.buffer_loads:
-            continue
+    pools = {kind: [entry for entry in free.get(kind, []) if entry[0] not in used_names]
+             for kind in (buffer_kind, arguments.small_buffer)}
+
+    def buffer_target(net):
+        loads = [number for number in net_members.get(net, []) if number != driver_of.get(net)]
+        if not loads:
+            return None
         if net in driver_of:
             source = position[driver_of[net]]
         elif net in inputs and net not in register_q:
             drivers = [cells[inst][1:] for inst, pin in nets.get(net, []) if pin in OUTPUT_PINS and inst in cells]
             if not drivers:
-                continue
+                return None
             source = drivers[0]
         else:
-            continue
+            return None
         points = [source] + [position[number] for number in loads]
         span = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
-        if span >= arguments.buffer_span:
-            ranking.append((weight[net] * span, net, source, loads))
+        return source, loads, span
+
+    enable_nets = sorted(set(enables.values()))
+    plan = []
+    for net in enable_nets:
+        target = buffer_target(net)
+        if target:
+            plan.append((net, target, (buffer_kind, arguments.small_buffer)))
+    base_ranking = []
+    for net in inputs:
+        if net in register_q or net in enable_nets:
+            continue
+        target = buffer_target(net)
+        if target and target[2] >= arguments.isolate_span:
+            key = (0, slack[net]) if net in slack else (1, -target[2])
+            base_ranking.append((key, net, target))
+    base_ranking.sort()
+    ranking = []
+    for net in net_members:
+        if net in inputs:
+            continue
+        target = buffer_target(net)
+        if target and (target[2] >= arguments.buffer_span or len(target[1]) >= arguments.buffer_fanout):
+            ranking.append((weight[net] * target[2] * (1.0 + len(target[1]) / arguments.buffer_fanout), net, target))
     ranking.sort(reverse=True)
-    buffered = {}
-    for _, net, source, loads in ranking[:limit]:
-        nearest = min(spare_buffers, key=lambda entry: abs(entry[1] - source[0]) + abs(entry[2] - source[1]))
-        spare_buffers.remove(nearest)
-        buffered[net] = (nearest[0], f"eco_spare_buffered_{len(buffered) + 1}", set(loads))
+    for _, net, target in ranking[:arguments.buffers]:
+        plan.append((net, target, (buffer_kind,)))
+    for _, net, target in base_ranking:
+        kinds = (arguments.small_buffer, buffer_kind) if len(target[1]) <= 3 else (buffer_kind, arguments.small_buffer)
+        plan.append((net, target, kinds))
+    isolating = {net for _, net, _ in base_ranking}
+    # A net whose spare loads pass the fanout limit is split: its loads are
+    # cut into groups of neighbours along the longer side of their box, and
+    # each group gets a buffer of its own, the nearest free one to the group.
+    for net in net_members:
+        target = buffer_target(net)
+        if target and len(target[1]) > arguments.max_fanout and net not in {entry[0] for entry in plan}:
+            plan.append((net, target, (buffer_kind, arguments.small_buffer)))
+    buffered = []
+    for net, (source, loads, _), kinds in plan:
+        groups = [loads]
+        if len(loads) > arguments.max_fanout:
+            xs = [position[number][0] for number in loads]
+            ys = [position[number][1] for number in loads]
+            axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+            ordered = sorted(loads, key=lambda number: position[number][axis])
+            count = -(-len(ordered) // arguments.max_fanout)
+            size = -(-len(ordered) // count)
+            groups = [ordered[start:start + size] for start in range(0, len(ordered), size)]
+        for group in groups:
+            if len(groups) == 1:
+                centre = source
+                reach = arguments.isolate_reach if net in isolating else arguments.buffer_reach
+            else:
+                centre = (sum(position[number][0] for number in group) / len(group),
+                          sum(position[number][1] for number in group) / len(group))
+                reach = arguments.group_reach
+            distance = lambda entry: abs(entry[1] - centre[0]) + abs(entry[2] - centre[1])
+            pool = next((pools[kind] for kind in kinds if any(distance(entry) <= reach for entry in pools[kind])), None)
+            if pool is None:
+                continue
+            nearest = min(pool, key=distance)
+            pool.remove(nearest)
+            buffered.append((net, nearest[0], f"eco_spare_buffered_{len(buffered) + 1}", set(group)))
     moved = {}
-    for net, (_, new_net, loads) in buffered.items():
+    for net, _, new_net, loads in buffered:
         for number in loads:
             for pin, pin_net in items[number][1].items():
                 if aliases.get(pin_net, pin_net) == net and pin not in output_pins:
@@ -501,7 +640,7 @@ def main():
             connections.append((inst, pin, net))
             if net not in nets:
                 new_nets.add(net)
-    for net, (inst, new_net, _) in buffered.items():
+    for net, inst, new_net, _ in buffered:
         connections.append((inst, "A", final_net(net, flop_of)))
         connections.append((inst, "X", new_net))
         new_nets.add(new_net)
@@ -546,9 +685,10 @@ def main():
         kind = items[number][0]
         used[kind] += 1
         used_by_region[region_of.get("_".join(name.split("_")[:3]), "unknown")][kind] += 1
-    for name, _, _ in buffered.values():
-        used[buffer_kind] += 1
-        used_by_region[region_of.get("_".join(name.split("_")[:3]), "unknown")][buffer_kind] += 1
+    for _, name, _, _ in buffered:
+        kind = cells[name][0].removeprefix("sg13g2_")
+        used[kind] += 1
+        used_by_region[region_of.get("_".join(name.split("_")[:3]), "unknown")][kind] += 1
     available = defaultdict(Counter)
     for kind, entries in free.items():
         for name, _, _ in entries:
@@ -564,7 +704,9 @@ def main():
         "used_by_region": {region: dict(sorted(counts.items())) for region, counts in used_by_region.items()},
         "distance_by_round_um": history,
         "annealing_weighted_length_um": {"start": anneal[0], "end": anneal[1], "deepest_path_gates": anneal[2]},
-        "buffers": {net: inst for net, (inst, _, _) in buffered.items()},
+        "buffers": [[net, inst] for net, inst, _, _ in buffered],
+        "base_nets_read": len(base_ranking),
+        "base_nets_isolated": len(isolate),
         "connections": len(connections),
         "new_nets": len(new_nets),
         "touched_nets": len(touched),
