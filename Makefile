@@ -20,7 +20,7 @@ export SDC_FILE := constraints/func.sdc
 	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-bench-lanes2 eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
 	eco-check-places eco-check-places-bad eco-views eco-path density eco-density eco-masks eco-functional validate \
 	eco-cells-scan-shift eco-cells-reset-x eco-cells-check-floorplan eco-cells-check-places eco-cells-check-places-bad \
-	eco-cells-views clean FORCE
+	eco-cells-views eco-cells-masks clean FORCE
 
 all: place
 
@@ -476,6 +476,17 @@ $(ECO)/masks/masks.txt: $(FLOW_BUILD)/final.gds $(ECO)/flow/final.gds scripts/ma
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/mask_diff.py --base $(FLOW_BUILD)/final.gds --revision $(ECO)/flow/final.gds --top horsham_sue \
 		--out $(@D) --threads $(THREADS) > $(@D)/masks.log 2>&1 || (tail -5 $(@D)/masks.log; rm -f $@; false)
+	tail -3 $@
+
+# The masks that the functional form changes, for the mask order of the
+# delivered revision. New cells change the front-end layers too, so any
+# layer may differ here, and only an error of the comparison fails.
+eco-cells-masks: $(FUNCTIONAL)/masks/masks.txt
+
+$(FUNCTIONAL)/masks/masks.txt: $(FLOW_BUILD)/final.gds $(FUNCTIONAL)/flow/final.gds scripts/mask_diff.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/mask_diff.py --base $(FLOW_BUILD)/final.gds --revision $(FUNCTIONAL)/flow/final.gds --top horsham_sue \
+		--out $(@D) --threads $(THREADS) --any > $(@D)/masks.log 2>&1 || (tail -5 $(@D)/masks.log; rm -f $@; false)
 	tail -3 $@
 
 # FUNCTIONAL ECO

@@ -124,12 +124,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--allowed", default=METAL_MASKS)
+    parser.add_argument("--any", action="store_true", help="every layer may change; the run only reports them")
     arguments = parser.parse_args()
     start = time.time()
 
     names = read_layer_names()
     allowed = [name for name in arguments.allowed.split(",") if name]
     known = {name.split(".")[0] for name in names.values()}
+    if arguments.any:
+        allowed = sorted(known)
     unknown_allowed = [name for name in allowed if name not in known]
     if unknown_allowed:
         raise MaskError("allowed layers not in the layer map: " + ", ".join(unknown_allowed))

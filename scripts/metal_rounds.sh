@@ -19,13 +19,13 @@ route() {
     cp "$dir/touched_nets.txt" "$dir/route_nets.txt"
     for attempt in 1 2 3 4 5; do
         python3 scripts/metal_route.py hold --def "$dir/patched.def" --nets "$dir/route_nets.txt" --tech-lef "$TECH_LEF" \
-            --output "$dir/metal_route_held.def" > "$dir/hold.log"
+            --output "$dir/metal_route_held.def" > "$dir/hold.log" || return 1
         if FLOW_BUILD=$dir $LAYOUT_RUN flow/metal_route.tcl > "$dir/metal_route.log" 2>&1 &&
             ! grep -q '^violation type' "$dir/metal_route_drc.rpt"; then
             break
         fi
         python3 scripts/metal_route.py blockers --def "$dir/patched.def" --nets "$dir/route_nets.txt" --tech-lef "$TECH_LEF" \
-            --cell-lef "$CELL_LEF" --log "$dir/metal_route.log" --drc "$dir/metal_route_drc.rpt"
+            --cell-lef "$CELL_LEF" --log "$dir/metal_route.log" --drc "$dir/metal_route_drc.rpt" || return 1
     done
     python3 scripts/metal_route.py splice --def "$dir/patched.def" --nets "$dir/route_nets.txt" --tech-lef "$TECH_LEF" \
         --routed "$dir/metal_route_routed.def" --drc "$dir/metal_route_drc.rpt" --output "$dir/routed.def" \
@@ -58,7 +58,12 @@ for round in $(seq 0 $((rounds - 1))); do
         --work "$dir/map" --tcl "$dir/metal_patch.tcl" \
         --report "$dir/spare_eco.json" "${slack[@]}" "${start[@]}" > "$dir/spare_eco.log"
     FLOW_BUILD=$base METAL_BUILD=$dir layout flow/metal_eco.tcl "$dir/metal_eco.log"
-    route "$dir"
+    # A round whose routing cannot be spliced back is left out, and the
+    # next one starts again from the best so far.
+    if ! route "$dir"; then
+        echo "round $round left out: its routing could not be spliced back" | tee -a "$metal/rounds.txt"
+        continue
+    fi
     FLOW_BUILD=$dir/flow METAL_BUILD=$dir layout flow/metal_finish.tcl "$dir/flow/finish.log"
     FLOW_BUILD=$dir/flow METAL_BUILD=$dir layout flow/metal_slack.tcl "$dir/slack.log"
 
