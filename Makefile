@@ -478,17 +478,6 @@ $(ECO)/masks/masks.txt: $(FLOW_BUILD)/final.gds $(ECO)/flow/final.gds scripts/ma
 		--out $(@D) --threads $(THREADS) > $(@D)/masks.log 2>&1 || (tail -5 $(@D)/masks.log; rm -f $@; false)
 	tail -3 $@
 
-# The masks that the functional form changes, for the mask order of the
-# delivered revision. New cells change the front-end layers too, so any
-# layer may differ here, and only an error of the comparison fails.
-eco-cells-masks: $(FUNCTIONAL)/masks/masks.txt
-
-$(FUNCTIONAL)/masks/masks.txt: $(FLOW_BUILD)/final.gds $(FUNCTIONAL)/flow/final.gds scripts/mask_diff.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/mask_diff.py --base $(FLOW_BUILD)/final.gds --revision $(FUNCTIONAL)/flow/final.gds --top horsham_sue \
-		--out $(@D) --threads $(THREADS) --any > $(@D)/masks.log 2>&1 || (tail -5 $(@D)/masks.log; rm -f $@; false)
-	tail -3 $@
-
 # FUNCTIONAL ECO
 # The fallback should the metal-only form be refused: the same patch as new
 # cells placed beside their neighbours, with the base flow's routed timing
@@ -500,6 +489,17 @@ $(eval $(call content_stamp,eco_functional_timing,$(FUNCTIONAL)/flow/route.odb $
 $(eval $(call content_stamp,eco_functional_finish,$(FUNCTIONAL)/flow/eco_timing.odb $(FLOW_SETTINGS) $(SDC) flow/parasitics.tcl flow/finish.tcl))
 
 eco-functional: $(FUNCTIONAL)/flow/final.gds
+
+# The masks that the functional form changes, for the mask order of the
+# delivered revision. New cells change the front-end layers too, so any
+# layer may differ here, and only an error of the comparison fails.
+eco-cells-masks: $(FUNCTIONAL)/masks/masks.txt
+
+$(FUNCTIONAL)/masks/masks.txt: $(FLOW_BUILD)/final.gds $(FUNCTIONAL)/flow/final.gds scripts/mask_diff.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/mask_diff.py --base $(FLOW_BUILD)/final.gds --revision $(FUNCTIONAL)/flow/final.gds --top horsham_sue \
+		--out $(@D) --threads $(THREADS) --any > $(@D)/masks.log 2>&1 || (tail -5 $(@D)/masks.log; rm -f $@; false)
+	tail -3 $@
 
 $(FUNCTIONAL)/flow/route.odb: $(BUILD)/stamps/eco_layout.sha256
 	@mkdir -p $(FUNCTIONAL)/flow

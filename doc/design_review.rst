@@ -28,7 +28,8 @@ L2     serious   Edge taps read unwritten SRAM words (X in           Edge taps c
 L3     serious   A new panel set's first pixel takes its first       The new set's first pixel waits for every lane to be   ``panel``
                  step with the old set's Gram column.                empty, and the switch happens at count 13.
 B2     serious   The late change's three flops join a clock leaf     The solver control register has its own clock gate,    floorplan and scan target script on the
-                 that may already have eight sinks.                  and its leaf keeps at most five sinks.                 routed design
+                 that may already have eight sinks.                  and its leaves keep at most five sinks in the base,    routed base, and with ``--revision`` on
+                                                                     room for the change's 21 flops there.                  the functional form
 O4     moderate  A frame-start close burst delays pixel results      Pixel results always win the output; the scan waits.   ``objects``
                  and overflows the queue.
 B6     moderate  ``cfg_*`` ports went straight to core registers.    Every ``cfg_*`` port is registered on ``cfg_clk``;     sign-off ``sdc``, ``slack``, ``crossings``

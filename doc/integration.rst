@@ -76,11 +76,13 @@ clock runs at 40 ns, and the scan ports have 10 ns budgets on each side.
 Views
 -----
 
-``make views`` builds the base revision's hand-off set into ``build/views/``
-and ``make eco-views`` the revision's into ``build/eco/views/``, each from its
-own layout. The base files come from the layout of run ``route-30``, the
-revision's from ``metal-4``, and both sets were rebuilt by the clean-checkout
-run of release 1.2 recorded in the run notes.
+``make views`` builds the base revision's hand-off set into ``build/views/``,
+``make eco-cells-views`` that of the delivered revision, the functional form
+of the late change, into ``build/eco/functional/views/``, and ``make
+eco-views`` that of the metal-only form into ``build/eco/views/``, each from
+its own layout. The base files come from the layout of run ``route-30``, and
+all three sets were rebuilt by the clean-checkout run of release 1.3 recorded
+in the run notes.
 
 ===============================  ===================================================
 file                             content
@@ -147,21 +149,24 @@ Revisions
 The block ships in two revisions with the same outline, pins, macros, clock
 tree and pass-through flops. The base revision reads ``ID`` 0x53550100. The
 revision with the late change reads 0x53550101 and adds the SHIFT field of
-``SOLVER``. It is a metal-only change on the base layout (``make
-eco-layout``): the same cells in the same places, with spare cells of the base
-wired in and only the changed nets routed, so its front-end masks are the
-base's. ``make eco-views`` writes its views into ``build/eco/views/`` as
-``make views`` does for the base, each from its own layout, so the chip top is
-timed with the views of the revision it uses.
+``SOLVER``. It exists in two forms on the same base layout, with the same
+RTL:
 
-The metal-only revision is not signed off: its new comparison misses setup at
-the slow corner, and some of its spare gates miss the slew, capacitance and
-fanout limits (the run notes give the figures). Should the metal-only form be
-refused, ``make eco-functional`` builds the late change as the earlier
-functional ECO on the same base (new cells placed beside their neighbours,
-with the flow's timing ECO), into ``build/eco/functional/``. Built once on
-this base it added 293 cells and moved none, and met setup and hold on the
-flow's own extraction. It is not signed off in this release.
+* The functional form (``make eco-functional``) places the change as new
+  cells beside their neighbours on the routed base and repairs timing with
+  the flow's routed timing ECO. It is signed off
+  (``signoff/horsham_sue_late_change_cells.toml``) and is the delivered
+  revision. It changes every mask: the new cells and the moved ones change
+  Activ, GatPoly, Cont, pSD and NWell with the metals, so the mask order of
+  the revision is the full set, the same as the base's.
+* The metal-only form (``make eco-layout``) wires spare cells of the base in
+  and routes only the changed nets. Its front-end masks are the base's, and
+  only Metal1 to Metal5 and Via1 to Via4 change (``make eco-masks``). It is
+  not signed off: it misses setup at the slow corner and the slew,
+  capacitance and fanout limits (the run notes give the figures).
+
+Each form's views are written from its own layout, so the chip top is timed
+with the views of the form that it uses.
 
 Spare cells
 -----------

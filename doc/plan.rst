@@ -458,21 +458,42 @@ deliver every beat of the sustained workload in the same cycle as the frozen
 RTL. With a non-zero field the queue is loss-free only for a cap of about
 4 x ``LANES`` sweeps or less.
 
-The lane keeps its own copy of ``T << SHIFT`` (23 bits) and of the test
-SHIFT = 0, loaded every cycle from the register file, so a write reaches the
-test one cycle later. Neither the shift nor the long wire from the register
-file is then in series with the step. The test ``|d| < (T << SHIFT)`` is made
-in cycle A on each of the three candidates for the clamped step (``x_j``,
-``XMAX - x_j`` and ``|r_j|``) beside the select, not on the selected step, so
-it does not follow the sum ``r_j + x_j``. A second sweep flag sits beside the
-first. The lane gains 26 flops in all, on leaves of its free-running clock and
-of its step gate. The solver control register has its own clock gate whose
-leaf keeps at most five sinks, so the three SHIFT flops keep it within the
-fanout limit of 8. The floorplan leaves room beside the lane's retire logic
-and the register file. In the metal-only form of the change (release 1.2)
-every new flop is a spare flop on a leaf of the free-running clock, and the
-enables of the step gate and the solver control register's gate become
-spare multiplexers ahead of the flops that they gate.
+The lane keeps its own bound ``M = (T << SHIFT) - 1`` (17 bits, bit 16
+standing for 65,536 and above, 0 for T = 0), a flag for T != 0 and the test
+SHIFT = 0, all loaded every cycle from the register file, so a write reaches
+the test one cycle later. The register file prepares ``T - 1`` and the test
+T = 0 as ``SOLVER`` is written, so the lane forms M by shifting ``T - 1`` left
+with ones shifted in, without a carry chain. In cycle A each candidate for the
+clamped step is compared with M beside the select, and no magnitude is taken:
+
+* ``x_j <= M`` for the step that clamps at zero (the step is ``-x_j``);
+* ``XMAX - x_j <= M``, that is ``~x_j <= M``, for the step that clamps at
+  XMAX;
+* ``r_j <= M`` for ``r_j >= 0`` and ``~r_j < M`` for ``r_j < 0``, because a
+  negative ``r_j`` has ``|r_j| = ~r_j + 1``.
+
+The three results and the two clamp flags (``r_j + x_j < 0`` and
+``r_j + x_j > XMAX``) are registered at the end of cycle A, and cycle B picks
+one for the sweep flag and the retire test. Neither the sum ``r_j + x_j``
+nor a negation is then in series with a comparison. Each comparison is a
+17-bit test against a register: one gate a bit, then a prefix tree five
+levels deep. Mapped onto the two-input spare types it takes 10 gate levels
+from ``r_j`` or ``x_j`` to the flop, against 16 for the release 1.2 form, in
+which the magnitude and the sum were in series with a 23-bit comparison. The
+bound takes a cycle of its own, 9 levels from ``T - 1`` and SHIFT. A second
+sweep flag sits beside the first. The change adds 45 flops: three SHIFT bits
+and the 17 prepared bits in the register file under the solver control
+register's clock gate, and 25 in the lane on leaves of its free-running clock
+and of its step gate. The solver control register's gate has six leaves, and
+the base keeps each at five sinks or fewer so that the new flops fit within
+the fanout limit of 8. The floorplan leaves room beside the lane's retire
+logic and the register file. In the metal-only form every new flop is a spare
+flop on a leaf of the free-running clock, and the enables of the step gate
+and of the solver control register's gate become spare multiplexers ahead of
+the flops that they gate. The form released in 1.2, with ``T << SHIFT`` in 23
+bits and the comparisons on the magnitude, delivers the same beats: the
+lockstep of the two forms in ``make ci`` compares them on the workload and
+the late change's cases at SHIFT 0, 1, 3 and 7.
 
 Spare cells
 -----------

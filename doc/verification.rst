@@ -152,13 +152,46 @@ Running the base model on the same stimulus changes 29 expected lines.
 ``make eco-bench`` runs sign-off's bench, coverage and mutant checks on the
 patched RTL with twelve runs: the eleven base cases, three with their revised
 stimulus, and ``late_change``. They pass. Mutants are drawn afresh from the
-patched RTL, and the bench catches 29 of 30 and 17 of 20 (run ``eco-2``).
-The survivors are the ``line_buffer``, ``pixel_input``, ``gram_fetch`` and
-``solver_lane`` mutants above.
+patched RTL, and the bench catches 29 of 30 and 17 of 20 on the form of
+release 1.3 as on that of 1.2. The survivors are the ``line_buffer``,
+``pixel_input``, ``gram_fetch`` and ``solver_lane`` mutants above.
 
 ``make eco-lockstep`` requires the workload's
 1,066 beats from the patched RTL with SHIFT at 0 in the frozen RTL's cycles.
-CI runs all three. The ``LANES`` = 2 build was not run with the late change.
+
+Release 1.3 restructured the loose test for the spare cells (the plan's
+section on the late change). Three checks tie the new form to the old one
+and to the rule:
+
+* ``make loose-proof`` proves, with Yosys's SAT solver over two time steps,
+  that the candidate tests registered in the step's first cycle, picked as the
+  lane picks them in the second, equal ``|d| < T << SHIFT`` on the clamped
+  step of the first cycle, for every value of the lane's inputs and flops. It
+  assumes that the copied bound holds what the current THRESHOLD and SHIFT
+  give, and that the register file's ``T - 1`` and ``T = 0`` match THRESHOLD.
+  A second proof, by induction from reset, shows that they always do.
+  ``make loose-proof-bad`` must fail both, on a non-strict compare of a
+  negative ``r_j`` and on a copy of ``T - 2``, each with a counterexample.
+* ``make eco-lockstep-forms`` builds release 1.2's revision (the patches of
+  ``2fb85f1``) beside the current one and compares their beats on the
+  workload and the four late-change cases, each as committed and with every
+  ``SOLVER`` write forced to SHIFT 0, 1, 3 and 7 (25 runs). The patched model
+  gives each copy's expected results, so both benches must pass on every
+  run. All 25 are equal, cycle for cycle. ``make eco-lockstep-forms-bad``
+  moves one beat a cycle late and must fail.
+* ``make eco-bench-lanes2`` runs the twelve bench runs at ``LANES`` = 2. The
+  committed cases are made for one lane, so the patched model builds each
+  again for two lanes, and its stimulus must equal the committed one but for
+  the read data. All twelve pass. Two cases lose what they exist for at two
+  lanes, which the target lists: in ``late_change`` the SHIFT 0 and SHIFT 1
+  settings retire no pixel early under pressure, and in ``port_resets`` the
+  Gram read waits 67 cycles past the port reset, not the 200 that the case
+  asks for.
+
+CI runs all of them. None of the cases puts a negative ``r_j`` at exactly
+``T << SHIFT``, so a non-strict compare there passes every bench and
+lockstep run and only the proof catches it. This is a weakness of the cases,
+not of the proof.
 
 The layout ECO's patch is computed by ``scripts/eco_patch.py``, which also
 checks it before writing it: the base netlist with the patch applied is

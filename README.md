@@ -20,44 +20,33 @@ above the Gram SRAM, and the violet band over the south row is the
 pass-through bus. The green islands are the spare cells, every 100 um over
 the solver and the register file and every 200 um elsewhere.
 
-This is **release 1.2**. The base revision is **signed off**. The revision
-with the late change, now a metal-only change on the base's spare cells, is
-**not signed off**: its setup at the slow corner and its slew, capacitance
-and fanout limits are missed and stand in `signoff/pending` (see Open). The
-project's hold-cell target is also still missed.
+This is **release 1.3**. The base revision is **signed off**, and so is the
+revision with the late change in its **functional form**, which is the
+revision delivered for the late change. The same revision as a metal-only
+change on the base's spare cells is **not signed off**: its setup at the
+slow corner and its slew, capacitance and fanout limits are missed and stand
+in `signoff/pending` (see Open). The project's hold-cell target is also still
+missed.
 
 - The base revision, with the RTL frozen at commit `d35801a`. Its layout is
-  run `route-30`: release 1.1's flow with 1,213 spare cells and 360 tie cells
-  in islands (marked green in the [placement picture](doc/placement.png)),
+  run `route-30`, unchanged since release 1.2: 1,213 spare cells and 360 tie
+  cells in islands (marked green in the [placement picture](doc/placement.png)),
   the spare flops clocked and stitched like every other register, and each
   scan chain regrouped by clock leaf after the tree.
 - The revision with the late change to the retire rule (`ID` 0x53550101).
-  Its RTL, model and testbench changes are patches in `eco/`. Its layout is a
-  metal-only ECO on the routed base (run `metal-4`): the same cells in the
-  same places, with 375 spare cells wired in and 770 nets routed again,
-  every other wire held. Metal1 to Metal5 and Via1 to Via4 change;
-  the front-end layers, TopMetal1 and the power grid are the base's. The
-  earlier functional form of the change (`make eco-functional`) stays
-  buildable as the fallback, and is not signed off in this release.
+  Its RTL, model and testbench changes are patches in `eco/`. This release
+  restructures the RTL patch for the spare cells (each candidate of the step
+  is compared with a registered bound and the result picked in the step's
+  second cycle), proved against the rule and run beat for beat against
+  release 1.2's form. It is built two ways on the routed base:
+  - **functional form** (run `eco-5`, `make eco-functional`, delivered): the
+    change as @@ new cells placed beside their neighbours, with the flow's
+    routed timing ECO; @@ base cells moved. Every mask changes.
+  - **metal-only form** (run `metal-13`, `make eco-layout`): @@ spare cells
+    wired in, no cell added, removed, moved or resized, and only Metal1 to
+    Metal5 and Via1 to Via4 changed. It misses setup by @@ ns.
 
-`make signoff` from a clean checkout of commit `9f8aa4d` rebuilt both
-revisions: `SIGNOFF PASS` for the base and `SIGNOFF OPEN` for the revision
-(every failure on the pending list), with the project's own scan shift,
-four-state reset, floorplan, ECO placement and mask checks passing on both.
-`signoff run --release` then gave `SIGNOFF PASS` for the base and
-`SIGNOFF FAIL` for the revision, on exactly its two pending checks. Every
-figure below is from those runs, as [runs/runs.rst](runs/runs.rst) records. The previous release, 1.1, is
-commit `d58d709`.
-
-After release 1.2, the functional form of the change (new cells placed on
-the routed base, `make eco-functional`) gained a sign-off configuration of
-its own, `signoff/horsham_sue_late_change_cells.toml`, and `make signoff` now
-builds and signs off all three layouts. Each new register of that form now
-also moves beside the clock leaf that it joins, which keeps the leaf's slew
-within the limit. A whole sign-off run of that layout, built from the files of
-the commit that added the configuration, passed 30 checks (setup +0.075 ns,
-hold +0.076 ns, 34.48 mW on the workload) and failed only `record`, because
-`runs/signoff.csv` has no row for it until a run with `--record`.
+@@RUNS
 
 ## Targets and results
 
