@@ -477,10 +477,12 @@ The three results and the two clamp flags (``r_j + x_j < 0`` and
 one for the sweep flag and the retire test. Neither the sum ``r_j + x_j``
 nor a negation is then in series with a comparison. Each comparison is a
 17-bit test against a register: one gate a bit, then a prefix tree five
-levels deep. Mapped onto the two-input spare types it takes 10 gate levels
-from ``r_j`` or ``x_j`` to the flop, against 16 for the release 1.2 form, in
+levels deep. Mapped onto the two-input spare types it takes 9 gate levels
+from ``r_j`` or ``x_j`` to the flop, the isolating inverter and the hold
+multiplexer included (``metal-13``), against 16 for the release 1.2 form, in
 which the magnitude and the sum were in series with a 23-bit comparison. The
-bound takes a cycle of its own, 9 levels from ``T - 1`` and SHIFT. A second
+bound takes a cycle of its own, 9 levels from ``T - 1`` and SHIFT, and so
+does ``T - 1`` from the register port's held data. A second
 sweep flag sits beside the first. The change adds 45 flops: three SHIFT bits
 and the 17 prepared bits in the register file under the solver control
 register's clock gate, and 25 in the lane on leaves of its free-running clock
@@ -530,33 +532,36 @@ with reset (``sdfrbpq``).
   before scan stitching. Every later stage keeps them.
 
 The set comes to 1,213 spares and 360 tie cells in 100 islands. The late
-change, made in metal on them, uses 375: 330 gates mapped onto the spare
-types, 16 spare buffers and 29 flops, 8 of them outside the solver region.
+change of release 1.3, made in metal on them (run ``metal-13``), uses 506:
+435 gates mapped onto the spare types (63 of them inverters that isolate base
+nets), 26 spare buffers and 45 flops, 28 of them outside the solver region.
 
 =================  ==============  =========  ==========================  ==========================
 type               solver region   elsewhere  late change, solver region  left in the solver region
 =================  ==============  =========  ==========================  ==========================
-``inv_1``          128             36         63                          65
-``nand2_1``        160             36         70                          90
-``nor2_1``         128             18         44                          84
-``a21oi_1``        96              18         30                          66
-``a22oi_1``        64              0          31                          33
-``o21ai_1``        128             18         54                          74
-``mux2_1``         64              18         19                          45
-``xor2_1``         32              0          4                           28
-``xnor2_1``        32              18         9                           23
-``buf_1``          32              0          0                           32
-``buf_4``          32              18         15                          17
+``inv_1``          128             36         102                         26
+``nand2_1``        160             36         59                          101
+``nor2_1``         128             18         64                          64
+``a21oi_1``        96              18         39                          57
+``a22oi_1``        64              0          61                          3
+``o21ai_1``        128             18         53                          75
+``mux2_1``         64              18         26                          38
+``xor2_1``         32              0          2                           30
+``xnor2_1``        32              18         8                           24
+``buf_1``          32              0          5                           27
+``buf_4``          32              18         16                          16
 ``dlygate4sd3``    32              18         0                           32
-``sdfrbpq_1``      80              7          28                          52
-total              1,008           205        367                         641
+``sdfrbpq_1``      80              7          43                          37
+total              1,008           205        478                         530
 =================  ==============  =========  ==========================  ==========================
 
-The late change leaves at least half of every type in the solver region for
-a later change. The mix was set from twice its use of each type, rounded up
-to whole recipes. It covers the late change's cells, not its speed: its
-comparison, 16 spare gates deep, misses the clock by about 2.8 ns in metal
-(see the run notes).
+The mix was set from twice release 1.2's use of each type, rounded up to
+whole recipes, so that half of every type would stay in the solver region
+for a later change. The restructured change is not held to that: it takes
+what its timing needs and leaves 3 of the 64 ``a22oi_1`` and 26 of the 128
+``inv_1`` in the solver region. Outside it, 28 spares were used. The mix
+covers the change's cells, not its speed: in metal it still misses the
+clock by 1.57 ns (see the run notes).
 
 Size
 ----

@@ -40,36 +40,48 @@ missed.
   second cycle), proved against the rule and run beat for beat against
   release 1.2's form. It is built two ways on the routed base:
   - **functional form** (run `eco-5`, `make eco-functional`, delivered): the
-    change as @@ new cells placed beside their neighbours, with the flow's
-    routed timing ECO; @@ base cells moved. Every mask changes.
-  - **metal-only form** (run `metal-13`, `make eco-layout`): @@ spare cells
+    change as new cells placed beside their neighbours, with the flow's
+    routed timing ECO (685 cells added with fill, 9 removed, 42 moved, 109
+    resized). Fourteen masks change.
+  - **metal-only form** (run `metal-13`, `make eco-layout`): 506 spare cells
     wired in, no cell added, removed, moved or resized, and only Metal1 to
-    Metal5 and Via1 to Via4 changed. It misses setup by @@ ns.
+    Metal5 and Via1 to Via4 changed. It misses setup by 1.573 ns.
 
-@@RUNS
+A clean checkout of commit `23e967c` built all three layouts and their
+views, and the project's own scan shift, four-state reset, floorplan, ECO
+placement and mask checks passed on each. The functional form's whole
+sign-off run (with `--record`) gave `SIGNOFF PASS`, 30 passed. The
+metal-only form was judged by a partial run (`slack`, `electrical`, `frozen`,
+`clocks`, `power`, `ir`): `SIGNOFF PARTIAL`, slack and electrical open, the
+rest passing. **Not run for this release:** the whole runs of the base and
+of the metal-only form, and `signoff run --release` on any configuration
+(the session ran out of time; see the run notes). The base layout is built
+from the same inputs as release 1.2's `route-30`, whose whole and release
+runs passed. Release 1.2 is commit `2fb85f1`. Every figure below names its
+run in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-| target | specification | base (`route-30`) | late change (`metal-4`) |
+| target | specification | base (`route-30`) | late change, metal-only (`metal-13`) |
 |---|---|---|---|
-| core clock, func, slow corner | 7.512 ns, no negative setup slack | +0.075 ns | **-2.793 ns, missed** |
+| core clock, func, slow corner | 7.512 ns, no negative setup slack | +0.075 ns | **-1.573 ns, missed** (functional form `eco-5`: +0.203 ns) |
 | hold, every mode, fast corner | no negative slack | +0.066 ns | +0.066 ns |
 | pass-through and register-port clocks | 6.024 ns and 20 ns | met | met |
-| scan shift | 25 MHz | setup +1.23 ns at 40 ns | **-2.32 ns, missed** |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met | **missed: slew on 59 pins, capacitance on 4, fanout on 8** |
+| scan shift | 25 MHz | setup +1.23 ns at 40 ns | **-1.267 ns, missed** (functional: +0.981 ns) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | **missed: slew on 24 pins, capacitance on 1, fanout on 3** (functional: met) |
 | throughput | at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop | 2.08001 Mpixel/s |
 | size | about 33,000 cells | 29,124 cells at synthesis (`LANES` = 1) | 29,416 |
 | SRAM macros | 15 | 15 | 15 |
 | utilization | 48% at the start | 51.5% routed | 51.5% routed |
 | outline | die at most 3,690,000 um2, about 1.6:1 | 2421.7 x 1523.3 um (3,689,103 um2), 1.60:1 | same |
-| spare cells | 2 to 3% of the cells without fill, half of each type left in the solver region after the late change | 1,213 (2.9% of 41,931) | 375 used, at least half of each type left |
+| spare cells | 2 to 3% of the cells without fill | 1,213 (2.9% of 41,931) | 506 used, 530 of 1,008 left in the solver region |
 | static IR drop | 2.5% per rail | VDD 0.114%, VSS 0.135% | VDD 0.114%, VSS 0.135% |
 | DRC and LVS | clean, no waiver | clean | clean |
 | bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 17/20 | pass; 99.6%, 98.1%; 29/30 and 17/20 |
 | equivalence | proved | final netlist equal to synthesis; to RTL with 338 points by random cycles | same |
 | lockstep | equal to the frozen RTL (the revision with SHIFT = 0) | 1,066 beats equal, cycle for cycle | 1,066 beats equal |
-| ECO bounds | metal only: 0 cells added, removed, moved or resized; base layers, pins, outline, ports and clock tree kept | n/a | 0, 0, 0, 0; all kept |
-| power on the workload | (typical corner), at most 36.5 mW | 34.26 mW | 34.47 mW |
+| ECO bounds | metal only: 0 cells added, removed, moved or resized; base layers, pins, outline, ports and clock tree kept (functional: at most 300 moved) | n/a | 0, 0, 0, 0; all kept (functional: 42 moved) |
+| power on the workload | (typical corner), at most 36.5 mW | 34.26 mW | 34.54 mW (functional: 34.52 mW) |
 | hold-repair cells | not above release 1.1's 383 (the project's target: at most 300) | 361 (**above 300**) | 361 |
 | cell area, cells without fill | (release 1.1: 731,270 um2, 41,931) | 746,604 um2, 43,334 | same cells |
 
@@ -82,14 +94,14 @@ not keep.
 
 ## Open
 
-- The metal-only revision misses setup by 2.79 ns at the slow corner. The
-  late change's comparator, mapped onto two-input spare gates, is 16 gates
-  deep, and each gate takes 0.3 to 0.8 ns with its wire to the next island;
-  the best of three assignment methods is kept (run notes). Some of its 1x
-  spare gates over long wires exceed the slew limit, and the new threshold
-  flops, with up to 23 loads each, the fanout and capacitance limits. Both
-  stand in `signoff/pending`. The functional form of the change is the
-  fallback, with its own sign-off configuration.
+- The metal-only form of the revision misses setup by 1.573 ns at the slow
+  corner (1.267 ns in shift, on the register port's held data into the
+  prepared threshold flops) and the slew, capacitance and fanout limits, after
+  the change was restructured for the spares and its mapping balanced for
+  depth (run notes, Release 1.3). Both stand in `signoff/pending`. The
+  functional form is signed off and is the delivered revision.
+- For release 1.3 the base's and the metal-only form's whole sign-off runs and
+  every `--release` run were not run.
 - Hold repair keeps 361 cells in the base against the project's target of
   300 (`signoff/pending`, key `hold_cells`); 203 are one delay cell on each
   pixel input bit, at the repair margin on extracted wires.
@@ -105,12 +117,18 @@ not keep.
   [doc/verification.rst](doc/verification.rst) to change nothing at the ports.
 - 338 compare points of the projection products are settled by sign-off's RTL
   check over random cycles, not by proof.
-- The `LANES` = 2 build was not run with the late change.
+- At `LANES` = 2 the late change's bench passes on cases that the model
+  builds again for two lanes, but two of those cases lose what they exist
+  for (no early retirement under pressure at SHIFT 0 and 1; a Gram read that
+  waits 67 of the 200 cycles past a port reset).
+- No case puts a negative residual exactly at `T << SHIFT`; only the proof of
+  the loose test covers that compare.
 
 ## Using it
 
-Every view of both revisions is rebuilt from this checkout by `make signoff`
-(or `make views eco-views` for the views alone) into `build/views/` and
+Every view of the base and of both forms of the revision is rebuilt from
+this checkout by `make signoff` (or `make views eco-cells-views eco-views`
+for the views alone) into `build/views/`, `build/eco/functional/views/` and
 `build/eco/views/`; [doc/integration.rst](doc/integration.rst) lists each
 file.
 
