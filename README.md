@@ -47,17 +47,19 @@ missed.
     wired in, no cell added, removed, moved or resized, and only Metal1 to
     Metal5 and Via1 to Via4 changed. It misses setup by 1.573 ns.
 
-A clean checkout of commit `23e967c` built all three layouts and their
-views, and the project's own scan shift, four-state reset, floorplan, ECO
-placement and mask checks passed on each. The functional form's whole
-sign-off run (with `--record`) gave `SIGNOFF PASS`, 30 passed. The
-metal-only form was judged by a partial run (`slack`, `electrical`, `frozen`,
-`clocks`, `power`, `ir`): `SIGNOFF PARTIAL`, slack and electrical open, the
-rest passing. **Not run for this release:** the whole runs of the base and
-of the metal-only form, and `signoff run --release` on any configuration
-(the session ran out of time; see the run notes). The base layout is built
-from the same inputs as release 1.2's `route-30`, whose whole and release
-runs passed. Release 1.2 is commit `2fb85f1`. Every figure below names its
+A clean checkout of commit `23e967c` built all three layouts and their views;
+brought to `75536f4` (the same build inputs), it ran `make signoff` with
+`--record`, and at `867a07a` (the renewed record) with `--release`. The whole
+runs gave `SIGNOFF PASS` for the base (29 passed) and for the functional form
+(30 passed), and `SIGNOFF OPEN` for the metal-only form (28 passed; slack and
+electrical open, both in `signoff/pending`). At the release bars, where
+nothing may be open, the base and the functional form pass, and the metal-only
+form fails on the same two items (`SIGNOFF FAIL`, 29 passed; the base 30
+passed, the functional form 31). The project's own scan shift, four-state
+reset, floorplan, ECO placement and mask checks passed on each layout in both
+runs. The base's figures equal release 1.2's `route-30`. This README's figures
+come from those runs; its commit records them, and its build inputs are those
+of `23e967c`. Release 1.2 is commit `2fb85f1`. Every figure below names its
 run in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
@@ -100,8 +102,6 @@ not keep.
   the change was restructured for the spares and its mapping balanced for
   depth (run notes, Release 1.3). Both stand in `signoff/pending`. The
   functional form is signed off and is the delivered revision.
-- For release 1.3 the base's and the metal-only form's whole sign-off runs and
-  every `--release` run were not run.
 - Hold repair keeps 361 cells in the base against the project's target of
   300 (`signoff/pending`, key `hold_cells`); 203 are one delay cell on each
   pixel input bit, at the repair margin on extracted wires.
