@@ -18,7 +18,12 @@ read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
 
 # DESIGN
-read_rtl -top horsham_sue {*}$rtl_files
+# A derivative's design file names its defines, passed here as NAME=VALUE words.
+set defines {}
+if {[info exists ::env(DEFINES)]} {
+    foreach define $::env(DEFINES) { lappend defines -define $define }
+}
+read_rtl -top horsham_sue {*}$defines {*}$rtl_files
 
 # REGISTERS
 # Keep every register of the text, so that the register check against the

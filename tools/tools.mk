@@ -1,8 +1,8 @@
 # SYNTHESIS
-# $(call synthesize,OUT_DIR,SDC,RTL_FILES)
+# $(call synthesize,OUT_DIR,SDC,RTL_FILES[,DEFINES])
 define synthesize
 	mkdir -p $(1)
-	THREADS=$(THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+	THREADS=$(THREADS) DEFINES='$(4)' gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
 	@if grep -E '\[SDC-[0-9]+\]' $(1)/synth.log; then echo "synthesis: a constraint was not read"; false; fi
 endef
 
