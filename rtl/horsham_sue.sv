@@ -1,6 +1,10 @@
 // Spectral registration and unmixing engine, top level.
+`ifndef HORSHAM_SUE_LANES
+`define HORSHAM_SUE_LANES 1
+`endif
+
 module horsham_sue #(
-  parameter int LANES = 1
+  parameter int LANES = `HORSHAM_SUE_LANES   // a derivative's design file sets the define
 ) (
   input  logic         clk,
   input  logic         rst_n,
