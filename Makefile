@@ -165,6 +165,129 @@ eco-density: $(BUILD)/eco/density/density.txt
 $(BUILD)/eco/density/density.txt: $(BUILD)/eco/flow/final.gds scripts/density.py
 	$(PYTHON_EXE) scripts/density.py --gds $< --out $(@D) --threads $(THREADS) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)
 
+# TWO-LANE DERIVATIVE
+# horsham_sue_l2 is the same top with LANES = 2, set by the define in its
+# design file. It is built from the same RTL and stage scripts, with its own
+# settings in flow/l2.tcl after flow/config.tcl, in a build folder of its own.
+L2 := $(BUILD)/l2
+L2_FLOW := $(L2)/flow
+L2_NETLIST := $(L2)/synth/horsham_sue.v
+L2_DESIGN := designs/l2.json
+L2_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("%s=%s" % item for item in json.load(open(sys.argv[1]))["defines"].items()))' $(L2_DESIGN))
+L2_SETTINGS := $(FLOW_SETTINGS) flow/l2.tcl
+L2_SOURCES := $(L2)/src
+SIGNOFF_L2 := signoff/horsham_sue_l2.toml
+
+.PHONY: l2-synth l2-floorplan l2-place l2-cts l2-route l2-gds l2-views l2-bench-source
+$(L2)/%: NETLIST := $(L2_NETLIST)
+$(L2)/%: FLOW_BUILD := $(L2_FLOW)
+$(L2)/%: export FLOW_DERIVATIVE := flow/l2.tcl
+
+$(eval $(call content_stamp,l2_synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(L2_DESIGN)))
+$(eval $(call content_stamp,l2_floorplan,$(L2_NETLIST) $(L2_SETTINGS) flow/floorplan.tcl))
+$(eval $(call content_stamp,l2_grid,$(L2_FLOW)/floorplan.odb $(L2_SETTINGS) flow/grid.tcl))
+$(eval $(call content_stamp,l2_place,$(L2_FLOW)/grid.odb $(L2_SETTINGS) $(SDC) flow/place.tcl flow/spares.tcl))
+$(eval $(call content_stamp,l2_cts,$(L2_FLOW)/place.odb $(L2_SETTINGS) $(SDC) flow/cts.tcl flow/sram_report.tcl))
+$(eval $(call content_stamp,l2_route,$(L2_FLOW)/cts.odb $(L2_SETTINGS) $(SDC) flow/route.tcl))
+$(eval $(call content_stamp,l2_eco_timing,$(L2_FLOW)/route.odb $(L2_SETTINGS) $(SDC) flow/parasitics.tcl flow/eco_timing.tcl))
+$(eval $(call content_stamp,l2_finish,$(L2_FLOW)/eco_timing.odb $(L2_SETTINGS) $(SDC) flow/parasitics.tcl flow/finish.tcl))
+
+l2-synth: $(L2_NETLIST)
+l2-floorplan: $(L2_FLOW)/grid.odb
+l2-place: $(L2_FLOW)/place.odb
+l2-cts: $(L2_FLOW)/cts.odb
+l2-route: $(L2_FLOW)/route.odb
+l2-gds: $(L2_FLOW)/final.gds
+
+$(L2_NETLIST): $(BUILD)/stamps/l2_synth.sha256
+	rm -rf $(L2)/synth/stages
+	$(call synthesize,$(L2)/synth,$(SDC_FILE),$(RTL),$(L2_DEFINES))
+
+$(L2_FLOW)/floorplan.odb: $(BUILD)/stamps/l2_floorplan.sha256
+	@mkdir -p $(@D)
+	$(call layout,flow/floorplan.tcl,$(L2_FLOW)/floorplan.log)
+
+$(L2_FLOW)/grid.odb: $(BUILD)/stamps/l2_grid.sha256
+	$(call layout,flow/grid.tcl,$(L2_FLOW)/grid.log)
+
+$(L2_FLOW)/place.odb: $(BUILD)/stamps/l2_place.sha256
+	$(call layout,flow/place.tcl,$(L2_FLOW)/place.log)
+
+$(L2_FLOW)/cts.odb: $(BUILD)/stamps/l2_cts.sha256
+	$(call layout,flow/cts.tcl,$(L2_FLOW)/cts.log)
+
+$(L2_FLOW)/route.odb: $(BUILD)/stamps/l2_route.sha256
+	$(call layout,flow/route.tcl,$(L2_FLOW)/route.log)
+
+$(L2_FLOW)/eco_timing.odb: $(BUILD)/stamps/l2_eco_timing.sha256
+	$(call layout,flow/eco_timing.tcl,$(L2_FLOW)/eco_timing.log)
+
+$(L2_FLOW)/final.odb: $(BUILD)/stamps/l2_finish.sha256
+	$(call layout,flow/finish.tcl,$(L2_FLOW)/finish.log)
+
+$(L2_FLOW)/final.gds: $(L2_FLOW)/final.odb scripts/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
+		-rd def_file=$(L2_FLOW)/final.def -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		-rd pdk_dir=$(PDK_ROOT)/ihp-sg13g2
+
+$(L2_FLOW)/place.png: $(L2_FLOW)/place.odb scripts/draw_layout.py
+	python3 scripts/draw_layout.py --def $(L2_FLOW)/place.def $(PICTURE_LEFS) --no-routing --width 800 --output $@
+
+$(L2_FLOW)/route.png: $(L2_FLOW)/final.odb scripts/draw_layout.py
+	python3 scripts/draw_layout.py --def $(L2_FLOW)/final.def $(PICTURE_LEFS) --width 800 --output $@
+
+# The derivative's bench is the locked testbench with bench_lanes set to 2,
+# by one substitution that must hit exactly once.
+$(L2_SOURCES)/tb/horsham_sue_tb.sv: tb/horsham_sue_tb.sv
+	@mkdir -p $(@D)
+	sed -e 's/^  int    bench_lanes    = 1;/  int    bench_lanes    = 2;/' $< > $@.part
+	[ $$(grep -c '^  int    bench_lanes    = 2;' $@.part) -eq 1 ]
+	[ $$(diff $< $@.part | grep -c '^[<>]') -eq 2 ]
+	mv $@.part $@
+
+l2-bench-source: $(L2_SOURCES)/tb/horsham_sue_tb.sv
+
+# The derivative's views and its own checks on the routed layout. The
+# lockstep runs the two-lane workload on the current RTL against the frozen
+# RTL with LANES set to 2, which is the first two-lane candidate.
+L2_VIEWS := $(L2)/views
+$(eval $(call hand_off_views,$(L2_VIEWS),$(L2_FLOW)))
+
+l2-views: $(call view_files,$(L2_VIEWS))
+
+$(L2_VIEWS)/lockstep.txt: $(RTL) $(L2_SOURCES)/tb/horsham_sue_tb.sv tests/cases/l2/workload.stim scripts/lockstep.sh scripts/compare_traces.sh
+	@mkdir -p $(@D)
+	@test -n "$(FROZEN_COMMIT)" || (echo "l2-lockstep: no frozen commit is named"; false)
+	FROZEN_LANES=2 CURRENT_DEFINES='$(L2_DEFINES)' scripts/lockstep.sh $(FROZEN_COMMIT) $(L2_VIEWS)/lockstep $(THREADS) rtl workload \
+		$(L2_SOURCES)/tb/horsham_sue_tb.sv tests/cases/l2 > $(L2_VIEWS)/lockstep.log 2>&1 || (tail -5 $(L2_VIEWS)/lockstep.log; false)
+	grep -E '^(compare_traces|lockstep):' $(L2_VIEWS)/lockstep.log > $@
+
+.PHONY: l2-lockstep l2-early l2-scan-shift l2-reset-x l2-hold-cells l2-sram-clocks signoff-l2
+l2-lockstep: $(L2_VIEWS)/lockstep.txt
+	cat $<
+
+l2-early: $(L2_FLOW)/place.odb
+	signoff run $(SIGNOFF_L2) --early $(L2_FLOW)/place.def --out $(L2)/signoff_early -j $(THREADS)
+
+l2-scan-shift: $(L2_FLOW)/final.odb scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(L2)/scan
+	python3 scripts/scan_chains.py --netlist $(L2_FLOW)/final.v --header $(L2)/scan/chains.svh
+	$(call simulate,scan_shift_tb,$(L2)/scan/shift.log,-I $(L2)/scan $(GATE_MODELS) $(L2_FLOW)/final.v tb/scan_shift_tb.sv); \
+	status=$$?; tail -3 $(L2)/scan/shift.log; [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(L2)/scan/shift.log
+
+l2-reset-x: $(L2_FLOW)/final.odb tb/reset_x_tb.sv
+	@mkdir -p $(L2)/reset_x
+	$(call simulate,reset_x_tb,$(L2)/reset_x/reset_x.log,$(GATE_MODELS) $(L2_FLOW)/final.v tb/reset_x_tb.sv); \
+	status=$$?; tail -3 $(L2)/reset_x/reset_x.log; [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(L2)/reset_x/reset_x.log
+
+l2-hold-cells: $(L2_FLOW)/hold_cells.txt
+
+l2-sram-clocks: $(L2_FLOW)/sram_clocks.rpt
+
+$(L2_FLOW)/sram_clocks.rpt: $(L2_FLOW)/final.odb flow/sram_clocks.tcl flow/sram_report.tcl $(BUILD)/signoff/horsham_sue_l2/report.json
+	PARASITICS=$(BUILD)/signoff/horsham_sue_l2/parasitics $(call layout,flow/sram_clocks.tcl,$@)
+	sed -n '/^worst slack/,$$p' $@
+
 # CHECKS
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff_early -j $(THREADS)
@@ -210,6 +333,20 @@ bench-lanes2:
 		echo "$$name: $${verdict:-no verdict}"; \
 		[ "$$verdict" = "BENCH PASS" ] || exit 1; \
 	done
+
+# RELEASE 1.3 NETLIST
+# The one-lane netlist must stay byte for byte the one that release 1.3's RTL
+# gives, whatever the derivative adds to the sources.
+RELEASE_13 := 4ef7962
+RELEASE_13_BUILD := $(BUILD)/release13
+
+base-netlist: $(NETLIST)
+	rm -rf $(RELEASE_13_BUILD)
+	mkdir -p $(RELEASE_13_BUILD)/src
+	git archive $(RELEASE_13) rtl | tar -x -C $(RELEASE_13_BUILD)/src
+	$(call synthesize,$(RELEASE_13_BUILD)/synth,$(SDC_FILE),$$(ls $(RELEASE_13_BUILD)/src/rtl/*.sv | LC_ALL=C sort))
+	cmp $(RELEASE_13_BUILD)/synth/horsham_sue.v $(NETLIST)
+	@echo "base-netlist: the one-lane netlist equals the one from release 1.3's RTL ($(RELEASE_13))"
 
 # LOCKSTEP
 # The first frozen candidate. Every later RTL must deliver the workload's

@@ -28,6 +28,7 @@ set pass_band 70.0                 ;# Metal5 kept free of straps over the south 
 set pass_band_offset 24.0          ;# band bottom above the south macros' lower edge
 set lane_max_density 40            ;# percent, over the solver lanes above the Gram SRAM
 set lane_height 420.0
+set lane_east_clearance 0.0        ;# between the lane regions and the core's east edge
 set pin_layer_side Metal3
 set pin_layers_south {Metal2 Metal4}
 set pin_pitch_side 1.26
@@ -112,3 +113,10 @@ set eco_limit_margin 5             ;# percent of the slew and capacitance limits
 
 # FINISH
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# DERIVATIVES
+# A derivative's own settings follow these, from the file that its make
+# targets name.
+if {[info exists ::env(FLOW_DERIVATIVE)]} {
+    source $::env(FLOW_DERIVATIVE)
+}

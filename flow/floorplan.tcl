@@ -164,12 +164,28 @@ for {set slot 0} {$slot < 3} {incr slot} {
 }
 
 # The lanes are bound by wires more than by cells, so they are spread over
-# the area above the Gram SRAM.
+# the area above the Gram SRAM, side by side along its pin edge.
+set lanes [lsort -unique -integer [lmap inst [$block getInsts] {
+    if {![regexp {^u_solver_core\.g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} continue
+    set lane
+}]]
+if {![llength $lanes]} {
+    error "Floorplan: no solver lane in the netlist"
+}
 set gram_top [expr {$core_bottom + $ram_height + $macro_halo}]
-set lane_right [expr {min($core_right, $east_column + $ram64_width + $east_channel)}]
-set blockage [odb::dbBlockage_create $block [expr {round(($east_column - $east_channel) * $dbu)}] [expr {round($gram_top * $dbu)}] \
-    [expr {round($lane_right * $dbu)}] [expr {round(($gram_top + $lane_height) * $dbu)}]]
-$blockage setMaxDensity $lane_max_density
+set lane_left [expr {$east_column - $east_channel}]
+set lane_right [expr {min($core_right - $lane_east_clearance, $east_column + [llength $lanes] * ($ram64_width + 2 * $east_channel) - $east_channel)}]
+set lane_width [expr {($lane_right - $lane_left) / [llength $lanes]}]
+foreach lane $lanes {
+    set left [expr {$lane_left + $lane * $lane_width}]
+    set right [expr {$lane == [lindex $lanes end] ? $lane_right : $left + $lane_width}]
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($gram_top * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round(($gram_top + $lane_height) * $dbu)}]]
+    $blockage setMaxDensity $lane_max_density
+    puts [format "Floorplan: lane %d region %.1f to %.1f um wide, %.1f to %.1f um high, at most %d%%" \
+        $lane $left $right $gram_top [expr {$gram_top + $lane_height}] $lane_max_density]
+    dict set lane_boxes $lane [list $left $gram_top $right [expr {$gram_top + $lane_height}]]
+}
 
 # PINS
 proc bus {name width} {
@@ -253,5 +269,24 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "Floorplan: $swapped flops swapped to scan flops"
+
+# LANE REGIONS
+# With more than one lane, each lane's registers are held to its own region
+# during global placement, and its logic follows them. Synthesis names only
+# the registers, and they are grouped after the swap, which makes new cells.
+if {[dict size $lane_boxes] > 1} {
+    dict for {lane box} $lane_boxes {
+        set region [odb::dbRegion_create $block "lane_$lane"]
+        odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+        set group [odb::dbGroup_create $region "lane_$lane"]
+        set pattern [format {^u_solver_core\.g_lane\\?\[%d\\?\]\.} $lane]
+        foreach inst [$block getInsts] {
+            if {[regexp $pattern [$inst getName]]} {
+                $group addInst $inst
+            }
+        }
+        puts "Floorplan: lane $lane holds [llength [$group getInsts]] cells to its region"
+    }
+}
 
 write_db $::env(FLOW_BUILD)/floorplan.odb

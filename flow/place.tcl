@@ -73,12 +73,19 @@ foreach flop $held {
     $flop setPlacementStatus PLACED
 }
 
-# The soft blockages and density caps of the floorplan steer global
-# placement only. The legalizer would take them for hard blockages, and
+# The soft blockages, density caps and lane regions of the floorplan steer
+# global placement only. The legalizer would take them for hard blockages, and
 # repair needs the channels for ties and buffers, so they go now.
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
         odb::dbBlockage_destroy $blockage
+    }
+}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
     }
 }
 
