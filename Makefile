@@ -178,7 +178,7 @@ L2_SETTINGS := $(FLOW_SETTINGS) flow/l2.tcl
 L2_SOURCES := $(L2)/src
 SIGNOFF_L2 := signoff/horsham_sue_l2.toml
 
-.PHONY: l2-synth l2-floorplan l2-place l2-cts l2-route l2-gds l2-views l2-bench-source
+.PHONY: l2-synth l2-floorplan l2-place l2-cts l2-route l2-gds l2-views l2-bench-source l2-cases
 $(L2)/%: NETLIST := $(L2_NETLIST)
 $(L2)/%: FLOW_BUILD := $(L2_FLOW)
 $(L2)/%: export FLOW_DERIVATIVE := flow/l2.tcl
@@ -235,6 +235,10 @@ $(L2_FLOW)/place.png: $(L2_FLOW)/place.odb scripts/draw_layout.py
 
 $(L2_FLOW)/route.png: $(L2_FLOW)/final.odb scripts/draw_layout.py
 	python3 scripts/draw_layout.py --def $(L2_FLOW)/final.def $(PICTURE_LEFS) --width 800 --output $@
+
+# The derivative's cases must be exactly what the model builds for two lanes.
+l2-cases:
+	python3 model/gen_cases.py --lanes 2 --check
 
 # The derivative's bench is the locked testbench with bench_lanes set to 2,
 # by one substitution that must hit exactly once.

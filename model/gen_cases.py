@@ -337,8 +337,8 @@ def sharp_weights():
     return [(63, 63)] * model.CHANNELS
 
 
-def case_smoke():
-    case = Case("smoke", seed=11)
+def case_smoke(lanes=1):
+    case = Case("smoke", lanes=lanes, seed=11)
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)], offsets=0x00F0)
     blobs = [Blob(3, 4.0, 1.0, 3.0, 1.5, random_composition(case.rng)),
@@ -348,8 +348,8 @@ def case_smoke():
     return case
 
 
-def case_workload():
-    case = Case("workload", seed=21)
+def case_workload(lanes=1):
+    case = Case("workload", lanes=lanes, seed=21)
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)])
     width, height = 128, 4
@@ -360,8 +360,8 @@ def case_workload():
     return case
 
 
-def case_backpressure():
-    case = Case("backpressure", seed=31)
+def case_backpressure(lanes=1):
+    case = Case("backpressure", lanes=lanes, seed=31)
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)])
     width = 32
@@ -407,8 +407,8 @@ def case_backpressure():
     return case
 
 
-def case_panel():
-    case = Case("panel", seed=41)
+def case_panel(lanes=1):
+    case = Case("panel", lanes=lanes, seed=41)
     standard = standard_panel()
     shifted = shifted_panel()
     setup(case, [(standard, PANEL_STANDARD), (shifted, PANEL_SHIFTED)])
@@ -432,8 +432,8 @@ def case_panel():
     return case
 
 
-def case_registers():
-    case = Case("registers", seed=51)
+def case_registers(lanes=1):
+    case = Case("registers", lanes=lanes, seed=51)
     panel = standard_panel()
     spare = shifted_panel()
     setup(case, [(panel, PANEL_STANDARD)], threshold=40, cap=10)
@@ -483,8 +483,8 @@ def case_registers():
     return case
 
 
-def case_core_reset():
-    case = Case("core_reset", seed=61)
+def case_core_reset(lanes=1):
+    case = Case("core_reset", lanes=lanes, seed=61)
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)])
     width = 32
@@ -520,8 +520,8 @@ def cfg_cycles_to_clk(cfg_cycles):
     return int(math.ceil(cfg_cycles * 20.0 / 7.512))
 
 
-def case_port_resets():
-    case = Case("port_resets", seed=71)
+def case_port_resets(lanes=1):
+    case = Case("port_resets", lanes=lanes, seed=71)
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)])
     width = 32
@@ -541,13 +541,16 @@ def case_port_resets():
 
     # A Gram read waits in the core behind busy lanes when the port is reset for one cycle. The
     # write started right after the reset must land, and not take the read's acknowledge. A
-    # threshold of 0 keeps every pixel in the lane for three sweeps or more.
+    # threshold of 0 keeps every pixel in the lane for three sweeps or more. Two lanes are both
+    # empty at the end of every line, because the next line's pixels wait for them, so with two
+    # lanes the read is started in mid-line.
     case.idle_after_pixels()
     case.write(model.ADDR_SOLVER, 8 << 16)
     start = max(case.access_cycle, case.pixel_cycle)
     blobs = random_blobs(case.rng, width, 4, range(20, 30))
     case.frame(panel, width, 4, blobs, start=start)
-    gram_read = case.read(model.ADDR_GRAM + 9, at=start + line, cut=True)
+    read_start = start + line if lanes == 1 else start + line + line // 2
+    gram_read = case.read(model.ADDR_GRAM + 9, at=read_start, cut=True)
     port_reset = gram_read + 120
     case.add(port_reset, "CFGRST", 1)
     case.write(model.ADDR_CONTROL, 5, at=port_reset)
@@ -562,8 +565,8 @@ def case_port_resets():
     return case
 
 
-def case_objects():
-    case = Case("objects", seed=81)
+def case_objects(lanes=1):
+    case = Case("objects", lanes=lanes, seed=81)
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)])
     width = 32
@@ -613,8 +616,8 @@ def case_objects():
     return case
 
 
-def case_edges():
-    case = Case("edges", seed=91)
+def case_edges(lanes=1):
+    case = Case("edges", lanes=lanes, seed=91)
     standard = standard_panel()
     signed = signed_panel()
     weights = [(0, 0), (63, 63), (0, 63), (63, 0), (32, 32), (1, 62), (62, 1), (0, 0),
@@ -675,8 +678,8 @@ def pattern_frame(case, panel, width, height, pattern, spacing=model.BEAT_SPACIN
     return cycle
 
 
-def case_scrambled():
-    case = Case("scrambled", seed=121)
+def case_scrambled(lanes=1):
+    case = Case("scrambled", lanes=lanes, seed=121)
     rng = case.rng
     panel = scrambled_panel(rng)
     setup(case, [(panel, PANEL_SCRAMBLED)], threshold=8, cap=12, offsets=0, weights=sharp_weights(),
@@ -696,8 +699,8 @@ def case_scrambled():
     return case
 
 
-def case_stalls():
-    case = Case("stalls", seed=131)
+def case_stalls(lanes=1):
+    case = Case("stalls", lanes=lanes, seed=131)
     rng = case.rng
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)], offsets=0, weights=sharp_weights())
@@ -718,7 +721,9 @@ def case_stalls():
     # start of line 2 and its background pixels are dropped. The stall ends two cycles before
     # the one labelled pixel of line 2 is dropped, at the edge that loads the scan's waiting
     # report, which must leave without the partial flag. The frames start at each cycle modulo
-    # four, so the stall ends at every phase of the object unit's four-cycle operations.
+    # four, so the stall ends at every phase of the object unit's four-cycle operations. With two
+    # lanes a second pixel result leaves ahead of the waiting report, so the stall ends a cycle
+    # earlier.
     def pattern(x, y):
         if y == 0 and x % 4 == 1:
             return 1 + x // 4, "three"
@@ -731,7 +736,7 @@ def case_stalls():
         case.pixel_cycle = start
         pattern_frame(case, panel, width, 4, pattern)
         case.ready(start + 2 * line, 0)
-        case.ready(start + 2 * line + 20 * model.BEAT_SPACING + model.PIPE_LATENCY - 2, 1)
+        case.ready(start + 2 * line + 20 * model.BEAT_SPACING + model.PIPE_LATENCY - 1 - lanes, 1)
     case.notes.append("queue-filling stalls in the first frame; in each later frame one labelled pixel "
                       "is dropped as its stall ends")
     case.finish()
@@ -830,18 +835,56 @@ def check(folder):
     scratch = tempfile.mkdtemp()
     try:
         write_cases(scratch)
-        produced = sorted(os.listdir(scratch))
-        committed = sorted(name for name in os.listdir(folder)
-                           if name.endswith(".stim") or name.endswith(".exp"))
-        failed = False
-        for name in sorted(set(produced) | set(committed)):
-            if name not in produced or name not in committed:
-                print("differs: %s" % os.path.join(folder, name))
-                failed = True
-            elif not filecmp.cmp(os.path.join(scratch, name), os.path.join(folder, name), shallow=False):
-                print("differs: %s" % os.path.join(folder, name))
-                failed = True
-        return 1 if failed else 0
+        committed = [name for name in os.listdir(folder) if name.endswith(".stim") or name.endswith(".exp")]
+        return compare(scratch, folder, committed)
+    finally:
+        shutil.rmtree(scratch)
+
+
+def compare(scratch, folder, committed):
+    produced = os.listdir(scratch)
+    failed = False
+    for name in sorted(set(produced) | set(committed)):
+        if name not in produced or name not in committed:
+            print("differs: %s" % os.path.join(folder, name))
+            failed = True
+        elif not filecmp.cmp(os.path.join(scratch, name), os.path.join(folder, name), shallow=False):
+            print("differs: %s" % os.path.join(folder, name))
+            failed = True
+    return 1 if failed else 0
+
+
+# TWO LANES
+# The LANES = 2 derivative runs the shipped block's bench cases, each built again for two lanes
+# in a folder of their own. Nothing else is kept there, so a check compares every file.
+TWO_LANE_CASES = [case_workload, case_smoke, case_backpressure, case_core_reset, case_edges, case_objects,
+                  case_panel, case_port_resets, case_registers, case_scrambled, case_stalls]
+TWO_LANE_NOTE = "generated for LANES = 2 by model/gen_cases.py --lanes 2, not to be edited by hand"
+
+
+def write_two_lane_cases(folder, names=None):
+    os.makedirs(folder, exist_ok=True)
+    summary = []
+    for builder in TWO_LANE_CASES:
+        case = builder(lanes=2)
+        if names and case.name not in names:
+            continue
+        case.notes.insert(0, TWO_LANE_NOTE)
+        result = case.run()
+        with open(os.path.join(folder, case.name + ".stim"), "w") as stim:
+            stim.write(case.stim_text())
+        with open(os.path.join(folder, case.name + ".exp"), "w") as expected:
+            expected.write(case.exp_text())
+        summary.append((case, result))
+    return summary
+
+
+def check_two_lanes(folder):
+    scratch = tempfile.mkdtemp()
+    try:
+        write_two_lane_cases(scratch)
+        committed = os.listdir(folder) if os.path.isdir(folder) else []
+        return compare(scratch, folder, committed)
     finally:
         shutil.rmtree(scratch)
 
@@ -853,7 +896,15 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with --out")
     parser.add_argument("--case", action="append", help="build only this case")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=1,
+                        help="2 builds the bench cases for two lanes, in the l2 folder of --out")
     arguments = parser.parse_args()
+    if arguments.lanes == 2:
+        folder = os.path.join(arguments.out, "l2")
+        if arguments.check:
+            return check_two_lanes(folder)
+        print_summary(write_two_lane_cases(folder, arguments.case))
+        return 0
     if arguments.check:
         return check(arguments.out)
     print_summary(write_cases(arguments.out, arguments.case))
