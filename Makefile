@@ -240,6 +240,27 @@ $(L2_FLOW)/route.png: $(L2_FLOW)/final.odb scripts/draw_layout.py
 l2-cases:
 	python3 model/gen_cases.py --lanes 2 --check
 
+# The floorplan check reads the derivative's settings after the common ones.
+L2_CHECK_SETTINGS := --settings flow/config.tcl --settings flow/l2.tcl
+
+.PHONY: l2-check-floorplan l2-check-floorplan-bad l2-check-floorplan-routed
+l2-check-floorplan: $(L2_FLOW)/place.odb
+	python3 scripts/check_floorplan.py --def $(L2_FLOW)/place.def $(L2_CHECK_SETTINGS)
+
+l2-check-floorplan-routed: $(L2_FLOW)/final.odb
+	python3 scripts/check_floorplan.py --def $(L2_FLOW)/final.def $(L2_CHECK_SETTINGS)
+
+# The wrong two-lane floorplan must fail by the check's own verdict, and its
+# lane regions must be among the items that fail.
+l2-check-floorplan-bad:
+	@mkdir -p $(L2)
+	@python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan_l2/place.def $(L2_CHECK_SETTINGS) \
+		> $(L2)/bad_floorplan.txt; status=$$?; cat $(L2)/bad_floorplan.txt; \
+	if [ $$status -eq 1 ] && grep -qE '^Floorplan check: [0-9]+ items pass, [1-9][0-9]* fail$$' $(L2)/bad_floorplan.txt \
+		&& grep -q '^FAIL  lane regions:' $(L2)/bad_floorplan.txt; then \
+		echo "l2-check-floorplan-bad: the wrong two-lane floorplan fails, as it must"; \
+	else echo "l2-check-floorplan-bad: the check did not fail the wrong two-lane floorplan"; false; fi
+
 # The derivative's bench is the locked testbench with bench_lanes set to 2,
 # by one substitution that must hit exactly once.
 $(L2_SOURCES)/tb/horsham_sue_tb.sv: tb/horsham_sue_tb.sv
@@ -266,7 +287,7 @@ $(L2_VIEWS)/lockstep.txt: $(RTL) $(L2_SOURCES)/tb/horsham_sue_tb.sv tests/cases/
 		$(L2_SOURCES)/tb/horsham_sue_tb.sv tests/cases/l2 > $(L2_VIEWS)/lockstep.log 2>&1 || (tail -5 $(L2_VIEWS)/lockstep.log; false)
 	grep -E '^(compare_traces|lockstep):' $(L2_VIEWS)/lockstep.log > $@
 
-.PHONY: l2-lockstep l2-early l2-scan-shift l2-reset-x l2-hold-cells l2-sram-clocks signoff-l2
+.PHONY: l2-lockstep l2-early l2-scan-shift l2-reset-x l2-hold-cells l2-sram-clocks l2-clock-report clock-report signoff-l2
 l2-lockstep: $(L2_VIEWS)/lockstep.txt
 	cat $<
 
@@ -287,6 +308,18 @@ l2-reset-x: $(L2_FLOW)/final.odb tb/reset_x_tb.sv
 l2-hold-cells: $(L2_FLOW)/hold_cells.txt
 
 l2-sram-clocks: $(L2_FLOW)/sram_clocks.rpt
+
+l2-clock-report: $(L2_FLOW)/clock_report.rpt
+
+$(L2_FLOW)/clock_report.rpt: $(L2_FLOW)/final.odb flow/clock_report.tcl $(BUILD)/signoff/horsham_sue_l2/report.json
+	PARASITICS=$(BUILD)/signoff/horsham_sue_l2/parasitics $(call layout,flow/clock_report.tcl,$@)
+	sed -n '/^corner/,$$p' $@
+
+clock-report: $(FLOW_BUILD)/clock_report.rpt
+
+$(FLOW_BUILD)/clock_report.rpt: $(FLOW_BUILD)/final.odb flow/clock_report.tcl $(BUILD)/signoff/horsham_sue/report.json
+	PARASITICS=$(BUILD)/signoff/horsham_sue/parasitics $(call layout,flow/clock_report.tcl,$@)
+	sed -n '/^corner/,$$p' $@
 
 $(L2_FLOW)/sram_clocks.rpt: $(L2_FLOW)/final.odb flow/sram_clocks.tcl flow/sram_report.tcl $(BUILD)/signoff/horsham_sue_l2/report.json
 	PARASITICS=$(BUILD)/signoff/horsham_sue_l2/parasitics $(call layout,flow/sram_clocks.tcl,$@)

@@ -3,6 +3,7 @@ import argparse
 import fnmatch
 import os
 import re
+import statistics
 import sys
 from collections import defaultdict
 
@@ -19,19 +20,29 @@ EDGE_OF_PREFIX = [
 ]
 SOUTH_PORTS = {"clk", "rst_n", "raw_clk", "raw_rst_n", "cfg_clk", "cfg_rst_n"}
 ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "E": "R270", "W": "R90", "FE": "MY90", "FW": "MX90"}
+SEQUENTIAL = re.compile(r"^sg13g2_(sdf|dfr|dlh|dll|slgcp|lgcp)")
+LANE_NAME = re.compile(r"^u_solver_core\.g_lane\[(\d+)\]\.")
+LANE_SHARE = 0.90                  # of a lane's registers inside its own region
+MERGE_SHARE = 0.90                 # of the merge's cells east of the lanes' west edge
+ISLAND_TOLERANCE = 5.0             # um, for islands that later legalization shifts by a few sites
+REGION_AGREEMENT = 0.95            # of islands whose region the placed registers confirm
 
 
 # SETTINGS
-def read_settings(path):
+# Later files override earlier ones, and lappend extends a value from any
+# file before it, as when the flow sources them in this order.
+def read_settings(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.*)$", line)
-        if not match:
-            continue
-        value = re.sub(r"\s*;#.*$", "", match.group(2)).strip()
-        if value.startswith("{") and value.endswith("}"):
-            value = value[1:-1]
-        settings[match.group(1)] = value
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*(set|lappend)\s+(\w+)\s+(.*)$", line)
+            if not match:
+                continue
+            command, name, value = match.groups()
+            value = re.sub(r"\s*;#.*$", "", value).strip()
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1]
+            settings[name] = f"{settings.get(name, '')} {value}".strip() if command == "lappend" else value
     return settings
 
 
@@ -170,16 +181,73 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def centre_of(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+# LANE GEOMETRY
+# The same arithmetic as the floorplan script, from the settings, the die and
+# the SRAM views: one region per lane, side by side from the east channel west
+# of the Gram SRAM, on its pin edge.
+def lane_regions(settings, design, masters, gram, line_buffer, count):
+    units = design["units"]
+    grid = design["rows"][0][5] / units if design["rows"] else 0.48
+
+    def snap(x):
+        return round(x / grid) * grid
+
+    margin = float(settings["core_margin"])
+    core_right = design["die"][2] / units - margin
+    ram48_width, ram_height = masters[line_buffer["master"]]["size"]
+    ram64_width = masters[gram["master"]]["size"][0]
+    east_channel = float(settings["east_channel"])
+    column_west = snap(margin + float(settings["west_strip"]))
+    column_east = snap(column_west + ram48_width + float(settings["column_gap"]))
+    east_column = snap(column_east + ram48_width + east_channel)
+    bottom = margin + ram_height + float(settings["macro_halo"])
+    top = bottom + float(settings["lane_height"])
+    left = east_column - east_channel
+    right = min(core_right - float(settings["lane_east_clearance"]), east_column + count * (ram64_width + 2 * east_channel) - east_channel)
+    width = (right - left) / count
+    regions = []
+    for lane in range(count):
+        lane_left = left + lane * width
+        lane_right = right if lane == count - 1 else lane_left + width
+        regions.append(tuple(round(value * units) / units for value in (lane_left, bottom, lane_right, top)))
+    return east_column, core_right, regions
+
+
+# ISLAND TABLE
+def read_islands(path):
+    islands = {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        match = re.match(r"spare_x(\d+)_y(\d+)$", words[0])
+        if not match or len(words) != 4:
+            raise ValueError(f"{path}: cannot read '{line.strip()}'")
+        islands[(int(match.group(1)), int(match.group(2)))] = (words[1], float(words[2]), float(words[3]))
+    return islands
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="settings files in the order the flow reads them, later ones overriding")
+    parser.add_argument("--islands", help="the spare island table, by default beside the DEF")
     parser.add_argument("--revision", action="store_true",
                         help="a layout with the late change, whose SHIFT flops have joined the solver leaves")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef"))
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    base_settings = read_settings(args.settings[:1])
     macro_masters = settings["macro_masters"].split()
     lef_files = [os.path.join(args.lef_dir, name + ".lef") for name in ["sg13g2_stdcell"] + macro_masters]
     masters = read_lef(lef_files)
@@ -541,6 +609,230 @@ def main():
             report.item(max(leaves) <= limit, "solver leaf", f"leaves of {sorted(leaves)} sinks under {gates[0]}, at most {limit}")
         else:
             report.note("solver leaf", f"{gates[0]} drives {sum(leaves)} sinks before the clock tree; each leaf must keep {limit} or fewer")
+
+    # LANES
+    # The floorplan holds each lane to a region of its own only when there is
+    # more than one, and so the items below apply only then.
+    lane_of = {}
+    for name in cells:
+        match = LANE_NAME.match(name.replace("\\", ""))
+        if match:
+            lane_of[name] = int(match.group(1))
+    lanes = sorted(set(lane_of.values()))
+    if len(lanes) > 1:
+        gram = [name for name in macros if fnmatch.fnmatchcase(name.replace("\\", ""), settings["gram_pattern"])]
+        line_buffers = [name for name in macros if pattern.search(name.replace("\\", ""))]
+        registers = {name for name, component in cells.items() if SCAN_MASTERS.match(component["master"])}
+        lane_registers = defaultdict(list)
+        for name, lane in lane_of.items():
+            if name in registers:
+                lane_registers[lane].append(centre_of(box_of(cells[name], masters, units)))
+        if len(gram) != 1 or not line_buffers:
+            report.item(False, "lane regions", f"{settings['gram_pattern']} matches {len(gram)} macros and the line-buffer pattern {len(line_buffers)}")
+            regions = []
+        else:
+            east_column, core_right, regions = lane_regions(settings, design, masters, macros[gram[0]], macros[line_buffers[0]], len(lanes))
+            gram_box = boxes[gram[0]]
+            bad = []
+            if lanes != list(range(len(lanes))):
+                bad.append(f"lanes numbered {lanes}")
+            if abs(gram_box[0] - east_column) > 0.01 or abs(gram_box[3] + halo - regions[0][1]) > 0.01:
+                bad.append(f"Gram SRAM at ({gram_box[0]:.2f}, {gram_box[3]:.2f}) um, not at the east column {east_column:.2f} um below the regions")
+            if regions[-1][2] > core_right + 1e-3 or regions[0][2] <= regions[0][0]:
+                bad.append(f"regions from {regions[0][0]:.1f} to {regions[-1][2]:.1f} um do not fit a core ending at {core_right:.1f} um")
+            shares = []
+            for lane, region in zip(lanes, regions):
+                points = lane_registers[lane]
+                held = sum(1 for point in points if inside(point, region))
+                share = held / len(points) if points else 0.0
+                shares.append(f"lane {lane} {held} of {len(points)} ({share:.1%})")
+                if share < LANE_SHARE:
+                    bad.append(f"lane {lane} has {held} of {len(points)} registers ({share:.1%}) in {region[0]:.1f} to {region[2]:.1f} um")
+            report.item(
+                not bad,
+                "lane regions",
+                "; ".join(bad[:4])
+                or f"registers in their own region: {', '.join(shares)}, at least {LANE_SHARE:.0%}; "
+                f"{len(regions)} regions of {regions[0][2] - regions[0][0]:.1f} x {regions[0][3] - regions[0][1]:.1f} um "
+                f"side by side from x {regions[0][0]:.1f} um on the Gram SRAM's pin edge at y {regions[0][1]:.1f} um",
+            )
+
+        # DISPATCHER
+        # Medians, because the projection's register-port and SRAM-port
+        # registers sit in the south and pull its centroid down to the queue.
+        def register_points(prefix):
+            return [centre_of(box_of(cells[name], masters, units)) for name in registers if name.replace("\\", "").startswith(prefix)]
+
+        projection = register_points("u_projection.")
+        dispatcher = register_points("u_solver_core.u_dispatcher.")
+        lane_points = [point for points in lane_registers.values() for point in points]
+        if not projection or not dispatcher or not regions:
+            report.item(False, "dispatcher", f"{len(projection)} projection and {len(dispatcher)} dispatcher registers, {len(regions)} lane regions")
+        else:
+            lanes_y = statistics.median(point[1] for point in lane_points)
+            dispatcher_x = statistics.median(point[0] for point in dispatcher)
+            dispatcher_y = statistics.median(point[1] for point in dispatcher)
+            projection_y = statistics.median(point[1] for point in projection)
+            between = lanes_y < dispatcher_y < projection_y
+            over_lanes = regions[0][0] <= dispatcher_x <= regions[-1][2]
+            report.item(
+                between and over_lanes,
+                "dispatcher",
+                f"median register y: lanes {lanes_y:.1f}, dispatcher {dispatcher_y:.1f}, projection {projection_y:.1f} um"
+                + ("" if between else ", dispatcher not between the two")
+                + f"; dispatcher median x {dispatcher_x:.1f} um "
+                + ("within" if over_lanes else "outside")
+                + f" the lanes' {regions[0][0]:.1f} to {regions[-1][2]:.1f} um",
+            )
+
+        # LANE MERGE
+        # The merge is the fixed-priority select between the lanes' result
+        # registers and the output register: every cell on a path from the
+        # one to the other, and the output registers that such a path reaches.
+        outputs_of = defaultdict(list)
+        for net, (instance, pin) in drivers.items():
+            if instance != "PIN":
+                outputs_of[instance].append(net)
+        inputs_of = defaultdict(list)
+        for net, entries in loads.items():
+            for instance, pin in entries:
+                if instance != "PIN":
+                    inputs_of[instance].append((pin, net))
+
+        def stops(instance):
+            return SEQUENTIAL.match(components[instance]["master"]) or masters[components[instance]["master"]]["block"]
+
+        results = [name for name in registers if re.match(r"u_result_output\.g_lane\[\d+\]\.", name.replace("\\", ""))]
+        output_registers = {name for name in registers if name.replace("\\", "").startswith("u_result_output.res_")}
+        forward = set()
+        reached = set()
+        pending = [net for name in results for net in outputs_of[name]]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in loads.get(net, []):
+                if instance == "PIN":
+                    continue
+                if instance in output_registers and pin == "D":
+                    reached.add(instance)
+                if stops(instance) or instance in forward:
+                    continue
+                forward.add(instance)
+                pending.extend(outputs_of[instance])
+        backward = set()
+        pending = [net for name in reached for pin, net in inputs_of[name] if pin == "D"]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = drivers.get(net)
+            if source is None or source[0] == "PIN" or stops(source[0]) or source[0] in backward:
+                continue
+            backward.add(source[0])
+            pending.extend(net for pin, net in inputs_of[source[0]])
+        merge = (forward & backward) | reached
+        if not merge or not regions:
+            report.item(False, "lane merge", f"{len(results)} lane result registers reach {len(reached)} output registers")
+        else:
+            points = {name: centre_of(box_of(components[name], masters, units)) for name in merge}
+            west_edge = regions[0][0]
+            east = sum(1 for point in points.values() if point[0] >= west_edge)
+            share = east / len(points)
+            merge_x = statistics.mean(point[0] for point in points.values())
+            last_lane_x = statistics.mean(point[0] for point in lane_registers[lanes[-1]])
+            stray = sorted({re.sub(r"[\[$].*", "", name.replace("\\", "").split(".")[-1]) for name in reached if points[name][0] < west_edge})
+            report.item(
+                share >= MERGE_SHARE and merge_x > last_lane_x,
+                "lane merge",
+                f"{east} of {len(points)} cells ({share:.1%}) of the merge and output register east of the lanes' west edge at {west_edge:.1f} um, "
+                f"at least {MERGE_SHARE:.0%}; their centroid x {merge_x:.1f} um, "
+                + ("east" if merge_x > last_lane_x else "west")
+                + f" of lane {lanes[-1]}'s registers at {last_lane_x:.1f} um"
+                + (f"; west of the lanes: {', '.join(stray[:6])}" if stray else ""),
+            )
+
+        # SPARE ISLANDS
+        # A derivative keeps the base's island pitch. Solver islands stand on
+        # every point of the grid and the others on every second one, and the
+        # placed registers must bear out each island's region.
+        pitch = float(settings["spare_dense_pitch"])
+        table_path = args.islands or os.path.join(os.path.dirname(args.def_file), "spare_islands.txt")
+        placed_islands = defaultdict(list)
+        for name, component in cells.items():
+            match = re.match(r"spare_x(\d+)_y(\d+)_", name)
+            if match:
+                placed_islands[(int(match.group(1)), int(match.group(2)))].append(box_of(component, masters, units))
+        try:
+            table = read_islands(table_path)
+        except (OSError, ValueError) as error:
+            table = None
+            report.item(False, "spare islands", str(error))
+        if table is not None:
+            bad = []
+            if pitch != float(base_settings["spare_dense_pitch"]):
+                bad.append(f"pitch {pitch:.0f} um, not the base's {float(base_settings['spare_dense_pitch']):.0f} um")
+            for key in sorted(set(table) ^ set(placed_islands)):
+                bad.append(f"spare_x{key[0]}_y{key[1]} is {'not placed' if key in table else 'not in the table'}")
+            row_height = masters["sg13g2_inv_1"]["size"][1]
+            for key, island_boxes in sorted(placed_islands.items()):
+                if key not in table:
+                    continue
+                column, row = key
+                grid_x = core[0] + column * pitch + pitch / 2
+                grid_y = core[1] + row * pitch + pitch / 2
+                centre_x = (min(box[0] for box in island_boxes) + max(box[2] for box in island_boxes)) / 2
+                bottom = min(box[1] for box in island_boxes)
+                if abs(centre_x - grid_x) > ISLAND_TOLERANCE or not grid_y - row_height - ISLAND_TOLERANCE <= bottom <= grid_y + ISLAND_TOLERANCE:
+                    bad.append(f"spare_x{column}_y{row} at ({centre_x:.1f}, {bottom:.1f}) um, off its grid point ({grid_x:.1f}, {grid_y:.1f})")
+                if table[key][0] == "other" and (column % 2 or row % 2):
+                    bad.append(f"spare_x{column}_y{row} is outside the solver region on the dense grid")
+                if table[key][0] not in ("solver", "other"):
+                    bad.append(f"spare_x{column}_y{row} is in region {table[key][0]}")
+
+            # Region by the placed registers, counted as at insertion but
+            # after repair and detailed placement, so a few may differ.
+            solver_patterns = settings["spare_region_patterns"].split()
+            in_square = defaultdict(int)
+            solver_in_square = defaultdict(int)
+            for name in registers:
+                if name.startswith("spare_"):
+                    continue
+                component = cells[name]
+                square = (int((component["x"] / units - core[0]) // pitch), int((component["y"] / units - core[1]) // pitch))
+                in_square[square] += 1
+                if any(fnmatch.fnmatchcase(name, solver) for solver in solver_patterns):
+                    solver_in_square[square] += 1
+            least = int(settings["spare_region_min_flops"])
+            agree = sum(
+                1
+                for key, (region, _, _) in table.items()
+                if (region == "solver") == (solver_in_square[key] >= least and 2 * solver_in_square[key] > in_square[key])
+            )
+            if table and agree < REGION_AGREEMENT * len(table):
+                bad.append(f"the placed registers bear out the region of {agree} of {len(table)} islands")
+            per_lane = []
+            for lane, region in zip(lanes, regions):
+                count = sum(
+                    1
+                    for (column, row), (kind, _, _) in table.items()
+                    if kind == "solver" and inside((core[0] + column * pitch + pitch / 2, core[1] + row * pitch + pitch / 2), region)
+                )
+                per_lane.append(str(count))
+                if not count:
+                    bad.append(f"no solver island over lane {lane}")
+            solver_count = sum(1 for region, _, _ in table.values() if region == "solver")
+            report.item(
+                not bad and bool(table),
+                "spare islands",
+                "; ".join(bad[:4])
+                or f"{solver_count} solver islands on the {pitch:.0f} um grid and {len(table) - solver_count} others on {2 * pitch:.0f} um, "
+                f"{' and '.join(per_lane)} over the lanes; the placed registers bear out {agree} of {len(table)} regions",
+            )
 
     print(f"Floorplan check: {report.passed} items pass, {report.failed} fail")
     return 1 if report.failed else 0
