@@ -176,6 +176,7 @@ L2_DESIGN := designs/l2.json
 L2_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("%s=%s" % item for item in json.load(open(sys.argv[1]))["defines"].items()))' $(L2_DESIGN))
 L2_SETTINGS := $(FLOW_SETTINGS) flow/l2.tcl
 L2_SOURCES := $(L2)/src
+L2_OWN_CHECKS := l2-scan-shift l2-reset-x l2-check-floorplan-routed l2-hold-cells l2-sram-clocks l2-clock-report
 SIGNOFF_L2 := signoff/horsham_sue_l2.toml
 
 .PHONY: l2-synth l2-floorplan l2-place l2-cts l2-route l2-gds l2-views l2-bench-source l2-cases
@@ -286,6 +287,10 @@ $(L2_VIEWS)/lockstep.txt: $(RTL) $(L2_SOURCES)/tb/horsham_sue_tb.sv tests/cases/
 	FROZEN_LANES=2 CURRENT_DEFINES='$(L2_DEFINES)' scripts/lockstep.sh $(FROZEN_COMMIT) $(L2_VIEWS)/lockstep $(THREADS) rtl workload \
 		$(L2_SOURCES)/tb/horsham_sue_tb.sv tests/cases/l2 > $(L2_VIEWS)/lockstep.log 2>&1 || (tail -5 $(L2_VIEWS)/lockstep.log; false)
 	grep -E '^(compare_traces|lockstep):' $(L2_VIEWS)/lockstep.log > $@
+
+.PHONY: l2-bench
+l2-bench: $(L2_SOURCES)/tb/horsham_sue_tb.sv
+	signoff run $(SIGNOFF_L2) --only lock,design,bench,coverage,mutants --out $(L2)/signoff_bench -j $(THREADS)
 
 .PHONY: l2-lockstep l2-early l2-scan-shift l2-reset-x l2-hold-cells l2-sram-clocks l2-clock-report clock-report signoff-l2
 l2-lockstep: $(L2_VIEWS)/lockstep.txt
@@ -403,10 +408,11 @@ lockstep-bad: lockstep
 
 # Every sign-off configuration must read, whether or not its layout is built.
 validate:
-	for config in $(SIGNOFF) $(SIGNOFF_LATE) $(SIGNOFF_CELLS); do signoff validate $$config || exit 1; done
+	for config in $(SIGNOFF) $(SIGNOFF_LATE) $(SIGNOFF_CELLS) $(SIGNOFF_L2); do signoff validate $$config || exit 1; done
 
 CI_STEPS := validate cases bench bench-lanes2 lockstep lockstep-bad eco-cases eco-bench eco-bench-lanes2 eco-lockstep \
-	eco-lockstep-forms eco-lockstep-forms-bad loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence
+	eco-lockstep-forms eco-lockstep-forms-bad loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence \
+	base-netlist l2-cases l2-bench l2-lockstep l2-place l2-check-floorplan l2-check-floorplan-bad l2-early
 
 ci: $(CI_STEPS)
 
@@ -788,7 +794,8 @@ $(BUILD)/sram_liberty.txt: scripts/sram_liberty.py flow/config.tcl flow/librarie
 # the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views $(FUNCTIONAL)/flow/final.gds eco-cells-views
+signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views $(FUNCTIONAL)/flow/final.gds eco-cells-views \
+		$(L2_FLOW)/final.gds l2-views
 	@rm -f $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k scan-shift reset-x check-floorplan-routed || touch $(BUILD)/signoff.failed
@@ -796,7 +803,16 @@ signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views $(FUNCTIO
 	$(MAKE) -k eco-scan-shift eco-reset-x eco-check-floorplan eco-check-places eco-masks || touch $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF_CELLS) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k eco-cells-scan-shift eco-cells-reset-x eco-cells-check-floorplan eco-cells-check-places || touch $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_L2) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) -k $(L2_OWN_CHECKS) || touch $(BUILD)/signoff.failed
 	@if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a check failed"; false; fi
+
+# The derivative alone: its sign-off run and its own checks.
+signoff-l2: $(L2_FLOW)/final.gds l2-views
+	@rm -f $(BUILD)/signoff_l2.failed
+	signoff run $(SIGNOFF_L2) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_l2.failed
+	$(MAKE) -k $(L2_OWN_CHECKS) || touch $(BUILD)/signoff_l2.failed
+	@if [ -e $(BUILD)/signoff_l2.failed ]; then echo "signoff-l2: a check failed"; false; fi
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff_early $(BUILD)/signoff_bench $(BUILD)/sram_liberty.txt \
