@@ -197,3 +197,72 @@ A later metal-only change follows the late change's flow:
   layer other than Metal1 to Metal5 and Via1 to Via4 changed. The sign-off
   configuration's ``[frozen]`` table holds base layers, pins, outline, ports
   and clock tree to the base.
+
+Two-lane derivative
+-------------------
+
+The derivative ``horsham_sue_l2`` is the same top module, ``horsham_sue``,
+with ``LANES`` = 2, hardened as a block of its own from the same RTL. It has
+the base's port list, clocks, port budgets, pin layers and supply scheme. Its
+outline, pin positions, power and scan chain length differ. ``make l2-views``
+builds its hand-off set into ``build/l2/views/`` from its own layout, with
+the same files as the base's.
+
+The die is 2541.24 x 1598.94 um (4,063,290 um2), 119.5 um wider and 75.6 um
+taller than the base's 2421.72 x 1523.34 um, with neighbours expected on the
+north and south edges as before. Pins keep the base's edges, layers and
+order, and are fixed by the floorplan. Positions are from the die's lower
+left corner, in um.
+
+======  =================================================  ===================  ===================
+edge    ports, first to last                               derivative           base
+======  =================================================  ===================  ===================
+west    ``raw_in_valid``, ``raw_in_data[0]`` to ``[127]``  y 142.0 to 303.2     y 142.0 to 303.2
+west    ``pix_data[191]`` to ``pix_data[0]``,              y 567.0 to 1562.8    y 491.4 to 1487.2
+        ``pix_label``, ``pix_sol``, ``pix_sof``,
+        ``pix_valid``
+east    ``raw_out_valid``, ``raw_out_data[0]`` to          y 142.0 to 303.2     y 142.0 to 303.2
+        ``[127]``
+east    ``res_valid``, ``res_ready``, ``res_kind``,        y 344.8 to 1520.4    y 344.8 to 1445.2
+        ``res_flags``, ``res_label``, ``res_x``,
+        ``res_y``, ``res_abund``
+south   ``scan_en``, ``scan_mode``, ``scan_in``,           x 971.0 to 1031.5    x 911.5 to 972.0
+        ``scan_out``
+south   ``cfg_req``, ``cfg_we``, ``cfg_addr``,             x 1034.4 to 1259.0   x 974.9 to 1199.5
+        ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+south   ``clk``, ``rst_n``, ``raw_clk``, ``raw_rst_n``,    x 1261.9 to 1276.3   x 1202.4 to 1216.8
+        ``cfg_clk``, ``cfg_rst_n``
+======  =================================================  ===================  ===================
+
+The pixel pins keep their 4.9 um pitch and move up with the line-buffer
+stack. The result pins start at the same height and spread over the taller
+edge (7.0 um pitch against 6.6 um). The south group keeps its 2.88 um pitch
+and moves 59.5 um east, to stay at the middle of the edge. The pass-through
+pins keep their height on both edges, so the frame store's bus still runs
+straight through.
+
+Against the base, the neighbours and the chip top see these changes:
+
+* The outline and pin positions above.
+* The same ports, clocks and budgets. The scan ports still serve ten chains,
+  eight on ``clk``, bit 8 on ``raw_clk`` and bit 9 on ``cfg_clk``. In the
+  first placement the eight ``clk`` chains hold 882 flops each (the last
+  876) against 738 (731), so a full shift takes 882 cycles of the 40 ns
+  clock. The other two chains keep 260 and 131 flops.
+* The same register map and reset values. ``ID`` reads 0x53550100 in both
+  blocks, so software cannot tell the derivative from the base by its
+  registers.
+* The same throughput (2.08 Mpixel/s) and result formats. Pixel results of
+  one line can leave out of input order, and lane 0's goes first when both
+  lanes retire at one edge (the interface specification, Results). Pixels
+  get more sweeps, so abundances and flags differ from the base's for the
+  same input. On the sustained workload the reference model retires one
+  pixel of 1,024 by the early rule against 138, and 118 at the cap against
+  32.
+* Power on the sustained workload at the typical corner is budgeted at about
+  39.0 mW against the base's 34.26 mW (see the plan, Two-lane derivative). The
+  supply pins are still the TopMetal1 straps, at the base's pitch over the
+  wider core.
+
+Figures from the routed layout follow at sign-off: the power on the
+workload and the block's static drop per rail.

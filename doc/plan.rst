@@ -664,3 +664,202 @@ and macros counted, after the last repair. From here on an RTL change needs
 a reason from a report, a review or a failing test. The lockstep bench
 (``make lockstep``) runs the sustained workload on the frozen RTL and on the
 current one and requires every output beat in the same cycle.
+
+Two-lane derivative
+-------------------
+
+The derivative ``horsham_sue_l2`` is the same top, ``horsham_sue``, with the
+same ports and ``LANES`` = 2. Its design file sets the define
+``HORSHAM_SUE_LANES``, from which the top takes the default of ``LANES``, and
+the RTL is otherwise that of the freeze (``d35801a``). It has its own outline,
+floorplan settings (``flow/l2.tcl``, read after ``flow/config.tcl``), build
+folder (``build/l2/``) and sign-off configuration, with the base's clocks and
+port budgets. The one-lane base block is not changed by it.
+
+What two lanes add
+~~~~~~~~~~~~~~~~~~
+
+The cycle rules of the dispatcher and lanes hold for both lane counts. With
+two lanes the RTL adds the following.
+
+* Staging. Each lane has a staging register, and lane l takes only from
+  staging register l (``take`` at count 15, when the lane is empty or
+  retires). The queue head goes to the lowest-numbered empty staging register
+  (``stage_fill``) whatever its lane is doing, so a pixel can wait in staging
+  register 0 behind a busy lane 0 while lane 1 is empty. W counts both
+  staging registers.
+* One line at a time. The head is released only if no busy lane and no full
+  staging register holds a pixel of another line or frame parity
+  (``line_clash``). The queue is in input order, so the first pixel of a line
+  waits until both lanes and both staging registers are done with the line
+  before it.
+* Both lanes retiring in one step. At the edge ending count 15 each lane
+  applies the retire test with the same W and the same ``fifo_room``, so both
+  can retire at that edge. ``fifo_room`` is high only while the two-entry
+  object FIFO is empty, and it holds a lane back even when its pixel has label
+  0. Two labelled pixels enter the FIFO at the same edge in lane order, lane
+  0's in the first free entry, and the object unit updates them one after the
+  other.
+* Fixed-priority merge. The output register takes lane 0's result register
+  before lane 1's, and both before the report register (``result_taken``).
+  When both lanes retire at one edge, lane 1's result leaves one output
+  transfer after lane 0's. The lanes finish in either order, so pixel
+  results of one line can leave out of input order, as the interface
+  specification allows.
+* Shared Gram stream. Both lanes run on the one step counter and the one
+  panel set, so they read the same Gram column in the same cycle. The Gram
+  SRAM is read every cycle with either lane count. ``gram_fetch`` keeps one
+  copy of the 192 digit registers for each lane (``lower_digits`` and
+  ``upper_digits``), to keep the digit fanout inside a lane.
+* Panel-set change. The switch at the edge ending count 13 needs both lanes
+  and both staging registers empty (``lanes_idle``), and the head of the new
+  set cannot be released before it. The head is released at the edge ending
+  count 14 and started at the edge ending count 15. After the last pixel of
+  the old set retires, both lanes are therefore empty for one sweep of 16
+  cycles, or longer if the record rule holds the head.
+
+With two lanes each lane has 128 cycles a pixel on average, about eight
+sweeps, against about four with one. On the sustained workload (``CAP`` = 8)
+the reference model gives these figures, which are from that model and not
+from the RTL:
+
+=====================================  =============  =============
+figure                                 ``LANES`` = 1  ``LANES`` = 2
+=====================================  =============  =============
+sweeps, all 1,024 pixels               3,396          3,846
+pixels retired converged               854            905
+pixels retired at the cap              32             118
+pixels retired by the early rule       138            1
+pixels taken by lane 0 and lane 1      1,024 and 0    899 and 125
+edges at which both lanes retired      0              50
+pixels retired after a later pixel     0              68
+queue high-water mark (``QUEUE_MAX``)  3              3
+=====================================  =============  =============
+
+Lane 1 takes few pixels because of the staging rule above. A pixel that
+waits behind lane 0 loses time but not sweeps, since it starts with the whole
+cap when its lane takes it, and only one pixel of the workload left by the
+early rule.
+
+Size by unit
+~~~~~~~~~~~~
+
+The first two-lane synthesis gave 41,063 cells and 7,302 registers. The
+registers by unit are counted by name in the base and derivative netlists.
+Synthesis names no other cell, so the cells by unit come from synthesizing
+each unit alone on the frozen RTL, with the parameters that the top gives it,
+the block's synthesis options and the core clock on every port. The parts
+therefore add up only roughly. The base column comes from the same runs and
+does not match the Size section's synthesis column exactly.
+
+=============================================================  =========================  ===========================
+part, cells (registers)                                        base, ``LANES`` = 1        derivative, ``LANES`` = 2
+=============================================================  =========================  ===========================
+line buffer, registration and pixel input                      6,519 (1,778)              6,519 (1,778)
+projection                                                     5,546 (634)                5,546 (634)
+dispatcher (a staging register a lane) and Gram fetch          3,504 (1,928)              4,021 (2,348)
+solver lanes                                                   10,716 (517)               21,432 (1,034)
+object unit, output, register file and port, pass-through      2,737 (1,344)              3,244 (1,508)
+sum of the parts                                               29,022 (6,201)             40,762 (7,302)
+whole block, first synthesis                                   29,139 (6,201)             41,063 (7,302)
+=============================================================  =========================  ===========================
+
+The 1,101 added registers are the second lane (517), the second staging
+register with its full bit (228), the second copy of the Gram digits (192)
+and the second result register with its full bit (164). The object FIFO keeps
+its two entries. The specification's ceiling for the derivative is 82,000
+cells.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script derives the outline from the two-lane netlist as it does
+for the base. 1.107 mm2 of macros and 0.794 mm2 of cells counted as their scan
+twins, at 48%, give 3.96 mm2. At 1.6:1 that is a core of 2518.6 x 1576.3 um
+and a die of 2541.2 x 1598.9 um (4,063,290 um2, within the specification's
+4,080,000 um2), with three rows between core and die. Two lane regions, each
+537.7 um wide, fill the 1,075 um between the line buffer's east channel and a
+100 um clearance at the core's east edge, and 688 um of height gives each the
+area of the base's 880.5 x 420 um region (0.370 mm2).
+
+* Edges and pin order are the base's. ``pix_*`` lie along the west edge
+  beside the line-buffer stack and ``res_*`` along the east edge.
+  ``cfg_*``, ``scan_*``, clocks and resets take the middle of the south edge,
+  between the object and Gram SRAMs. ``raw_in_*`` (west) and ``raw_out_*``
+  (east) lie just above the south row, and the pass-through's two stages are
+  held inside the outline at those edges. The 70 um Metal5 band over the
+  south row stays free of straps.
+* Macros keep the base's columns and orientations. The twelve line-buffer
+  SRAMs stand in the three west slot pairs, stacked down from the core's top,
+  so the stack's lowest macro starts at y 544.3 um, 75.6 um higher than in
+  the base. The spectra SRAM lies on the north edge above projection, the
+  Gram and object SRAMs on the south edge.
+* The two lanes lie side by side along the Gram SRAM's pin edge. Lane 0's
+  region runs from x 1354.6 to 1892.2 um and lane 1's from 1892.2 to
+  2429.9 um, both from y 138.1 to 826.1 um. Each is capped at 40% density like
+  the base's, because each lane's step is bound by its wires as the base's
+  is. The 100 um between the regions and the core's east edge are kept for
+  the pass-through's second stage, the result registers and the merge.
+* The result registers are held beside their ``res_*`` pins during global
+  placement, as the pixel-input and pass-through registers are in the base.
+  With 60 um of clearance and the result registers free, placement pulled the
+  output registers that also carry object reports (``res_abund[47:0]``,
+  ``res_label``, ``res_flags``) 1.5 mm west to the object unit, and a quarter
+  of the merge with them (see the run notes).
+* Each lane's 517 registers and three clock gates (520 cells) are held to its
+  region during global placement, and the lane's logic follows them by its
+  connections. The regions are removed before legalization, like the density
+  caps.
+* The dispatcher and the merge have no region, and global placement puts
+  them by their connections. The floorplan check requires the dispatcher's
+  registers between projection and the lanes (by median y), and 90% of the
+  merge's cells and output registers east of the lanes' west edge, with
+  their centroid east of lane 1's registers.
+* Spare islands stand at the base's density by region and tie cells follow
+  the base's rule. The larger solver region gave 1,989 spares (140 of them
+  flops) and 586 tie cells in 153 islands in the first placement, against
+  1,213 (87), 360 and 100 in the base.
+
+Power budget
+~~~~~~~~~~~~
+
+We budget the derivative's power before its first layout, from the base's
+signed-off figures at the typical corner on the sustained workload. The
+base's figures were split by register name, by the clock gate that each
+clock buffer follows, and for logic by the registers that each gate feeds.
+Two lanes step 13% more than one on the workload (3,846 sweeps against 3,396,
+from the reference model), because almost no pixel leaves by the early rule.
+
+==========  ==========  ============  ======
+group       base, mW    budget, mW    factor
+==========  ==========  ============  ======
+clock       6.17        7.07          1.15
+registers   12.11       13.54         1.12
+logic       8.22        10.63         1.29
+SRAMs       7.76        7.76          1.00
+total       34.26       39.00         1.14
+==========  ==========  ============  ======
+
+* Clock. The second copy of the Gram digits hangs on the same two gates,
+  each open every other cycle, which adds 0.21 mW. The free-running tree
+  (3.29 mW in the base) gains about 70 sinks and gate inputs on its 543
+  sinks, 53 of them spare flops, and spans a die 5% longer each way. That
+  adds 18%, or 0.59 mW. The lanes' gated branches add 0.04 mW for 13% more
+  steps, and the pass-through clock 0.06 mW over the wider die.
+* Registers. The second digit copy loads as often as the first (0.90 mW),
+  and 140 spare flops against 87 add 0.31 mW. The lanes (1.24 mW in the
+  base) add 0.21 mW for 13% more steps and for lane 1's ungated flops. The
+  staging and result registers are still loaded once a pixel (0.01 mW).
+* Logic. The digit registers load every cycle and an empty lane does not
+  gate its residual trees, which therefore switch whether the lane is busy or
+  not. Lane 1 is taken to draw what the base's lane draws, 26% of the logic
+  or 2.16 mW. The pass-through repeaters cross a die 5% wider (0.15 mW), and
+  the digit fanout, line rule and merge add about 0.10 mW.
+* SRAMs. The Gram SRAM (6.62 mW) is read every cycle with either lane count,
+  because the fetch runs whether or not a lane is busy. The other SRAMs are
+  accessed once a pixel as before.
+
+Leakage (0.012 mW in the base) is inside the groups and stays below
+0.02 mW. The budget is an estimate from the base's figures, about 4.7 mW
+(14%) above the base. The routed layout's figure on the workload will be
+compared with it.
