@@ -101,8 +101,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin after the floorplan and stitches the chains by location after the first placement"
-
-# POWER
-[power]
-workload = "case=workload"
-

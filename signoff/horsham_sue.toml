@@ -6,3 +6,7 @@ design = "design.json"
 synth = "build/synth/horsham_sue.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# POWER
+[power]
+workload = "case=workload"

@@ -6,3 +6,7 @@ design = "designs/l2.json"
 synth = "build/l2/synth/horsham_sue.v"
 def = "build/l2/flow/final.def"
 gds = "build/l2/flow/final.gds"
+
+# POWER
+[power]
+workload = "case=workload,case_dir=l2"

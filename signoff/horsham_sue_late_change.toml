@@ -20,3 +20,7 @@ keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 [[goal]]
 figure = "cells_moved"
 max = 300
+
+# POWER
+[power]
+workload = "case=workload"

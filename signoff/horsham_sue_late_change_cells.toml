@@ -29,3 +29,7 @@ reason = "the late change adds, under the solver control register's clock gate, 
 [[goal]]
 figure = "cells_moved"
 max = 300
+
+# POWER
+[power]
+workload = "case=workload"
