@@ -44,3 +44,18 @@ horsham_sue-late_change_cells,setup_slack_ns,0.202799
 horsham_sue-late_change_cells,synth_cells,29439
 horsham_sue-late_change_cells,timed_endpoints,34254
 horsham_sue-late_change_cells,wire_length_um,4.58726e+06
+horsham_sue_l2,bench_cycles,77899
+horsham_sue_l2,bench_throughput_mpix_s,2.08001
+horsham_sue_l2,cell_area_um2,1.00249e+06
+horsham_sue_l2,core_area_um2,3.96915e+06
+horsham_sue_l2,die_area_um2,4.06329e+06
+horsham_sue_l2,excepted_endpoints,9614
+horsham_sue_l2,exceptions,18
+horsham_sue_l2,hold_slack_ns,0.072031
+horsham_sue_l2,max_delays_ns,73.536
+horsham_sue_l2,period_ns,7.512
+horsham_sue_l2,power_mw,43.1958
+horsham_sue_l2,setup_slack_ns,0.184171
+horsham_sue_l2,synth_cells,41048
+horsham_sue_l2,timed_endpoints,40310
+horsham_sue_l2,wire_length_um,6.69098e+06
