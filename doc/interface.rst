@@ -102,9 +102,16 @@ other bits             zero
 =====================  ===========================================================
 
 Pixel results leave in retirement order. With ``LANES`` = 1 this is input order.
-With ``LANES`` = 2 two pixels of one line can leave in either order, and lane 0
-goes first when both retire at one edge. Every pixel result of an object leaves
-before that object's report. Reports of one close scan leave in label order.
+With ``LANES`` = 2 pixels of one line can leave in either order, and lane 0
+goes first when both retire at one edge. A pixel can be overtaken by several
+later pixels of its line (six in the design review's case D3). While the output
+is stalled, the two result registers and the fixed-priority merge do not keep
+retirement order either: the last pixel of a line or frame, held in lane 1's
+result register, can leave after the first pixel of the next line or frame
+that lane 0 retired later. Results carry no frame bit, so a receiver of the
+two-lane block must order them by their coordinates. Every pixel result of an
+object leaves before that object's report. Reports of one close scan leave in
+label order.
 
 Pass-through
 ------------

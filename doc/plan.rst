@@ -710,7 +710,14 @@ two lanes the RTL adds the following.
   panel set, so they read the same Gram column in the same cycle. The Gram
   SRAM is read every cycle with either lane count. ``gram_fetch`` keeps one
   copy of the 192 digit registers for each lane (``lower_digits`` and
-  ``upper_digits``), to keep the digit fanout inside a lane.
+  ``upper_digits``), so that each copy drives one lane's multipliers. The
+  layout of release 1.4 does not hold the copies in their lanes' regions:
+  placement leaves them near the Gram SRAM's pins and the fetch logic, lane
+  1's a median 771 um from lane 1's registers, and cycle B paths from them
+  keep about 0.09 ns of slack in the flow's timing (design review, D2).
+* Identification. ``ID`` reads 0x53550100 in both blocks, so software
+  cannot tell the two-lane block from the base (design review, D5). The
+  derivative ships only in the base revision, without the late change.
 * Panel-set change. The switch at the edge ending count 13 needs both lanes
   and both staging registers empty (``lanes_idle``), and the head of the new
   set cannot be released before it. The head is released at the edge ending
@@ -816,9 +823,10 @@ area of the base's 880.5 x 420 um region (0.370 mm2).
   merge's cells and output registers east of the lanes' west edge, with
   their centroid east of lane 1's registers.
 * Spare islands stand at the base's density by region and tie cells follow
-  the base's rule. The larger solver region gave 1,989 spares (140 of them
-  flops) and 586 tie cells in 153 islands in the first placement, against
-  1,213 (87), 360 and 100 in the base.
+  the base's rule. The larger solver region gives 2,062 spares (105 of them
+  flops) and 620 tie cells in 161 islands in the layout of release 1.4
+  (``l2-4``), against 1,213 (87), 360 and 100 in the base. The power budget
+  below was written from the first placement's 140 spare flops.
 
 Power budget
 ~~~~~~~~~~~~
