@@ -199,7 +199,7 @@ D7     minor     ``dual_retire`` and ``dual_reuse`` run only in      Open. Build
                  derivative's bench.
 D8     minor     The plan's floorplan of the derivative gives 1,989  Made in 1.4: the plan takes the spare figures from     The spare lines of the placement log
                  spares (140 flops) and 586 ties in 153 islands      the present layout. The budget, written before the     (``make l2-place``).
-                 from the first placement, which had a 60 um east    spare-flop items.
+                 from the first placement, which had a 60 um east    layout, keeps its 140 spare flops.
                  clearance. The layout built from the present
                  ``flow/l2.tcl`` (100 um, 688 um) has 2,062 spares
                  (105 flops) and 620 ties in 161 islands. The power
