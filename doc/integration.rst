@@ -246,23 +246,24 @@ Against the base, the neighbours and the chip top see these changes:
 * The outline and pin positions above.
 * The same ports, clocks and budgets. The scan ports still serve ten chains,
   eight on ``clk``, bit 8 on ``raw_clk`` and bit 9 on ``cfg_clk``. In the
-  first placement the eight ``clk`` chains hold 882 flops each (the last
-  876) against 738 (731), so a full shift takes 882 cycles of the 40 ns
-  clock. The other two chains keep 260 and 131 flops.
+  routed layout (``l2-4``) the eight ``clk`` chains hold 877 flops each
+  against the base's 738 (731), so a full shift takes 877 cycles of the
+  40 ns clock. The other two chains keep 260 and 131 flops.
 * The same register map and reset values. ``ID`` reads 0x53550100 in both
   blocks, so software cannot tell the derivative from the base by its
   registers.
 * The same throughput (2.08 Mpixel/s) and result formats. Pixel results of
   one line can leave out of input order, and lane 0's goes first when both
-  lanes retire at one edge (the interface specification, Results). Pixels
+  lanes retire at one edge. While the output is stalled, the last pixel of a
+  line or frame can also leave after the first pixel of the next one, and
+  results carry no frame bit (the interface specification, Results). Pixels
   get more sweeps, so abundances and flags differ from the base's for the
   same input. On the sustained workload the reference model retires one
   pixel of 1,024 by the early rule against 138, and 118 at the cap against
   32.
-* Power on the sustained workload at the typical corner is budgeted at about
-  39.0 mW against the base's 34.26 mW (see the plan, Two-lane derivative). The
+* Power on the sustained workload at the typical corner is 43.20 mW in
+  sign-off's analysis of the routed layout (``l2-4``), against a budget of
+  39.0 mW (see the plan, Two-lane derivative) and the base's 34.26 mW. The
   supply pins are still the TopMetal1 straps, at the base's pitch over the
-  wider core.
-
-Figures from the routed layout follow at sign-off: the power on the
-workload and the block's static drop per rail.
+  wider core, and the block's own static drop is 0.125% on VDD and 0.137% on
+  VSS (base: 0.114% and 0.135%).

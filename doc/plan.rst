@@ -871,3 +871,23 @@ Leakage (0.012 mW in the base) is inside the groups and stays below
 0.02 mW. The budget is an estimate from the base's figures, about 4.7 mW
 (14%) above the base. The routed layout's figure on the workload will be
 compared with it.
+
+Sign-off's power analysis of the routed derivative (``l2-4``, typical
+corner, sustained workload) gives 43.20 mW, 4.2 mW over the budget:
+
+==========  ============  ==========  ==========
+group       budget, mW    layout, mW  difference
+==========  ============  ==========  ==========
+clock       7.07          8.11        +1.04
+registers   13.54         13.73       +0.19
+logic       10.63         13.60       +2.97
+SRAMs       7.76          7.76        0.00
+total       39.00         43.20       +4.20
+==========  ============  ==========  ==========
+
+The budget is missed. The excess lies mostly in logic and the clock tree,
+and it was not traced by unit. The layout carries 1,393 hold-repair cells
+against the base's 361 (778 of them on scan inputs), and its repair uses no
+1x buffer or inverter, which makes each added buffer larger; both add to
+logic power. The clock tree's latency runs 1.39 to 2.92 ns at the slow
+corner against 0.98 to 2.38 ns in the base.
