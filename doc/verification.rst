@@ -65,6 +65,26 @@ register map after its own core reset at the end of every run.
 parameter set (``make bench-lanes2``), on the cases ``dual_retire`` and
 ``dual_reuse``.
 
+The two-lane derivative ``horsham_sue_l2`` has a sign-off bench of its own.
+Its design file sets the top's ``LANES`` through the define
+``HORSHAM_SUE_LANES``, and its testbench is the locked one with
+``bench_lanes`` set to 2 by one substitution that must hit exactly once
+(``make l2-bench-source``). Its eleven runs read the cases in
+``tests/cases/l2``, which ``model/gen_cases.py --lanes 2`` builds from the
+same case builders with ``lanes=2`` (``make l2-cases`` checks them). Two
+stimuli differ from the one-lane cases. In ``port_resets`` the Gram read
+starts in the middle of a line, since with two lanes both lanes are empty at
+every line end, and it now waits 1,090 cycles past the port reset against
+the 200 that its check asks for (66 before). In ``stalls`` the output stall
+ends one cycle earlier, so that the labelled drop still meets the waiting
+report's load at the same edge. No check was changed. Early retirement
+under pressure still occurs in ``backpressure``, ``stalls``, ``objects`` and
+``scrambled`` (15, 28, 124 and 122 pixels) and becomes rare in the others,
+none of which exists for it. ``make l2-bench`` runs the bench with coverage
+and mutants, and ``make l2-lockstep`` compares the workload's beats with the
+frozen RTL built at ``LANES`` = 2. ``dual_retire`` and ``dual_reuse`` are not
+among the derivative's sign-off runs (design review, D7).
+
 Mutants
 -------
 
