@@ -53,7 +53,17 @@ Open). The project's hold-cell target is also still missed.
   byte for byte.
 
 Release 1.3 is commit `4ef7962`; its whole and release runs are recorded in
-[runs/runs.rst](runs/runs.rst). RELEASE_RUNS_PLACEHOLDER Every figure below
+[runs/runs.rst](runs/runs.rst). A clean checkout of commit
+`0decb8a` built all four layouts and their views from an empty build folder,
+each database byte for byte equal to the working build's, and ran `make
+signoff` with `--record` in 164 minutes: `SIGNOFF PASS` for the base (29
+passed), the functional form (30) and the derivative (29), and `SIGNOFF
+OPEN` for the metal-only form (28 passed; slack and electrical open, both in
+`signoff/pending`). The record came out equal to `runs/signoff.csv`. The
+project's own scan shift, four-state reset, floorplan, ECO placement and mask
+checks passed on each layout. This README's figures come from that run and
+from the working build of the same inputs; its build inputs are those of
+`0decb8a`, and the commits since change only documents. Every figure below
 names its run in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
