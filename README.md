@@ -63,7 +63,10 @@ OPEN` for the metal-only form (28 passed; slack and electrical open, both in
 project's own scan shift, four-state reset, floorplan, ECO placement and mask
 checks passed on each layout. This README's figures come from that run and
 from the working build of the same inputs; its build inputs are those of
-`0decb8a`, and the commits since change only documents. Every figure below
+`0decb8a`, and the commits since change only documents. On the same clean
+checkout `signoff run --release` gave the derivative `SIGNOFF PASS` (30
+passed, the record among them); the release runs of release 1.3's three
+configurations follow in the run notes. Every figure below
 names its run in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
