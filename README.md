@@ -65,8 +65,9 @@ checks passed on each layout. This README's figures come from that run and
 from the working build of the same inputs; its build inputs are those of
 `0decb8a`, and the commits since change only documents. On the same clean
 checkout `signoff run --release` gave the derivative `SIGNOFF PASS` (30
-passed, the record among them); the release runs of release 1.3's three
-configurations follow in the run notes. Every figure below
+passed, the record among them), and so did the base (30 passed) and the
+functional form (31 passed); the metal-only form fails there on its two
+pending items (`SIGNOFF FAIL`, 29 passed), as at release 1.3. Every figure below
 names its run in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
