@@ -262,16 +262,46 @@ l2-check-floorplan-bad:
 		echo "l2-check-floorplan-bad: the wrong two-lane floorplan fails, as it must"; \
 	else echo "l2-check-floorplan-bad: the check did not fail the wrong two-lane floorplan"; false; fi
 
-# The derivative's bench is the locked testbench with bench_lanes set to 2,
-# by one substitution that must hit exactly once.
+# The derivative's bench is the locked testbench with two substitutions,
+# each of which must hit exactly once: bench_lanes set to 2, and the reset
+# value of ID, whose bits 15:8 carry LANES. The copy may differ from the
+# locked bench in nothing else.
 $(L2_SOURCES)/tb/horsham_sue_tb.sv: tb/horsham_sue_tb.sv
 	@mkdir -p $(@D)
-	sed -e 's/^  int    bench_lanes    = 1;/  int    bench_lanes    = 2;/' $< > $@.part
+	sed -e 's/^  int    bench_lanes    = 1;/  int    bench_lanes    = 2;/' \
+		-e 's/^      return 32.h5355_0100;/      return 32'"'"'h5355_0200;/' $< > $@.part
 	[ $$(grep -c '^  int    bench_lanes    = 2;' $@.part) -eq 1 ]
+	[ $$(grep -c "^      return 32'h5355_0200;" $@.part) -eq 1 ]
+	[ $$(diff $< $@.part | grep -c '^[<>]') -eq 4 ]
+	mv $@.part $@
+
+# The four-state reset bench reads ID as well: the same substitution.
+$(L2_SOURCES)/tb/reset_x_tb.sv: tb/reset_x_tb.sv
+	@mkdir -p $(@D)
+	sed -e 's/^    if (data !== 32.h5355_0100)/    if (data !== 32'"'"'h5355_0200)/' $< > $@.part
+	[ $$(grep -c "^    if (data !== 32'h5355_0200)" $@.part) -eq 1 ]
 	[ $$(diff $< $@.part | grep -c '^[<>]') -eq 2 ]
 	mv $@.part $@
 
 l2-bench-source: $(L2_SOURCES)/tb/horsham_sue_tb.sv
+
+# Every case of tests/cases/l2 on the derivative's bench, built from the RTL
+# with the design file's defines: the twelve runs of the sign-off bench, the
+# three of its extra bench, and any case that neither lists.
+L2_CASES_RUN := $(L2)/cases_run
+.PHONY: l2-bench-cases
+l2-bench-cases: $(L2_SOURCES)/tb/horsham_sue_tb.sv
+	@mkdir -p $(L2_CASES_RUN)
+	scripts/build_bench.sh $(L2_CASES_RUN) $(THREADS) $(addprefix +define+,$(L2_DEFINES)) $(RTL) $<
+	@names=$$(ls tests/cases/l2/*.stim | sed 's#.*/##; s#\.stim$$##'); \
+	[ -n "$$names" ] || { echo "l2-bench-cases: no case in tests/cases/l2"; exit 1; }; \
+	failed=0; \
+	for name in $$names; do \
+		$(L2_CASES_RUN)/obj/bench +case=$$name +case_dir=tests/cases/l2 +period_ns=7.512 > $(L2_CASES_RUN)/$$name.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(L2_CASES_RUN)/$$name.log | tail -1); \
+		echo "$$name: $${verdict:-no verdict}"; \
+		[ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; [ $$failed -eq 0 ]
 
 # The derivative's views and its own checks on the routed layout. The
 # lockstep runs the two-lane workload on the current RTL against the frozen
@@ -305,9 +335,9 @@ l2-scan-shift: $(L2_FLOW)/final.odb scripts/scan_chains.py tb/scan_shift_tb.sv
 	$(call simulate,scan_shift_tb,$(L2)/scan/shift.log,-I $(L2)/scan $(GATE_MODELS) $(L2_FLOW)/final.v tb/scan_shift_tb.sv); \
 	status=$$?; tail -3 $(L2)/scan/shift.log; [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(L2)/scan/shift.log
 
-l2-reset-x: $(L2_FLOW)/final.odb tb/reset_x_tb.sv
+l2-reset-x: $(L2_FLOW)/final.odb $(L2_SOURCES)/tb/reset_x_tb.sv
 	@mkdir -p $(L2)/reset_x
-	$(call simulate,reset_x_tb,$(L2)/reset_x/reset_x.log,$(GATE_MODELS) $(L2_FLOW)/final.v tb/reset_x_tb.sv); \
+	$(call simulate,reset_x_tb,$(L2)/reset_x/reset_x.log,$(GATE_MODELS) $(L2_FLOW)/final.v $(L2_SOURCES)/tb/reset_x_tb.sv); \
 	status=$$?; tail -3 $(L2)/reset_x/reset_x.log; [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(L2)/reset_x/reset_x.log
 
 l2-hold-cells: $(L2_FLOW)/hold_cells.txt
@@ -360,22 +390,6 @@ bench:
 cases:
 	python3 model/gen_cases.py --check
 
-# LANES = 2 is built from a copy of the testbench with the parameter set,
-# because the sign-off bench instantiates the block as it ships.
-LANES2_CASES := dual_retire dual_reuse
-bench-lanes2:
-	@mkdir -p $(BUILD)/bench_lanes2
-	sed -e 's/^  horsham_sue dut (/  horsham_sue #(.LANES(2)) dut (/' \
-		-e 's/^  int    bench_lanes    = 1;/  int    bench_lanes    = 2;/' tb/horsham_sue_tb.sv > $(BUILD)/bench_lanes2/horsham_sue_tb.sv
-	grep -q 'LANES(2)' $(BUILD)/bench_lanes2/horsham_sue_tb.sv
-	scripts/build_bench.sh $(BUILD)/bench_lanes2 $(THREADS) $(RTL) $(BUILD)/bench_lanes2/horsham_sue_tb.sv
-	for name in $(LANES2_CASES); do \
-		$(BUILD)/bench_lanes2/obj/bench +case=$$name +period_ns=7.512 > $(BUILD)/bench_lanes2/$$name.log 2>&1; \
-		verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(BUILD)/bench_lanes2/$$name.log | tail -1); \
-		echo "$$name: $${verdict:-no verdict}"; \
-		[ "$$verdict" = "BENCH PASS" ] || exit 1; \
-	done
-
 # RELEASE 1.3 NETLIST
 # The one-lane netlist must stay byte for byte the one that release 1.3's RTL
 # gives, whatever the derivative adds to the sources.
@@ -410,9 +424,9 @@ lockstep-bad: lockstep
 validate:
 	for config in $(SIGNOFF) $(SIGNOFF_LATE) $(SIGNOFF_CELLS) $(SIGNOFF_L2); do signoff validate $$config || exit 1; done
 
-CI_STEPS := validate cases bench bench-lanes2 lockstep lockstep-bad eco-cases eco-bench eco-bench-lanes2 eco-lockstep \
+CI_STEPS := validate cases bench lockstep lockstep-bad eco-cases eco-bench eco-bench-lanes2 eco-lockstep \
 	eco-lockstep-forms eco-lockstep-forms-bad loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence \
-	base-netlist l2-cases l2-bench l2-lockstep l2-place l2-check-floorplan l2-check-floorplan-bad l2-early
+	base-netlist l2-cases l2-bench l2-bench-cases l2-lockstep l2-place l2-check-floorplan l2-check-floorplan-bad l2-early
 
 ci: $(CI_STEPS)
 
@@ -816,4 +830,4 @@ signoff-l2: $(L2_FLOW)/final.gds l2-views
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_BUILD) $(BUILD)/stamps $(BUILD)/equivalence $(BUILD)/signoff_early $(BUILD)/signoff_bench $(BUILD)/sram_liberty.txt \
-		$(BUILD)/bench_lanes2 $(BUILD)/lockstep $(VIEWS) $(SCAN_BUILD) $(RESET_BUILD)
+		$(BUILD)/lockstep $(VIEWS) $(SCAN_BUILD) $(RESET_BUILD)

@@ -71,16 +71,17 @@
     "seconds": 12,
     "plusargs": [
       "+case=workload +case_dir=tests/cases/l2",
-      "+case=smoke +case_dir=tests/cases/l2",
       "+case=backpressure +case_dir=tests/cases/l2",
       "+case=core_reset +case_dir=tests/cases/l2",
-      "+case=edges +case_dir=tests/cases/l2",
       "+case=objects +case_dir=tests/cases/l2",
       "+case=panel +case_dir=tests/cases/l2",
       "+case=port_resets +case_dir=tests/cases/l2",
       "+case=registers +case_dir=tests/cases/l2",
-      "+case=scrambled +case_dir=tests/cases/l2",
-      "+case=stalls +case_dir=tests/cases/l2"
+      "+case=stalls +case_dir=tests/cases/l2",
+      "+case=dual_retire +case_dir=tests/cases/l2",
+      "+case=dual_reuse +case_dir=tests/cases/l2",
+      "+case=order +case_dir=tests/cases/l2",
+      "+case=stranded +case_dir=tests/cases/l2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -101,15 +101,16 @@ other bits             zero
 ``res_flags[3]``       reused: closed because a new object took its label
 =====================  ===========================================================
 
-Pixel results leave in retirement order. With ``LANES`` = 1 this is input order.
-With ``LANES`` = 2 pixels of one line can leave in either order, and lane 0
-goes first when both retire at one edge. A pixel can be overtaken by several
-later pixels of its line (six in the design review's case D3). While the output
-is stalled, the two result registers and the fixed-priority merge do not keep
-retirement order either: the last pixel of a line or frame, held in lane 1's
-result register, can leave after the first pixel of the next line or frame
-that lane 0 retired later. Results carry no frame bit, so a receiver of the
-two-lane block must order them by their coordinates. Every pixel result of an
+Pixel results leave in line and frame order with either lane count: no pixel
+result leaves after a result of a later line or frame. With ``LANES`` = 1
+results leave in input order. With ``LANES`` = 2 only pixels of one line may
+change places. The two lanes finish in either order, and the output takes the
+older of the two result registers first (lane 0 when both retired at one
+edge). A pixel is overtaken only by later pixels of its own line that retire
+while it still sweeps, so by at most those that arrive in its ``CAP`` sweeps
+(16 cycles each) and the six that the pixel queue holds; in the two-lane case
+``stranded`` a pixel that sweeps 37 times is overtaken by 8. A receiver of
+the two-lane block orders the pixels of a line by ``res_x``. Every pixel result of an
 object leaves before that object's report. Reports of one close scan leave in
 label order.
 
@@ -146,8 +147,8 @@ Reset values apply at a core reset.
 ===============  ==========  ======  ==========  =============================================================
 address          name        access  reset       fields
 ===============  ==========  ======  ==========  =============================================================
-0x000            ID          RO      0x53550100  block identifier; [7:0] revision, 0x00 base, 0x01 with the
-                                                 late change
+0x000            ID          RO      0x53550100  block identifier; [15:8] ``LANES`` (0x53550200 with two
+                                                 lanes); [7:0] revision, 0x00 base, 0x01 with the late change
 0x001            CONTROL     RW      0           [2:0] PANEL, panel set of the next frame; [8] FLUSH, write 1
                                                  to request a flush, reads 0
 0x002            SOLVER      RW      0x00080010  [15:0] THRESHOLD; [21:16] CAP, sweeps; [26:24] SHIFT with the

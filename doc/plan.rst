@@ -670,8 +670,12 @@ Two-lane derivative
 
 The derivative ``horsham_sue_l2`` is the same top, ``horsham_sue``, with the
 same ports and ``LANES`` = 2. Its design file sets the define
-``HORSHAM_SUE_LANES``, from which the top takes the default of ``LANES``, and
-the RTL is otherwise that of the freeze (``d35801a``). It has its own outline,
+``HORSHAM_SUE_LANES``, from which the top takes the default of ``LANES``.
+Release 1.5 revises the derivative's RTL for the design review's findings D1,
+D3, D4 and D5, in logic that exists only at ``LANES`` = 2; the RTL is
+otherwise that of the freeze (``d35801a``), and the one-lane block's netlist
+is unchanged. The derivative ships the base function only, without the late
+change, in this release. It has its own outline,
 floorplan settings (``flow/l2.tcl``, read after ``flow/config.tcl``), build
 folder (``build/l2/``) and sign-off configuration, with the base's clocks and
 port budgets. The one-lane base block is not changed by it.
@@ -684,15 +688,19 @@ two lanes the RTL adds the following.
 
 * Staging. Each lane has a staging register, and lane l takes only from
   staging register l (``take`` at count 15, when the lane is empty or
-  retires). The queue head goes to the lowest-numbered empty staging register
-  (``stage_fill``) whatever its lane is doing, so a pixel can wait in staging
-  register 0 behind a busy lane 0 while lane 1 is empty. W counts both
-  staging registers.
-* One line at a time. The head is released only if no busy lane and no full
-  staging register holds a pixel of another line or frame parity
-  (``line_clash``). The queue is in input order, so the first pixel of a line
-  waits until both lanes and both staging registers are done with the line
-  before it.
+  retires). The queue head goes first to the empty staging register of a lane
+  that holds no pixel (``idle_open``), and only when there is none to the
+  lowest-numbered empty staging register (``stage_fill``). A pixel can still
+  wait behind a busy lane when both lanes were busy as it was released and
+  the other lane finishes first. W counts both staging registers.
+* One line at a time. The head is released only if no busy lane, no full
+  staging register and no full result register holds a pixel of another line
+  or frame parity (``line_clash``). Every pixel in the lanes, staging and
+  result registers is then of one line, so while a result register is full
+  its lane's tags name its line. The queue is in input order, so the first
+  pixel of a line waits until both lanes, both staging registers and both
+  result registers are done with the line before it, and no result of a line
+  or frame can leave after one of the next.
 * Both lanes retiring in one step. At the edge ending count 15 each lane
   applies the retire test with the same W and the same ``fifo_room``, so both
   can retire at that edge. ``fifo_room`` is high only while the two-entry
@@ -700,24 +708,25 @@ two lanes the RTL adds the following.
   0. Two labelled pixels enter the FIFO at the same edge in lane order, lane
   0's in the first free entry, and the object unit updates them one after the
   other.
-* Fixed-priority merge. The output register takes lane 0's result register
-  before lane 1's, and both before the report register (``result_taken``).
-  When both lanes retire at one edge, lane 1's result leaves one output
-  transfer after lane 0's. The lanes finish in either order, so pixel
-  results of one line can leave out of input order, as the interface
-  specification allows.
+* Older-first merge. The output register takes the older of the two full
+  result registers (``first_one`` marks lane 1's as older), and both before
+  the report register (``result_taken``). When both lanes retire at one edge,
+  lane 0's result leaves first and lane 1's one output transfer after it. The
+  lanes finish in either order, so pixel results of one line can leave out of
+  input order, as the interface specification allows.
 * Shared Gram stream. Both lanes run on the one step counter and the one
   panel set, so they read the same Gram column in the same cycle. The Gram
   SRAM is read every cycle with either lane count. ``gram_fetch`` keeps one
   copy of the 192 digit registers for each lane (``lower_digits`` and
-  ``upper_digits``), so that each copy drives one lane's multipliers. The
-  layout of release 1.4 does not hold the copies in their lanes' regions:
-  placement leaves them near the Gram SRAM's pins and the fetch logic, lane
-  1's a median 771 um from lane 1's registers, and cycle B paths from them
-  keep about 0.09 ns of slack in the flow's timing (design review, D2).
-* Identification. ``ID`` reads 0x53550100 in both blocks, so software
-  cannot tell the two-lane block from the base (design review, D5). The
-  derivative ships only in the base revision, without the late change.
+  ``upper_digits``), so that each copy drives one lane's multipliers. With
+  two lanes each copy has its own pair of clock gates and loads only while
+  its lane or its lane's staging register holds a pixel (``copy_on``). Only a
+  running lane reads its copy, and a staged pixel enables it from count 15,
+  whose lower digits the pixel's first step reads, so the result beats keep
+  their cycles. An empty lane's residual trees then see no digit change.
+  Placement holds each copy in its lane's region with the lane's registers.
+* Identification. ``ID`` bits 15:8 carry ``LANES``: the base reads
+  0x53550100 and the derivative 0x53550200.
 * Panel-set change. The switch at the edge ending count 13 needs both lanes
   and both staging registers empty (``lanes_idle``), and the head of the new
   set cannot be released before it. The head is released at the edge ending
@@ -728,25 +737,33 @@ two lanes the RTL adds the following.
 With two lanes each lane has 128 cycles a pixel on average, about eight
 sweeps, against about four with one. On the sustained workload (``CAP`` = 8)
 the reference model gives these figures, which are from that model and not
-from the RTL:
+from the RTL. Release 1.4's derivative column is the model under that
+release's rules (``RELEASE_14_RULES``), which rebuild its two-lane cases
+exactly:
 
-=====================================  =============  =============
-figure                                 ``LANES`` = 1  ``LANES`` = 2
-=====================================  =============  =============
-sweeps, all 1,024 pixels               3,396          3,846
-pixels retired converged               854            905
-pixels retired at the cap              32             118
-pixels retired by the early rule       138            1
-pixels taken by lane 0 and lane 1      1,024 and 0    899 and 125
-edges at which both lanes retired      0              50
-pixels retired after a later pixel     0              68
-queue high-water mark (``QUEUE_MAX``)  3              3
-=====================================  =============  =============
+=====================================  =============  ==============  ==============
+figure                                 ``LANES`` = 1  two lanes, 1.4  two lanes, 1.5
+=====================================  =============  ==============  ==============
+sweeps, all 1,024 pixels               3,396          3,846           3,847
+pixels retired converged               854            905             905
+pixels retired at the cap              32             118             119
+pixels retired by the early rule       138            1               0
+pixels taken by lane 0 and lane 1      1,024 and 0    899 and 125     758 and 266
+edges at which both lanes retired      0              50              46
+pixels retired after a later pixel     0              68              48
+queue high-water mark (``QUEUE_MAX``)  3              3               2
+cycles lane 0 or its staging is busy   --             52,440          41,924
+cycles lane 1 or its staging is busy   --             9,753 (15%)     20,625 (31%)
+cycles a pixel waits behind a lane     --             9,601           1,797
+=====================================  =============  ==============  ==============
 
-Lane 1 takes few pixels because of the staging rule above. A pixel that
-waits behind lane 0 loses time but not sweeps, since it starts with the whole
-cap when its lane takes it, and only one pixel of the workload left by the
-early rule.
+The last row counts cycles in which a staged pixel waits behind a busy lane
+while the other lane and its staging register are empty. The shares are of the 65,472 cycles from the first pixel beat to the last.
+Release 1.4's staging rule sent a pixel to staging register 0 whenever it was
+empty, so lane 1 took few pixels. Release 1.5's sends it to the idle lane
+first, which doubles lane 1's occupancy and leaves the sweeps as they were.
+A pixel that waits behind lane 0 loses time but not sweeps, since it starts
+with the whole cap when its lane takes it.
 
 Size by unit
 ~~~~~~~~~~~~

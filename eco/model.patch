@@ -1,16 +1,16 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-22 14:56:27.925940394 +0000
-+++ b/model/gen_cases.py	2026-12-22 15:01:52.568464750 +0000
-@@ -321,6 +321,8 @@
-     "five": [0, 0, 0, 0, 0, 0, 0, 300],
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -328,6 +328,8 @@
      "seven": [0, 0, 0, 1500, 1500, 1500, 0, 400],
      "slow": [0, 0, 0, 0, 0, 0, 0, 600],
+     "slowest": [0, 0, 0, 0, 0, 0, 0, 2400],
 +    "glow": [0, 0, 0, 0, 0, 0, 0, 1500],
 +    "glare": [0, 0, 0, 0, 0, 0, 0, 9000],
  }
  
  
-@@ -791,18 +793,130 @@
+@@ -862,6 +864,114 @@
      return case
  
  
@@ -122,10 +122,15 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return case
 +
 +
+ ORDER_CAP = 16
+ ORDER_TAIL = ("slow", "fast", "slow")
+ STRANDED_SLOW = "slowest"
+@@ -869,16 +979,20 @@
  CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
-          case_port_resets, case_objects, case_edges, case_scrambled, case_stalls, case_dual_retire,
--         case_dual_reuse]
-+         case_dual_reuse, case_late_change]
+          case_port_resets, case_objects, case_edges, case_scrambled, case_stalls,
+          lambda: case_dual_retire(rules=model.RELEASE_14_RULES),
+-         lambda: case_dual_reuse(rules=model.RELEASE_14_RULES)]
++         lambda: case_dual_reuse(rules=model.RELEASE_14_RULES), case_late_change]
 +
 +# The late change alters the stimulus or the results of these cases only.
 +LATE_CHANGE_CASES = ("registers", "core_reset", "port_resets", "late_change")
@@ -143,7 +148,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              continue
          result = case.run()
          with open(os.path.join(folder, case.name + ".stim"), "w") as stim:
-@@ -824,6 +938,9 @@
+@@ -900,6 +1014,9 @@
                "queue_max %d mean_sweeps %.2f kinds %s"
                % (case.name, case.lanes, result.end, case.pixels, pixel_beats, object_beats,
                   result.drops, result.queue_max, mean, dict(sorted(statistics["retire_kinds"].items()))))
@@ -153,7 +158,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def check(folder):
-@@ -848,8 +965,9 @@
+@@ -963,8 +1080,9 @@
  
  def main():
      parser = argparse.ArgumentParser(description="Build the test cases from the reference model.")
@@ -166,8 +171,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                          help="regenerate into a scratch folder and compare with --out")
      parser.add_argument("--case", action="append", help="build only this case")
 diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
---- a/model/horsham_sue_model.py	2026-12-22 14:56:27.926059046 +0000
-+++ b/model/horsham_sue_model.py	2026-12-22 15:00:40.017423714 +0000
+--- a/model/horsham_sue_model.py
++++ b/model/horsham_sue_model.py
 @@ -23,7 +23,7 @@
  DROPS_MAX = 0xFFFF
  RESIDUAL_BITS = 24
@@ -189,8 +194,8 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
  # PIXELS
  class Pixel:
      __slots__ = ("index", "edge", "x", "y", "label", "frame", "record", "panel", "new_line",
--                 "new_frame", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
-+                 "new_frame", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen", "refused")
+-                 "new_frame", "line", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
++                 "new_frame", "line", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen", "refused")
  
      def __init__(self, **fields):
          for name, value in fields.items():
@@ -210,16 +215,17 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
  
  
  class Operation:
-@@ -208,7 +211,7 @@
-                            "frozen_edges": 0, "double_retire": 0, "double_retire_same_label": 0,
+@@ -220,7 +223,8 @@
                             "reports": 0, "framing_errors": 0, "reused": 0,
                             "out_of_order": 0, "last_retired": -1, "held_panel": 0, "held_record": 0,
--                           "held_line": 0, "panel_switches": 0, "lanes_occupied": []}
-+                           "held_line": 0, "panel_switches": 0, "lanes_occupied": [], "settings": {}}
+                            "held_line": 0, "panel_switches": 0, "lanes_occupied": [],
+-                           "order_faults": 0, "idle_first": 0, "stranded": 0}
++                           "order_faults": 0, "idle_first": 0, "stranded": 0,
++                           "settings": {}}
          self.occupied_from = None
          self.reset_state(active_from=RESET_LATENCY)
  
-@@ -262,6 +265,12 @@
+@@ -277,6 +281,12 @@
          self.flush_pending = False
          self.flush_draining = False
  
@@ -232,7 +238,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
      def step_count(self, n):
          return (n - self.active_from) % 16
  
-@@ -292,6 +301,7 @@
+@@ -307,6 +317,7 @@
          elif address == ADDR_SOLVER:
              registers.threshold = data & 0xFFFF
              registers.cap = (data >> 16) & 0x3F
@@ -240,7 +246,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
          elif address == ADDR_CLEAR:
              if data & 1:
                  self.drop_count = 0
-@@ -319,7 +329,7 @@
+@@ -334,7 +345,7 @@
          if address == ADDR_CONTROL:
              return registers.panel
          if address == ADDR_SOLVER:
@@ -249,7 +255,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
          if address == ADDR_STATUS:
              ready = 1 if n >= self.clear_end else 0
              return (ready | (int(self.flush_busy()) << 1) | (int(self.framing) << 2)
-@@ -500,6 +510,7 @@
+@@ -545,6 +556,7 @@
              registers = self.registers
              threshold = registers.threshold
              cap = registers.effective_cap()
@@ -257,7 +263,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
              room = FIFO_DEPTH - fifo_length >= lanes
              retired = []
              for l in range(lanes):
-@@ -511,8 +522,15 @@
+@@ -556,8 +568,15 @@
                          pixel.sweep_max = solver_sweep(pixel.residual, pixel.abundance, gram)
                          pixel.sweeps += 1
                      converged = pixel.sweep_max < threshold
@@ -275,7 +281,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
                      # A held lane does not step. It retests with its held s and m and resumes
                      # sweeping if the test no longer passes.
                      if condition and not result_full[l] and room:
-@@ -526,6 +544,7 @@
+@@ -572,6 +591,7 @@
                          kind = "converged" if converged else ("early" if early else "capped")
                          statistics = self.statistics
                          statistics["retire_kinds"][kind] = statistics["retire_kinds"].get(kind, 0) + 1
@@ -283,7 +289,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
                          statistics["sweeps"].append(pixel.sweeps)
                          if pixel.index < statistics["last_retired"]:
                              statistics["out_of_order"] += 1
-@@ -535,6 +554,7 @@
+@@ -581,6 +601,7 @@
                      elif condition:
                          pixel.frozen = True
                          self.statistics["frozen_edges"] += 1

@@ -179,9 +179,10 @@ def random_blobs(rng, width, height, labels, size=(2.0, 6.0)):
 
 # CASE BUILDER
 class Case:
-    def __init__(self, name, lanes=1, seed=1):
+    def __init__(self, name, lanes=1, seed=1, rules=model.RULES):
         self.name = name
         self.lanes = lanes
+        self.rules = rules
         self.rng = random.Random(seed)
         self.events = []
         self.access_cycle = FIRST_ACCESS
@@ -265,7 +266,12 @@ class Case:
         return [(event[0],) + event[2:] for event in ordered]
 
     def run(self):
-        self.result = model.simulate(self.lanes, self.model_events())
+        self.result = model.simulate(self.lanes, self.model_events(), self.rules)
+        # No pixel result may leave after a result of a later line or frame, under the rules of
+        # the present block. Release 1.4's derivative is built only for its locked cases.
+        if self.rules == model.RULES:
+            assert self.result.statistics["order_faults"] == 0, \
+                "%s: a pixel result leaves after one of a later line or frame" % self.name
         for check in self.checks:
             check(self.result)
         return self.result
@@ -321,6 +327,7 @@ COMPOSITIONS = {
     "five": [0, 0, 0, 0, 0, 0, 0, 300],
     "seven": [0, 0, 0, 1500, 1500, 1500, 0, 400],
     "slow": [0, 0, 0, 0, 0, 0, 0, 600],
+    "slowest": [0, 0, 0, 0, 0, 0, 0, 2400],
 }
 
 
@@ -743,8 +750,8 @@ def case_stalls(lanes=1):
     return case
 
 
-def case_dual_retire():
-    case = Case("dual_retire", lanes=2, seed=101)
+def case_dual_retire(lanes=2, rules=model.RULES):
+    case = Case("dual_retire", lanes=lanes, seed=101, rules=rules)
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)], offsets=0, weights=sharp_weights())
     cycle_of_names = ["seven", "fast", "fast", "three", "seven", "fast", "four", "slow", "three", "five"]
@@ -763,8 +770,8 @@ def case_dual_retire():
     return case
 
 
-def case_dual_reuse():
-    case = Case("dual_reuse", lanes=2, seed=111)
+def case_dual_reuse(lanes=2, rules=model.RULES):
+    case = Case("dual_reuse", lanes=lanes, seed=111, rules=rules)
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)], cap=8, offsets=0, weights=sharp_weights())
     width = 24
@@ -796,9 +803,73 @@ def case_dual_reuse():
     return case
 
 
+def case_order(lanes=2):
+    # Line 1 of a 16 x 2 frame ends with label 7 pixels that need many, few and many sweeps, and
+    # the next frame starts with label 7 while the output stalls. The old frame's last pixel
+    # retires into one lane's result register and the new frame's first pixel must not leave
+    # ahead of it.
+    case = Case("order", lanes=lanes, seed=141)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)], cap=ORDER_CAP, offsets=0, weights=sharp_weights())
+
+    def first(x, y):
+        if y == 1 and x >= 13:
+            return 7, ORDER_TAIL[x - 13]
+        return 0, None
+
+    def second(x, y):
+        if y == 0 and x < 4:
+            return 7, "fast"
+        return 0, None
+    pattern_frame(case, panel, 16, 2, first)
+    start = max(case.access_cycle, case.pixel_cycle) + model.BEAT_SPACING
+    case.pixel_cycle = start
+    case.ready(start, 0)
+    case.ready(start + 300, 1)
+    pattern_frame(case, panel, 16, 2, second)
+
+    def holds_order(result):
+        assert result.statistics["order_faults"] == 0, "a result left after one of the next frame"
+        old = model.simulate(case.lanes, case.model_events(), rules=frozenset())
+        assert old.statistics["order_faults"] > 0, "release 1.4's rules keep the order here"
+    case.checks.append(holds_order)
+    case.notes.append("the next frame's first pixel of label 7 retires while the old frame's last "
+                      "waits in a result register behind an output stall")
+    case.finish()
+    return case
+
+
+def case_stranded(lanes=2):
+    # One pixel that needs most of CAP 63 sweeps among pixels that need about two. The pixel
+    # after it must go to the staging register of the idle lane, not wait behind the slow one.
+    case = Case("stranded", lanes=lanes, seed=151)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)], threshold=48, cap=63, offsets=0, weights=sharp_weights())
+
+    def pattern(x, y):
+        if y == 0 and x == 10:
+            return 0, STRANDED_SLOW
+        return 0, "fast"
+    pattern_frame(case, panel, 32, 2, pattern)
+
+    def never_stranded(result):
+        assert result.statistics["stranded"] == 0, "a pixel waited behind a busy lane while the other was idle"
+        old = model.simulate(case.lanes, case.model_events(), rules=frozenset())
+        assert old.statistics["stranded"] > 0, "release 1.4's rules strand no pixel here"
+    case.checks.append(never_stranded)
+    case.notes.append("one slow pixel at x 10; the pixels after it go to the idle lane")
+    case.finish()
+    return case
+
+
+ORDER_CAP = 16
+ORDER_TAIL = ("slow", "fast", "slow")
+STRANDED_SLOW = "slowest"
+
 CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
-         case_port_resets, case_objects, case_edges, case_scrambled, case_stalls, case_dual_retire,
-         case_dual_reuse]
+         case_port_resets, case_objects, case_edges, case_scrambled, case_stalls,
+         lambda: case_dual_retire(rules=model.RELEASE_14_RULES),
+         lambda: case_dual_reuse(rules=model.RELEASE_14_RULES)]
 
 
 # MAIN
@@ -858,7 +929,8 @@ def compare(scratch, folder, committed):
 # The LANES = 2 derivative runs the shipped block's bench cases, each built again for two lanes
 # in a folder of their own. Nothing else is kept there, so a check compares every file.
 TWO_LANE_CASES = [case_workload, case_smoke, case_backpressure, case_core_reset, case_edges, case_objects,
-                  case_panel, case_port_resets, case_registers, case_scrambled, case_stalls]
+                  case_panel, case_port_resets, case_registers, case_scrambled, case_stalls,
+                  case_dual_retire, case_dual_reuse, case_order, case_stranded]
 TWO_LANE_NOTE = "generated for LANES = 2 by model/gen_cases.py --lanes 2, not to be edited by hand"
 
 

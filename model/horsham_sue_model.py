@@ -158,7 +158,7 @@ class Registers:
 # PIXELS
 class Pixel:
     __slots__ = ("index", "edge", "x", "y", "label", "frame", "record", "panel", "new_line",
-                 "new_frame", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
+                 "new_frame", "line", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
 
     def __init__(self, **fields):
         for name, value in fields.items():
@@ -199,16 +199,28 @@ class Scan:
 
 
 # CORE
+# Rules of the two-lane dispatcher and merge that release 1.5 added. LINE_HOLD holds a pixel of a
+# new line while a full result register holds one of another line, and the merge sends the older
+# of two results first. IDLE_FIRST releases a queued pixel to the staging register of an idle lane
+# first. Release 1.4's derivative had neither; the one-lane block is the same under both.
+LINE_HOLD = "line_hold"
+IDLE_FIRST = "idle_first"
+RULES = frozenset((LINE_HOLD, IDLE_FIRST))
+RELEASE_14_RULES = frozenset()
+
+
 class Core:
-    def __init__(self, lanes, tables):
+    def __init__(self, lanes, tables, rules=RULES):
         self.lane_count = lanes
+        self.rules = frozenset(rules)
         self.tables = tables
         self.registers = Registers()
         self.statistics = {"accepted": 0, "drops": 0, "sweeps": [], "retire_kinds": {},
                            "frozen_edges": 0, "double_retire": 0, "double_retire_same_label": 0,
                            "reports": 0, "framing_errors": 0, "reused": 0,
                            "out_of_order": 0, "last_retired": -1, "held_panel": 0, "held_record": 0,
-                           "held_line": 0, "panel_switches": 0, "lanes_occupied": []}
+                           "held_line": 0, "panel_switches": 0, "lanes_occupied": [],
+                           "order_faults": 0, "idle_first": 0, "stranded": 0}
         self.occupied_from = None
         self.reset_state(active_from=RESET_LATENCY)
 
@@ -246,8 +258,11 @@ class Core:
         self.queue_max = 0
         self.drop_count = 0
 
-        # results
+        # results, with the edge each was retired at and its pixel's line
         self.result_registers = [None] * lanes
+        self.result_tags = [None] * lanes
+        self.line_sequence = 0
+        self.last_line_out = -1
         self.output = None
         self.gap = False
 
@@ -315,7 +330,7 @@ class Core:
     def register_read(self, address, n):
         registers = self.registers
         if address == ADDR_ID:
-            return ID_VALUE
+            return (ID_VALUE & ~0xFF00) | (self.lane_count << 8)
         if address == ADDR_CONTROL:
             return registers.panel
         if address == ADDR_SOLVER:
@@ -376,9 +391,11 @@ class Core:
         else:
             record = self.record_current
 
+        if new_line:
+            self.line_sequence += 1
         pixel = Pixel(index=self.statistics["accepted"], edge=edge, x=self.x, y=self.y,
                       label=label, frame=self.frame, record=record, panel=self.frame_panel,
-                      new_line=new_line, new_frame=bool(sof), b=None)
+                      new_line=new_line, new_frame=bool(sof), line=self.line_sequence, b=None)
         pixel.b = self.register_pixel(pixel, channels)
         self.statistics["accepted"] += 1
         self.record_updates[edge + 2] = pixel
@@ -412,6 +429,7 @@ class Core:
         staging_now = list(self.staging)
         lanes_now = list(self.lanes)
         result_full = [r is not None for r in self.result_registers]
+        result_tags_now = list(self.result_tags)
         report_full = self.report is not None
         fifo_length = len(self.fifo)
         waiting = queue_length + sum(s is not None for s in staging_now)
@@ -426,6 +444,14 @@ class Core:
         lanes_panel_now = self.lanes_panel
         in_flight_changes = []
         fifo_pushes = []
+
+        # a staged pixel behind a busy lane while another lane and its staging register are empty
+        if lanes == 2:
+            for l in range(lanes):
+                if staging_now[l] is not None and lanes_now[l] is not None and any(
+                        lanes_now[k] is None and staging_now[k] is None for k in range(lanes) if k != l):
+                    self.statistics["stranded"] += 1
+                    break
 
         # spans in which a table access to the Gram SRAM has to wait
         occupied = any(p is not None for p in lanes_now + staging_now)
@@ -453,11 +479,20 @@ class Core:
             transferred = self.output
         if self.output is None or res_ready:
             source = None
-            for l in range(lanes):
-                if result_full[l]:
-                    source = self.result_registers[l]
-                    self.result_registers[l] = None
-                    break
+            full = [l for l in range(lanes) if result_full[l]]
+            if full:
+                if LINE_HOLD in self.rules:
+                    # the older result first, lane 0 on a tie
+                    full.sort(key=lambda l: (result_tags_now[l][0], l))
+                taken = full[0]
+                source = self.result_registers[taken]
+                self.result_registers[taken] = None
+                self.result_tags[taken] = None
+                # No pixel result may leave after a result of a later line or frame.
+                line = result_tags_now[taken][1]
+                if line < self.last_line_out:
+                    self.statistics["order_faults"] += 1
+                self.last_line_out = max(self.last_line_out, line)
             if source is None and report_full:
                 source = self.report
                 self.report = None
@@ -484,10 +519,20 @@ class Core:
                 for held in lanes_now + staging_now:
                     if held is not None and (held.frame, held.y) != (head.frame, head.y):
                         allowed = False
+                if LINE_HOLD in self.rules:
+                    for tags in result_tags_now:
+                        if tags is not None and tags[2] != (head.frame, head.y):
+                            allowed = False
                 if not allowed:
                     statistics["held_line"] += 1
             if allowed:
                 release = staging_now.index(None)
+                if IDLE_FIRST in self.rules:
+                    idle = [l for l in range(lanes) if staging_now[l] is None and lanes_now[l] is None]
+                    if idle:
+                        if idle[0] != release:
+                            statistics["idle_first"] += 1
+                        release = idle[0]
 
         # PANEL SWITCH
         if (count == 13 and head is not None and head.panel != lanes_panel_now
@@ -520,6 +565,7 @@ class Core:
                         flags = int(converged) | (0 if converged else 2) | (8 if early else 0)
                         self.result_registers[l] = ("PIX", pixel.x, pixel.y, pixel.label,
                                                     tuple(pixel.abundance), flags)
+                        self.result_tags[l] = (n, pixel.line, (pixel.frame, pixel.y))
                         in_flight_changes.append((pixel.record, -1))
                         if pixel.label:
                             fifo_pushes.append((pixel.label, pixel.abundance[7], pixel.frame, pixel.record))
@@ -690,6 +736,7 @@ class Core:
 class Result:
     def __init__(self):
         self.beats = []
+        self.cycles = []
         self.reads = []
         self.drops = 0
         self.queue_max = 0
@@ -697,11 +744,11 @@ class Result:
         self.end = 0
 
 
-def simulate(lanes, events):
+def simulate(lanes, events, rules=RULES):
     # The crossing delay of a register access is known only within bounds, so a case is run at
     # both and must not depend on it. A read that differs between the two is left unchecked.
-    early = run(lanes, events, ACCESS_EARLIEST)
-    late = run(lanes, events, ACCESS_LATEST)
+    early = run(lanes, events, ACCESS_EARLIEST, rules)
+    late = run(lanes, events, ACCESS_LATEST, rules)
     for name in ("beats", "drops", "queue_max"):
         assert getattr(early, name) == getattr(late, name), \
             "%s depend on when register accesses reach the core" % name
@@ -710,9 +757,9 @@ def simulate(lanes, events):
     return late
 
 
-def run(lanes, events, access_latency):
+def run(lanes, events, access_latency, rules=RULES):
     tables = Tables()
-    core = Core(lanes, tables)
+    core = Core(lanes, tables, rules)
     result = Result()
     res_ready = True
     end = max(event[0] for event in events if event[1] == "END")
@@ -747,6 +794,7 @@ def run(lanes, events, access_latency):
             transferred = core.edge(n, res_ready)
             if transferred is not None:
                 result.beats.append(transferred)
+                result.cycles.append(n)
             if reset_until is not None and n == core_cut:
                 core.reset_state(active_from=reset_until + RESET_LATENCY)
                 reset_until = None
