@@ -1,7 +1,7 @@
 diff -ruN a/rtl/horsham_sue.sv b/rtl/horsham_sue.sv
 --- a/rtl/horsham_sue.sv
 +++ b/rtl/horsham_sue.sv
-@@ -102,6 +102,9 @@
+@@ -106,6 +106,9 @@
    logic [2:0]   cfg_panel;
    logic [15:0]  cfg_threshold;
    logic [5:0]   cfg_cap;
@@ -11,7 +11,7 @@ diff -ruN a/rtl/horsham_sue.sv b/rtl/horsham_sue.sv
    logic [15:0]  cfg_offsets;
    logic [191:0] cfg_weights;
    logic         flush_request;
-@@ -138,6 +141,9 @@
+@@ -142,6 +145,9 @@
      .cfg_panel       (cfg_panel),
      .cfg_threshold   (cfg_threshold),
      .cfg_cap         (cfg_cap),
@@ -21,7 +21,7 @@ diff -ruN a/rtl/horsham_sue.sv b/rtl/horsham_sue.sv
      .cfg_offsets     (cfg_offsets),
      .cfg_weights     (cfg_weights),
      .flush_request   (flush_request),
-@@ -298,6 +304,9 @@
+@@ -302,6 +308,9 @@
      .meta_record        (meta_record),
      .cfg_threshold      (cfg_threshold),
      .cfg_cap            (cfg_cap),
@@ -34,7 +34,7 @@ diff -ruN a/rtl/horsham_sue.sv b/rtl/horsham_sue.sv
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -15,6 +15,9 @@
+@@ -17,6 +17,9 @@
    output logic [2:0]   cfg_panel,
    output logic [15:0]  cfg_threshold,
    output logic [5:0]   cfg_cap,
@@ -44,16 +44,16 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    output logic [15:0]  cfg_offsets,
    output logic [191:0] cfg_weights,
    output logic         flush_request,
-@@ -50,7 +53,7 @@
+@@ -52,7 +55,7 @@
    localparam logic [2:0]  PAGE_SPECTRA = 3'b010;   // 0x400 to 0x5FF
    localparam logic [2:0]  PAGE_GRAM    = 3'b011;   // 0x600 to 0x7FF
  
--  localparam logic [31:0] BLOCK_ID        = 32'h5355_0100;
-+  localparam logic [31:0] BLOCK_ID        = 32'h5355_0101;
+-  localparam logic [31:0] BLOCK_ID        = {16'h5355, 8'(LANES), 8'h00};   // bits 15:8 carry LANES
++  localparam logic [31:0] BLOCK_ID        = {16'h5355, 8'(LANES), 8'h01};   // bits 15:8 carry LANES
    localparam logic [15:0] THRESHOLD_RESET = 16'h0010;
    localparam logic [5:0]  CAP_RESET       = 6'd8;
  
-@@ -212,9 +215,8 @@
+@@ -214,9 +217,8 @@
    end
  
    // SOLVER
@@ -65,7 +65,7 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    logic solver_clk;
  
    clock_gate u_solver_gate (
-@@ -228,9 +230,15 @@
+@@ -230,9 +232,15 @@
      if (!rst_n) begin
        cfg_threshold <= THRESHOLD_RESET;
        cfg_cap       <= CAP_RESET;
@@ -81,7 +81,7 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
      end
    end
  
-@@ -324,7 +332,7 @@
+@@ -326,7 +334,7 @@
      case (hold_addr)
        ADDR_ID:      read_value = BLOCK_ID;
        ADDR_CONTROL: read_value[2:0] = cfg_panel;
@@ -103,7 +103,7 @@ diff -ruN a/rtl/solver_core.sv b/rtl/solver_core.sv
  
    input  logic                 gram_req,
    input  logic                 gram_we,
-@@ -124,6 +127,9 @@
+@@ -126,6 +129,9 @@
        .waiting       (waiting),
        .cfg_threshold (cfg_threshold),
        .cfg_cap       (cfg_cap),

@@ -20,6 +20,7 @@ module dispatcher #(
   input  logic [LANES-1:0]      lane_take,
   input  logic [LANES*16-1:0]   lane_y,
   input  logic [LANES-1:0]      lane_frame,
+  input  logic [LANES-1:0]      result_free,
 
   output logic [3:0]            step_count,
   output logic [3:0]            waiting,
@@ -151,27 +152,50 @@ module dispatcher #(
   assign record_ready = (record_gap == 2'd1) | (record_gap == 2'd2);
 
   // Two lanes stay on one line, so a pixel of the next line waits until every
-  // lane and staging register has finished with the earlier one.
+  // lane, staging register and result register has finished with the earlier
+  // one. Every pixel held in them is then of one line, so while a result
+  // register is full its lane's tags name the line of the result it holds.
   for (genvar l = 0; l < LANES; l++) begin : g_line
     logic lane_other;
     logic stage_other;
 
     assign lane_other = (lane_y[16*l +: 16] != head.y) | (lane_frame[l] != head.frame);
     assign stage_other = (stage_y[16*l +: 16] != head.y) | (stage_frame[l] != head.frame);
-    assign line_clash[l] = (lane_busy[l] & lane_other) | (stage_full[l] & stage_other);
+    assign line_clash[l] = ((lane_busy[l] | ~result_free[l]) & lane_other) | (stage_full[l] & stage_other);
   end
 
   assign line_ready = (LANES == 1) | ~(|line_clash);
   assign stage_open = ~stage_full;
   assign release_head = (queue_count != 3'd0) & (|stage_open) & (head.panel == lane_panel) & record_ready & line_ready;
 
-  // Lowest empty staging register
-  always_comb begin
-    stage_fill = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      if (stage_open[l]) begin
-        stage_fill = '0;
-        stage_fill[l] = release_head;
+  if (LANES == 1) begin : g_fill_single
+    // Lowest empty staging register
+    always_comb begin
+      stage_fill = '0;
+      for (int l = LANES - 1; l >= 0; l--) begin
+        if (stage_open[l]) begin
+          stage_fill = '0;
+          stage_fill[l] = release_head;
+        end
+      end
+    end
+  end else begin : g_fill_idle
+    // The empty staging register of an idle lane first, so that a pixel does
+    // not wait behind a slow one while another lane has nothing to do; else
+    // the lowest empty staging register.
+    logic [LANES-1:0] idle_open;
+    logic [LANES-1:0] fill_from;
+
+    assign idle_open = stage_open & ~lane_busy;
+    assign fill_from = (|idle_open) ? idle_open : stage_open;
+
+    always_comb begin
+      stage_fill = '0;
+      for (int l = LANES - 1; l >= 0; l--) begin
+        if (fill_from[l]) begin
+          stage_fill = '0;
+          stage_fill[l] = release_head;
+        end
       end
     end
   end

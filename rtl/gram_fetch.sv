@@ -10,6 +10,7 @@ module gram_fetch #(
   input  logic [3:0]         step_count,
   input  logic [2:0]         fetch_panel,
   input  logic               lanes_idle,
+  input  logic [LANES-1:0]   lane_occupied,
 
   input  logic               gram_req,
   input  logic               gram_we,
@@ -157,19 +158,25 @@ module gram_fetch #(
 
   // DIGIT REGISTERS
   // Each lane gets its own copy to keep the digit fanout inside one lane.
-  logic lower_clk;
-  logic upper_clk;
+  // With two lanes a copy loads only while its lane or staging register holds
+  // a pixel. Only a running lane reads its copy, and a staged pixel enables
+  // it from count 15, whose lower digits its first step reads.
+  logic [LANES-1:0] copy_on;
+  logic             lower_clk;
+  logic             upper_clk;
+
+  assign copy_on = (LANES == 1) ? '1 : lane_occupied;
 
   clock_gate u_lower_gate (
     .clk         (clk),
-    .enable      (step_count[0]),
+    .enable      (step_count[0] & copy_on[0]),
     .test_enable (scan_en),
     .gated_clk   (lower_clk)
   );
 
   clock_gate u_upper_gate (
     .clk         (clk),
-    .enable      (upper_half),
+    .enable      (upper_half & copy_on[0]),
     .test_enable (scan_en),
     .gated_clk   (upper_clk)
   );
@@ -179,23 +186,50 @@ module gram_fetch #(
 
   always_ff @(posedge lower_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int l = 0; l < LANES; l++) begin
-        lower_digits[l] <= '0;
-      end
+      lower_digits[0] <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        lower_digits[l] <= encoded;
-      end
+      lower_digits[0] <= encoded;
     end
   end
 
   always_ff @(posedge upper_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int l = 0; l < LANES; l++) begin
-        upper_digits[l] <= '0;
-      end
+      upper_digits[0] <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
+      upper_digits[0] <= encoded;
+    end
+  end
+
+  for (genvar l = 1; l < LANES; l++) begin : g_copy
+    logic copy_lower_clk;
+    logic copy_upper_clk;
+
+    clock_gate u_lower_gate (
+      .clk         (clk),
+      .enable      (step_count[0] & copy_on[l]),
+      .test_enable (scan_en),
+      .gated_clk   (copy_lower_clk)
+    );
+
+    clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (upper_half & copy_on[l]),
+      .test_enable (scan_en),
+      .gated_clk   (copy_upper_clk)
+    );
+
+    always_ff @(posedge copy_lower_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lower_digits[l] <= '0;
+      end else begin
+        lower_digits[l] <= encoded;
+      end
+    end
+
+    always_ff @(posedge copy_upper_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_digits[l] <= '0;
+      end else begin
         upper_digits[l] <= encoded;
       end
     end

@@ -128,7 +128,7 @@ module horsham_sue #(
   logic         gram_done;
   logic [31:0]  gram_rdata;
 
-  register_file u_register_file (
+  register_file #(.LANES(LANES)) u_register_file (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),

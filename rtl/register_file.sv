@@ -1,5 +1,7 @@
 // Core side of the register port: configuration, status and table access.
-module register_file (
+module register_file #(
+  parameter int LANES = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -50,7 +52,7 @@ module register_file (
   localparam logic [2:0]  PAGE_SPECTRA = 3'b010;   // 0x400 to 0x5FF
   localparam logic [2:0]  PAGE_GRAM    = 3'b011;   // 0x600 to 0x7FF
 
-  localparam logic [31:0] BLOCK_ID        = 32'h5355_0100;
+  localparam logic [31:0] BLOCK_ID        = {16'h5355, 8'(LANES), 8'h00};   // bits 15:8 carry LANES
   localparam logic [15:0] THRESHOLD_RESET = 16'h0010;
   localparam logic [5:0]  CAP_RESET       = 6'd8;
 

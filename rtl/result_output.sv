@@ -91,22 +91,71 @@ module result_output #(
   logic [127:0] next_abund;
   logic [3:0]   next_flags;
 
-  // Lane 0 wins when both lanes hold a result.
-  always_comb begin
-    pick_abund = result_abund[0];
-    pick_x = result_x[0];
-    pick_y = result_y[0];
-    pick_label = result_label[0];
-    pick_flags = result_flags[0];
-    for (int l = LANES - 1; l >= 0; l--) begin
-      if (result_full[l]) begin
-        pick_abund = result_abund[l];
-        pick_x = result_x[l];
-        pick_y = result_y[l];
-        pick_label = result_label[l];
-        pick_flags = result_flags[l];
+  if (LANES == 1) begin : g_pick_single
+    always_comb begin
+      pick_abund = result_abund[0];
+      pick_x = result_x[0];
+      pick_y = result_y[0];
+      pick_label = result_label[0];
+      pick_flags = result_flags[0];
+      for (int l = LANES - 1; l >= 0; l--) begin
+        if (result_full[l]) begin
+          pick_abund = result_abund[l];
+          pick_x = result_x[l];
+          pick_y = result_y[l];
+          pick_label = result_label[l];
+          pick_flags = result_flags[l];
+        end
       end
     end
+
+    always_comb begin
+      for (int l = 0; l < LANES; l++) begin
+        result_taken[l] = out_open & result_full[l];
+        for (int k = 0; k < l; k++) begin
+          result_taken[l] = result_taken[l] & ~result_full[k];
+        end
+      end
+    end
+  end else begin : g_pick_older
+    // The older of two results leaves first; lane 0 wins when both lanes
+    // retired at the same edge. first_one is set while lane 1 holds the
+    // older result.
+    logic first_one;
+    logic keep_zero;
+    logic keep_one;
+    logic pick_one;
+
+    assign keep_zero = result_full[0] & ~result_taken[0];
+    assign keep_one = result_full[1] & ~result_taken[1];
+    assign pick_one = result_full[1] & (~result_full[0] | first_one);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_one <= 1'b0;
+      end else begin
+        first_one <= keep_one & (~keep_zero | first_one);
+      end
+    end
+
+    always_comb begin
+      if (pick_one) begin
+        pick_abund = result_abund[1];
+        pick_x = result_x[1];
+        pick_y = result_y[1];
+        pick_label = result_label[1];
+        pick_flags = result_flags[1];
+      end else begin
+        pick_abund = result_abund[0];
+        pick_x = result_x[0];
+        pick_y = result_y[0];
+        pick_label = result_label[0];
+        pick_flags = result_flags[0];
+      end
+    end
+
+    assign result_taken[0] = out_open & result_full[0] & ~pick_one;
+    assign result_taken[1] = out_open & pick_one;
   end
 
   assign pixel_ready = |result_full;
@@ -115,15 +164,6 @@ module result_output #(
   assign out_open = ~res_valid | res_ready;
   assign out_load = out_open & (pixel_ready | report_valid);
   assign report_taken = out_open & ~pixel_ready & report_valid;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      result_taken[l] = out_open & result_full[l];
-      for (int k = 0; k < l; k++) begin
-        result_taken[l] = result_taken[l] & ~result_full[k];
-      end
-    end
-  end
 
   always_comb begin
     if (pixel_ready) begin

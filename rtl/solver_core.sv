@@ -77,6 +77,7 @@ module solver_core #(
     .lane_take          (lane_take),
     .lane_y             (retire_y),
     .lane_frame         (retire_frame),
+    .result_free        (result_free),
     .step_count         (step_count),
     .waiting            (waiting),
     .stage_full         (stage_full),
@@ -98,20 +99,21 @@ module solver_core #(
   logic [LANES*192-1:0] gram_digits;
 
   gram_fetch #(.LANES(LANES)) u_gram_fetch (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .sram_run    (sram_run),
-    .scan_en     (scan_en),
-    .step_count  (step_count),
-    .fetch_panel (fetch_panel),
-    .lanes_idle  (lanes_idle),
-    .gram_req    (gram_req),
-    .gram_we     (gram_we),
-    .gram_addr   (gram_addr),
-    .gram_wdata  (gram_wdata),
-    .gram_done   (gram_done),
-    .gram_rdata  (gram_rdata),
-    .gram_digits (gram_digits)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .sram_run      (sram_run),
+    .scan_en       (scan_en),
+    .step_count    (step_count),
+    .fetch_panel   (fetch_panel),
+    .lanes_idle    (lanes_idle),
+    .lane_occupied (lane_busy | stage_full),
+    .gram_req      (gram_req),
+    .gram_we       (gram_we),
+    .gram_addr     (gram_addr),
+    .gram_wdata    (gram_wdata),
+    .gram_done     (gram_done),
+    .gram_rdata    (gram_rdata),
+    .gram_digits   (gram_digits)
   );
 
   // LANES
