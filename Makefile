@@ -304,19 +304,58 @@ l2-bench-cases: $(L2_SOURCES)/tb/horsham_sue_tb.sv
 	done; [ $$failed -eq 0 ]
 
 # The derivative's views and its own checks on the routed layout. The
-# lockstep runs the two-lane workload on the current RTL against the frozen
-# RTL with LANES set to 2, which is the first two-lane candidate.
+# lockstep runs the two-lane workload, order and stranded on the current RTL
+# against the revised derivative RTL frozen before any change for timing.
+L2_FROZEN_COMMIT := 92252d2
+L2_LOCKSTEP_CASES := workload order stranded
 L2_VIEWS := $(L2)/views
 $(eval $(call hand_off_views,$(L2_VIEWS),$(L2_FLOW)))
 
 l2-views: $(call view_files,$(L2_VIEWS))
 
-$(L2_VIEWS)/lockstep.txt: $(RTL) $(L2_SOURCES)/tb/horsham_sue_tb.sv tests/cases/l2/workload.stim scripts/lockstep.sh scripts/compare_traces.sh
+$(L2_VIEWS)/lockstep.txt: $(RTL) $(L2_SOURCES)/tb/horsham_sue_tb.sv $(foreach name,$(L2_LOCKSTEP_CASES),tests/cases/l2/$(name).stim) \
+		scripts/lockstep.sh scripts/compare_traces.sh
 	@mkdir -p $(@D)
-	@test -n "$(FROZEN_COMMIT)" || (echo "l2-lockstep: no frozen commit is named"; false)
-	FROZEN_LANES=2 CURRENT_DEFINES='$(L2_DEFINES)' scripts/lockstep.sh $(FROZEN_COMMIT) $(L2_VIEWS)/lockstep $(THREADS) rtl workload \
-		$(L2_SOURCES)/tb/horsham_sue_tb.sv tests/cases/l2 > $(L2_VIEWS)/lockstep.log 2>&1 || (tail -5 $(L2_VIEWS)/lockstep.log; false)
-	grep -E '^(compare_traces|lockstep):' $(L2_VIEWS)/lockstep.log > $@
+	rm -f $@.part
+	for name in $(L2_LOCKSTEP_CASES); do \
+		FROZEN_DEFINES='$(L2_DEFINES)' CURRENT_DEFINES='$(L2_DEFINES)' scripts/lockstep.sh $(L2_FROZEN_COMMIT) $(L2_VIEWS)/lockstep/$$name \
+			$(THREADS) rtl $$name $(L2_SOURCES)/tb/horsham_sue_tb.sv tests/cases/l2 > $(L2_VIEWS)/lockstep_$$name.log 2>&1 \
+			|| { tail -5 $(L2_VIEWS)/lockstep_$$name.log; exit 1; }; \
+		grep -E '^(compare_traces|lockstep):' $(L2_VIEWS)/lockstep_$$name.log >> $@.part; \
+	done
+	mv $@.part $@
+
+# Release 1.4's derivative RTL against the present one, on the two-lane
+# workload: the beats matched by pixel, and each difference traced by the
+# model to the rule that makes it. Release 1.4's side runs its own workload
+# case, whose stimulus differs only in the read data of one status read, on
+# the bench with that release's ID. Then order and stranded must fail on
+# release 1.4's RTL.
+RELEASE_14 := c26e90b
+L2_COMPARE := $(L2)/compare_r14
+.PHONY: l2-compare-r14
+l2-compare-r14: $(L2_SOURCES)/tb/horsham_sue_tb.sv
+	rm -rf $(L2_COMPARE)
+	mkdir -p $(L2_COMPARE)/r14
+	git archive $(RELEASE_14) rtl tests/cases/l2 | tar -x -C $(L2_COMPARE)/r14
+	sed -e 's/^  int    bench_lanes    = 1;/  int    bench_lanes    = 2;/' tb/horsham_sue_tb.sv > $(L2_COMPARE)/r14_tb.sv
+	[ $$(diff tb/horsham_sue_tb.sv $(L2_COMPARE)/r14_tb.sv | grep -c '^[<>]') -eq 2 ]
+	scripts/build_bench.sh $(L2_COMPARE)/r14_bench $(THREADS) +define+HORSHAM_SUE_LANES=2 $(L2_COMPARE)/r14/rtl/*.sv $(L2_COMPARE)/r14_tb.sv
+	scripts/build_bench.sh $(L2_COMPARE)/current_bench $(THREADS) $(addprefix +define+,$(L2_DEFINES)) $(RTL) $<
+	$(L2_COMPARE)/r14_bench/obj/bench +case=workload +case_dir=$(L2_COMPARE)/r14/tests/cases/l2 +trace +period_ns=7.512 > $(L2_COMPARE)/r14.log 2>&1 || true
+	grep -qx 'BENCH PASS' $(L2_COMPARE)/r14.log
+	$(L2_COMPARE)/current_bench/obj/bench +case=workload +case_dir=tests/cases/l2 +trace +period_ns=7.512 > $(L2_COMPARE)/current.log 2>&1 || true
+	grep -qx 'BENCH PASS' $(L2_COMPARE)/current.log
+	grep '^TRACE ' $(L2_COMPARE)/r14.log > $(L2_COMPARE)/r14.trace
+	grep '^TRACE ' $(L2_COMPARE)/current.log > $(L2_COMPARE)/current.trace
+	python3 scripts/compare_by_pixel.py $(L2_COMPARE)/r14.trace $(L2_COMPARE)/current.trace --stim tests/cases/l2/workload.stim | tee $(L2_COMPARE)/compare.txt
+	@for name in order stranded; do \
+		$(L2_COMPARE)/r14_bench/obj/bench +case=$$name +case_dir=tests/cases/l2 +period_ns=7.512 > $(L2_COMPARE)/r14_$$name.log 2>&1; \
+		first=$$(grep -m1 '^ERROR' $(L2_COMPARE)/r14_$$name.log); \
+		if grep -qx 'BENCH FAIL' $(L2_COMPARE)/r14_$$name.log && [ -n "$$first" ]; then \
+			echo "$$name fails on release 1.4's RTL, first at: $$first"; \
+		else echo "l2-compare-r14: $$name does not fail on release 1.4's RTL"; exit 1; fi; \
+	done
 
 .PHONY: l2-bench
 l2-bench: $(L2_SOURCES)/tb/horsham_sue_tb.sv

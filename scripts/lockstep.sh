@@ -3,9 +3,9 @@
 # Runs the testbench on the frozen RTL and on the current RTL and requires
 # the two to deliver the same beats in the same cycles. A revision with its
 # own testbench and cases names them for the current side.
-# FROZEN_LANES sets LANES in the frozen copy of the top, whose testbench and
-# cases are then the current side's. CURRENT_DEFINES lists NAME=VALUE
-# defines for the current RTL.
+# FROZEN_DEFINES lists NAME=VALUE defines for the frozen RTL, whose
+# testbench and cases are then the current side's. CURRENT_DEFINES lists
+# NAME=VALUE defines for the current RTL.
 set -euo pipefail
 frozen=$1
 out=$2
@@ -22,13 +22,11 @@ git archive "$frozen" rtl | tar -x -C "$out/frozen"
 
 frozen_testbench=tb/horsham_sue_tb.sv
 frozen_cases=tests/cases
-if [ -n "${FROZEN_LANES:-}" ]; then
-    top="$out/frozen/rtl/horsham_sue.sv"
-    sed -i "s/^  parameter int LANES = 1$/  parameter int LANES = $FROZEN_LANES/" "$top"
-    if [ "$(grep -c "^  parameter int LANES = $FROZEN_LANES\$" "$top")" -ne 1 ]; then
-        echo "lockstep: LANES could not be set in the frozen top"
-        exit 1
-    fi
+frozen_defines=()
+if [ -n "${FROZEN_DEFINES:-}" ]; then
+    for define in $FROZEN_DEFINES; do
+        frozen_defines+=("+define+$define")
+    done
     frozen_testbench=$testbench
     frozen_cases=$case_dir
 fi
@@ -37,7 +35,7 @@ for define in ${CURRENT_DEFINES:-}; do
     defines+=("+define+$define")
 done
 
-scripts/build_bench.sh "$out/frozen_bench" "$threads" "$out"/frozen/rtl/*.sv "$frozen_testbench"
+scripts/build_bench.sh "$out/frozen_bench" "$threads" "${frozen_defines[@]}" "$out"/frozen/rtl/*.sv "$frozen_testbench"
 scripts/build_bench.sh "$out/current_bench" "$threads" "${defines[@]}" "$rtl_dir"/*.sv "$testbench"
 
 for side in frozen current; do
