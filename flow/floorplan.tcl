@@ -272,14 +272,16 @@ puts "Floorplan: $swapped flops swapped to scan flops"
 
 # LANE REGIONS
 # With more than one lane, each lane's registers are held to its own region
-# during global placement, and its logic follows them. Synthesis names only
-# the registers, and they are grouped after the swap, which makes new cells.
+# during global placement, and its logic follows them. Each lane's copy of the
+# Gram digits drives only that lane's residual trees and goes with it.
+# Synthesis names only the registers, and they are grouped after the swap,
+# which makes new cells.
 if {[dict size $lane_boxes] > 1} {
     dict for {lane box} $lane_boxes {
         set region [odb::dbRegion_create $block "lane_$lane"]
         odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
         set group [odb::dbGroup_create $region "lane_$lane"]
-        set pattern [format {^u_solver_core\.g_lane\\?\[%d\\?\]\.} $lane]
+        set pattern [format {^u_solver_core\.(g_lane\\?\[%d\\?\]\.|u_gram_fetch\.(lower|upper)_digits\\?\[%d\\?\]\\?\[)} $lane $lane]
         foreach inst [$block getInsts] {
             if {[regexp $pattern [$inst getName]]} {
                 $group addInst $inst

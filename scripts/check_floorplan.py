@@ -22,6 +22,7 @@ SOUTH_PORTS = {"clk", "rst_n", "raw_clk", "raw_rst_n", "cfg_clk", "cfg_rst_n"}
 ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "E": "R270", "W": "R90", "FE": "MY90", "FW": "MX90"}
 SEQUENTIAL = re.compile(r"^sg13g2_(sdf|dfr|dlh|dll|slgcp|lgcp)")
 LANE_NAME = re.compile(r"^u_solver_core\.g_lane\[(\d+)\]\.")
+DIGIT_NAME = re.compile(r"^u_solver_core\.u_gram_fetch\.(?:lower|upper)_digits\[(\d+)\]\[")
 LANE_SHARE = 0.90                  # of a lane's registers inside its own region
 MERGE_SHARE = 0.90                 # of the merge's cells east of the lanes' west edge
 ISLAND_TOLERANCE = 5.0             # um, for islands that later legalization shifts by a few sites
@@ -656,6 +657,30 @@ def main():
                 f"{len(regions)} regions of {regions[0][2] - regions[0][0]:.1f} x {regions[0][3] - regions[0][1]:.1f} um "
                 f"side by side from x {regions[0][0]:.1f} um on the Gram SRAM's pin edge at y {regions[0][1]:.1f} um",
             )
+
+        # DIGIT COPIES
+        # Each lane's copy of the Gram digits drives only that lane's
+        # residual trees, so it is held in the lane's region as well.
+        digit_points = defaultdict(list)
+        for name in registers:
+            match = DIGIT_NAME.match(name.replace("\\", ""))
+            if match:
+                digit_points[int(match.group(1))].append(centre_of(box_of(cells[name], masters, units)))
+        if not regions or sorted(digit_points) != lanes:
+            report.item(False, "digit copies", f"digit registers of lanes {sorted(digit_points)} against lanes {lanes}"
+                        + ("" if regions else ", and no lane regions"))
+        else:
+            bad = []
+            shares = []
+            for lane, region in zip(lanes, regions):
+                points = digit_points[lane]
+                held = sum(1 for point in points if inside(point, region))
+                share = held / len(points)
+                shares.append(f"lane {lane} {held} of {len(points)} ({share:.1%})")
+                if share < LANE_SHARE:
+                    bad.append(f"lane {lane}'s copy has {held} of {len(points)} ({share:.1%}) in its region")
+            report.item(not bad, "digit copies", "; ".join(bad) or
+                        f"in their lane's region: {', '.join(shares)}, at least {LANE_SHARE:.0%}")
 
         # DISPATCHER
         # Medians, because the projection's register-port and SRAM-port
