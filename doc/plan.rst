@@ -693,14 +693,14 @@ two lanes the RTL adds the following.
   lowest-numbered empty staging register (``stage_fill``). A pixel can still
   wait behind a busy lane when both lanes were busy as it was released and
   the other lane finishes first. W counts both staging registers.
-* One line at a time. The head is released only if no busy lane, no full
-  staging register and no full result register holds a pixel of another line
-  or frame parity (``line_clash``). Every pixel in the lanes, staging and
-  result registers is then of one line, so while a result register is full
-  its lane's tags name its line. The queue is in input order, so the first
-  pixel of a line waits until both lanes, both staging registers and both
-  result registers are done with the line before it, and no result of a line
-  or frame can leave after one of the next.
+* One line at a time. A pixel is marked as a line start when it is pushed
+  with another line number or frame parity than the pixel pushed before it,
+  or when a dropped pixel since then started a line (``entry_start``). A
+  marked head is released only when both lanes, both staging registers and
+  both result registers are empty (``line_hold``). The queue is in input
+  order, so no result of a line or frame can leave after one of the next.
+  The drop term covers a frame dropped whole, after which the next frame can
+  repeat the line number and parity of the one before it.
 * Both lanes retiring in one step. At the edge ending count 15 each lane
   applies the retire test with the same W and the same ``fifo_room``, so both
   can retire at that edge. ``fifo_room`` is high only while the two-entry

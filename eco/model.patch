@@ -10,7 +10,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -862,6 +864,114 @@
+@@ -900,6 +902,114 @@
      return case
  
  
@@ -125,7 +125,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  ORDER_CAP = 16
  ORDER_TAIL = ("slow", "fast", "slow")
  STRANDED_SLOW = "slowest"
-@@ -869,16 +979,20 @@
+@@ -907,16 +1017,20 @@
  CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
           case_port_resets, case_objects, case_edges, case_scrambled, case_stalls,
           lambda: case_dual_retire(rules=model.RELEASE_14_RULES),
@@ -148,7 +148,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              continue
          result = case.run()
          with open(os.path.join(folder, case.name + ".stim"), "w") as stim:
-@@ -900,6 +1014,9 @@
+@@ -938,6 +1052,9 @@
                "queue_max %d mean_sweeps %.2f kinds %s"
                % (case.name, case.lanes, result.end, case.pixels, pixel_beats, object_beats,
                   result.drops, result.queue_max, mean, dict(sorted(statistics["retire_kinds"].items()))))
@@ -158,7 +158,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def check(folder):
-@@ -963,8 +1080,9 @@
+@@ -1001,8 +1118,9 @@
  
  def main():
      parser = argparse.ArgumentParser(description="Build the test cases from the reference model.")
@@ -194,8 +194,8 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
  # PIXELS
  class Pixel:
      __slots__ = ("index", "edge", "x", "y", "label", "frame", "record", "panel", "new_line",
--                 "new_frame", "line", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
-+                 "new_frame", "line", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen", "refused")
+-                 "new_frame", "line", "line_start", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
++                 "new_frame", "line", "line_start", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen", "refused")
  
      def __init__(self, **fields):
          for name, value in fields.items():
@@ -215,7 +215,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
  
  
  class Operation:
-@@ -220,7 +223,8 @@
+@@ -223,7 +226,8 @@
                             "reports": 0, "framing_errors": 0, "reused": 0,
                             "out_of_order": 0, "last_retired": -1, "held_panel": 0, "held_record": 0,
                             "held_line": 0, "panel_switches": 0, "lanes_occupied": [],
@@ -225,7 +225,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
          self.occupied_from = None
          self.reset_state(active_from=RESET_LATENCY)
  
-@@ -277,6 +281,12 @@
+@@ -282,6 +286,12 @@
          self.flush_pending = False
          self.flush_draining = False
  
@@ -238,7 +238,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
      def step_count(self, n):
          return (n - self.active_from) % 16
  
-@@ -307,6 +317,7 @@
+@@ -312,6 +322,7 @@
          elif address == ADDR_SOLVER:
              registers.threshold = data & 0xFFFF
              registers.cap = (data >> 16) & 0x3F
@@ -246,7 +246,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
          elif address == ADDR_CLEAR:
              if data & 1:
                  self.drop_count = 0
-@@ -334,7 +345,7 @@
+@@ -339,7 +350,7 @@
          if address == ADDR_CONTROL:
              return registers.panel
          if address == ADDR_SOLVER:
@@ -255,7 +255,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
          if address == ADDR_STATUS:
              ready = 1 if n >= self.clear_end else 0
              return (ready | (int(self.flush_busy()) << 1) | (int(self.framing) << 2)
-@@ -545,6 +556,7 @@
+@@ -552,6 +563,7 @@
              registers = self.registers
              threshold = registers.threshold
              cap = registers.effective_cap()
@@ -263,7 +263,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
              room = FIFO_DEPTH - fifo_length >= lanes
              retired = []
              for l in range(lanes):
-@@ -556,8 +568,15 @@
+@@ -563,8 +575,15 @@
                          pixel.sweep_max = solver_sweep(pixel.residual, pixel.abundance, gram)
                          pixel.sweeps += 1
                      converged = pixel.sweep_max < threshold
@@ -281,7 +281,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
                      # A held lane does not step. It retests with its held s and m and resumes
                      # sweeping if the test no longer passes.
                      if condition and not result_full[l] and room:
-@@ -572,6 +591,7 @@
+@@ -579,6 +598,7 @@
                          kind = "converged" if converged else ("early" if early else "capped")
                          statistics = self.statistics
                          statistics["retire_kinds"][kind] = statistics["retire_kinds"].get(kind, 0) + 1
@@ -289,7 +289,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
                          statistics["sweeps"].append(pixel.sweeps)
                          if pixel.index < statistics["last_retired"]:
                              statistics["out_of_order"] += 1
-@@ -581,6 +601,7 @@
+@@ -588,6 +608,7 @@
                      elif condition:
                          pixel.frozen = True
                          self.statistics["frozen_edges"] += 1

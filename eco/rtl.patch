@@ -103,7 +103,7 @@ diff -ruN a/rtl/solver_core.sv b/rtl/solver_core.sv
  
    input  logic                 gram_req,
    input  logic                 gram_we,
-@@ -126,6 +129,9 @@
+@@ -124,6 +127,9 @@
        .waiting       (waiting),
        .cfg_threshold (cfg_threshold),
        .cfg_cap       (cfg_cap),

@@ -862,6 +862,44 @@ def case_stranded(lanes=2):
     return case
 
 
+def case_frame_drop(lanes=2):
+    # A frame of short lines lets the close scans fall behind, so the line records stop advancing.
+    # The next frame meets an output stall, the queue fills, and the one-pixel frame after it is
+    # dropped whole. The frame after that has the stalled frame's line number and frame parity,
+    # and its pixels must not leave ahead of the stalled frame's slow first pixel.
+    case = Case("frame_drop", lanes=lanes, seed=161)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)], threshold=48, cap=16, offsets=0, weights=sharp_weights())
+    names = ["slowest", "fast", "seven", "slow", "fast", "three"]
+
+    def frame(lengths, pattern):
+        cycle = max(case.pixel_cycle, case.access_cycle)
+        for y, width in enumerate(lengths):
+            for x in range(width):
+                label, name = pattern(x, y)
+                case.beat(cycle, x == 0 and y == 0, x == 0 and y > 0, label,
+                          pixel_channels(case.rng, panel, COMPOSITIONS[name]))
+                case.pixels += 1
+                cycle += model.BEAT_SPACING
+        case.pixel_cycle = cycle
+    frame([2, 2, 2], lambda x, y: (0, "fast"))
+    start = case.pixel_cycle
+    frame([8], lambda x, y: (7, names[x % len(names)]))
+    frame([1], lambda x, y: (7, "fast"))
+    frame([4], lambda x, y: (7, "fast"))
+    case.ready(start + 2 * model.BEAT_SPACING, 0)
+    case.ready(start + 2 * model.BEAT_SPACING + 570, 1)
+
+    def holds_order(result):
+        assert result.drops > 0, "no pixel is dropped"
+        old = model.simulate(case.lanes, case.model_events(), rules=frozenset())
+        assert old.statistics["order_faults"] > 0, "release 1.4's rules keep the order here"
+    case.checks.append(holds_order)
+    case.notes.append("a frame dropped whole leaves the next with the stalled frame's line number and parity")
+    case.finish()
+    return case
+
+
 ORDER_CAP = 16
 ORDER_TAIL = ("slow", "fast", "slow")
 STRANDED_SLOW = "slowest"
@@ -930,7 +968,7 @@ def compare(scratch, folder, committed):
 # in a folder of their own. Nothing else is kept there, so a check compares every file.
 TWO_LANE_CASES = [case_workload, case_smoke, case_backpressure, case_core_reset, case_edges, case_objects,
                   case_panel, case_port_resets, case_registers, case_scrambled, case_stalls,
-                  case_dual_retire, case_dual_reuse, case_order, case_stranded]
+                  case_dual_retire, case_dual_reuse, case_order, case_stranded, case_frame_drop]
 TWO_LANE_NOTE = "generated for LANES = 2 by model/gen_cases.py --lanes 2, not to be edited by hand"
 
 

@@ -158,7 +158,7 @@ class Registers:
 # PIXELS
 class Pixel:
     __slots__ = ("index", "edge", "x", "y", "label", "frame", "record", "panel", "new_line",
-                 "new_frame", "line", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
+                 "new_frame", "line", "line_start", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
 
     def __init__(self, **fields):
         for name, value in fields.items():
@@ -199,10 +199,13 @@ class Scan:
 
 
 # CORE
-# Rules of the two-lane dispatcher and merge that release 1.5 added. LINE_HOLD holds a pixel of a
-# new line while a full result register holds one of another line, and the merge sends the older
-# of two results first. IDLE_FIRST releases a queued pixel to the staging register of an idle lane
-# first. Release 1.4's derivative had neither; the one-lane block is the same under both.
+# Rules of the two-lane dispatcher and merge that release 1.5 added. LINE_HOLD marks a pixel that
+# starts a line as it is pushed, or the first one pushed after a dropped line start, and releases
+# it only when every lane, staging register and result register is empty; the merge sends the
+# older of two results first.
+# IDLE_FIRST releases a queued pixel to the staging register of an idle lane first. Release 1.4's
+# derivative had neither, and held a pixel only while a lane or staging register held one of
+# another line number or frame parity. The one-lane block is the same under both.
 LINE_HOLD = "line_hold"
 IDLE_FIRST = "idle_first"
 RULES = frozenset((LINE_HOLD, IDLE_FIRST))
@@ -252,6 +255,8 @@ class Core:
 
         # dispatcher and lanes
         self.queue = []
+        self.pushed_line = (0, 0)
+        self.line_dropped = False
         self.staging = [None] * lanes
         self.lanes = [None] * lanes
         self.lanes_panel = 0
@@ -516,12 +521,14 @@ class Core:
                 allowed = False
                 statistics["held_record"] += 1
             if lanes == 2:
-                for held in lanes_now + staging_now:
-                    if held is not None and (held.frame, held.y) != (head.frame, head.y):
-                        allowed = False
                 if LINE_HOLD in self.rules:
-                    for tags in result_tags_now:
-                        if tags is not None and tags[2] != (head.frame, head.y):
+                    held = [p for p in lanes_now + staging_now if p is not None] + [
+                        tags for tags in result_tags_now if tags is not None]
+                    if head.line_start and held:
+                        allowed = False
+                else:
+                    for held in lanes_now + staging_now:
+                        if held is not None and (held.frame, held.y) != (head.frame, head.y):
                             allowed = False
                 if not allowed:
                     statistics["held_line"] += 1
@@ -601,7 +608,12 @@ class Core:
                 self.drop_count = min(self.drop_count + 1, DROPS_MAX)
                 self.statistics["drops"] += 1
                 in_flight_changes.append((arriving.record, -1))
+                if (arriving.frame, arriving.y) != self.pushed_line:
+                    self.line_dropped = True
             else:
+                arriving.line_start = (arriving.frame, arriving.y) != self.pushed_line or self.line_dropped
+                self.pushed_line = (arriving.frame, arriving.y)
+                self.line_dropped = False
                 self.queue.append(arriving)
 
         # OBJECT UNIT

@@ -18,8 +18,6 @@ module dispatcher #(
 
   input  logic [LANES-1:0]      lane_busy,
   input  logic [LANES-1:0]      lane_take,
-  input  logic [LANES*16-1:0]   lane_y,
-  input  logic [LANES-1:0]      lane_frame,
   input  logic [LANES-1:0]      result_free,
 
   output logic [3:0]            step_count,
@@ -144,27 +142,62 @@ module dispatcher #(
   logic [1:0]       record_gap;
   logic             record_ready;
   logic             line_ready;
-  logic [LANES-1:0] line_clash;
   logic [LANES-1:0] stage_open;
   logic [LANES-1:0] stage_fill;
 
   assign record_gap = head.record - last_scanned;
   assign record_ready = (record_gap == 2'd1) | (record_gap == 2'd2);
 
-  // Two lanes stay on one line, so a pixel of the next line waits until every
-  // lane, staging register and result register has finished with the earlier
-  // one. Every pixel held in them is then of one line, so while a result
-  // register is full its lane's tags name the line of the result it holds.
-  for (genvar l = 0; l < LANES; l++) begin : g_line
-    logic lane_other;
-    logic stage_other;
+  // Two lanes stay on one line. A pixel that starts a line is marked as it is
+  // pushed and waits until every lane, staging register and result register is
+  // empty, so no result can leave after one of a later line or frame. A line
+  // start among dropped pixels marks the next pushed pixel too, because a frame
+  // dropped whole can leave the next one with the same line number and parity.
+  logic line_hold;
 
-    assign lane_other = (lane_y[16*l +: 16] != head.y) | (lane_frame[l] != head.frame);
-    assign stage_other = (stage_y[16*l +: 16] != head.y) | (stage_frame[l] != head.frame);
-    assign line_clash[l] = ((lane_busy[l] | ~result_free[l]) & lane_other) | (stage_full[l] & stage_other);
+  if (LANES > 1) begin : g_line_start
+    logic [DEPTH-1:0] entry_start;
+    logic [15:0]      pushed_y;
+    logic             pushed_frame;
+    logic             line_dropped;
+    logic             arriving_start;
+    logic             head_start;
+    logic             pixels_held;
+
+    assign arriving_start = (meta_y != pushed_y) | (meta_frame != pushed_frame) | line_dropped;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_start <= '0;
+        pushed_y <= '0;
+        pushed_frame <= 1'b0;
+        line_dropped <= 1'b0;
+      end else if (push_accept) begin
+        entry_start[write_slot] <= arriving_start;
+        pushed_y <= meta_y;
+        pushed_frame <= meta_frame;
+        line_dropped <= 1'b0;
+      end else if (drop_event) begin
+        line_dropped <= arriving_start;
+      end
+    end
+
+    always_comb begin
+      head_start = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (read_slot == 3'(i)) begin
+          head_start = entry_start[i];
+        end
+      end
+    end
+
+    assign pixels_held = (|lane_busy) | (|stage_full) | ~(&result_free);
+    assign line_hold = head_start & pixels_held;
+  end else begin : g_line_single
+    assign line_hold = 1'b0;
   end
 
-  assign line_ready = (LANES == 1) | ~(|line_clash);
+  assign line_ready = (LANES == 1) | ~line_hold;
   assign stage_open = ~stage_full;
   assign release_head = (queue_count != 3'd0) & (|stage_open) & (head.panel == lane_panel) & record_ready & line_ready;
 

@@ -75,8 +75,6 @@ module solver_core #(
     .last_scanned       (last_scanned),
     .lane_busy          (lane_busy),
     .lane_take          (lane_take),
-    .lane_y             (retire_y),
-    .lane_frame         (retire_frame),
     .result_free        (result_free),
     .step_count         (step_count),
     .waiting            (waiting),
