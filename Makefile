@@ -306,7 +306,7 @@ l2-bench-cases: $(L2_SOURCES)/tb/horsham_sue_tb.sv
 # The derivative's views and its own checks on the routed layout. The
 # lockstep runs the two-lane workload, order and stranded on the current RTL
 # against the revised derivative RTL frozen before any change for timing.
-L2_FROZEN_COMMIT := 92252d2
+L2_FROZEN_COMMIT := 4ec28b0
 L2_LOCKSTEP_CASES := workload order stranded
 L2_VIEWS := $(L2)/views
 $(eval $(call hand_off_views,$(L2_VIEWS),$(L2_FLOW)))
