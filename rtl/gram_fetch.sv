@@ -11,6 +11,7 @@ module gram_fetch #(
   input  logic [2:0]         fetch_panel,
   input  logic               lanes_idle,
   input  logic [LANES-1:0]   lane_occupied,
+  input  logic [LANES-1:0]   lane_busy,
 
   input  logic               gram_req,
   input  logic               gram_we,
@@ -61,9 +62,28 @@ module gram_fetch #(
   assign fetch_column = step_count[3:1] + 3'd2;
 
   always_ff @(posedge clk) begin
-    sram_enable <= sram_run;
     sram_write <= sram_run & table_start & gram_we;
-    sram_read <= sram_run & ~(table_start & gram_we);
+  end
+
+  if (LANES == 1) begin : g_read_always
+    always_ff @(posedge clk) begin
+      sram_enable <= sram_run;
+      sram_read <= sram_run & ~(table_start & gram_we);
+    end
+  end else begin : g_read_busy
+    // With two lanes the columns 2 to 7 of a sweep are read only while a lane
+    // holds a pixel, since a lane that takes one at count 15 is busy through
+    // the next sweep. Columns 0 and 1, read in counts 13 to 0, are read always
+    // for a pixel that may be taken at count 15. The SRAM keeps its last read
+    // data while it is not enabled.
+    logic fetch_needed;
+
+    assign fetch_needed = (step_count >= 4'd12) | (|lane_busy);
+
+    always_ff @(posedge clk) begin
+      sram_enable <= sram_run & (table_start | fetch_needed);
+      sram_read <= sram_run & ~(table_start & gram_we) & (table_start | fetch_needed);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -105,6 +105,7 @@ module solver_core #(
     .fetch_panel   (fetch_panel),
     .lanes_idle    (lanes_idle),
     .lane_occupied (lane_busy | stage_full),
+    .lane_busy     (lane_busy),
     .gram_req      (gram_req),
     .gram_we       (gram_we),
     .gram_addr     (gram_addr),
