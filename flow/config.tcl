@@ -43,6 +43,7 @@ set scan_map {
 }
 set scan_chains {clk 8 raw_clk 1 cfg_clk 1}   ;# clock and chain count, in port order
 set scan_band 60.0                 ;# row band of the serpentine stitch order
+set scan_leaf_order placement      ;# after the tree: leaves in placement order, or by clock arrival
 set solver_gate_pattern {u_register_file.*solver*gate*}
 set solver_leaf_limit 5
 
@@ -93,6 +94,9 @@ set early_clock_buffer sg13g2_buf_8
 set early_buffer_delay 0.05        ;# the added buffer and its wire, fast corner
 set early_port_inputs {pix_* raw_in_*}
 set port_register_advance 0.06
+set late_port_outputs {}            ;# outputs whose registers must not take their clock before the mean
+set late_port_margin 0.10
+set late_steps 3
 
 # REPAIR AFTER THE TREE AND ON GLOBAL ROUTES
 set setup_margin 0.15              ;# for what extraction adds over the estimate
@@ -105,10 +109,12 @@ set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}   ;# extracted capacitance 
 # ROUTING
 set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set hold_margin 0.02               ;# on global routes, before the timing ECO
+set route_hold_repair 1            ;# hold repair on global routes as well as in the timing ECO
 
 # TIMING ECO
 set eco_setup_margin 0.05          ;# on extracted wires, close to sign-off
 set eco_hold_margin 0.02
+set eco_hold_padding 1           ;# ends that meet the margin narrowly are padded as well
 set eco_limit_margin 5             ;# percent of the slew and capacitance limits
 
 # FINISH

@@ -219,12 +219,48 @@ while {[llength $pending]} {
 }
 puts "Clock schedule: $early_buffers SRAMs, $early_subtrees subtrees over [dict size $early_sinks] port registers"
 
+# Output registers
+# The port budgets refer to the register whose clock arrives nearest the
+# mean. A leaf's registers that drive the outputs named in late_port_outputs
+# get a buffer of their own, one more for each step, until their clock
+# arrives late_port_margin after the mean, so that the outputs keep hold
+# without delay cells. The margin covers the derates of the two clock paths,
+# which share only the root.
+set late_groups 0
+if {[llength $late_port_outputs]} {
+    estimate_parasitics -placement
+    set arrivals [lmap pin [all_registers -clock clk -clock_pins] { get_property $pin arrival_min_rise }]
+    set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set late_pins [dict create]
+    foreach start [get_fanin -to [get_ports $late_port_outputs -filter "direction == output"] -startpoints_only -only_cells] {
+        set inst [$block findInst [get_full_name $start]]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+        set clock_pin [$inst findITerm CLK]
+        dict lappend late_pins [[$clock_pin getNet] getName] [get_full_name $start]/CLK
+    }
+    dict for {leaf pins} $late_pins {
+        for {set step 0} {$step < $late_steps} {incr step} {
+            set early [tcl::mathfunc::min {*}[lmap pin $pins { get_property [get_pins $pin] arrival_min_rise }]]
+            if {$early >= $mean_arrival + $late_port_margin} break
+            insert_buffer -load_pins [get_pins $pins] -buffer_cell $cts_leaf_buffer \
+                -buffer_name late_output_$late_groups -net_name late_output_net_$late_groups
+            incr late_groups
+            estimate_parasitics -placement
+        }
+        puts "Clock schedule: [llength $pins] output registers of $leaf at [format %.3f $early] ns after $step buffers, mean [format %.3f $mean_arrival] ns"
+    }
+}
+puts "Clock schedule: $late_groups buffers before output registers"
+
 # SCAN ORDER
 # Within each chain the registers of one clock leaf now follow each other,
 # in the order in which their leaves first appear along the chain's
 # placement order, and the last register stays last. The shift between
 # registers of one leaf has no skew, so only the steps between leaves can
-# need hold repair.
+# need hold repair. With scan_leaf_order set to arrival the leaves follow
+# each other from the latest clock arrival to the earliest instead, so that
+# no step between leaves launches on a clock that arrives before its
+# capture clock's, and none needs hold repair for skew.
 proc scan_load {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -260,9 +296,16 @@ foreach bterm [$block getBTerms] {
     set order {}
     set position 0
     foreach inst [lrange $flops 0 end-1] {
-        set leaf [[[$inst findITerm CLK] getNet] getName]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set leaf [$clock_net getName]
         if {![dict exists $leaf_rank $leaf]} {
-            dict set leaf_rank $leaf $position
+            if {$scan_leaf_order eq "arrival"} {
+                # picoseconds at the leaf's first register, latest first; ties keep placement order
+                set arrival [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+                dict set leaf_rank $leaf [expr {-round(1000.0 * $arrival)}]
+            } else {
+                dict set leaf_rank $leaf $position
+            }
         }
         lappend order [list [dict get $leaf_rank $leaf] $position $inst]
         incr position

@@ -41,7 +41,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$eco_hold_options
 detailed_placement
 
 set changed {}

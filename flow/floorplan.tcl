@@ -273,7 +273,9 @@ puts "Floorplan: $swapped flops swapped to scan flops"
 # LANE REGIONS
 # With more than one lane, each lane's registers are held to its own region
 # during global placement, and its logic follows them. Each lane's copy of the
-# Gram digits drives only that lane's residual trees and goes with it.
+# Gram digits drives only that lane's residual trees and goes with it. The
+# result registers and the merge keep to the strip east of the lanes, beside
+# the result pins, so that the merge stays east of the lanes.
 # Synthesis names only the registers, and they are grouped after the swap,
 # which makes new cells.
 if {[dict size $lane_boxes] > 1} {
@@ -289,6 +291,18 @@ if {[dict size $lane_boxes] > 1} {
         }
         puts "Floorplan: lane $lane holds [llength [$group getInsts]] cells to its region"
     }
+
+    set region [odb::dbRegion_create $block merge]
+    odb::dbBox_create $region [expr {round($lane_right * $dbu)}] [expr {round($gram_top * $dbu)}] \
+        [expr {round($core_right * $dbu)}] [expr {round(($gram_top + $lane_height) * $dbu)}]
+    set group [odb::dbGroup_create $region merge]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match u_result_output.* $name] && ![string match u_result_output.res_* $name]} {
+            $group addInst $inst
+        }
+    }
+    puts "Floorplan: the merge holds [llength [$group getInsts]] cells east of the lanes"
 }
 
 write_db $::env(FLOW_BUILD)/floorplan.odb

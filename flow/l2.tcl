@@ -17,3 +17,27 @@ lappend dont_use_cells sg13g2_buf_1 sg13g2_inv_1
 # (res_abund[47:0], res_label, res_flags) 1.5 mm west to the object unit,
 # and the lane merge with them.
 lappend held_port_patterns res_*
+
+# CLOCK SCHEDULE
+# The result registers at the east pins took their clock 0.12 to 0.17 ns
+# before the register that the port budgets refer to (l2-7), and every
+# output then missed hold by some 10 ps and took two delay cells.
+set late_port_outputs res_*
+
+# SCAN ORDER
+# After the tree each chain's clock leaves follow each other from the latest
+# arrival to the earliest, so that no shift step between leaves needs hold
+# repair for clock skew. Run l2-5 carried 415 hold cells on scan inputs.
+set scan_leaf_order arrival
+
+# HOLD REPAIR
+# Hold is repaired on the routed parasitics of the timing ECO only. On global
+# routes some clock nets came out three to five times slower than routed
+# (0.336 ns for one inverter stage in l2-6), and repair there added 898 to
+# 1,231 cells against shift and port paths that meet hold once routed.
+set route_hold_repair 0
+
+# The timing ECO repairs only the ends that miss the hold margin. In l2-10 it
+# found 35 ends under the margin, by 59 ps in all, and added 503 cells, most
+# of them to pad ends that met it.
+set eco_hold_padding 0

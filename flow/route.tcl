@@ -48,7 +48,11 @@ global_route -congestion_report_file $::env(FLOW_BUILD)/route_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_design -cap_margin $cap_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+if {$route_hold_repair} {
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+} else {
+    repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
