@@ -42,6 +42,8 @@ set scan_map {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_chains {clk 8 raw_clk 1 cfg_clk 1}   ;# clock and chain count, in port order
+set strong_register_pattern {}     ;# registers that take the 2x scan flop
+set scan_end_exclude {}            ;# registers that must not end a chain
 set scan_band 60.0                 ;# row band of the serpentine stitch order
 set scan_leaf_order placement      ;# after the tree: leaves in placement order, or by clock arrival
 set solver_gate_pattern {u_register_file.*solver*gate*}
@@ -94,6 +96,8 @@ set early_clock_buffer sg13g2_buf_8
 set early_buffer_delay 0.05        ;# the added buffer and its wire, fast corner
 set early_port_inputs {pix_* raw_in_*}
 set port_register_advance 0.06
+set early_gate_pattern {}          ;# clock gates whose registers launch long paths
+set gate_clock_advance 0.0
 set late_port_outputs {}            ;# outputs whose registers must not take their clock before the mean
 set late_port_margin 0.10
 set late_steps 3

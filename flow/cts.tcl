@@ -219,6 +219,28 @@ while {[llength $pending]} {
 }
 puts "Clock schedule: $early_buffers SRAMs, $early_subtrees subtrees over [dict size $early_sinks] port registers"
 
+# Early clock gates
+# A gate that matches early_gate_pattern takes its clock from the ancestor
+# net nearest gate_clock_advance ahead of its own, so that the registers
+# behind it launch before the registers that their long paths end at.
+set early_gates 0
+if {$early_gate_pattern ne ""} {
+    foreach inst [$block getInsts] {
+        if {![regexp $early_gate_pattern [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        set aim [expr {[net_arrival [$clock_pin getNet]] - $gate_clock_advance}]
+        set source [early_source [$clock_pin getNet] $aim]
+        if {$source eq "NULL"} {
+            error "Clock schedule: no ancestor net of [$inst getName]"
+        }
+        $clock_pin disconnect
+        $clock_pin connect $source
+        incr early_gates
+        puts "Clock schedule: [$inst getName] from [$source getName], aim [format %.3f $aim] ns, [format %.3f [net_arrival $source]] ns"
+    }
+}
+puts "Clock schedule: $early_gates clock gates moved early"
+
 # Output registers
 # The port budgets refer to the register whose clock arrives nearest the
 # mean. A leaf's registers that drive the outputs named in late_port_outputs
@@ -270,6 +292,32 @@ proc scan_load {net} {
     return NULL
 }
 
+# In arrival order a chain is followed through the buffers and inverter pairs
+# that repair put on its steps, so that all of it is ordered; a step gets its
+# buffers again in the repair below if it needs them. The clock schedule
+# above changed the tree, so arrivals are estimated again.
+set scan_buffers {}
+proc scan_next {net {inverted 0}} {
+    set found [expr {$inverted ? "NULL" : [scan_load $net]}]
+    if {$found ne "NULL" || $::scan_leaf_order ne "arrival"} {
+        return $found
+    }
+    foreach iterm [load_iterms $net] {
+        set inst [$iterm getInst]
+        if {![tree_cell $inst]} continue
+        set flips [get_property [get_cells [$inst getName]] is_inverter]
+        set found [scan_next [output_net $inst] [expr {$inverted ^ $flips}]]
+        if {$found ne "NULL"} {
+            lappend ::scan_buffers $inst
+            return $found
+        }
+    }
+    return NULL
+}
+
+if {$scan_leaf_order eq "arrival"} {
+    estimate_parasitics -placement
+}
 set reordered 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
@@ -288,7 +336,7 @@ foreach bterm [$block getBTerms] {
     while {$iterm ne "NULL"} {
         set inst [$iterm getInst]
         lappend flops $inst
-        set iterm [scan_load [[$inst findITerm Q] getNet]]
+        set iterm [scan_next [[$inst findITerm Q] getNet]]
         if {[llength $flops] > 100000} { error "Scan order: chain $chain loops" }
     }
     set last [lindex $flops end]
@@ -323,7 +371,41 @@ foreach bterm [$block getBTerms] {
         set feed [[$inst findITerm Q] getNet]
     }
 }
-puts "Scan order: $reordered scan inputs moved to group registers by clock leaf"
+set unused 0
+set pending [lsort -unique $scan_buffers]
+while {[llength $pending]} {
+    set kept {}
+    foreach inst $pending {
+        set net [output_net $inst]
+        if {![llength [load_iterms $net]] && ![llength [$net getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr unused
+        } else {
+            lappend kept $inst
+        }
+    }
+    if {[llength $kept] == [llength $pending]} break
+    set pending $kept
+}
+puts "Scan order: $reordered scan inputs moved to group registers by clock leaf, $unused step buffers removed"
+
+# STRONG REGISTERS
+# The registers of strong_register_pattern keep the 2x flop through repair,
+# which would otherwise size most of them down once their paths met.
+set kept 0
+if {$strong_register_pattern ne ""} {
+    set strong_master [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+    foreach inst [$block getInsts] {
+        if {![regexp $strong_register_pattern [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_2"} {
+            $inst swapMaster $strong_master
+        }
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "Strong registers: $kept kept at the 2x flop"
 
 # PORT BUDGETS
 # Port delays follow the built tree, so the constraints are read again.

@@ -270,6 +270,18 @@ foreach inst [$block getInsts] {
 }
 puts "Floorplan: $swapped flops swapped to scan flops"
 
+set strong 0
+if {$strong_register_pattern ne ""} {
+    set strong_master [$db findMaster sg13g2_sdfrbpq_2]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && [regexp $strong_register_pattern [$inst getName]]} {
+            $inst swapMaster $strong_master
+            incr strong
+        }
+    }
+}
+puts "Floorplan: $strong scan flops take the 2x flop"
+
 # LANE REGIONS
 # With more than one lane, each lane's registers are held to its own region
 # during global placement, and its logic follows them. Each lane's copy of the

@@ -18,7 +18,27 @@ lappend dont_use_cells sg13g2_buf_1 sg13g2_inv_1
 # and the lane merge with them.
 lappend held_port_patterns res_*
 
+
+# SCAN FLOPS
+# Lane 0's digit copy kept 0.48 ns of setup slack against the base's 0.79
+# (l2-12): upper_digits[0][0] drove 0.178 pF at a slew of 1.13 ns, since a
+# copy spreads over its lane's eight trees, and repair had sized most digit
+# registers down to 1x. They take the 2x flop and keep it.
+set strong_register_pattern {^u_solver_core\.u_gram_fetch\.(lower|upper)_digits}
+
+# SCAN CHAINS
+# A chain's last register drives its scan output, so its clock must arrive
+# near the mean like every port register's. The digit registers, which take
+# the clock early, end no chain.
+set scan_end_exclude {^u_solver_core\.u_gram_fetch\.(lower|upper)_digits}
+
 # CLOCK SCHEDULE
+# Each lane's Gram digit copy launched 0.29 ns after its lane's residual
+# registers took the clock, against 0.15 ns in the base (l2-11). Its gates
+# take the clock 0.45 ns earlier at the fast corner.
+set early_gate_pattern {^u_solver_core\.u_gram_fetch\.(g_copy\\?\[[0-9]+\\?\]\.)?u_(lower|upper)_gate\.u_cell$}
+set gate_clock_advance 0.45
+
 # The result registers at the east pins took their clock 0.12 to 0.17 ns
 # before the register that the port budgets refer to (l2-7), and every
 # output then missed hold by some 10 ps and took two delay cells.

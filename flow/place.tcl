@@ -185,7 +185,8 @@ foreach {clock count} $scan_chains {
     for {set part 0} {$part < $count} {incr part} {
         set flops [lrange $order [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
         set last [expr {[llength $flops] - 1}]
-        while {$last >= 0 && [first_stage [$block findInst [lindex $flops $last]]]} { incr last -1 }
+        while {$last >= 0 && ([first_stage [$block findInst [lindex $flops $last]]] ||
+                              ($scan_end_exclude ne "" && [regexp $scan_end_exclude [lindex $flops $last]]))} { incr last -1 }
         if {$last < 0} { error "Scan: chain $chain has only first synchronizer stages" }
         set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
