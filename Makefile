@@ -176,7 +176,8 @@ L2_DESIGN := designs/l2.json
 L2_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("%s=%s" % item for item in json.load(open(sys.argv[1]))["defines"].items()))' $(L2_DESIGN))
 L2_SETTINGS := $(FLOW_SETTINGS) flow/l2.tcl
 L2_SOURCES := $(L2)/src
-L2_OWN_CHECKS := l2-scan-shift l2-reset-x l2-check-floorplan-routed l2-hold-cells l2-sram-clocks l2-clock-report
+L2_OWN_CHECKS := l2-scan-shift l2-reset-x l2-check-floorplan-routed l2-hold-cells l2-sram-clocks l2-clock-report \
+	l2-digit-slack l2-power-units
 SIGNOFF_L2 := signoff/horsham_sue_l2.toml
 
 .PHONY: l2-synth l2-floorplan l2-place l2-cts l2-route l2-gds l2-views l2-bench-source l2-cases
@@ -329,8 +330,8 @@ $(L2_VIEWS)/lockstep.txt: $(RTL) $(L2_SOURCES)/tb/horsham_sue_tb.sv $(foreach na
 # workload: the beats matched by pixel, and each difference traced by the
 # model to the rule that makes it. Release 1.4's side runs its own workload
 # case, whose stimulus differs only in the read data of one status read, on
-# the bench with that release's ID. Then order and stranded must fail on
-# release 1.4's RTL.
+# the bench with that release's ID. Then order, stranded and frame_drop must
+# fail on release 1.4's RTL.
 RELEASE_14 := c26e90b
 L2_COMPARE := $(L2)/compare_r14
 .PHONY: l2-compare-r14
@@ -349,7 +350,7 @@ l2-compare-r14: $(L2_SOURCES)/tb/horsham_sue_tb.sv
 	grep '^TRACE ' $(L2_COMPARE)/r14.log > $(L2_COMPARE)/r14.trace
 	grep '^TRACE ' $(L2_COMPARE)/current.log > $(L2_COMPARE)/current.trace
 	python3 scripts/compare_by_pixel.py $(L2_COMPARE)/r14.trace $(L2_COMPARE)/current.trace --stim tests/cases/l2/workload.stim | tee $(L2_COMPARE)/compare.txt
-	@for name in order stranded; do \
+	@for name in order stranded frame_drop; do \
 		$(L2_COMPARE)/r14_bench/obj/bench +case=$$name +case_dir=tests/cases/l2 +period_ns=7.512 > $(L2_COMPARE)/r14_$$name.log 2>&1; \
 		first=$$(grep -m1 '^ERROR' $(L2_COMPARE)/r14_$$name.log); \
 		if grep -qx 'BENCH FAIL' $(L2_COMPARE)/r14_$$name.log && [ -n "$$first" ]; then \
@@ -390,6 +391,31 @@ $(L2_FLOW)/clock_report.rpt: $(L2_FLOW)/final.odb flow/clock_report.tcl $(BUILD)
 	sed -n '/^corner/,$$p' $@
 
 clock-report: $(FLOW_BUILD)/clock_report.rpt
+
+# Setup slack of the paths that each lane's Gram digit copy launches, at the
+# slow corner on sign-off's parasitics, and the same for the base.
+.PHONY: l2-digit-slack digit-slack l2-power-units
+l2-digit-slack: $(L2_FLOW)/digit_slack.rpt
+digit-slack: $(FLOW_BUILD)/digit_slack.rpt
+
+$(L2_FLOW)/digit_slack.rpt: $(L2_FLOW)/final.odb flow/digit_slack.tcl $(BUILD)/signoff/horsham_sue_l2/report.json
+	PARASITICS=$(BUILD)/signoff/horsham_sue_l2/parasitics $(call layout,flow/digit_slack.tcl,$@)
+	grep '^digit copy' $@
+
+$(FLOW_BUILD)/digit_slack.rpt: $(FLOW_BUILD)/final.odb flow/digit_slack.tcl $(BUILD)/signoff/horsham_sue/report.json
+	PARASITICS=$(BUILD)/signoff/horsham_sue/parasitics $(call layout,flow/digit_slack.tcl,$@)
+	grep '^digit copy' $@
+
+# Power by unit and by group, from the per-instance tables of the base's and
+# the derivative's sign-off runs, each against the sum that sign-off gives.
+l2-power-units: $(L2_FLOW)/power_units.txt
+
+$(L2_FLOW)/power_units.txt: scripts/power_units.py $(BUILD)/signoff/horsham_sue/report.json $(BUILD)/signoff/horsham_sue_l2/report.json
+	python3 scripts/power_units.py --layout base $(BUILD)/signoff/horsham_sue/power/instances.tsv $(FLOW_BUILD)/final.v \
+		--layout derivative $(BUILD)/signoff/horsham_sue_l2/power/instances.tsv $(L2_FLOW)/final.v > $@.part \
+		|| { cat $@.part; rm -f $@.part; false; }
+	mv $@.part $@
+	sed -n '/^derivative against base/,$$p' $@
 
 $(FLOW_BUILD)/clock_report.rpt: $(FLOW_BUILD)/final.odb flow/clock_report.tcl $(BUILD)/signoff/horsham_sue/report.json
 	PARASITICS=$(BUILD)/signoff/horsham_sue/parasitics $(call layout,flow/clock_report.tcl,$@)
