@@ -253,13 +253,14 @@ l2-check-floorplan-routed: $(L2_FLOW)/final.odb
 	python3 scripts/check_floorplan.py --def $(L2_FLOW)/final.def $(L2_CHECK_SETTINGS)
 
 # The wrong two-lane floorplan must fail by the check's own verdict, and its
-# lane regions must be among the items that fail.
+# lane regions and its digit copies, placed outside them, must be among the
+# items that fail.
 l2-check-floorplan-bad:
 	@mkdir -p $(L2)
 	@python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan_l2/place.def $(L2_CHECK_SETTINGS) \
 		> $(L2)/bad_floorplan.txt; status=$$?; cat $(L2)/bad_floorplan.txt; \
 	if [ $$status -eq 1 ] && grep -qE '^Floorplan check: [0-9]+ items pass, [1-9][0-9]* fail$$' $(L2)/bad_floorplan.txt \
-		&& grep -q '^FAIL  lane regions:' $(L2)/bad_floorplan.txt; then \
+		&& grep -q '^FAIL  lane regions:' $(L2)/bad_floorplan.txt && grep -q '^FAIL  digit copies:' $(L2)/bad_floorplan.txt; then \
 		echo "l2-check-floorplan-bad: the wrong two-lane floorplan fails, as it must"; \
 	else echo "l2-check-floorplan-bad: the check did not fail the wrong two-lane floorplan"; false; fi
 
@@ -491,7 +492,7 @@ validate:
 
 CI_STEPS := validate cases bench lockstep lockstep-bad eco-cases eco-bench eco-bench-lanes2 eco-lockstep \
 	eco-lockstep-forms eco-lockstep-forms-bad loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence \
-	base-netlist l2-cases l2-bench l2-bench-cases l2-lockstep l2-place l2-check-floorplan l2-check-floorplan-bad l2-early
+	base-netlist l2-cases l2-bench l2-bench-cases l2-lockstep l2-compare-r14 l2-place l2-check-floorplan l2-check-floorplan-bad l2-early
 
 ci: $(CI_STEPS)
 
@@ -578,7 +579,8 @@ eco-bench: $(ECO_SOURCES)/patched
 # cases are made for one lane, so the patched model builds each case again
 # for two lanes in the build folder. Its stimulus must equal the committed
 # case's, save the read data that the model expects back. A model check that
-# fails at two lanes is listed, and the case still runs.
+# fails at two lanes is listed, and the case still runs. The bench's reset
+# value of ID carries LANES as the RTL's does.
 # ECO_BENCH_DESIGN can name another design file, one whose case folder holds
 # an altered case for instance, to see the target fail.
 ECO_LANES2 := $(ECO)/bench_lanes2
@@ -587,9 +589,11 @@ ECO_BENCH_DESIGN ?= designs/late_change.json
 eco-bench-lanes2: $(ECO_SOURCES)/patched scripts/run_cases.py
 	@mkdir -p $(ECO_LANES2)
 	sed -e 's/^  horsham_sue dut (/  horsham_sue #(.LANES(2)) dut (/' \
-		-e 's/^  int    bench_lanes    = 1;/  int    bench_lanes    = 2;/' $(ECO_SOURCES)/tb/horsham_sue_tb.sv > $(ECO_LANES2)/horsham_sue_tb.sv
+		-e 's/^  int    bench_lanes    = 1;/  int    bench_lanes    = 2;/' \
+		-e 's/^      return 32.h5355_0101;/      return 32'"'"'h5355_0201;/' $(ECO_SOURCES)/tb/horsham_sue_tb.sv > $(ECO_LANES2)/horsham_sue_tb.sv
 	[ $$(grep -c '^  horsham_sue #(.LANES(2)) dut ($$' $(ECO_LANES2)/horsham_sue_tb.sv) -eq 1 ]
 	[ $$(grep -c '^  int    bench_lanes    = 2;' $(ECO_LANES2)/horsham_sue_tb.sv) -eq 1 ]
+	[ $$(grep -c "^      return 32'h5355_0201;" $(ECO_LANES2)/horsham_sue_tb.sv) -eq 1 ]
 	scripts/build_bench.sh $(ECO_LANES2) $(THREADS) $(ECO_RTL) $(ECO_LANES2)/horsham_sue_tb.sv
 	python3 scripts/run_cases.py --bench $(ECO_LANES2)/obj/bench --design $(ECO_BENCH_DESIGN) \
 		--model $(ECO_SOURCES)/model --lanes 2 --out $(ECO_LANES2)/runs
