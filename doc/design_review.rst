@@ -116,37 +116,37 @@ The review ran no sign-off, no power analysis of the routed derivative, no
 layout with the placement change of D2 and no RTL change. Two findings are
 serious, and no other serious fault could be shown. Results of one line may leave out
 of input order (68 pixels on the workload), which the interface specification
-allows, so only D1's crossing of lines and frames is a finding. Of the fixes
-below, release 1.4 made only the document corrections of D1, D2, D5 and D8,
-in the plan and the interface specification. Every RTL fix stays open while
-the RTL is frozen, and D2's flow change is left for the next layout of the
-derivative.
+allows, so only D1's crossing of lines and frames is a finding. Release 1.4
+made the document corrections of D1, D2, D5 and D8. Release 1.5 made the RTL
+fixes of D1, D3, D4 and D5 in logic that exists only at ``LANES`` = 2, the
+layout change of D2 and the case change of D7; the states below are those of
+release 1.5.
 
 =====  ========  ==================================================  =====================================================  ==========================================
 id     severity  failing case                                        fix                                                    test or run
 =====  ========  ==================================================  =====================================================  ==========================================
-D1     serious   A frame of 16 x 2 whose line 1 ends with label 7    Open. RTL change: the line rule also holds the head    Open. The probe as the two-lane case
-                 pixels that need about 13, 2 and 13 sweeps, then a  while a full result register holds a pixel of another  ``order``, with a model check that no
-                 frame that starts with label 7, with ``res_ready``  line, and the merge takes the older of two results     pixel result leaves after a pixel of a
-                 low for 300 cycles from the second frame's first    first. Until then the interface specification          later line. The check fails on the probe
-                 beat. The old frame's last pixel (y 1, x 15)        (Results) must say that with ``LANES`` = 2 a result    now. ``make l2-cases`` and
-                 retires into lane 1's result register at edge       can leave after one result of the next line or frame   ``make l2-bench`` run it.
-                 11378. Lane 0 then takes the new frame's first      when the output stalls, that retirement order is not
-                 pixel and retires it at edge 11426. When the stall  kept, and how far a pixel can be overtaken within its
-                 ends, the output sends y 0, x 0 of the new frame    line (six later pixels in D3).
+D1     serious   A frame of 16 x 2 whose line 1 ends with label 7    Made in 1.5 (``92252d2``, ``4ec28b0``). A line start   Fixed. ``order``: fails on release 1.4's
+                 pixels that need about 13, 2 and 13 sweeps, then a  waits until both lanes, both staging registers and     RTL at pixel result 30, edge 11316, passes
+                 frame that starts with label 7, with ``res_ready``  both result registers are empty, and the merge takes   now. The model's order check runs on every
+                 low for 300 cycles from the second frame's first    the older of two results first. The interface          case. ``frame_drop`` (E1).
+                 beat. The old frame's last pixel (y 1, x 15)        specification again keeps line and frame order at
+                 retires into lane 1's result register at edge       both lane counts.
+                 11378. Lane 0 then takes the new frame's first
+                 pixel and retires it at edge 11426. When the stall
+                 ends, the output sends y 0, x 0 of the new frame
                  at edge 11565 and y 1, x 15 of the old one at
                  11566. The interface specification says that
                  results leave in retirement order and that only
                  pixels of one line change places. A result carries
                  no frame bit.
-D2     serious   The routed derivative built with the present        Open. Flow change: hold each lane's digit copy         ``make l2-place l2-check-floorplan`` with
-                 ``flow/l2.tcl``. None of the 384 Gram digit         (``u_gram_fetch.lower_digits[l]`` and                  the new item. Cycle B slack from the digit
-                 registers lies in its lane's region. Lane 1's copy  ``upper_digits[l]``) in lane l's region with the       registers on the routed layout
-                 sits a median 771 um from the centre of lane 1's    lane's registers during global placement, and add the  (``make l2-route``), to be no worse than
-                 residual and step registers                         copies to the floorplan check. The path from the       the base's.
-                 (``lower_digits[1][27]`` at x 980, y 140 um, while  common encoder to lane 1's copy has a whole cycle.
-                 the region starts at x 1892). Cycle B paths
-                 launched by the digit registers have 0.088 ns
+D2     serious   The routed derivative built with the present        Made in 1.5. Each lane's digit copy is held in its     Fixed. The floorplan check's item 'digit
+                 ``flow/l2.tcl``. None of the 384 Gram digit         lane's region during global placement, its registers   copies' (192 of 192 in each region;
+                 registers lies in its lane's region. Lane 1's copy  are 2x flops, and its gates take the clock about 0.45  release 1.4's placement 0 of 192, and the
+                 sits a median 771 um from the centre of lane 1's    ns early.                                              committed bad floorplan fail it). Slack
+                 residual and step registers                                                                                from the digit registers on sign-off's
+                 (``lower_digits[1][27]`` at x 980, y 140 um, while                                                         parasitics, ``l2-16``: 0.796 and 0.810 ns,
+                 the region starts at x 1892). Cycle B paths                                                                against 0.790 in the base (``make
+                 launched by the digit registers have 0.088 ns                                                              l2-digit-slack``).
                  (lane 0) and 0.084 ns (lane 1) of setup slack at
                  the slow corner, among the worst in the flow's own
                  timing of the derivative (0.08 ns). The same paths
@@ -155,12 +155,12 @@ D2     serious   The routed derivative built with the present        Open. Flow 
                  against 0.15 ns in the base. The plan gives a
                  lane's own digit fanout as the reason for the
                  second copy.
-D3     moderate  ``CAP`` 63 and ``THRESHOLD`` 48, one pixel at x 10  Open. RTL change: release the queue head to the        Open. The probe as the two-lane case
-                 that needs about 34 sweeps and all others about 2.  staging register of an empty lane first. Result        ``stranded``. ``make l2-lockstep`` against
-                 Pixel x 11 goes to staging register 0 behind it     cycles change, so the derivative's lockstep would      the new reference.
-                 and leaves 548 cycles after its beat (84 for its    need a new reference. Until then the behaviour stands
-                 neighbours), after six later pixels, while lane 1   as the plan describes it.
-                 is empty for much of each pixel period. On the
+D3     moderate  ``CAP`` 63 and ``THRESHOLD`` 48, one pixel at x 10  Made in 1.5 (``92252d2``). The queue head goes to the  Fixed. ``stranded``: fails on release
+                 that needs about 34 sweeps and all others about 2.  staging register of an idle lane first. The            1.4's RTL at pixel result 11, edge 10068,
+                 Pixel x 11 goes to staging register 0 behind it     derivative's lockstep reference is the revised RTL,    passes now. Workload: 295 pixels move in
+                 and leaves 548 cycles after its beat (84 for its    ``4ec28b0``.                                           cycle, all traced to this rule (``make
+                 neighbours), after six later pixels, while lane 1                                                          l2-compare-r14``); stranded cycles 9,601
+                 is empty for much of each pixel period. On the                                                             to 1,797 (model).
                  workload a pixel waits in this way, with the other
                  lane and staging register empty, in 9,601 cycles.
                  An empty-lane-first release in the model gives the
@@ -168,38 +168,38 @@ D3     moderate  ``CAP`` 63 and ``THRESHOLD`` 48, one pixel at x 10  Open. RTL c
                  a mean latency of 113 cycles instead of 124. On a
                  mix of slow pixels at ``CAP`` 32 it gives 150
                  early retirements instead of 171.
-D4     moderate  Workload. Lane 1 holds a pixel in 9,616 cycles      Open. RTL change: enable each lane's digit copy only   ``make l2-lockstep``. The routed layout's
-                 against 65,536 cycles of pixel arrivals (15%), yet  while its lane or staging register holds a pixel.      power on the workload against the budget.
-                 its digit copy loads every cycle and its residual   Only a running lane reads the copy, and a staged
-                 trees switch with the digits. The power budget      pixel enables it from count 15, so the output beats
-                 charges it 3.27 mW (0.21 clock, 0.90 registers,     keep their cycles. About 2.8 mW would be saved on the
-                 2.16 logic), 69% of the 4.74 mW that the            workload. The budget should state lane 1's occupancy.
+D4     moderate  Workload. Lane 1 holds a pixel in 9,616 cycles      Made in 1.5 (``92252d2``). Each copy has its own       Fixed. ``make l2-lockstep`` and a run with
+                 against 65,536 cycles of pixel arrivals (15%), yet  clock gates and loads only while its lane or staging   the enable tied high keep every beat on
+                 its digit copy loads every cycle and its residual   register holds a pixel. The plan states both lanes'    its cycle. Workload power, ``l2-16``
+                 trees switch with the digits. The power budget      occupancy beside the budget.                           against ``l2-4``: digit copies 2.44 to
+                 charges it 3.27 mW (0.21 clock, 0.90 registers,                                                            1.64 mW, lane 1 2.42 to 1.75 mW, total
+                 2.16 logic), 69% of the 4.74 mW that the                                                                   43.20 to 37.52 mW.
                  derivative adds.
-D5     moderate  Every run of the derivative's bench reads ``ID``    Open. RTL change: ``ID`` bits 15:8 carry ``LANES``,    Open. The derivative's bench, with the
-                 as 0x53550100 at its end and after the closing      so the base still reads 0x53550100 and the derivative  expected ``ID`` taken from
-                 core reset, which is the base's value. Software     reads 0x53550200. The plan must also say which         ``bench_lanes``.
-                 cannot tell a block whose results leave out of      revisions the derivative ships in.
-                 input order from the base. The plan does not say
+D5     moderate  Every run of the derivative's bench reads ``ID``    Made in 1.5 (``92252d2``). ``ID`` bits 15:8 carry      Fixed. The derivative's bench substitutes
+                 as 0x53550100 at its end and after the closing      ``LANES`` (0x53550200). The plan says that the         the reset value of ``ID``, and
+                 core reset, which is the base's value. Software     derivative ships the base function only, without the   ``registers`` reads 0x53550200 through the
+                 cannot tell a block whose results leave out of      late change.                                           port; ``make base-netlist`` keeps the
+                 input order from the base. The plan does not say                                                           base's 0x53550100.
                  whether ``horsham_sue_l2`` gets the late change,
                  whose ``ID`` (0x53550101) it would then share as
                  well.
-D6     minor     Both lanes retire only while the object FIFO is     None needed. The rule lets both lanes retire at one    ``workload``. Slack from the FIFO count on
-                 empty, so one waiting update holds back a lane      edge without a third FIFO entry.                       the routed layout.
+D6     minor     Both lanes retire only while the object FIFO is     None needed. The rule lets both lanes retire at one    No change. Not measured again on the
+                 empty, so one waiting update holds back a lane      edge without a third FIFO entry.                       routed layout of release 1.5.
                  whose pixel has label 0. With ``res_ready`` high
                  two updates leave the FIFO within a sweep, and the
                  model holds no lane on the workload. The FIFO
                  count reaches both lanes' refill with 0.884 ns of
                  slack, against 2.588 ns in the base.
-D7     minor     ``dual_retire`` and ``dual_reuse`` run only in      Open. Build both into ``tests/cases/l2`` with the      ``make l2-cases l2-bench``.
-                 ``make bench-lanes2``, from a copy of the           other two-lane cases and list them in the
-                 testbench with the parameter set. The derivative's  derivative's design file.
-                 sign-off bench (``designs/l2.json``) does not list
+D7     minor     ``dual_retire`` and ``dual_reuse`` run only in      Made in 1.5. Both are built into ``tests/cases/l2``    Fixed. ``make l2-cases``, ``make
+                 ``make bench-lanes2``, from a copy of the           and are among the twelve runs of the derivative's      l2-bench`` (coverage and mutants count
+                 testbench with the parameter set. The derivative's  design file; the locked one-lane folder keeps release  them), ``make l2-bench-cases``.
+                 sign-off bench (``designs/l2.json``) does not list  1.4's copies.
                  them, so its coverage and mutants miss the two
                  cases written for its hazards. Both pass on the
                  derivative's bench.
-D8     minor     The plan's floorplan of the derivative gives 1,989  Made in 1.4: the plan takes the spare figures from     The spare lines of the placement log
-                 spares (140 flops) and 586 ties in 153 islands      the present layout. The budget, written before the     (``make l2-place``).
-                 from the first placement, which had a 60 um east    layout, keeps its 140 spare flops.
+D8     minor     The plan's floorplan of the derivative gives 1,989  Made in 1.4: the plan takes the spare figures from     The plan's spare figures are those of
+                 spares (140 flops) and 586 ties in 153 islands      the present layout.                                    ``l2-16``: 2,130 spares (162 flops) and
+                 from the first placement, which had a 60 um east                                                           624 ties in 163 islands.
                  clearance. The layout built from the present
                  ``flow/l2.tcl`` (100 um, 688 um) has 2,062 spares
                  (105 flops) and 620 ties in 161 islands. The power
@@ -207,11 +207,63 @@ D8     minor     The plan's floorplan of the derivative gives 1,989  Made in 1.4
                  of registers) rest on 140 flops.
 =====  ========  ==================================================  =====================================================  ==========================================
 
+Fourth review (release 1.5)
+---------------------------
+
+The revised derivative RTL (``c26e90b`` to ``194d9fb``: line rule with the
+result registers, older-first merge, idle-lane release, per-lane digit copy
+gates and ``ID``) and its model were read by a reader who had not written
+them, with the plan's derivative section, the interface specification and
+the third review. Fifteen committed two-lane cases and thirteen probes of the
+reader's own ran on the two-lane bench, and on a copy of the RTL with the
+copy enable tied high. Every probe passed, so RTL and model agreed on each,
+pixel results in order, value and cycle. The copy enable left every output
+beat of all 28 runs on its cycle. No case was found against the line rule's
+reliance on a lane's tags while its result register is full, including core
+resets at five points with both result registers full and the merge's age
+bit set. The probes covered a panel-set change with both lanes busy, port
+and core resets with both result registers full, output stalls across line
+and frame ends with both lanes retiring together, drops while result
+registers were full, ``CAP`` 0 and 1, ``THRESHOLD`` 0, and Gram accesses
+with both lanes busy. The review ran no layout, sign-off, four-state reset or
+equivalence check. One finding is serious.
+
+=====  ========  ==================================================  =====================================================  ==========================================
+id     severity  failing case                                        fix                                                    test or run
+=====  ========  ==================================================  =====================================================  ==========================================
+E1     serious   Probe ``alias_frame``. A frame of three 2-beat      Made in 1.5 (``4ec28b0``): a pixel is marked as a      ``frame_drop`` (extra bench and ``make
+                 lines lets the close scans fall behind, so the      line start when it is pushed with another line or      l2-bench-cases``): fails on ``92252d2`` at
+                 line records stop advancing. The next frame sends   frame parity than the pixel before it, or after a      pixel result 8, edge 10436, and on release
+                 8 label-7 beats on one line, x 0 slow, while        dropped pixel that started a line, and a marked head   1.4, passes now. The probe's search finds
+                 ``res_ready`` is low from edge 9728 to 10298. The   waits for empty lanes, staging and result registers.   no variant.
+                 queue fills and the one-beat frame after it is      The model's rule follows.
+                 dropped whole. The frame after that has the
+                 stalled frame's line number and frame parity, so
+                 the line rule releases its pixels while x 0 still
+                 sweeps, and they leave at edges 10436 and 10468,
+                 ahead of x 0 at 10612. RTL and model agree; the
+                 model's search found 210 such variants.
+E2     minor     The same probe's only report merges 2 pixels of     None in this release: the object unit is outside the   ``alias_frame``, by hand.
+                 the stalled frame with 3 of the frame after the     change. Added to the known weaknesses.
+                 dropped one (the known weakness of grown records),
+                 and carries the flush flag but not the partial
+                 flag: a flush clears the drop flags as it starts,
+                 so an object that a flush closes never shows its
+                 drops.
+E3     minor     The derivative's lockstep reference is no longer    The plan names the new reference, and ``make           ``make l2-lockstep``, ``make
+                 the base's freeze, and the release notes must say   l2-compare-r14`` matches release 1.4 and 1.5 by pixel  l2-compare-r14``.
+                 what moved against release 1.4.                     on the workload and traces each difference; CI runs
+                                                                     it.
+=====  ========  ==================================================  =====================================================  ==========================================
+
 Known weaknesses
 ----------------
 
 * Drop marking is by frame, not by object, so reports of a frame with drops
   carry the partial flag even when their own pixels were all kept.
+* A flush clears the drop flags as it starts, so an object that a flush closes
+  never carries the partial flag, even when its own pixels were dropped
+  (fourth review, E2).
 * When close scans fall behind (an output stall long enough to drop pixels, or
   lines shorter than 64 beats), line records grow past one line. An object that
   ends inside a grown record closes one record late, and two objects with one

@@ -889,22 +889,92 @@ Leakage (0.012 mW in the base) is inside the groups and stays below
 (14%) above the base. The routed layout's figure on the workload will be
 compared with it.
 
-Sign-off's power analysis of the routed derivative (``l2-4``, typical
-corner, sustained workload) gives 43.20 mW, 4.2 mW over the budget:
+The lanes' occupancy on the workload, from the reference model over the
+65,472 cycles from the first pixel beat to the last, stands beside the
+budget: lane 0 or its staging register holds a pixel in 41,924 cycles (64%)
+and lane 1 in 20,625 (31%), against 52,440 and 9,753 (15%) under release
+1.4's staging rule. The two lanes sweep the same 3,847 times in both.
 
-==========  ============  ==========  ==========
-group       budget, mW    layout, mW  difference
-==========  ============  ==========  ==========
-clock       7.07          8.11        +1.04
-registers   13.54         13.73       +0.19
-logic       10.63         13.60       +2.97
-SRAMs       7.76          7.76        0.00
-total       39.00         43.20       +4.20
-==========  ============  ==========  ==========
+Sign-off's power analysis of the routed derivative (typical corner,
+sustained workload) gives 43.20 mW for release 1.4 (``l2-4``) and 37.52 mW
+for release 1.5 (``l2-16``), against the budget of 39.0 mW:
 
-The budget is missed. The excess lies mostly in logic and the clock tree,
-and it was not traced by unit. The layout carries 1,393 hold-repair cells
-against the base's 361 (778 of them on scan inputs), and its repair uses no
-1x buffer or inverter, which makes each added buffer larger; both add to
-logic power. The clock tree's latency runs 1.39 to 2.92 ns at the slow
-corner against 0.98 to 2.38 ns in the base.
+==========  ==========  ============  ============  ============
+group       base, mW    budget, mW    1.4, mW       1.5, mW
+==========  ==========  ============  ============  ============
+clock       6.17        7.07          8.11          8.61
+registers   12.11       13.54         13.73         13.34
+logic       8.22        10.63         13.60         11.08
+SRAMs       7.76        7.76          7.76          4.50
+total       34.26       39.00         43.20         37.52
+==========  ==========  ============  ============  ============
+
+Release 1.5 meets the budget with 1.48 mW to spare. The figures by unit
+come from sign-off's per-instance power of each layout (``make
+l2-power-units``). A cell that synthesis or repair named without hierarchy
+goes to the unit of the registers, SRAM or clock gate that its output reaches
+first, split evenly where it reaches several (5,489 cells and 1.10 mW in
+release 1.4, 5,031 and 0.94 mW in release 1.5). Clock gates count with their
+unit and the tree's buffers as the clock tree.
+
+======================  ======  ======  ==========  ======  ==========
+unit                    base    1.4     1.4 - base  1.5     1.5 - base
+======================  ======  ======  ==========  ======  ==========
+lane 0                  3.52    4.41    +0.88       3.06    -0.46
+lane 1                  0.00    2.42    +2.42       1.75    +1.75
+staging registers       0.04    0.09    +0.05       0.08    +0.04
+dispatcher              0.26    0.31    +0.05       0.45    +0.19
+Gram digit copies       1.06    2.44    +1.38       1.64    +0.57
+Gram fetch              7.54    7.91    +0.37       4.41    -3.13
+merge and output        0.12    0.29    +0.16       0.32    +0.19
+object unit             0.42    0.53    +0.11       0.55    +0.13
+line buffer             0.43    0.47    +0.03       0.47    +0.04
+projection              3.42    3.57    +0.15       3.62    +0.20
+registration            0.56    0.57    +0.02       0.57    +0.01
+pixel input             3.23    3.60    +0.37       3.13    -0.10
+register file and port  0.48    0.67    +0.18       0.51    +0.03
+pass-through            6.08    6.64    +0.56       6.82    +0.74
+spare cells             0.51    0.62    +0.11       0.95    +0.44
+clock tree              5.99    7.92    +1.93       8.41    +2.42
+ports                   0.55    0.72    +0.18       0.72    +0.17
+other                   0.04    0.04    +0.00       0.06    +0.03
+total                   34.26   43.20   +8.94       37.52   +3.26
+======================  ======  ======  ==========  ======  ==========
+
+Release 1.4's 8.94 mW over the base lay in these places.
+
+* Lane 1, 2.42 mW, 2.00 mW of it logic. Lane 1 held a pixel in 15% of the
+  cycles, but its digit copy loaded every other cycle and its residual trees
+  switched with the digits whether it was busy or not.
+* The clock tree, 1.93 mW. A split of the tree by the sinks that each
+  buffer drives, made once and not by the script, put 1.27 mW in the
+  free-running tree (spare flops 0.43, pixel input 0.35, lane 1 0.23,
+  projection 0.15) and 0.35 mW under the digit copies' gates.
+* The Gram digit copies, 1.38 mW: 0.89 mW for the second copy's registers
+  and 0.48 mW of repair buffers, since the digits ran to two lane regions.
+* Lane 0, 0.88 mW, almost all logic: repair buffers grew from 418 to 794
+  cells (0.39 mW).
+* The smaller items: the pass-through repeaters over a wider die (0.56 mW),
+  the pixel input's hold cells (0.26 mW), the Gram fetch's repair buffers,
+  the register port, the ports, the merge, projection, the spare flops and
+  the object unit (0.11 to 0.37 mW each).
+
+Release 1.5 takes 5.68 mW off release 1.4 by three changes at their cause.
+
+* The Gram SRAM reads the columns 2 to 7 of a sweep only while a lane holds
+  a pixel, and is disabled otherwise (``6177bca``): 6.62 mW fell to 3.35 mW.
+* Each digit copy loads only while its lane or staging register holds a
+  pixel (design review, D4): the copies fell from 2.44 to 1.64 mW although
+  their registers are now 2x flops, and an empty lane's trees stop
+  switching, so lane 1 fell from 2.42 to 1.75 mW and lane 0 from 4.41 to
+  3.06 mW with the idle-lane release sharing the pixels out.
+* The hold-repair cells fell from 1,393 to 246 (0.60 to 0.17 mW, the pixel
+  input's among them).
+
+What stays over the base is mostly the clock tree (2.42 mW), the pass-through
+over the wider die (0.74 mW), lane 1 (1.75 mW), the spare flops (0.44 mW)
+and the digit copies (0.57 mW). The clock tree grew by 0.50 mW between
+release 1.4 and 1.5. The digit copies' four gates now take the clock from a
+net five levels below the root, whose wire runs to both lanes, and the
+result registers' late clock added 47 leaf buffers (layout runs ``l2-11`` to ``l2-16``: 7.48 to 8.41 mW).
+

@@ -61,29 +61,88 @@ while stalled, that no result leaves during reset, that every pixel result of
 an object precedes its report, the pass-through delay and reset, and the
 register map after its own core reset at the end of every run.
 
-``LANES`` = 2 is tested by a separate build of the same testbench with the
-parameter set (``make bench-lanes2``), on the cases ``dual_retire`` and
-``dual_reuse``.
-
 The two-lane derivative ``horsham_sue_l2`` has a sign-off bench of its own.
 Its design file sets the top's ``LANES`` through the define
-``HORSHAM_SUE_LANES``, and its testbench is the locked one with
-``bench_lanes`` set to 2 by one substitution that must hit exactly once
-(``make l2-bench-source``). Its eleven runs read the cases in
-``tests/cases/l2``, which ``model/gen_cases.py --lanes 2`` builds from the
-same case builders with ``lanes=2`` (``make l2-cases`` checks them). Two
-stimuli differ from the one-lane cases. In ``port_resets`` the Gram read
+``HORSHAM_SUE_LANES``. Its testbench is the locked one with two
+substitutions, ``bench_lanes`` set to 2 and the reset value of ``ID`` set to
+0x53550200, each of which must hit exactly once, and the copy may differ from
+the locked bench in nothing else (``make l2-bench-source``). The four-state
+reset bench gets the same ``ID`` substitution for the derivative's routed
+netlist. The cases are in ``tests/cases/l2``, built by
+``model/gen_cases.py --lanes 2`` from the same case builders with ``lanes=2``
+(``make l2-cases`` checks every file). A bench takes twelve runs at most, so
+the design file lists ``workload``, ``backpressure``, ``core_reset``,
+``objects``, ``panel``, ``port_resets``, ``registers``, ``stalls``,
+``dual_retire``, ``dual_reuse``, ``order`` and ``stranded``, and the
+configuration's extra bench runs ``smoke``, ``edges``, ``scrambled`` and
+``frame_drop`` for coverage and mutants. ``make l2-bench-cases`` builds the
+bench from the RTL with the design file's defines and runs all sixteen; CI
+runs it.
+
+Two stimuli differ from the one-lane cases. In ``port_resets`` the Gram read
 starts in the middle of a line, since with two lanes both lanes are empty at
-every line end, and it now waits 1,090 cycles past the port reset against
-the 200 that its check asks for (66 before). In ``stalls`` the output stall
-ends one cycle earlier, so that the labelled drop still meets the waiting
-report's load at the same edge. No check was changed. Early retirement
-under pressure still occurs in ``backpressure``, ``stalls``, ``objects`` and
-``scrambled`` (15, 28, 124 and 122 pixels) and becomes rare in the others,
-none of which exists for it. ``make l2-bench`` runs the bench with coverage
-and mutants, and ``make l2-lockstep`` compares the workload's beats with the
-frozen RTL built at ``LANES`` = 2. ``dual_retire`` and ``dual_reuse`` are not
-among the derivative's sign-off runs (design review, D7).
+every line end, and it waits 1,090 cycles past the port reset against the
+200 that its check asks for. In ``stalls`` the output stall ends one cycle
+earlier, so that the labelled drop still meets the waiting report's load at
+the same edge. No check was changed.
+
+The model carries the dispatcher's rules of both releases. Under release
+1.4's rules (``RELEASE_14_RULES``) it rebuilds that release's two-lane cases
+exactly, save the ``ID`` read data, and the locked one-lane folder's
+``dual_retire`` and ``dual_reuse``, which therefore describe release 1.4's
+derivative and are checked by ``make cases`` as such. Every case is checked
+by the model for result order: no pixel result may leave after a result of a
+later line or frame. Three cases were written for the findings of the design
+reviews, and each asserts that release 1.4's rules show its fault:
+
+==============  ==================================================  ==============================================
+case            what it holds                                       first wrong beat on the earlier RTL
+==============  ==================================================  ==============================================
+``order``       the next frame's first pixel retires while the old  release 1.4: pixel result 30 at edge 11316, x
+                frame's last waits in a result register behind an   13 y 1 where x 14 y 1 is due
+                output stall (D1)
+``stranded``    one pixel of 37 sweeps among pixels of two; the     release 1.4: pixel result 11 at edge 10068, x
+                pixels after it go to the idle lane (D3)            12 y 0 where x 11 y 0 is due
+``frame_drop``  a frame dropped whole leaves the next with the      release 1.4: pixel result 8 at edge 10420, x 2
+                stalled frame's line number and parity (E1)         y 0 where x 0 y 0 is due; ``92252d2``: the
+                                                                    same at edge 10436
+==============  ==================================================  ==============================================
+
+``make l2-compare-r14`` builds release 1.4's RTL with that release's bench and
+shows all three failing there; ``frame_drop`` on ``92252d2`` was run by hand
+on the same bench. All sixteen cases pass on the present RTL.
+
+``make l2-lockstep`` compares the present RTL with ``4ec28b0``, the revised
+derivative RTL frozen before any change for timing or power, on
+``workload``, ``order`` and ``stranded``, cycle for cycle. The derivative's
+Gram SRAM gating (``6177bca``) and its digit copy enable leave every beat on
+its cycle. The same target in release 1.4 compared with the base's freeze,
+``d35801a``, built at ``LANES`` = 2.
+
+Against release 1.4's derivative on the workload, ``make l2-compare-r14``
+matches the 1,024 pixel results by pixel and traces each difference with the
+model run under each rule alone:
+
+=========================  =======  ==========================
+differ in                  pixels   traced to
+=========================  =======  ==========================
+cycle                      295      idle-lane release (D3)
+order                      145      idle-lane release (D3)
+value                      1        idle-lane release (D3)
+=========================  =======  ==========================
+
+Cycles move by -112 to +79, -36.6 on average. The value that moves is the
+pixel x 127, y 0 of the second frame: release 1.4 retired it early (flags
+10) because three pixels waited, and release 1.5, with a shorter queue, runs
+it to the cap (flags 2). The line-hold rule changes no beat of the workload,
+whose output never stalls. Both RTL traces equal the model's, cycle for
+cycle, under their own rules.
+
+The fourth design review's thirteen probes (panel change with both lanes
+busy, core and port resets with both result registers full, stalls across
+line and frame ends, ``CAP`` 0 and 1, ``THRESHOLD`` 0, Gram accesses with
+both lanes busy) pass on the present RTL against the present model. They
+were run by hand and are not kept in the project.
 
 Mutants
 -------
