@@ -208,8 +208,9 @@ outline, pin positions, power and scan chain length differ. ``make l2-views``
 builds its hand-off set into ``build/l2/views/`` from its own layout, with
 the same files as the base's.
 
-The die is 2541.24 x 1598.94 um (4,063,290 um2), 119.5 um wider and 75.6 um
-taller than the base's 2421.72 x 1523.34 um, with neighbours expected on the
+The die of release 1.5 is 2542.68 x 1598.94 um (4,065,593 um2), 121.0 um
+wider and 75.6 um taller than the base's 2421.72 x 1523.34 um (release 1.4's
+was 1.44 um narrower), with neighbours expected on the
 north and south edges as before. Pins keep the base's edges, layers and
 order, and are fixed by the floorplan. Positions are from the die's lower
 left corner, in um.
@@ -226,18 +227,18 @@ east    ``raw_out_valid``, ``raw_out_data[0]`` to          y 142.0 to 303.2     
 east    ``res_valid``, ``res_ready``, ``res_kind``,        y 344.8 to 1520.4    y 344.8 to 1445.2
         ``res_flags``, ``res_label``, ``res_x``,
         ``res_y``, ``res_abund``
-south   ``scan_en``, ``scan_mode``, ``scan_in``,           x 971.0 to 1031.5    x 911.5 to 972.0
+south   ``scan_en``, ``scan_mode``, ``scan_in``,           x 972.0 to 1032.5    x 911.5 to 972.0
         ``scan_out``
-south   ``cfg_req``, ``cfg_we``, ``cfg_addr``,             x 1034.4 to 1259.0   x 974.9 to 1199.5
+south   ``cfg_req``, ``cfg_we``, ``cfg_addr``,             x 1035.4 to 1260.0   x 974.9 to 1199.5
         ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
-south   ``clk``, ``rst_n``, ``raw_clk``, ``raw_rst_n``,    x 1261.9 to 1276.3   x 1202.4 to 1216.8
+south   ``clk``, ``rst_n``, ``raw_clk``, ``raw_rst_n``,    x 1262.9 to 1277.3   x 1202.4 to 1216.8
         ``cfg_clk``, ``cfg_rst_n``
 ======  =================================================  ===================  ===================
 
 The pixel pins keep their 4.9 um pitch and move up with the line-buffer
 stack. The result pins start at the same height and spread over the taller
 edge (7.0 um pitch against 6.6 um). The south group keeps its 2.88 um pitch
-and moves 59.5 um east, to stay at the middle of the edge. The pass-through
+and moves 60.5 um east, to stay at the middle of the edge. The pass-through
 pins keep their height on both edges, so the frame store's bus still runs
 straight through.
 
@@ -246,24 +247,23 @@ Against the base, the neighbours and the chip top see these changes:
 * The outline and pin positions above.
 * The same ports, clocks and budgets. The scan ports still serve ten chains,
   eight on ``clk``, bit 8 on ``raw_clk`` and bit 9 on ``cfg_clk``. In the
-  routed layout (``l2-4``) the eight ``clk`` chains hold 877 flops each
-  against the base's 738 (731), so a full shift takes 877 cycles of the
-  40 ns clock. The other two chains keep 260 and 131 flops.
-* The same register map and reset values. ``ID`` reads 0x53550100 in both
-  blocks, so software cannot tell the derivative from the base by its
-  registers.
-* The same throughput (2.08 Mpixel/s) and result formats. Pixel results of
-  one line can leave out of input order, and lane 0's goes first when both
-  lanes retire at one edge. While the output is stalled, the last pixel of a
-  line or frame can also leave after the first pixel of the next one, and
-  results carry no frame bit (the interface specification, Results). Pixels
-  get more sweeps, so abundances and flags differ from the base's for the
-  same input. On the sustained workload the reference model retires one
-  pixel of 1,024 by the early rule against 138, and 118 at the cap against
-  32.
-* Power on the sustained workload at the typical corner is 43.20 mW in
-  sign-off's analysis of the routed layout (``l2-4``), against a budget of
-  39.0 mW (see the plan, Two-lane derivative) and the base's 34.26 mW. The
+  routed layout (``l2-16``) the eight ``clk`` chains hold 888 flops (the
+  last 882) against the base's 738 (731), so a full shift takes 888 cycles
+  of the 40 ns clock. The other two chains keep 260 and 131 flops.
+* The same register map and reset values, save ``ID``, whose bits 15:8 carry
+  ``LANES``: the derivative reads 0x53550200 and the base 0x53550100. The
+  derivative ships the base function only, without the late change.
+* The same throughput (2.08 Mpixel/s) and result formats. Results leave in
+  line and frame order. Pixel results of one line can leave out of input
+  order, the older of two waiting results first (the interface
+  specification, Results). Pixels get more sweeps, so abundances and flags
+  differ from the base's for the same input. On the sustained workload the
+  reference model retires no pixel of 1,024 by the early rule against 138,
+  and 119 at the cap against 32.
+* Power on the sustained workload at the typical corner is 37.52 mW in
+  sign-off's analysis of the routed layout (``l2-16``), against a budget of
+  39.0 mW (see the plan, Two-lane derivative), release 1.4's 43.20 mW and
+  the base's 34.26 mW. The
   supply pins are still the TopMetal1 straps, at the base's pitch over the
-  wider core, and the block's own static drop is 0.125% on VDD and 0.137% on
+  wider core, and the block's own static drop in release 1.4's layout was 0.125% on VDD and 0.137% on
   VSS (base: 0.114% and 0.135%).

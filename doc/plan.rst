@@ -672,9 +672,12 @@ The derivative ``horsham_sue_l2`` is the same top, ``horsham_sue``, with the
 same ports and ``LANES`` = 2. Its design file sets the define
 ``HORSHAM_SUE_LANES``, from which the top takes the default of ``LANES``.
 Release 1.5 revises the derivative's RTL for the design review's findings D1,
-D3, D4 and D5, in logic that exists only at ``LANES`` = 2; the RTL is
-otherwise that of the freeze (``d35801a``), and the one-lane block's netlist
-is unchanged. The derivative ships the base function only, without the late
+D3, D4 and D5 and for E1 of its fourth review, in logic that exists only at
+``LANES`` = 2; the RTL is otherwise that of the freeze (``d35801a``), and the
+one-lane block's netlist is unchanged. The revised derivative RTL was frozen
+at ``4ec28b0`` before any change for power or timing, and ``4ec28b0`` is the
+derivative's lockstep reference: the workload, ``order`` and ``stranded``
+must leave on the same cycles with the present RTL. The derivative ships the base function only, without the late
 change, in this release. It has its own outline,
 floorplan settings (``flow/l2.tcl``, read after ``flow/config.tcl``), build
 folder (``build/l2/``) and sign-off configuration, with the base's clocks and
@@ -768,7 +771,9 @@ with the whole cap when its lane takes it.
 Size by unit
 ~~~~~~~~~~~~
 
-The first two-lane synthesis gave 41,063 cells and 7,302 registers. The
+The first two-lane synthesis gave 41,063 cells and 7,302 registers. Release 1.5's
+derivative RTL gives 41,157 cells and 7,327 registers (sign-off's ``size``
+check on ``l2-16``). The
 registers by unit are counted by name in the base and derivative netlists.
 Synthesis names no other cell, so the cells by unit come from synthesizing
 each unit alone on the frozen RTL, with the parameters that the top gives it,
@@ -801,7 +806,8 @@ The floorplan script derives the outline from the two-lane netlist as it does
 for the base. 1.107 mm2 of macros and 0.794 mm2 of cells counted as their scan
 twins, at 48%, give 3.96 mm2. At 1.6:1 that is a core of 2518.6 x 1576.3 um
 and a die of 2541.2 x 1598.9 um (4,063,290 um2, within the specification's
-4,080,000 um2), with three rows between core and die. Two lane regions, each
+4,080,000 um2); with the 2x digit registers release 1.5's core is 2520.0 um
+wide and its die 2542.7 x 1598.9 um (4,065,593 um2), with three rows between core and die. Two lane regions, each
 537.7 um wide, fill the 1,075 um between the line buffer's east channel and a
 100 um clearance at the core's east edge, and 688 um of height gives each the
 area of the base's 880.5 x 420 um region (0.370 mm2).
@@ -830,20 +836,34 @@ area of the base's 880.5 x 420 um region (0.370 mm2).
   output registers that also carry object reports (``res_abund[47:0]``,
   ``res_label``, ``res_flags``) 1.5 mm west to the object unit, and a quarter
   of the merge with them (see the run notes).
-* Each lane's 517 registers and three clock gates (520 cells) are held to its
-  region during global placement, and the lane's logic follows them by its
-  connections. The regions are removed before legalization, like the density
-  caps.
-* The dispatcher and the merge have no region, and global placement puts
-  them by their connections. The floorplan check requires the dispatcher's
-  registers between projection and the lanes (by median y), and 90% of the
-  merge's cells and output registers east of the lanes' west edge, with
-  their centroid east of lane 1's registers.
+* Each lane's 517 registers and three clock gates, and its copy of the Gram
+  digits (192 registers), are held to its region during global placement,
+  and the lane's logic follows them by its connections (712 cells a lane).
+  The result registers, the merge and its clock gates (333 cells) are held
+  to the strip between the lanes and the core's east edge. The regions are
+  removed before legalization, like the density caps.
+* The dispatcher has no region, and global placement puts it by its
+  connections. The floorplan check requires the dispatcher's registers
+  between projection and the lanes (by median y), 90% of each digit copy in
+  its lane's region, and 90% of the merge's cells and output registers east
+  of the lanes' west edge, with their centroid east of lane 1's registers.
+* The digit registers are 2x scan flops, kept through repair, and their four
+  clock gates take the clock from a net about 0.45 ns earlier at the fast
+  corner, so that each copy launches ahead of its lane's residual registers.
+  No digit register ends a scan chain, because a chain's last register
+  drives a port and must take its clock near the mean.
+* The result registers beside their pins take their clock at least 0.10 ns
+  after the mean through leaf buffers of their own (47 in ``l2-16``), so
+  that the outputs meet hold without delay cells.
+* After the clock tree each scan chain's leaves follow each other from the
+  latest clock arrival to the earliest, and hold is repaired on routed
+  parasitics only.
 * Spare islands stand at the base's density by region and tie cells follow
-  the base's rule. The larger solver region gives 2,062 spares (105 of them
-  flops) and 620 tie cells in 161 islands in the layout of release 1.4
-  (``l2-4``), against 1,213 (87), 360 and 100 in the base. The power budget
-  below was written from the first placement's 140 spare flops.
+  the base's rule. The larger solver region gives 2,130 spares (162 of them
+  flops) and 624 tie cells in 163 islands in the layout of release 1.5
+  (``l2-16``), against 2,062 (105), 620 and 161 in release 1.4's and 1,213
+  (87), 360 and 100 in the base. The power budget below was written from the
+  first placement's 140 spare flops.
 
 Power budget
 ~~~~~~~~~~~~
