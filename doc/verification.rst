@@ -166,6 +166,19 @@ both revisions. The survivors change nothing at the ports:
   ``eco-2``): it is read only while the lane is busy, and the take that makes
   the lane busy clears it, so its value after reset never reaches a port.
 
+The derivative's bench, in ``make l2-bench`` on the present RTL, caught 29
+of 30 mutants and 16 of 20 in control logic (28 and 16 by its own twelve runs
+alone, which is what a release counts), and covered 100% of lines and 98.5% of
+branches (99.8% and 97.8% alone). Four survivors are those argued above
+(``line_buffer``, ``pixel_input``, ``gram_fetch``, ``solver_lane``). The fifth
+is new: in ``line_records`` the match of a lane's retirement to one record
+in the in-flight count stuck at 1, so that record's count runs down every
+cycle. By reading the RTL and the bench (the mutant was not simulated
+apart): the count then wraps and passes 0 again, so the record's close scan
+runs later than it should, and the bench matches each report against the
+expected set without its cycle, so the same reports can still come out. No
+test for it was written in this release, and it stays a listed survivor.
+
 Coverage
 --------
 
