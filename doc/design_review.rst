@@ -256,6 +256,59 @@ E3     minor     The derivative's lockstep reference is no longer    The plan na
                                                                      it.
 =====  ========  ==================================================  =====================================================  ==========================================
 
+Layout review (release 1.5)
+---------------------------
+
+The derivative's flow changes of release 1.5 (``c26e90b`` to the present)
+and the routed layout ``l2-16`` were read by a reader who had not written
+them. The reader timed the routed database on sign-off's parasitics at the
+slow and fast corners in both modes, traced every scan chain and net of the
+final netlist, measured the scan steps against the placement order, and read
+the one-lane block's logs for any new step. It ran no layout stage, no
+sign-off and no scan simulation, and tried none of the fixes below. Nothing
+serious was found: every chain runs from its scan input to its scan output
+once, without inversion, with the lengths of the run notes (888 seven times,
+882, 260, 131); hold around the digit and result registers keeps 0.117 ns or
+more; the nets that the early gates and the late buffers load keep their
+slew and fanout limits; and the base's logs show every new step off.
+Sign-off's ``structure`` and ``crossings`` checks, run on ``l2-16`` after the
+review, pass.
+
+=====  ========  ==================================================  =====================================================  ==========================================
+id     severity  failing case or measurement                         fix                                                    test or run
+=====  ========  ==================================================  =====================================================  ==========================================
+F1     moderate  Hold at sign-off is +0.008 ns, at                   Open. A larger hold margin on the pixel inputs in the  Open. The review's own timing script;
+                 ``pix_data[152]`` to ``[188]`` into ``in_data``,    timing ECO, and the early digit registers left out of  after a fix, the timing ECO and ``signoff
+                 the 37 ends within 20 ps. The figure moves with     the mean that the late outputs aim at.                 run --only slack``, wanting 20 ps on those
+                 the register that the input budgets refer to, the                                                          ends.
+                 one nearest the mean clock arrival: +0.024 ns with
+                 another choice on the same database. The 384 early
+                 digit registers lower the mean by 54 ps at the
+                 slow corner.
+F2     moderate  The early gates' old leaf buffers                   Open. Remove tree buffers left without loads after     Open. A trace of the final netlist must
+                 (``clkbuf_leaf_20_clk`` to ``_23``, ``buf_2``)      each move.                                             find no buffer without a load.
+                 drive nothing but still load the tree and switch
+                 every cycle. The early-gate step does not remove a
+                 tree buffer left without loads, as the SRAM
+                 schedule does.
+F3     moderate  The arrival order lengthens the scan wiring from    Open. Rank leaves by arrival in bins of about 50 ps    Open. Step lengths, the congestion report,
+                 211 to 732 mm of summed step length: 148 steps      and keep placement order within a bin.                 shift slack, and the scan-input hold cells
+                 over 1 mm and 68 across half the die, the longest                                                          to stay near 8.
+                 2,576 um. Shift setup keeps 35.4 of 40 ns and step
+                 hold +0.029 ns, but the wire matches the doubling
+                 of the global router's congested cells.
+F4     minor     The gates' advance is set at the fast corner; at    Open. Report the gates' enable slack beside the digit  Open.
+                 the slow corner the copies' gates take the clock    slack and bound the advance by it.
+                 about 1.3 ns before the fetch's own gate. The
+                 worst enable setup is +1.389 ns (lane 1's ``busy``
+                 to ``g_copy[1].u_lower_gate``).
+F5     minor     ``flow/eco_timing.tcl`` uses ``eco_hold_options``,  Open. Default the list to empty in the flow.           Not run.
+                 which only ``tools/layout_settings.tcl`` sets, so
+                 a run without that file stops in the timing ECO,
+                 the base's too. Runs through make are not
+                 affected.
+=====  ========  ==================================================  =====================================================  ==========================================
+
 Known weaknesses
 ----------------
 
