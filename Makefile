@@ -409,10 +409,12 @@ $(FLOW_BUILD)/digit_slack.rpt: $(FLOW_BUILD)/final.odb flow/digit_slack.tcl $(BU
 
 # Power by unit and by group, from the per-instance tables of the base's and
 # the derivative's sign-off runs, each against the sum that sign-off gives.
+# FLOW_BUILD names the derivative's folder in this rule, so the base's
+# netlist is named by its path.
 l2-power-units: $(L2_FLOW)/power_units.txt
 
 $(L2_FLOW)/power_units.txt: scripts/power_units.py $(BUILD)/signoff/horsham_sue/report.json $(BUILD)/signoff/horsham_sue_l2/report.json
-	python3 scripts/power_units.py --layout base $(BUILD)/signoff/horsham_sue/power/instances.tsv $(FLOW_BUILD)/final.v \
+	python3 scripts/power_units.py --layout base $(BUILD)/signoff/horsham_sue/power/instances.tsv $(BUILD)/flow/final.v \
 		--layout derivative $(BUILD)/signoff/horsham_sue_l2/power/instances.tsv $(L2_FLOW)/final.v > $@.part \
 		|| { cat $@.part; rm -f $@.part; false; }
 	mv $@.part $@
