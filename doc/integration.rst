@@ -265,5 +265,5 @@ Against the base, the neighbours and the chip top see these changes:
   39.0 mW (see the plan, Two-lane derivative), release 1.4's 43.20 mW and
   the base's 34.26 mW. The
   supply pins are still the TopMetal1 straps, at the base's pitch over the
-  wider core, and the block's own static drop in release 1.4's layout was 0.125% on VDD and 0.137% on
-  VSS (base: 0.114% and 0.135%).
+  wider core, and the block's own static drop is 0.129% on VDD and 0.180% on
+  VSS in release 1.5's sign-off run (base: 0.114% and 0.135%).

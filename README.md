@@ -20,16 +20,18 @@ above the Gram SRAM, and the violet band over the south row is the
 pass-through bus. The green islands are the spare cells, every 100 um over
 the solver and the register file and every 200 um elsewhere.
 
-This is **release 1.4**. It adds the **two-lane derivative**
-`horsham_sue_l2`: the same top with `LANES` = 2 on its own outline, which is
-**signed off** (see [Two-lane derivative](#two-lane-derivative)). Release
-1.3's three layouts are built from the same inputs as before and keep their
-figures: the base revision is **signed off**, and so is the revision with
-the late change in its **functional form**, which is the revision delivered
-for the late change. The same revision as a metal-only change on the base's
-spare cells is **not signed off**: its setup at the slow corner and its slew,
+This is **release 1.5**. It revises the **two-lane derivative**
+`horsham_sue_l2` (the same top with `LANES` = 2 on its own outline) for the
+findings of its design reviews, lays it out again and brings its power under
+budget; the derivative is **signed off** (see
+[Two-lane derivative](#two-lane-derivative)). Release 1.3's three
+layouts are built from the same inputs as before and keep their figures: the
+base revision is **signed off**, and so is the revision with the late change
+in its **functional form**, which is the revision delivered for the late
+change. The same revision as a metal-only change on the base's spare cells
+is **not signed off**: its setup at the slow corner and its slew,
 capacitance and fanout limits are missed and stand in `signoff/pending` (see
-Open). The project's hold-cell target is also still missed.
+Open). The project's hold-cell target for the base is also still missed.
 
 - The base revision, with the RTL frozen at commit `d35801a`. Its layout is
   run `route-30`, unchanged since release 1.2: 1,213 spare cells and 360 tie
@@ -46,29 +48,34 @@ Open). The project's hold-cell target is also still missed.
   - **metal-only form** (run `metal-13`, `make eco-layout`): 506 spare cells
     wired in, no cell added, removed, moved or resized, and only Metal1 to
     Metal5 and Via1 to Via4 changed. It misses setup by 1.573 ns.
-- The two-lane derivative (run `l2-4`, `make signoff-l2`), the base revision's
-  RTL and retire rule with `LANES` = 2, from the define in `designs/l2.json`.
-  At `LANES` = 1 the synthesized netlist is byte for byte release 1.3's
-  (`make base-netlist`), and the base's layout stages rebuild their databases
-  byte for byte.
+- The two-lane derivative (run `l2-16`, `make signoff-l2`), the base function
+  with `LANES` = 2 from the define in `designs/l2.json` and the derivative's
+  own dispatcher, merge, digit-copy and SRAM-read logic, which exists only at
+  `LANES` = 2 (`ID` 0x53550200). At `LANES` = 1 the synthesized netlist is
+  byte for byte release 1.3's (`make base-netlist`), the late change's
+  patches give the same netlist as before, and the base's and both forms'
+  databases rebuild byte for byte against release 1.4's.
 
-Release 1.3 is commit `4ef7962`; its whole and release runs are recorded in
-[runs/runs.rst](runs/runs.rst). A clean checkout of commit
-`0decb8a` built all four layouts and their views from an empty build folder,
-each database byte for byte equal to the working build's, and ran `make
-signoff` with `--record` in 164 minutes: `SIGNOFF PASS` for the base (29
-passed), the functional form (30) and the derivative (29), and `SIGNOFF
-OPEN` for the metal-only form (28 passed; slack and electrical open, both in
-`signoff/pending`). The record came out equal to `runs/signoff.csv`. The
-project's own scan shift, four-state reset, floorplan, ECO placement and mask
-checks passed on each layout. This README's figures come from that run and
-from the working build of the same inputs; its build inputs are those of
-`0decb8a`, and the commits since change only documents. On the same clean
-checkout `signoff run --release` gave the derivative `SIGNOFF PASS` (30
-passed, the record among them), and so did the base (30 passed) and the
-functional form (31 passed); the metal-only form fails there on its two
-pending items (`SIGNOFF FAIL`, 29 passed), as at release 1.3. Every figure below
-names its run in [runs/runs.rst](runs/runs.rst).
+Release 1.4 is commit `c26e90b` and release 1.3 is `4ef7962`; their whole and
+release runs are recorded in [runs/runs.rst](runs/runs.rst).
+A clean checkout of commit `f0fbcb6` built all four layouts and their views
+from an empty build folder, each database byte for byte equal to the working
+build's (and, for the base and both forms, to a build of release 1.4), and
+ran `make signoff` with `--record` in 144 minutes: `SIGNOFF PASS` for the
+base (29 passed), the functional form (30) and the derivative (29), and
+`SIGNOFF OPEN` for the metal-only form (28 passed; slack and electrical
+open, both in `signoff/pending`). The record changed only in the derivative's
+row. The project's own checks passed on each layout; on the derivative one of
+them, the power split by unit, first failed on a wrong netlist path in its
+Makefile rule and passed once that was fixed (`e04277c`). On the same clone
+at `a4c4eb0`, `signoff run --release` gave the derivative `SIGNOFF PASS` (30
+passed, the record among them) and the base `SIGNOFF PASS` (30 passed);
+so did the functional form (31 passed), and the metal-only form fails
+there on its two pending items (`SIGNOFF FAIL`, 29 passed), as at releases
+1.3 and 1.4. This README's figures come from those runs and from the
+working build of the same inputs; the commits after `a4c4eb0` change only
+documents.
+Every figure below names its run in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -107,64 +114,90 @@ not keep.
 ![Routed two-lane derivative: SRAM macros outlined in navy, standard-cell density in sand, spare-cell islands in green, routing in slate and violet](doc/layout_l2.png)
 
 `horsham_sue_l2` keeps the base's ports, pin order and edges, macro places
-and power grid on a die 119.5 um wider and 75.6 um taller. The picture
-(`make build/l2/flow/route.png`, run `l2-4`) shows the line-buffer stack in
+and power grid on a die 121.0 um wider and 75.6 um taller. The picture
+(`make build/l2/flow/route.png`, run `l2-16`) shows the line-buffer stack in
 the west as in the base. The two lanes lie side by side over the Gram SRAM in
 the south-east, each in a region of the base lane's area at 40% density
-(the sparser sand there), with the dispatcher under the projection and the
-result registers and merge along the east edge. The spare islands stand
-every 100 um over the solver and the register file, as in the base. Its
-integration notes are in [doc/integration.rst](doc/integration.rst)
-(Two-lane derivative): the outline, pin positions, and what the neighbours
-and the chip top see change.
+(the sparser sand there) that also holds its copy of the Gram digits, with
+the dispatcher under the projection and the result registers and merge in
+the strip along the east edge. The spare islands stand every 100 um over the
+solver and the register file, as in the base. Its integration notes are in
+[doc/integration.rst](doc/integration.rst) (Two-lane derivative).
 
-| target | specification | derivative (`l2-4`) |
+Release 1.5 changes the derivative's RTL for the design review's findings
+(the reason for each is its row in [doc/design_review.rst](doc/design_review.rst)):
+results leave in line and frame order at both lane counts, a queued pixel
+goes to an idle lane first, each lane's Gram digit copy loads only while its
+lane holds a pixel, the Gram SRAM reads only the columns that a busy lane
+needs, and `ID` carries `LANES`. The revised RTL is frozen at `4ec28b0`,
+which is the derivative's lockstep reference.
+
+| target | specification | derivative (`l2-16`) |
 |---|---|---|
-| core clock, func, slow corner | 7.512 ns, no negative setup slack | +0.184 ns |
-| hold, every mode, fast corner | no negative slack | +0.072 ns |
+| core clock, func, slow corner | 7.512 ns, no negative setup slack | +0.175 ns |
+| hold, every mode, fast corner | no negative slack | +0.008 ns |
 | pass-through and register-port clocks | 6.024 ns and 20 ns | met |
-| scan shift | 25 MHz | setup +0.769 ns at 40 ns |
+| scan shift | 25 MHz | setup +1.279 ns at 40 ns |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met |
 | throughput | at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop |
-| size | at most 82,000 cells | 41,048 cells at synthesis (sign-off's count) |
-| outline | die at most 4,080,000 um2, about 1.6:1 | 2541.2 x 1598.9 um (4,063,290 um2), 1.60:1 |
-| utilization | 48% at the start | 53.2% routed |
-| static IR drop | 2.5% per rail | VDD 0.125%, VSS 0.137% |
+| size | at most 82,000 cells | 41,157 cells at synthesis (sign-off's count) |
+| outline | die at most 4,080,000 um2, about 1.6:1 | 2542.7 x 1598.9 um (4,065,593 um2), 1.60:1 |
+| utilization | 48% at the start | 52.7% routed |
+| static IR drop | 2.5% per rail | VDD 0.129%, VSS 0.180% |
 | DRC and LVS | clean, no waiver | clean |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 100%, branches 98.4%; 29/30 and 16/20 |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 100%, branches 98.5%; 29/30 and 16/20 (own bench alone 99.8%, 97.8%; 28/30 and 16/20) |
 | gatesim | every run on both netlists | pass |
-| equivalence | proved | final netlist equal to synthesis; to RTL with 530 of 27,018 points by random cycles |
-| lockstep | equal to the frozen RTL at `LANES` = 2 | 1,066 beats equal, cycle for cycle |
-| scan chains | every register, none longer than the base's 738 | 7,407 flops on ten chains; **877, missed** (ten ports) |
-| power on the workload | (typical corner), budget 39.0 mW | **43.20 mW, over the budget** |
+| equivalence | proved | final netlist equal to synthesis; to RTL with 530 of 26,517 points by random cycles |
+| lockstep | equal to the revised RTL (`4ec28b0`) | workload 1,066, `order` 66 and `stranded` 64 beats equal, cycle for cycle |
+| result order | no result after one of a later line or frame | model check on all 16 two-lane cases; `order`, `stranded` and `frame_drop` fail on release 1.4's RTL and pass |
+| digit copies' paths | setup slack no worse than the base's 0.712 ns | 0.796 and 0.810 ns (sign-off's parasitics; the base 0.790) |
+| hold-repair cells | at most 425 | 246 (8 on scan inputs) |
+| scan chains | every register, none longer than the base's 738 | 7,489 flops on ten chains; **888, missed** (ten ports) |
+| power on the workload | (typical corner), budget 39.0 mW | 37.52 mW |
+
+Release 1.4's derivative against release 1.5's, each at its sign-off run:
+
+| figure | release 1.4 (`l2-4`) | release 1.5 (`l2-16`) |
+|---|---|---|
+| setup, func, slow | +0.184 ns | +0.175 ns |
+| hold, fast | +0.072 ns | +0.008 ns |
+| setup, shift, slow | +0.769 ns | +1.279 ns |
+| power: clock, registers, logic, SRAMs | 8.11, 13.73, 13.60, 7.76 mW | 8.61, 13.34, 11.08, 4.50 mW |
+| power, total | 43.20 mW (budget 39.00) | 37.52 mW |
+| hold-repair cells, on scan inputs | 1,393, 778 | 246, 8 |
+| digit-register setup slack, lane 0 and lane 1 | 0.088, 0.084 ns (flow's extraction, third review) | 0.796, 0.810 ns (sign-off's) |
+| utilization, start and routed | 48%, 53.2% | 48%, 52.7% |
+| cells at synthesis | 41,048 | 41,157 |
+
+Power by unit against the base is in the plan (Two-lane derivative, Power
+budget): the Gram SRAM's gated reads took 3.26 mW off, the digit copies'
+enable and the idle-lane release 2.0 mW off the lanes and copies, and the
+hold cells 0.43 mW; the clock tree grew by 0.50 mW.
 
 The base against the derivative, each at its sign-off run:
 
-| figure | base (`route-30`) | derivative (`l2-4`) |
+| figure | base (`route-30`) | derivative (`l2-16`) |
 |---|---|---|
-| cells at synthesis, by unit (line buffer with registration and pixel input / projection / dispatcher and Gram fetch / lanes / object unit, output, registers, pass-through) | 6,519 / 5,546 / 3,504 / 10,716 / 2,737 | 6,519 / 5,546 / 4,021 / 21,432 / 3,244 |
-| cells at synthesis, whole block | 29,124 | 41,048 |
-| cell area | 746,604 um2 | 1,002,490 um2 |
-| outline | 2421.7 x 1523.3 um | 2541.2 x 1598.9 um |
-| utilization, start and routed | 48%, 51.5% | 48%, 53.2% |
-| setup, func, slow | +0.075 ns | +0.184 ns |
-| hold, fast | +0.066 ns | +0.072 ns |
-| setup, shift, slow | +1.225 ns | +0.769 ns |
-| `clk` insertion delay, slow (fast) | 0.98 to 2.38 ns (0.42 to 0.97) | 1.39 to 2.92 ns (0.56 to 1.15) |
-| `clk` setup skew between joined registers, slow (fast) | 1.47 ns (0.75) | 1.76 ns (0.85) |
-| `raw_clk` and `cfg_clk` insertion delay, slow | 0.70 to 0.94, 0.53 to 0.60 ns | 0.69 to 0.90, 0.71 to 0.82 ns |
-| power: clock, registers, logic, SRAMs | 6.17, 12.11, 8.22, 7.76 mW | 8.11, 13.73, 13.60, 7.76 mW |
-| power, total | 34.26 mW | 43.20 mW (budget 39.00) |
-| hold-repair cells | 361 | 1,393 (778 on scan inputs) |
-| spare cells, tie cells, islands | 1,213, 360, 100 | 2,062, 620, 161 |
-| static IR drop, VDD and VSS | 0.114%, 0.135% | 0.125%, 0.137% |
+| cells at synthesis, whole block | 29,124 | 41,157 |
+| cell area | 746,604 um2 | 984,477 um2 |
+| outline | 2421.7 x 1523.3 um | 2542.7 x 1598.9 um |
+| utilization, start and routed | 48%, 51.5% | 48%, 52.7% |
+| setup, func, slow | +0.075 ns | +0.175 ns |
+| hold, fast | +0.066 ns | +0.008 ns |
+| setup, shift, slow | +1.225 ns | +1.279 ns |
+| `clk` insertion delay, slow (fast) | 0.98 to 2.38 ns (0.42 to 0.97) | 1.56 to 3.19 ns (0.61 to 1.32) |
+| `clk` setup skew between joined registers, slow (fast) | 1.47 ns (0.75) | 2.15 ns (1.05) |
+| power: clock, registers, logic, SRAMs | 6.17, 12.11, 8.22, 7.76 mW | 8.61, 13.34, 11.08, 4.50 mW |
+| power, total | 34.26 mW | 37.52 mW (budget 39.00) |
+| hold-repair cells | 361 | 246 (8 on scan inputs) |
+| spare cells, tie cells, islands | 1,213, 360, 100 | 2,130, 624, 163 |
+| static IR drop, VDD and VSS | 0.114%, 0.135% | 0.129%, 0.180% |
 | DRC, LVS | clean, clean | clean, clean |
 
 Insertion delay and skew come from `make clock-report` and
 `make l2-clock-report` on sign-off's parasitics; the `clk` figures include
-the SRAM clock pins, which the flow schedules early, and the skew includes
-the clock's uncertainty. Cells by unit come from synthesizing each unit
-alone (see the plan, Two-lane derivative).
+the SRAM clock pins and the digit copies, which the flow schedules early,
+and the skew includes the clock's uncertainty.
 
 ## Open
 
@@ -192,31 +225,37 @@ alone (see the plan, Two-lane derivative).
 - At `LANES` = 2 the late change's bench passes on cases that the model
   builds again for two lanes, but two of those cases lose what they exist
   for (no early retirement under pressure at SHIFT 0 and 1; a Gram read that
-  waits 67 of the 200 cycles past a port reset).
+  does not wait for busy lanes). The derivative ships without the late
+  change.
 - No case puts a negative residual exactly at `T << SHIFT`; only the proof of
   the loose test covers that compare.
 - The derivative's scan chains: the ten scan ports, which the top and the
-  locked scan-shift testbench fix, cannot hold 7,407 flops in chains of the
-  base's 738; the eight `clk` chains carry 877 each.
-- The derivative's power, 43.20 mW on the workload, is 4.2 mW over its
-  budget of 39.0 mW, mostly in logic and the clock tree, and the excess was
-  not traced by unit. It carries 1,393 hold-repair cells against the base's
-  361 (778 on scan inputs); the count swung between 795 and 1,515 over runs
-  `l2-1` to `l2-4`.
-- The derivative's design review (doc/design_review.rst, D1 to D8): under
-  output stalls a result of the next line or frame can overtake the last
-  pixel of a line (D1, the interface specification now says so); the Gram
-  digit copies lie outside their lanes' regions (D2, a flow change left for
-  the next layout); a pixel can wait behind lane 0 while lane 1 is empty
-  (D3); an idle lane's digit copy still loads every cycle (D4); `ID` is the
-  base's (D5); `dual_retire` and `dual_reuse` are not in the derivative's
-  sign-off bench (D7). The RTL fixes stay open while the RTL is frozen.
-- The derivative's core reset reaches the pixel input through 29 buffers,
-  two of them driven by a buffer under 6 um away, over 3,489 um where the
-  shortest way is about 2.6 mm. Barring 1x cells from repair removed the
-  cause that release 1.3's notes name (the base: 34 and 12); the reset tree's
-  shape is still not designed.
-- Mutants surviving in the derivative's run: one of 30 and four of 20.
+  locked scan-shift testbench fix, cannot hold 7,489 flops in chains of the
+  base's 738; the eight `clk` chains carry 888 (the last 882).
+- The derivative's layout review (doc/design_review.rst, F1 to F5) found
+  nothing serious and left five rows open. Hold at sign-off is +0.008 ns on
+  the pixel inputs, the closest of any layout, and moves with the register
+  that the input budgets refer to (F1). Four clock buffers that the early
+  digit gates left without loads still switch (F2). The arrival order makes
+  the scan wiring 3.5 times longer, and the global route reports 2,297
+  congested cells against release 1.4's 1,161, which detailed routing
+  cleared (F3).
+- The derivative's clock tree draws 2.42 mW more than the base's, 0.50 mW of
+  it new in release 1.5 (the digit copies' early clock and the late result
+  registers' leaf buffers).
+- The derivative's design review: D6 (one waiting object update holds back a
+  lane whose pixel has label 0) needs no change and was not measured again;
+  E2 (a flush clears the drop flags as it starts, so an object closed by a
+  flush never carries the partial flag) is a known weakness. D1 to D5, D7,
+  D8 and E1 are closed, each with its case or run (doc/design_review.rst).
+- The derivative's core reset reaches the pixel input through a tree whose
+  shape is not designed (29 buffers over 3,489 um in release 1.4's layout,
+  not measured again).
+- Mutants surviving in the derivative's bench run: one of 30 and four of 20.
+  One of them, in `line_records` (a lane's retirement matched to every
+  record), no two-lane case kills, and no test for it was written in this
+  release. Its RTL check settles compare points by random cycles, as the
+  base's does.
 
 ## Using it
 
@@ -235,11 +274,13 @@ derivative). Only its `SIGNOFF PASS` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the four sign-off configurations read, case check, bench with coverage and mutants, `LANES` = 2 bench, lockstep against the frozen RTL, the late change's cases, bench, lockstep and the proof of its loose test, flow through placement, floorplan check, early sign-off, equivalence; the release 1.3 netlist check; the derivative's case check, bench, lockstep, flow through placement, floorplan checks and early sign-off |
+| `make ci` | the test command: the four sign-off configurations read, case check, bench with coverage and mutants, lockstep against the frozen RTL, the late change's cases, bench, lockstep and the proof of its loose test, flow through placement, floorplan check, early sign-off, equivalence; the release 1.3 netlist check; the derivative's case check, bench, every two-lane case, lockstep, the comparison with release 1.4, flow through placement, floorplan checks and early sign-off |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching |
 | `make signoff` | the base, both forms of the revision and the two-lane derivative to GDS with their views, the four whole sign-off runs, and the own checks on each routed design |
-| `make signoff-l2` | the two-lane derivative alone: its layout and views in `build/l2/`, its whole sign-off run (`signoff/horsham_sue_l2.toml`), scan shift, four-state reset, floorplan, hold cells, SRAM clocks and clock report |
-| `make l2-bench`, `make l2-cases`, `make l2-lockstep` | the derivative's bench with coverage and mutants on the two-lane cases in `tests/cases/l2`, the check that the model builds those cases exactly, and the lockstep against the frozen RTL at `LANES` = 2 |
+| `make signoff-l2` | the two-lane derivative alone: its layout and views in `build/l2/`, its whole sign-off run (`signoff/horsham_sue_l2.toml`), scan shift, four-state reset, floorplan, hold cells, SRAM clocks, clock report, digit-register slack and power by unit |
+| `make l2-bench`, `make l2-cases`, `make l2-lockstep` | the derivative's bench with coverage and mutants on the two-lane cases in `tests/cases/l2`, the check that the model builds those cases exactly, and the lockstep against the revised derivative RTL (`4ec28b0`) on the workload, `order` and `stranded` |
+| `make l2-bench-cases`, `make l2-compare-r14` | every two-lane case on the derivative's bench; release 1.4's derivative against the present one on the workload, matched by pixel, and the new cases failing on release 1.4's RTL |
+| `make l2-digit-slack`, `make l2-power-units` | the digit copies' setup slack and the power by unit and group, from the derivative's sign-off run |
 | `make l2-place`, `make l2-check-floorplan`, `make l2-views` | the derivative through placement, its floorplan check, and its hand-off set in `build/l2/views/` |
 | `make base-netlist` | the one-lane netlist against the one that release 1.3's RTL gives, byte for byte |
 | `make clock-report`, `make l2-clock-report` | insertion delay and skew per clock on sign-off's parasitics |
