@@ -15,6 +15,11 @@ FLOW_SETTINGS := flow/config.tcl flow/libraries.tcl flow/timing.tcl $(LAYOUT_SET
 export NETLIST FLOW_BUILD THREADS
 export SDC_FILE := constraints/func.sdc
 
+# CORE PERIOD
+# The constraints take the core period from the design file's clk entry.
+core_period = $(shell python3 -c 'import json, sys; print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"))' $(1))
+export CORE_PERIOD := $(call core_period,design.json)
+
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
 	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-bench-lanes2 eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
@@ -33,7 +38,7 @@ $(BUILD)/stamps/$(1).sha256: $(2) FORCE
 	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
+$(eval $(call content_stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk design.json))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl))
 $(eval $(call content_stamp,grid,$(FLOW_BUILD)/floorplan.odb $(FLOW_SETTINGS) flow/grid.tcl))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/grid.odb $(FLOW_SETTINGS) $(SDC) flow/place.tcl flow/spares.tcl))

@@ -1,5 +1,14 @@
+# CORE PERIOD
+# The one setting that a design gives its constraints: the base's 7.512 ns,
+# the 143 MHz grade's 6.975 ns. The make targets pass it from the design
+# file, and each sign-off configuration from its own variables.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "constraints: CORE_PERIOD is not set"
+}
+set core_period $::env(CORE_PERIOD)
+
 # CLOCKS
-create_clock -name clk -period 7.512 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name raw_clk -period 6.024 [get_ports raw_clk]
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
 
@@ -33,6 +42,6 @@ source constraints/interfaces.sdc
 if {$scan_free} {
     # scan_en changes only while the core clock is stopped, so one core
     # period bounds it and hold is not checked.
-    set_max_delay 7.512 -ignore_clock_latency -from [get_ports scan_en]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en] ;# quasi-static, as above
 }

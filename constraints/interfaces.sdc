@@ -45,23 +45,23 @@ set_output_delay {*}$cfg_edge -min 0.0 $cfg_outputs
 # REGISTER PORT CROSSINGS
 # The forwarded request enters a two-flop synchronizer in the core, so only
 # its wire delay matters, bounded by one core period without hold.
-set_max_delay 7.512 -ignore_clock_latency -from [get_cells u_cfg_port.fwd_req*] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_cfg_port.fwd_req*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_cfg_port.fwd_req*] -to [get_clocks clk] ;# bounded above instead
 
 # Address, write flag and write data are held at least two core cycles
 # before the synchronized request qualifies them, so one core period
 # bounds them and hold is not checked.
-set_max_delay 7.512 -ignore_clock_latency -from [get_cells u_cfg_port.hold_*] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_cfg_port.hold_*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_cfg_port.hold_*] -to [get_clocks clk] ;# bounded above instead
 
 # Acknowledge and busy enter two-flop synchronizers on cfg_clk, so they are
 # bounded like the request.
-set_max_delay 7.512 -ignore_clock_latency -from [get_cells {u_register_file.core_ack* u_register_file.core_busy*}] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_register_file.core_ack* u_register_file.core_busy*}] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_cells {u_register_file.core_ack* u_register_file.core_busy*}] -to [get_clocks cfg_clk] ;# bounded above instead
 
 # Read data is loaded before core_ack rises and held until the port has
 # seen the synchronized acknowledge, two cfg_clk cycles later at the least.
-set_max_delay 7.512 -ignore_clock_latency -from [get_cells u_register_file.core_rdata*] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_register_file.core_rdata*] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_cells u_register_file.core_rdata*] -to [get_clocks cfg_clk] ;# bounded above instead
 
 # RESETS

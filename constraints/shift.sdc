@@ -1,3 +1,11 @@
+# CORE PERIOD
+# The register port's crossings keep the bound of one core period in shift
+# as well, from the same setting as in function.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "constraints: CORE_PERIOD is not set"
+}
+set core_period $::env(CORE_PERIOD)
+
 # CLOCKS
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name raw_clk -period 40.0 [get_ports raw_clk]

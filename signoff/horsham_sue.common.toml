@@ -6,13 +6,17 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # MODES
+# The constraints take the core period from CORE_PERIOD, which each
+# configuration sets in its own variables.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 # SCAN PORTS
 # In function the scan ports carry nothing and take the pass-through's

@@ -1,6 +1,11 @@
 include = ["signoff/horsham_sue.limits.toml", "signoff/horsham_sue.common.toml"]
 design = "design.json"
 
+# CORE PERIOD
+# The core period that the constraints take, as in the design file.
+[vars]
+core_period = "7.512"
+
 # FILES
 [files]
 synth = "build/synth/horsham_sue.v"

@@ -1,6 +1,11 @@
 include = ["signoff/horsham_sue_l2.limits.toml", "signoff/horsham_sue.common.toml"]
 design = "designs/l2.json"
 
+# CORE PERIOD
+# The core period that the constraints take, as in the design file.
+[vars]
+core_period = "7.512"
+
 # FILES
 [files]
 synth = "build/l2/synth/horsham_sue.v"

@@ -2,6 +2,11 @@ name = "horsham_sue-late_change"
 include = ["signoff/horsham_sue.limits.toml", "signoff/horsham_sue.common.toml"]
 design = "designs/late_change.json"
 
+# CORE PERIOD
+# The core period that the constraints take, as in the design file.
+[vars]
+core_period = "7.512"
+
 # FILES
 # The revision is a metal-only ECO on the signed-off base layout.
 [files]

@@ -2,6 +2,11 @@ name = "horsham_sue-late_change_cells"
 include = ["signoff/horsham_sue.limits.toml", "signoff/horsham_sue.common.toml"]
 design = "designs/late_change.json"
 
+# CORE PERIOD
+# The core period that the constraints take, as in the design file.
+[vars]
+core_period = "7.512"
+
 # FILES
 # The late change in its functional form: the patch as new cells placed
 # beside their neighbours on the signed-off base layout, with the base flow's
