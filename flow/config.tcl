@@ -15,6 +15,7 @@ set clock_layers Metal2-Metal5
 
 # FLOORPLAN
 set core_utilization 0.48          ;# cells with scan and macros over the core
+set core_size {}                   ;# width and height in um, or derived from the netlist at core_utilization
 set max_placed_utilization 0.54    ;# after port buffers and repair
 set aspect_ratio 1.6               ;# width over height
 set core_margin 11.34              ;# three rows between core and die
@@ -46,6 +47,7 @@ set strong_register_pattern {}     ;# registers that take the 2x scan flop
 set scan_end_exclude {}            ;# registers that must not end a chain
 set scan_band 60.0                 ;# row band of the serpentine stitch order
 set scan_leaf_order placement      ;# after the tree: leaves in placement order, or by clock arrival
+set scan_arrival_bin 0             ;# ns, arrival order in bins that keep placement order, or by the picosecond
 set solver_gate_pattern {u_register_file.*solver*gate*}
 set solver_leaf_limit 5
 

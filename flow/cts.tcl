@@ -282,7 +282,10 @@ puts "Clock schedule: $late_groups buffers before output registers"
 # need hold repair. With scan_leaf_order set to arrival the leaves follow
 # each other from the latest clock arrival to the earliest instead, so that
 # no step between leaves launches on a clock that arrives before its
-# capture clock's, and none needs hold repair for skew.
+# capture clock's, and none needs hold repair for skew. With scan_arrival_bin
+# set, leaves whose arrivals fall in one bin share a rank, so that their
+# registers keep placement order and the steps stay short; the skew inside a
+# bin is left to the shift's hold margin and repair.
 proc scan_load {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -348,9 +351,13 @@ foreach bterm [$block getBTerms] {
         set leaf [$clock_net getName]
         if {![dict exists $leaf_rank $leaf]} {
             if {$scan_leaf_order eq "arrival"} {
-                # picoseconds at the leaf's first register, latest first; ties keep placement order
+                # the leaf's first register, latest first; ties keep placement order
                 set arrival [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
-                dict set leaf_rank $leaf [expr {-round(1000.0 * $arrival)}]
+                if {$scan_arrival_bin > 0} {
+                    dict set leaf_rank $leaf [expr {-int(floor($arrival / $scan_arrival_bin))}]
+                } else {
+                    dict set leaf_rank $leaf [expr {-round(1000.0 * $arrival)}]
+                }
             } else {
                 dict set leaf_rank $leaf $position
             }

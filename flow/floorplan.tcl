@@ -61,6 +61,13 @@ if {$core_width < $least_width} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# A design that must drop into another's place takes that core as it is.
+if {[llength $core_size] == 2} {
+    lassign $core_size core_width core_height
+    puts [format "Floorplan: fixed core, starting utilization %.1f%%" \
+        [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
+}
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_left + $core_width}]
