@@ -31,16 +31,24 @@ REGION_AGREEMENT = 0.95            # of islands whose region the placed register
 
 # SETTINGS
 # Later files override earlier ones, and lappend extends a value from any
-# file before it, as when the flow sources them in this order.
+# file before it, as when the flow sources them in this order. A value in
+# braces may run over several lines, as scan_map does.
 def read_settings(paths):
     settings = {}
     for path in paths:
+        pending = ""
         for line in open(path):
+            if pending:
+                line = pending + " " + line.strip()
+                pending = ""
             match = re.match(r"\s*(set|lappend)\s+(\w+)\s+(.*)$", line)
             if not match:
                 continue
             command, name, value = match.groups()
             value = re.sub(r"\s*;#.*$", "", value).strip()
+            if value.count("{") > value.count("}"):
+                pending = line.rstrip("\n")
+                continue
             if value.startswith("{") and value.endswith("}"):
                 value = value[1:-1]
             settings[name] = f"{settings.get(name, '')} {value}".strip() if command == "lappend" else value
@@ -75,7 +83,7 @@ def read_lef(paths):
 
 # DEF
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "specialnets": [], "rows": [], "units": 1000, "die": None}
+    design = {"components": {}, "pins": {}, "nets": {}, "specialnets": [], "supply_nets": set(), "rows": [], "units": 1000, "die": None}
     section = None
     statement = ""
     for line in open(path):
@@ -126,6 +134,15 @@ def parse_statement(design, section, text):
         direction = re.search(r"\+\s+DIRECTION\s+(\S+)", text)
         net = re.search(r"\+\s+NET\s+(\S+)", text)
         use = re.search(r"\+\s+USE\s+(\S+)", text)
+        ports = []
+        for port in re.split(r"\+\s+PORT\b", text)[1:] or [text]:
+            origin = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+            shapes = re.findall(r"\+\s+LAYER\s+(\S+)(?:\s+\+\s+\w+\s+\d+)*\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            shapes = tuple(sorted((layer, *(int(value) for value in box)) for layer, *box in shapes))
+            if origin:
+                ports.append(((int(origin.group(1)), int(origin.group(2))), origin.group(3), shapes))
+            else:
+                ports.append((None, None, shapes))
         design["pins"][name] = {
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) if place else None,
@@ -133,6 +150,7 @@ def parse_statement(design, section, text):
             "direction": direction.group(1) if direction else None,
             "net": net.group(1) if net else name,
             "use": use.group(1) if use else "SIGNAL",
+            "ports": ports,
         }
     elif section == "NETS":
         name = text.split()[1]
@@ -141,6 +159,8 @@ def parse_statement(design, section, text):
         design["nets"][name] = {"connections": connections, "layers": layers}
     elif section == "SPECIALNETS":
         name = text.split()[1]
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)\b", text):
+            design["supply_nets"].add(name)
         for match in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)\s+(\d+)(?:\s+\+\s+\w+\s+\w+)*((?:\s+\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\))+)", text):
             layer, width, points = match.group(1), int(match.group(2)), match.group(3)
             coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
@@ -167,6 +187,19 @@ class Report:
 
     def note(self, name, detail):
         print(f"NOTE  {name}: {detail}")
+
+
+def core_of(design, row_height):
+    rows = design["rows"]
+    if not rows:
+        return None
+    units = design["units"]
+    return [
+        min(row[0] for row in rows) / units,
+        min(row[1] for row in rows) / units,
+        max(row[0] + row[3] * row[5] for row in rows) / units,
+        max(row[1] for row in rows) / units + row_height,
+    ]
 
 
 def box_of(component, masters, units):
@@ -222,6 +255,187 @@ def lane_regions(settings, design, masters, gram, line_buffer, count):
     return east_column, core_right, regions
 
 
+# NETLIST
+def read_netlist(path):
+    counts = defaultdict(int)
+    for line in open(path):
+        match = re.match(r"\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
+        if match and match.group(1) not in ("module", "macromodule", "primitive", "input", "output", "inout", "wire", "assign"):
+            counts[match.group(1)] += 1
+    return counts
+
+
+# DROP-IN
+# Coordinates are compared in um, each file scaled by its own units.
+def pin_differences(name, pin, base_pin, units, base_units):
+    def layers(entry):
+        return " ".join(sorted({shape[0] for _, _, shapes in entry["ports"] for shape in shapes})) or str(entry["layer"])
+
+    def ports(entry, scale):
+        return [
+            (origin and (origin[0] / scale, origin[1] / scale), orient, [(shape[0], *(value / scale for value in shape[1:])) for shape in shapes])
+            for origin, orient, shapes in entry["ports"]
+        ]
+
+    found = []
+    if pin["direction"] != base_pin["direction"]:
+        found.append(f"{name} is {pin['direction']}, the base's {base_pin['direction']}")
+    if layers(pin) != layers(base_pin):
+        found.append(f"{name} on {layers(pin)}, the base's on {layers(base_pin)}")
+    here = ports(pin, units)
+    there = ports(base_pin, base_units)
+    origins = [port[0] for port in here]
+    base_origins = [port[0] for port in there]
+    if origins != base_origins:
+        where = ", ".join("unplaced" if point is None else f"({point[0]:.3f}, {point[1]:.3f})" for point in origins)
+        base_where = ", ".join("unplaced" if point is None else f"({point[0]:.3f}, {point[1]:.3f})" for point in base_origins)
+        found.append(f"{name} at {where}, the base's at {base_where} um")
+    elif [port[1] for port in here] != [port[1] for port in there]:
+        found.append(f"{name} in {', '.join(str(port[1]) for port in here)}, the base's in {', '.join(str(port[1]) for port in there)}")
+    elif here != there and not found:
+        found.append(f"{name} has other shapes than the base's")
+    return found
+
+
+def listed(names, limit=5):
+    shown = ", ".join(names[:limit])
+    return shown if len(names) <= limit else f"{shown} and {len(names) - limit} more"
+
+
+def strap_shapes(design):
+    units = design["units"]
+    shapes = set()
+    for net, layer, width, points in design["specialnets"]:
+        if layer != "TopMetal1" or net not in design["supply_nets"]:
+            continue
+        points = tuple((x / units, y / units) for x, y in points)
+        shapes.add((net, width / units, min(points, points[::-1])))
+    return shapes
+
+
+def strap_text(shape):
+    net, width, points = shape
+    path = " to ".join(f"({x:.3f}, {y:.3f})" for x, y in points)
+    return f"{net} {width:g} um {'at' if len(points) == 1 else 'from'} {path}"
+
+
+def drop_in(report, design, base_path, row_height):
+    try:
+        base = read_def(base_path)
+    except (OSError, ValueError, IndexError, AttributeError) as error:
+        report.item(False, "drop-in base", f"cannot read the base's DEF: {error}")
+        return
+    units = design["units"]
+    base_units = base["units"]
+
+    # DIE
+    die = design["die"] and [value / units for value in design["die"]]
+    base_die = base["die"] and [value / base_units for value in base["die"]]
+    if not die or not base_die:
+        report.item(False, "drop-in die", f"no DIEAREA in {'the base' if not base_die else 'this DEF'}")
+    else:
+        text = "({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um"
+        report.item(
+            die == base_die,
+            "drop-in die",
+            f"{text.format(*die)}" + (" as the base's" if die == base_die else f", the base's {text.format(*base_die)}"),
+        )
+
+    # CORE
+    core = core_of(design, row_height)
+    base_core = core_of(base, row_height)
+    if not core or not base_core:
+        report.item(False, "drop-in core", f"no rows in {'the base' if not base_core else 'this DEF'}")
+    else:
+        text = "rows from ({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um"
+        report.item(
+            core == base_core,
+            "drop-in core",
+            f"{text.format(*core)}" + (" as the base's" if core == base_core else f", the base's {text.format(*base_core)}"),
+        )
+
+    # PINS
+    # Pin edges and pin order follow from the same positions.
+    pins = design["pins"]
+    base_pins = base["pins"]
+    missing = sorted(set(base_pins) - set(pins))
+    extra = sorted(set(pins) - set(base_pins))
+    differences = []
+    for name in sorted(set(pins) & set(base_pins)):
+        differences += pin_differences(name, pins[name], base_pins[name], units, base_units)
+    bad = differences[:5]
+    if len(differences) > 5:
+        bad.append(f"and {len(differences) - 5} more")
+    if missing:
+        bad.append(f"missing the base's {listed(missing)}")
+    if extra:
+        bad.append(f"not in the base: {listed(extra)}")
+    report.item(
+        not bad and bool(base_pins),
+        "drop-in pins",
+        "; ".join(bad) or f"{len(pins)} pins as the base's in direction, layer, position and orientation",
+    )
+
+    # TOPMETAL1 STRAPS
+    shapes = strap_shapes(design)
+    base_shapes = strap_shapes(base)
+    missing = sorted(base_shapes - shapes)
+    extra = sorted(shapes - base_shapes)
+    bad = []
+    if missing:
+        bad.append(f"missing the base's {listed([strap_text(shape) for shape in missing], 3)}")
+    if extra:
+        bad.append(f"not in the base: {listed([strap_text(shape) for shape in extra], 3)}")
+    if not base_shapes:
+        bad.append("no TopMetal1 supply straps in the base")
+    nets = sorted({shape[0] for shape in base_shapes})
+    report.item(not bad, "drop-in straps", "; ".join(bad) or f"{len(shapes)} TopMetal1 shapes on {' and '.join(nets)} as the base's")
+
+
+# STARTING UTILIZATION
+# As the floorplan counts it: macros and synthesized cells, every flop as
+# its scan twin, over the core.
+def starting_utilization(report, netlist_path, settings, masters, core):
+    try:
+        counts = read_netlist(netlist_path)
+    except (OSError, ValueError) as error:
+        report.item(False, "starting utilization", f"cannot read the netlist: {error}")
+        return
+    pairs = settings.get("scan_map", "").split()
+    twins = dict(zip(pairs[0::2], pairs[1::2]))
+    unknown = sorted(master for master in counts if twins.get(master, master) not in masters)
+    problems = []
+    if not counts:
+        problems.append("no cells in the netlist")
+    if unknown:
+        problems.append(f"no view of {listed(unknown)}")
+    if not twins or len(pairs) % 2:
+        problems.append("no scan_map pairs in the settings")
+    if not core:
+        problems.append("no rows in the DEF")
+    if problems:
+        report.item(False, "starting utilization", "; ".join(problems))
+        return
+    macro_area = 0.0
+    cell_area = 0.0
+    for master, count in counts.items():
+        view = masters[twins.get(master, master)]
+        area = count * view["size"][0] * view["size"][1]
+        if view["block"]:
+            macro_area += area
+        else:
+            cell_area += area
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = (macro_area + cell_area) / core_area
+    limit = float(settings["core_utilization"])
+    report.item(
+        utilization <= limit,
+        "starting utilization",
+        f"{utilization:.1%} ((macros {macro_area / 1e6:.3f} + cells with scan {cell_area / 1e6:.3f}) / core {core_area / 1e6:.3f} mm2), "
+        f"at most {limit:.0%}",
+    )
+
+
 # ISLAND TABLE
 def read_islands(path):
     islands = {}
@@ -244,6 +458,8 @@ def main():
     parser.add_argument("--islands", help="the spare island table, by default beside the DEF")
     parser.add_argument("--revision", action="store_true",
                         help="a layout with the late change, whose SHIFT flops have joined the solver leaves")
+    parser.add_argument("--drop-in", metavar="BASE_DEF", help="a DEF whose die, core, pins and TopMetal1 supply straps this one must keep")
+    parser.add_argument("--netlist", help="the synthesized netlist, for the starting utilization on this core")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef"))
     args = parser.parse_args()
 
@@ -266,16 +482,8 @@ def main():
     cells = {name: component for name, component in components.items() if not masters[component["master"]]["block"]}
 
     # UTILIZATION
-    if design["rows"]:
-        row_height = masters["sg13g2_inv_1"]["size"][1]
-        core = [
-            min(row[0] for row in design["rows"]) / units,
-            min(row[1] for row in design["rows"]) / units,
-            max(row[0] + row[3] * row[5] for row in design["rows"]) / units,
-            max(row[1] for row in design["rows"]) / units + row_height,
-        ]
-    else:
-        core = die
+    row_height = masters["sg13g2_inv_1"]["size"][1]
+    core = core_of(design, row_height) or die
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in macros.values())
     cell_area = sum(
@@ -858,6 +1066,12 @@ def main():
                 or f"{solver_count} solver islands on the {pitch:.0f} um grid and {len(table) - solver_count} others on {2 * pitch:.0f} um, "
                 f"{' and '.join(per_lane)} over the lanes; the placed registers bear out {agree} of {len(table)} regions",
             )
+
+    # DROP-IN AND STARTING UTILIZATION
+    if args.drop_in:
+        drop_in(report, design, args.drop_in, row_height)
+    if args.netlist:
+        starting_utilization(report, args.netlist, settings, masters, core_of(design, row_height))
 
     print(f"Floorplan check: {report.passed} items pass, {report.failed} fail")
     return 1 if report.failed else 0

@@ -114,12 +114,45 @@ def escaped(net):
     return "\\" + net
 
 
+# STEP LENGTHS
+def read_places(path):
+    places = {}
+    units = 1000.0
+    component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = component.match(line)
+            if match:
+                places[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return places
+
+
+def step_lengths(chains, places):
+    total = 0.0
+    longest = (0.0, "")
+    over_mm = 0
+    for flops, _ in chains:
+        for before, after in zip(flops, flops[1:]):
+            if before not in places or after not in places:
+                raise SystemExit(f"scan steps: {before if before not in places else after} is not placed in the DEF")
+            (x0, y0), (x1, y1) = places[before], places[after]
+            length = abs(x1 - x0) + abs(y1 - y0)
+            total += length
+            over_mm += length > 1000.0
+            longest = max(longest, (length, f"{before} to {after}"))
+    print(f"scan steps: {total / 1000.0:.0f} mm in all, {over_mm} steps over 1 mm, "
+          f"the longest {longest[0]:.0f} um ({longest[1]})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--header", required=True, help="SystemVerilog include with the chain lengths")
     parser.add_argument("--break-chain", type=int, help="write a copy of the netlist with this chain cut short")
     parser.add_argument("--broken", help="path of the broken copy")
+    parser.add_argument("--def", dest="def_file", help="placed DEF, to sum the chains' step lengths")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -127,6 +160,9 @@ def main():
     for chain, (flops, inverted) in enumerate(chains):
         print(f"scan chain {chain}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}, "
               f"{flops[0]} to {flops[-1]}")
+
+    if args.def_file:
+        step_lengths(chains, read_places(args.def_file))
 
     if args.break_chain is not None:
         broken = break_chain(text, instances, chains, args.break_chain)
