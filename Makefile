@@ -433,6 +433,186 @@ $(L2_FLOW)/sram_clocks.rpt: $(L2_FLOW)/final.odb flow/sram_clocks.tcl flow/sram_
 	PARASITICS=$(BUILD)/signoff/horsham_sue_l2/parasitics $(call layout,flow/sram_clocks.tcl,$@)
 	sed -n '/^worst slack/,$$p' $@
 
+# 143 MHZ SPEED GRADE
+# horsham_sue_143 is the base's function on the base's outline, synthesized
+# and laid out for a 6.975 ns core period from its own design file, with its
+# own settings in flow/g143.tcl after flow/config.tcl.
+G143 := $(BUILD)/g143
+G143_FLOW := $(G143)/flow
+G143_NETLIST := $(G143)/synth/horsham_sue.v
+G143_DESIGN := designs/g143.json
+G143_PERIOD := $(call core_period,$(G143_DESIGN))
+G143_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("%s=%s" % item for item in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(G143_DESIGN))
+G143_SETTINGS := $(FLOW_SETTINGS) flow/g143.tcl
+G143_OWN_CHECKS := g143-scan-shift g143-reset-x g143-check-floorplan-routed g143-drop-in g143-hold-cells g143-sram-clocks \
+	g143-clock-report g143-utilization g143-power-units
+SIGNOFF_143 := signoff/horsham_sue_143.toml
+
+.PHONY: g143-synth g143-floorplan g143-place g143-cts g143-route g143-gds g143-views g143-bench g143-early \
+	g143-lockstep g143-scan-shift g143-reset-x g143-check-floorplan g143-check-floorplan-routed g143-drop-in \
+	g143-drop-in-bad g143-hold-cells g143-sram-clocks g143-clock-report g143-utilization g143-power-units g143-mutants signoff-143
+$(G143)/%: NETLIST := $(G143_NETLIST)
+$(G143)/%: FLOW_BUILD := $(G143_FLOW)
+$(G143)/%: export FLOW_DERIVATIVE := flow/g143.tcl
+$(G143)/%: export CORE_PERIOD := $(G143_PERIOD)
+
+$(eval $(call content_stamp,g143_synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(G143_DESIGN)))
+$(eval $(call content_stamp,g143_floorplan,$(G143_NETLIST) $(G143_SETTINGS) flow/floorplan.tcl))
+$(eval $(call content_stamp,g143_grid,$(G143_FLOW)/floorplan.odb $(G143_SETTINGS) flow/grid.tcl))
+$(eval $(call content_stamp,g143_place,$(G143_FLOW)/grid.odb $(G143_SETTINGS) $(SDC) $(G143_DESIGN) flow/place.tcl flow/spares.tcl))
+$(eval $(call content_stamp,g143_cts,$(G143_FLOW)/place.odb $(G143_SETTINGS) $(SDC) $(G143_DESIGN) flow/cts.tcl flow/sram_report.tcl))
+$(eval $(call content_stamp,g143_route,$(G143_FLOW)/cts.odb $(G143_SETTINGS) $(SDC) $(G143_DESIGN) flow/route.tcl))
+$(eval $(call content_stamp,g143_eco_timing,$(G143_FLOW)/route.odb $(G143_SETTINGS) $(SDC) $(G143_DESIGN) flow/parasitics.tcl flow/eco_timing.tcl))
+$(eval $(call content_stamp,g143_finish,$(G143_FLOW)/eco_timing.odb $(G143_SETTINGS) $(SDC) $(G143_DESIGN) flow/parasitics.tcl flow/finish.tcl))
+
+g143-synth: $(G143_NETLIST)
+g143-floorplan: $(G143_FLOW)/grid.odb
+g143-place: $(G143_FLOW)/place.odb
+g143-cts: $(G143_FLOW)/cts.odb
+g143-route: $(G143_FLOW)/route.odb
+g143-gds: $(G143_FLOW)/final.gds
+
+$(G143_NETLIST): $(BUILD)/stamps/g143_synth.sha256
+	rm -rf $(G143)/synth/stages
+	$(call synthesize,$(G143)/synth,$(SDC_FILE),$(RTL),$(G143_DEFINES))
+
+$(G143_FLOW)/floorplan.odb: $(BUILD)/stamps/g143_floorplan.sha256
+	@mkdir -p $(@D)
+	$(call layout,flow/floorplan.tcl,$(G143_FLOW)/floorplan.log)
+
+$(G143_FLOW)/grid.odb: $(BUILD)/stamps/g143_grid.sha256
+	$(call layout,flow/grid.tcl,$(G143_FLOW)/grid.log)
+
+$(G143_FLOW)/place.odb: $(BUILD)/stamps/g143_place.sha256
+	$(call layout,flow/place.tcl,$(G143_FLOW)/place.log)
+
+$(G143_FLOW)/cts.odb: $(BUILD)/stamps/g143_cts.sha256
+	$(call layout,flow/cts.tcl,$(G143_FLOW)/cts.log)
+
+$(G143_FLOW)/route.odb: $(BUILD)/stamps/g143_route.sha256
+	$(call layout,flow/route.tcl,$(G143_FLOW)/route.log)
+
+$(G143_FLOW)/eco_timing.odb: $(BUILD)/stamps/g143_eco_timing.sha256
+	$(call layout,flow/eco_timing.tcl,$(G143_FLOW)/eco_timing.log)
+
+$(G143_FLOW)/final.odb: $(BUILD)/stamps/g143_finish.sha256
+	$(call layout,flow/finish.tcl,$(G143_FLOW)/finish.log)
+
+$(G143_FLOW)/final.gds: $(G143_FLOW)/final.odb scripts/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
+		-rd def_file=$(G143_FLOW)/final.def -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		-rd pdk_dir=$(PDK_ROOT)/ihp-sg13g2
+
+$(G143_FLOW)/place.png: $(G143_FLOW)/place.odb scripts/draw_layout.py
+	python3 scripts/draw_layout.py --def $(G143_FLOW)/place.def $(PICTURE_LEFS) --no-routing --width 800 --output $@
+
+$(G143_FLOW)/route.png: $(G143_FLOW)/final.odb scripts/draw_layout.py
+	python3 scripts/draw_layout.py --def $(G143_FLOW)/final.def $(PICTURE_LEFS) --width 800 --output $@
+
+# The grade's views, with its lockstep: the grade's RTL and defines against
+# the first frozen candidate, beat for beat on the workload at its period.
+G143_VIEWS := $(G143)/views
+$(eval $(call hand_off_views,$(G143_VIEWS),$(G143_FLOW)))
+
+g143-views: $(call view_files,$(G143_VIEWS))
+
+$(G143_VIEWS)/lockstep.txt: $(RTL) $(G143_DESIGN) tb/horsham_sue_tb.sv tests/cases/workload.stim scripts/lockstep.sh scripts/compare_traces.sh
+	@mkdir -p $(@D)
+	CURRENT_DEFINES='$(G143_DEFINES)' PERIOD_NS=$(G143_PERIOD) scripts/lockstep.sh $(FROZEN_COMMIT) $(G143)/lockstep $(THREADS) rtl workload \
+		> $(G143_VIEWS)/lockstep.log 2>&1 || (tail -5 $(G143_VIEWS)/lockstep.log; false)
+	grep -E '^(compare_traces|lockstep):' $(G143_VIEWS)/lockstep.log > $@
+
+g143-lockstep: $(G143_VIEWS)/lockstep.txt
+	cat $<
+
+# CI runs the grade's bench alone. The grade's RTL is the base's, whose
+# coverage and mutants CI runs, so the grade's own are left to g143-mutants
+# and to sign-off.
+g143-bench:
+	signoff run $(SIGNOFF_143) --only lock,design,bench --out $(G143)/signoff_bench -j $(THREADS)
+
+g143-mutants:
+	signoff run $(SIGNOFF_143) --only lock,design,bench,coverage,mutants --out $(G143)/signoff_mutants -j $(THREADS)
+
+g143-early: $(G143_FLOW)/place.odb
+	signoff run $(SIGNOFF_143) --early $(G143_FLOW)/place.def --out $(G143)/signoff_early -j $(THREADS)
+
+# OWN CHECKS ON THE GRADE
+G143_CHECK_SETTINGS := --settings flow/config.tcl --settings flow/g143.tcl
+
+g143-check-floorplan: $(G143_FLOW)/place.odb
+	python3 scripts/check_floorplan.py --def $(G143_FLOW)/place.def $(G143_CHECK_SETTINGS)
+
+g143-check-floorplan-routed: $(G143_FLOW)/final.odb
+	python3 scripts/check_floorplan.py --def $(G143_FLOW)/final.def $(G143_CHECK_SETTINGS)
+
+# The grade takes the base's place on the chip top, so its routed layout
+# must keep the base's die, core, pins and TopMetal1 supply straps.
+g143-drop-in: $(G143_FLOW)/final.odb $(FLOW_BUILD)/final.odb
+	python3 scripts/check_floorplan.py --def $(G143_FLOW)/final.def $(G143_CHECK_SETTINGS) --drop-in $(FLOW_BUILD)/final.def
+
+# A copy of the grade with res_valid moved two tracks along the east edge
+# and one TopMetal1 strap left out must fail by the check's own verdict,
+# with its pins and its straps among the items that fail.
+g143-drop-in-bad: $(G143_FLOW)/final.odb $(FLOW_BUILD)/final.odb
+	@mkdir -p $(G143)/drop_in_bad
+	awk '/^ *- res_valid \+ NET /{pin = 1} pin && /FIXED/{$$5 += 2520; pin = 0} /^ *NEW TopMetal1 /{if (!strap++) next} {print}' \
+		$(G143_FLOW)/final.def > $(G143)/drop_in_bad/final.def
+	@python3 scripts/check_floorplan.py --def $(G143)/drop_in_bad/final.def $(G143_CHECK_SETTINGS) --drop-in $(FLOW_BUILD)/final.def \
+		> $(G143)/drop_in_bad/check.txt; status=$$?; cat $(G143)/drop_in_bad/check.txt; \
+	if [ $$status -eq 1 ] && grep -qE '^Floorplan check: [0-9]+ items pass, [1-9][0-9]* fail$$' $(G143)/drop_in_bad/check.txt \
+		&& grep -q '^FAIL  drop-in pins:' $(G143)/drop_in_bad/check.txt && grep -q '^FAIL  drop-in straps:' $(G143)/drop_in_bad/check.txt; then \
+		echo "g143-drop-in-bad: the moved pin and the missing strap fail, as they must"; \
+	else echo "g143-drop-in-bad: the check did not fail the bad copy"; false; fi
+
+# The grade's synthesized cells with scan and the macros on the base's core.
+g143-utilization: $(G143_FLOW)/place.odb $(G143_NETLIST)
+	python3 scripts/check_floorplan.py --def $(G143_FLOW)/place.def $(G143_CHECK_SETTINGS) --netlist $(G143_NETLIST)
+
+g143-scan-shift: $(G143_FLOW)/final.odb scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(G143)/scan
+	python3 scripts/scan_chains.py --netlist $(G143_FLOW)/final.v --header $(G143)/scan/chains.svh
+	$(call simulate,scan_shift_tb,$(G143)/scan/shift.log,-I $(G143)/scan $(GATE_MODELS) $(G143_FLOW)/final.v tb/scan_shift_tb.sv); \
+	status=$$?; tail -3 $(G143)/scan/shift.log; [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(G143)/scan/shift.log
+
+g143-reset-x: $(G143_FLOW)/final.odb tb/reset_x_tb.sv
+	@mkdir -p $(G143)/reset_x
+	$(call simulate,reset_x_tb,$(G143)/reset_x/reset_x.log,$(GATE_MODELS) $(G143_FLOW)/final.v tb/reset_x_tb.sv); \
+	status=$$?; tail -3 $(G143)/reset_x/reset_x.log; [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(G143)/reset_x/reset_x.log
+
+g143-hold-cells: $(G143_FLOW)/hold_cells.txt
+
+g143-sram-clocks: $(G143_FLOW)/sram_clocks.rpt
+
+g143-clock-report: $(G143_FLOW)/clock_report.rpt
+
+$(G143_FLOW)/sram_clocks.rpt: $(G143_FLOW)/final.odb flow/sram_clocks.tcl flow/sram_report.tcl $(BUILD)/signoff/horsham_sue_143/report.json
+	PARASITICS=$(BUILD)/signoff/horsham_sue_143/parasitics $(call layout,flow/sram_clocks.tcl,$@)
+	sed -n '/^worst slack/,$$p' $@
+
+$(G143_FLOW)/clock_report.rpt: $(G143_FLOW)/final.odb flow/clock_report.tcl $(BUILD)/signoff/horsham_sue_143/report.json
+	PARASITICS=$(BUILD)/signoff/horsham_sue_143/parasitics $(call layout,flow/clock_report.tcl,$@)
+	sed -n '/^corner/,$$p' $@
+
+# Power by unit and by group, the grade's against the base's, from the
+# per-instance tables of both sign-off runs. FLOW_BUILD names the grade's
+# folder in this rule, so the base's netlist is named by its path.
+g143-power-units: $(G143_FLOW)/power_units.txt
+
+$(G143_FLOW)/power_units.txt: scripts/power_units.py $(BUILD)/signoff/horsham_sue/report.json $(BUILD)/signoff/horsham_sue_143/report.json
+	python3 scripts/power_units.py --layout base $(BUILD)/signoff/horsham_sue/power/instances.tsv $(BUILD)/flow/final.v \
+		--layout grade $(BUILD)/signoff/horsham_sue_143/power/instances.tsv $(G143_FLOW)/final.v > $@.part \
+		|| { cat $@.part; rm -f $@.part; false; }
+	mv $@.part $@
+	sed -n '/^grade against base/,$$p' $@
+
+# The grade alone: its sign-off run and its own checks.
+signoff-143: $(G143_FLOW)/final.gds g143-views
+	@rm -f $(BUILD)/signoff_143.failed
+	signoff run $(SIGNOFF_143) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_143.failed
+	$(MAKE) -k $(G143_OWN_CHECKS) || touch $(BUILD)/signoff_143.failed
+	@if [ -e $(BUILD)/signoff_143.failed ]; then echo "signoff-143: a check failed"; false; fi
+
 # CHECKS
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff_early -j $(THREADS)
@@ -495,11 +675,12 @@ lockstep-bad: lockstep
 
 # Every sign-off configuration must read, whether or not its layout is built.
 validate:
-	for config in $(SIGNOFF) $(SIGNOFF_LATE) $(SIGNOFF_CELLS) $(SIGNOFF_L2); do signoff validate $$config || exit 1; done
+	for config in $(SIGNOFF) $(SIGNOFF_LATE) $(SIGNOFF_CELLS) $(SIGNOFF_L2) $(SIGNOFF_143); do signoff validate $$config || exit 1; done
 
 CI_STEPS := validate cases bench lockstep lockstep-bad eco-cases eco-bench eco-bench-lanes2 eco-lockstep \
 	eco-lockstep-forms eco-lockstep-forms-bad loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence \
-	base-netlist l2-cases l2-bench l2-bench-cases l2-lockstep l2-compare-r14 l2-place l2-check-floorplan l2-check-floorplan-bad l2-early
+	base-netlist l2-cases l2-bench l2-bench-cases l2-lockstep l2-compare-r14 l2-place l2-check-floorplan l2-check-floorplan-bad l2-early \
+	g143-bench g143-lockstep g143-place g143-check-floorplan g143-utilization g143-early
 
 ci: $(CI_STEPS)
 
@@ -885,7 +1066,7 @@ $(BUILD)/sram_liberty.txt: scripts/sram_liberty.py flow/config.tcl flow/librarie
 SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views $(FUNCTIONAL)/flow/final.gds eco-cells-views \
-		$(L2_FLOW)/final.gds l2-views
+		$(L2_FLOW)/final.gds l2-views $(G143_FLOW)/final.gds g143-views
 	@rm -f $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k scan-shift reset-x check-floorplan-routed || touch $(BUILD)/signoff.failed
@@ -895,6 +1076,8 @@ signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views $(FUNCTIO
 	$(MAKE) -k eco-cells-scan-shift eco-cells-reset-x eco-cells-check-floorplan eco-cells-check-places || touch $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF_L2) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k $(L2_OWN_CHECKS) || touch $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_143) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) -k $(G143_OWN_CHECKS) || touch $(BUILD)/signoff.failed
 	@if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a check failed"; false; fi
 
 # The derivative alone: its sign-off run and its own checks.

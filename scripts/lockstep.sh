@@ -5,7 +5,8 @@
 # own testbench and cases names them for the current side.
 # FROZEN_DEFINES lists NAME=VALUE defines for the frozen RTL, whose
 # testbench and cases are then the current side's. CURRENT_DEFINES lists
-# NAME=VALUE defines for the current RTL.
+# NAME=VALUE defines for the current RTL. PERIOD_NS sets the bench's core
+# period, 7.512 ns unless given.
 set -euo pipefail
 frozen=$1
 out=$2
@@ -43,7 +44,7 @@ for side in frozen current; do
     if [ "$side" = current ]; then
         directory=$case_dir
     fi
-    "$out/${side}_bench/obj/bench" +case="$case_name" +case_dir="$directory" +trace +period_ns=7.512 \
+    "$out/${side}_bench/obj/bench" +case="$case_name" +case_dir="$directory" +trace +period_ns="${PERIOD_NS:-7.512}" \
         > "$out/$side.log" 2>&1 || true
     verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$out/$side.log" | tail -1)
     if [ "$verdict" != "BENCH PASS" ]; then
