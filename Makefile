@@ -294,7 +294,7 @@ l2-bench-source: $(L2_SOURCES)/tb/horsham_sue_tb.sv
 
 # Every case of tests/cases/l2 on the derivative's bench, built from the RTL
 # with the design file's defines: the twelve runs of the sign-off bench, the
-# three of its extra bench, and any case that neither lists.
+# five of its extra bench, and any case that neither lists.
 L2_CASES_RUN := $(L2)/cases_run
 .PHONY: l2-bench-cases
 l2-bench-cases: $(L2_SOURCES)/tb/horsham_sue_tb.sv

@@ -73,7 +73,7 @@
       "+case=workload +case_dir=tests/cases/l2",
       "+case=backpressure +case_dir=tests/cases/l2",
       "+case=core_reset +case_dir=tests/cases/l2",
-      "+case=objects +case_dir=tests/cases/l2",
+      "+case=close_in_flight +case_dir=tests/cases/l2",
       "+case=panel +case_dir=tests/cases/l2",
       "+case=port_resets +case_dir=tests/cases/l2",
       "+case=registers +case_dir=tests/cases/l2",

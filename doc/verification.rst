@@ -72,12 +72,12 @@ netlist. The cases are in ``tests/cases/l2``, built by
 ``model/gen_cases.py --lanes 2`` from the same case builders with ``lanes=2``
 (``make l2-cases`` checks every file). A bench takes twelve runs at most, so
 the design file lists ``workload``, ``backpressure``, ``core_reset``,
-``objects``, ``panel``, ``port_resets``, ``registers``, ``stalls``,
+``close_in_flight``, ``panel``, ``port_resets``, ``registers``, ``stalls``,
 ``dual_retire``, ``dual_reuse``, ``order`` and ``stranded``, and the
-configuration's extra bench runs ``smoke``, ``edges``, ``scrambled`` and
-``frame_drop`` for coverage and mutants. ``make l2-bench-cases`` builds the
-bench from the RTL with the design file's defines and runs all sixteen; CI
-runs it.
+configuration's extra bench runs ``smoke``, ``edges``, ``scrambled``,
+``frame_drop`` and ``objects`` for coverage and mutants. ``make
+l2-bench-cases`` builds the bench from the RTL with the design file's defines
+and runs all seventeen; CI runs it.
 
 Two stimuli differ from the one-lane cases. In ``port_resets`` the Gram read
 starts in the middle of a line, since with two lanes both lanes are empty at
@@ -110,7 +110,7 @@ case            what it holds                                       first wrong 
 
 ``make l2-compare-r14`` builds release 1.4's RTL with that release's bench and
 shows all three failing there; ``frame_drop`` on ``92252d2`` was run by hand
-on the same bench. All sixteen cases pass on the present RTL.
+on the same bench. All seventeen cases pass on the present RTL.
 
 ``make l2-lockstep`` compares the present RTL with ``4ec28b0``, the revised
 derivative RTL frozen before any change for timing or power, on
@@ -166,18 +166,37 @@ both revisions. The survivors change nothing at the ports:
   ``eco-2``): it is read only while the lane is busy, and the take that makes
   the lane busy clears it, so its value after reset never reaches a port.
 
-The derivative's bench, in ``make l2-bench`` on the present RTL, caught 29
-of 30 mutants and 16 of 20 in control logic (28 and 16 by its own twelve runs
-alone, which is what a release counts), and covered 100% of lines and 98.5% of
-branches (99.8% and 97.8% alone). Four survivors are those argued above
-(``line_buffer``, ``pixel_input``, ``gram_fetch``, ``solver_lane``). The fifth
-is new: in ``line_records`` the match of a lane's retirement to one record
-in the in-flight count stuck at 1, so that record's count runs down every
-cycle. By reading the RTL and the bench (the mutant was not simulated
-apart): the count then wraps and passes 0 again, so the record's close scan
-runs later than it should, and the bench matches each report against the
-expected set without its cycle, so the same reports can still come out. No
-test for it was written in this release, and it stays a listed survivor.
+Release 1.5's derivative bench, in ``make l2-bench``, caught 29 of 30
+mutants and 16 of 20 in control logic (28 and 16 by its own twelve runs
+alone, which is what a release counts), and covered 100% of lines and 98.5%
+of branches (99.8% and 97.8% alone). With ``close_in_flight`` among the
+twelve and ``objects`` moved to the extra bench, the same draw gives 29 of
+30 and 17 of 20 (28 and 17 alone), and the twelve alone still cover 99.8%
+of lines and 97.8% of branches; no drawn mutant is caught by ``objects``
+alone. Four survivors are those argued above (``line_buffer``,
+``pixel_input``, ``gram_fetch``, ``solver_lane``).
+
+The fifth survivor of release 1.5 reaches the ports. In
+``line_records`` the match of lane 0's retirement to record 3 in the
+in-flight count is stuck at 1, so that count runs down every cycle and
+passes 0 once in 16 cycles. The close scan of record 3 can then start within
+16 cycles of the next line's first beat, before the line's last pixel has
+retired. An object whose only pixel on that line is still in a lane keeps the
+previous line's record in its entry, so the scan closes it. It is reported
+without that pixel and ahead of its result, and the pixel then opens a new
+object with a report of its own. No earlier case has such an object at a
+line end, and all sixteen pass with the mutant.
+
+``close_in_flight`` holds one at each of seven line changes, which meet every
+record number. Labels 1 to 8 each have four fast pixels on one line and a
+slow last pixel on the next. For labels 1 to 7 that pixel's result leaves
+180 cycles after the following line starts. The model checks that each label
+is reported once, with five pixels, after that pixel's result. With the
+mutant the bench fails at an unexpected report of label 2 with four pixels,
+19 cycles after line 3 starts. The same mutation, applied to a copy of the
+RTL in each of its eight forms (each lane and record), was run on every case:
+``close_in_flight`` fails all eight, and the sixteen other cases fail the six
+on records 0 to 2 and pass the two on record 3.
 
 Coverage
 --------

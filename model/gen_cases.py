@@ -900,9 +900,47 @@ def case_frame_drop(lanes=2):
     return case
 
 
+def case_close_in_flight(lanes=2):
+    # Every line after the first ends with the one pixel that an object has in it, a slow one that is
+    # still in a lane when the next line starts. The object's other four pixels are on the line before, so its entry
+    # still carries that line's record, and the close scan of the line must wait for the slow pixel
+    # or it reports the object without it. The seven line changes meet every record number.
+    case = Case("close_in_flight", lanes=lanes, seed=171)
+    panel = standard_panel()
+    setup(case, [(panel, PANEL_STANDARD)], threshold=48, cap=CLOSE_CAP, offsets=0, weights=sharp_weights())
+    width, height = 24, 9
+
+    def pattern(x, y):
+        if x == width - 1 and y > 0:
+            return y, "slow"
+        if 2 <= x < 6 and y < height - 1:
+            return y + 1, "fast"
+        return 0, None
+    start = max(case.access_cycle, case.pixel_cycle)
+    pattern_frame(case, panel, width, height, pattern)
+    line = width * model.BEAT_SPACING
+
+    def closes_after_last_pixel(result):
+        beats = result.beats
+        for y in range(1, height):
+            pixel = [i for i, beat in enumerate(beats) if beat[0] == "PIX" and beat[1:4] == (width - 1, y, y)]
+            reports = [i for i, beat in enumerate(beats) if beat[0] == "OBJ" and beat[1] == y]
+            assert len(pixel) == 1 and len(reports) == 1, "label %d not reported once" % y
+            assert beats[reports[0]][3] == 5 and reports[0] > pixel[0], "label %d reported without its last pixel" % y
+            if y < height - 1:
+                next_line = start + (y + 1) * line
+                assert result.cycles[pixel[0]] > next_line + model.PIPE_LATENCY, \
+                    "the last pixel of line %d leaves before the next line reaches the queue" % y
+    case.checks.append(closes_after_last_pixel)
+    case.notes.append("each line ends with a slow pixel of an object whose other pixels are on the line before")
+    case.finish()
+    return case
+
+
 ORDER_CAP = 16
 ORDER_TAIL = ("slow", "fast", "slow")
 STRANDED_SLOW = "slowest"
+CLOSE_CAP = 16
 
 CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
          case_port_resets, case_objects, case_edges, case_scrambled, case_stalls,
@@ -968,7 +1006,8 @@ def compare(scratch, folder, committed):
 # in a folder of their own. Nothing else is kept there, so a check compares every file.
 TWO_LANE_CASES = [case_workload, case_smoke, case_backpressure, case_core_reset, case_edges, case_objects,
                   case_panel, case_port_resets, case_registers, case_scrambled, case_stalls,
-                  case_dual_retire, case_dual_reuse, case_order, case_stranded, case_frame_drop]
+                  case_dual_retire, case_dual_reuse, case_order, case_stranded, case_frame_drop,
+                  case_close_in_flight]
 TWO_LANE_NOTE = "generated for LANES = 2 by model/gen_cases.py --lanes 2, not to be edited by hand"
 
 
