@@ -450,7 +450,8 @@ SIGNOFF_143 := signoff/horsham_sue_143.toml
 
 .PHONY: g143-synth g143-floorplan g143-place g143-cts g143-route g143-gds g143-views g143-bench g143-early \
 	g143-lockstep g143-scan-shift g143-reset-x g143-check-floorplan g143-check-floorplan-routed g143-drop-in \
-	g143-drop-in-bad g143-hold-cells g143-sram-clocks g143-clock-report g143-utilization g143-power-units g143-mutants signoff-143
+	g143-drop-in-bad g143-hold-cells g143-sram-clocks g143-clock-report g143-utilization g143-power-units g143-mutants g143-path-groups \
+	signoff-143
 $(G143)/%: NETLIST := $(G143_NETLIST)
 $(G143)/%: FLOW_BUILD := $(G143_FLOW)
 $(G143)/%: export FLOW_DERIVATIVE := flow/g143.tcl
@@ -502,6 +503,19 @@ $(G143_FLOW)/final.gds: $(G143_FLOW)/final.odb scripts/merge_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
 		-rd def_file=$(G143_FLOW)/final.def -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 		-rd pdk_dir=$(PDK_ROOT)/ihp-sg13g2
+
+# Worst path of each group and the 20 worst endpoints at the slow corner, on
+# the placement with ideal clocks and on the routed layout with sign-off's
+# parasitics.
+g143-path-groups: $(G143_FLOW)/path_groups_place.rpt $(G143_FLOW)/path_groups_final.rpt
+
+$(G143_FLOW)/path_groups_place.rpt: $(G143_FLOW)/place.odb flow/path_groups.tcl flow/timing.tcl
+	STAGE=place $(call layout,flow/path_groups.tcl,$@)
+	sed -n '/^group/,$$p' $@
+
+$(G143_FLOW)/path_groups_final.rpt: $(G143_FLOW)/final.odb flow/path_groups.tcl flow/timing.tcl $(BUILD)/signoff/horsham_sue_143/report.json
+	STAGE=final PARASITICS=$(BUILD)/signoff/horsham_sue_143/parasitics $(call layout,flow/path_groups.tcl,$@)
+	sed -n '/^group/,$$p' $@
 
 $(G143_FLOW)/place.png: $(G143_FLOW)/place.odb scripts/draw_layout.py
 	python3 scripts/draw_layout.py --def $(G143_FLOW)/place.def $(PICTURE_LEFS) --no-routing --width 800 --output $@
@@ -582,6 +596,12 @@ g143-reset-x: $(G143_FLOW)/final.odb tb/reset_x_tb.sv
 
 g143-hold-cells: $(G143_FLOW)/hold_cells.txt
 
+# The plan's target for the grade: at most 300 hold cells.
+$(G143_FLOW)/hold_cells.txt: $(G143_FLOW)/final.v scripts/hold_cells.py
+	python3 scripts/hold_cells.py --netlist $< --at-most 300 > $@.part || (cat $@.part; rm -f $@.part; false)
+	mv $@.part $@
+	cat $@
+
 g143-sram-clocks: $(G143_FLOW)/sram_clocks.rpt
 
 g143-clock-report: $(G143_FLOW)/clock_report.rpt
@@ -601,7 +621,7 @@ g143-power-units: $(G143_FLOW)/power_units.txt
 
 $(G143_FLOW)/power_units.txt: scripts/power_units.py $(BUILD)/signoff/horsham_sue/report.json $(BUILD)/signoff/horsham_sue_143/report.json
 	python3 scripts/power_units.py --layout base $(BUILD)/signoff/horsham_sue/power/instances.tsv $(BUILD)/flow/final.v \
-		--layout grade $(BUILD)/signoff/horsham_sue_143/power/instances.tsv $(G143_FLOW)/final.v > $@.part \
+		--layout grade $(BUILD)/signoff/horsham_sue_143/power/instances.tsv $(G143_FLOW)/final.v --budget grade 37.5 > $@.part \
 		|| { cat $@.part; rm -f $@.part; false; }
 	mv $@.part $@
 	sed -n '/^grade against base/,$$p' $@
@@ -1027,7 +1047,7 @@ $(eval $(call revision_checks,eco-cells,$(FUNCTIONAL)/flow,$(FUNCTIONAL)))
 # The hold-cell tables read the routed netlists as they stand, so that no
 # layout stage reruns for them. The SRAM report reads the corners that the
 # flow's timing reads.
-.PHONY: hold-cells eco-hold-cells sram-liberty sram-clocks eco-sram-clocks
+.PHONY: hold-cells eco-hold-cells sram-liberty sram-clocks eco-sram-clocks path-groups
 
 hold-cells: $(FLOW_BUILD)/hold_cells.txt
 eco-hold-cells: $(ECO)/flow/hold_cells.txt
@@ -1040,6 +1060,17 @@ sram-liberty: $(BUILD)/sram_liberty.txt
 
 # SRAM clock arrivals and slacks on the routed layout, with the parasitics
 # that sign-off extracted.
+# The base's path groups, for comparison with the grade's.
+path-groups: $(FLOW_BUILD)/path_groups_place.rpt $(FLOW_BUILD)/path_groups_final.rpt
+
+$(FLOW_BUILD)/path_groups_place.rpt: $(FLOW_BUILD)/place.odb flow/path_groups.tcl flow/timing.tcl
+	STAGE=place $(call layout,flow/path_groups.tcl,$@)
+	sed -n '/^group/,$$p' $@
+
+$(FLOW_BUILD)/path_groups_final.rpt: $(FLOW_BUILD)/final.odb flow/path_groups.tcl flow/timing.tcl $(BUILD)/signoff/horsham_sue/report.json
+	STAGE=final PARASITICS=$(BUILD)/signoff/horsham_sue/parasitics $(call layout,flow/path_groups.tcl,$@)
+	sed -n '/^group/,$$p' $@
+
 sram-clocks: $(FLOW_BUILD)/sram_clocks.rpt
 eco-sram-clocks: $(ECO)/flow/sram_clocks.rpt
 

@@ -194,6 +194,7 @@ def main():
     parser = argparse.ArgumentParser(description="Classifies the hold-repair cells of a routed netlist by what they protect.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--format", choices=["text", "rst"], default="text")
+    parser.add_argument("--at-most", type=int, help="fail above this many hold cells")
     arguments = parser.parse_args()
 
     inputs, outputs, instances, loads = read_netlist(arguments.netlist)
@@ -231,6 +232,11 @@ def main():
     if unclassified:
         print(f"Unclassified: {len(unclassified)}, first {unclassified[0]}.")
         return 1
+    if arguments.at_most is not None:
+        verdict = "PASS" if len(holds) <= arguments.at_most else "FAIL"
+        print(f"{verdict}  hold cells: {len(holds)} against at most {arguments.at_most}")
+        if verdict == "FAIL":
+            return 1
     return 0
 
 

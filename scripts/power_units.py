@@ -311,6 +311,8 @@ def main():
                                                  "from sign-off's per-instance power table.")
     parser.add_argument("--layout", nargs=3, action="append", required=True,
                         metavar=("NAME", "INSTANCES_TSV", "NETLIST"))
+    parser.add_argument("--budget", nargs=2, action="append", default=[], metavar=("NAME", "MW"),
+                        help="fail where sign-off's power of the named layout exceeds this")
     arguments = parser.parse_args()
 
     layouts = [(name, analyse(name, power, netlist)) for name, power, netlist in arguments.layout]
@@ -327,7 +329,17 @@ def main():
         print()
         print("\n".join(unit_table(difference, difference=True)))
         print()
-    return 0
+
+    # BUDGETS
+    status = 0
+    figures = {name: layout["figures"]["power_mw"] for name, layout in layouts}
+    for name, budget in arguments.budget:
+        if name not in figures:
+            fail(f"budget for {name}, which is not a layout here")
+        verdict = "PASS" if figures[name] <= float(budget) else "FAIL"
+        print(f"{verdict}  power of {name}: {mw(figures[name])} mW against a budget of {float(budget):.2f} mW")
+        status |= verdict == "FAIL"
+    return status
 
 
 if __name__ == "__main__":
