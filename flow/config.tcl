@@ -121,6 +121,7 @@ set route_hold_repair 1            ;# hold repair on global routes as well as in
 set eco_setup_margin 0.05          ;# on extracted wires, close to sign-off
 set eco_hold_margin 0.02
 set eco_hold_padding 1           ;# ends that meet the margin narrowly are padded as well
+set eco_port_reference_routed 0  ;# port budgets found again on the routed wires before repair
 set eco_limit_margin 5             ;# percent of the slew and capacitance limits
 
 # FINISH

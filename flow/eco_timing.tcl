@@ -10,6 +10,13 @@ set block [ord::get_db_block]
 
 # ROUTED TIMING
 read_routed_parasitics $::env(FLOW_BUILD)/eco_timing
+
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the constraints chose above on unrouted clock nets. Read again on the
+# routed wires, they refer to the register that sign-off finds.
+if {$eco_port_reference_routed} {
+    read_sdc $::env(SDC_FILE)
+}
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end

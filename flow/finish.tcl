@@ -18,6 +18,9 @@ write_verilog -remove_cells $fill_cells $::env(FLOW_BUILD)/final.v
 
 # PARASITICS
 read_routed_parasitics $::env(FLOW_BUILD)/final
+if {$eco_port_reference_routed} {
+    read_sdc $::env(SDC_FILE)
+}
 
 # REPORTS
 check_antennas

@@ -28,3 +28,12 @@ set scan_arrival_bin 0.05
 # left 0.08 ns to spare; the layout kept 1,093 hold cells in all.
 set route_hold_repair 0
 set eco_hold_padding 0
+
+# PORT BUDGETS IN THE TIMING ECO
+# The constraints choose the register that the port budgets refer to when
+# they are read, before the routed wires are. In g143-2 that choice left
+# the pixel inputs 0.04 ns of hold in the flow and -0.010 ns at sign-off,
+# where pix_data[178] counts from a solver residual register 0.11 ns ahead of
+# its own capture register at the fast corner. Read again on the routed
+# wires, the constraints refer to the register that sign-off finds.
+set eco_port_reference_routed 1
