@@ -36,6 +36,11 @@ set_thread_count $threads
 
 # CONSTRAINTS
 # The constraints source signoff's port-budget helper from its own folder.
+# The constraints stop on a missing core period, which this tool would only
+# report as a warning.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "synthesis: CORE_PERIOD is not set"
+}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
