@@ -444,7 +444,7 @@ G143_DESIGN := designs/g143.json
 G143_PERIOD := $(call core_period,$(G143_DESIGN))
 G143_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("%s=%s" % item for item in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(G143_DESIGN))
 G143_SETTINGS := $(FLOW_SETTINGS) flow/g143.tcl
-G143_OWN_CHECKS := g143-scan-shift g143-reset-x g143-check-floorplan-routed g143-drop-in g143-hold-cells g143-sram-clocks \
+G143_OWN_CHECKS := g143-scan-shift g143-reset-x g143-check-floorplan-routed g143-drop-in g143-drop-in-bad g143-hold-cells g143-sram-clocks \
 	g143-clock-report g143-utilization g143-power-units
 SIGNOFF_143 := signoff/horsham_sue_143.toml
 

@@ -15,6 +15,9 @@ if {$stage eq "place"} {
     foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
         read_spef -corner $corner $::env(PARASITICS)/$name.spef
     }
+    # Read again on the routed wires, the port budgets refer to the register
+    # that sign-off finds.
+    read_sdc $::env(SDC_FILE)
 }
 
 proc worst {label args} {
