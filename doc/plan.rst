@@ -998,3 +998,100 @@ release 1.4 and 1.5. The digit copies' four gates now take the clock from a
 net five levels below the root, whose wire runs to both lanes, and the
 result registers' late clock added 47 leaf buffers (layout runs ``l2-11`` to ``l2-16``: 7.48 to 8.41 mW).
 
+
+143 MHz speed grade
+-------------------
+
+The speed grade ``horsham_sue_143`` is the base block at a core clock of
+143.36 MHz (6.975 ns), for sensors with 8.75 kHz lines: 256 pixels a line at
+one pixel every 64 cycles give 2.24 Mpixel/s. It is a drop-in for the base on
+the chip top, with the same top, ports, function (``LANES`` = 1, without the
+late change) and ``ID`` (0x53550100). Only ``clk`` changes. ``raw_clk``
+(6.024 ns), ``cfg_clk`` (20 ns), the shift clock (40 ns), every uncertainty
+and the port budgets, as absolute delays, are the base's.
+
+The grade is a new synthesis and layout of the base's RTL. Its design file
+(``designs/g143.json``) sets ``clk`` to 6.975 ns and runs the base's cases at
+``+period_ns=6.975``, its layout settings (``flow/g143.tcl``) are read after
+``flow/config.tcl``, and it builds in ``build/g143/``. The RTL has no
+grade-only define: no path needed one (see the run notes, Release 1.6).
+The base, both late-change forms and the derivative are built exactly as
+before.
+
+The constraints take the core period from one setting, ``CORE_PERIOD``, which
+the Makefile reads from each design file's ``clk`` and each sign-off
+configuration sets in its modes. Every bound that is one core period by its
+reason follows it: the four register-port crossings and the ``scan_en``
+bound. The base's constraints therefore give exactly the base's timing, and
+its databases rebuild byte for byte.
+
+Drop-in rules
+~~~~~~~~~~~~~
+
+The grade keeps the base's outline and core (2421.72 x 1523.34 um around
+2399.04 x 1500.66 um) instead of deriving a core from its netlist, and with
+them the base's macro places, pin edges, pin order, pin layers and TopMetal1
+supply straps. The floorplan check compares the grade's routed layout with
+the base's, item by item (die, core, pins, straps), and fails on a copy with
+one pin moved by two tracks and one strap left out (``make
+g143-drop-in-bad``).
+
+Starting utilization may be at most 48% on this core. The base starts at
+47.9% ((1.107 + 0.618) / 3.600 mm2), so the grade's synthesized cell area
+could grow by about 0.5% at most. The first synthesis at 6.975 ns gave
+29,406 cells (6,201 registers) against the base's 29,139. The standard cells
+grew by 0.31%, from 527,462 to 529,116 um2 (from 617,647 to 619,302 um2
+counted as their scan twins), and the grade starts at 47.97% (``make
+g143-utilization``), about 0.03% of the core below the limit.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Budgets at the slow corner (1.08 V, 125 C), at 6.975 ns and with the base's
+0.225 ns of setup uncertainty:
+
+============================================  ================================================
+path                                          budget
+============================================  ================================================
+SRAM clock to capture register                6.975 - 0.225 - 5.43 x 1.05 = 1.05 ns for wire,
+                                              setup and skew. With the SRAM clock schedule
+                                              release 1.1 kept +1.616 ns at 7.512 ns, so
+                                              about +1.08 ns here
+SRAM write side                               the routed base keeps +1.00 ns, not the +4.85 ns
+                                              of release 1.1; it bounds any further advance
+                                              of the line-buffer SRAM clocks
+pixel pins to first register                  6.975 - 3.0 - 0.225 = 3.75 ns
+result register to pins, ``res_ready`` in     6.975 - 3.8 - 0.225 = 2.95 ns
+solver cycle B (residual update)              6.75 ns less derate
+channel select into registration's taps       0.46 ns above ``route-30``'s +0.075 ns
+register-port crossings                       one core period, 6.975 ns
+core reset recovery                           about +0.40 ns left of ``route-30``'s +0.934 ns
+============================================  ================================================
+
+The taps' launch cannot move earlier unless the line-buffer SRAM clocks move
+with it, because ``beat`` also drives the SRAMs' data pins. Their capture
+cannot move later, because ``top[17]`` lies behind them. The 0.46 ns must
+therefore come from the select tree's synthesis and placement. The grade keeps
+the base's SRAM clock schedule and advances no register's clock.
+
+Hold and power budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair may add at most 300 cells. The base has 361, 206 of them on
+input ports, whose minimum input delay is 0 ns.
+
+Power on the sustained workload at the typical corner is budgeted by group
+from ``route-30``'s sign-off figures. Every group but the pass-through
+scales with the core clock (143.36 / 133.12 = 1.077). The pass-through runs
+on ``raw_clk`` and keeps its registers' 3.05 mW and its logic's 3.03 mW.
+Sizing for the shorter period is allowed about 1.07 mW, put into logic:
+
+==========  ==========  ============  ==========================================
+group       base, mW    budget, mW    derivation
+==========  ==========  ============  ==========================================
+clock       6.17        6.64          x 1.077
+registers   12.11       12.81         (12.11 - 3.05) x 1.077 + 3.05
+logic       8.22        9.69          (8.22 - 3.03) x 1.077 + 3.03 + 1.07
+SRAMs       7.76        8.36          x 1.077
+total       34.26       37.50
+==========  ==========  ============  ==========================================
