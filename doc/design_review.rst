@@ -291,22 +291,121 @@ F2     moderate  The early gates' old leaf buffers                   Open. Remov
                  every cycle. The early-gate step does not remove a
                  tree buffer left without loads, as the SRAM
                  schedule does.
-F3     moderate  The arrival order lengthens the scan wiring from    Open. Rank leaves by arrival in bins of about 50 ps    Open. Step lengths, the congestion report,
-                 211 to 732 mm of summed step length: 148 steps      and keep placement order within a bin.                 shift slack, and the scan-input hold cells
-                 over 1 mm and 68 across half the die, the longest                                                          to stay near 8.
-                 2,576 um. Shift setup keeps 35.4 of 40 ns and step
-                 hold +0.029 ns, but the wire matches the doubling
+F3     moderate  The arrival order lengthens the scan wiring from    Fixed in the flow for the grade: with                  Runs ``g143-B`` and ``g143-2``: 582 to 220
+                 211 to 732 mm of summed step length: 148 steps      ``scan_arrival_bin`` set, the leaves are ranked by     mm, 118 to 33 steps over 1 mm, no hold
+                 over 1 mm and 68 across half the die, the longest   arrival in bins and keep placement order within a      cell on a scan input; shift slack
+                 2,576 um. Shift setup keeps 35.4 of 40 ns and step  bin; the grade uses 50 ps. The derivative keeps exact  +0.818 ns at sign-off.
+                 hold +0.029 ns, but the wire matches the doubling   order, so that its database stays release 1.5's.
                  of the global router's congested cells.
 F4     minor     The gates' advance is set at the fast corner; at    Open. Report the gates' enable slack beside the digit  Open.
                  the slow corner the copies' gates take the clock    slack and bound the advance by it.
                  about 1.3 ns before the fetch's own gate. The
                  worst enable setup is +1.389 ns (lane 1's ``busy``
                  to ``g_copy[1].u_lower_gate``).
-F5     minor     ``flow/eco_timing.tcl`` uses ``eco_hold_options``,  Open. Default the list to empty in the flow.           Not run.
-                 which only ``tools/layout_settings.tcl`` sets, so
-                 a run without that file stops in the timing ECO,
-                 the base's too. Runs through make are not
-                 affected.
+F5     minor     ``flow/eco_timing.tcl`` uses ``eco_hold_options``,  Fixed (``af11d8f``): the list defaults to empty in     The timing ECO, run outside make on ``g143-2``'s
+                 which only ``tools/layout_settings.tcl`` sets, so   the flow.                                              routed database without the layout
+                 a run without that file stops in the timing ECO,                                                           settings ran to its end. It then pads
+                 the base's too. Runs through make are not                                                                  narrow ends (284 cells), because only the
+                 affected.                                                                                                  layout settings turn padding off.
+=====  ========  ==================================================  =====================================================  ==========================================
+
+143 MHz speed grade review
+--------------------------
+
+The plan's section for the speed grade was reviewed before the grade was
+built, against the requirements and the base's routed figures. Each finding
+changed the plan, and each names its run here.
+
+=====  ========  ==================================================  =====================================================  ==========================================
+id     severity  failing case                                        fix                                                    test or run
+=====  ========  ==================================================  =====================================================  ==========================================
+G1     serious   A cycle-B or tap-select fix in the solver lane or   Grade-only RTL changes go behind a define named for    ``make base-netlist`` byte for byte; the
+                 registration for the grade would change what the    what it selects, set only in the grade's design file.  base's, both forms' and the derivative's
+                 base, both late-change forms and the derivative     No path needed one: the grade builds the base's RTL    databases equal a build of ``333b277``
+                 build from: the one-lane netlist would no longer    with no define, and only the constraints' core period  byte for byte; ``make g143-lockstep``:
+                 equal release 1.3's, and both late-change forms     differs.                                               1,066 beats equal, cycle for cycle,
+                 would lose the database they are defined on.                                                               against ``d35801a`` at 6.975 ns.
+G2     moderate  The taps' 0.46 ns cannot come from the clock:       Find the 0.46 ns in the structure and placement of     ``make g143-path-groups`` and ``make
+                 launching ``beat`` 0.20 ns earlier at the fast      the select tree, and move the line-buffer SRAM clocks  path-groups``: the worst path of each
+                 corner moves the line-buffer SRAM write hold miss   with any ``beat`` advance. Synthesis at 6.975 ns       group and the 20 worst endpoints, at
+                 (``route-13``: 383 to 451 cells), and capturing     found it: the taps keep +0.804 ns at placement         placement and on the routed layout (run
+                 later leaves ``top[17]`` at zero.                   against the base's +0.966 ns, and no clock was         notes, Release 1.6). Taps +0.157 ns
+                                                                     advanced.                                              routed, the worst 20 endpoints all tap
+                                                                                                                            registers.
+G3     moderate  The SRAM read margin was cited as +0.716 ns         The plan cites release 1.1's figure, and               ``make sram-clocks`` on ``route-30``:
+                 (release 1.0, before the SRAM clock schedule)       ``route-30``'s own figure is read with ``make          worst read +1.388 ns (object SRAM); ``make
+                 instead of +1.616 ns (release 1.1), which put the   sram-clocks`` before the grade's. No SRAM clock moved  g143-sram-clocks`` on ``g143-3``: +1.404
+                 SRAM clocks on the setup work list.                 for the grade.                                         ns (line buffer), both with the corrected
+                                                                                                                            report.
+G4     moderate  On the base's outline the grade starts above 48%    The grade keeps the base's core (``core_size`` in its  ``make g143-utilization``: 47.97%, shown
+                 utilization if synthesis at 6.975 ns grows the      layout settings) and starts at 48% or less. Its cell   as 48.0% ((1.107 + 0.619) / 3.599 mm2),
+                 cell area by more than about 0.5%, and a core       area grew by 0.10%.                                    passes at 48%; ``make g143-drop-in``
+                 derived from the netlist breaks the die goal.                                                              passes and ``make g143-drop-in-bad`` fails
+                                                                                                                            as it must.
+G5     minor     A budget of 39.3 mW scaled the base's target (36.5  The budget is derived by group from ``route-30``,      Sign-off's power check on the grade's
+                 mW) instead of its measured 34.26 mW, and scaled    with the pass-through unscaled: 37.5 mW (the plan,     workload: 36.55 mW; ``make
+                 the pass-through, whose clock does not change.      143 MHz speed grade).                                  g143-power-units`` splits it by unit and
+                                                                                                                            group against the base.
+=====  ========  ==================================================  =====================================================  ==========================================
+
+Grade review (release 1.6)
+--------------------------
+
+The grade's changes (``7f0c950`` to ``4bd7530``), the plan's and the
+integration notes' sections for it and the routed layout ``g143-2`` were read
+by a reader who had not written them. The reader timed the routed database
+with sign-off's parasitics (``signoff run --only slack,electrical`` and timing
+scripts of its own), ran the drop-in check on the grade and on 16 edited
+copies of its DEF, compared the grade's and the base's LEF, synthesized with
+the core period unset, and compared the base's files from this release with a
+build of release 1.5. It did not run the bench, power, IR drop, DRC, LVS or
+the scan and reset simulations. Setup at sign-off's slow corner was +0.174 ns
+(a tap register), shift +0.818 ns, and the routed path groups met the plan's
+budgets for cycle B, the taps and core reset.
+
+=====  ========  ==================================================  =====================================================  ==========================================
+id     severity  failing case or measurement                         fix                                                    test or run
+=====  ========  ==================================================  =====================================================  ==========================================
+H1     serious   The routed grade (``g143-2``) misses hold at        Fixed (``5b6ea04``, ``a0ab71b``). With                 ``g143-3``: sign-off hold +0.018 ns
+                 sign-off on the pixel inputs in both modes and at   ``eco_port_reference_routed`` set (the grade only)     (``signoff run --only slack``) and +0.018
+                 every corner: -0.009 ns at the fast corner on 49    the timing ECO and the finish stage read the           ns in the whole run, the flow's report
+                 ends, -0.008 ns at the slow one on 32, all          constraints again after the routed parasitics; the     +0.02 ns; ``make g143-hold-cells``: 141.
+                 ``pix_data`` into ``u_pixel_input.in_data``. The    path-group report reads them after sign-off's
+                 flow's report gave +0.04 ns. The timing ECO and     parasitics.
+                 the finish stage read the constraints before the
+                 routed parasitics, so the port budgets referred to
+                 ``u_pixel_input.beat_data[164]`` (1.08 ns at
+                 fast), while sign-off refers them to a register at
+                 1.01 ns. The path-group report had the same order.
+H2     moderate  ``make g143-drop-in`` passes, but the grade's LEF   The integration notes now say that the top routes      Open. The reader's own LEF comparison gave
+                 is not the base's below TopMetal1: its              over the block on TopMetal2 only, that fill or wires   the figures; no project check measures
+                 obstructions block 0.147, 0.160, 0.215 and 0.240    below TopMetal2 over the block come again from the     them.
+                 mm2 of Metal2 to Metal5 that the base's abstract    grade's GDS, and that the top's antenna check runs
+                 leaves free, and the antenna figures differ         again with the grade's LEF. The check does not
+                 (``clk`` gate area 1.934 to 0.967 um2). The         compare obstructions or antenna data: open.
+                 integration notes said the LEF replaces the base's
+                 without moving a wire of the top.
+H3     moderate  The plan gave the SRAM write side as +4.85 ns to    The plan cites the routed figures and names the        ``make path-groups`` and ``make
+                 +4.31 ns, release 1.1's figure. The routed base     bound. The +4.85 ns came from the SRAM report, whose   g143-path-groups`` on the routed layouts,
+                 keeps +1.016 ns and the grade +0.802 ns             columns held only the last pin of each group (fixed,   and ``make sram-clocks``: base +1.016 ns,
+                 (``beat_data[174]`` into ``u_slot0_group3``),       ``0f2f151``).                                          grade +0.802 ns (``g143-2``).
+                 which bounds any further advance of the
+                 line-buffer SRAM clocks.
+H4     minor     The plan gave the grade's growth at synthesis as    The plan states the cell growth and what is left       ``make g143-utilization``: 48.0%, passes.
+                 0.10%, counting the macros. The cells grew 0.31%    below 48%.
+                 (527,462 to 529,116 um2), 0.27% as scan twins, and
+                 the start is 47.97%.
+H5     minor     With ``CORE_PERIOD`` unset, synthesis run outside   Synthesis stops when the period is unset               Synthesis with ``CORE_PERIOD`` unset exits
+                 make turned the constraints' error into warnings    (``76e256d``). A layout stage run outside make with    1 (``synthesis: CORE_PERIOD is not set``).
+                 and wrote a netlist with ``clk`` unconstrained. A   the wrong period is not caught: open.
+                 layout script run by hand with the base's period
+                 in the shell times the grade at 7.512 ns without a
+                 message.
+H6     minor     ``make g143-hold-cells`` printed the table with no  Fixed (``6ee6169``, ``a0ab71b``). The table fails      ``make g143-hold-cells`` passes at 141 and
+                 limit, so the plan's 300 stood unchecked, and       above 300 for the grade, and the grade's own checks    fails with a limit of 91; ``make
+                 ``g143-drop-in-bad`` ran in no aggregate.           include the bad copy.                                  signoff-143`` runs ``g143-drop-in-bad``.
+H7     minor     The integration section held figures to be filled   Filled from the grade's whole run, the LEF sentence    The integration notes against the whole
+                 and the LEF claim of H2.                            reworded.                                              run's report.
 =====  ========  ==================================================  =====================================================  ==========================================
 
 Known weaknesses

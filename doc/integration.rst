@@ -267,3 +267,40 @@ Against the base, the neighbours and the chip top see these changes:
   supply pins are still the TopMetal1 straps, at the base's pitch over the
   wider core, and the block's own static drop is 0.129% on VDD and 0.180% on
   VSS in release 1.5's sign-off run (base: 0.114% and 0.135%).
+
+143 MHz speed grade
+-------------------
+
+The speed grade ``horsham_sue_143`` drops into the base's place on the chip
+top. It keeps the base's outline (2421.72 x 1523.34 um), core, pin edges,
+pin positions, pin order and pin layers, and its TopMetal1 supply straps at
+the same places. Its LEF differs from the base's below TopMetal1: its
+obstructions cover 0.15 to 0.24 mm2 more of Metal2 to Metal5, and its pins'
+antenna figures differ (``clk``: 0.967 um2 of gate area against 1.934). The
+chip top routes over the block on TopMetal2 only, so no wire of the top
+moves. Fill or wires that a top put below TopMetal2 over the base must be
+drawn again from the grade's merged GDS, and the top's antenna check must
+be run again with the grade's LEF. The floorplan check compares the grade's routed layout with the
+base's item by item (``make g143-drop-in``). The ports, register map,
+``ID`` (0x53550100), reset rules and result formats are the base's, and so are
+the results for the same input: the grade runs the base's RTL, and its
+workload leaves every beat on the base's cycle (``make g143-lockstep``).
+
+Against the base, the chip top sees these changes:
+
+* ``clk`` runs at 6.975 ns (143.36 MHz). The port budgets stay the same
+  absolute delays (3.0 ns in for the pixels, 3.8 ns out for the results and
+  in for ``res_ready``), so the block's own share of each port path shrinks
+  by 0.537 ns. The register-port crossings are bounded by one core period.
+  ``raw_clk``, ``cfg_clk`` and the shift clock are unchanged.
+* The workload delivers 2.2401 Mpixel/s at the new period, against
+  2.08 at 7.512 ns.
+* The scan ports serve the same ten chains. In the routed layout the eight
+  ``clk`` chains hold 738 flops seven times and 734 (the base: 738 and 731),
+  so a full shift still takes 738 cycles of the 40 ns clock.
+* Power on the sustained workload at the typical corner is 36.55 mW
+  in sign-off's analysis of the routed layout, against a budget of 37.5 mW
+  and the base's 34.26 mW. The block's own static drop is 0.109% on VDD and 0.130% on VSS
+  of 1.2 V (sign-off's static analysis, ideal supplies at the TopMetal1 pins).
+* The hand-off views come from ``make g143-views`` into
+  ``build/g143/views/``, with the base's file names and the grade's timing.

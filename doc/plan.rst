@@ -1057,7 +1057,7 @@ SRAM clock to capture register                6.975 - 0.225 - 5.43 x 1.05 = 1.05
                                               setup and skew. With the SRAM clock schedule
                                               release 1.1 kept +1.616 ns at 7.512 ns, so
                                               about +1.08 ns here
-SRAM write side                               the routed base keeps +1.00 ns, not the +4.85 ns
+SRAM write side                               the routed base keeps +1.02 ns, not the +4.85 ns
                                               of release 1.1; it bounds any further advance
                                               of the line-buffer SRAM clocks
 pixel pins to first register                  6.975 - 3.0 - 0.225 = 3.75 ns

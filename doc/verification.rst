@@ -214,6 +214,23 @@ equal, cycle for cycle (1,066 beats). ``make lockstep-bad`` moves one beat of
 the current trace a cycle later and must see the comparison fail. CI runs
 both.
 
+Speed grade
+-----------
+
+The 143 MHz grade runs the base's RTL, cases and locked testbench at
+``+period_ns=6.975``, eleven runs in its design file (the workload,
+``smoke``, ``backpressure``, ``core_reset``, ``edges``, ``objects``,
+``panel``, ``port_resets``, ``registers``, ``scrambled`` and ``stalls``), and
+CI runs that bench (``make g143-bench``). The workload then prints
+2.2401 Mpixel/s against at least 2.24. ``make g143-lockstep`` runs the
+workload at the grade's period on the frozen RTL and on the grade's RTL with
+its design file's defines (none in this release) and requires every output
+beat in the same cycle (1,066 beats). The grade's mutants and coverage
+(``make g143-mutants``) are those of the base's RTL and are not in CI; the
+grade's whole sign-off run (Release 1.6 in the run notes) gave 99.6% of
+lines, 98.1% of branches, and 29 of 30 and 17 of 20 mutants caught, with the
+same survivors as the base's argued ones.
+
 Routed netlist
 --------------
 

@@ -6,7 +6,9 @@ spectral channels every 64 cycles, aligns each channel across three buffered
 lines, projects the pixel onto eight reference spectra, and solves for eight
 non-negative abundances by coordinate descent. Results leave on a valid/ready
 stream, and an object unit reports the autofluorescence of each segmented
-object. It is one flat block in IHP SG13G2 at 133.12 MHz with 15 SRAM macros.
+object. It is one flat block in IHP SG13G2 at 133.12 MHz with 15 SRAM macros,
+and a speed grade of the same block runs at 143.36 MHz in the same place on
+the chip top.
 
 ![Routed block: SRAM macros outlined in navy, standard-cell density in sand, spare-cell islands in green, signal routing on Metal1 to Metal4 in slate and on Metal5 in violet, clock nets in faint red; supply straps and fill are left out](doc/layout.png)
 
@@ -20,18 +22,22 @@ above the Gram SRAM, and the violet band over the south row is the
 pass-through bus. The green islands are the spare cells, every 100 um over
 the solver and the register file and every 200 um elsewhere.
 
-This is **release 1.5**. It revises the **two-lane derivative**
-`horsham_sue_l2` (the same top with `LANES` = 2 on its own outline) for the
-findings of its design reviews, lays it out again and brings its power under
-budget; the derivative is **signed off** (see
-[Two-lane derivative](#two-lane-derivative)). Release 1.3's three
-layouts are built from the same inputs as before and keep their figures: the
-base revision is **signed off**, and so is the revision with the late change
-in its **functional form**, which is the revision delivered for the late
-change. The same revision as a metal-only change on the base's spare cells
-is **not signed off**: its setup at the slow corner and its slew,
-capacitance and fanout limits are missed and stand in `signoff/pending` (see
-Open). The project's hold-cell target for the base is also still missed.
+This is **release 1.6**. It adds the **143 MHz speed grade**
+`horsham_sue_143`, the base's RTL synthesized and laid out for a core clock
+of 6.975 ns on the base's outline, as a drop-in for the base on the chip top
+for sensors with 8.75 kHz lines (2.24 Mpixel/s). The grade is
+**signed off**: its whole sign-off run and its release bars give
+`SIGNOFF PASS` (see [143 MHz speed grade](#143-mhz-speed-grade)). The other
+four layouts are built from the same inputs as in release 1.5 (`333b277`)
+and rebuild byte for byte: the base revision is **signed off**, the revision
+with the late change in its **functional form**, the delivered revision, is
+**signed off**, and so is the **two-lane derivative** `horsham_sue_l2`. The
+same revision as a metal-only change on the base's spare cells is **not
+signed off**: its setup at the slow corner and its slew, capacitance and
+fanout limits are missed and stand in `signoff/pending` (see Open). The
+project's hold-cell target for the base is also still missed. The
+derivative's bench gains a case that kills the last survivor of its mutants
+that reached the ports.
 
 - The base revision, with the RTL frozen at commit `d35801a`. Its layout is
   run `route-30`, unchanged since release 1.2: 1,213 spare cells and 360 tie
@@ -54,27 +60,19 @@ Open). The project's hold-cell target for the base is also still missed.
   `LANES` = 2 (`ID` 0x53550200). At `LANES` = 1 the synthesized netlist is
   byte for byte release 1.3's (`make base-netlist`), the late change's
   patches give the same netlist as before, and the base's and both forms'
-  databases rebuild byte for byte against release 1.4's.
+  databases rebuild byte for byte against release 1.5's.
+- The 143 MHz speed grade (run `g143-3`, `make signoff-143`), the base's RTL
+  with no define, synthesized at 6.975 ns and laid out on the base's core
+  with its own layout settings (`flow/g143.tcl`) in `build/g143/`.
 
-Release 1.4 is commit `c26e90b` and release 1.3 is `4ef7962`; their whole and
-release runs are recorded in [runs/runs.rst](runs/runs.rst).
-A clean checkout of commit `f0fbcb6` built all four layouts and their views
-from an empty build folder, each database byte for byte equal to the working
-build's (and, for the base and both forms, to a build of release 1.4), and
-ran `make signoff` with `--record` in 144 minutes: `SIGNOFF PASS` for the
-base (29 passed), the functional form (30) and the derivative (29), and
-`SIGNOFF OPEN` for the metal-only form (28 passed; slack and electrical
-open, both in `signoff/pending`). The record changed only in the derivative's
-row. The project's own checks passed on each layout; on the derivative one of
-them, the power split by unit, first failed on a wrong netlist path in its
-Makefile rule and passed once that was fixed (`e04277c`). On the same clone
-at `a4c4eb0`, `signoff run --release` gave the derivative `SIGNOFF PASS` (30
-passed, the record among them) and the base `SIGNOFF PASS` (30 passed);
-so did the functional form (31 passed), and the metal-only form fails
-there on its two pending items (`SIGNOFF FAIL`, 29 passed), as at releases
-1.3 and 1.4. This README's figures come from those runs and from the
-working build of the same inputs; the commits after `a4c4eb0` change only
-documents.
+Release 1.6's figures come from a clean checkout of `5b6ea04`, which ran
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` with an empty build folder
+in 167 minutes; the record's new rows, the grade's, are committed in
+`d697228`. On that clone brought to `d697228`, `make` remade every
+database, netlist and GDS byte for byte the same, and `signoff run CONFIG
+--release` gave `SIGNOFF PASS` for the grade, the base, the functional form
+and the derivative, and `SIGNOFF FAIL` for the metal-only form on its two
+pending items (run notes, Release 1.6 from a clean checkout).
 Every figure below names its run in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
@@ -108,6 +106,81 @@ buffers instead of 1,858 (6.17 mW of clock power against 8.43): the flow now
 gives the tree builder the 300 um buffer distance that it had used on
 release 1.1's layout, which with the spares in the rows it would otherwise
 not keep.
+
+## 143 MHz speed grade
+
+![Routed 143 MHz speed grade: the base's floorplan, SRAM macros outlined in navy, standard-cell density in sand, spare-cell islands in green, routing in slate and violet](doc/layout_143.png)
+
+`horsham_sue_143` is the base block at a core clock of 143.36 MHz
+(6.975 ns), a drop-in for the base on the chip top: the same RTL (no
+define, `ID` 0x53550100), ports, outline, core, pin edges, order and layers,
+macro places and TopMetal1 supply straps. Only `clk` changes; `raw_clk`,
+`cfg_clk`, the shift clock and the port budgets as absolute delays are the
+base's. The picture (`make build/g143/flow/route.png`, run `g143-3`) shows
+the base's floorplan. The plan's section "143 MHz speed grade" derives its
+budgets and the integration notes list what a drop-in keeps and what differs
+(the LEF's obstructions below TopMetal1 and its antenna figures).
+
+No RTL change was needed. Synthesis at 6.975 ns rebuilt the channel select
+into registration's taps, which the plan expected to need 0.46 ns: the taps
+keep +0.157 ns on the routed layout, and no clock was advanced. The layout
+differs from the base's in five settings, each with its run in the run
+notes: the base's core is kept instead of derived, hold is repaired on
+routed parasitics only and only where missed, the result registers take a
+late clock, scan chains follow clock arrival in 50 ps bins, and the timing
+ECO reads the port budgets again on the routed wires.
+
+| target | specification | grade (`g143-3`) |
+|---|---|---|
+| core clock, func, slow corner | 6.975 ns, no negative setup slack | +0.158 ns (a tap register) |
+| hold, every mode, fast corner | no negative slack | +0.018 ns (pixel inputs) |
+| pass-through and register-port clocks | 6.024 ns and 20 ns | met |
+| scan shift | 25 MHz | setup +0.818 ns at 40 ns |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met |
+| throughput | at least 2.24 Mpixel/s | 2.2401 Mpixel/s (77,897 cycles), no drop |
+| size | about 33,000 cells | 29,391 cells at synthesis (sign-off's count) |
+| SRAM macros | 15, in the base's places | 15, in the base's places |
+| outline | the base's: die at most 3,690,000 um2, about 1.6:1 | 2421.7 x 1523.3 um (3,689,103 um2), 1.60:1 |
+| drop-in | the base's die, core, pins and TopMetal1 straps | equal (`make g143-drop-in`; a bad copy fails) |
+| utilization | at most 48% at the start, on the base's core | 47.97% at the start, 51.6% routed |
+| static IR drop | 2.5% per rail | VDD 0.109%, VSS 0.130% |
+| DRC and LVS | clean, no waiver | clean |
+| bench, coverage, mutants | pass at 6.975 ns, 90%, 85% and 70% | pass; lines 99.6%, branches 98.1%; 29/30 and 17/20 |
+| equivalence | proved | final netlist equal to synthesis; to RTL with 338 of 22,734 points by random cycles |
+| lockstep | equal to the frozen RTL at 6.975 ns | 1,066 beats equal, cycle for cycle |
+| RTL | the base's; a change only behind a define in the grade's design file | unchanged, no define |
+| hold-repair cells | at most 300 | 141 (99 on input ports, 42 at SRAMs) |
+| power on the workload | (typical corner), at most 37.5 mW | 36.55 mW |
+| scan chains | every register, none longer than the base's 738 | 6,291 flops on ten chains, 738 at most; scan shift 3,659 bits, 0 wrong |
+| four-state reset | no unknown at the outputs after reset | pass on the routed netlist without delays (32 pixel results, 2 object reports) |
+
+The base against the grade, each at its sign-off run:
+
+| figure | base (`route-30`) | grade (`g143-3`) |
+|---|---|---|
+| cells at synthesis (sign-off's count) | 29,124 | 29,391 |
+| cell area | 746,604 um2 | 748,150 um2 |
+| utilization, start and routed | 48%, 51.5% | 47.97%, 51.6% |
+| setup, func, slow | +0.075 ns | +0.158 ns |
+| hold, fast | +0.066 ns | +0.018 ns |
+| setup, shift, slow | +1.225 ns | +0.818 ns |
+| `clk` insertion delay, slow (fast) | 0.98 to 2.38 ns (0.42 to 0.97) | 1.51 to 3.10 ns (0.59 to 1.24) |
+| `clk` setup skew between joined registers, slow (fast) | 1.47 ns (0.75) | 1.66 ns (0.77) |
+| power: clock, registers, logic with hold cells, SRAMs | 6.17, 12.11, 8.22, 7.76 mW | 6.65, 12.85, 8.69, 8.35 mW |
+| power, total | 34.26 mW | 36.55 mW (budget 37.50) |
+| hold-repair cells | 361 (203 on pixel inputs) | 141 (99 on input ports) |
+| static IR drop, VDD and VSS | 0.114%, 0.135% | 0.109%, 0.130% |
+| DRC, LVS | clean, clean | clean, clean |
+
+Power grows by 2.29 mW. Everything but the pass-through, whose clock does
+not change (+0.13 mW), grows by 7.7%, the ratio of the clock periods: the
+clock tree by 0.47 mW and the Gram SRAM by 0.51 mW, while the hold cells
+draw 0.22 mW less than the base's (`make g143-power-units`). In the grade's
+`clk` tree the earliest sink at the slow corner is a line-buffer SRAM's clock
+pin and the latest the result register `res_valid`, which takes a late clock.
+Insertion delay and skew come from `make clock-report` and
+`make g143-clock-report` on sign-off's parasitics, with the clock's
+uncertainty in the skew.
 
 ## Two-lane derivative
 
@@ -145,7 +218,7 @@ which is the derivative's lockstep reference.
 | utilization | 48% at the start | 52.7% routed |
 | static IR drop | 2.5% per rail | VDD 0.129%, VSS 0.180% |
 | DRC and LVS | clean, no waiver | clean |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 100%, branches 98.5%; 29/30 and 16/20 (own bench alone 99.8%, 97.8%; 28/30 and 16/20) |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | pass; lines 100%, branches 98.5%; 29/30 and 17/20 (own bench alone 99.8%, 97.8%; 28/30 and 17/20; release 1.6's bench with `close_in_flight`) |
 | gatesim | every run on both netlists | pass |
 | equivalence | proved | final netlist equal to synthesis; to RTL with 530 of 26,517 points by random cycles |
 | lockstep | equal to the revised RTL (`4ec28b0`) | workload 1,066, `order` 66 and `stranded` 64 beats equal, cycle for cycle |
@@ -233,13 +306,13 @@ and the skew includes the clock's uncertainty.
   locked scan-shift testbench fix, cannot hold 7,489 flops in chains of the
   base's 738; the eight `clk` chains carry 888 (the last 882).
 - The derivative's layout review (doc/design_review.rst, F1 to F5) found
-  nothing serious and left five rows open. Hold at sign-off is +0.008 ns on
-  the pixel inputs, the closest of any layout, and moves with the register
-  that the input budgets refer to (F1). Four clock buffers that the early
-  digit gates left without loads still switch (F2). The arrival order makes
-  the scan wiring 3.5 times longer, and the global route reports 2,297
-  congested cells against release 1.4's 1,161, which detailed routing
-  cleared (F3).
+  nothing serious. Hold at sign-off is +0.008 ns on the pixel inputs, the
+  closest of any layout, and moves with the register that the input budgets
+  refer to (F1). Four clock buffers that the early digit gates left without
+  loads still switch (F2). F4 is open. The arrival order in bins (F3) and
+  the timing ECO's default (F5) are fixed in the flow; the derivative keeps
+  exact arrival order so that its database stays release 1.5's, so its scan
+  wiring (3.5 times the placement order's) stands.
 - The derivative's clock tree draws 2.42 mW more than the base's, 0.50 mW of
   it new in release 1.5 (the digit copies' early clock and the late result
   registers' leaf buffers).
@@ -251,37 +324,55 @@ and the skew includes the clock's uncertainty.
 - The derivative's core reset reaches the pixel input through a tree whose
   shape is not designed (29 buffers over 3,489 um in release 1.4's layout,
   not measured again).
-- Mutants surviving in the derivative's bench run: one of 30 and four of 20.
-  One of them, in `line_records` (a lane's retirement matched to every
-  record), no two-lane case kills, and no test for it was written in this
-  release. Its RTL check settles compare points by random cycles, as the
-  base's does.
+- Mutants surviving in the derivative's bench run: one of 30 and three of
+  20, each argued in [doc/verification.rst](doc/verification.rst). The
+  survivor of release 1.5 in `line_records` is killed by the new case
+  `close_in_flight`. Its RTL check settles compare points by random cycles,
+  as the base's does.
+- The speed grade's review (doc/design_review.rst, H1 to H7): the drop-in
+  check compares die, core, pins and TopMetal1 straps, not the LEF's
+  obstructions below TopMetal1 or its antenna figures, which differ from the
+  base's (H2); a layout stage run outside make with the base's core period
+  in the shell times the grade at 7.512 ns without a message (H5).
+- The grade's pixel-input hold at sign-off is +0.018 ns, set by the choice of
+  the register that the input budgets refer to, like the derivative's F1.
+- The grade's RTL check settles 338 of 22,734 compare points by random
+  cycles, as the base's does.
+- The SRAM report's tables in the run notes of releases 1.1 to 1.5 show the
+  last pin of each group, not its worst or mean: the report was wrong until
+  this release, and those tables were not rewritten (run notes, Release
+  1.6).
 
 ## Using it
 
-Every view of the base, of both forms of the revision and of the
-derivative is rebuilt from this checkout by `make signoff` (or `make views
-eco-cells-views eco-views l2-views` for the views alone) into `build/views/`,
-`build/eco/functional/views/`, `build/eco/views/` and `build/l2/views/`; [doc/integration.rst](doc/integration.rst) lists each
-file.
+Every view of the base, of both forms of the revision, of the derivative
+and of the speed grade is rebuilt from this checkout by `make signoff` (or
+`make views eco-cells-views eco-views l2-views g143-views` for the views
+alone) into `build/views/`, `build/eco/functional/views/`,
+`build/eco/views/`, `build/l2/views/` and `build/g143/views/`;
+[doc/integration.rst](doc/integration.rst) lists each file.
 
 The project needs the IHP SG13G2 PDK (`$PDK_ROOT`), OpenROAD flow platform
 files (`$FLOW_HOME`), Verilator, KLayout, Python 3, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst).
 Sign-off is the installed `signoff` command, configured in
-`signoff/horsham_sue.toml` (and `signoff/horsham_sue_l2.toml` for the
-derivative). Only its `SIGNOFF PASS` counts as signed off.
+`signoff/horsham_sue.toml` (`signoff/horsham_sue_l2.toml` for the
+derivative and `signoff/horsham_sue_143.toml` for the speed grade). Only its `SIGNOFF PASS` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the four sign-off configurations read, case check, bench with coverage and mutants, lockstep against the frozen RTL, the late change's cases, bench, lockstep and the proof of its loose test, flow through placement, floorplan check, early sign-off, equivalence; the release 1.3 netlist check; the derivative's case check, bench, every two-lane case, lockstep, the comparison with release 1.4, flow through placement, floorplan checks and early sign-off |
+| `make ci` | the test command: the five sign-off configurations read, case check, bench with coverage and mutants, lockstep against the frozen RTL, the late change's cases, bench, lockstep and the proof of its loose test, flow through placement, floorplan check, early sign-off, equivalence; the release 1.3 netlist check; the derivative's case check, bench, every two-lane case, lockstep, the comparison with release 1.4, flow through placement, floorplan checks and early sign-off; the grade's bench, lockstep, flow through placement, floorplan check, starting utilization and early sign-off |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching |
-| `make signoff` | the base, both forms of the revision and the two-lane derivative to GDS with their views, the four whole sign-off runs, and the own checks on each routed design |
+| `make signoff` | the base, both forms of the revision, the two-lane derivative and the 143 MHz speed grade to GDS with their views, the five whole sign-off runs, and the own checks on each routed design |
 | `make signoff-l2` | the two-lane derivative alone: its layout and views in `build/l2/`, its whole sign-off run (`signoff/horsham_sue_l2.toml`), scan shift, four-state reset, floorplan, hold cells, SRAM clocks, clock report, digit-register slack and power by unit |
 | `make l2-bench`, `make l2-cases`, `make l2-lockstep` | the derivative's bench with coverage and mutants on the two-lane cases in `tests/cases/l2`, the check that the model builds those cases exactly, and the lockstep against the revised derivative RTL (`4ec28b0`) on the workload, `order` and `stranded` |
 | `make l2-bench-cases`, `make l2-compare-r14` | every two-lane case on the derivative's bench; release 1.4's derivative against the present one on the workload, matched by pixel, and the new cases failing on release 1.4's RTL |
 | `make l2-digit-slack`, `make l2-power-units` | the digit copies' setup slack and the power by unit and group, from the derivative's sign-off run |
 | `make l2-place`, `make l2-check-floorplan`, `make l2-views` | the derivative through placement, its floorplan check, and its hand-off set in `build/l2/views/` |
+| `make signoff-143` | the 143 MHz speed grade alone: its layout and views in `build/g143/`, its whole sign-off run (`signoff/horsham_sue_143.toml`), scan shift, four-state reset, the routed floorplan check, the drop-in comparison with the base, hold cells (at most 300), SRAM clocks, clock report, starting utilization and power by unit (at most 37.5 mW) |
+| `make g143-bench`, `make g143-lockstep`, `make g143-mutants` | the grade's bench at 6.975 ns, its lockstep against the frozen RTL at that period, and its bench with coverage and mutants |
+| `make g143-place`, `make g143-utilization`, `make g143-early`, `make g143-path-groups` | the grade through placement on the base's core, its starting utilization (at most 48%), early sign-off on the placed DEF, and the worst path of each group at placement and on the routed layout (`make path-groups` for the base) |
+| `make g143-drop-in`, `make g143-drop-in-bad` | the grade's die, core, pins and TopMetal1 straps against the base's, and a copy with one pin moved and one strap missing, which must fail |
 | `make base-netlist` | the one-lane netlist against the one that release 1.3's RTL gives, byte for byte |
 | `make clock-report`, `make l2-clock-report` | insertion delay and skew per clock on sign-off's parasitics |
 | `make eco-bench`, `make eco-lockstep` | the late change's bench, coverage and mutants, and its lockstep against the frozen RTL with SHIFT at 0 |
@@ -291,6 +382,15 @@ derivative). Only its `SIGNOFF PASS` counts as signed off.
 | `make density`, `make eco-density` | the kit's density rules on each revision's GDS, per layer |
 | `make picture` | the placement and routed pictures |
 | `make hold-cells`, `make sram-clocks`, `make sram-liberty` | the hold-repair cells by what they protect, the SRAM groups' clock arrivals and slacks with sign-off's parasitics, and the SRAMs' own timing checks (`eco-` forms for the revision) |
+
+`make ci` took 21 minutes on four threads from a fresh clone of `d697228`
+(34 steps). It leaves out, for time, everything after placement: the clock
+tree, routing and GDS of the five layouts, the five whole sign-off runs
+(timing on routed parasitics, DRC, LVS, power and IR drop among them), the
+own checks on the routed layouts (scan shift, four-state reset, hold cells,
+SRAM clocks, clock report, power by unit and the grade's drop-in comparison)
+and the grade's mutants, whose RTL is the base's. `make signoff` runs all of
+them.
 
 Documents: [plan](doc/plan.rst) (the specification), [interface](doc/interface.rst),
 [design review](doc/design_review.rst), [verification](doc/verification.rst),
