@@ -444,14 +444,14 @@ G143_DESIGN := designs/g143.json
 G143_PERIOD := $(call core_period,$(G143_DESIGN))
 G143_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("%s=%s" % item for item in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(G143_DESIGN))
 G143_SETTINGS := $(FLOW_SETTINGS) flow/g143.tcl
-G143_OWN_CHECKS := g143-scan-shift g143-reset-x g143-check-floorplan-routed g143-drop-in g143-drop-in-bad g143-hold-cells g143-sram-clocks \
+G143_OWN_CHECKS := g143-scan-shift g143-reset-x g143-check-floorplan-routed g143-drop-in g143-drop-in-bad g143-wrong-period g143-hold-cells g143-sram-clocks \
 	g143-clock-report g143-utilization g143-power-units
 SIGNOFF_143 := signoff/horsham_sue_143.toml
 
 .PHONY: g143-synth g143-floorplan g143-place g143-cts g143-route g143-gds g143-views g143-bench g143-early \
 	g143-lockstep g143-scan-shift g143-reset-x g143-check-floorplan g143-check-floorplan-routed g143-drop-in \
-	g143-drop-in-bad g143-hold-cells g143-sram-clocks g143-clock-report g143-utilization g143-power-units g143-mutants g143-path-groups \
-	signoff-143
+	g143-drop-in-bad g143-wrong-period g143-hold-cells g143-sram-clocks g143-clock-report g143-utilization g143-power-units g143-mutants \
+	g143-path-groups signoff-143
 $(G143)/%: NETLIST := $(G143_NETLIST)
 $(G143)/%: FLOW_BUILD := $(G143_FLOW)
 $(G143)/%: export FLOW_DERIVATIVE := flow/g143.tcl
@@ -561,23 +561,45 @@ g143-check-floorplan-routed: $(G143_FLOW)/final.odb
 	python3 scripts/check_floorplan.py --def $(G143_FLOW)/final.def $(G143_CHECK_SETTINGS)
 
 # The grade takes the base's place on the chip top, so its routed layout
-# must keep the base's die, core, pins and TopMetal1 supply straps.
-g143-drop-in: $(G143_FLOW)/final.odb $(FLOW_BUILD)/final.odb
-	python3 scripts/check_floorplan.py --def $(G143_FLOW)/final.def $(G143_CHECK_SETTINGS) --drop-in $(FLOW_BUILD)/final.def
+# must keep the base's die, core, pins and TopMetal1 supply straps, and its
+# LEF the base's obstruction layers over the core and pin antenna statements.
+g143-drop-in: $(G143_FLOW)/final.odb $(FLOW_BUILD)/final.odb $(G143_VIEWS)/horsham_sue.lef $(VIEWS)/horsham_sue.lef
+	python3 scripts/check_floorplan.py --def $(G143_FLOW)/final.def $(G143_CHECK_SETTINGS) --drop-in $(FLOW_BUILD)/final.def \
+		--lef $(G143_VIEWS)/horsham_sue.lef --drop-in-lef $(VIEWS)/horsham_sue.lef
 
 # A copy of the grade with res_valid moved two tracks along the east edge
-# and one TopMetal1 strap left out must fail by the check's own verdict,
-# with its pins and its straps among the items that fail.
-g143-drop-in-bad: $(G143_FLOW)/final.odb $(FLOW_BUILD)/final.odb
+# and one TopMetal1 strap left out, and a copy of its LEF without the Metal5
+# obstructions and without the antenna statements of clk, must fail by the
+# check's own verdict, with its pins, straps, obstructions and antennas among
+# the items that fail.
+g143-drop-in-bad: $(G143_FLOW)/final.odb $(FLOW_BUILD)/final.odb $(G143_VIEWS)/horsham_sue.lef $(VIEWS)/horsham_sue.lef
 	@mkdir -p $(G143)/drop_in_bad
 	awk '/^ *- res_valid \+ NET /{pin = 1} pin && /FIXED/{$$5 += 2520; pin = 0} /^ *NEW TopMetal1 /{if (!strap++) next} {print}' \
 		$(G143_FLOW)/final.def > $(G143)/drop_in_bad/final.def
+	awk '/^  OBS/{obs = 1} obs && $$1 == "LAYER"{skip = $$2 == "Metal5"} obs && $$1 == "END"{obs = skip = 0} \
+		$$1 == "PIN"{pin = $$2} skip || pin == "clk" && $$1 ~ /^ANTENNA/{next} {print}' \
+		$(G143_VIEWS)/horsham_sue.lef > $(G143)/drop_in_bad/horsham_sue.lef
 	@python3 scripts/check_floorplan.py --def $(G143)/drop_in_bad/final.def $(G143_CHECK_SETTINGS) --drop-in $(FLOW_BUILD)/final.def \
+		--lef $(G143)/drop_in_bad/horsham_sue.lef --drop-in-lef $(VIEWS)/horsham_sue.lef \
 		> $(G143)/drop_in_bad/check.txt; status=$$?; cat $(G143)/drop_in_bad/check.txt; \
 	if [ $$status -eq 1 ] && grep -qE '^Floorplan check: [0-9]+ items pass, [1-9][0-9]* fail$$' $(G143)/drop_in_bad/check.txt \
-		&& grep -q '^FAIL  drop-in pins:' $(G143)/drop_in_bad/check.txt && grep -q '^FAIL  drop-in straps:' $(G143)/drop_in_bad/check.txt; then \
-		echo "g143-drop-in-bad: the moved pin and the missing strap fail, as they must"; \
+		&& grep -q '^FAIL  drop-in pins:' $(G143)/drop_in_bad/check.txt && grep -q '^FAIL  drop-in straps:' $(G143)/drop_in_bad/check.txt \
+		&& grep -q '^FAIL  drop-in obstructions:' $(G143)/drop_in_bad/check.txt && grep -q '^FAIL  drop-in antennas:' $(G143)/drop_in_bad/check.txt; then \
+		echo "g143-drop-in-bad: the moved pin, the missing strap, the missing obstruction layer and the pin without antenna statements fail, as they must"; \
 	else echo "g143-drop-in-bad: the check did not fail the bad copy"; false; fi
+
+# A stage run by hand with the grade's settings and the base's period in the
+# shell must stop in its settings, before it reads a database, and name both
+# periods and the grade's design file.
+g143-wrong-period:
+	@rm -rf $(G143)/wrong_period
+	@mkdir -p $(G143)/wrong_period
+	@FLOW_DERIVATIVE=flow/g143.tcl CORE_PERIOD=$(CORE_PERIOD) FLOW_BUILD=$(G143)/wrong_period NETLIST=$(G143_NETLIST) \
+		$(LAYOUT_RUN) flow/place.tcl > $(G143)/wrong_period/place.log 2>&1; status=$$?; tail -1 $(G143)/wrong_period/place.log; \
+	if [ $$status -ne 0 ] && grep -qF 'CORE_PERIOD is $(CORE_PERIOD) ns, but $(G143_DESIGN) gives clk $(G143_PERIOD) ns' \
+		$(G143)/wrong_period/place.log; then \
+		echo "g143-wrong-period: placement at $(CORE_PERIOD) ns with the grade's settings stopped, as it must"; \
+	else echo "g143-wrong-period: placement at $(CORE_PERIOD) ns with the grade's settings did not stop"; false; fi
 
 # The grade's synthesized cells with scan and the macros on the base's core.
 g143-utilization: $(G143_FLOW)/place.odb $(G143_NETLIST)

@@ -377,14 +377,19 @@ H1     serious   The routed grade (``g143-2``) misses hold at        Fixed (``5b
                  ``u_pixel_input.beat_data[164]`` (1.08 ns at
                  fast), while sign-off refers them to a register at
                  1.01 ns. The path-group report had the same order.
-H2     moderate  ``make g143-drop-in`` passes, but the grade's LEF   The integration notes now say that the top routes      Open. The reader's own LEF comparison gave
-                 is not the base's below TopMetal1: its              over the block on TopMetal2 only, that fill or wires   the figures; no project check measures
-                 obstructions block 0.147, 0.160, 0.215 and 0.240    below TopMetal2 over the block come again from the     them.
-                 mm2 of Metal2 to Metal5 that the base's abstract    grade's GDS, and that the top's antenna check runs
-                 leaves free, and the antenna figures differ         again with the grade's LEF. The check does not
-                 (``clk`` gate area 1.934 to 0.967 um2). The         compare obstructions or antenna data: open.
-                 integration notes said the LEF replaces the base's
-                 without moving a wire of the top.
+H2     moderate  ``make g143-drop-in`` passes, but the grade's LEF   The integration notes now say that the top routes      ``make g143-drop-in``: obstructions over
+                 is not the base's below TopMetal1: its              over the block on TopMetal2 only, that fill or wires   the core on Metal1 to Metal5 and TopMetal1
+                 obstructions block 0.147, 0.160, 0.215 and 0.240    below TopMetal2 over the block come again from the     as the base's, 735 pins carry the base's
+                 mm2 of Metal2 to Metal5 that the base's abstract    grade's GDS, and that the top's antenna check runs     antenna statements (``rst_n`` and
+                 leaves free, and the antenna figures differ         again with the grade's LEF. Fixed in the drop-in       ``raw_out_data[121]`` without a partial
+                 (``clk`` gate area 1.934 to 0.967 um2). The         check, which now reads both LEFs as well: the layers   wire figure of the base's). Largest
+                 integration notes said the LEF replaces the base's  obstructed over the core must be the base's, and       changes at ``clk``: gate area -0.9672 um2,
+                 without moving a wire of the top.                   every pin must carry the kinds of antenna statement    area ratio +32.53 (2.53 to 35.06). ``make
+                                                                     that the base's pin carries, except the partial wire   g143-drop-in-bad``: its LEF copy without
+                                                                     figures, which follow each layout's own wires. It      the Metal5 obstructions and without
+                                                                     prints the largest change of each figure. The          ``clk``'s antenna statements fails both
+                                                                     obstructed area is not compared, since the top routes  items.
+                                                                     over the block on TopMetal2 only.
 H3     moderate  The plan gave the SRAM write side as +4.85 ns to    The plan cites the routed figures and names the        ``make path-groups`` and ``make
                  +4.31 ns, release 1.1's figure. The routed base     bound. The +4.85 ns came from the SRAM report, whose   g143-path-groups`` on the routed layouts,
                  keeps +1.016 ns and the grade +0.802 ns             columns held only the last pin of each group (fixed,   and ``make sram-clocks``: base +1.016 ns,
@@ -396,11 +401,14 @@ H4     minor     The plan gave the grade's growth at synthesis as    The plan st
                  (527,462 to 529,116 um2), 0.27% as scan twins, and
                  the start is 47.97%.
 H5     minor     With ``CORE_PERIOD`` unset, synthesis run outside   Synthesis stops when the period is unset               Synthesis with ``CORE_PERIOD`` unset exits
-                 make turned the constraints' error into warnings    (``76e256d``). A layout stage run outside make with    1 (``synthesis: CORE_PERIOD is not set``).
-                 and wrote a netlist with ``clk`` unconstrained. A   the wrong period is not caught: open.
-                 layout script run by hand with the base's period
-                 in the shell times the grade at 7.512 ns without a
-                 message.
+                 make turned the constraints' error into warnings    (``76e256d``). Fixed for the layout as well: every     1 (``synthesis: CORE_PERIOD is not set``).
+                 and wrote a netlist with ``clk`` unconstrained. A   layout stage stops in its settings when                ``make g143-wrong-period``: placement with
+                 layout script run by hand with the base's period    ``CORE_PERIOD`` is set to another period than the      the grade's settings at 7.512 ns stops at
+                 in the shell times the grade at 7.512 ns without a  ``clk`` entry of its design file (``design_file``:     once (``layout: CORE_PERIOD is 7.512 ns,
+                 message.                                            ``design.json`` for the base and both late-change      but designs/g143.json gives clk 6.975
+                                                                     forms, ``designs/g143.json``, ``designs/l2.json``).    ns``). The settings of the base, the grade
+                                                                                                                            and the derivative at their own periods
+                                                                                                                            are unchanged.
 H6     minor     ``make g143-hold-cells`` printed the table with no  Fixed (``6ee6169``, ``a0ab71b``). The table fails      ``make g143-hold-cells`` passes at 141 and
                  limit, so the plan's 300 stood unchecked, and       above 300 for the grade, and the grade's own checks    fails with a limit of 91; ``make
                  ``g143-drop-in-bad`` ran in no aggregate.           include the bad copy.                                  signoff-143`` runs ``g143-drop-in-bad``.

@@ -1,5 +1,6 @@
 # PLATFORM
 set design horsham_sue
+set design_file design.json        ;# its clk entry gives the core period
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib
@@ -132,4 +133,19 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # targets name.
 if {[info exists ::env(FLOW_DERIVATIVE)]} {
     source $::env(FLOW_DERIVATIVE)
+}
+
+# CORE PERIOD
+# The constraints take the core period from CORE_PERIOD in the shell, so a
+# stage run by hand would time at whatever period was left there. A period
+# other than the design file's stops every stage here. The clk entry is read
+# with a regular expression, since tcllib is not on the router's package path.
+set design_channel [open $design_file]
+set design_clocks [regexp -all -inline {\{[^{}]*"port"\s*:\s*"clk"[^{}]*\}} [read $design_channel]]
+close $design_channel
+if {[llength $design_clocks] != 1 || ![regexp {"period_ns"\s*:\s*([0-9.eE+-]+)} [lindex $design_clocks 0] -> design_period]} {
+    error "layout: $design_file has no single clk entry with period_ns"
+}
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) != $design_period} {
+    error "layout: CORE_PERIOD is $::env(CORE_PERIOD) ns, but $design_file gives clk $design_period ns"
 }

@@ -1,3 +1,6 @@
+# DESIGN
+set design_file designs/g143.json
+
 # FLOORPLAN
 # The grade takes the base's place on the chip top, so it keeps the base's
 # core (and with it the die, the pins and the straps) instead of deriving

@@ -1,3 +1,6 @@
+# DESIGN
+set design_file designs/l2.json
+
 # FLOORPLAN
 # Two lane regions side by side above the Gram SRAM, each of the one-lane
 # block's area (880.5 x 420 um) at the same density cap.

@@ -81,6 +81,56 @@ def read_lef(paths):
     return masters
 
 
+# HAND-OFF LEF
+# The block's own abstract: its size, its pins' antenna statements and its
+# obstructions by layer.
+def read_abstract(path):
+    abstract = {"macros": [], "size": None, "ended": False, "pins": {}, "obs": False, "obstructions": []}
+    section = None
+    pin = None
+    layer = None
+    for line in open(path):
+        words = line.replace(";", " ; ").split()
+        if not words or words[0].startswith("#"):
+            continue
+        keyword = words[0]
+        if keyword == "MACRO":
+            abstract["macros"].append(words[1])
+        elif not abstract["macros"]:
+            continue
+        elif section is None and keyword == "SIZE":
+            abstract["size"] = (float(words[1]), float(words[3]))
+        elif section is None and keyword == "PIN":
+            section = "PIN"
+            pin = words[1]
+            abstract["pins"][pin] = []
+        elif section is None and keyword == "OBS":
+            section = "OBS"
+            abstract["obs"] = True
+        elif keyword == "END":
+            if section == "PIN" and words[1:2] == [pin]:
+                section = None
+            elif section == "OBS" and len(words) == 1:
+                section = None
+                layer = None
+            elif section is None and words[1:2] == abstract["macros"][-1:]:
+                abstract["ended"] = True
+        elif section == "PIN" and keyword.startswith("ANTENNA"):
+            value = words[1] if keyword == "ANTENNAMODEL" else float(words[1])
+            on = words[words.index("LAYER") + 1] if "LAYER" in words else None
+            abstract["pins"][pin].append((keyword, value, on))
+        elif section == "OBS" and keyword == "LAYER":
+            layer = words[1]
+        elif section == "OBS" and keyword in ("RECT", "POLYGON"):
+            numbers = words[3:] if words[1] == "MASK" else words[1:]
+            numbers = [float(value) for value in numbers if value != ";"]
+            xs, ys = numbers[0::2], numbers[1::2]
+            if layer is None or len(numbers) < 4 or len(xs) != len(ys):
+                raise ValueError(f"{path}: cannot read '{line.strip()}'")
+            abstract["obstructions"].append((layer, (min(xs), min(ys), max(xs), max(ys))))
+    return abstract
+
+
 # DEF
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "specialnets": [], "supply_nets": set(), "rows": [], "units": 1000, "die": None}
@@ -392,6 +442,135 @@ def drop_in(report, design, base_path, row_height):
     report.item(not bad, "drop-in straps", "; ".join(bad) or f"{len(shapes)} TopMetal1 shapes on {' and '.join(nets)} as the base's")
 
 
+# DROP-IN ABSTRACT
+# Both LEFs are held to this DEF's die, and the core is taken from its rows,
+# in the macro's frame.
+def drop_in_abstract(report, design, lef_path, base_lef_path, row_height):
+    units = design["units"]
+    die = design["die"] and [value / units for value in design["die"]]
+    core = core_of(design, row_height)
+    abstracts = {}
+    problems = []
+    for whose, path in (("this", lef_path), ("the base's", base_lef_path)):
+        try:
+            abstract = read_abstract(path)
+        except (OSError, ValueError, IndexError) as error:
+            problems.append(f"cannot read {whose} LEF: {error}")
+            continue
+        if len(abstract["macros"]) != 1:
+            problems.append(f"{whose} LEF holds {len(abstract['macros'])} macros, not one")
+        elif not abstract["ended"]:
+            problems.append(f"{whose} LEF ends before END {abstract['macros'][0]}")
+        elif not abstract["pins"]:
+            problems.append(f"{whose} LEF has no PIN")
+        elif not abstract["obs"]:
+            problems.append(f"{whose} LEF has no OBS")
+        elif not abstract["size"] or not die:
+            problems.append(f"no SIZE in {whose} LEF" if die else "no DIEAREA in this DEF")
+        elif any(abs(size - (die[axis + 2] - die[axis])) > 1e-3 for axis, size in enumerate(abstract["size"])):
+            problems.append(f"{whose} LEF is {abstract['size'][0]:.3f} x {abstract['size'][1]:.3f} um, "
+                            f"this DEF's die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+        abstracts[whose] = abstract
+    if not core:
+        problems.append("no rows in this DEF")
+    if problems:
+        for name in ("drop-in obstructions", "drop-in antennas"):
+            report.item(False, name, "; ".join(problems))
+        return
+    lef = abstracts["this"]
+    base_lef = abstracts["the base's"]
+
+    # OBSTRUCTIONS OVER THE CORE
+    frame = (core[0] - die[0], core[1] - die[1], core[2] - die[0], core[3] - die[1])
+
+    def obstructed(abstract):
+        return sorted({layer for layer, box in abstract["obstructions"] if overlaps(box, frame)})
+
+    layers = obstructed(lef)
+    base_layers = obstructed(base_lef)
+    bad = []
+    if not base_layers:
+        bad.append("the base's LEF obstructs no layer over the core")
+    if set(base_layers) - set(layers):
+        bad.append(f"no obstruction over the core on {' '.join(sorted(set(base_layers) - set(layers)))}, which the base's obstructs")
+    if set(layers) - set(base_layers):
+        bad.append(f"obstructions over the core on {' '.join(sorted(set(layers) - set(base_layers)))}, which the base's leaves free")
+    report.item(not bad, "drop-in obstructions", "; ".join(bad) or f"over the core on {' '.join(layers)} as the base's")
+
+    # ANTENNA FIGURES
+    # A pin must carry every kind of statement that the base's pin carries.
+    # The partial wire figures are the exception, because each layout's own
+    # wires at the pin bring them or leave them out, and they are compared
+    # only where both pins carry them.
+    def figures(statements):
+        found = {}
+        for keyword, value, layer in statements:
+            if keyword == "ANTENNAMODEL":
+                continue
+            if keyword.startswith("ANTENNAPARTIAL"):
+                found[keyword] = found.get(keyword, 0.0) + value
+            else:
+                found[keyword] = max(found.get(keyword, value), value)
+        return found
+
+    pins = lef["pins"]
+    base_pins = base_lef["pins"]
+    missing = sorted(set(base_pins) - set(pins))
+    extra = sorted(set(pins) - set(base_pins))
+    lacking = []
+    partial_only = []
+    carried = 0
+    changes = {}
+    for name in sorted(set(pins) & set(base_pins)):
+        statements = pins[name]
+        base_statements = base_pins[name]
+        if not base_statements:
+            continue
+        kinds = {keyword for keyword, _, _ in statements}
+        base_kinds = {keyword for keyword, _, _ in base_statements}
+        absent = sorted(kind for kind in base_kinds - kinds if not kind.startswith("ANTENNAPARTIAL"))
+        models = sorted({value for keyword, value, _ in statements if keyword == "ANTENNAMODEL"})
+        base_models = sorted({value for keyword, value, _ in base_statements if keyword == "ANTENNAMODEL"})
+        if not statements:
+            lacking.append(f"{name} carries none")
+        elif absent:
+            lacking.append(f"{name} has no {' '.join(absent)}")
+        elif models != base_models:
+            lacking.append(f"{name} on {' '.join(models) or 'no model'}, the base's on {' '.join(base_models)}")
+        else:
+            carried += 1
+        if base_kinds - kinds and not absent:
+            partial_only.append(name)
+        here = figures(statements)
+        there = figures(base_statements)
+        for keyword in sorted(set(here) & set(there)):
+            change = here[keyword] - there[keyword]
+            if keyword not in changes or abs(change) > abs(changes[keyword][0]):
+                changes[keyword] = (change, name, there[keyword], here[keyword])
+    bad = lacking[:5]
+    if len(lacking) > 5:
+        bad.append(f"and {len(lacking) - 5} more")
+    if missing:
+        bad.append(f"missing the base's {listed(missing)}")
+    if extra:
+        bad.append(f"not in the base: {listed(extra)}")
+    if not carried and not lacking:
+        bad.append("the base's LEF carries no antenna statements")
+    report.item(
+        not bad,
+        "drop-in antennas",
+        "; ".join(bad)
+        or f"{carried} pins carry the base's antenna statements"
+        + (f", {len(partial_only)} of them without a partial wire figure of the base's ({listed(partial_only)})" if partial_only else ""),
+    )
+    for keyword, (change, name, before, after) in sorted(changes.items()):
+        unit = "" if keyword.endswith("CAR") else " um2"
+        if change:
+            report.note("drop-in antennas", f"largest change of {keyword}: {change:+.6g}{unit} at {name} ({before:.6g} to {after:.6g})")
+        else:
+            report.note("drop-in antennas", f"{keyword} unchanged at every pin that carries it in both LEFs")
+
+
 # STARTING UTILIZATION
 # As the floorplan counts it: macros and synthesized cells, every flop as
 # its scan twin, over the core.
@@ -459,9 +638,13 @@ def main():
     parser.add_argument("--revision", action="store_true",
                         help="a layout with the late change, whose SHIFT flops have joined the solver leaves")
     parser.add_argument("--drop-in", metavar="BASE_DEF", help="a DEF whose die, core, pins and TopMetal1 supply straps this one must keep")
+    parser.add_argument("--lef", help="this layout's hand-off LEF, compared with --drop-in-lef")
+    parser.add_argument("--drop-in-lef", metavar="BASE_LEF", help="a hand-off LEF whose obstruction layers over the core and pin antenna statements this one must keep")
     parser.add_argument("--netlist", help="the synthesized netlist, for the starting utilization on this core")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef"))
     args = parser.parse_args()
+    if bool(args.lef) != bool(args.drop_in_lef):
+        parser.error("--lef and --drop-in-lef go together")
 
     settings = read_settings(args.settings)
     base_settings = read_settings(args.settings[:1])
@@ -1070,6 +1253,8 @@ def main():
     # DROP-IN AND STARTING UTILIZATION
     if args.drop_in:
         drop_in(report, design, args.drop_in, row_height)
+    if args.lef:
+        drop_in_abstract(report, design, args.lef, args.drop_in_lef, row_height)
     if args.netlist:
         starting_utilization(report, args.netlist, settings, masters, core_of(design, row_height))
 
