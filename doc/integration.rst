@@ -26,6 +26,30 @@ Pins are placed in the order of the data they carry. The pass-through pins
 sit at the same height on both edges, so the frame store's bus can continue
 straight through at that height.
 
+Layout
+------
+
+The base revision is the frozen RTL (``d35801a``) in the layout of run
+``route-30``, unchanged since release 1.2. West of the middle, the twelve
+line-buffer SRAMs stand in three pairs of rows that face each other across
+their 100 um slot channels. The spectra SRAM is on the north edge to the
+east, and the object and Gram SRAMs form the south row. The solver
+(dispatcher and lane) and the projection fill the east half above the Gram
+SRAM, and the pass-through bus runs over the south row. The spare cells
+stand in islands every 100 um over the solver and the register file and
+every 200 um elsewhere.
+
+.. figure:: placement.png
+
+   The placed base: SRAM macros outlined in navy, standard-cell density in
+   sand, spare-cell islands in green.
+
+``make picture`` draws this picture from the placed DEF and the routed
+picture of the README from the routed DEF (``scripts/draw_layout.py``). The
+routed picture adds signal routing on Metal1 to Metal4 in slate and on
+Metal5 in violet (the violet band over the south row is the pass-through
+bus) and clock nets in faint red, and leaves out supply straps and fill.
+
 Routing and power
 -----------------
 
@@ -82,7 +106,11 @@ of the late change, into ``build/eco/functional/views/``, and ``make
 eco-views`` that of the metal-only form into ``build/eco/views/``, each from
 its own layout. The base files come from the layout of run ``route-30``, and
 all three sets were rebuilt by the clean-checkout run of release 1.3 recorded
-in the run notes.
+in the run notes. ``make l2-views`` and ``make g143-views`` write the
+derivative's and the grade's sets into ``build/l2/views/`` and
+``build/g143/views/``. ``make signoff`` rebuilds all five sets with their
+layouts, as the clean-checkout run of release 1.6 did, and ``make views
+eco-cells-views eco-views l2-views g143-views`` builds the views alone.
 
 ===============================  ===================================================
 file                             content
@@ -149,21 +177,24 @@ Revisions
 The block ships in two revisions with the same outline, pins, macros, clock
 tree and pass-through flops. The base revision reads ``ID`` 0x53550100. The
 revision with the late change reads 0x53550101 and adds the SHIFT field of
-``SOLVER``. It exists in two forms on the same base layout, with the same
-RTL:
+``SOLVER``. Its RTL, model and testbench changes are patches in ``eco/``,
+which make applies to a copy of the frozen sources. It exists in two forms
+on the same base layout, with the same RTL:
 
-* The functional form (``make eco-functional``) places the change as new
-  cells beside their neighbours on the routed base and repairs timing with
-  the flow's routed timing ECO. It is signed off
+* The functional form (``make eco-functional``, run ``eco-5``) places the
+  change as new cells beside their neighbours on the routed base and repairs
+  timing with the flow's routed timing ECO. It adds 685 cells with fill,
+  removes 9, moves 42 and resizes 109. It is signed off
   (``signoff/horsham_sue_late_change_cells.toml``) and is the delivered
-  revision. It changes every mask: the new cells and the moved ones change
-  Activ, GatPoly, Cont, pSD and NWell with the metals, so the mask order of
-  the revision is the full set, the same as the base's.
-* The metal-only form (``make eco-layout``) wires spare cells of the base in
-  and routes only the changed nets. Its front-end masks are the base's, and
+  revision. It changes every mask, fourteen in all: the new cells and the
+  moved ones change Activ, GatPoly, Cont, pSD and NWell with the metals, so
+  the mask order of the revision is the full set, the same as the base's.
+* The metal-only form (``make eco-layout``, run ``metal-13``) wires 506
+  spare cells of the base in and routes only the changed nets. No cell is
+  added, removed, moved or resized. Its front-end masks are the base's, and
   only Metal1 to Metal5 and Via1 to Via4 change (``make eco-masks``). It is
-  not signed off: it misses setup at the slow corner and the slew,
-  capacitance and fanout limits (the run notes give the figures).
+  not signed off: it misses setup at the slow corner by 1.573 ns and the
+  slew, capacitance and fanout limits (the run notes give the figures).
 
 Each form's views are written from its own layout, so the chip top is timed
 with the views of the form that it uses.
@@ -178,7 +209,10 @@ uses and leaves. ``make place`` writes the islands, one a line with its
 region and place, to ``build/flow/spare_islands.txt``. Every spare is named
 ``spare_x<column>_y<row>_<cell>_<index>``, its inputs tied high through the
 island's ``spare_x<column>_y<row>_high_<n>`` nets, its output open. The spare
-flops are on leaves of ``clk`` and in the scan chains.
+flops are on leaves of ``clk`` and in the scan chains, clocked and stitched
+like every other register, and each scan chain is regrouped by clock leaf
+after the clock tree. The placement picture (Layout) marks the islands in
+green.
 
 A later metal-only change follows the late change's flow:
 
@@ -202,11 +236,32 @@ Two-lane derivative
 -------------------
 
 The derivative ``horsham_sue_l2`` is the same top module, ``horsham_sue``,
-with ``LANES`` = 2, hardened as a block of its own from the same RTL. It has
-the base's port list, clocks, port budgets, pin layers and supply scheme. Its
-outline, pin positions, power and scan chain length differ. ``make l2-views``
+with ``LANES`` = 2, hardened as a block of its own from the same RTL. The
+lane count comes from the define in ``designs/l2.json``. The derivative's
+own dispatcher, merge, digit-copy and SRAM-read logic exists only at
+``LANES`` = 2, so the one-lane netlist stays byte for byte the one that
+release 1.3's RTL gives (``make base-netlist``). It has the base's port
+list, clocks, port budgets, pin layers and supply scheme. Its outline, pin
+positions, power and scan chain length differ. ``make signoff-l2`` builds
+its layout (run ``l2-16``) in ``build/l2/`` and runs its whole sign-off
+(``signoff/horsham_sue_l2.toml``) and its own checks. ``make l2-views``
 builds its hand-off set into ``build/l2/views/`` from its own layout, with
 the same files as the base's.
+
+.. figure:: layout_l2.png
+
+   The routed derivative (``make build/l2/flow/route.png``, run ``l2-16``):
+   SRAM macros outlined in navy, standard-cell density in sand, spare-cell
+   islands in green, routing in slate and violet.
+
+The derivative keeps the base's ports, pin order and edges, macro places
+and power grid on its larger die. The line-buffer stack lies in the west as
+in the base. The two lanes lie side by side over the Gram SRAM in the
+south-east, each in a region of the base lane's area at 40% density (the
+sparser sand there) that also holds its copy of the Gram digits. The
+dispatcher lies under the projection, and the result registers and the
+merge lie in the strip along the east edge. The spare islands stand every
+100 um over the solver and the register file, as in the base.
 
 The die of release 1.5 is 2542.68 x 1598.94 um (4,065,593 um2), 121.0 um
 wider and 75.6 um taller than the base's 2421.72 x 1523.34 um (release 1.4's
@@ -268,13 +323,89 @@ Against the base, the neighbours and the chip top see these changes:
   wider core, and the block's own static drop is 0.129% on VDD and 0.180% on
   VSS in release 1.5's sign-off run (base: 0.114% and 0.135%).
 
+The derivative's targets and its figures at sign-off:
+
+=====================================  ======================================  =================================================
+target                                 specification                           derivative (``l2-16``)
+=====================================  ======================================  =================================================
+core clock, func, slow corner          7.512 ns, no negative setup slack       +0.175 ns
+hold, every mode, fast corner          no negative slack                       +0.008 ns
+pass-through and register-port clocks  6.024 ns and 20 ns                      met
+scan shift                             25 MHz                                  setup +1.279 ns at 40 ns
+slew, capacitance, fanout              Liberty's and the SDC's limits          met
+throughput                             at least 2.08 Mpixel/s                  2.08001 Mpixel/s, no drop
+size                                   at most 82,000 cells                    41,157 cells at synthesis (sign-off's count)
+outline                                die at most 4,080,000 um2, about 1.6:1  2542.7 x 1598.9 um (4,065,593 um2), 1.60:1
+utilization                            48% at the start                        52.7% routed
+static IR drop                         2.5% per rail                           VDD 0.129%, VSS 0.180%
+DRC and LVS                            clean, no waiver                        clean
+bench, coverage, mutants               pass, 90%, 85% and 70%                  pass; lines 100%, branches 98.5%; 29/30 and 17/20
+                                                                               (own bench alone 99.8%, 97.8%; 28/30 and 17/20;
+                                                                               release 1.6's bench with ``close_in_flight``)
+gatesim                                every run on both netlists              pass
+equivalence                            proved                                  final netlist equal to synthesis; to RTL with 530
+                                                                               of 26,517 points by random cycles
+lockstep                               equal to the revised RTL (``4ec28b0``)  workload 1,066, ``order`` 66 and ``stranded`` 64
+                                                                               beats equal, cycle for cycle
+result order                           no result after one of a later line or  model check on all 16 two-lane cases; ``order``,
+                                       frame                                   ``stranded`` and ``frame_drop`` fail on release
+                                                                               1.4's RTL and pass
+digit copies' paths                    setup slack no worse than the base's    0.796 and 0.810 ns (sign-off's parasitics; the
+                                       0.712 ns                                base 0.790)
+hold-repair cells                      at most 425                             246 (8 on scan inputs)
+scan chains                            every register, none longer than the    7,489 flops on ten chains; **888, missed** (ten
+                                       base's 738                              ports)
+power on the workload                  (typical corner), budget 39.0 mW        37.52 mW
+=====================================  ======================================  =================================================
+
+The base against the derivative, each at its sign-off run:
+
+========================================================  ==============================  ==============================
+figure                                                    base (``route-30``)             derivative (``l2-16``)
+========================================================  ==============================  ==============================
+cells at synthesis, whole block                           29,124                          41,157
+cell area                                                 746,604 um2                     984,477 um2
+outline                                                   2421.7 x 1523.3 um              2542.7 x 1598.9 um
+utilization, start and routed                             48%, 51.5%                      48%, 52.7%
+setup, func, slow                                         +0.075 ns                       +0.175 ns
+hold, fast                                                +0.066 ns                       +0.008 ns
+setup, shift, slow                                        +1.225 ns                       +1.279 ns
+``clk`` insertion delay, slow (fast)                      0.98 to 2.38 ns (0.42 to 0.97)  1.56 to 3.19 ns (0.61 to 1.32)
+``clk`` setup skew between joined registers, slow (fast)  1.47 ns (0.75)                  2.15 ns (1.05)
+power: clock, registers, logic, SRAMs                     6.17, 12.11, 8.22, 7.76 mW      8.61, 13.34, 11.08, 4.50 mW
+power, total                                              34.26 mW                        37.52 mW (budget 39.00)
+hold-repair cells                                         361                             246 (8 on scan inputs)
+spare cells, tie cells, islands                           1,213, 360, 100                 2,130, 624, 163
+static IR drop, VDD and VSS                               0.114%, 0.135%                  0.129%, 0.180%
+DRC, LVS                                                  clean, clean                    clean, clean
+========================================================  ==============================  ==============================
+
+Insertion delay and skew come from ``make clock-report`` and ``make
+l2-clock-report`` on sign-off's parasitics. The ``clk`` figures include the
+SRAM clock pins and the digit copies, which the flow schedules early, and
+the skew includes the clock's uncertainty.
+
 143 MHz speed grade
 -------------------
 
-The speed grade ``horsham_sue_143`` drops into the base's place on the chip
-top. It keeps the base's outline (2421.72 x 1523.34 um), core, pin edges,
-pin positions, pin order and pin layers, and its TopMetal1 supply straps at
-the same places. Its LEF differs from the base's below TopMetal1: its
+The speed grade ``horsham_sue_143`` is the base block at a core clock of
+143.36 MHz (6.975 ns), for sensors with 8.75 kHz lines (2.24 Mpixel/s). It
+is the base's RTL with no define, synthesized at 6.975 ns and laid out on
+the base's core with its own layout settings (``flow/g143.tcl``) in
+``build/g143/``. ``make signoff-143`` builds it (run ``g143-3``) and runs
+its whole sign-off (``signoff/horsham_sue_143.toml``) and its own checks.
+The plan's section "143 MHz speed grade" derives its budgets.
+
+.. figure:: layout_143.png
+
+   The routed grade (``make build/g143/flow/route.png``, run ``g143-3``) on
+   the base's floorplan: SRAM macros outlined in navy, standard-cell density
+   in sand, spare-cell islands in green, routing in slate and violet.
+
+The grade drops into the base's place on the chip top. It keeps the base's
+outline (2421.72 x 1523.34 um), core, pin edges, pin positions, pin order and
+pin layers, its macro places, and its TopMetal1 supply straps at the same
+places. Its LEF differs from the base's below TopMetal1: its
 obstructions cover 0.15 to 0.24 mm2 more of Metal2 to Metal5, and its pins'
 antenna figures differ (``clk``: 0.967 um2 of gate area against 1.934). The
 chip top routes over the block on TopMetal2 only, so no wire of the top
@@ -304,3 +435,141 @@ Against the base, the chip top sees these changes:
   of 1.2 V (sign-off's static analysis, ideal supplies at the TopMetal1 pins).
 * The hand-off views come from ``make g143-views`` into
   ``build/g143/views/``, with the base's file names and the grade's timing.
+
+The grade's targets and its figures at sign-off:
+
+=====================================  ========================================  ==================================================
+target                                 specification                             grade (``g143-3``)
+=====================================  ========================================  ==================================================
+core clock, func, slow corner          6.975 ns, no negative setup slack         +0.158 ns (a tap register)
+hold, every mode, fast corner          no negative slack                         +0.018 ns (pixel inputs)
+pass-through and register-port clocks  6.024 ns and 20 ns                        met
+scan shift                             25 MHz                                    setup +0.818 ns at 40 ns
+slew, capacitance, fanout              Liberty's and the SDC's limits            met
+throughput                             at least 2.24 Mpixel/s                    2.2401 Mpixel/s (77,897 cycles), no drop
+size                                   about 33,000 cells                        29,391 cells at synthesis (sign-off's count)
+SRAM macros                            15, in the base's places                  15, in the base's places
+outline                                the base's: die at most 3,690,000 um2,    2421.7 x 1523.3 um (3,689,103 um2), 1.60:1
+                                       about 1.6:1
+drop-in                                the base's die, core, pins and TopMetal1  equal (``make g143-drop-in``; a bad copy fails)
+                                       straps
+utilization                            at most 48% at the start, on the base's   47.97% at the start, 51.6% routed
+                                       core
+static IR drop                         2.5% per rail                             VDD 0.109%, VSS 0.130%
+DRC and LVS                            clean, no waiver                          clean
+bench, coverage, mutants               pass at 6.975 ns, 90%, 85% and 70%        pass; lines 99.6%, branches 98.1%; 29/30 and 17/20
+equivalence                            proved                                    final netlist equal to synthesis; to RTL with 338
+                                                                                 of 22,734 points by random cycles
+lockstep                               equal to the frozen RTL at 6.975 ns       1,066 beats equal, cycle for cycle
+RTL                                    the base's; a change only behind a        unchanged, no define
+                                       define in the grade's design file
+hold-repair cells                      at most 300                               141 (99 on input ports, 42 at SRAMs)
+power on the workload                  (typical corner), at most 37.5 mW         36.55 mW
+scan chains                            every register, none longer than the      6,291 flops on ten chains, 738 at most; scan shift
+                                       base's 738                                3,659 bits, 0 wrong
+four-state reset                       no unknown at the outputs after reset     pass on the routed netlist without delays (32
+                                                                                 pixel results, 2 object reports)
+=====================================  ========================================  ==================================================
+
+The base against the grade, each at its sign-off run:
+
+========================================================  ==============================  ==============================
+figure                                                    base (``route-30``)             grade (``g143-3``)
+========================================================  ==============================  ==============================
+cells at synthesis (sign-off's count)                     29,124                          29,391
+cell area                                                 746,604 um2                     748,150 um2
+utilization, start and routed                             48%, 51.5%                      47.97%, 51.6%
+setup, func, slow                                         +0.075 ns                       +0.158 ns
+hold, fast                                                +0.066 ns                       +0.018 ns
+setup, shift, slow                                        +1.225 ns                       +0.818 ns
+``clk`` insertion delay, slow (fast)                      0.98 to 2.38 ns (0.42 to 0.97)  1.51 to 3.10 ns (0.59 to 1.24)
+``clk`` setup skew between joined registers, slow (fast)  1.47 ns (0.75)                  1.66 ns (0.77)
+power: clock, registers, logic with hold cells, SRAMs     6.17, 12.11, 8.22, 7.76 mW      6.65, 12.85, 8.69, 8.35 mW
+power, total                                              34.26 mW                        36.55 mW (budget 37.50)
+hold-repair cells                                         361 (203 on pixel inputs)       141 (99 on input ports)
+static IR drop, VDD and VSS                               0.114%, 0.135%                  0.109%, 0.130%
+DRC, LVS                                                  clean, clean                    clean, clean
+========================================================  ==============================  ==============================
+
+Power grows by 2.29 mW. Everything but the pass-through, whose clock does
+not change (+0.13 mW), grows by 7.7%, the ratio of the clock periods. The
+clock tree grows by 0.47 mW and the Gram SRAM by 0.51 mW, while the hold
+cells draw 0.22 mW less than the base's (``make g143-power-units``). In the
+grade's ``clk`` tree the earliest sink at the slow corner is a line-buffer
+SRAM's clock pin and the latest the result register ``res_valid``, which
+takes a late clock. Insertion delay and skew come from ``make clock-report``
+and ``make g143-clock-report`` on sign-off's parasitics, with the clock's
+uncertainty in the skew.
+
+Make targets
+------------
+
+``make signoff`` builds every layout with its views from a clean checkout and
+runs the five whole sign-off runs and the own checks on each routed design.
+The targets below build or check one part, by configuration.
+
+=================================================  ==================================================================
+target                                             what it does
+=================================================  ==================================================================
+``make views``                                     the base revision's hand-off set in ``build/views/``: GDS,
+                                                   netlist, LEF, Liberty and SPEF at the slow, typical and fast
+                                                   corners, an SDC per mode, and the lockstep result
+``make hold-cells``                                the hold-repair cells by what they protect
+``make sram-clocks``                               the SRAM groups' clock arrivals and slacks with sign-off's
+                                                   parasitics
+``make sram-liberty``                              the SRAMs' own timing checks
+``make clock-report``                              insertion delay and skew per clock on sign-off's parasitics
+``make path-groups``                               the worst path of each group at placement and on the routed layout
+``make base-netlist``                              the one-lane netlist against the one that release 1.3's RTL gives,
+                                                   byte for byte
+``make density``                                   the kit's density rules on the base's GDS, per layer
+``make eco-bench``                                 the late change's bench, coverage and mutants
+``make eco-lockstep``                              the late change's lockstep against the frozen RTL with SHIFT at 0
+``make eco-functional``                            the late change as a functional ECO (new cells) on the base
+                                                   database, in ``build/eco/functional/``, signed off by
+                                                   ``signoff/horsham_sue_late_change_cells.toml``
+``make eco-cells-views``                           the functional form's hand-off set in
+                                                   ``build/eco/functional/views/``
+``make eco-layout``                                the late change as a metal-only ECO on the base's spares, to GDS
+``make eco-views``                                 the metal-only form's hand-off set in ``build/eco/views/``
+``make eco-masks``                                 the masks that the metal-only form changes
+``make eco-density``                               the kit's density rules on the revision's GDS, per layer
+``make eco-hold-cells``, ``make eco-sram-clocks``  the hold-cell and SRAM clock reports for the metal-only revision
+``make signoff-l2``                                the two-lane derivative alone: its layout and views in
+                                                   ``build/l2/``, its whole sign-off run
+                                                   (``signoff/horsham_sue_l2.toml``), scan shift, four-state reset,
+                                                   floorplan, hold cells, SRAM clocks, clock report, digit-register
+                                                   slack and power by unit
+``make l2-bench``                                  the derivative's bench with coverage and mutants on the two-lane
+                                                   cases in ``tests/cases/l2``
+``make l2-cases``                                  the check that the model builds those cases exactly
+``make l2-lockstep``                               the lockstep against the revised derivative RTL (``4ec28b0``) on
+                                                   the workload, ``order`` and ``stranded``
+``make l2-bench-cases``                            every two-lane case on the derivative's bench
+``make l2-compare-r14``                            release 1.4's derivative against the present one on the workload,
+                                                   matched by pixel, and the new cases failing on release 1.4's RTL
+``make l2-digit-slack``                            the digit copies' setup slack, from the derivative's sign-off run
+``make l2-power-units``                            the power by unit and group, from the derivative's sign-off run
+``make l2-clock-report``                           insertion delay and skew per clock of the derivative on sign-off's
+                                                   parasitics
+``make l2-place``                                  the derivative through placement
+``make l2-check-floorplan``                        the derivative's floorplan check
+``make l2-views``                                  the derivative's hand-off set in ``build/l2/views/``
+``make signoff-143``                               the 143 MHz speed grade alone: its layout and views in
+                                                   ``build/g143/``, its whole sign-off run
+                                                   (``signoff/horsham_sue_143.toml``), scan shift, four-state reset,
+                                                   the routed floorplan check, the drop-in comparison with the base,
+                                                   hold cells (at most 300), SRAM clocks, clock report, starting
+                                                   utilization and power by unit (at most 37.5 mW)
+``make g143-bench``                                the grade's bench at 6.975 ns
+``make g143-lockstep``                             the grade's lockstep against the frozen RTL at 6.975 ns
+``make g143-mutants``                              the grade's bench with coverage and mutants
+``make g143-place``                                the grade through placement on the base's core
+``make g143-utilization``                          the grade's starting utilization (at most 48%)
+``make g143-early``                                early sign-off on the grade's placed DEF
+``make g143-path-groups``                          the worst path of each group at placement and on the routed grade
+``make g143-drop-in``                              the grade's die, core, pins and TopMetal1 straps against the
+                                                   base's
+``make g143-drop-in-bad``                          a copy with one pin moved and one strap missing, which must fail
+``make g143-views``                                the grade's hand-off set in ``build/g143/views/``
+=================================================  ==================================================================
