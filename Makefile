@@ -21,7 +21,7 @@ core_period = $(shell python3 -c 'import json, sys; print(next(clock["period_ns"
 export CORE_PERIOD := $(call core_period,design.json)
 
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
-	check-floorplan-routed bench ci ci-steps cts route eco-timing gds views scan-shift scan-shift-bad \
+	check-floorplan-routed bench ci ci-steps ci-lanes cts route eco-timing gds views scan-shift scan-shift-bad \
 	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-bench-lanes2 eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
 	eco-check-places eco-check-places-bad eco-views eco-path density eco-density eco-masks eco-functional validate \
 	eco-cells-scan-shift eco-cells-reset-x eco-cells-check-floorplan eco-cells-check-places eco-cells-check-places-bad \
@@ -728,6 +728,34 @@ ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+# CI LANES
+# CI runs the two lanes side by side, each lane's steps in the order given.
+# Steps that build the same file must share a lane, or two make calls would
+# write it at once: the base netlist and placement, each derivative's
+# netlist and placement, the patched sources and the two-lane bench source.
+CI_LANE_1 := validate cases lockstep lockstep-bad eco-cases eco-bench eco-bench-lanes2 eco-lockstep eco-lockstep-forms \
+	eco-lockstep-forms-bad loose-proof loose-proof-bad check-floorplan-bad l2-cases l2-place l2-check-floorplan \
+	l2-check-floorplan-bad l2-early g143-place g143-check-floorplan g143-utilization g143-early
+CI_LANE_2 := bench place check-floorplan early equivalence base-netlist l2-bench l2-bench-cases l2-lockstep l2-compare-r14 \
+	g143-bench g143-lockstep
+
+# One line for each lane. Every CI step must be in exactly one lane, so a
+# new step that no lane names stops CI.
+CI_LANE_STEPS := $(CI_LANE_1) $(CI_LANE_2)
+
+ci-lanes:
+	@status=0; \
+	for step in $(CI_STEPS); do \
+		count=0; \
+		for entry in $(CI_LANE_STEPS); do [ "$$entry" = "$$step" ] && count=$$((count + 1)); done; \
+		[ $$count -eq 1 ] || { echo "ci-lanes: $$step is in $$count lanes" >&2; status=1; }; \
+	done; \
+	for entry in $(filter-out $(CI_STEPS),$(CI_LANE_STEPS)); do echo "ci-lanes: $$entry is not a CI step" >&2; status=1; done; \
+	[ $(words $(CI_LANE_STEPS)) -eq $(words $(CI_STEPS)) ] || { echo "ci-lanes: the lanes and CI_STEPS differ in length" >&2; status=1; }; \
+	[ $$status -eq 0 ] || exit 1; \
+	echo $(CI_LANE_1); \
+	echo $(CI_LANE_2)
 
 # ROUTED NETLIST SIMULATIONS
 # Both run the final netlist with the kit's cell and SRAM models. Chain
