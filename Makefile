@@ -10,7 +10,7 @@ include tools/tools.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
-FLOW_SETTINGS := flow/config.tcl flow/libraries.tcl flow/timing.tcl $(LAYOUT_SETTINGS)
+FLOW_SETTINGS := flow/config.tcl flow/libraries.tcl flow/timing.tcl flow/reserve.tcl $(LAYOUT_SETTINGS)
 
 export NETLIST FLOW_BUILD THREADS
 export SDC_FILE := constraints/func.sdc
@@ -182,7 +182,7 @@ L2_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("%s=%s" % item
 L2_SETTINGS := $(FLOW_SETTINGS) flow/l2.tcl
 L2_SOURCES := $(L2)/src
 L2_OWN_CHECKS := l2-scan-shift l2-reset-x l2-check-floorplan-routed l2-hold-cells l2-sram-clocks l2-clock-report \
-	l2-digit-slack l2-power-units
+	l2-hold-cells-bad l2-digit-slack l2-digit-slack-bad l2-power-units
 SIGNOFF_L2 := signoff/horsham_sue_l2.toml
 
 .PHONY: l2-synth l2-floorplan l2-place l2-cts l2-route l2-gds l2-views l2-bench-source l2-cases
@@ -388,6 +388,26 @@ l2-reset-x: $(L2_FLOW)/final.odb $(L2_SOURCES)/tb/reset_x_tb.sv
 
 l2-hold-cells: $(L2_FLOW)/hold_cells.txt
 
+# The derivative's targets: at most 425 hold cells, and on scan inputs at
+# most one repaired step in each chain that holds Gram digit registers,
+# since those take the earliest clock leaves.
+L2_DIGIT_REGISTERS := ^u_solver_core\.u_gram_fetch\.(lower|upper)_digits
+$(L2_FLOW)/hold_cells.txt: $(L2_FLOW)/final.v scripts/hold_cells.py scripts/scan_chains.py
+	python3 scripts/hold_cells.py --netlist $< --at-most 425 --scan-step-registers '$(L2_DIGIT_REGISTERS)' \
+		> $@.part || (cat $@.part; rm -f $@.part; false)
+	mv $@.part $@
+	cat $@
+
+# With the register-port registers named instead, every repaired scan step
+# lies in a chain without them, and the check must fail.
+.PHONY: l2-hold-cells-bad
+l2-hold-cells-bad: $(L2_FLOW)/final.v scripts/hold_cells.py scripts/scan_chains.py
+	@if python3 scripts/hold_cells.py --netlist $< --scan-step-registers '^u_cfg_port\.' > $(L2)/hold_cells_bad.txt; then \
+		echo "l2-hold-cells-bad: repaired steps outside the named chains did not fail"; false; \
+	elif grep -q '^FAIL  repaired scan steps:' $(L2)/hold_cells_bad.txt; then \
+		grep '^FAIL' $(L2)/hold_cells_bad.txt; echo "l2-hold-cells-bad: repaired steps outside the named chains fail, as they must"; \
+	else echo "l2-hold-cells-bad: the check stopped without its verdict"; tail -3 $(L2)/hold_cells_bad.txt; false; fi
+
 l2-sram-clocks: $(L2_FLOW)/sram_clocks.rpt
 
 l2-clock-report: $(L2_FLOW)/clock_report.rpt
@@ -405,12 +425,24 @@ l2-digit-slack: $(L2_FLOW)/digit_slack.rpt
 digit-slack: $(FLOW_BUILD)/digit_slack.rpt
 
 $(L2_FLOW)/digit_slack.rpt: $(L2_FLOW)/final.odb flow/digit_slack.tcl $(BUILD)/signoff/horsham_sue_l2/report.json
-	PARASITICS=$(BUILD)/signoff/horsham_sue_l2/parasitics $(call layout,flow/digit_slack.tcl,$@)
-	grep '^digit copy' $@
+	PARASITICS=$(BUILD)/signoff/horsham_sue_l2/parasitics $(call layout,flow/digit_slack.tcl,$@.part)
+	@mv $@.part $@
+	grep -E '^(digit copy|early gate|PASS|FAIL)' $@
+
+# With a floor above every copy's slack the digit check must fail.
+.PHONY: l2-digit-slack-bad
+l2-digit-slack-bad: $(L2_FLOW)/final.odb flow/digit_slack.tcl $(BUILD)/signoff/horsham_sue_l2/report.json
+	@if DIGIT_SLACK_FLOOR=5.0 PARASITICS=$(BUILD)/signoff/horsham_sue_l2/parasitics \
+		$(call layout,flow/digit_slack.tcl,$(L2)/digit_slack_bad.rpt) > /dev/null 2>&1; then \
+		echo "l2-digit-slack-bad: a floor of 5 ns did not fail"; false; \
+	elif grep -q '^FAIL  digit slack:' $(L2)/digit_slack_bad.rpt; then \
+		grep '^FAIL' $(L2)/digit_slack_bad.rpt; echo "l2-digit-slack-bad: a floor of 5 ns fails, as it must"; \
+	else echo "l2-digit-slack-bad: the check stopped without its verdict"; tail -5 $(L2)/digit_slack_bad.rpt; false; fi
 
 $(FLOW_BUILD)/digit_slack.rpt: $(FLOW_BUILD)/final.odb flow/digit_slack.tcl $(BUILD)/signoff/horsham_sue/report.json
-	PARASITICS=$(BUILD)/signoff/horsham_sue/parasitics $(call layout,flow/digit_slack.tcl,$@)
-	grep '^digit copy' $@
+	PARASITICS=$(BUILD)/signoff/horsham_sue/parasitics $(call layout,flow/digit_slack.tcl,$@.part)
+	@mv $@.part $@
+	grep -E '^(digit copy|early gate|PASS|FAIL)' $@
 
 # Power by unit and by group, from the per-instance tables of the base's and
 # the derivative's sign-off runs, each against the sum that sign-off gives.
@@ -424,6 +456,25 @@ $(L2_FLOW)/power_units.txt: scripts/power_units.py $(BUILD)/signoff/horsham_sue/
 		|| { cat $@.part; rm -f $@.part; false; }
 	mv $@.part $@
 	sed -n '/^derivative against base/,$$p' $@
+
+# The power of the base's and the derivative's routed layouts split by cause:
+# the clock tree by buffer level and sink group, the registers by part with
+# the scan steps' share of their output nets, and the logic by kind and net.
+.PHONY: l2-power-split
+TYPICAL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+l2-power-split: $(L2_FLOW)/power_split.txt $(FLOW_BUILD)/power_split.txt
+
+$(L2_FLOW)/power_split.txt: scripts/power_split.py $(BUILD)/signoff/horsham_sue_l2/report.json
+	python3 scripts/power_split.py --instances $(BUILD)/signoff/horsham_sue_l2/power/instances.tsv --netlist $(L2_FLOW)/final.v \
+		--def $(L2_FLOW)/final.def --spef $(BUILD)/signoff/horsham_sue_l2/parasitics/typ_1p20V_25C.spef \
+		--liberty $(TYPICAL_LIBERTY) > $@.part || { cat $@.part; rm -f $@.part; false; }
+	mv $@.part $@
+
+$(FLOW_BUILD)/power_split.txt: scripts/power_split.py $(BUILD)/signoff/horsham_sue/report.json
+	python3 scripts/power_split.py --instances $(BUILD)/signoff/horsham_sue/power/instances.tsv --netlist $(FLOW_BUILD)/final.v \
+		--def $(FLOW_BUILD)/final.def --spef $(BUILD)/signoff/horsham_sue/parasitics/typ_1p20V_25C.spef \
+		--liberty $(TYPICAL_LIBERTY) > $@.part || { cat $@.part; rm -f $@.part; false; }
+	mv $@.part $@
 
 $(FLOW_BUILD)/clock_report.rpt: $(FLOW_BUILD)/final.odb flow/clock_report.tcl $(BUILD)/signoff/horsham_sue/report.json
 	PARASITICS=$(BUILD)/signoff/horsham_sue/parasitics $(call layout,flow/clock_report.tcl,$@)

@@ -49,6 +49,7 @@ set scan_end_exclude {}            ;# registers that must not end a chain
 set scan_band 60.0                 ;# row band of the serpentine stitch order
 set scan_leaf_order placement      ;# after the tree: leaves in placement order, or by clock arrival
 set scan_arrival_bin 0             ;# ns, arrival order in bins that keep placement order, or by the picosecond
+set scan_bin_order placement       ;# within a rank: placement order, or nearest register first
 set solver_gate_pattern {u_register_file.*solver*gate*}
 set solver_leaf_limit 5
 
@@ -104,10 +105,16 @@ set gate_clock_advance 0.0
 set late_port_outputs {}            ;# outputs whose registers must not take their clock before the mean
 set late_port_margin 0.10
 set late_steps 3
+set late_mean_exclude {}            ;# registers left out of that mean, a regular expression
+set prune_unloaded_tree 0          ;# remove tree buffers left without loads by the schedule
+set digit_slack_floor 0.0          ;# ns, the least setup slack of a Gram digit copy on sign-off's parasitics
 
 # REPAIR AFTER THE TREE AND ON GLOBAL ROUTES
 set setup_margin 0.15              ;# for what extraction adds over the estimate
 set cap_margin 15                  ;# percent, for the slow corner's extra capacitance
+set power_recovery 0               ;# percent of paths with slack that the tree stage downsizes
+set power_recovery_margin 0.15     ;# setup slack that this downsizing leaves on every path
+set reserved_paths {}              ;# launch registers (regular expression) and the setup slack kept for them, in ns
 
 # PARASITICS
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohms, the kit's LEF

@@ -2,6 +2,7 @@ source flow/config.tcl
 source flow/libraries.tcl
 read_db $::env(FLOW_BUILD)/place.odb
 source flow/timing.tcl
+source flow/reserve.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -241,6 +242,54 @@ if {$early_gate_pattern ne ""} {
 }
 puts "Clock schedule: $early_gates clock gates moved early"
 
+# Unloaded tree buffers
+# A buffer whose every sink left for an earlier net still loads its parent
+# and switches every cycle. With prune_unloaded_tree set it is removed, and
+# so is each parent that it leaves without loads.
+proc on_clock_tree {net root} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        if {$net eq $root} { return 1 }
+        set driver [clock_driver $net]
+        if {$driver eq "NULL"} { return 0 }
+        set net [[input_iterm [$driver getInst]] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+set pruned 0
+if {$prune_unloaded_tree} {
+    set root [[$block findBTerm clk] getNet]
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![tree_cell $inst]} continue
+        set input [[input_iterm $inst] getNet]
+        if {$input ne "NULL" && [on_clock_tree $input $root]} {
+            lappend pending [$inst getName]
+        }
+    }
+    while {[llength $pending]} {
+        set next {}
+        foreach name $pending {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            set net [output_net $inst]
+            if {$net eq "NULL" || [llength [load_iterms $net]] || [llength [$net getBTerms]]} continue
+            set parent [[input_iterm $inst] getNet]
+            set driver [clock_driver $parent]
+            puts "Clock schedule: [$inst getName] removed without loads"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr pruned
+            if {$driver ne "NULL"} {
+                lappend next [[$driver getInst] getName]
+            }
+        }
+        set pending [lsort -unique $next]
+    }
+}
+puts "Clock schedule: $pruned tree buffers without loads removed"
+
 # Output registers
 # The port budgets refer to the register whose clock arrives nearest the
 # mean. A leaf's registers that drive the outputs named in late_port_outputs
@@ -251,7 +300,11 @@ puts "Clock schedule: $early_gates clock gates moved early"
 set late_groups 0
 if {[llength $late_port_outputs]} {
     estimate_parasitics -placement
-    set arrivals [lmap pin [all_registers -clock clk -clock_pins] { get_property $pin arrival_min_rise }]
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {$late_mean_exclude ne "" && [regexp $late_mean_exclude [get_full_name [get_cells -of_objects $pin]]]} continue
+        lappend arrivals [get_property $pin arrival_min_rise]
+    }
     set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set late_pins [dict create]
     foreach start [get_fanin -to [get_ports $late_port_outputs -filter "direction == output"] -startpoints_only -only_cells] {
@@ -285,7 +338,8 @@ puts "Clock schedule: $late_groups buffers before output registers"
 # capture clock's, and none needs hold repair for skew. With scan_arrival_bin
 # set, leaves whose arrivals fall in one bin share a rank, so that their
 # registers keep placement order and the steps stay short; the skew inside a
-# bin is left to the shift's hold margin and repair.
+# bin is left to the shift's hold margin and repair. With scan_bin_order set
+# to nearest, the registers of one rank follow each other nearest first.
 proc scan_load {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -316,6 +370,60 @@ proc scan_next {net {inverted 0}} {
         }
     }
     return NULL
+}
+
+# Within each rank, nearest_order visits the clock leaves nearest first,
+# from where the chain stands, and the registers of a leaf nearest first,
+# instead of in placement order. A rank whose leaves are spread thinly over
+# the chain's area then costs one short path through them, not a sweep of
+# the whole area, and the chain changes leaf no more often than before.
+proc nearest_index {places x y} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach place $places {
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+proc nearest_order {order start leaf_rank} {
+    set leaves_of {}
+    set members_of {}
+    foreach inst $order {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $members_of $leaf]} {
+            dict lappend leaves_of [dict get $leaf_rank $leaf] $leaf
+        }
+        dict lappend members_of $leaf $inst
+    }
+    lassign [$start getLocation] x y
+    set result {}
+    dict for {rank pending} $leaves_of {
+        while {[llength $pending]} {
+            set places {}
+            foreach leaf $pending {
+                set members [dict get $members_of $leaf]
+                lappend places [[lindex $members [nearest_index [lmap inst $members { $inst getLocation }] $x $y]] getLocation]
+            }
+            set leaf [lindex $pending [nearest_index $places $x $y]]
+            set members [dict get $members_of $leaf]
+            set pending [lsearch -all -inline -not -exact $pending $leaf]
+            while {[llength $members]} {
+                set index [nearest_index [lmap inst $members { $inst getLocation }] $x $y]
+                set inst [lindex $members $index]
+                lappend result $inst
+                lassign [$inst getLocation] x y
+                set members [lreplace $members $index $index]
+            }
+        }
+    }
+    return $result
 }
 
 if {$scan_leaf_order eq "arrival"} {
@@ -365,7 +473,11 @@ foreach bterm [$block getBTerms] {
         lappend order [list [dict get $leaf_rank $leaf] $position $inst]
         incr position
     }
-    set order [concat [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $entry 2}] [list $last]]
+    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $entry 2}]
+    if {$scan_bin_order eq "nearest"} {
+        set order [nearest_order $order [lindex $flops 0] $leaf_rank]
+    }
+    lappend order $last
 
     set feed $head
     foreach inst $order {
@@ -418,12 +530,19 @@ puts "Strong registers: $kept kept at the 2x flop"
 # Port delays follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/reserve.tcl
 
 # REPAIR
 # The SRAM inputs need some hold margin at the fast corner.
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $cts_hold_margin
+
+# POWER RECOVERY
+# Cells on paths with slack beyond power_recovery_margin are sized down.
+if {$power_recovery > 0} {
+    repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+}
 detailed_placement
 check_placement
 

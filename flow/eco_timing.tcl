@@ -4,6 +4,7 @@ source flow/parasitics.tcl
 read_db $::env(FLOW_BUILD)/route.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/reserve.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

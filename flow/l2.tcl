@@ -8,11 +8,12 @@ set lane_east_clearance 100.0       ;# the held result registers and the merge b
 set lane_height 688.0
 
 # REPAIR
-# Repair never adds or sizes to a 1x buffer or inverter. On the one-lane
-# block placement's repair left an inv_1 driving 239 fF over 856 um on a
-# pixel-input net, and repair after global routing put a larger buffer in
-# front of each buf_1 that placement had left on the core reset.
-lappend dont_use_cells sg13g2_buf_1 sg13g2_inv_1
+# Repair may use the 1x buffer and inverter, as in the base. With them left
+# out (l2-2 to l2-17) the repair buffers drew 6.80 mW in l2-16 against the
+# base's 4.22 mW, 0.74 against 0.53 uW a cell, and l2-18 drew 1.21 mW less
+# than l2-17. The slew and capacitance limits hold without them being left
+# out; the digit copies, whose paths lost up to 0.45 ns to weaker repair
+# (l2-18 to l2-20), keep a reserve below.
 
 # PLACEMENT
 # The result registers are held beside their east pins as well. Without it
@@ -29,6 +30,13 @@ lappend held_port_patterns res_*
 # registers down to 1x. They take the 2x flop and keep it.
 set strong_register_pattern {^u_solver_core\.u_gram_fetch\.(lower|upper)_digits}
 
+# Each lane's copy must keep the base's 0.790 ns on its own sign-off
+# parasitics (make l2-digit-slack). From the tree on, the flow times their
+# paths 0.80 ns short of the period, so that repair and power recovery leave
+# them that slack.
+set digit_slack_floor 0.790
+set reserved_paths [list $strong_register_pattern 0.80]
+
 # SCAN CHAINS
 # A chain's last register drives its scan output, so its clock must arrive
 # near the mean like every port register's. The digit registers, which take
@@ -44,14 +52,35 @@ set gate_clock_advance 0.45
 
 # The result registers at the east pins took their clock 0.12 to 0.17 ns
 # before the register that the port budgets refer to (l2-7), and every
-# output then missed hold by some 10 ps and took two delay cells.
+# output then missed hold by some 10 ps and took two delay cells. The mean
+# they aim past leaves out the digit registers, whose 384 early clocks
+# pulled it 54 ps early at the slow corner in l2-16.
 set late_port_outputs res_*
+set late_mean_exclude {^u_solver_core\.u_gram_fetch\.(lower|upper)_digits}
+
+# The early gates left their old leaf buffers (clkbuf_leaf_20_clk to _23 in
+# l2-16) driving nothing but their wires, every cycle.
+set prune_unloaded_tree 1
 
 # SCAN ORDER
 # After the tree each chain's clock leaves follow each other from the latest
 # arrival to the earliest, so that no shift step between leaves needs hold
 # repair for clock skew. Run l2-5 carried 415 hold cells on scan inputs.
+# Exact arrival order summed 732 mm of scan steps in l2-16 against 211 mm
+# in placement order. Leaves share a rank within 50 ps bins, and within a
+# rank the chain takes the nearest leaf next: placement order within the
+# bins still gave 264 to 301 mm (l2-17 to l2-21), since a bin's leaves lie
+# all over the chain's area, and nearest first gives 261 mm (l2-25).
 set scan_leaf_order arrival
+set scan_arrival_bin 0.05
+set scan_bin_order nearest
+
+# POWER RECOVERY
+# In l2-16 the repair buffers drew 6.80 mW against the base's 4.22 mW, for
+# 9,118 cells against 7,832, because the smallest buffer that repair may use
+# here is the 2x one. Cells on paths with slack left after the tree's repair
+# are sized down.
+set power_recovery 100
 
 # HOLD REPAIR
 # Hold is repaired on the routed parasitics of the timing ECO only. On global
@@ -64,3 +93,9 @@ set route_hold_repair 0
 # found 35 ends under the margin, by 59 ps in all, and added 503 cells, most
 # of them to pad ends that met it.
 set eco_hold_padding 0
+
+# PORT BUDGETS IN THE TIMING ECO
+# Hold at sign-off was +0.008 ns on the pixel inputs in l2-16, where the
+# constraints chose the register that the port budgets refer to before the
+# routed wires were read. They choose it again on the routed wires.
+set eco_port_reference_routed 1

@@ -3,6 +3,7 @@ source flow/libraries.tcl
 read_db $::env(FLOW_BUILD)/cts.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/reserve.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # UNUSED SRAM OUTPUTS

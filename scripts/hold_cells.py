@@ -195,6 +195,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--format", choices=["text", "rst"], default="text")
     parser.add_argument("--at-most", type=int, help="fail above this many hold cells")
+    parser.add_argument("--scan-step-registers", metavar="REGEX",
+                        help="fail unless every repaired scan step lies in a chain that holds a register matching "
+                             "this, at most one step in each such chain")
     arguments = parser.parse_args()
 
     inputs, outputs, instances, loads = read_netlist(arguments.netlist)
@@ -232,11 +235,78 @@ def main():
     if unclassified:
         print(f"Unclassified: {len(unclassified)}, first {unclassified[0]}.")
         return 1
+    status = 0
     if arguments.at_most is not None:
         verdict = "PASS" if len(holds) <= arguments.at_most else "FAIL"
         print(f"{verdict}  hold cells: {len(holds)} against at most {arguments.at_most}")
-        if verdict == "FAIL":
-            return 1
+        status |= verdict == "FAIL"
+    if arguments.scan_step_registers:
+        status |= scan_steps(arguments.netlist, arguments.scan_step_registers, holds, instances, loads)
+    return status
+
+
+# REPAIRED SCAN STEPS
+# A step is the connection from one chain register's output to the next
+# one's scan input. It counts as repaired where a hold cell stands on it.
+# Cells behind a scan input port count under the ports.
+def scan_steps(netlist, pattern, holds, instances, loads):
+    from scan_chains import trace
+    chains = trace(open(netlist).read())[1]
+    chain_of = {flop: index for index, (flops, inverted) in enumerate(chains) for flop in flops}
+    register = re.compile(pattern)
+    marked = {index for index, (flops, inverted) in enumerate(chains) if any(register.search(flop) for flop in flops)}
+    if not marked:
+        print(f"FAIL  repaired scan steps: no chain holds a register matching {pattern}")
+        return 1
+
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        output = repeater_output(master, pins)
+        if output:
+            drivers[pins[output][0]] = name
+    inputs = read_netlist(netlist)[0]
+
+    # A cell on the path from a scan input port to a chain's first register
+    # protects the port, not a step between registers.
+    def from_port(hold):
+        net = instances[hold][1]["A"][0]
+        visited = set()
+        while net in drivers and net not in visited:
+            visited.add(net)
+            net = instances[drivers[net]][1]["A"][0]
+        return net in inputs
+
+    repaired = defaultdict(set)
+    for hold in holds:
+        if from_port(hold):
+            continue
+        pending = [hold]
+        seen = set()
+        while pending:
+            name = pending.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            output = repeater_output(*instances[name])
+            if output is None:
+                continue
+            for load, pin in loads[instances[name][1][output][0]]:
+                if pin == "SCD" and FLOP.match(instances[load][0]):
+                    repaired[chain_of.get(load, -1)].add(load)
+                elif pin == "A" and load != name:
+                    pending.append(load)
+    bad = []
+    for chain, flops in sorted(repaired.items()):
+        where = ", ".join(sorted(flops))
+        kind = "with" if chain in marked else "without"
+        print(f"NOTE  repaired scan steps: chain {chain} ({kind} those registers): {len(flops)}, into {where}")
+        if chain not in marked or len(flops) > 1:
+            bad.append(f"chain {chain}: {len(flops)}")
+    total = sum(len(flops) for flops in repaired.values())
+    if bad:
+        print(f"FAIL  repaired scan steps: {total} in all; {'; '.join(bad)} (at most one, in chains {sorted(marked)})")
+        return 1
+    print(f"PASS  repaired scan steps: {total}, at most one in each of chains {sorted(marked)}")
     return 0
 
 
