@@ -182,7 +182,8 @@ L2_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("%s=%s" % item
 L2_SETTINGS := $(FLOW_SETTINGS) flow/l2.tcl
 L2_SOURCES := $(L2)/src
 L2_OWN_CHECKS := l2-scan-shift l2-reset-x l2-check-floorplan-routed l2-hold-cells l2-sram-clocks l2-clock-report \
-	l2-hold-cells-bad l2-digit-slack l2-digit-slack-bad l2-power-units
+	l2-hold-cells-bad l2-scan-wiring l2-scan-wiring-bad l2-port-hold l2-port-hold-bad l2-digit-slack l2-digit-slack-bad \
+	l2-power-units
 SIGNOFF_L2 := signoff/horsham_sue_l2.toml
 
 .PHONY: l2-synth l2-floorplan l2-place l2-cts l2-route l2-gds l2-views l2-bench-source l2-cases
@@ -398,13 +399,43 @@ $(L2_FLOW)/hold_cells.txt: $(L2_FLOW)/final.v scripts/hold_cells.py scripts/scan
 	mv $@.part $@
 	cat $@
 
+# Hold on the pixel inputs at sign-off at least +0.020 ns in the derivative,
+# where sign-off itself asks for zero or more.
+.PHONY: l2-port-hold l2-port-hold-bad
+l2-port-hold: $(BUILD)/signoff/horsham_sue_l2/report.json scripts/port_hold.py
+	python3 scripts/port_hold.py --signoff $(BUILD)/signoff/horsham_sue_l2 --prefix pix_ --floor 0.020
+
+# Against a floor of 0.1 ns the check must fail.
+l2-port-hold-bad: $(BUILD)/signoff/horsham_sue_l2/report.json scripts/port_hold.py
+	@if python3 scripts/port_hold.py --signoff $(BUILD)/signoff/horsham_sue_l2 --prefix pix_ --floor 0.1 > $(L2)/port_hold_bad.txt; then \
+		echo "l2-port-hold-bad: a floor of 0.1 ns did not fail"; false; \
+	elif grep -q '^FAIL  hold of pix_' $(L2)/port_hold_bad.txt; then \
+		grep '^FAIL' $(L2)/port_hold_bad.txt; echo "l2-port-hold-bad: a floor of 0.1 ns fails, as it must"; \
+	else echo "l2-port-hold-bad: the check stopped without its verdict"; false; fi
+
+# The derivative's scan steps, summed, at most 1.25 times those of its
+# chains in placement order, as stitched before the tree.
+.PHONY: l2-scan-wiring l2-scan-wiring-bad
+l2-scan-wiring: $(L2_FLOW)/final.odb scripts/scan_chains.py
+	python3 scripts/scan_chains.py --netlist $(L2_FLOW)/final.v --header $(L2)/scan_wiring.svh --def $(L2_FLOW)/final.def \
+		--placed $(L2_FLOW)/place.v $(L2_FLOW)/place.def --wiring-ratio 1.25 | grep -E '^(scan steps|placement|PASS|FAIL)'
+
+# Against a ratio of 1.0, which no reordered chain meets, the check must fail.
+l2-scan-wiring-bad: $(L2_FLOW)/final.odb scripts/scan_chains.py
+	@if python3 scripts/scan_chains.py --netlist $(L2_FLOW)/final.v --header $(L2)/scan_wiring_bad.svh --def $(L2_FLOW)/final.def \
+		--placed $(L2_FLOW)/place.v $(L2_FLOW)/place.def --wiring-ratio 1.0 > $(L2)/scan_wiring_bad.txt; then \
+		echo "l2-scan-wiring-bad: a ratio of 1.0 did not fail"; false; \
+	elif grep -q '^FAIL  scan wiring:' $(L2)/scan_wiring_bad.txt; then \
+		grep '^FAIL' $(L2)/scan_wiring_bad.txt; echo "l2-scan-wiring-bad: a ratio of 1.0 fails, as it must"; \
+	else echo "l2-scan-wiring-bad: the check stopped without its verdict"; false; fi
+
 # With the register-port registers named instead, every repaired scan step
 # lies in a chain without them, and the check must fail.
 .PHONY: l2-hold-cells-bad
 l2-hold-cells-bad: $(L2_FLOW)/final.v scripts/hold_cells.py scripts/scan_chains.py
 	@if python3 scripts/hold_cells.py --netlist $< --scan-step-registers '^u_cfg_port\.' > $(L2)/hold_cells_bad.txt; then \
 		echo "l2-hold-cells-bad: repaired steps outside the named chains did not fail"; false; \
-	elif grep -q '^FAIL  repaired scan steps:' $(L2)/hold_cells_bad.txt; then \
+	elif grep -qE '^FAIL  repaired scan steps: [0-9]+ in all; chain' $(L2)/hold_cells_bad.txt; then \
 		grep '^FAIL' $(L2)/hold_cells_bad.txt; echo "l2-hold-cells-bad: repaired steps outside the named chains fail, as they must"; \
 	else echo "l2-hold-cells-bad: the check stopped without its verdict"; tail -3 $(L2)/hold_cells_bad.txt; false; fi
 
@@ -432,7 +463,7 @@ $(L2_FLOW)/digit_slack.rpt: $(L2_FLOW)/final.odb flow/digit_slack.tcl $(BUILD)/s
 # With a floor above every copy's slack the digit check must fail.
 .PHONY: l2-digit-slack-bad
 l2-digit-slack-bad: $(L2_FLOW)/final.odb flow/digit_slack.tcl $(BUILD)/signoff/horsham_sue_l2/report.json
-	@if DIGIT_SLACK_FLOOR=5.0 PARASITICS=$(BUILD)/signoff/horsham_sue_l2/parasitics \
+	@if DIGIT_SLACK_FLOOR=5.0 PARASITICS=$(BUILD)/signoff/horsham_sue_l2/parasitics FLOW_BUILD=$(L2_FLOW) FLOW_DERIVATIVE=flow/l2.tcl \
 		$(call layout,flow/digit_slack.tcl,$(L2)/digit_slack_bad.rpt) > /dev/null 2>&1; then \
 		echo "l2-digit-slack-bad: a floor of 5 ns did not fail"; false; \
 	elif grep -q '^FAIL  digit slack:' $(L2)/digit_slack_bad.rpt; then \
@@ -452,10 +483,11 @@ l2-power-units: $(L2_FLOW)/power_units.txt
 
 $(L2_FLOW)/power_units.txt: scripts/power_units.py $(BUILD)/signoff/horsham_sue/report.json $(BUILD)/signoff/horsham_sue_l2/report.json
 	python3 scripts/power_units.py --layout base $(BUILD)/signoff/horsham_sue/power/instances.tsv $(BUILD)/flow/final.v \
-		--layout derivative $(BUILD)/signoff/horsham_sue_l2/power/instances.tsv $(L2_FLOW)/final.v > $@.part \
+		--layout derivative $(BUILD)/signoff/horsham_sue_l2/power/instances.tsv $(L2_FLOW)/final.v --budget derivative 36.5 > $@.part \
 		|| { cat $@.part; rm -f $@.part; false; }
 	mv $@.part $@
 	sed -n '/^derivative against base/,$$p' $@
+	grep -E '^(PASS|FAIL)  power' $@
 
 # The power of the base's and the derivative's routed layouts split by cause:
 # the clock tree by buffer level and sink group, the registers by part with
@@ -716,8 +748,24 @@ equivalence: $(FLOW_BUILD)/place.odb
 check-floorplan: $(FLOW_BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --settings flow/config.tcl
 
+# The late change adds 20 flops under the solver control register's gate,
+# so the base's leaves there must keep 20 sinks free under the fanout limit.
+SOLVER_FREE_SINKS := 20
 check-floorplan-routed: $(FLOW_BUILD)/final.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --settings flow/config.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --settings flow/config.tcl --solver-free-sinks $(SOLVER_FREE_SINKS)
+
+# A copy of the routed base with seven spare flops added to one solver leaf
+# keeps 19 free sinks, and the check must fail on that item.
+.PHONY: check-floorplan-solver-bad
+check-floorplan-solver-bad: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(BUILD)/solver_bad
+	@pins=$$(sed -nE 's/^ *- (spare_[^ ]*sdfrbpq[^ ]*) .*/( \1 CLK )/p' $(FLOW_BUILD)/final.def | head -7 | tr '\n' ' '); \
+	sed -E "/^ *- solver_leaf_net_1[0-9]* /s/ \+ USE CLOCK/ $$pins+ USE CLOCK/" $(FLOW_BUILD)/final.def > $(BUILD)/solver_bad/final.def
+	@python3 scripts/check_floorplan.py --def $(BUILD)/solver_bad/final.def --settings flow/config.tcl --solver-free-sinks $(SOLVER_FREE_SINKS) \
+		--islands $(FLOW_BUILD)/spare_islands.txt > $(BUILD)/solver_bad/check.txt; status=$$?; grep -E '^(FAIL|Floorplan)' $(BUILD)/solver_bad/check.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  solver leaf:' $(BUILD)/solver_bad/check.txt; then \
+		echo "check-floorplan-solver-bad: a solver leaf tree with too few free sinks fails, as it must"; \
+	else echo "check-floorplan-solver-bad: the check did not fail the full solver leaves"; false; fi
 
 # The floorplan check must fail on a layout that breaks its targets, by its
 # own verdict and not by a crash.
@@ -1201,7 +1249,7 @@ signoff: $(FLOW_BUILD)/final.gds views $(ECO)/flow/final.gds eco-views $(FUNCTIO
 		$(L2_FLOW)/final.gds l2-views $(G143_FLOW)/final.gds g143-views
 	@rm -f $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	$(MAKE) -k scan-shift reset-x check-floorplan-routed || touch $(BUILD)/signoff.failed
+	$(MAKE) -k scan-shift reset-x check-floorplan-routed check-floorplan-solver-bad || touch $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF_LATE) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k eco-scan-shift eco-reset-x eco-check-floorplan eco-check-places eco-masks || touch $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF_CELLS) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed

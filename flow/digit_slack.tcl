@@ -35,11 +35,14 @@ foreach lane $copies {
 # The enables of the clock gates that take the clock early, at both corners.
 # Their clock arrives before the fetch's own gate, so their enable paths
 # lose what the registers behind them gain.
-set gates [get_cells -quiet [lmap inst [[ord::get_db_block] getInsts] {
-    if {[regexp $early_gate_pattern [$inst getName]]} { $inst getName } else continue
-}]]
-if {$early_gate_pattern ne "" && ![llength $gates]} {
-    error "Digit slack: no early clock gate"
+set gates {}
+if {$early_gate_pattern ne ""} {
+    set gates [get_cells -quiet [lmap inst [[ord::get_db_block] getInsts] {
+        if {[regexp $early_gate_pattern [$inst getName]]} { string map {[ \\[ ] \\]} [$inst getName] } else continue
+    }]]
+    if {![llength $gates]} {
+        error "Digit slack: no early clock gate"
+    }
 }
 foreach gate $gates {
     foreach corner {slow fast} {

@@ -76,10 +76,9 @@ set scan_arrival_bin 0.05
 set scan_bin_order nearest
 
 # POWER RECOVERY
-# In l2-16 the repair buffers drew 6.80 mW against the base's 4.22 mW, for
-# 9,118 cells against 7,832, because the smallest buffer that repair may use
-# here is the 2x one. Cells on paths with slack left after the tree's repair
-# are sized down.
+# Cells on paths with slack left after the tree's repair are sized down. In
+# l2-17 that and the other measures of l2-17 gave 36.93 mW against l2-16's
+# 37.52 mW.
 set power_recovery 100
 
 # HOLD REPAIR

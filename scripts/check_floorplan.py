@@ -637,6 +637,8 @@ def main():
     parser.add_argument("--islands", help="the spare island table, by default beside the DEF")
     parser.add_argument("--revision", action="store_true",
                         help="a layout with the late change, whose SHIFT flops have joined the solver leaves")
+    parser.add_argument("--solver-free-sinks", type=int, metavar="COUNT",
+                        help="free sinks that the leaves under the solver control gate must keep for the late change's flops")
     parser.add_argument("--drop-in", metavar="BASE_DEF", help="a DEF whose die, core, pins and TopMetal1 supply straps this one must keep")
     parser.add_argument("--lef", help="this layout's hand-off LEF, compared with --drop-in-lef")
     parser.add_argument("--drop-in-lef", metavar="BASE_LEF", help="a hand-off LEF whose obstruction layers over the core and pin antenna statements this one must keep")
@@ -997,7 +999,13 @@ def main():
         built = len(leaves) > 1 or any(
             CLOCK_CELLS.match(components[instance]["master"]) for instance, _ in loads.get(output_of(gates[0]), []) if instance != "PIN"
         )
-        if built:
+        if built and args.solver_free_sinks is not None and not args.revision:
+            fanout = int(settings["cts_cluster_size"])
+            free = sum(max(fanout - sinks, 0) for sinks in leaves)
+            report.item(free >= args.solver_free_sinks, "solver leaf",
+                        f"{free} free sinks under {gates[0]} in leaves of {sorted(leaves)}, "
+                        f"at least {args.solver_free_sinks} under the fanout limit of {fanout}")
+        elif built:
             report.item(max(leaves) <= limit, "solver leaf", f"leaves of {sorted(leaves)} sinks under {gates[0]}, at most {limit}")
         else:
             report.note("solver leaf", f"{gates[0]} drives {sum(leaves)} sinks before the clock tree; each leaf must keep {limit} or fewer")

@@ -277,9 +277,9 @@ def scan_steps(netlist, pattern, holds, instances, loads):
         return net in inputs
 
     repaired = defaultdict(set)
+    behind_ports = defaultdict(set)
     for hold in holds:
-        if from_port(hold):
-            continue
+        into = behind_ports if from_port(hold) else repaired
         pending = [hold]
         seen = set()
         while pending:
@@ -292,9 +292,12 @@ def scan_steps(netlist, pattern, holds, instances, loads):
                 continue
             for load, pin in loads[instances[name][1][output][0]]:
                 if pin == "SCD" and FLOP.match(instances[load][0]):
-                    repaired[chain_of.get(load, -1)].add(load)
+                    into[chain_of.get(load, -1)].add(load)
                 elif pin == "A" and load != name:
                     pending.append(load)
+    for chain, flops in sorted(behind_ports.items()):
+        print(f"NOTE  repaired scan inputs behind a scan input port: chain {chain}: {len(flops)}, into "
+              f"{', '.join(sorted(flops))} (counted with the ports, not as a step)")
     bad = []
     for chain, flops in sorted(repaired.items()):
         where = ", ".join(sorted(flops))

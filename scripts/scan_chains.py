@@ -144,6 +144,7 @@ def step_lengths(chains, places):
             longest = max(longest, (length, f"{before} to {after}"))
     print(f"scan steps: {total / 1000.0:.0f} mm in all, {over_mm} steps over 1 mm, "
           f"the longest {longest[0]:.0f} um ({longest[1]})")
+    return total
 
 
 def main():
@@ -153,7 +154,12 @@ def main():
     parser.add_argument("--break-chain", type=int, help="write a copy of the netlist with this chain cut short")
     parser.add_argument("--broken", help="path of the broken copy")
     parser.add_argument("--def", dest="def_file", help="placed DEF, to sum the chains' step lengths")
+    parser.add_argument("--placed", nargs=2, metavar=("NETLIST", "DEF"),
+                        help="the chains in placement order, whose step lengths the --def ones are held to")
+    parser.add_argument("--wiring-ratio", type=float, help="fail where the steps exceed this times the placed ones")
     args = parser.parse_args()
+    if (args.placed is None) != (args.wiring_ratio is None) or (args.placed and not args.def_file):
+        parser.error("--placed and --wiring-ratio go together, with --def")
 
     text = open(args.netlist).read()
     instances, chains = trace(text)
@@ -161,8 +167,21 @@ def main():
         print(f"scan chain {chain}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}, "
               f"{flops[0]} to {flops[-1]}")
 
+    status = 0
     if args.def_file:
-        step_lengths(chains, read_places(args.def_file))
+        total = step_lengths(chains, read_places(args.def_file))
+        if args.placed:
+            print("placement order:")
+            placed_chains = trace(open(args.placed[0]).read())[1]
+            if [len(flops) for flops, _ in placed_chains] != [len(flops) for flops, _ in chains]:
+                print("FAIL  scan wiring: the chains' lengths differ from placement order's")
+                return 1
+            placed = step_lengths(placed_chains, read_places(args.placed[1]))
+            ratio = total / placed
+            verdict = "PASS" if ratio <= args.wiring_ratio else "FAIL"
+            print(f"{verdict}  scan wiring: {total / 1000.0:.1f} mm, {ratio:.3f} times placement order's "
+                  f"{placed / 1000.0:.1f} mm, at most {args.wiring_ratio}")
+            status = verdict == "FAIL"
 
     if args.break_chain is not None:
         broken = break_chain(text, instances, chains, args.break_chain)
@@ -174,7 +193,7 @@ def main():
     with open(args.header, "w") as header:
         header.write(f"localparam int CHAIN_LENGTH [{CHAINS}] = '{{{lengths}}};\n")
         header.write(f"localparam bit CHAIN_INVERTED [{CHAINS}] = '{{{inversions}}};\n")
-    return 0
+    return status
 
 
 if __name__ == "__main__":
