@@ -486,9 +486,15 @@ does ``T - 1`` from the register port's held data. A second
 sweep flag sits beside the first. The change adds 45 flops: three SHIFT bits
 and the 17 prepared bits in the register file under the solver control
 register's clock gate, and 25 in the lane on leaves of its free-running clock
-and of its step gate. The solver control register's gate has six leaves, and
-the base keeps each at five sinks or fewer so that the new flops fit within
-the fanout limit of 8. The floorplan leaves room beside the lane's retire
+and of its step gate. The solver control register's gate already drives 22
+sinks, so the 20 that the change adds there fit only if its leaves keep 20
+sinks free under the fanout limit of 8 in all. The tree stage splits those
+leaves to five sinks or fewer, and the base's floorplan and scan check counts
+the free sinks on the routed layout: ``route-30`` keeps 26 in leaves of 1, 3,
+3, 5, 5 and 5 (``make check-floorplan-routed``), and a copy with seven more
+sinks on one leaf keeps 19 and fails (``make check-floorplan-solver-bad``).
+Five leaves of 5, 5, 5, 5 and 2 would meet a limit of five sinks a leaf with
+only 18 free. The floorplan leaves room beside the lane's retire
 logic and the register file. In the metal-only form every new flop is a spare
 flop on a leaf of the free-running clock, and the enables of the step gate
 and of the solver control register's gate become spare multiplexers ahead of
