@@ -277,31 +277,31 @@ review, pass.
 =====  ========  ==================================================  =====================================================  ==========================================
 id     severity  failing case or measurement                         fix                                                    test or run
 =====  ========  ==================================================  =====================================================  ==========================================
-F1     moderate  Hold at sign-off is +0.008 ns, at                   Open. A larger hold margin on the pixel inputs in the  Open. The review's own timing script;
-                 ``pix_data[152]`` to ``[188]`` into ``in_data``,    timing ECO, and the early digit registers left out of  after a fix, the timing ECO and ``signoff
-                 the 37 ends within 20 ps. The figure moves with     the mean that the late outputs aim at.                 run --only slack``, wanting 20 ps on those
-                 the register that the input budgets refer to, the                                                          ends.
-                 one nearest the mean clock arrival: +0.024 ns with
+F1     moderate  Hold at sign-off is +0.008 ns, at                   Fixed in release 1.7: the timing ECO finds the port    ``l2-25`` at sign-off: hold +0.031 ns at
+                 ``pix_data[152]`` to ``[188]`` into ``in_data``,    budgets again on the routed wires                      ``pix_data[100]``, fast corner, both
+                 the 37 ends within 20 ps. The figure moves with     (``eco_port_reference_routed``), and the late outputs  modes; ``make l2-port-hold`` passes at
+                 the register that the input budgets refer to, the   aim past a mean that leaves the digit registers out    +0.020 ns and fails at 0.1 ns
+                 one nearest the mean clock arrival: +0.024 ns with  (``late_mean_exclude``).                               (``l2-port-hold-bad``).
                  another choice on the same database. The 384 early
                  digit registers lower the mean by 54 ps at the
                  slow corner.
-F2     moderate  The early gates' old leaf buffers                   Open. Remove tree buffers left without loads after     Open. A trace of the final netlist must
-                 (``clkbuf_leaf_20_clk`` to ``_23``, ``buf_2``)      each move.                                             find no buffer without a load.
-                 drive nothing but still load the tree and switch
-                 every cycle. The early-gate step does not remove a
-                 tree buffer left without loads, as the SRAM
+F2     moderate  The early gates' old leaf buffers                   Fixed in release 1.7: with ``prune_unloaded_tree``     ``l2-17`` on ``l2-16``'s placement removed
+                 (``clkbuf_leaf_20_clk`` to ``_23``, ``buf_2``)      set, the tree stage removes every tree buffer left     the four (0.010 mW); on ``l2-25``'s
+                 drive nothing but still load the tree and switch    without loads after the schedule's moves, and each     placement the early gates left none, and
+                 every cycle. The early-gate step does not remove a  parent that it leaves without loads.                   ``make l2-power-split`` finds no tree cell
+                 tree buffer left without loads, as the SRAM                                                                without a load.
                  schedule does.
-F3     moderate  The arrival order lengthens the scan wiring from    Fixed in the flow for the grade: with                  Runs ``g143-B`` and ``g143-2``: 582 to 220
-                 211 to 732 mm of summed step length: 148 steps      ``scan_arrival_bin`` set, the leaves are ranked by     mm, 118 to 33 steps over 1 mm, no hold
-                 over 1 mm and 68 across half the die, the longest   arrival in bins and keep placement order within a      cell on a scan input; shift slack
-                 2,576 um. Shift setup keeps 35.4 of 40 ns and step  bin; the grade uses 50 ps. The derivative keeps exact  +0.818 ns at sign-off.
-                 hold +0.029 ns, but the wire matches the doubling   order, so that its database stays release 1.5's.
+F3     moderate  The arrival order lengthens the scan wiring from    Fixed in release 1.7: 50 ps arrival bins, and within   ``l2-25``: 260.9 mm against 209.5 mm in
+                 211 to 732 mm of summed step length: 148 steps      a bin the nearest clock leaf next with its registers   placement order, 1.246 times; ``make
+                 over 1 mm and 68 across half the die, the longest   together (``scan_bin_order nearest``). Bins in         l2-scan-wiring`` passes at 1.25 and fails
+                 2,576 um. Shift setup keeps 35.4 of 40 ns and step  placement order alone gave 264 to 301 mm (``l2-17``    at 1.0. Four repaired scan steps, one in
+                 hold +0.029 ns, but the wire matches the doubling   to ``l2-21``).                                         each of chains 0 to 3.
                  of the global router's congested cells.
-F4     minor     The gates' advance is set at the fast corner; at    Open. Report the gates' enable slack beside the digit  Open.
-                 the slow corner the copies' gates take the clock    slack and bound the advance by it.
-                 about 1.3 ns before the fetch's own gate. The
-                 worst enable setup is +1.389 ns (lane 1's ``busy``
-                 to ``g_copy[1].u_lower_gate``).
+F4     minor     The gates' advance is set at the fast corner; at    Reported in release 1.7: ``make l2-digit-slack``       ``l2-25``: worst enable slack +1.449 ns at
+                 the slow corner the copies' gates take the clock    prints each early gate's enable setup slack at the     the slow corner and +5.160 ns at the fast
+                 about 1.3 ns before the fetch's own gate. The       slow and the fast corner beside the digit copies'      one (``g_copy[1].u_lower_gate``, from lane
+                 worst enable setup is +1.389 ns (lane 1's ``busy``  slack. The advance is not bounded by a check; the      1's ``busy``).
+                 to ``g_copy[1].u_lower_gate``).                     report is read with each layout.
 F5     minor     ``flow/eco_timing.tcl`` uses ``eco_hold_options``,  Fixed (``af11d8f``): the list defaults to empty in     The timing ECO, run outside make on ``g143-2``'s
                  which only ``tools/layout_settings.tcl`` sets, so   the flow.                                              routed database without the layout
                  a run without that file stops in the timing ECO,                                                           settings ran to its end. It then pads
@@ -414,6 +414,111 @@ H6     minor     ``make g143-hold-cells`` printed the table with no  Fixed (``6e
                  ``g143-drop-in-bad`` ran in no aggregate.           include the bad copy.                                  signoff-143`` runs ``g143-drop-in-bad``.
 H7     minor     The integration section held figures to be filled   Filled from the grade's whole run, the LEF sentence    The integration notes against the whole
                  and the LEF claim of H2.                            reworded.                                              run's report.
+=====  ========  ==================================================  =====================================================  ==========================================
+
+Derivative power recovery
+-------------------------
+
+The plan's section on the derivative's power recovery was reviewed against
+the requirements and the whole plan, after a plan to lay the base out again
+was withdrawn (J1 to J5 keep what became of that plan's findings). Each
+finding was checked against the run notes and fixed in the plan.
+
+=====  ========  ==================================================  =====================================================  ==========================================
+id     severity  failing case or measurement                         fix                                                    test or run
+=====  ========  ==================================================  =====================================================  ==========================================
+J1     serious   Moving the pixel-input capture clocks earlier is    The measure is dropped. No layout of release 1.7       None: the base keeps ``route-30``, and the
+                 paid for by ``beat_data`` hold: ``route-12`` to     moves port capture clocks beyond the flow's schedule.  derivative's ``l2-25`` passes sign-off's
+                 ``route-14`` ended at 915, 451 and 427 hold cells,                                                         ``clocks`` (``res_valid`` 0.298 ns from
+                 and ``route-14`` put port registers 0.339 ns from                                                          the mean).
+                 the mean against sign-off's 0.3 ns.
+J2     serious   Both late-change forms are defined on               The base keeps ``route-30`` and its scripts; its 361   The base's databases rebuilt byte for byte
+                 ``route-30``, and the metal-only form stands on     hold cells stay in ``signoff/pending`` with that       with release 1.7's flow (working build);
+                 its base layers; a new base layout would leave      reason and the grade's 141 as the measure of a new     the clean-checkout run compares all five
+                 both without a base.                                mask set. The recovery goes to the derivative.         configurations with release 1.6's build
+                                                                                                                            (run notes, Release 1.7).
+J3     moderate  New flow defaults would change the grade's          Every new setting defaults to the old behaviour        The grade's and the base's databases byte
+                 ``g143-3`` and its record row.                      (``power_recovery 0``, ``reserved_paths`` empty,       for byte release 1.6's (clean-checkout
+                                                                     ``late_mean_exclude`` empty, ``prune_unloaded_tree     run, run notes).
+                                                                     0``, ``scan_bin_order placement``); the derivative
+                                                                     sets them in ``flow/l2.tcl``.
+J4     moderate  The late change adds 20 flops under the solver      The base's floorplan and scan check counts the free    ``make check-floorplan-routed``: 26 free
+                 control register's gate, which drives 22 sinks; a   sinks under that gate, at least 20 under the fanout    on ``route-30`` in leaves of 1, 3, 3, 5,
+                 check of five sinks a leaf passes with 18 free      limit of 8 (``--solver-free-sinks``); the plan's       5, 5; ``make check-floorplan-solver-bad``:
+                 slots.                                              clock-tree text says so.                               a copy with seven more sinks on one leaf
+                                                                                                                            keeps 19 and fails.
+J5     moderate  A budget that the taps are not made worse than      Moot for the base. For the derivative every end is     Sign-off ``slack`` on ``l2-25``: setup
+                 ``route-30``'s +0.074 ns holds a full reroute to    budgeted at zero or above, and the digit copies at     +0.125 ns, shift +0.757 ns; ``make
+                 one net's routing.                                  0.790 ns (K3).                                         l2-digit-slack``.
+=====  ========  ==================================================  =====================================================  ==========================================
+
+=====  ========  ==================================================  =====================================================  ==========================================
+id     severity  failing case or measurement                         fix                                                    test or run
+=====  ========  ==================================================  =====================================================  ==========================================
+K1     serious   The budget started from a clock group of 8.59 mW    Split ``l2-16``'s power by cause first, and work       ``make l2-power-split`` on ``route-30``,
+                 and a 1.67 mW rise after ``l2-11``; the causes      against measured causes. The split put the largest     ``l2-16`` and ``l2-25`` (run notes,
+                 named could not reach 36.5 mW.                      cause in repair buffers limited to 2x cells (6.80 mW   Release 1.7); sign-off's ``power`` on
+                                                                     against the base's 4.22), then the shared tree (+1.21  every run: ``l2-25`` 35.68 mW (clock 7.61,
+                                                                     mW) and the spare flops' leaves (+0.69 mW).            registers 13.48, logic 10.10, SRAMs 4.50),
+                                                                                                                            ``make l2-power-units`` with a budget of
+                                                                                                                            36.5 mW.
+K2     moderate  The step into a chain's last register launches      At most one repaired step in each chain that holds     ``l2-25``: four steps, one in each of
+                 about 0.45 ns early in shift and takes hold         digit registers. ``scripts/hold_cells.py               chains 0 to 3, 8 cells; ``make
+                 repair, so none on a scan input could not be met.   --scan-step-registers`` counts them and fails          l2-hold-cells-bad`` fails. One more cell
+                                                                     otherwise.                                             stands behind ``scan_in[0]`` ahead of
+                                                                                                                            chain 0's first register, counted with the
+                                                                                                                            ports (P2).
+K3     moderate  The digit target of 0.712 ns is the base's slack    At least 0.790 ns on sign-off's parasitics in each     ``make l2-digit-slack`` on ``l2-25``:
+                 on the flow's own extraction; on sign-off's         lane; the flow keeps a 0.80 ns reserve on those paths  0.941 and 1.241 ns, passes; ``make
+                 parasitics the base keeps 0.790 ns.                 from the tree on.                                      l2-digit-slack-bad`` fails at 5 ns; ``make
+                                                                                                                            digit-slack`` on the base: 0.790 ns.
+K4     moderate  A hold row of at least 0 was met by ``l2-16``'s     At least +0.020 ns on ``pix_*`` at sign-off; the late  ``make l2-port-hold``: +0.031 ns in both
+                 +0.008 ns, so F1 could stay open.                   outputs aim past a mean without the digit registers.   modes; ``l2-port-hold-bad`` fails at 0.1
+                                                                                                                            ns.
+K5     minor     Hold cells count in the logic group, so a           The per-group rule is dropped. Groups are reported     Sign-off's ``power`` by group on ``l2-25``
+                 per-group rule could break with more cells for F1.  against ``l2-16``'s, and the total is the budget.      against ``l2-16`` (run notes): clock
+                                                                                                                            -1.00, registers +0.14, logic -0.98 mW.
+=====  ========  ==================================================  =====================================================  ==========================================
+
+Recovery review (release 1.7)
+-----------------------------
+
+The flow changes of release 1.7 (``44ef77f`` to ``672a09b``) and the routed
+layout ``l2-25`` were read by a reader who had not written them, with
+sign-off's partial run on ``l2-25``. The reader ran the project's scripts and
+timing scripts of its own on the routed database and sign-off's parasitics,
+and read the code paths of every new setting at its default. It ran no
+layout stage, no whole sign-off and no simulation. Nothing serious was
+found; every budget was met on the data read.
+
+=====  ========  ==================================================  =====================================================  ==========================================
+id     severity  failing case or measurement                         fix                                                    test or run
+=====  ========  ==================================================  =====================================================  ==========================================
+P1     moderate  The reserve's maximum delay has no ``-to``, so the  Open. Limiting it to register data pins is ready but   A timing script on the final database with
+                 flow also times two antenna diode inputs in digit   changes the timing ECO's result (cts and route equal,  ``flow/reserve.tcl`` must find no
+                 cones (``ANTENNA_5/A``, -1.207 ns;                  ``eco_timing`` not), so it waits for the next layout.  unclocked end; not run.
+                 ``ANTENNA_6/A``, -0.898 ns) that have no clock and  In ``l2-25`` the timing ECO's setup repair changed 17
+                 that sign-off does not time.                        cells at 8 register ends, none a diode.
+P2     moderate  The nearest order puts a new register at chain 0's  Listed. The check prints such cells on a line of       ``make l2-hold-cells`` prints the line;
+                 head, and a delay cell (``hold25273``) stands on    their own; read as a repaired scan input, chain 0      the budget's strict reading is an open
+                 ``scan_in[0]`` ahead of it, where ``l2-16`` had     carries two against one. Starting the nearest order    item of the README.
+                 none. The scan-step check counts it with the        from the scan input pin is the next candidate.
+                 ports, a rule written after it had failed on
+                 ``l2-25``.
+P3     moderate  The early-gate report matched every instance with   Fixed in ``9ccaa3d``: the section is skipped without   ``make digit-slack`` on ``route-30``:
+                 the base's empty pattern, so ``make digit-slack``   a pattern.                                             0.790 ns and its PASS line.
+                 stopped before its verdict.
+P4     moderate  Power at most 36.5 mW, the scan wiring ratio and    Fixed in ``9ccaa3d``: ``l2-power-units`` takes the     Those targets in the derivative's own
+                 the ``pix_*`` hold floor had no check that could    budget, ``l2-scan-wiring`` and ``l2-port-hold`` check  checks.
+                 fail.                                               the others, each with a bad case.
+P5     minor     ``l2-hold-cells-bad`` exercised only a chain        The grep now wants a failing chain. A case with two    ``make l2-hold-cells-bad``.
+                 without digit registers, and its grep also          steps in one digit chain is not built.
+                 accepted the message for a pattern that matches
+                 nothing.
+P6     minor     The commit of ``l2-25`` names the removal of        The comment is corrected; the removal is shown on      Run notes, Release 1.7.
+                 unloaded tree buffers, which removed none on its    ``l2-16``'s placement (``l2-17``).
+                 placement, and a comment in ``flow/l2.tcl`` still
+                 said repair kept to 2x cells.
 =====  ========  ==================================================  =====================================================  ==========================================
 
 Known weaknesses

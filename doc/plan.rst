@@ -1004,6 +1004,64 @@ release 1.4 and 1.5. The digit copies' four gates now take the clock from a
 net five levels below the root, whose wire runs to both lanes, and the
 result registers' late clock added 47 leaf buffers (layout runs ``l2-11`` to ``l2-16``: 7.48 to 8.41 mW).
 
+Derivative power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 recovers the derivative's power at measured causes, to at most
+36.5 mW on the workload at the typical corner, with setup and shift at zero or
+above, hold at zero or above and at least +0.020 ns on ``pix_*``, each digit
+copy's setup slack at least the base's 0.790 ns on sign-off's parasitics, at
+most 425 hold cells with at most one repaired scan step in each chain that
+holds digit registers, and the scan wiring at most 1.25 times that of the
+chains in placement order. The base keeps ``route-30``, since both
+late-change forms are defined on it, and every measure is a setting of the
+derivative's own (``flow/l2.tcl``), so that no other layout changes.
+
+A split of ``l2-16`` by cause (``make l2-power-split``) put the largest excess
+over the base in repair buffers held to 2x cells, 6.80 mW against 4.22 mW,
+then in the shared upper clock tree (+1.21 mW over a larger die) and in the
+spare flops' own leaves (+0.69 mW). The scan steps loaded the registers'
+outputs with 73.6 pF against 26.3 pF, about 0.11 mW. The recovered layout
+``l2-25`` lets repair use the 1x cells, sizes down cells on paths with slack
+after the tree's repair, times the digit copies' paths 0.80 ns short of the
+period from the tree on so that repair leaves them their slack, and orders the
+scan chains by clock arrival in 50 ps bins with the nearest leaf next. The run
+notes (Release 1.7) give each run.
+
+=========  ========  =============  =============
+group      base, mW  ``l2-16``, mW  ``l2-25``, mW
+=========  ========  =============  =============
+clock      6.17      8.61           7.61
+registers  12.11     13.34          13.48
+logic      8.22      11.08          10.10
+SRAMs      7.76      4.50           4.50
+total      34.26     37.52          35.68
+=========  ========  =============  =============
+
+======================  =====  =========  =========
+unit                    base   ``l2-16``  ``l2-25``
+======================  =====  =========  =========
+lane 0                  3.52   3.06       2.94
+lane 1                  0.00   1.75       1.71
+staging registers       0.04   0.08       0.07
+dispatcher              0.26   0.45       0.39
+Gram digit copies       1.06   1.64       1.57
+Gram fetch              7.54   4.41       4.38
+merge and output        0.12   0.32       0.30
+object unit             0.42   0.55       0.54
+line buffer             0.43   0.47       0.46
+projection              3.42   3.62       3.55
+registration            0.56   0.57       0.56
+pixel input             3.23   3.13       3.12
+register file and port  0.48   0.51       0.51
+pass-through            6.08   6.82       6.61
+spare cells             0.51   0.95       0.95
+clock tree              5.99   8.41       7.42
+ports                   0.55   0.72       0.58
+other                   0.04   0.06       0.04
+total                   34.26  37.52      35.68
+======================  =====  =========  =========
+
 
 143 MHz speed grade
 -------------------
