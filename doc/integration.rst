@@ -243,14 +243,14 @@ own dispatcher, merge, digit-copy and SRAM-read logic exists only at
 release 1.3's RTL gives (``make base-netlist``). It has the base's port
 list, clocks, port budgets, pin layers and supply scheme. Its outline, pin
 positions, power and scan chain length differ. ``make signoff-l2`` builds
-its layout (run ``l2-16``) in ``build/l2/`` and runs its whole sign-off
+its layout (run ``l2-25``) in ``build/l2/`` and runs its whole sign-off
 (``signoff/horsham_sue_l2.toml``) and its own checks. ``make l2-views``
 builds its hand-off set into ``build/l2/views/`` from its own layout, with
 the same files as the base's.
 
 .. figure:: layout_l2.png
 
-   The routed derivative (``make build/l2/flow/route.png``, run ``l2-16``):
+   The routed derivative (``make build/l2/flow/route.png``, run ``l2-25``):
    SRAM macros outlined in navy, standard-cell density in sand, spare-cell
    islands in green, routing in slate and violet.
 
@@ -302,7 +302,7 @@ Against the base, the neighbours and the chip top see these changes:
 * The outline and pin positions above.
 * The same ports, clocks and budgets. The scan ports still serve ten chains,
   eight on ``clk``, bit 8 on ``raw_clk`` and bit 9 on ``cfg_clk``. In the
-  routed layout (``l2-16``) the eight ``clk`` chains hold 888 flops (the
+  routed layout (``l2-25``) the eight ``clk`` chains hold 888 flops (the
   last 882) against the base's 738 (731), so a full shift takes 888 cycles
   of the 40 ns clock. The other two chains keep 260 and 131 flops.
 * The same register map and reset values, save ``ID``, whose bits 15:8 carry
@@ -315,68 +315,66 @@ Against the base, the neighbours and the chip top see these changes:
   differ from the base's for the same input. On the sustained workload the
   reference model retires no pixel of 1,024 by the early rule against 138,
   and 119 at the cap against 32.
-* Power on the sustained workload at the typical corner is 37.52 mW in
-  sign-off's analysis of the routed layout (``l2-16``), against a budget of
-  39.0 mW (see the plan, Two-lane derivative), release 1.4's 43.20 mW and
-  the base's 34.26 mW. The
-  supply pins are still the TopMetal1 straps, at the base's pitch over the
-  wider core, and the block's own static drop is 0.129% on VDD and 0.180% on
-  VSS in release 1.5's sign-off run (base: 0.114% and 0.135%).
+* Power on the sustained workload at the typical corner is 35.68 mW in
+  sign-off's analysis of the routed layout (``l2-25``), against release
+  1.7's budget of 36.5 mW (see the plan, Derivative power recovery),
+  release 1.5's 37.52 mW and the base's 34.26 mW. The supply pins are still
+  the TopMetal1 straps, at the base's pitch over the wider core, and the
+  block's own static drop is 0.120% on VDD and 0.132% on VSS in release
+  1.7's sign-off run (base: 0.114% and 0.135%).
 
 The derivative's targets and its figures at sign-off:
 
 =====================================  ======================================  =================================================
-target                                 specification                           derivative (``l2-16``)
+target                                 specification                           derivative (``l2-25``)
 =====================================  ======================================  =================================================
-core clock, func, slow corner          7.512 ns, no negative setup slack       +0.175 ns
-hold, every mode, fast corner          no negative slack                       +0.008 ns
+core clock, func, slow corner          7.512 ns, no negative setup slack       +0.125 ns
+hold, every mode, fast corner          no negative slack, ``pix_*`` +0.020 ns  +0.031 ns (``pix_data[100]``)
 pass-through and register-port clocks  6.024 ns and 20 ns                      met
-scan shift                             25 MHz                                  setup +1.279 ns at 40 ns
+scan shift                             25 MHz                                  setup +0.757 ns at 40 ns
 slew, capacitance, fanout              Liberty's and the SDC's limits          met
 throughput                             at least 2.08 Mpixel/s                  2.08001 Mpixel/s, no drop
 size                                   at most 82,000 cells                    41,157 cells at synthesis (sign-off's count)
 outline                                die at most 4,080,000 um2, about 1.6:1  2542.7 x 1598.9 um (4,065,593 um2), 1.60:1
-utilization                            48% at the start                        52.7% routed
-static IR drop                         2.5% per rail                           VDD 0.129%, VSS 0.180%
+utilization                            48% at the start                        52.3% routed
+static IR drop                         2.5% per rail                           VDD 0.120%, VSS 0.132%
 DRC and LVS                            clean, no waiver                        clean
 bench, coverage, mutants               pass, 90%, 85% and 70%                  pass; lines 100%, branches 98.5%; 29/30 and 17/20
-                                                                               (own bench alone 99.8%, 97.8%; 28/30 and 17/20;
-                                                                               release 1.6's bench with ``close_in_flight``)
 gatesim                                every run on both netlists              pass
 equivalence                            proved                                  final netlist equal to synthesis; to RTL with 530
-                                                                               of 26,517 points by random cycles
+                                                                               of 7,597 registers by random cycles
 lockstep                               equal to the revised RTL (``4ec28b0``)  workload 1,066, ``order`` 66 and ``stranded`` 64
                                                                                beats equal, cycle for cycle
 result order                           no result after one of a later line or  model check on all 16 two-lane cases; ``order``,
                                        frame                                   ``stranded`` and ``frame_drop`` fail on release
                                                                                1.4's RTL and pass
-digit copies' paths                    setup slack no worse than the base's    0.796 and 0.810 ns (sign-off's parasitics; the
-                                       0.712 ns                                base 0.790)
-hold-repair cells                      at most 425                             246 (8 on scan inputs)
+digit copies' paths                    setup slack at least the base's 0.790   0.941 and 1.241 ns (sign-off's parasitics)
+                                       ns
+hold-repair cells                      at most 425                             206 (8 on four chains' last scan steps)
 scan chains                            every register, none longer than the    7,489 flops on ten chains; **888, missed** (ten
                                        base's 738                              ports)
-power on the workload                  (typical corner), budget 39.0 mW        37.52 mW
+power on the workload                  (typical corner), at most 36.5 mW       35.68 mW
 =====================================  ======================================  =================================================
 
 The base against the derivative, each at its sign-off run:
 
 ========================================================  ==============================  ==============================
-figure                                                    base (``route-30``)             derivative (``l2-16``)
+figure                                                    base (``route-30``)             derivative (``l2-25``)
 ========================================================  ==============================  ==============================
 cells at synthesis, whole block                           29,124                          41,157
-cell area                                                 746,604 um2                     984,477 um2
+cell area                                                 746,604 um2                     969,615 um2
 outline                                                   2421.7 x 1523.3 um              2542.7 x 1598.9 um
-utilization, start and routed                             48%, 51.5%                      48%, 52.7%
-setup, func, slow                                         +0.075 ns                       +0.175 ns
-hold, fast                                                +0.066 ns                       +0.008 ns
-setup, shift, slow                                        +1.225 ns                       +1.279 ns
-``clk`` insertion delay, slow (fast)                      0.98 to 2.38 ns (0.42 to 0.97)  1.56 to 3.19 ns (0.61 to 1.32)
-``clk`` setup skew between joined registers, slow (fast)  1.47 ns (0.75)                  2.15 ns (1.05)
-power: clock, registers, logic, SRAMs                     6.17, 12.11, 8.22, 7.76 mW      8.61, 13.34, 11.08, 4.50 mW
-power, total                                              34.26 mW                        37.52 mW (budget 39.00)
-hold-repair cells                                         361                             246 (8 on scan inputs)
+utilization, start and routed                             48%, 51.5%                      48%, 52.3%
+setup, func, slow                                         +0.075 ns                       +0.125 ns
+hold, fast                                                +0.066 ns                       +0.031 ns
+setup, shift, slow                                        +1.225 ns                       +0.757 ns
+``clk`` insertion delay, slow (fast)                      0.98 to 2.38 ns (0.42 to 0.97)  1.30 to 3.16 ns (0.52 to 1.26)
+``clk`` setup skew between joined registers, slow (fast)  1.47 ns (0.75)                  2.35 ns (1.06)
+power: clock, registers, logic, SRAMs                     6.17, 12.11, 8.22, 7.76 mW      7.61, 13.48, 10.10, 4.50 mW
+power, total                                              34.26 mW                        35.68 mW (budget 36.50)
+hold-repair cells                                         361                             206 (8 on scan inputs)
 spare cells, tie cells, islands                           1,213, 360, 100                 2,130, 624, 163
-static IR drop, VDD and VSS                               0.114%, 0.135%                  0.129%, 0.180%
+static IR drop, VDD and VSS                               0.114%, 0.135%                  0.120%, 0.132%
 DRC, LVS                                                  clean, clean                    clean, clean
 ========================================================  ==============================  ==============================
 
@@ -412,7 +410,10 @@ chip top routes over the block on TopMetal2 only, so no wire of the top
 moves. Fill or wires that a top put below TopMetal2 over the base must be
 drawn again from the grade's merged GDS, and the top's antenna check must
 be run again with the grade's LEF. The floorplan check compares the grade's routed layout with the
-base's item by item (``make g143-drop-in``). The ports, register map,
+base's item by item, and the grade's LEF with the base's: the layers obstructed
+over the core and the antenna statements of every pin, with the largest change
+of each figure printed (``make g143-drop-in``). The obstructed area is not
+compared. The ports, register map,
 ``ID`` (0x53550100), reset rules and result formats are the base's, and so are
 the results for the same input: the grade runs the base's RTL, and its
 workload leaves every beat on the base's cycle (``make g143-lockstep``).
@@ -520,6 +521,8 @@ target                                             what it does
 ``make sram-liberty``                              the SRAMs' own timing checks
 ``make clock-report``                              insertion delay and skew per clock on sign-off's parasitics
 ``make path-groups``                               the worst path of each group at placement and on the routed layout
+``make check-floorplan-solver-bad``                a copy of the routed base whose solver control leaves keep 19 free
+                                                   sinks, which must fail
 ``make base-netlist``                              the one-lane netlist against the one that release 1.3's RTL gives,
                                                    byte for byte
 ``make density``                                   the kit's density rules on the base's GDS, per layer
@@ -548,8 +551,17 @@ target                                             what it does
 ``make l2-bench-cases``                            every two-lane case on the derivative's bench
 ``make l2-compare-r14``                            release 1.4's derivative against the present one on the workload,
                                                    matched by pixel, and the new cases failing on release 1.4's RTL
-``make l2-digit-slack``                            the digit copies' setup slack, from the derivative's sign-off run
-``make l2-power-units``                            the power by unit and group, from the derivative's sign-off run
+``make l2-digit-slack``                            the digit copies' setup slack (at least 0.790 ns) and the early
+                                                   gates' enable slack at both corners, from the derivative's
+                                                   sign-off run; ``-bad`` fails at a floor of 5 ns
+``make l2-power-units``                            the power by unit and group against 36.5 mW, from the
+                                                   derivative's sign-off run
+``make l2-power-split``                            the base's and the derivative's power by cause: the clock tree by
+                                                   level and sink group, registers by part, logic by kind
+``make l2-hold-cells``                             hold cells by what they protect (at most 425) and repaired scan
+                                                   steps (at most one in each chain with digit registers)
+``make l2-scan-wiring``                            the scan steps against placement order's (at most 1.25 times)
+``make l2-port-hold``                              hold on ``pix_*`` at sign-off (at least +0.020 ns)
 ``make l2-clock-report``                           insertion delay and skew per clock of the derivative on sign-off's
                                                    parasitics
 ``make l2-place``                                  the derivative through placement
@@ -568,8 +580,11 @@ target                                             what it does
 ``make g143-utilization``                          the grade's starting utilization (at most 48%)
 ``make g143-early``                                early sign-off on the grade's placed DEF
 ``make g143-path-groups``                          the worst path of each group at placement and on the routed grade
-``make g143-drop-in``                              the grade's die, core, pins and TopMetal1 straps against the
-                                                   base's
-``make g143-drop-in-bad``                          a copy with one pin moved and one strap missing, which must fail
+``make g143-drop-in``                              the grade's die, core, pins and TopMetal1 straps, and its LEF's
+                                                   obstructed layers and antenna statements, against the base's
+``make g143-drop-in-bad``                          a copy with one pin moved, one strap missing, no Metal5
+                                                   obstruction and no antenna statements at ``clk``, which must fail
+``make g143-wrong-period``                         a layout stage run with the base's period and the grade's
+                                                   settings, which must stop
 ``make g143-views``                                the grade's hand-off set in ``build/g143/views/``
 =================================================  ==================================================================

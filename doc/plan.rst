@@ -1096,9 +1096,12 @@ The grade keeps the base's outline and core (2421.72 x 1523.34 um around
 2399.04 x 1500.66 um) instead of deriving a core from its netlist, and with
 them the base's macro places, pin edges, pin order, pin layers and TopMetal1
 supply straps. The floorplan check compares the grade's routed layout with
-the base's, item by item (die, core, pins, straps), and fails on a copy with
-one pin moved by two tracks and one strap left out (``make
-g143-drop-in-bad``).
+the base's, item by item (die, core, pins, straps), and the grade's LEF with
+the base's (layers obstructed over the core, antenna statements of each pin).
+It fails on a copy with one pin moved by two tracks, one strap left out, the
+Metal5 obstructions removed and ``clk``'s antenna statements removed (``make
+g143-drop-in-bad``). Every layout stage stops when the core period in the
+shell differs from its design file's (``make g143-wrong-period``).
 
 Starting utilization may be at most 48% on this core. The base starts at
 47.9% ((1.107 + 0.618) / 3.600 mm2), so the grade's synthesized cell area
