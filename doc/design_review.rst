@@ -434,8 +434,9 @@ J1     serious   Moving the pixel-input capture clocks earlier is    The measure
                  the mean against sign-off's 0.3 ns.
 J2     serious   Both late-change forms are defined on               The base keeps ``route-30`` and its scripts; its 361   The base's databases rebuilt byte for byte
                  ``route-30``, and the metal-only form stands on     hold cells stay in ``signoff/pending`` with that       with release 1.7's flow (working build);
-                 its base layers; a new base layout would leave      reason and the grade's 141 as the measure of a new     the clean-checkout run compares all five
-                 both without a base.                                mask set. The recovery goes to the derivative.         configurations with release 1.6's build
+                 its base layers; a new base layout would leave      reason and the grade's 141 as the measure of a new     the clean checkout of ``3993e8c`` equals a
+                 both without a base.                                mask set. The recovery goes to the derivative.         rebuild of ``44ef77f`` in 210 of 214 files,
+                                                                                                                            and its four GDS files but for their dates
                                                                                                                             (run notes, Release 1.7).
 J3     moderate  New flow defaults would change the grade's          Every new setting defaults to the old behaviour        The grade's and the base's databases byte
                  ``g143-3`` and its record row.                      (``power_recovery 0``, ``reserved_paths`` empty,       for byte release 1.6's (clean-checkout
