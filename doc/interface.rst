@@ -3,8 +3,10 @@ Horsham-SUE interface
 
 Horsham-SUE has four interfaces on three clocks: the pixel input and the result
 stream on ``clk``, the raw pass-through on ``raw_clk``, and the register port on
-``cfg_clk``. All ports are registered inside the block. Cycle numbers below
-count ``clk`` edges unless a port says otherwise.
+``cfg_clk``. All ports but ``res_ready`` are registered inside the block.
+``res_ready`` reaches the output register's load enable through logic, within
+its 3.8 ns budget. ``raw_clk`` and ``cfg_clk`` may stop while their port is idle.
+Cycle numbers below count ``clk`` edges unless a port says otherwise.
 
 Ports
 -----
@@ -63,8 +65,8 @@ accepted unless one of these holds, in which case it is ignored:
 The memory clear takes 256 cycles after the core leaves reset. A beat 300 cycles
 after ``rst_n`` rises is always past it, and ``STATUS.READY`` shows it.
 
-The result of a beat accepted at edge e is available to the solver at edge
-e + 48. The first accepted beat after every reset is a ``pix_sof`` beat, so
+A beat is accepted at the edge that samples it. The result of a beat accepted
+at edge e is available to the solver at edge e + 48. The first accepted beat after every reset is a ``pix_sof`` beat, so
 coordinates are always counted from a frame start.
 
 Results
@@ -83,8 +85,8 @@ field                meaning
 ``res_abund``        x_k in bits 16k + 15 to 16k, k = 0 to 7; x_7 is autofluorescence
 ``res_flags[0]``     converged: the last sweep's largest step was under the threshold
 ``res_flags[1]``     capped: retired by the sweep cap or the early rule, not converged
-``res_flags[2]``     gap: the first pixel result after one or more drops
-``res_flags[3]``     early: retired by the occupancy rule before the cap
+``res_flags[2]``     gap: the first pixel result loaded after one or more drops
+``res_flags[3]``     early: retired by the occupancy rule before the cap, not converged
 ===================  ===========================================================
 
 Object report (``res_kind`` 1):
@@ -96,7 +98,7 @@ field                  meaning
 ``res_abund[47:32]``   COUNT of the object's pixels, saturating
 other bits             zero
 ``res_flags[0]``       partial: a labelled pixel of the object's frame was dropped
-``res_flags[1]``       saturated: SUM or COUNT saturated
+``res_flags[1]``       saturated: SUM or COUNT would have passed its maximum
 ``res_flags[2]``       flush: closed by a flush
 ``res_flags[3]``       reused: closed because a new object took its label
 =====================  ===========================================================
@@ -107,8 +109,10 @@ results leave in input order. With ``LANES`` = 2 only pixels of one line may
 change places. The two lanes finish in either order, and the output takes the
 older of the two result registers first (lane 0 when both retired at one
 edge). A pixel is overtaken only by later pixels of its own line that retire
-while it still sweeps, so by at most those that arrive in its ``CAP`` sweeps
-(16 cycles each) and the six that the pixel queue holds; in the two-lane case
+while it waits in a staging register behind a busy lane or sweeps. That bounds
+them by the pixels that arrive in the busy lane's remaining sweeps and the
+pixel's own ``CAP`` sweeps (16 cycles each), together at most 2 x ``CAP``
+sweeps, and the six that the pixel queue holds. In the two-lane case
 ``stranded`` a pixel that sweeps 37 times is overtaken by 8. A receiver of
 the two-lane block orders the pixels of a line by ``res_x``. Every pixel result of an
 object leaves before that object's report. Reports of one close scan leave in
@@ -134,8 +138,8 @@ The port is a four-phase handshake on ``cfg_clk``:
 #. The next access may start once ``cfg_ack`` is low.
 
 An access takes about eight ``cfg_clk`` cycles, plus the wait for a free table
-cycle. The port accepts a request only after it has seen ``cfg_req`` low, and
-only when the core is idle. Registers hold no side effect on read. A write of a
+cycle. After an access, the port accepts the next request only once it has
+seen ``cfg_req`` low, and only when the core is idle. Registers hold no side effect on read. A write of a
 command bit has the effect of one write even when performed twice.
 
 Registers
@@ -157,7 +161,8 @@ address          name        access  reset       fields
 0x003            STATUS      RO      see         [0] READY, memory clear done; [1] FLUSH_BUSY; [2] FRAMING,
                                                  sticky; [3] reserved 0; [7:4] QUEUE_MAX, high-water mark of W
 0x004            DROPS       RO      0           [15:0] dropped pixels, saturating
-0x005            CLEAR       WO      0           write 1 to clear: [0] DROPS; [1] QUEUE_MAX; [2] FRAMING
+0x005            CLEAR       WO      0           write 1 to clear: [0] DROPS; [1] QUEUE_MAX; [2] FRAMING;
+                                                 reads 0
 0x006            OFFSETS     RW      0           [15:0] line offset L_c of channel c in bit c
 0x010 + c        WEIGHT_c    RW      0           [5:0] WX_c; [13:8] WY_c; c = 0 to 15
 0x400 to 0x5FF   SPECTRA     RW      (kept)      word (addr - 0x400) >> 1 of the spectra SRAM; addr[0] = 0 bits
@@ -167,7 +172,8 @@ address          name        access  reset       fields
 
 A CAP of 0 acts as 1. THRESHOLD, CAP, SHIFT, OFFSETS and WEIGHT take effect at
 an unspecified cycle after the write, so they are changed between
-acquisitions. SHIFT is tested at every step of a sweep, so a change within a
+acquisitions. A write acknowledged while no pixel is in flight applies to
+every later pixel. SHIFT is tested at every step of a sweep, so a change within a
 sweep can give that sweep a mixed test. With the late change and THRESHOLD
 at 0, the early rule never holds for a non-zero SHIFT.
 Bits that no field names read 0 and ignore writes. PANEL is sampled at each
@@ -199,7 +205,10 @@ panel-set change at a frame start               the new set's first pixel waits 
 queue full                                      the arriving pixel is dropped, counted and flagged
 flush against pixels in flight                  the flush waits until none is in flight, then closes all
 flush against a running close scan              the scan completes, then the flush runs
-flush requested twice                           merged into one
+flush requested twice                           merged into one while the first is pending; one requested
+                                                while the flush scan runs follows it
+CONTROL write against a frame start             a frame whose ``pix_sof`` beat is accepted while the access is
+                                                in progress takes PANEL's old or new value
 output stall against the close scan             the scan waits; the dispatcher holds pixels two records ahead
 ==============================================  =================================================================
 
@@ -213,10 +222,15 @@ event                         outcome at the ports
                               port opens at the first ``pix_sof`` beat after the clear
 ``rst_n`` during an access    an access whose acknowledge reached the port completes with its data; any
                               other is performed after the reset ends (it may be performed twice, which
-                              no register can tell apart)
-``raw_rst_n`` low             ``raw_out_valid`` low until two beats after it rises
-``cfg_rst_n`` low             ``cfg_ack`` low; an access the core had started completes inside the core,
-                              and no new request is forwarded until the core is idle and ``cfg_req`` has
-                              been seen low
+                              no register can tell apart); a write whose ``cfg_ack`` rises within four
+                              ``cfg_clk`` cycles after ``rst_n`` falls may hold its written value or its
+                              reset value
+``raw_rst_n`` low             ``raw_out_valid`` low; beats sampled at the first two ``raw_clk`` edges after
+                              ``raw_rst_n`` rises are lost, and every later beat passes
+``cfg_rst_n`` low             ``cfg_ack`` low; an access the core had started completes inside the core;
+                              a request still high after the release is performed once the core is idle,
+                              a second time if the core had already performed it; an access that the host
+                              gives up after ``cfg_rst_n``, its ``cfg_ack`` not yet risen, may or may not
+                              have been performed
 first cycle after a reset     the port behaves as at any later cycle; an access started there completes
 ============================  ========================================================================

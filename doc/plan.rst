@@ -110,8 +110,9 @@ Registration then processes one channel a cycle. Channel c has a line offset
 * ``P10`` line y - L, column x - 1; ``P11`` line y - L, column x.
 
 A column below 0 is replaced by column 0, and a line below 0 by line 0 of the
-same frame. Edge taps are chosen from x and y, never from SRAM contents. The
-aligned sample is
+same frame. Edge taps are chosen from x and y, never from SRAM contents. Lines
+may differ in length. A tap past the end of the line above reads that slot's
+word at x, left by an older line, or zero after the clear. The aligned sample is
 
 .. code-block:: text
 
@@ -163,7 +164,7 @@ count 0 to count 15. All lanes share this counter.
 #. Push. A pixel that reaches the dispatcher at edge n is pushed into the queue
    if the queue held fewer than six entries in the cycle ending at n. Otherwise
    it is dropped: ``DROP_COUNT`` advances, the next pixel result loaded into the
-   output register carries the gap flag, and a labelled pixel sets its frame's
+   output register after edge n carries the gap flag, and a labelled pixel sets its frame's
    drop flag in the object unit.
 #. Staging. Each lane has a staging register. At an edge where the queue is not
    empty and some staging register is empty, the queue head moves to the
@@ -197,8 +198,9 @@ count 0 to count 15. All lanes share this counter.
    whole test again with the held s and m and the current W. If no rule holds
    any more (W has fallen), it resumes sweeping.
 
-A pixel that retires by the cap or early rule without m < T carries the capped
-flag. The early flag marks the early rule, so it is set only when s < CAP.
+A pixel with m < T carries the converged flag alone. A pixel that retires by
+the cap or early rule without m < T carries the capped flag. The early flag
+marks the early rule, so it is set only when s < CAP.
 
 Solver step
 ~~~~~~~~~~~
@@ -325,7 +327,12 @@ Operations
 The object unit does one operation at a time. Each operation takes exactly four
 cycles (read, capture, compute, write), and the next can start in the fifth. An
 operation that has to emit a report waits in its fourth cycle until the report
-register is free. Updates come first, scan steps second.
+register is free. Updates come first, scan steps second. An update starts at
+the first edge after its pixel's retire edge at which no operation runs or the
+running one ends. A close scan's first step starts likewise, once its record
+has no pixel in flight and no update waits. A report enters the report
+register at the edge that ends its operation's fourth cycle, or later while
+that register is full.
 
 * Update, from the two-entry object FIFO, for a retired pixel with a non-zero
   label. The entry is current for the pixel if it is valid, its F equals the
@@ -347,7 +354,8 @@ in flight, the object FIFO is empty and no operation is running, then clears
 both drop flags and closes every valid entry with the flush flag. A close scan
 that was running completes first. ``STATUS.FLUSH_BUSY`` is high from the write
 until the flush's last report has left the output register. A flush requested
-while one is pending is merged with it.
+before a pending flush starts is merged with it, and one requested while its
+scan runs follows it.
 
 Results
 -------
@@ -388,11 +396,14 @@ reset           effect
                 ``pix_sof`` after the clear. The pass-through stream is unaffected. A register
                 access already acknowledged completes with its data; any other is performed
                 after the reset ends (see the interface specification, Resets at the ports).
-``raw_rst_n``   The two pass-through stages drop their valid bits; ``raw_out_valid`` is low
-                until a new beat passes. Nothing else is affected.
+``raw_rst_n``   The two pass-through stages drop their valid bits; ``raw_out_valid`` is low.
+                Beats sampled at the first two ``raw_clk`` edges after the release are lost,
+                and every later beat passes. Nothing else is affected.
 ``cfg_rst_n``   The port registers and ``cfg_ack`` clear. An access in progress in the core
-                completes there, and the port accepts no new request until the core is idle.
-                Configuration and processing are unaffected.
+                completes there. A request still high after the release is performed once
+                the core is idle, a second time if the core had already performed it. An
+                access that the host gives up, its ``cfg_ack`` not yet risen, may or may not
+                have been performed. Configuration and processing are unaffected.
 ==============  ====================================================================================
 
 Clocking
