@@ -10,7 +10,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -900,6 +902,114 @@
+@@ -937,6 +939,113 @@
      return case
  
  
@@ -18,7 +18,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    # Registration of a pixel whose four taps hold its own channels gives exactly 4 x each channel.
 +    spectra = [[panel.quantized[k][c] for k in range(model.COMPONENTS)] for c in range(model.CHANNELS)]
 +    columns = [[panel.gram[k][j] for k in range(model.COMPONENTS)] for j in range(model.COMPONENTS)]
-+    residual = model.project([4 * value for value in channels], spectra)
++    b = model.project([4 * value for value in channels], spectra)
++    residual = [value << model.RESIDUAL_FRACTION for value in b]
 +    abundance = [0] * model.COMPONENTS
 +    return [model.solver_sweep(residual, abundance, columns) for _ in range(sweeps)]
 +
@@ -54,15 +55,13 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        case.pixel_cycle = cycle
 +        return cycle
 +
-+    # A flat 2 x 2 block ending at (7, 2) has a third sweep maximum of exactly 96, the threshold
-+    # of 48 shifted by 1. Under queue pressure it must sweep on, where a test of m <= T << SHIFT
-+    # would retire it.
-+    for level in range(500, 700):
-+        bound = [int(round(20 + level * value)) for value in panel.columns[7]]
-+        if flat_sweep_maxima(panel, bound, 3)[2] == 48 << 1:
-+            break
-+    else:
-+        raise AssertionError("no autofluorescence level gives a sweep maximum of 96")
++    # A flat 2 x 2 block ending at (7, 2), at the autofluorescence level that the locked stimulus
++    # holds. Its third sweep maximum is 94, just under the threshold of 48 shifted by 1, so under
++    # queue pressure it retires. The slow pixels give the refusals with m equal to T << SHIFT,
++    # which the coverage check below asks for.
++    level = 542
++    bound = [int(round(20 + level * value)) for value in panel.columns[7]]
++    assert flat_sweep_maxima(panel, bound, 3)[2] == 94, "the flat block's third sweep maximum moved"
 +
 +    def mixed(x, y):
 +        if x in (6, 7) and y in (1, 2):
@@ -125,7 +124,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  ORDER_CAP = 16
  ORDER_TAIL = ("slow", "fast", "slow")
  STRANDED_SLOW = "slowest"
-@@ -907,16 +1017,20 @@
+@@ -945,16 +1054,20 @@
  CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
           case_port_resets, case_objects, case_edges, case_scrambled, case_stalls,
           lambda: case_dual_retire(rules=model.RELEASE_14_RULES),
@@ -148,7 +147,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              continue
          result = case.run()
          with open(os.path.join(folder, case.name + ".stim"), "w") as stim:
-@@ -938,6 +1052,9 @@
+@@ -976,6 +1089,9 @@
                "queue_max %d mean_sweeps %.2f kinds %s"
                % (case.name, case.lanes, result.end, case.pixels, pixel_beats, object_beats,
                   result.drops, result.queue_max, mean, dict(sorted(statistics["retire_kinds"].items()))))
@@ -158,7 +157,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def check(folder):
-@@ -1001,8 +1118,9 @@
+@@ -1040,8 +1156,9 @@
  
  def main():
      parser = argparse.ArgumentParser(description="Build the test cases from the reference model.")
@@ -173,16 +172,16 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
 --- a/model/horsham_sue_model.py
 +++ b/model/horsham_sue_model.py
-@@ -23,7 +23,7 @@
- DROPS_MAX = 0xFFFF
+@@ -24,7 +24,7 @@
  RESIDUAL_BITS = 24
+ RESIDUAL_FRACTION = 2       # kept residual bits below the abundance LSB
  
 -ID_VALUE = 0x53550100
 +ID_VALUE = 0x53550101
  SOLVER_RESET = 0x00080010
  
  ADDR_ID = 0x000
-@@ -148,6 +148,7 @@
+@@ -154,6 +154,7 @@
          self.panel = 0
          self.threshold = SOLVER_RESET & 0xFFFF
          self.cap = (SOLVER_RESET >> 16) & 0x3F
@@ -190,7 +189,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
          self.offsets = 0
          self.weights = [(0, 0)] * CHANNELS
  
-@@ -158,7 +159,7 @@
+@@ -164,7 +165,7 @@
  # PIXELS
  class Pixel:
      __slots__ = ("index", "edge", "x", "y", "label", "frame", "record", "panel", "new_line",
@@ -199,15 +198,15 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
  
      def __init__(self, **fields):
          for name, value in fields.items():
-@@ -168,6 +169,7 @@
+@@ -174,6 +175,7 @@
          self.sweeps = 0
          self.sweep_max = 0
          self.frozen = False
 +        self.refused = False
  
      def start(self):
-         self.residual = list(self.b)
-@@ -175,6 +177,7 @@
+         self.residual = [value << RESIDUAL_FRACTION for value in self.b]
+@@ -181,6 +183,7 @@
          self.sweeps = 0
          self.sweep_max = 0
          self.frozen = False
@@ -215,7 +214,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
  
  
  class Operation:
-@@ -223,7 +226,8 @@
+@@ -229,7 +232,8 @@
                             "reports": 0, "framing_errors": 0, "reused": 0,
                             "out_of_order": 0, "last_retired": -1, "held_panel": 0, "held_record": 0,
                             "held_line": 0, "panel_switches": 0, "lanes_occupied": [],
@@ -225,7 +224,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
          self.occupied_from = None
          self.reset_state(active_from=RESET_LATENCY)
  
-@@ -282,6 +286,12 @@
+@@ -288,6 +292,12 @@
          self.flush_pending = False
          self.flush_draining = False
  
@@ -238,7 +237,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
      def step_count(self, n):
          return (n - self.active_from) % 16
  
-@@ -312,6 +322,7 @@
+@@ -318,6 +328,7 @@
          elif address == ADDR_SOLVER:
              registers.threshold = data & 0xFFFF
              registers.cap = (data >> 16) & 0x3F
@@ -246,7 +245,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
          elif address == ADDR_CLEAR:
              if data & 1:
                  self.drop_count = 0
-@@ -339,7 +350,7 @@
+@@ -345,7 +356,7 @@
          if address == ADDR_CONTROL:
              return registers.panel
          if address == ADDR_SOLVER:
@@ -255,7 +254,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
          if address == ADDR_STATUS:
              ready = 1 if n >= self.clear_end else 0
              return (ready | (int(self.flush_busy()) << 1) | (int(self.framing) << 2)
-@@ -552,6 +563,7 @@
+@@ -558,6 +569,7 @@
              registers = self.registers
              threshold = registers.threshold
              cap = registers.effective_cap()
@@ -263,7 +262,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
              room = FIFO_DEPTH - fifo_length >= lanes
              retired = []
              for l in range(lanes):
-@@ -563,8 +575,15 @@
+@@ -569,8 +581,15 @@
                          pixel.sweep_max = solver_sweep(pixel.residual, pixel.abundance, gram)
                          pixel.sweeps += 1
                      converged = pixel.sweep_max < threshold
@@ -281,7 +280,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
                      # A held lane does not step. It retests with its held s and m and resumes
                      # sweeping if the test no longer passes.
                      if condition and not result_full[l] and room:
-@@ -579,6 +598,7 @@
+@@ -585,6 +604,7 @@
                          kind = "converged" if converged else ("early" if early else "capped")
                          statistics = self.statistics
                          statistics["retire_kinds"][kind] = statistics["retire_kinds"].get(kind, 0) + 1
@@ -289,7 +288,7 @@ diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
                          statistics["sweeps"].append(pixel.sweeps)
                          if pixel.index < statistics["last_retired"]:
                              statistics["out_of_order"] += 1
-@@ -588,6 +608,7 @@
+@@ -594,6 +614,7 @@
                      elif condition:
                          pixel.frozen = True
                          self.statistics["frozen_edges"] += 1

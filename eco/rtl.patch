@@ -103,7 +103,7 @@ diff -ruN a/rtl/solver_core.sv b/rtl/solver_core.sv
  
    input  logic                 gram_req,
    input  logic                 gram_we,
-@@ -124,6 +127,9 @@
+@@ -125,6 +128,9 @@
        .waiting       (waiting),
        .cfg_threshold (cfg_threshold),
        .cfg_cap       (cfg_cap),
@@ -150,7 +150,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
 +  logic        fit_headroom_next;
 +  logic        fit_residual_next;
  
-   assign r_pick = residual[step];
+   assign r_pick = residual[step][25:2];
    assign x_pick = abundance[step];
 @@ -83,6 +98,37 @@
    assign step_size = step_next[16] ? 17'd0 - step_next : step_next;
@@ -225,7 +225,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
      end
    end
  
-@@ -173,6 +242,7 @@
+@@ -177,6 +246,7 @@
    logic [5:0] cap_limit;
    logic       converged;
    logic       cap_reached;
@@ -233,7 +233,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    logic       early_allowed;
    logic       finish;
  
-@@ -180,7 +250,8 @@
+@@ -184,7 +254,8 @@
    assign cap_limit = (cfg_cap == 6'd0) ? 6'd1 : cfg_cap;
    assign converged = sweep_below & step_below;
    assign cap_reached = sweeps_done >= cap_limit;
@@ -243,7 +243,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    assign finish = busy & sweep_end & (converged | cap_reached | early_allowed);
    assign retire = finish & result_free & fifo_room;
    assign take = sweep_end & stage_full & (~busy | retire);
-@@ -226,12 +297,14 @@
+@@ -230,12 +301,14 @@
        stalled <= 1'b0;
        sweeps <= '0;
        sweep_below <= 1'b1;
@@ -258,7 +258,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
        end else if (retire) begin
          busy <= 1'b0;
          stalled <= 1'b0;
-@@ -239,13 +312,16 @@
+@@ -243,13 +316,16 @@
          stalled <= 1'b1;
          sweeps <= sweeps_done;
          sweep_below <= converged;

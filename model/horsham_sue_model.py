@@ -22,6 +22,7 @@ SUM_MAX = (1 << 26) - 1
 COUNT_MAX = 0xFFFF
 DROPS_MAX = 0xFFFF
 RESIDUAL_BITS = 24
+RESIDUAL_FRACTION = 2       # kept residual bits below the abundance LSB
 
 ID_VALUE = 0x53550100
 SOLVER_RESET = 0x00080010
@@ -64,10 +65,15 @@ def project(samples, spectra):
 
 
 def solver_sweep(residual, abundance, gram):
-    # gram[j][k] is G[k][j]; the diagonal is never read
+    # gram[j][k] is G[k][j]; the diagonal is never read. Residuals are kept in
+    # units of 2^-RESIDUAL_FRACTION, the step is their integer part, and every
+    # product is rounded to nearest at that precision.
+    kept_bits = RESIDUAL_BITS + RESIDUAL_FRACTION
+    shift = 15 - RESIDUAL_FRACTION
+    half = 1 << (shift - 1)
     sweep_max = 0
     for j in range(COMPONENTS):
-        d = residual[j]
+        d = residual[j] >> RESIDUAL_FRACTION
         if d < -abundance[j]:
             d = -abundance[j]
         if d > XMAX - abundance[j]:
@@ -77,9 +83,9 @@ def solver_sweep(residual, abundance, gram):
         column = gram[j]
         for k in range(COMPONENTS):
             if k == j:
-                residual[k] = signed(residual[k] - d, RESIDUAL_BITS)
+                residual[k] = signed(residual[k] - (d << RESIDUAL_FRACTION), kept_bits)
             else:
-                residual[k] = signed(residual[k] - ((d * column[k]) >> 15), RESIDUAL_BITS)
+                residual[k] = signed(residual[k] - ((d * column[k] + half) >> shift), kept_bits)
     return sweep_max
 
 
@@ -170,7 +176,7 @@ class Pixel:
         self.frozen = False
 
     def start(self):
-        self.residual = list(self.b)
+        self.residual = [value << RESIDUAL_FRACTION for value in self.b]
         self.abundance = [0] * COMPONENTS
         self.sweeps = 0
         self.sweep_max = 0

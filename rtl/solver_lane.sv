@@ -34,7 +34,7 @@ module solver_lane (
 );
 
   // STATE
-  logic [23:0] residual [8];
+  logic [25:0] residual [8];    // two bits below the abundance LSB
   logic [15:0] abundance [8];
   logic [16:0] step_copy [9];    // one per residual tree, the last for x
   logic        step_below;       // |d| < T for the step in flight
@@ -53,7 +53,7 @@ module solver_lane (
   assign running = busy & ~stalled;
 
   // CYCLE A: CLAMPED STEP
-  logic [23:0] r_pick;
+  logic [23:0] r_pick;           // integer part of r_j
   logic [15:0] x_pick;
   logic [24:0] r_plus_x;
   logic        under_zero;
@@ -62,7 +62,7 @@ module solver_lane (
   logic [16:0] step_size;
   logic        below_next;
 
-  assign r_pick = residual[step];
+  assign r_pick = residual[step][25:2];
   assign x_pick = abundance[step];
 
   // Compare r_j against -x_j and XMAX - x_j through the single sum r_j + x_j.
@@ -111,18 +111,21 @@ module solver_lane (
   end
 
   // CYCLE B: RESIDUAL UPDATE
-  // Each tree sums d * G[k][j] + (~r_k << 15) and inverts the top 24 bits,
-  // which equals r_k - floor(d * G[k][j] / 2^15) with no carry-in at bit 15.
-  // The diagonal digits stand for 1.0, so r_j - d comes out of the same tree.
-  // Row sign extension is folded into constant ones.
-  logic [23:0] residual_next [8];
+  // Each tree sums d * G[k][j] + 2^12 + (~r_k << 13), r_k in quarters of an
+  // LSB, and inverts the top 26 bits. That is r_k less the product rounded to
+  // the nearest quarter. A floor would bias every step the same way and let
+  // the kept residual drift from b - G x. The diagonal digits stand for 1.0,
+  // so r_j - d comes out of the same tree exactly. Row sign extension is
+  // folded into constant ones, and the last negate bit gets a row of its own
+  // because the fraction bits take its place.
+  logic [25:0] residual_next [8];
 
   for (genvar k = 0; k < 8; k++) begin : g_tree
     logic [16:0]      d;
     logic [23:0]      digits;
     logic [7:0][17:0] part;
     logic [7:0]       negate;
-    logic [38:0]      row [9];
+    logic [38:0]      row [10];
     logic [38:0]      total;
 
     assign d = step_copy[k];
@@ -140,7 +143,7 @@ module solver_lane (
     end
 
     always_comb begin
-      for (int i = 0; i < 9; i++) begin
+      for (int i = 0; i < 10; i++) begin
         row[i] = '0;
       end
 
@@ -155,12 +158,13 @@ module solver_lane (
         row[i][2*i-2] = negate[i-1];
       end
 
-      row[8][38:15] = ~residual[k];
-      row[8][14] = negate[7];
+      row[8][38:13] = ~residual[k];
+      row[8][12] = 1'b1;
+      row[9][14] = negate[7];
     end
 
-    assign total = row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7] + row[8];
-    assign residual_next[k] = ~24'(total >> 15);
+    assign total = row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7] + row[8] + row[9];
+    assign residual_next[k] = ~26'(total >> 13);
   end
 
   // Abundance update
@@ -206,7 +210,7 @@ module solver_lane (
       end
     end else begin
       for (int k = 0; k < 8; k++) begin
-        residual[k] <= take ? stage_b[24*k +: 24] : residual_next[k];
+        residual[k] <= take ? {stage_b[24*k +: 24], 2'b00} : residual_next[k];
       end
 
       for (int k = 0; k < 8; k++) begin
