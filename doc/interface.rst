@@ -81,7 +81,9 @@ Pixel result (``res_kind`` 0):
 field                meaning
 ===================  ===========================================================
 ``res_abund``        x_k in bits 16k + 15 to 16k, k = 0 to 7; x_7 is autofluorescence
-``res_flags[0]``     converged: the last sweep's largest step was under the threshold
+``res_flags[0]``     converged: the last sweep's largest step was under the threshold; a
+                     step is ``(b - G x)_j`` of the current abundances, clamped, to within
+                     rounding
 ``res_flags[1]``     capped: retired by the sweep cap or the early rule, not converged
 ``res_flags[2]``     gap: the first pixel result after one or more drops
 ``res_flags[3]``     early: retired by the occupancy rule before the cap

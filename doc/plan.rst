@@ -47,7 +47,7 @@ aligned sample s  14      unsigned, 2 fraction bits (LSB = 1/4 sample)
 spectrum A[c][k]  16      signed Q1.15
 Gram G[k][j]      16      signed Q1.15, diagonal ignored and taken as exactly 1
 projection b_k    24      signed, LSB = 1/4 sample
-residual r_k      24      signed, LSB = 1/4 sample
+residual r_k      26      signed, 2 fraction bits (LSB = 1/16 sample)
 abundance x_k     16      unsigned, LSB = 1/4 sample, saturates at XMAX = 65535
 step d            17      signed, LSB = 1/4 sample
 threshold T       16      unsigned, compared with the magnitude of d
@@ -57,8 +57,8 @@ object count      16      unsigned, saturating
 
 Q1.15 cannot hold 1.0, which is why the Gram diagonal is implied. The residuals
 never overflow for tables within range: ``|b| < 2^20`` and each of the seven
-off-diagonal products is below ``2^16``, so the 24-bit range keeps more than two
-guard bits and the residual update needs no saturation.
+off-diagonal products is below ``2^16``, so the 24 integer bits keep more than
+two guard bits and the residual update needs no saturation.
 
 Pipeline
 --------
@@ -191,7 +191,7 @@ count 0 to count 15. All lanes share this counter.
      staging registers in the cycle ending at this edge.
 
    A lane that retires, or was empty, takes the pixel in its staging register,
-   if there is one, and starts it at step 0 with ``r = b`` and ``x = 0``. A lane
+   if there is one, and starts it at step 0 with ``r = b << 2`` and ``x = 0``. A lane
    that would retire but finds its result register full or the FIFO short holds
    its pixel, r, x, s and m unchanged. At each later count 15 it applies the
    whole test again with the held s and m and the current W. If no rule holds
@@ -206,10 +206,16 @@ Solver step
 A lane holds one pixel as residuals ``r[8]``, abundances ``x[8]``, the sweep
 count and the sweep maximum. Step j takes two cycles:
 
-* cycle A: ``d = clamp(r_j, -x_j, XMAX - x_j)``; register d (one copy for each
-  multiplier) and note whether ``|d| < T``;
-* cycle B: ``x_j += d``; ``r_j -= d``; for every k other than j,
-  ``r_k -= (d * G[k][j]) >> 15``.
+* cycle A: ``d = clamp(r_j >> 2, -x_j, XMAX - x_j)``; register d (one copy for
+  each multiplier) and note whether ``|d| < T``;
+* cycle B: ``x_j += d``; ``r_j -= d << 2``; for every k other than j,
+  ``r_k -= (d * G[k][j] + 2^12) >> 13``.
+
+Here r counts in its own LSB, a quarter of the abundance LSB, so d is the
+integer part of r_j and every product is rounded to the nearest residual LSB.
+We need both the fraction bits and the rounding. A floor at the abundance LSB
+leaves every product's error on the same side, and the kept residual then
+drifts from ``b - G x`` until lanes stop far from converged.
 
 The Gram column j arrives from ``gram_fetch`` one step ahead, already
 Booth-encoded. The Gram SRAM word for panel p, column j and half h is at

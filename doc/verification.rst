@@ -86,14 +86,16 @@ every line end, and it waits 1,090 cycles past the port reset against the
 earlier, so that the labelled drop still meets the waiting report's load at
 the same edge. No check was changed.
 
-The model carries the dispatcher's rules of both releases. Under release
-1.4's rules (``RELEASE_14_RULES``) it rebuilds that release's two-lane cases
-exactly, save the ``ID`` read data, and the locked one-lane folder's
-``dual_retire`` and ``dual_reuse``, which therefore describe release 1.4's
-derivative and are checked by ``make cases`` as such. Every case is checked
-by the model for result order: no pixel result may leave after a result of a
-later line or frame. Three cases were written for the findings of the design
-reviews, and each asserts that release 1.4's rules show its fault:
+The model carries the dispatcher's rules of both releases. The locked
+one-lane folder's ``dual_retire`` and ``dual_reuse`` are built under release
+1.4's rules (``RELEASE_14_RULES``), so they describe release 1.4's dispatcher
+with the present solver arithmetic, and ``make cases`` checks them as such.
+Every case is checked by the model for result order: no pixel result may
+leave after a result of a later line or frame. Three cases were written for
+the findings of the design reviews. ``stranded`` and ``frame_drop`` assert
+that release 1.4's rules show their fault. In ``order`` the slow pixels run
+to the cap of 16, and release 1.4's rules then keep the order as well, so
+the case checks the present rules only:
 
 ==============  ==================================================  ==============================================
 case            what it holds                                       first wrong beat on the earlier RTL
@@ -101,7 +103,7 @@ case            what it holds                                       first wrong 
 ``order``       the next frame's first pixel retires while the old  release 1.4: pixel result 30 at edge 11316, x
                 frame's last waits in a result register behind an   13 y 1 where x 14 y 1 is due
                 output stall (D1)
-``stranded``    one pixel of 37 sweeps among pixels of two; the     release 1.4: pixel result 11 at edge 10068, x
+``stranded``    one pixel of 56 sweeps among pixels of two; the     release 1.4: pixel result 11 at edge 10068, x
                 pixels after it go to the idle lane (D3)            12 y 0 where x 11 y 0 is due
 ``frame_drop``  a frame dropped whole leaves the next with the      release 1.4: pixel result 8 at edge 10420, x 2
                 stalled frame's line number and parity (E1)         y 0 where x 0 y 0 is due; ``92252d2``: the
