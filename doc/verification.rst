@@ -92,10 +92,9 @@ one-lane folder's ``dual_retire`` and ``dual_reuse`` are built under release
 with the present solver arithmetic, and ``make cases`` checks them as such.
 Every case is checked by the model for result order: no pixel result may
 leave after a result of a later line or frame. Three cases were written for
-the findings of the design reviews. ``stranded`` and ``frame_drop`` assert
-that release 1.4's rules show their fault. In ``order`` the slow pixels run
-to the cap of 16, and release 1.4's rules then keep the order as well, so
-the case checks the present rules only:
+the findings of the design reviews. Each asserts that release 1.4's rules
+show its fault. ``order`` runs at a CAP of 12, at which its slow pixels are
+still sweeping when the next frame's first pixel retires:
 
 ==============  ==================================================  ==============================================
 case            what it holds                                       first wrong beat on the earlier RTL

@@ -807,8 +807,7 @@ def case_order(lanes=2):
     # Line 1 of a 16 x 2 frame ends with label 7 pixels that need many, few and many sweeps, and
     # the next frame starts with label 7 while the output stalls. The old frame's last pixel
     # retires into one lane's result register and the new frame's first pixel must not leave
-    # ahead of it. The slow pixels run to the cap of 16, and on this stimulus release
-    # 1.4's rules then keep the order too, so only the present rules are checked.
+    # ahead of it.
     case = Case("order", lanes=lanes, seed=141)
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)], cap=ORDER_CAP, offsets=0, weights=sharp_weights())
@@ -831,6 +830,8 @@ def case_order(lanes=2):
 
     def holds_order(result):
         assert result.statistics["order_faults"] == 0, "a result left after one of the next frame"
+        old = model.simulate(case.lanes, case.model_events(), rules=frozenset())
+        assert old.statistics["order_faults"] > 0, "release 1.4's rules keep the order here"
     case.checks.append(holds_order)
     case.notes.append("the next frame's first pixel of label 7 retires while the old frame's last "
                       "waits in a result register behind an output stall")
@@ -936,7 +937,7 @@ def case_close_in_flight(lanes=2):
     return case
 
 
-ORDER_CAP = 16
+ORDER_CAP = 12
 ORDER_TAIL = ("slow", "fast", "slow")
 STRANDED_SLOW = "slowest"
 CLOSE_CAP = 16
