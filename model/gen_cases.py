@@ -937,7 +937,7 @@ def case_close_in_flight(lanes=2):
     return case
 
 
-ORDER_CAP = 16
+ORDER_CAP = 12
 ORDER_TAIL = ("slow", "fast", "slow")
 STRANDED_SLOW = "slowest"
 CLOSE_CAP = 16
