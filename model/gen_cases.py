@@ -249,7 +249,7 @@ class Case:
         self.access_cycle = max(self.access_cycle, self.pixel_cycle + extra)
         return self.access_cycle
 
-    def finish(self, flush_panel=None, flush=True):
+    def finish_segment(self, flush_panel=None, flush=True):
         self.idle_after_pixels()
         if flush:
             panel = 0 if flush_panel is None else flush_panel
@@ -258,6 +258,9 @@ class Case:
         self.access_cycle += SETTLE
         self.read(model.ADDR_DROPS)
         self.read(model.ADDR_STATUS)
+
+    def finish(self, flush_panel=None, flush=True):
+        self.finish_segment(flush_panel, flush)
         self.add(self.access_cycle + SETTLE, "END")
 
     # OUTPUT
@@ -936,16 +939,165 @@ def case_close_in_flight(lanes=2):
     case.finish()
     return case
 
+def overlap_panel():
+    # Eight unit-norm bands 1.9 channels apart on a flat floor. A and G are rounded as a host
+    # would write them, A to 32767 and G by a floor, not as the other panels are.
+    vectors = [[math.exp(-(c - 1 - 1.9 * k) ** 2 / 2.88) + 0.02 for c in range(model.CHANNELS)]
+               for k in range(model.COMPONENTS)]
+    panel = Panel(vectors)
+    panel.quantized = [[round(32767 * v) for v in column] for column in panel.columns]
+    size = model.COMPONENTS
+    for k in range(size):
+        for j in range(size):
+            dot = sum(panel.quantized[k][c] * panel.quantized[j][c] for c in range(model.CHANNELS))
+            panel.gram[k][j] = min(32767, dot >> 15)
+    return panel
+
+
+def random_channels(rng):
+    return [rng.getrandbits(12) for _ in range(model.CHANNELS)]
+
+
+def one_line_frames(case, start, frames, width, label, channels=None, spacing=model.BEAT_SPACING):
+    cycle = start
+    for _ in range(frames):
+        for x in range(width):
+            case.beat(cycle, x == 0, 0, label(x), channels(x) if channels else random_channels(case.rng))
+            case.pixels += 1
+            cycle += spacing
+    case.pixel_cycle = cycle
+    return cycle
+
+
+def reset_between(case, length=9):
+    # Flush, drain, then a core reset. Accesses resume once the memory clear is over.
+    case.finish_segment()
+    reset_cycle = case.access_cycle
+    case.add(reset_cycle, "RST", length)
+    case.access_cycle = reset_cycle + length + 2 * model.CLEAR_CYCLES
+    case.pixel_cycle = case.access_cycle
+    return reset_cycle
+
+
+def case_converged_steps(lanes=1):
+    # Equal beats on every one-line frame, so every pixel of a frame has one b. The first four
+    # beats come at the full rate and the rest 1,100 cycles apart, where the lane is free for all
+    # 63 sweeps of the cap. The seed gives six of the twelve frames pixels that converge, against
+    # two to six for other seeds, which keeps the run short.
+    case = Case("converged_steps", lanes=lanes, seed=185)
+    rng = case.rng
+    panel = overlap_panel()
+    case.load_panel(panel, PANEL_STANDARD)
+    case.configure(threshold=2, cap=63, offsets=0, weights=[(0, 0)] * model.CHANNELS, panel=PANEL_STANDARD)
+
+    cycle = max(case.access_cycle, case.pixel_cycle)
+    for _ in range(CONVERGED_FRAMES):
+        abundance = [0 if rng.random() < 1.0 / 3 else rng.randint(0, 6000) for _ in range(model.COMPONENTS)]
+        channels = []
+        for c in range(model.CHANNELS):
+            value = sum(panel.columns[k][c] * abundance[k] for k in range(model.COMPONENTS)) / 4
+            channels.append(max(0, min(4095, round(value))))
+        for x in range(16):
+            case.beat(cycle, x == 0, 0, 0, channels)
+            case.pixels += 1
+            cycle += model.BEAT_SPACING if x < 3 else CONVERGED_SPACING
+    case.pixel_cycle = cycle
+    case.notes.append("THRESHOLD 2, CAP 63; %d one-line frames of 16 equal beats, the last 12 of each "
+                      "%d cycles apart" % (CONVERGED_FRAMES, CONVERGED_SPACING))
+    case.finish()
+    return case
+
+
+def case_grown_records(lanes=1):
+    case = Case("grown_records", lanes=lanes, seed=191)
+    case.load_panel(standard_panel(), PANEL_STANDARD)
+
+    # Fourteen one-line frames under a stall of 8,644 cycles from beat 20, so that one record
+    # spans frames and label 3 returns two frames later in it.
+    start = max(case.access_cycle, case.pixel_cycle)
+    one_line_frames(case, start, 14, 16, lambda x: 1 + x % 3 if x < 12 else 0)
+    case.ready(start + 1280, 0)
+    case.ready(start + 9924, 1)
+    reset_between(case)
+
+    # One frame of forty lines with label 50 on even lines only, under a stall of 4,500 cycles
+    # from beat 40.
+    start = max(case.access_cycle, case.pixel_cycle)
+    cycle = start
+    for y in range(40):
+        for x in range(16):
+            label = 1 + x % 3 if x < 12 else (50 if y % 2 == 0 else 0)
+            case.beat(cycle, x == 0 and y == 0, x == 0 and y > 0, label, random_channels(case.rng))
+            case.pixels += 1
+            cycle += model.BEAT_SPACING
+    case.pixel_cycle = cycle
+    case.ready(start + 2560, 0)
+    case.ready(start + 2560 + 4500, 1)
+    case.notes.append("records grown by output stalls: label 3 two frames later, label 50 two lines later")
+    case.finish()
+    return case
+
+
+def case_partial_frames(lanes=1):
+    case = Case("partial_frames", lanes=lanes, seed=201)
+    case.load_panel(standard_panel(), PANEL_STANDARD)
+
+    def label(x):
+        return 0 if x % 4 == 0 else 1 + x % 3
+
+    # Sixty one-line frames of 16 beats: the close scans fall two frames behind, and labelled
+    # pixels are dropped with res_ready high.
+    start = max(case.access_cycle, case.pixel_cycle)
+    one_line_frames(case, start, 60, 16, label)
+    reset_between(case)
+
+    # One-line frames of 64 beats with the output stalled across frames 2 to 4.
+    start = max(case.access_cycle, case.pixel_cycle)
+    frame = 64 * model.BEAT_SPACING
+    one_line_frames(case, start, PARTIAL_FRAMES, 64, label)
+    case.ready(start + 2 * frame, 0)
+    case.ready(start + 5 * frame, 1)
+    case.notes.append("drops while the close scans lag two frames; then a stall across three 64-beat frames")
+    case.finish()
+    return case
+
+
+def case_flush_partial(lanes=1):
+    case = Case("flush_partial", lanes=lanes, seed=211)
+    case.load_panel(standard_panel(), PANEL_STANDARD)
+
+    # Line 1 holds labels 9 and 10 and loses pixels to a stall from its fifth beat. No later line
+    # closes them, so the flush does.
+    start = max(case.access_cycle, case.pixel_cycle)
+    cycle = start
+    for y in range(2):
+        for x in range(64):
+            label = 0 if y == 0 else (9 if x < 32 else 10)
+            case.beat(cycle, x == 0 and y == 0, x == 0 and y > 0, label, random_channels(case.rng))
+            case.pixels += 1
+            cycle += model.BEAT_SPACING
+    case.pixel_cycle = cycle
+    stall = start + (64 + 4) * model.BEAT_SPACING
+    case.ready(stall, 0)
+    case.ready(stall + 1024, 1)
+    case.notes.append("labels 9 and 10 lose pixels to a stall and are closed by the flush")
+    case.finish()
+    return case
+
 
 ORDER_CAP = 16
 ORDER_TAIL = ("slow", "fast", "slow")
 STRANDED_SLOW = "slowest"
 CLOSE_CAP = 16
+CONVERGED_FRAMES = 12
+CONVERGED_SPACING = 1100
+PARTIAL_FRAMES = 8
 
 CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
          case_port_resets, case_objects, case_edges, case_scrambled, case_stalls,
          lambda: case_dual_retire(rules=model.RELEASE_14_RULES),
-         lambda: case_dual_reuse(rules=model.RELEASE_14_RULES)]
+         lambda: case_dual_reuse(rules=model.RELEASE_14_RULES), case_converged_steps, case_grown_records,
+         case_partial_frames, case_flush_partial]
 
 
 # MAIN
@@ -1007,7 +1159,8 @@ def compare(scratch, folder, committed):
 TWO_LANE_CASES = [case_workload, case_smoke, case_backpressure, case_core_reset, case_edges, case_objects,
                   case_panel, case_port_resets, case_registers, case_scrambled, case_stalls,
                   case_dual_retire, case_dual_reuse, case_order, case_stranded, case_frame_drop,
-                  case_close_in_flight]
+                  case_close_in_flight, case_converged_steps, case_grown_records, case_partial_frames,
+                  case_flush_partial]
 TWO_LANE_NOTE = "generated for LANES = 2 by model/gen_cases.py --lanes 2, not to be edited by hand"
 
 
