@@ -784,6 +784,48 @@ bench:
 cases:
 	python3 model/gen_cases.py --check
 
+# RESULT RULES
+# Four cases run on the bench from the RTL with a trace of every beat. Besides
+# the bench's own verdict against the model, each trace is held to the
+# interface's rules for converged pixels, object reports and the partial flag,
+# without the expected results. Each entry names the case and the rule that
+# must check at least one of its beats.
+RULE_CASES := converged_steps:converged grown_records:objects partial_frames:partial flush_partial:flush
+
+# bench folder, defines, testbench, case folder
+define rule_cases
+	@mkdir -p $(1)
+	scripts/build_bench.sh $(1) $(THREADS) $(2) $(RTL) $(3)
+	@failed=0; \
+	for entry in $(RULE_CASES); do \
+		name=$${entry%%:*}; rule=$${entry##*:}; \
+		$(1)/obj/bench +case=$$name +case_dir=$(4) +trace +period_ns=7.512 > $(1)/$$name.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(1)/$$name.log | tail -1); \
+		echo "$$name: $${verdict:-no verdict}"; \
+		[ "$$verdict" = "BENCH PASS" ] || failed=1; \
+		python3 scripts/check_result_rules.py --stim $(4)/$$name.stim --trace $(1)/$$name.log --expect $$rule \
+			|| failed=1; \
+	done; [ $$failed -eq 0 ]
+endef
+
+.PHONY: rule-cases l2-rule-cases rule-descent
+rule-cases:
+	$(call rule_cases,$(BUILD)/rule_cases,,tb/horsham_sue_tb.sv,tests/cases)
+
+l2-rule-cases: $(L2_SOURCES)/tb/horsham_sue_tb.sv
+	$(call rule_cases,$(L2)/rule_cases,$(addprefix +define+,$(L2_DEFINES)),$<,tests/cases/l2)
+
+# The converged rule must pass on descent with exact residuals from every
+# beat of converged_steps, and fail on the step that floors each product.
+rule-descent:
+	@mkdir -p $(BUILD)/rule_cases
+	python3 scripts/check_result_rules.py --stim tests/cases/converged_steps.stim --descent exact --expect converged
+	@if python3 scripts/check_result_rules.py --stim tests/cases/converged_steps.stim --descent floor \
+		--expect converged > $(BUILD)/rule_cases/floor_descent.txt; then \
+		cat $(BUILD)/rule_cases/floor_descent.txt; echo "rule-descent: the floored step passes the converged rule"; false; \
+	else grep 'converged FAIL' $(BUILD)/rule_cases/floor_descent.txt; \
+		echo "rule-descent: the floored step fails the converged rule, as it must"; fi
+
 # RELEASE 1.3 NETLIST
 # The one-lane netlist must stay byte for byte the one that release 1.3's RTL
 # gives, whatever the derivative adds to the sources.
