@@ -16,6 +16,7 @@ DROP_GUARD = 4             # cycles either side of a drop that may fall on eithe
 STEADY_WINDOW = 16         # res_ready high this long before a transfer bounds the report's load
 STEADY_LOAD = 8
 AMBIGUITY = 4.0            # the chosen beat must fit this many times better than the next one
+OPTIMUM_NORM = 1000.0      # distances from the optimum are given only for pixels this bright
 
 
 # STIMULUS
@@ -34,7 +35,9 @@ class Beat:
         self.gram = None
         self.threshold = 0
         self.cap = 1
+        self.index = 0
         self.result = None
+        self.cut = False
 
 
 class Segment:
@@ -137,6 +140,7 @@ def replay_front_end(events):
                 state.update(x=state["x"] + 1, beats=state["beats"] + 1)
             state.update(sof_seen=True, last=cycle)
             beat.segment = segment.number
+            beat.index = len(segment.beats)
             beat.frame = state["frame"]
             beat.x = state["x"]
             beat.y = state["y"]
@@ -268,19 +272,24 @@ def synthetic_results(segment, descent):
 
 
 # BEAT MATCHING
-def match_results(segment, problems):
+def match_results(segment, lanes, reset, problems):
     # Every pixel result is given the beat of its column, line and label whose projection its
     # abundances fit best. The fit is the sum of squared remaining steps, which is small for
-    # the pixel's own b and large for any other beat of random data.
+    # the pixel's own b and large for any other beat of random data. Results leave in line and
+    # frame order, and with one lane in input order, so only beats that keep that order compete.
     free = {}
     for beat in segment.beats:
         free.setdefault((beat.x, beat.y, beat.label), []).append(beat)
     ambiguous = 0
+    last_place = (-1, -1)
+    last_index = -1
     for result in segment.results:
         if result.kind != 0:
             continue
-        candidates = [beat for beat in free.get((result.x, result.y, result.label), [])
-                      if beat.result is None and beat.cycle + DISPATCH_DELAY < result.edge]
+        timely = [beat for beat in free.get((result.x, result.y, result.label), [])
+                  if beat.result is None and beat.cycle + DISPATCH_DELAY < result.edge]
+        candidates = [beat for beat in timely if (beat.frame, beat.y) >= last_place
+                      and (lanes > 1 or beat.index > last_index)] or timely
         if not candidates:
             problems.append("pixel result at edge %d (x %d y %d label %d) has no beat to come from"
                             % (result.edge, result.x, result.y, result.label))
@@ -293,8 +302,18 @@ def match_results(segment, problems):
         best.result = result
         result.beat = best
         result.fit = fits[0][0]
+        last_place = max(last_place, (best.frame, best.y))
+        last_index = max(last_index, best.index)
     if ambiguous:
         problems.append("%d pixel results fit two beats about equally well" % ambiguous)
+
+    # A core reset loses the pixels in flight, so a beat after the last one delivered is neither a
+    # drop nor a result if it can still have been in flight at the reset: the output stalled
+    # after it, or eight pixels of CAP sweeps each could not have left before the reset.
+    if reset is not None:
+        for beat in segment.beats[last_index + 1:]:
+            latest = beat.cycle + DISPATCH_DELAY + 8 * beat.cap * SWEEP_CYCLES + model.BEAT_SPACING
+            beat.cut = latest >= reset or not ready_high(segment, beat.cycle, reset)
 
     # results in line and frame order
     last = None
@@ -332,10 +351,11 @@ def check_converged(segment, tally, allowance, worst):
         largest = max(abs(step) for step in steps)
         tally.checked += 1
         best = optimum(beat)
-        norm = math.sqrt(sum(value * value for value in best)) or 1.0
-        deviation = math.sqrt(sum((a - o) ** 2 for a, o in zip(result.abundance, best))) / norm
+        norm = math.sqrt(sum(value * value for value in best))
+        deviation = math.sqrt(sum((a - o) ** 2 for a, o in zip(result.abundance, best))) / max(norm, 1.0)
         worst["step"] = max(worst.get("step", 0.0), largest)
-        worst["deviation"] = max(worst.get("deviation", 0.0), deviation)
+        if norm >= OPTIMUM_NORM:
+            worst["deviation"] = max(worst.get("deviation", 0.0), deviation)
         if largest >= beat.threshold + allowance:
             j = max(range(model.COMPONENTS), key=lambda k: abs(steps[k]))
             tally.fail("segment %d frame %d x %d y %d: converged, but component %d still steps by %.1f "
@@ -405,7 +425,7 @@ def check_partial(segment, objects, tallies):
     # report's transfer; a drop between the two decides nothing.
     drops = {}
     for beat in segment.beats:
-        if beat.result is None and beat.label:
+        if beat.result is None and not beat.cut and beat.label:
             drops.setdefault(beat.frame, []).append(beat.cycle)
     results = segment.results
     position = {id(result): i for i, result in enumerate(results)}
@@ -453,7 +473,7 @@ def check_partial(segment, objects, tallies):
 def check_gaps(segment, problems):
     # The gap flags must agree with the drops that the matching found.
     gaps = sum(1 for result in segment.results if result.kind == 0 and result.flags & 4)
-    lost = sum(1 for beat in segment.beats if beat.result is None)
+    lost = sum(1 for beat in segment.beats if beat.result is None and not beat.cut)
     if (gaps > 0) != (lost > 0) or gaps > lost:
         problems.append("segment %d: %d gap flags against %d beats without a pixel result" % (segment.number, gaps, lost))
     return lost
@@ -489,7 +509,8 @@ def main():
     worst = {}
     lost = 0
     for segment in segments:
-        match_results(segment, problems)
+        reset = segments[segment.number + 1].start if segment.number + 1 < len(segments) else None
+        match_results(segment, lanes, reset, problems)
         lost += check_gaps(segment, problems) if arguments.trace else 0
         check_converged(segment, tallies["converged"], arguments.allowance, worst)
         if arguments.trace:
@@ -505,7 +526,7 @@ def main():
           % (name, lanes, len(segments), sum(len(segment.beats) for segment in segments), pixels, reports, lost))
     if worst:
         print("%s: converged pixels: largest remaining step %.1f, largest distance from the optimum %.2f%%"
-              % (name, worst["step"], 100 * worst["deviation"]))
+              % (name, worst["step"], 100 * worst.get("deviation", 0.0)))
     failed = False
     for text in problems:
         print("%s: ERROR %s" % (name, text))
