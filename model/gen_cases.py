@@ -1096,8 +1096,7 @@ PARTIAL_FRAMES = 8
 CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
          case_port_resets, case_objects, case_edges, case_scrambled, case_stalls,
          lambda: case_dual_retire(rules=model.RELEASE_14_RULES),
-         lambda: case_dual_reuse(rules=model.RELEASE_14_RULES), case_converged_steps, case_grown_records,
-         case_partial_frames, case_flush_partial]
+         lambda: case_dual_reuse(rules=model.RELEASE_14_RULES)]
 
 
 # MAIN
@@ -1153,14 +1152,21 @@ def compare(scratch, folder, committed):
     return 1 if failed else 0
 
 
+# RESULT RULES
+# Cases whose traces scripts/check_result_rules.py also holds to the interface, at both lane
+# counts. They are added here, apart from the list above, so that the late change's model patch
+# still applies.
+RULE_CASES = [case_converged_steps, case_grown_records, case_partial_frames, case_flush_partial]
+CASES += RULE_CASES
+
+
 # TWO LANES
 # The LANES = 2 derivative runs the shipped block's bench cases, each built again for two lanes
 # in a folder of their own. Nothing else is kept there, so a check compares every file.
 TWO_LANE_CASES = [case_workload, case_smoke, case_backpressure, case_core_reset, case_edges, case_objects,
                   case_panel, case_port_resets, case_registers, case_scrambled, case_stalls,
                   case_dual_retire, case_dual_reuse, case_order, case_stranded, case_frame_drop,
-                  case_close_in_flight, case_converged_steps, case_grown_records, case_partial_frames,
-                  case_flush_partial]
+                  case_close_in_flight] + RULE_CASES
 TWO_LANE_NOTE = "generated for LANES = 2 by model/gen_cases.py --lanes 2, not to be edited by hand"
 
 
