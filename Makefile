@@ -792,28 +792,28 @@ cases:
 # must check at least one of its beats.
 RULE_CASES := converged_steps:converged grown_records:objects partial_frames:partial flush_partial:flush
 
-# bench folder, defines, testbench, case folder
+# bench folder, defines and sources, case folder
 define rule_cases
 	@mkdir -p $(1)
-	scripts/build_bench.sh $(1) $(THREADS) $(2) $(RTL) $(3)
+	scripts/build_bench.sh $(1) $(THREADS) $(2)
 	@failed=0; \
 	for entry in $(RULE_CASES); do \
 		name=$${entry%%:*}; rule=$${entry##*:}; \
-		$(1)/obj/bench +case=$$name +case_dir=$(4) +trace +period_ns=7.512 > $(1)/$$name.log 2>&1; \
+		$(1)/obj/bench +case=$$name +case_dir=$(3) +trace +period_ns=7.512 > $(1)/$$name.log 2>&1; \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(1)/$$name.log | tail -1); \
 		echo "$$name: $${verdict:-no verdict}"; \
 		[ "$$verdict" = "BENCH PASS" ] || failed=1; \
-		python3 scripts/check_result_rules.py --stim $(4)/$$name.stim --trace $(1)/$$name.log --expect $$rule \
+		python3 scripts/check_result_rules.py --stim $(3)/$$name.stim --trace $(1)/$$name.log --expect $$rule \
 			|| failed=1; \
 	done; [ $$failed -eq 0 ]
 endef
 
-.PHONY: rule-cases l2-rule-cases rule-descent
+.PHONY: rule-cases l2-rule-cases eco-rule-cases rule-descent
 rule-cases:
-	$(call rule_cases,$(BUILD)/rule_cases,,tb/horsham_sue_tb.sv,tests/cases)
+	$(call rule_cases,$(BUILD)/rule_cases,$(RTL) tb/horsham_sue_tb.sv,tests/cases)
 
 l2-rule-cases: $(L2_SOURCES)/tb/horsham_sue_tb.sv
-	$(call rule_cases,$(L2)/rule_cases,$(addprefix +define+,$(L2_DEFINES)),$<,tests/cases/l2)
+	$(call rule_cases,$(L2)/rule_cases,$(addprefix +define+,$(L2_DEFINES)) $(RTL) $<,tests/cases/l2)
 
 # The converged rule must pass on descent with exact residuals from every
 # beat of converged_steps, and fail on the step that floors each product.
@@ -996,6 +996,11 @@ eco-bench-lanes2: $(ECO_SOURCES)/patched scripts/run_cases.py
 	scripts/build_bench.sh $(ECO_LANES2) $(THREADS) $(ECO_RTL) $(ECO_LANES2)/horsham_sue_tb.sv
 	python3 scripts/run_cases.py --bench $(ECO_LANES2)/obj/bench --design $(ECO_BENCH_DESIGN) \
 		--model $(ECO_SOURCES)/model --lanes 2 --out $(ECO_LANES2)/runs
+
+# The revision with the late change, from the patched sources. The cases
+# write no SHIFT, so their expected results are the base's.
+eco-rule-cases: $(ECO_SOURCES)/patched
+	$(call rule_cases,$(ECO)/rule_cases,$(ECO_RTL) $(ECO_SOURCES)/tb/horsham_sue_tb.sv,tests/cases)
 
 # With SHIFT at 0 the revision must deliver the workload exactly as the
 # frozen RTL does.
