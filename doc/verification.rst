@@ -77,7 +77,8 @@ the design file lists ``workload``, ``backpressure``, ``core_reset``,
 configuration's extra bench runs ``smoke``, ``edges``, ``scrambled``,
 ``frame_drop`` and ``objects`` for coverage and mutants. ``make
 l2-bench-cases`` builds the bench from the RTL with the design file's defines
-and runs all seventeen; CI runs it.
+and runs all twenty-one, the four cases of the result rules among them; CI
+runs it.
 
 Two stimuli differ from the one-lane cases. In ``port_resets`` the Gram read
 starts in the middle of a line, since with two lanes both lanes are empty at
@@ -110,7 +111,7 @@ case            what it holds                                       first wrong 
 
 ``make l2-compare-r14`` builds release 1.4's RTL with that release's bench and
 shows all three failing there; ``frame_drop`` on ``92252d2`` was run by hand
-on the same bench. All seventeen cases pass on the present RTL.
+on the same bench. All twenty-one cases pass on the present RTL.
 
 ``make l2-lockstep`` compares the present RTL with ``4ec28b0``, the revised
 derivative RTL frozen before any change for timing or power, on
@@ -143,6 +144,87 @@ busy, core and port resets with both result registers full, stalls across
 line and frame ends, ``CAP`` 0 and 1, ``THRESHOLD`` 0, Gram accesses with
 both lanes busy) pass on the present RTL against the present model. They
 were run by hand and are not kept in the project.
+
+Result rules
+------------
+
+The bench compares every beat with the model, so a fault that the model
+shares passes it. Four cases are therefore also held to the interface itself
+by ``scripts/check_result_rules.py``, which reads a case's stimulus and the
+bench's trace of every beat (``+trace``) and uses no expected result. It
+replays the projection b of every accepted beat with the model's registration
+and projection functions, and takes G from the case's Gram writes. Each pixel
+result is given the beat of its column, line and label whose b its
+abundances fit best, among the beats that keep the result order. A beat
+without a result was dropped, or lost at a core reset if it can still have
+been in flight there, and the gap flags must agree with the drops.
+
+==========  ===================================================================
+rule        what must hold
+==========  ===================================================================
+converged   at a pixel flagged converged, every step of one more exact pass of
+            coordinate descent, the clamped (b - G x)_j, is under THRESHOLD
+            plus 4 LSB
+objects     a report's COUNT and SUM are those of its label's next pixel
+            results, which lie in one frame and in lines that the label fills
+            without a gap
+partial     a report carries partial if its frame lost a labelled pixel before
+            the earliest edge that can have loaded the report, and not if the
+            frame lost none before the report left; a drop between the two
+            decides nothing
+flush       the partial rule, on the reports of a flush
+==========  ===================================================================
+
+===================  ==========================================================  =========
+case                 stimulus                                                    rule
+===================  ==========================================================  =========
+``converged_steps``  eight overlapping unit-norm spectra, THRESHOLD 2, CAP 63,   converged
+                     twelve one-line frames of 16 equal beats, the last twelve
+                     of each 1,100 cycles apart
+``grown_records``    fourteen one-line frames under a stall of 8,644 cycles;     objects
+                     after a core reset, forty lines with label 50 on even
+                     lines under a stall of 4,500 cycles
+``partial_frames``   sixty one-line frames of 16 beats with ``res_ready`` high;  partial
+                     after a core reset, 64-beat one-line frames with the
+                     output stalled across frames 2 to 4
+``flush_partial``    two 64-beat lines whose labels 9 and 10 lose pixels to a    flush
+                     stall, closed by a flush
+===================  ==========================================================  =========
+
+Each case is built for both lane counts. ``make rule-cases``, ``make
+l2-rule-cases`` and ``make eco-rule-cases`` build the bench of one lane, of
+two lanes and of the late change, run the four cases with a trace, and
+require both the bench's verdict and the rules, each case with at least one
+beat under its own rule. ``make rule-descent`` requires the converged rule to
+pass on descent with exact residuals from every beat of ``converged_steps``
+and to fail on the step that floors each product.
+
+The model has the faults that these rules find, so on the present RTL all
+four cases pass the bench and fail their rules (frames and lines count from
+0 after each core reset):
+
+===================  ====================================================  ====================================
+case                 one lane                                              two lanes
+===================  ====================================================  ====================================
+``converged_steps``  90 of 90 converged pixels keep a step of up to        96 of 96, the same figures
+                     160.5 LSB, up to 4.34% from the optimum (exact
+                     descent: 1.4 LSB and 0.24%)
+``grown_records``    a report of label 3 holds frames 9 and 11, one of     the label 50 report; partial wrong
+                     label 50 lines 6 and 8; 4 of 7 flush reports lack     on 7 of 32 reports, 7 of 7 flush
+                     partial                                               reports lack it
+``partial_frames``   partial wrong on 135 of 192 reports (129 lack it      131 of 192; 3 of 6 flush reports
+                     after a drop while the scans lag, 3 lack it and 3
+                     carry it without a drop around the stall); 3 of 6
+                     flush reports lack it
+``flush_partial``    both flush reports lack partial                       both
+===================  ====================================================  ====================================
+
+They are not CI steps while the RTL and the model have these faults. On the
+other committed cases the check finds no matching error, and it fails the
+converged rule on ``registers`` (7 of 405 converged pixels) and on the
+two-lane ``registers``, ``order``, ``stranded`` and ``close_in_flight``, the
+objects rule on the two-lane ``frame_drop`` (one report holds frames 1 and
+3) and the flush rule on the two-lane ``dual_retire``.
 
 Mutants
 -------
