@@ -246,14 +246,21 @@ def exact_descent(beat):
 
 
 def floor_descent(beat):
-    # The solver step as the plan's number formats give it, products floored into residuals
-    # without fraction bits.
+    # Products floored into residuals that keep no bits below the abundance LSB, the step that
+    # lets the kept residual drift from b - G x. It is written out here, not taken from the
+    # model, so that it stays a bad input whatever the model's step becomes.
     columns = [[round(beat.gram[k][j] * 32768) for k in range(model.COMPONENTS)] for j in range(model.COMPONENTS)]
     residual = list(beat.b)
     abundance = [0] * model.COMPONENTS
     sweeps = 0
     while True:
-        largest = model.solver_sweep(residual, abundance, columns)
+        largest = 0
+        for j in range(model.COMPONENTS):
+            step = min(max(residual[j], -abundance[j]), model.XMAX - abundance[j])
+            abundance[j] += step
+            largest = max(largest, abs(step))
+            for k in range(model.COMPONENTS):
+                residual[k] -= step if k == j else (step * columns[j][k]) >> 15
         sweeps += 1
         if largest < beat.threshold or sweeps >= beat.cap:
             return abundance, largest < beat.threshold
