@@ -939,9 +939,10 @@ def case_close_in_flight(lanes=2):
     case.finish()
     return case
 
+
 def overlap_panel():
-    # Eight unit-norm bands 1.9 channels apart on a flat floor. A and G are rounded as a host
-    # would write them, A to 32767 and G by a floor, not as the other panels are.
+    # Eight unit-norm bands 1.9 channels apart on a flat floor. Unlike the other panels, A is
+    # scaled by 32767 and G is floored.
     vectors = [[math.exp(-(c - 1 - 1.9 * k) ** 2 / 2.88) + 0.02 for c in range(model.CHANNELS)]
                for k in range(model.COMPONENTS)]
     panel = Panel(vectors)
@@ -958,15 +959,14 @@ def random_channels(rng):
     return [rng.getrandbits(12) for _ in range(model.CHANNELS)]
 
 
-def one_line_frames(case, start, frames, width, label, channels=None, spacing=model.BEAT_SPACING):
+def one_line_frames(case, start, frames, width, label):
     cycle = start
     for _ in range(frames):
         for x in range(width):
-            case.beat(cycle, x == 0, 0, label(x), channels(x) if channels else random_channels(case.rng))
+            case.beat(cycle, x == 0, 0, label(x), random_channels(case.rng))
             case.pixels += 1
-            cycle += spacing
+            cycle += model.BEAT_SPACING
     case.pixel_cycle = cycle
-    return cycle
 
 
 def reset_between(case, length=9):
@@ -976,7 +976,6 @@ def reset_between(case, length=9):
     case.add(reset_cycle, "RST", length)
     case.access_cycle = reset_cycle + length + 2 * model.CLEAR_CYCLES
     case.pixel_cycle = case.access_cycle
-    return reset_cycle
 
 
 def case_converged_steps(lanes=1):
