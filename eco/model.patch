@@ -1,7 +1,7 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -328,6 +328,8 @@
+@@ -331,6 +331,8 @@
      "seven": [0, 0, 0, 1500, 1500, 1500, 0, 400],
      "slow": [0, 0, 0, 0, 0, 0, 0, 600],
      "slowest": [0, 0, 0, 0, 0, 0, 0, 2400],
@@ -10,7 +10,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -937,6 +939,113 @@
+@@ -1084,6 +1086,113 @@
      return case
  
  
@@ -121,10 +121,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return case
 +
 +
- ORDER_CAP = 16
+ ORDER_CAP = 12
  ORDER_TAIL = ("slow", "fast", "slow")
  STRANDED_SLOW = "slowest"
-@@ -945,16 +1054,20 @@
+@@ -1095,16 +1204,20 @@
  CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
           case_port_resets, case_objects, case_edges, case_scrambled, case_stalls,
           lambda: case_dual_retire(rules=model.RELEASE_14_RULES),
@@ -147,7 +147,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              continue
          result = case.run()
          with open(os.path.join(folder, case.name + ".stim"), "w") as stim:
-@@ -976,6 +1089,9 @@
+@@ -1126,6 +1239,9 @@
                "queue_max %d mean_sweeps %.2f kinds %s"
                % (case.name, case.lanes, result.end, case.pixels, pixel_beats, object_beats,
                   result.drops, result.queue_max, mean, dict(sorted(statistics["retire_kinds"].items()))))
@@ -157,7 +157,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def check(folder):
-@@ -1040,8 +1156,9 @@
+@@ -1198,8 +1314,9 @@
  
  def main():
      parser = argparse.ArgumentParser(description="Build the test cases from the reference model.")
@@ -169,7 +169,6 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      parser.add_argument("--check", action="store_true",
                          help="regenerate into a scratch folder and compare with --out")
      parser.add_argument("--case", action="append", help="build only this case")
-diff -ruN a/model/horsham_sue_model.py b/model/horsham_sue_model.py
 --- a/model/horsham_sue_model.py
 +++ b/model/horsham_sue_model.py
 @@ -24,7 +24,7 @@
