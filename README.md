@@ -33,7 +33,7 @@ run notes do not give, and "pass" a check passed in the whole run.
 |---|---|---|---|---|---|
 | layout run, `ID` | `route-30`, 0x53550100 | `eco-5`, 0x53550101 | `metal-13`, 0x53550101 | `l2-25`, 0x53550200 | `g143-3`, 0x53550100 |
 | whole run, clean checkout of `3993e8c` | `SIGNOFF PASS` | `SIGNOFF PASS` | **`SIGNOFF OPEN`, not signed off** | `SIGNOFF PASS` | `SIGNOFF PASS` |
-| release bars (`--release`) | `SIGNOFF PASS` at release 1.6 | `SIGNOFF PASS` at release 1.6 | **`SIGNOFF FAIL` at release 1.6, not signed off** | `SIGNOFF PASS` on `74e9f70` | `SIGNOFF PASS` on `74e9f70` |
+| release bars (`--release`), release 1.7's build | `SIGNOFF PASS` on `5c3386d` | `SIGNOFF PASS` on `5c3386d` | **`SIGNOFF FAIL` on `5c3386d`, not signed off** | `SIGNOFF PASS` on `74e9f70` | `SIGNOFF PASS` on `74e9f70` |
 | core clock 7.512 ns, func, slow corner, no negative setup slack | +0.075 ns | +0.203 ns | **-1.573 ns, missed** | +0.125 ns | +0.158 ns at 6.975 ns |
 | hold, every mode, fast corner, no negative slack | +0.066 ns | +0.077 ns | +0.066 ns | +0.031 ns (`pix_*`, at least +0.020) | +0.018 ns |
 | pass-through and register-port clocks, 6.024 ns and 20 ns | met | met | met | met | met |
@@ -70,8 +70,10 @@ did not change, and the base's, both forms' and the grade's databases and
 netlists equal a rebuild of `44ef77f` byte for byte (their GDS files but for
 the date fields). On the same build brought to `74e9f70`, the derivative's
 and the grade's release bars (`signoff run --release`) give `SIGNOFF PASS`.
-Those of the base and both late-change forms have not been run on release
-1.7's build: the table gives their release 1.6 verdicts (`44ef77f`).
+The base's and both late-change forms' release bars ran on a rebuild of
+`5c3386d` from an empty build folder: `SIGNOFF PASS` on the base and the
+functional form, and `SIGNOFF FAIL` on the metal-only form, on its two
+pending items (run notes, Release bars of release 1.7).
 
 | derivative | `l2-16` (release 1.6) | `l2-25` (release 1.7) |
 |---|---|---|
@@ -88,7 +90,6 @@ Those of the base and both late-change forms have not been run on release
 
 Open, with the review items in [doc/design_review.rst](doc/design_review.rst):
 
-- Release 1.7's release bars of the base and both late-change forms (`signoff run --release`) have not been run; the derivative's and the grade's passed.
 - The metal-only form misses setup by 1.573 ns (1.267 ns in shift) and the slew, capacitance and fanout limits (run notes, Release 1.3).
 - The base keeps 361 hold-repair cells against the target of 300, 203 of them on the pixel inputs, since `route-30` stays the late change's base (`signoff/pending`, key `hold_cells`); the grade needed 141 on a new layout.
 - No fill is drawn and sign-off does not check density, so every layer but GatPoly is below the kit's global minimum until the chip top's fill.
