@@ -178,23 +178,22 @@ class Pixel:
 
 
 class Operation:
-    __slots__ = ("start", "kind", "report", "report_frame", "last_step")
+    __slots__ = ("start", "kind", "report", "report_record", "last_step")
 
     def __init__(self, start, kind):
         self.start = start
         self.kind = kind
         self.report = None
-        self.report_frame = 0
+        self.report_record = 0
         self.last_step = False
 
 
 class Scan:
-    __slots__ = ("record", "ends_frame", "parity", "next_label")
+    __slots__ = ("record", "ends_frame", "next_label")
 
-    def __init__(self, record, ends_frame, parity):
+    def __init__(self, record, ends_frame):
         self.record = record
         self.ends_frame = ends_frame
-        self.parity = parity
         self.next_label = 1
 
 
@@ -241,14 +240,17 @@ class Core:
         self.x = 0
         self.y = 0
         self.line_beats = 0
-        self.frame = 0
+        self.frame = 0             # frame bit of the current record
         self.frame_panel = 0
         self.record_updates = {}
         self.pushes = {}
+        self.refusals = {}
         self.framing = False
 
         # line records
         self.record_current = 0
+        self.record_closed = False
+        self.gap_frame = False
         self.pending = []
         self.last_scanned = 3
         self.in_flight = [0] * 4
@@ -276,7 +278,10 @@ class Core:
         self.fifo = []
         self.operation = None
         self.report = None
-        self.drop_flags = [False, False]
+        self.drop_flags = [False] * 4     # by record
+        self.frame_records = {0}
+        self.gap_drop = False
+        self.flush_drop = False
         self.scan = None
         self.flush = None
         self.flush_pending = False
@@ -289,7 +294,7 @@ class Core:
         return n >= self.active_from
 
     def idle(self):
-        return (self.pin_beat is None and not self.record_updates and not self.pushes
+        return (self.pin_beat is None and not self.record_updates and not self.pushes and not self.refusals
                 and sum(self.in_flight) == 0 and not self.queue
                 and all(s is None for s in self.staging) and all(l is None for l in self.lanes)
                 and all(r is None for r in self.result_registers) and self.output is None
@@ -374,7 +379,6 @@ class Core:
             return
 
         if sof:
-            self.frame ^= 1
             self.y = 0
             self.x = 0
             self.line_beats = 1
@@ -389,22 +393,30 @@ class Core:
         self.sof_seen = True
         self.last_accept = edge
 
-        # record as it stands in the decision cycle
+        # Record and frame bit as they stand in the decision cycle. A line start, or any beat after
+        # refused ones, starts a record unless two are pending, and is refused if they are.
         new_line = bool(sof or sol)
-        if new_line:
-            record = (self.record_current + 1) % 4 if len(self.pending) < 2 else self.record_current
-        else:
-            record = self.record_current
+        starts = new_line or self.record_closed
+        refused = starts and len(self.pending) == 2
+        record = self.record_current
+        frame = self.frame
+        if starts and not refused:
+            record = (self.record_current + 1) % 4
+            if sof or self.record_closed:
+                frame ^= 1
 
         if new_line:
             self.line_sequence += 1
         pixel = Pixel(index=self.statistics["accepted"], edge=edge, x=self.x, y=self.y,
-                      label=label, frame=self.frame, record=record, panel=self.frame_panel,
+                      label=label, frame=frame, record=record, panel=self.frame_panel,
                       new_line=new_line, new_frame=bool(sof), line=self.line_sequence, b=None)
         pixel.b = self.register_pixel(pixel, channels)
         self.statistics["accepted"] += 1
-        self.record_updates[edge + 2] = pixel
-        self.pushes[edge + PIPE_LATENCY] = pixel
+        self.record_updates[edge + 2] = (pixel, refused)
+        if refused:
+            self.refusals[edge + PIPE_LATENCY] = pixel
+        else:
+            self.pushes[edge + PIPE_LATENCY] = pixel
 
     def register_pixel(self, pixel, channels):
         x, y = pixel.x, pixel.y
@@ -477,6 +489,9 @@ class Core:
         # PUSH OR DROP
         arriving = self.pushes.pop(n, None)
         dropped = arriving is not None and queue_length >= QUEUE_DEPTH
+        if n in self.refusals:
+            arriving = self.refusals.pop(n)
+            dropped = True
 
         # OUTPUT REGISTER
         transferred = None
@@ -617,58 +632,107 @@ class Core:
                 self.queue.append(arriving)
 
         # OBJECT UNIT
-        self.object_unit_edge(n, report_full, fifo_length, in_flight_now, pending_now,
-                              drop_flags_now, scan_now, flush_now)
+        flush_start, flush_complete = self.object_unit_edge(
+            n, report_full, fifo_length, in_flight_now, pending_now, drop_flags_now, scan_now, flush_now)
         if flush_now is not None and self.flush is None:
             self.flush_draining = True
         elif not report_full and not report_out_now:
             self.flush_draining = False
-        if dropped and arriving.label:
-            self.drop_flags[arriving.frame] = True
         self.fifo.extend(fifo_pushes)
         assert len(self.fifo) <= FIFO_DEPTH
 
-        # LINE RECORDS
+        # LINE RECORDS AND DROP FLAGS
+        self.records_edge(accepted, dropped and arriving.label != 0, flush_start, flush_complete)
         if accepted is not None:
-            if accepted.new_line and accepted.record != self.record_current:
-                ends_frame = accepted.new_frame
-                parity = accepted.frame ^ 1 if ends_frame else accepted.frame
-                self.pending.append((self.record_current, ends_frame, parity))
-                self.record_current = accepted.record
-            in_flight_changes.append((accepted.record, 1))
+            in_flight_changes.append((accepted[0].record, 1))
         for record, change in in_flight_changes:
             self.in_flight[record] += change
             assert self.in_flight[record] >= 0
 
         return transferred
 
+    def records_edge(self, accepted, labelled_drop, flush_start, flush_complete):
+        # A pixel is dropped before the record after its own starts, so every drop belongs to the
+        # current frame, or to the frame that a refused beat started. Each record keeps the drop
+        # flag of its frame.
+        advance = refuse = False
+        pixel = None
+        if accepted is not None:
+            pixel, refused = accepted
+            advance = pixel.record != self.record_current
+            refuse = refused
+        starts_frame = advance and (pixel.new_frame or self.gap_frame)
+
+        flush_drop = self.flush_drop
+        if flush_start:
+            self.flush_drop = False
+        elif labelled_drop:
+            self.flush_drop = True
+
+        if flush_complete and not flush_drop and not labelled_drop:
+            self.drop_flags = [False] * 4
+            self.gap_drop = False
+        elif labelled_drop:
+            if self.gap_frame:
+                self.gap_drop = True
+            else:
+                for record in self.frame_records:
+                    self.drop_flags[record] = True
+        elif advance:
+            if starts_frame:
+                self.drop_flags[pixel.record] = self.gap_drop and not pixel.new_frame
+            else:
+                self.drop_flags[pixel.record] = self.drop_flags[self.record_current]
+            self.gap_drop = False
+        elif refuse and pixel.new_frame:
+            self.gap_drop = False
+
+        if advance:
+            if starts_frame:
+                self.frame_records = {pixel.record}
+            else:
+                self.frame_records.add(pixel.record)
+
+        # A record followed by refused beats ends its frame, because the next record takes the
+        # other frame bit.
+        if advance:
+            self.pending.append((self.record_current, pixel.new_frame or self.record_closed))
+            self.record_current = pixel.record
+            self.frame = pixel.frame
+            self.record_closed = False
+            self.gap_frame = False
+        elif refuse:
+            self.record_closed = True
+            if pixel.new_frame:
+                self.gap_frame = True
+
     def object_unit_edge(self, n, report_full, fifo_length, in_flight_now, pending_now,
                          drop_flags_now, scan_now, flush_now):
         # An operation taken at edge s occupies cycles s+1 to s+4 and completes at edge s+4, or at
         # the first later edge whose cycle finds the report register empty. The next one is taken
         # at the completion edge. The partial flag is read as the report is loaded.
+        flush_start = flush_complete = False
         operation = self.operation
         free = operation is None
         if operation is not None and n >= operation.start + OPERATION_CYCLES:
             if operation.report is None or not report_full:
                 if operation.report is not None:
                     label, total, count, flags = operation.report
-                    if drop_flags_now[operation.report_frame]:
+                    if drop_flags_now[operation.report_record]:
                         flags |= 1
                     self.report = ("OBJ", label, total, count, flags)
                     self.statistics["reports"] += 1
                 if operation.last_step and operation.kind == "scan":
                     self.last_scanned = self.scan.record
                     self.pending.pop(0)
-                    if self.scan.ends_frame:
-                        self.drop_flags[self.scan.parity] = False
                     self.scan = None
                 elif operation.last_step and operation.kind == "flush":
                     self.flush = None
+                    flush_complete = True
                 self.operation = None
                 free = True
         if not free:
-            return
+            return flush_start, flush_complete
 
         # updates first, then the running scan or flush, then a new scan, and a flush only with
         # no record pending
@@ -682,14 +746,15 @@ class Core:
                 self.operation = self.scan_step(n, flush_now, "flush")
         elif pending_now:
             if in_flight_now[pending_now[0][0]] == 0:
-                record, ends_frame, parity = pending_now[0]
-                self.scan = Scan(record, ends_frame, parity)
+                record, ends_frame = pending_now[0]
+                self.scan = Scan(record, ends_frame)
                 self.operation = self.scan_step(n, self.scan, "scan")
         elif self.flush_pending and sum(in_flight_now) == 0:
             self.flush_pending = False
-            self.drop_flags = [False, False]
-            self.flush = Scan(None, True, None)
+            self.flush = Scan(None, True)
             self.operation = self.scan_step(n, self.flush, "flush")
+            flush_start = True
+        return flush_start, flush_complete
 
     def update(self, n, item):
         label, value, frame, record = item
@@ -711,7 +776,7 @@ class Core:
                 entry["tag"] = record
                 return operation
             operation.report = self.report_of(label, entry, 8)
-            operation.report_frame = entry["frame"]
+            operation.report_record = entry["tag"]
             self.statistics["reused"] += 1
         self.objects[label] = {"sum": value, "count": 1, "saturated": False,
                                "frame": frame, "tag": record}
@@ -739,7 +804,7 @@ class Core:
             operation.report = self.report_of(label, entry, 0)
         else:
             operation.report = self.report_of(label, entry, 4)
-        operation.report_frame = entry["frame"]
+        operation.report_record = entry["tag"]
         del self.objects[label]
         return operation
 

@@ -14,6 +14,7 @@ module dispatcher #(
   input  logic [2:0]            meta_panel,
   input  logic                  meta_frame,
   input  logic [1:0]            meta_record,
+  input  logic                  meta_refused,
   input  logic [1:0]            last_scanned,
 
   input  logic [LANES-1:0]      lane_busy,
@@ -34,7 +35,6 @@ module dispatcher #(
 
   output logic                  drop_event,
   output logic                  drop_label_nonzero,
-  output logic                  drop_frame,
   output logic [1:0]            drop_record
 );
 
@@ -71,7 +71,7 @@ module dispatcher #(
   pixel_entry arriving;
 
   assign queue_full = queue_count == 3'(DEPTH);
-  assign push_accept = push & ~queue_full;
+  assign push_accept = push & ~queue_full & ~meta_refused;
 
   always_comb begin
     head = '0;
@@ -132,9 +132,10 @@ module dispatcher #(
   end
 
   // DROPS
-  assign drop_event = push & queue_full;
+  // A beat refused by the line records is dropped here like one that finds
+  // the queue full.
+  assign drop_event = push & (queue_full | meta_refused);
   assign drop_label_nonzero = |meta_label;
-  assign drop_frame = meta_frame;
   assign drop_record = meta_record;
 
   // RELEASE RULE
@@ -320,7 +321,7 @@ module dispatcher #(
       panel_ahead = lane_panel;
     end else if (queue_count != 3'd0) begin
       panel_ahead = head.panel;
-    end else if (push) begin
+    end else if (push && !meta_refused) begin
       panel_ahead = meta_panel;
     end else begin
       panel_ahead = lane_panel;

@@ -175,11 +175,15 @@ module horsham_sue #(
   logic [2:0]   meta_panel;
   logic         meta_frame;
   logic [1:0]   meta_record;
+  logic         meta_refused;
   logic [5:0]   pipe_phase;
   logic         clear_active;
   logic [7:0]   clear_addr;
   logic [1:0]   record_current;
   logic [1:0]   record_new_line;
+  logic         frame_current;
+  logic         record_closed;
+  logic         records_full;
 
   pixel_input u_pixel_input (
     .clk             (clk),
@@ -193,6 +197,9 @@ module horsham_sue #(
     .cfg_panel       (cfg_panel),
     .record_current  (record_current),
     .record_new_line (record_new_line),
+    .frame_current   (frame_current),
+    .record_closed   (record_closed),
+    .records_full    (records_full),
     .beat_accept     (beat_accept),
     .beat_new_line   (beat_new_line),
     .beat_new_frame  (beat_new_frame),
@@ -203,6 +210,7 @@ module horsham_sue #(
     .meta_panel      (meta_panel),
     .meta_frame      (meta_frame),
     .meta_record     (meta_record),
+    .meta_refused    (meta_refused),
     .pipe_phase      (pipe_phase),
     .clear_active    (clear_active),
     .clear_addr      (clear_addr),
@@ -281,7 +289,6 @@ module horsham_sue #(
   logic [LANES*2-1:0]  retire_record;
   logic [LANES*3-1:0]  retire_flags;
   logic                drop_label_nonzero;
-  logic                drop_frame;
   logic [1:0]          drop_record;
   logic [LANES-1:0]    result_free;
   logic                fifo_room;
@@ -299,6 +306,7 @@ module horsham_sue #(
     .meta_label         (meta_label),
     .meta_panel         (meta_panel),
     .meta_frame         (meta_frame),
+    .meta_refused       (meta_refused),
     .meta_record        (meta_record),
     .cfg_threshold      (cfg_threshold),
     .cfg_cap            (cfg_cap),
@@ -323,7 +331,6 @@ module horsham_sue #(
     .retire_flags       (retire_flags),
     .drop_event         (drop_event),
     .drop_label_nonzero (drop_label_nonzero),
-    .drop_frame         (drop_frame),
     .drop_record        (drop_record)
   );
 
@@ -341,13 +348,16 @@ module horsham_sue #(
     .sram_run           (sram_run),
     .scan_en            (scan_en),
     .beat_accept        (beat_accept),
-    .beat_new_line      (beat_new_line),
     .beat_new_frame     (beat_new_frame),
     .meta_record        (meta_record),
+    .meta_refused       (meta_refused),
     .clear_active       (clear_active),
     .clear_addr         (clear_addr),
     .record_current     (record_current),
     .record_new_line    (record_new_line),
+    .frame_current      (frame_current),
+    .record_closed      (record_closed),
+    .records_full       (records_full),
     .last_scanned       (last_scanned),
     .retire             (retire),
     .retire_abund       (retire_abund),
@@ -356,7 +366,6 @@ module horsham_sue #(
     .retire_record      (retire_record),
     .drop_event         (drop_event),
     .drop_label_nonzero (drop_label_nonzero),
-    .drop_frame         (drop_frame),
     .drop_record        (drop_record),
     .fifo_room          (fifo_room),
     .flush_request      (flush_request),

@@ -1,4 +1,4 @@
-// Line records, pixels in flight per record, and the records waiting for a close scan.
+// Line records, pixels in flight per record, the records waiting for a close scan, and drop flags.
 module line_records #(
   parameter int LANES = 1
 ) (
@@ -6,58 +6,69 @@ module line_records #(
   input  logic               rst_n,
 
   input  logic               beat_accept,
-  input  logic               beat_new_line,
   input  logic               beat_new_frame,
   input  logic [1:0]         meta_record,
+  input  logic               meta_refused,
   input  logic [LANES-1:0]   retire,
   input  logic [LANES*2-1:0] retire_record,
   input  logic               drop_event,
+  input  logic               drop_labelled,
   input  logic [1:0]         drop_record,
   input  logic               scan_complete,      // close scan of the oldest pending record ends
+  input  logic               flush_start,
+  input  logic               flush_complete,
 
   output logic [1:0]         record_current,
   output logic [1:0]         record_new_line,
+  output logic               frame_current,
+  output logic               record_closed,      // beats are refused until a record can start
+  output logic               records_full,       // two records pending
   output logic [1:0]         last_scanned,
   output logic               pending,
   output logic               pending_idle,       // oldest pending record has no pixel in flight
   output logic               pending_ends_frame,
-  output logic               pending_parity,
-  output logic               all_idle
+  output logic               all_idle,
+  output logic [3:0]         drop_flag           // per record, a labelled pixel of its frame was dropped
 );
 
   // STATE
-  logic       frame_parity;
   logic [1:0] pending_count;
   logic [1:0] ends_frame;
-  logic [1:0] parity;
   logic [3:0] in_flight [4];
+  logic       gap_frame;        // a refused beat started a frame
+  logic       gap_drop;         // a refused labelled beat of that frame
+  logic [3:0] frame_records;    // records of the current frame
+  logic       flush_drop;       // a labelled drop since the flush started
 
   logic       advance;
+  logic       refuse;
+  logic       starts_frame;
   logic [1:0] pending_count_next;
   logic [1:0] ends_frame_next;
-  logic [1:0] parity_next;
   logic [3:0] in_flight_next [4];
   logic [1:0] scan_record;
 
   // RECORD ADVANCE
   // The beat's own record decides, not the pending count, because a scan can
   // finish between the edge that stamped the beat and the edge that counts it.
-  assign advance = beat_accept & beat_new_line & (meta_record != record_current);
+  // A refused beat carries the current record.
+  assign advance = beat_accept & (meta_record != record_current);
+  assign refuse = beat_accept & meta_refused;
+  assign starts_frame = beat_new_frame | gap_frame;
 
   always_comb begin
     pending_count_next = pending_count;
     ends_frame_next = ends_frame;
-    parity_next = parity;
 
     if (scan_complete) begin
       ends_frame_next[0] = ends_frame[1];
-      parity_next[0] = parity[1];
       pending_count_next = pending_count_next - 2'd1;
     end
 
+    // A record followed by refused beats ends its frame, because the next
+    // record takes the other frame bit.
     if (advance) begin
-      ends_frame_next[pending_count_next[0]] = beat_new_frame;
-      parity_next[pending_count_next[0]] = frame_parity;
+      ends_frame_next[pending_count_next[0]] = beat_new_frame | record_closed;
       pending_count_next = pending_count_next + 2'd1;
     end
   end
@@ -65,28 +76,32 @@ module line_records #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_current <= 2'd0;
-      frame_parity <= 1'b0;
+      frame_current <= 1'b0;
+      record_closed <= 1'b0;
+      gap_frame <= 1'b0;
       pending_count <= 2'd0;
       ends_frame <= 2'b00;
-      parity <= 2'b00;
       last_scanned <= 2'd3;
     end else begin
       if (advance) begin
         record_current <= meta_record;
-      end
-      if (beat_accept && beat_new_frame) begin
-        frame_parity <= ~frame_parity;
+        frame_current <= frame_current ^ (beat_new_frame | record_closed);
+        record_closed <= 1'b0;
+        gap_frame <= 1'b0;
+      end else if (refuse) begin
+        record_closed <= 1'b1;
+        gap_frame <= gap_frame | beat_new_frame;
       end
       pending_count <= pending_count_next;
       ends_frame <= ends_frame_next;
-      parity <= parity_next;
       if (scan_complete) begin
         last_scanned <= scan_record;
       end
     end
   end
 
-  assign record_new_line = (pending_count == 2'd2) ? record_current : record_current + 2'd1;
+  assign records_full = (pending_count == 2'd2);
+  assign record_new_line = records_full ? record_current : record_current + 2'd1;
 
   // PIXELS IN FLIGHT
   always_comb begin
@@ -118,12 +133,53 @@ module line_records #(
     end
   end
 
+  // DROP FLAGS
+  // A pixel is dropped before the record after its own starts, so every drop
+  // belongs to the current frame, or to the frame that a refused beat started.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_flag <= 4'b0000;
+      frame_records <= 4'b0001;
+      gap_drop <= 1'b0;
+      flush_drop <= 1'b0;
+    end else begin
+      if (flush_start) begin
+        flush_drop <= 1'b0;
+      end else if (drop_labelled) begin
+        flush_drop <= 1'b1;
+      end
+
+      if (flush_complete && !flush_drop && !drop_labelled) begin
+        drop_flag <= 4'b0000;
+        gap_drop <= 1'b0;
+      end else if (drop_labelled) begin
+        if (gap_frame) begin
+          gap_drop <= 1'b1;
+        end else begin
+          drop_flag <= drop_flag | frame_records;
+        end
+      end else if (advance) begin
+        drop_flag[meta_record] <= starts_frame ? (gap_drop & ~beat_new_frame) : drop_flag[record_current];
+        gap_drop <= 1'b0;
+      end else if (refuse && beat_new_frame) begin
+        gap_drop <= 1'b0;
+      end
+
+      if (advance) begin
+        if (starts_frame) begin
+          frame_records <= 4'b0001 << meta_record;
+        end else begin
+          frame_records[meta_record] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // OLDEST PENDING RECORD
   assign scan_record = last_scanned + 2'd1;
   assign pending = (pending_count != 2'd0);
   assign pending_idle = (in_flight[scan_record] == 4'd0);
   assign pending_ends_frame = ends_frame[0];
-  assign pending_parity = parity[0];
   assign all_idle = (in_flight[0] == 4'd0) & (in_flight[1] == 4'd0) & (in_flight[2] == 4'd0) & (in_flight[3] == 4'd0);
 
 endmodule

@@ -8,13 +8,16 @@ module object_unit #(
   input  logic                 scan_en,
 
   input  logic                 beat_accept,
-  input  logic                 beat_new_line,
   input  logic                 beat_new_frame,
   input  logic [1:0]           meta_record,
+  input  logic                 meta_refused,
   input  logic                 clear_active,
   input  logic [7:0]           clear_addr,
   output logic [1:0]           record_current,
   output logic [1:0]           record_new_line,
+  output logic                 frame_current,
+  output logic                 record_closed,
+  output logic                 records_full,
   output logic [1:0]           last_scanned,
 
   input  logic [LANES-1:0]     retire,
@@ -26,7 +29,6 @@ module object_unit #(
   input  logic [LANES*2-1:0]   retire_record,
   input  logic                 drop_event,
   input  logic                 drop_label_nonzero,
-  input  logic                 drop_frame,
   input  logic [1:0]           drop_record,
   output logic                 fifo_room,
 
@@ -51,33 +53,41 @@ module object_unit #(
 
   // LINE RECORDS
   logic       scan_complete;
+  logic       start_flush;
+  logic       flush_complete;
   logic       pending;
   logic       pending_idle;
   logic       pending_ends_frame;
-  logic       pending_parity;
   logic       all_idle;
+  logic [3:0] drop_flag;
   logic [1:0] scan_record;
 
   line_records #(.LANES(LANES)) u_records (
     .clk                (clk),
     .rst_n              (rst_n),
     .beat_accept        (beat_accept),
-    .beat_new_line      (beat_new_line),
     .beat_new_frame     (beat_new_frame),
     .meta_record        (meta_record),
+    .meta_refused       (meta_refused),
     .retire             (retire),
     .retire_record      (retire_record),
     .drop_event         (drop_event),
+    .drop_labelled      (drop_event & drop_label_nonzero),
     .drop_record        (drop_record),
     .scan_complete      (scan_complete),
+    .flush_start        (start_flush),
+    .flush_complete     (flush_complete),
     .record_current     (record_current),
     .record_new_line    (record_new_line),
+    .frame_current      (frame_current),
+    .record_closed      (record_closed),
+    .records_full       (records_full),
     .last_scanned       (last_scanned),
     .pending            (pending),
     .pending_idle       (pending_idle),
     .pending_ends_frame (pending_ends_frame),
-    .pending_parity     (pending_parity),
-    .all_idle           (all_idle)
+    .all_idle           (all_idle),
+    .drop_flag          (drop_flag)
   );
 
   assign scan_record = last_scanned + 2'd1;
@@ -142,12 +152,10 @@ module object_unit #(
   logic        start_op;
   logic        start_scan;
   logic        start_close;
-  logic        start_flush;
   logic        scan_step_ready;
   logic        close_ready;
   logic        flush_ready;
   logic        last_step_done;
-  logic        flush_complete;
   logic        report_load;
 
   logic        scan_active;
@@ -156,7 +164,6 @@ module object_unit #(
   logic [7:0]  issue_label;
   logic        flush_pending;
   logic        flush_draining;
-  logic [1:0]  drop_flag;
 
   // A report waits for an empty report register, not for one that empties in
   // the same cycle, which keeps res_ready out of the sequencer.
@@ -236,21 +243,6 @@ module object_unit #(
   end
 
   assign flush_busy = flush_pending | (scan_active & scan_flush) | (flush_draining & (report_valid | output_has_report));
-
-  // DROP FLAGS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drop_flag <= 2'b00;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (drop_event && drop_label_nonzero && drop_frame == 1'(p)) begin
-          drop_flag[p] <= 1'b1;
-        end else if (start_flush || (scan_complete && pending_ends_frame && pending_parity == 1'(p))) begin
-          drop_flag[p] <= 1'b0;
-        end
-      end
-    end
-  end
 
   // OBJECT SRAM
   logic        op_clk;
@@ -401,7 +393,7 @@ module object_unit #(
     report_label <= mem_address;
     report_sum <= entry_sum;
     report_count <= entry_count;
-    report_flags <= {op_update, op_flush, entry_saturated, drop_flag[entry_frame]};
+    report_flags <= {op_update, op_flush, entry_saturated, drop_flag[entry_tag]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -11,6 +11,9 @@ module pixel_input (
   input  logic [2:0]   cfg_panel,
   input  logic [1:0]   record_current,
   input  logic [1:0]   record_new_line,
+  input  logic         frame_current,
+  input  logic         record_closed,
+  input  logic         records_full,
   output logic         beat_accept,
   output logic         beat_new_line,
   output logic         beat_new_frame,
@@ -21,6 +24,7 @@ module pixel_input (
   output logic [2:0]   meta_panel,
   output logic         meta_frame,
   output logic [1:0]   meta_record,
+  output logic         meta_refused,
   output logic [5:0]   pipe_phase,
   output logic         clear_active,
   output logic [7:0]   clear_addr,
@@ -106,7 +110,15 @@ module pixel_input (
   end
 
   // BEAT METADATA
+  // A line start, or any beat after refused ones, starts a record if fewer
+  // than two are pending and is refused otherwise. A record that starts a
+  // frame or follows refused beats takes the other frame bit.
   logic meta_clk;
+  logic record_start;
+  logic frame_toggle;
+
+  assign record_start = new_line || record_closed;
+  assign frame_toggle = record_start && !records_full && (in_sof || record_closed);
 
   clock_gate u_meta_gate (
     .clk         (clk),
@@ -125,18 +137,19 @@ module pixel_input (
       meta_panel     <= 3'd0;
       meta_frame     <= 1'b0;
       meta_record    <= 2'd0;
+      meta_refused   <= 1'b0;
     end else begin
       beat_new_line  <= new_line;
       beat_new_frame <= in_sof;
       meta_label     <= in_label;
-      meta_frame     <= meta_frame ^ in_sof;
+      meta_frame     <= frame_current ^ frame_toggle;
+      meta_record    <= record_start ? record_new_line : record_current;
+      meta_refused   <= record_start && records_full;
 
       if (new_line) begin
         meta_x      <= 8'd0;
-        meta_record <= record_new_line;
       end else begin
         meta_x      <= meta_x + 8'd1;
-        meta_record <= record_current;
       end
 
       if (in_sof) begin

@@ -15,6 +15,7 @@ module solver_core #(
   input  logic [2:0]           meta_panel,
   input  logic                 meta_frame,
   input  logic [1:0]           meta_record,
+  input  logic                 meta_refused,
 
   input  logic [15:0]          cfg_threshold,
   input  logic [5:0]           cfg_cap,
@@ -43,7 +44,6 @@ module solver_core #(
 
   output logic                 drop_event,
   output logic                 drop_label_nonzero,
-  output logic                 drop_frame,
   output logic [1:0]           drop_record
 );
 
@@ -72,6 +72,7 @@ module solver_core #(
     .meta_panel         (meta_panel),
     .meta_frame         (meta_frame),
     .meta_record        (meta_record),
+    .meta_refused       (meta_refused),
     .last_scanned       (last_scanned),
     .lane_busy          (lane_busy),
     .lane_take          (lane_take),
@@ -89,7 +90,6 @@ module solver_core #(
     .lanes_idle         (lanes_idle),
     .drop_event         (drop_event),
     .drop_label_nonzero (drop_label_nonzero),
-    .drop_frame         (drop_frame),
     .drop_record        (drop_record)
   );
 
