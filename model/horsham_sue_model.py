@@ -204,7 +204,7 @@ class Scan:
 # older of two results first.
 # IDLE_FIRST releases a queued pixel to the staging register of an idle lane first. Release 1.4's
 # derivative had neither, and held a pixel only while a lane or staging register held one of
-# another line number or frame parity. The one-lane block is the same under both.
+# another line number or frame bit. The one-lane block is the same under both.
 LINE_HOLD = "line_hold"
 IDLE_FIRST = "idle_first"
 RULES = frozenset((LINE_HOLD, IDLE_FIRST))

@@ -153,7 +153,7 @@ module dispatcher #(
   // pushed and waits until every lane, staging register and result register is
   // empty, so no result can leave after one of a later line or frame. A line
   // start among dropped pixels marks the next pushed pixel too, because a frame
-  // dropped whole can leave the next one with the same line number and parity.
+  // dropped whole can leave the next one with the same line number and frame bit.
   logic line_hold;
 
   if (LANES > 1) begin : g_line_start
