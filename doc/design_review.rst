@@ -243,9 +243,9 @@ E1     serious   Probe ``alias_frame``. A frame of three 2-beat      Made in 1.5
                  sweeps, and they leave at edges 10436 and 10468,
                  ahead of x 0 at 10612. RTL and model agree; the
                  model's search found 210 such variants.
-E2     minor     The same probe's only report merges 2 pixels of     None in this release: the object unit is outside the   ``alias_frame``, by hand.
-                 the stalled frame with 3 of the frame after the     change. Added to the known weaknesses.
-                 dropped one (the known weakness of grown records),
+E2     minor     The same probe's only report merges 2 pixels of     None in release 1.5. Since then a line record never    ``frame_drop``: one report of 3 pixels
+                 the stalled frame with 3 of the frame after the     grows, so the frames are refused apart, and a flush    with the partial flag; ``alias_frame``,
+                 dropped one (the known weakness of grown records),  keeps the drop flags until it completes.               by hand, in release 1.5.
                  and carries the flush flag but not the partial
                  flag: a flush clears the drop flags as it starts,
                  so an object that a flush closes never shows its
@@ -527,12 +527,5 @@ Known weaknesses
 
 * Drop marking is by frame, not by object, so reports of a frame with drops
   carry the partial flag even when their own pixels were all kept.
-* A flush clears the drop flags as it starts, so an object that a flush closes
-  never carries the partial flag, even when its own pixels were dropped
-  (fourth review, E2).
-* When close scans fall behind (an output stall long enough to drop pixels, or
-  lines shorter than 64 beats), line records grow past one line. An object that
-  ends inside a grown record closes one record late, and two objects with one
-  label inside it are reported as one.
 * A register access that straddles a core reset may be performed twice. No
   register has a side effect that shows it.

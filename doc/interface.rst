@@ -96,6 +96,8 @@ field                  meaning
 ``res_abund[47:32]``   COUNT of the object's pixels, saturating
 other bits             zero
 ``res_flags[0]``       partial: a labelled pixel of the object's frame was dropped
+                       before the report, since the last flush during which none
+                       was dropped
 ``res_flags[1]``       saturated: SUM or COUNT saturated
 ``res_flags[2]``       flush: closed by a flush
 ``res_flags[3]``       reused: closed because a new object took its label
@@ -197,6 +199,9 @@ register access and table access in one cycle   only one access is in progress a
 panel-set change at a frame start               the new set's first pixel waits until every lane is empty;
                                                 lanes never mix panel sets
 queue full                                      the arriving pixel is dropped, counted and flagged
+line start with two lines awaiting a scan       the beat and every later one are dropped, counted and
+                                                flagged until a close scan completes; no object continues
+                                                across the dropped beats
 flush against pixels in flight                  the flush waits until none is in flight, then closes all
 flush against a running close scan              the scan completes, then the flush runs
 flush requested twice                           merged into one

@@ -72,7 +72,7 @@ next pixel of the current line, x + 1. A line holds 16 to 256 beats, and a frame
 holds any number of lines. Lines are nominally 256 beats. The lower limit of 16
 keeps the pixels in flight within two lines, which the object unit's line
 tracking relies on. Lines shorter than 64 beats can let the close scans fall
-behind, which holds pixels in the dispatcher and can cause drops.
+behind, and then the line records refuse beats, which are dropped.
 
 Beats are accepted at most once every 64 cycles. A beat with ``pix_valid`` less
 than 64 cycles after the previous accepted beat, and a beat that would take x
@@ -82,9 +82,8 @@ After a core reset the pixel port ignores every beat until the memory clear has
 finished and a beat with ``pix_sof`` arrives. That beat is accepted as line 0, so
 no result ever carries coordinates counted from the middle of a frame.
 
-Each accepted beat is stamped with its frame parity ``F``, toggled by every
-``pix_sof`` beat (the first frame after reset has ``F = 1``), and with its line
-record (see the object unit).
+Each accepted beat is stamped with its line record and the record's frame bit
+``F``, or as refused (see the object unit).
 
 The panel set for a frame is the ``PANEL`` field of ``CONTROL`` as read when the
 frame's ``pix_sof`` beat is accepted. Every pixel of the frame carries it.
@@ -161,10 +160,11 @@ of step ``count / 2``, odd counts are cycle B. A sweep is the 16 cycles from
 count 0 to count 15. All lanes share this counter.
 
 #. Push. A pixel that reaches the dispatcher at edge n is pushed into the queue
-   if the queue held fewer than six entries in the cycle ending at n. Otherwise
-   it is dropped: ``DROP_COUNT`` advances, the next pixel result loaded into the
-   output register carries the gap flag, and a labelled pixel sets its frame's
-   drop flag in the object unit.
+   if the queue held fewer than six entries in the cycle ending at n and the
+   beat was not refused by the line records. Otherwise it is dropped:
+   ``DROP_COUNT`` advances, the next pixel result loaded into the output
+   register carries the gap flag, and a labelled pixel sets its frame's drop
+   flag in the object unit.
 #. Staging. Each lane has a staging register. At an edge where the queue is not
    empty and some staging register is empty, the queue head moves to the
    lowest-numbered empty one, if the head may be released. At most one entry
@@ -261,7 +261,7 @@ bits      field     meaning
 41:26     COUNT     saturating pixel count
 42        VALID     the entry holds an open object
 43        SAT       SUM or COUNT saturated
-44        F         frame parity of the object's pixels
+44        F         frame bit of the object's records
 46:45     TAG       line record of the object's latest pixel
 47        (zero)
 ========  ========  ====================================================
@@ -274,17 +274,30 @@ reset.
 Line records
 ~~~~~~~~~~~~
 
-Pixels are grouped into line records, numbered modulo 4. Normally a record is
-one line. Every accepted beat is stamped with the current record, and the
-block counts the pixels of each record that are still in flight (accepted but
-not yet retired or dropped).
+Pixels are grouped into line records, numbered modulo 4. A record is one line,
+or the part of a line after refused beats. Every accepted beat is stamped with
+the current record, and the block counts the pixels of each record that are
+still in flight (accepted but not yet retired or dropped). After reset the
+current record is 0 and record 3 counts as scanned.
 
 A line is complete when the next line's first beat (``pix_sol`` or ``pix_sof``)
-is accepted. The current record then becomes pending and the next record
-starts, unless two records are already pending. In that case the record simply
-grows by the next line. A record that ends before a ``pix_sof`` beat is marked
-as ending its frame. After reset the current record is 0 and record 3 counts as
-scanned.
+is accepted. If fewer than two records are pending, that beat starts the next
+record and the current record becomes pending. A record that ends before a
+``pix_sof`` beat is marked as ending its frame.
+
+With two records pending, the current record never grows. The line start is
+refused instead, and so is every beat after it, until a close scan completes.
+A refused beat keeps the current record's number and frame bit, counts in
+flight for that record, and is dropped at the dispatcher exactly like a queue
+drop (see Drops). The first beat accepted after the scan, whether it starts a
+line or not, starts the next record, and the record before it becomes pending,
+marked as ending its frame. Such a record can start in the middle of a line,
+and whole lines and frames can be refused.
+
+Each record has a frame bit ``F``. A record that starts with a ``pix_sof`` beat
+or after refused beats takes the other value than the record before it.
+Every other record keeps it, so ``F`` changes at each frame start in normal
+traffic, and the first frame after reset has ``F = 1``.
 
 A pending record's close scan starts when every pixel of it has left the
 lanes, the previous record's scan has finished, and the object unit is idle. The
@@ -300,24 +313,47 @@ The dispatcher releases a pixel only if its record is one or two after the
 last scanned record. Open entries during the scan of record k therefore belong
 to records k - 1, k and k + 1 only, so two bits of tag tell them apart. In
 normal traffic nothing waits on a scan. A long output stall holds pixels in the
-dispatcher instead, and the scans catch up when it ends.
+dispatcher instead, and the scans catch up when it ends. Beats are refused
+only when scans fall behind, which needs an output stall long enough to drop
+pixels, or lines shorter than 64 beats.
 
-Records grow past one line only when scans fall behind, which needs an output
-stall long enough to drop pixels, or lines shorter than 64 beats. An object
-that ends inside a grown record is closed at the next scan rather than the
-line after its last pixel, and two objects with one label inside one grown
-record are reported as one. Reports of such frames carry the partial flag when
-labelled pixels were dropped.
+An update never joins two objects, for these reasons:
+
+* An update of record r finds open entries of records r - 2 to r only. Entries
+  of r - 3 are closed by the scan of r - 2, which completes before r is
+  released. No entry of r + 1 exists yet, because pixels retire in record order
+  (one lane in input order, two lanes one record at a time).
+* An entry of record r itself holds pixels of the same line.
+* An entry of record r - 1 with the same ``F`` holds pixels of the line just
+  before in the same frame, because r - 1 and r then have no frame start and
+  no refused beat between them. Any other record r - 1 has the other ``F``,
+  and the entry is reported (reused) before the new object starts.
+* An entry of record r - 2 is never current. Its object is reported (reused)
+  or closed by the scan of r - 1.
 
 Drops
 ~~~~~
 
-A dropped pixel counts as finished for its record. If its label is not zero, it
-sets the drop flag of its frame parity. Every report of an object of that
-parity carries the partial flag while the flag is set. The flag clears when the
-scan of the record that ends that frame completes, and both flags clear when a
-flush starts. The flag is conservative: it marks every object of the frame
-that closes after the drop, not only the dropped pixel's own.
+A dropped pixel counts as finished for its record. A pixel is dropped before
+the next record starts, so every drop belongs to the current record's frame,
+or to the frame that a refused ``pix_sof`` beat started. Each record keeps a
+drop flag for its frame, and every report takes the flag of its entry's
+record as the partial flag. The flags change at these edges, in this order of
+priority:
+
+#. When a flush completes with no labelled pixel dropped since it started, every
+   flag clears.
+#. A labelled drop sets the flag of every record of the current frame, or a
+   separate flag for the frame that a refused ``pix_sof`` beat started.
+#. A record that starts in the current frame takes the flag of the record
+   before it. A record that starts a frame takes the separate flag if it
+   starts after a refused ``pix_sof`` beat, and is clear otherwise.
+
+A refused ``pix_sof`` beat also clears the separate flag. A report therefore
+carries partial exactly when a labelled pixel of its object's frame was dropped
+at an earlier edge and no flush has cleared the flags since. The flag is
+conservative: it marks every object of the frame that closes after the drop,
+not only the dropped pixel's own.
 
 Operations
 ~~~~~~~~~~
@@ -343,8 +379,9 @@ Flush
 ~~~~~
 
 A write of 1 to ``CONTROL.FLUSH`` requests a flush. It waits until no pixel is
-in flight, the object FIFO is empty and no operation is running, then clears
-both drop flags and closes every valid entry with the flush flag. A close scan
+in flight, the object FIFO is empty and no operation is running, then closes
+every valid entry with the flush flag. Its reports carry the partial flag like
+any other, and the drop flags clear as it completes (see Drops). A close scan
 that was running completes first. ``STATUS.FLUSH_BUSY`` is high from the write
 until the flush's last report has left the output register. A flush requested
 while one is pending is merged with it.
@@ -703,13 +740,15 @@ two lanes the RTL adds the following.
   wait behind a busy lane when both lanes were busy as it was released and
   the other lane finishes first. W counts both staging registers.
 * One line at a time. A pixel is marked as a line start when it is pushed
-  with another line number or frame parity than the pixel pushed before it,
+  with another line number or frame bit than the pixel pushed before it,
   or when a dropped pixel since then started a line (``entry_start``). A
   marked head is released only when both lanes, both staging registers and
   both result registers are empty (``line_hold``). The queue is in input
   order, so no result of a line or frame can leave after one of the next.
   The drop term covers a frame dropped whole, after which the next frame can
-  repeat the line number and parity of the one before it.
+  repeat the line number and frame bit of the one before it. A record that
+  starts after refused beats has the other frame bit, so its first pushed
+  pixel is marked even in the middle of a line.
 * Both lanes retiring in one step. At the edge ending count 15 each lane
   applies the retire test with the same W and the same ``fifo_room``, so both
   can retire at that edge. ``fifo_room`` is high only while the two-entry

@@ -37,8 +37,8 @@ case              what it exercises
                   the throughput figure and gives the activity for power
 ``smoke``         a short frame, every result checked
 ``backpressure``  long output stalls with drops, gap and partial flags; a stall of
-                  three lines after which a new object takes the label of one
-                  whose close scan the stall held
+                  three lines whose close scans fall behind, so that the line on
+                  which a held object's label returns is refused
 ``core_reset``    ``rst_n`` in mid-traffic with a lane held, a register access that
                   straddles it, an access and a ``pix_sof`` right after it
 ``edges``         saturating abundances, edge taps, both line offsets, extreme
@@ -93,7 +93,10 @@ exactly, save the ``ID`` read data, and the locked one-lane folder's
 derivative and are checked by ``make cases`` as such. Every case is checked
 by the model for result order: no pixel result may leave after a result of a
 later line or frame. Three cases were written for the findings of the design
-reviews, and each asserts that release 1.4's rules show its fault:
+reviews. ``order`` and ``stranded`` assert that release 1.4's rules show their
+fault. Since line records never grow, ``frame_drop`` refuses its third line
+and the next two frames whole, and asserts that label 7 leaves only from the
+last frame's x 1 to 3 and is reported once with the partial flag:
 
 ==============  ==================================================  ==============================================
 case            what it holds                                       first wrong beat on the earlier RTL
@@ -103,9 +106,9 @@ case            what it holds                                       first wrong 
                 output stall (D1)
 ``stranded``    one pixel of 37 sweeps among pixels of two; the     release 1.4: pixel result 11 at edge 10068, x
                 pixels after it go to the idle lane (D3)            12 y 0 where x 11 y 0 is due
-``frame_drop``  a frame dropped whole leaves the next with the      release 1.4: pixel result 8 at edge 10420, x 2
-                stalled frame's line number and parity (E1)         y 0 where x 0 y 0 is due; ``92252d2``: the
-                                                                    same at edge 10436
+``frame_drop``  two frames refused whole after short lines; the     release 1.4: pixel result 5 at edge 10324, x 0
+                last frame's record starts at x 1 (E1, E2)          y 2 where x 1 y 0 is due; ``92252d2``: the
+                                                                    same at edge 10340
 ==============  ==================================================  ==============================================
 
 ``make l2-compare-r14`` builds release 1.4's RTL with that release's bench and
