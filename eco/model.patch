@@ -191,9 +191,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 @@ -164,7 +165,7 @@
  # PIXELS
  class Pixel:
-     __slots__ = ("index", "edge", "x", "y", "label", "frame", "record", "panel", "new_line",
--                 "new_frame", "line", "line_start", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
-+                 "new_frame", "line", "line_start", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen", "refused")
+     __slots__ = ("index", "edge", "x", "y", "label", "frame", "parity", "record", "excluded", "panel",
+-                 "new_line", "new_frame", "line", "line_start", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
++                 "new_line", "new_frame", "line", "line_start", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen", "refused")
  
      def __init__(self, **fields):
          for name, value in fields.items():
@@ -213,7 +213,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  class Operation:
-@@ -229,7 +232,8 @@
+@@ -228,7 +231,8 @@
                             "reports": 0, "framing_errors": 0, "reused": 0,
                             "out_of_order": 0, "last_retired": -1, "held_panel": 0, "held_record": 0,
                             "held_line": 0, "panel_switches": 0, "lanes_occupied": [],
@@ -223,7 +223,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.occupied_from = None
          self.reset_state(active_from=RESET_LATENCY)
  
-@@ -288,6 +292,12 @@
+@@ -294,6 +298,12 @@
          self.flush_pending = False
          self.flush_draining = False
  
@@ -236,7 +236,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      def step_count(self, n):
          return (n - self.active_from) % 16
  
-@@ -318,6 +328,7 @@
+@@ -324,6 +334,7 @@
          elif address == ADDR_SOLVER:
              registers.threshold = data & 0xFFFF
              registers.cap = (data >> 16) & 0x3F
@@ -244,7 +244,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          elif address == ADDR_CLEAR:
              if data & 1:
                  self.drop_count = 0
-@@ -345,7 +356,7 @@
+@@ -351,7 +362,7 @@
          if address == ADDR_CONTROL:
              return registers.panel
          if address == ADDR_SOLVER:
@@ -253,7 +253,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          if address == ADDR_STATUS:
              ready = 1 if n >= self.clear_end else 0
              return (ready | (int(self.flush_busy()) << 1) | (int(self.framing) << 2)
-@@ -558,6 +569,7 @@
+@@ -572,6 +583,7 @@
              registers = self.registers
              threshold = registers.threshold
              cap = registers.effective_cap()
@@ -261,7 +261,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              room = FIFO_DEPTH - fifo_length >= lanes
              retired = []
              for l in range(lanes):
-@@ -569,8 +581,15 @@
+@@ -583,8 +595,15 @@
                          pixel.sweep_max = solver_sweep(pixel.residual, pixel.abundance, gram)
                          pixel.sweeps += 1
                      converged = pixel.sweep_max < threshold
@@ -279,7 +279,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                      # A held lane does not step. It retests with its held s and m and resumes
                      # sweeping if the test no longer passes.
                      if condition and not result_full[l] and room:
-@@ -585,6 +604,7 @@
+@@ -599,6 +618,7 @@
                          kind = "converged" if converged else ("early" if early else "capped")
                          statistics = self.statistics
                          statistics["retire_kinds"][kind] = statistics["retire_kinds"].get(kind, 0) + 1
@@ -287,7 +287,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                          statistics["sweeps"].append(pixel.sweeps)
                          if pixel.index < statistics["last_retired"]:
                              statistics["out_of_order"] += 1
-@@ -594,6 +614,7 @@
+@@ -608,6 +628,7 @@
                      elif condition:
                          pixel.frozen = True
                          self.statistics["frozen_edges"] += 1

@@ -21,8 +21,8 @@ diff -ruN a/rtl/horsham_sue.sv b/rtl/horsham_sue.sv
      .cfg_offsets     (cfg_offsets),
      .cfg_weights     (cfg_weights),
      .flush_request   (flush_request),
-@@ -302,6 +308,9 @@
-     .meta_record        (meta_record),
+@@ -310,6 +316,9 @@
+     .meta_excluded      (meta_excluded),
      .cfg_threshold      (cfg_threshold),
      .cfg_cap            (cfg_cap),
 +    .cfg_shift          (cfg_shift),
@@ -93,7 +93,7 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 diff -ruN a/rtl/solver_core.sv b/rtl/solver_core.sv
 --- a/rtl/solver_core.sv
 +++ b/rtl/solver_core.sv
-@@ -18,6 +18,9 @@
+@@ -20,6 +20,9 @@
  
    input  logic [15:0]          cfg_threshold,
    input  logic [5:0]           cfg_cap,
@@ -103,7 +103,7 @@ diff -ruN a/rtl/solver_core.sv b/rtl/solver_core.sv
  
    input  logic                 gram_req,
    input  logic                 gram_we,
-@@ -125,6 +128,9 @@
+@@ -130,6 +133,9 @@
        .waiting       (waiting),
        .cfg_threshold (cfg_threshold),
        .cfg_cap       (cfg_cap),
@@ -126,7 +126,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    input  logic [191:0] gram_digits,
  
    input  logic         stage_full,
-@@ -39,6 +42,15 @@
+@@ -41,6 +44,15 @@
    logic [16:0] step_copy [9];    // one per residual tree, the last for x
    logic        step_below;       // |d| < T for the step in flight
    logic        sweep_below;      // every earlier step of the sweep had |d| < T
@@ -142,7 +142,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    logic [5:0]  sweeps;
    logic        stalled;          // would retire, waits for result register or FIFO
  
-@@ -61,6 +73,9 @@
+@@ -63,6 +75,9 @@
    logic [16:0] step_next;
    logic [16:0] step_size;
    logic        below_next;
@@ -152,7 +152,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
  
    assign r_pick = residual[step][25:2];
    assign x_pick = abundance[step];
-@@ -83,6 +98,37 @@
+@@ -85,6 +100,37 @@
    assign step_size = step_next[16] ? 17'd0 - step_next : step_next;
    assign below_next = step_size < {1'b0, cfg_threshold};
  
@@ -190,7 +190,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    // Step registers
    logic step_clk;
    logic step_load;
-@@ -102,11 +148,34 @@
+@@ -104,11 +150,34 @@
          step_copy[k] <= '0;
        end
        step_below <= 1'b0;
@@ -225,7 +225,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
      end
    end
  
-@@ -177,6 +246,7 @@
+@@ -179,6 +248,7 @@
    logic [5:0] cap_limit;
    logic       converged;
    logic       cap_reached;
@@ -233,7 +233,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    logic       early_allowed;
    logic       finish;
  
-@@ -184,7 +254,8 @@
+@@ -186,7 +256,8 @@
    assign cap_limit = (cfg_cap == 6'd0) ? 6'd1 : cfg_cap;
    assign converged = sweep_below & step_below;
    assign cap_reached = sweeps_done >= cap_limit;
@@ -243,7 +243,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
    assign finish = busy & sweep_end & (converged | cap_reached | early_allowed);
    assign retire = finish & result_free & fifo_room;
    assign take = sweep_end & stage_full & (~busy | retire);
-@@ -230,12 +301,14 @@
+@@ -232,12 +303,14 @@
        stalled <= 1'b0;
        sweeps <= '0;
        sweep_below <= 1'b1;
@@ -258,7 +258,7 @@ diff -ruN a/rtl/solver_lane.sv b/rtl/solver_lane.sv
        end else if (retire) begin
          busy <= 1'b0;
          stalled <= 1'b0;
-@@ -243,13 +316,16 @@
+@@ -245,13 +318,16 @@
          stalled <= 1'b1;
          sweeps <= sweeps_done;
          sweep_below <= converged;

@@ -163,8 +163,8 @@ class Registers:
 
 # PIXELS
 class Pixel:
-    __slots__ = ("index", "edge", "x", "y", "label", "frame", "record", "panel", "new_line",
-                 "new_frame", "line", "line_start", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
+    __slots__ = ("index", "edge", "x", "y", "label", "frame", "parity", "record", "excluded", "panel",
+                 "new_line", "new_frame", "line", "line_start", "b", "residual", "abundance", "sweeps", "sweep_max", "frozen")
 
     def __init__(self, **fields):
         for name, value in fields.items():
@@ -247,15 +247,16 @@ class Core:
         self.y = 0
         self.line_beats = 0
         self.frame = 0             # frame bit of the current record
+        self.parity = 0            # frame parity
+        self.record_grown = False  # the current record has grown past its first line
         self.frame_panel = 0
         self.record_updates = {}
         self.pushes = {}
-        self.refusals = {}
         self.framing = False
 
         # line records
         self.record_current = 0
-        self.record_closed = False
+        self.record_grew = False
         self.gap_frame = False
         self.pending = []
         self.last_scanned = 3
@@ -300,7 +301,7 @@ class Core:
         return n >= self.active_from
 
     def idle(self):
-        return (self.pin_beat is None and not self.record_updates and not self.pushes and not self.refusals
+        return (self.pin_beat is None and not self.record_updates and not self.pushes
                 and sum(self.in_flight) == 0 and not self.queue
                 and all(s is None for s in self.staging) and all(l is None for l in self.lanes)
                 and all(r is None for r in self.result_registers) and self.output is None
@@ -399,30 +400,31 @@ class Core:
         self.sof_seen = True
         self.last_accept = edge
 
-        # Record and frame bit as they stand in the decision cycle. A line start, or any beat after
-        # refused ones, starts a record unless two are pending, and is refused if they are.
+        # Record as it stands in the decision cycle. A line start with two records pending grows the
+        # current record, and that beat and every later one of the record are excluded from the
+        # objects. The record after a grown one takes the other frame bit.
         new_line = bool(sof or sol)
-        starts = new_line or self.record_closed
-        refused = starts and len(self.pending) == 2
+        full = len(self.pending) == 2
         record = self.record_current
-        frame = self.frame
-        if starts and not refused:
+        if sof:
+            self.parity ^= 1
+        if new_line and not full:
             record = (self.record_current + 1) % 4
-            if sof or self.record_closed:
-                frame ^= 1
+            if sof or self.record_grown:
+                self.frame ^= 1
+        if new_line:
+            self.record_grown = full
 
         if new_line:
             self.line_sequence += 1
         pixel = Pixel(index=self.statistics["accepted"], edge=edge, x=self.x, y=self.y,
-                      label=label, frame=frame, record=record, panel=self.frame_panel,
+                      label=label, frame=self.frame, parity=self.parity, record=record,
+                      excluded=self.record_grown, panel=self.frame_panel,
                       new_line=new_line, new_frame=bool(sof), line=self.line_sequence, b=None)
         pixel.b = self.register_pixel(pixel, channels)
         self.statistics["accepted"] += 1
-        self.record_updates[edge + 2] = (pixel, refused)
-        if refused:
-            self.refusals[edge + PIPE_LATENCY] = pixel
-        else:
-            self.pushes[edge + PIPE_LATENCY] = pixel
+        self.record_updates[edge + 2] = pixel
+        self.pushes[edge + PIPE_LATENCY] = pixel
 
     def register_pixel(self, pixel, channels):
         x, y = pixel.x, pixel.y
@@ -495,9 +497,6 @@ class Core:
         # PUSH OR DROP
         arriving = self.pushes.pop(n, None)
         dropped = arriving is not None and queue_length >= QUEUE_DEPTH
-        if n in self.refusals:
-            arriving = self.refusals.pop(n)
-            dropped = True
 
         # OUTPUT REGISTER
         transferred = None
@@ -549,7 +548,7 @@ class Core:
                         allowed = False
                 else:
                     for held in lanes_now + staging_now:
-                        if held is not None and (held.frame, held.y) != (head.frame, head.y):
+                        if held is not None and (held.parity, held.y) != (head.parity, head.y):
                             allowed = False
                 if not allowed:
                     statistics["held_line"] += 1
@@ -593,9 +592,9 @@ class Core:
                         flags = int(converged) | (0 if converged else 2) | (8 if early else 0)
                         self.result_registers[l] = ("PIX", pixel.x, pixel.y, pixel.label,
                                                     tuple(pixel.abundance), flags)
-                        self.result_tags[l] = (n, pixel.line, (pixel.frame, pixel.y))
+                        self.result_tags[l] = (n, pixel.line, (pixel.parity, pixel.y))
                         in_flight_changes.append((pixel.record, -1))
-                        if pixel.label:
+                        if pixel.label and not pixel.excluded:
                             fifo_pushes.append((pixel.label, pixel.abundance[7], pixel.frame, pixel.record))
                         kind = "converged" if converged else ("early" if early else "capped")
                         statistics = self.statistics
@@ -629,11 +628,11 @@ class Core:
                 self.drop_count = min(self.drop_count + 1, DROPS_MAX)
                 self.statistics["drops"] += 1
                 in_flight_changes.append((arriving.record, -1))
-                if (arriving.frame, arriving.y) != self.pushed_line:
+                if (arriving.parity, arriving.y) != self.pushed_line:
                     self.line_dropped = True
             else:
-                arriving.line_start = (arriving.frame, arriving.y) != self.pushed_line or self.line_dropped
-                self.pushed_line = (arriving.frame, arriving.y)
+                arriving.line_start = (arriving.parity, arriving.y) != self.pushed_line or self.line_dropped
+                self.pushed_line = (arriving.parity, arriving.y)
                 self.line_dropped = False
                 self.queue.append(arriving)
 
@@ -650,7 +649,7 @@ class Core:
         # LINE RECORDS AND DROP FLAGS
         self.records_edge(accepted, dropped and arriving.label != 0, flush_start, flush_complete)
         if accepted is not None:
-            in_flight_changes.append((accepted[0].record, 1))
+            in_flight_changes.append((accepted.record, 1))
         for record, change in in_flight_changes:
             self.in_flight[record] += change
             assert self.in_flight[record] >= 0
@@ -658,57 +657,61 @@ class Core:
         return transferred
 
     def records_edge(self, accepted, labelled_drop, flush_start, flush_complete):
-        # A pixel is dropped before the record after its own starts, so every drop belongs to the
-        # current frame, or to the frame that a refused beat started. Each record keeps the drop
-        # flag of its frame.
-        advance = refuse = False
-        pixel = None
-        if accepted is not None:
-            pixel, refused = accepted
+        # Every drop belongs to the current frame, because a pixel is dropped before the next beat is
+        # accepted. Each record keeps the drop flag of the frame of its first line, and a separate
+        # flag serves a frame that started inside a grown record until its own first record starts.
+        advance = excluded = False
+        pixel = accepted
+        if pixel is not None:
             advance = pixel.record != self.record_current
-            refuse = refused
-        starts_frame = advance and (pixel.new_frame or self.gap_frame)
+            excluded = pixel.excluded
+        gap_start = excluded and pixel.new_frame
+        labelled = labelled_drop or (excluded and pixel.label != 0)
 
         flush_drop = self.flush_drop
         if flush_start:
             self.flush_drop = False
-        elif labelled_drop:
+        elif labelled:
             self.flush_drop = True
 
-        if flush_complete and not flush_drop and not labelled_drop:
+        if flush_complete and not flush_drop and not labelled:
             self.drop_flags = [False] * 4
-            self.gap_drop = False
-        elif labelled_drop:
-            if self.gap_frame:
-                self.gap_drop = True
-            else:
+        elif labelled:
+            if not (self.gap_frame or gap_start):
                 for record in self.frame_records:
                     self.drop_flags[record] = True
         elif advance:
-            if starts_frame:
-                self.drop_flags[pixel.record] = self.gap_drop and not pixel.new_frame
+            if pixel.new_frame:
+                self.drop_flags[pixel.record] = False
+            elif self.gap_frame:
+                self.drop_flags[pixel.record] = self.gap_drop
             else:
                 self.drop_flags[pixel.record] = self.drop_flags[self.record_current]
+
+        if flush_complete and not flush_drop and not labelled:
             self.gap_drop = False
-        elif refuse and pixel.new_frame:
+        elif gap_start:
+            self.gap_drop = labelled
+        elif labelled and self.gap_frame:
+            self.gap_drop = True
+        elif advance:
             self.gap_drop = False
 
         if advance:
-            if starts_frame:
+            if pixel.new_frame or self.gap_frame:
                 self.frame_records = {pixel.record}
             else:
                 self.frame_records.add(pixel.record)
 
-        # A record followed by refused beats ends its frame, because the next record takes the
-        # other frame bit.
+        # A grown record is scanned as ending its frame, because the next record takes the other
+        # frame bit.
         if advance:
-            self.pending.append((self.record_current, pixel.new_frame or self.record_closed))
+            self.pending.append((self.record_current, pixel.new_frame or self.record_grew))
             self.record_current = pixel.record
-            self.frame = pixel.frame
-            self.record_closed = False
+            self.record_grew = False
             self.gap_frame = False
-        elif refuse:
-            self.record_closed = True
+        elif excluded:
+            self.record_grew = True
             if pixel.new_frame:
                 self.gap_frame = True
 

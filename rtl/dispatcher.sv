@@ -13,8 +13,9 @@ module dispatcher #(
   input  logic [7:0]            meta_label,
   input  logic [2:0]            meta_panel,
   input  logic                  meta_frame,
+  input  logic                  meta_parity,
   input  logic [1:0]            meta_record,
-  input  logic                  meta_refused,
+  input  logic                  meta_excluded,
   input  logic [1:0]            last_scanned,
 
   input  logic [LANES-1:0]      lane_busy,
@@ -30,6 +31,7 @@ module dispatcher #(
   output logic [LANES*8-1:0]    stage_label,
   output logic [LANES-1:0]      stage_frame,
   output logic [LANES*2-1:0]    stage_record,
+  output logic [LANES-1:0]      stage_excluded,
   output logic [2:0]            fetch_panel,
   output logic                  lanes_idle,
 
@@ -43,6 +45,7 @@ module dispatcher #(
   typedef struct packed {
     logic [2:0]   panel;
     logic [1:0]   record;
+    logic         excluded;
     logic         frame;
     logic [7:0]   label;
     logic [15:0]  y;
@@ -71,7 +74,7 @@ module dispatcher #(
   pixel_entry arriving;
 
   assign queue_full = queue_count == 3'(DEPTH);
-  assign push_accept = push & ~queue_full & ~meta_refused;
+  assign push_accept = push & ~queue_full;
 
   always_comb begin
     head = '0;
@@ -84,6 +87,7 @@ module dispatcher #(
 
   assign arriving.panel = meta_panel;
   assign arriving.record = meta_record;
+  assign arriving.excluded = meta_excluded;
   assign arriving.frame = meta_frame;
   assign arriving.label = meta_label;
   assign arriving.y = meta_y;
@@ -132,9 +136,7 @@ module dispatcher #(
   end
 
   // DROPS
-  // A beat refused by the line records is dropped here like one that finds
-  // the queue full.
-  assign drop_event = push & (queue_full | meta_refused);
+  assign drop_event = push & queue_full;
   assign drop_label_nonzero = |meta_label;
   assign drop_record = meta_record;
 
@@ -153,30 +155,30 @@ module dispatcher #(
   // pushed and waits until every lane, staging register and result register is
   // empty, so no result can leave after one of a later line or frame. A line
   // start among dropped pixels marks the next pushed pixel too, because a frame
-  // dropped whole can leave the next one with the same line number and frame bit.
+  // dropped whole can leave the next one with the same line number and parity.
   logic line_hold;
 
   if (LANES > 1) begin : g_line_start
     logic [DEPTH-1:0] entry_start;
     logic [15:0]      pushed_y;
-    logic             pushed_frame;
+    logic             pushed_parity;
     logic             line_dropped;
     logic             arriving_start;
     logic             head_start;
     logic             pixels_held;
 
-    assign arriving_start = (meta_y != pushed_y) | (meta_frame != pushed_frame) | line_dropped;
+    assign arriving_start = (meta_y != pushed_y) | (meta_parity != pushed_parity) | line_dropped;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_start <= '0;
         pushed_y <= '0;
-        pushed_frame <= 1'b0;
+        pushed_parity <= 1'b0;
         line_dropped <= 1'b0;
       end else if (push_accept) begin
         entry_start[write_slot] <= arriving_start;
         pushed_y <= meta_y;
-        pushed_frame <= meta_frame;
+        pushed_parity <= meta_parity;
         line_dropped <= 1'b0;
       end else if (drop_event) begin
         line_dropped <= arriving_start;
@@ -251,6 +253,7 @@ module dispatcher #(
     logic [7:0]   held_label;
     logic         held_frame;
     logic [1:0]   held_record;
+    logic         held_excluded;
 
     always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -260,6 +263,7 @@ module dispatcher #(
         held_label <= '0;
         held_frame <= 1'b0;
         held_record <= '0;
+        held_excluded <= 1'b0;
       end else begin
         held_b <= head.b;
         held_x <= head.x;
@@ -267,6 +271,7 @@ module dispatcher #(
         held_label <= head.label;
         held_frame <= head.frame;
         held_record <= head.record;
+        held_excluded <= head.excluded;
       end
     end
 
@@ -276,6 +281,7 @@ module dispatcher #(
     assign stage_label[8*l +: 8] = held_label;
     assign stage_frame[l] = held_frame;
     assign stage_record[2*l +: 2] = held_record;
+    assign stage_excluded[l] = held_excluded;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -321,7 +327,7 @@ module dispatcher #(
       panel_ahead = lane_panel;
     end else if (queue_count != 3'd0) begin
       panel_ahead = head.panel;
-    end else if (push && !meta_refused) begin
+    end else if (push) begin
       panel_ahead = meta_panel;
     end else begin
       panel_ahead = lane_panel;

@@ -174,15 +174,14 @@ module horsham_sue #(
   logic [7:0]   meta_label;
   logic [2:0]   meta_panel;
   logic         meta_frame;
+  logic         meta_parity;
   logic [1:0]   meta_record;
-  logic         meta_refused;
+  logic         meta_excluded;
   logic [5:0]   pipe_phase;
   logic         clear_active;
   logic [7:0]   clear_addr;
   logic [1:0]   record_current;
   logic [1:0]   record_new_line;
-  logic         frame_current;
-  logic         record_closed;
   logic         records_full;
 
   pixel_input u_pixel_input (
@@ -197,8 +196,6 @@ module horsham_sue #(
     .cfg_panel       (cfg_panel),
     .record_current  (record_current),
     .record_new_line (record_new_line),
-    .frame_current   (frame_current),
-    .record_closed   (record_closed),
     .records_full    (records_full),
     .beat_accept     (beat_accept),
     .beat_new_line   (beat_new_line),
@@ -209,8 +206,9 @@ module horsham_sue #(
     .meta_label      (meta_label),
     .meta_panel      (meta_panel),
     .meta_frame      (meta_frame),
+    .meta_parity     (meta_parity),
     .meta_record     (meta_record),
-    .meta_refused    (meta_refused),
+    .meta_excluded   (meta_excluded),
     .pipe_phase      (pipe_phase),
     .clear_active    (clear_active),
     .clear_addr      (clear_addr),
@@ -287,6 +285,7 @@ module horsham_sue #(
   logic [LANES*8-1:0]  retire_label;
   logic [LANES-1:0]    retire_frame;
   logic [LANES*2-1:0]  retire_record;
+  logic [LANES-1:0]    retire_excluded;
   logic [LANES*3-1:0]  retire_flags;
   logic                drop_label_nonzero;
   logic [1:0]          drop_record;
@@ -306,8 +305,9 @@ module horsham_sue #(
     .meta_label         (meta_label),
     .meta_panel         (meta_panel),
     .meta_frame         (meta_frame),
-    .meta_refused       (meta_refused),
+    .meta_parity        (meta_parity),
     .meta_record        (meta_record),
+    .meta_excluded      (meta_excluded),
     .cfg_threshold      (cfg_threshold),
     .cfg_cap            (cfg_cap),
     .gram_req           (gram_req),
@@ -328,6 +328,7 @@ module horsham_sue #(
     .retire_label       (retire_label),
     .retire_frame       (retire_frame),
     .retire_record      (retire_record),
+    .retire_excluded    (retire_excluded),
     .retire_flags       (retire_flags),
     .drop_event         (drop_event),
     .drop_label_nonzero (drop_label_nonzero),
@@ -348,15 +349,15 @@ module horsham_sue #(
     .sram_run           (sram_run),
     .scan_en            (scan_en),
     .beat_accept        (beat_accept),
+    .beat_new_line      (beat_new_line),
     .beat_new_frame     (beat_new_frame),
     .meta_record        (meta_record),
-    .meta_refused       (meta_refused),
+    .meta_excluded      (meta_excluded),
+    .meta_label         (meta_label),
     .clear_active       (clear_active),
     .clear_addr         (clear_addr),
     .record_current     (record_current),
     .record_new_line    (record_new_line),
-    .frame_current      (frame_current),
-    .record_closed      (record_closed),
     .records_full       (records_full),
     .last_scanned       (last_scanned),
     .retire             (retire),
@@ -364,6 +365,7 @@ module horsham_sue #(
     .retire_label       (retire_label),
     .retire_frame       (retire_frame),
     .retire_record      (retire_record),
+    .retire_excluded    (retire_excluded),
     .drop_event         (drop_event),
     .drop_label_nonzero (drop_label_nonzero),
     .drop_record        (drop_record),

@@ -6,9 +6,11 @@ module line_records #(
   input  logic               rst_n,
 
   input  logic               beat_accept,
+  input  logic               beat_new_line,
   input  logic               beat_new_frame,
   input  logic [1:0]         meta_record,
-  input  logic               meta_refused,
+  input  logic               meta_excluded,
+  input  logic               meta_labelled,
   input  logic [LANES-1:0]   retire,
   input  logic [LANES*2-1:0] retire_record,
   input  logic               drop_event,
@@ -20,29 +22,30 @@ module line_records #(
 
   output logic [1:0]         record_current,
   output logic [1:0]         record_new_line,
-  output logic               frame_current,
-  output logic               record_closed,      // beats are refused until a record can start
   output logic               records_full,       // two records pending
   output logic [1:0]         last_scanned,
   output logic               pending,
   output logic               pending_idle,       // oldest pending record has no pixel in flight
   output logic               pending_ends_frame,
   output logic               all_idle,
-  output logic [3:0]         drop_flag           // per record, a labelled pixel of its frame was dropped
+  output logic [3:0]         drop_flag           // per record, a labelled pixel of its frame was lost
 );
 
   // STATE
   logic [1:0] pending_count;
   logic [1:0] ends_frame;
   logic [3:0] in_flight [4];
-  logic       gap_frame;        // a refused beat started a frame
-  logic       gap_drop;         // a refused labelled beat of that frame
-  logic [3:0] frame_records;    // records of the current frame
-  logic       flush_drop;       // a labelled drop since the flush started
+  logic       record_grown;     // the current record took a line start
+  logic       gap_frame;        // the current frame started inside a grown record
+  logic       gap_drop;         // a labelled pixel of that frame was lost
+  logic [3:0] frame_records;    // records whose first line is in the current frame
+  logic       flush_drop;       // a labelled pixel was lost since the flush started
 
   logic       advance;
-  logic       refuse;
-  logic       starts_frame;
+  logic       excluded;
+  logic       gap_start;
+  logic       labelled;
+  logic       flush_clear;
   logic [1:0] pending_count_next;
   logic [1:0] ends_frame_next;
   logic [3:0] in_flight_next [4];
@@ -51,10 +54,8 @@ module line_records #(
   // RECORD ADVANCE
   // The beat's own record decides, not the pending count, because a scan can
   // finish between the edge that stamped the beat and the edge that counts it.
-  // A refused beat carries the current record.
-  assign advance = beat_accept & (meta_record != record_current);
-  assign refuse = beat_accept & meta_refused;
-  assign starts_frame = beat_new_frame | gap_frame;
+  assign advance = beat_accept & beat_new_line & (meta_record != record_current);
+  assign excluded = beat_accept & meta_excluded;
 
   always_comb begin
     pending_count_next = pending_count;
@@ -65,10 +66,10 @@ module line_records #(
       pending_count_next = pending_count_next - 2'd1;
     end
 
-    // A record followed by refused beats ends its frame, because the next
-    // record takes the other frame bit.
+    // A grown record is scanned as ending its frame, because the record after
+    // it takes the other frame bit.
     if (advance) begin
-      ends_frame_next[pending_count_next[0]] = beat_new_frame | record_closed;
+      ends_frame_next[pending_count_next[0]] = beat_new_frame | record_grown;
       pending_count_next = pending_count_next + 2'd1;
     end
   end
@@ -76,21 +77,16 @@ module line_records #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_current <= 2'd0;
-      frame_current <= 1'b0;
-      record_closed <= 1'b0;
-      gap_frame <= 1'b0;
+      record_grown <= 1'b0;
       pending_count <= 2'd0;
       ends_frame <= 2'b00;
       last_scanned <= 2'd3;
     end else begin
       if (advance) begin
         record_current <= meta_record;
-        frame_current <= frame_current ^ (beat_new_frame | record_closed);
-        record_closed <= 1'b0;
-        gap_frame <= 1'b0;
-      end else if (refuse) begin
-        record_closed <= 1'b1;
-        gap_frame <= gap_frame | beat_new_frame;
+        record_grown <= 1'b0;
+      end else if (excluded) begin
+        record_grown <= 1'b1;
       end
       pending_count <= pending_count_next;
       ends_frame <= ends_frame_next;
@@ -134,43 +130,63 @@ module line_records #(
   end
 
   // DROP FLAGS
-  // A pixel is dropped before the record after its own starts, so every drop
-  // belongs to the current frame, or to the frame that a refused beat started.
+  // A labelled pixel is lost when it is dropped or accepted into a grown
+  // record. Both happen before the next beat is accepted, so every loss
+  // belongs to the current frame. An excluded pix_sof beat starts a frame
+  // that has no record yet, and gap_drop holds its flag until one starts.
+  assign gap_start = excluded & beat_new_frame;
+  assign labelled = drop_labelled | (excluded & meta_labelled);
+  assign flush_clear = flush_complete & ~flush_drop & ~labelled;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_flag <= 4'b0000;
       frame_records <= 4'b0001;
+      gap_frame <= 1'b0;
       gap_drop <= 1'b0;
       flush_drop <= 1'b0;
     end else begin
       if (flush_start) begin
         flush_drop <= 1'b0;
-      end else if (drop_labelled) begin
+      end else if (labelled) begin
         flush_drop <= 1'b1;
       end
 
-      if (flush_complete && !flush_drop && !drop_labelled) begin
+      if (flush_clear) begin
         drop_flag <= 4'b0000;
-        gap_drop <= 1'b0;
-      end else if (drop_labelled) begin
-        if (gap_frame) begin
-          gap_drop <= 1'b1;
-        end else begin
+      end else if (labelled) begin
+        if (!gap_frame && !gap_start) begin
           drop_flag <= drop_flag | frame_records;
         end
       end else if (advance) begin
-        drop_flag[meta_record] <= starts_frame ? (gap_drop & ~beat_new_frame) : drop_flag[record_current];
+        if (beat_new_frame) begin
+          drop_flag[meta_record] <= 1'b0;
+        end else if (gap_frame) begin
+          drop_flag[meta_record] <= gap_drop;
+        end else begin
+          drop_flag[meta_record] <= drop_flag[record_current];
+        end
+      end
+
+      if (flush_clear) begin
         gap_drop <= 1'b0;
-      end else if (refuse && beat_new_frame) begin
+      end else if (gap_start) begin
+        gap_drop <= labelled;
+      end else if (labelled && gap_frame) begin
+        gap_drop <= 1'b1;
+      end else if (advance) begin
         gap_drop <= 1'b0;
       end
 
       if (advance) begin
-        if (starts_frame) begin
+        gap_frame <= 1'b0;
+        if (beat_new_frame || gap_frame) begin
           frame_records <= 4'b0001 << meta_record;
         end else begin
           frame_records[meta_record] <= 1'b1;
         end
+      end else if (gap_start) begin
+        gap_frame <= 1'b1;
       end
     end
   end

@@ -8,15 +8,15 @@ module object_unit #(
   input  logic                 scan_en,
 
   input  logic                 beat_accept,
+  input  logic                 beat_new_line,
   input  logic                 beat_new_frame,
   input  logic [1:0]           meta_record,
-  input  logic                 meta_refused,
+  input  logic                 meta_excluded,
+  input  logic [7:0]           meta_label,
   input  logic                 clear_active,
   input  logic [7:0]           clear_addr,
   output logic [1:0]           record_current,
   output logic [1:0]           record_new_line,
-  output logic                 frame_current,
-  output logic                 record_closed,
   output logic                 records_full,
   output logic [1:0]           last_scanned,
 
@@ -27,6 +27,7 @@ module object_unit #(
   input  logic [LANES*8-1:0]   retire_label,
   input  logic [LANES-1:0]     retire_frame,
   input  logic [LANES*2-1:0]   retire_record,
+  input  logic [LANES-1:0]     retire_excluded,
   input  logic                 drop_event,
   input  logic                 drop_label_nonzero,
   input  logic [1:0]           drop_record,
@@ -66,9 +67,11 @@ module object_unit #(
     .clk                (clk),
     .rst_n              (rst_n),
     .beat_accept        (beat_accept),
+    .beat_new_line      (beat_new_line),
     .beat_new_frame     (beat_new_frame),
     .meta_record        (meta_record),
-    .meta_refused       (meta_refused),
+    .meta_excluded      (meta_excluded),
+    .meta_labelled      (meta_label != 8'd0),
     .retire             (retire),
     .retire_record      (retire_record),
     .drop_event         (drop_event),
@@ -79,8 +82,6 @@ module object_unit #(
     .flush_complete     (flush_complete),
     .record_current     (record_current),
     .record_new_line    (record_new_line),
-    .frame_current      (frame_current),
-    .record_closed      (record_closed),
     .records_full       (records_full),
     .last_scanned       (last_scanned),
     .pending            (pending),
@@ -105,7 +106,7 @@ module object_unit #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      push[l] = retire[l] & (retire_label[8*l +: 8] != 8'd0);
+      push[l] = retire[l] & (retire_label[8*l +: 8] != 8'd0) & ~retire_excluded[l];
       push_data[27*l +: 27] = {retire_record[2*l +: 2], retire_frame[l], retire_abund[128*l + 112 +: 16], retire_label[8*l +: 8]};
     end
   end

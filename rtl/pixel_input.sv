@@ -11,8 +11,6 @@ module pixel_input (
   input  logic [2:0]   cfg_panel,
   input  logic [1:0]   record_current,
   input  logic [1:0]   record_new_line,
-  input  logic         frame_current,
-  input  logic         record_closed,
   input  logic         records_full,
   output logic         beat_accept,
   output logic         beat_new_line,
@@ -22,9 +20,10 @@ module pixel_input (
   output logic [15:0]  meta_y,
   output logic [7:0]   meta_label,
   output logic [2:0]   meta_panel,
-  output logic         meta_frame,
+  output logic         meta_frame,        // frame bit of the beat's record
+  output logic         meta_parity,       // frame count parity
   output logic [1:0]   meta_record,
-  output logic         meta_refused,
+  output logic         meta_excluded,     // accepted into a grown record
   output logic [5:0]   pipe_phase,
   output logic         clear_active,
   output logic [7:0]   clear_addr,
@@ -110,15 +109,13 @@ module pixel_input (
   end
 
   // BEAT METADATA
-  // A line start, or any beat after refused ones, starts a record if fewer
-  // than two are pending and is refused otherwise. A record that starts a
-  // frame or follows refused beats takes the other frame bit.
+  // A line start with two records pending grows the current record. That beat
+  // and every later one of the record are left out of the objects, and the
+  // record after a grown one takes the other frame bit.
   logic meta_clk;
   logic record_start;
-  logic frame_toggle;
 
-  assign record_start = new_line || record_closed;
-  assign frame_toggle = record_start && !records_full && (in_sof || record_closed);
+  assign record_start = new_line && !records_full;
 
   clock_gate u_meta_gate (
     .clk         (clk),
@@ -136,20 +133,23 @@ module pixel_input (
       meta_label     <= 8'd0;
       meta_panel     <= 3'd0;
       meta_frame     <= 1'b0;
+      meta_parity    <= 1'b0;
       meta_record    <= 2'd0;
-      meta_refused   <= 1'b0;
+      meta_excluded  <= 1'b0;
     end else begin
       beat_new_line  <= new_line;
       beat_new_frame <= in_sof;
       meta_label     <= in_label;
-      meta_frame     <= frame_current ^ frame_toggle;
-      meta_record    <= record_start ? record_new_line : record_current;
-      meta_refused   <= record_start && records_full;
+      meta_frame     <= meta_frame ^ (record_start && (in_sof || meta_excluded));
+      meta_parity    <= meta_parity ^ in_sof;
+      meta_excluded  <= new_line ? records_full : meta_excluded;
 
       if (new_line) begin
         meta_x      <= 8'd0;
+        meta_record <= record_new_line;
       end else begin
         meta_x      <= meta_x + 8'd1;
+        meta_record <= record_current;
       end
 
       if (in_sof) begin

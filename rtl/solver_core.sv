@@ -14,8 +14,9 @@ module solver_core #(
   input  logic [7:0]           meta_label,
   input  logic [2:0]           meta_panel,
   input  logic                 meta_frame,
+  input  logic                 meta_parity,
   input  logic [1:0]           meta_record,
-  input  logic                 meta_refused,
+  input  logic                 meta_excluded,
 
   input  logic [15:0]          cfg_threshold,
   input  logic [5:0]           cfg_cap,
@@ -40,6 +41,7 @@ module solver_core #(
   output logic [LANES*8-1:0]   retire_label,
   output logic [LANES-1:0]     retire_frame,
   output logic [LANES*2-1:0]   retire_record,
+  output logic [LANES-1:0]     retire_excluded,
   output logic [LANES*3-1:0]   retire_flags,
 
   output logic                 drop_event,
@@ -57,6 +59,7 @@ module solver_core #(
   logic [LANES*8-1:0]     stage_label;
   logic [LANES-1:0]       stage_frame;
   logic [LANES*2-1:0]     stage_record;
+  logic [LANES-1:0]       stage_excluded;
   logic [2:0]             fetch_panel;
   logic                   lanes_idle;
 
@@ -71,8 +74,9 @@ module solver_core #(
     .meta_label         (meta_label),
     .meta_panel         (meta_panel),
     .meta_frame         (meta_frame),
+    .meta_parity        (meta_parity),
     .meta_record        (meta_record),
-    .meta_refused       (meta_refused),
+    .meta_excluded      (meta_excluded),
     .last_scanned       (last_scanned),
     .lane_busy          (lane_busy),
     .lane_take          (lane_take),
@@ -86,6 +90,7 @@ module solver_core #(
     .stage_label        (stage_label),
     .stage_frame        (stage_frame),
     .stage_record       (stage_record),
+    .stage_excluded     (stage_excluded),
     .fetch_panel        (fetch_panel),
     .lanes_idle         (lanes_idle),
     .drop_event         (drop_event),
@@ -133,6 +138,7 @@ module solver_core #(
       .stage_label   (stage_label[8*l +: 8]),
       .stage_frame   (stage_frame[l]),
       .stage_record  (stage_record[2*l +: 2]),
+      .stage_excluded (stage_excluded[l]),
       .result_free   (result_free[l]),
       .fifo_room     (fifo_room),
       .busy          (lane_busy[l]),
@@ -144,6 +150,7 @@ module solver_core #(
       .retire_label  (retire_label[8*l +: 8]),
       .retire_frame  (retire_frame[l]),
       .retire_record (retire_record[2*l +: 2]),
+      .retire_excluded (retire_excluded[l]),
       .retire_flags  (retire_flags[3*l +: 3])
     );
   end

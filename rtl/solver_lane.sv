@@ -17,6 +17,7 @@ module solver_lane (
   input  logic [7:0]   stage_label,
   input  logic         stage_frame,
   input  logic [1:0]   stage_record,
+  input  logic         stage_excluded,
 
   input  logic         result_free,
   input  logic         fifo_room,
@@ -30,6 +31,7 @@ module solver_lane (
   output logic [7:0]   retire_label,
   output logic         retire_frame,
   output logic [1:0]   retire_record,
+  output logic         retire_excluded,
   output logic [2:0]   retire_flags
 );
 
@@ -270,12 +272,14 @@ module solver_lane (
       retire_label <= '0;
       retire_frame <= 1'b0;
       retire_record <= '0;
+      retire_excluded <= 1'b0;
     end else begin
       retire_x <= stage_x;
       retire_y <= stage_y;
       retire_label <= stage_label;
       retire_frame <= stage_frame;
       retire_record <= stage_record;
+      retire_excluded <= stage_excluded;
     end
   end
 
