@@ -866,10 +866,10 @@ def case_stranded(lanes=2):
 
 
 def case_frame_drop(lanes=2):
-    # A frame of short lines lets the close scans fall behind, so two records are pending and the
-    # beats that would grow the current record are refused: the third line, and the next two
-    # frames whole. The last frame's record starts at its second pixel with the other frame bit,
-    # and its object's report carries the partial flag for the refused first pixel.
+    # A frame of short lines lets the close scans fall behind, so the line records stop advancing.
+    # The next frame meets an output stall, the queue fills, and the one-pixel frame after it is
+    # dropped whole. The frame after that has the stalled frame's line number and frame parity,
+    # and its pixels must not leave ahead of the stalled frame's slow first pixel.
     case = Case("frame_drop", lanes=lanes, seed=161)
     panel = standard_panel()
     setup(case, [(panel, PANEL_STANDARD)], threshold=48, cap=16, offsets=0, weights=sharp_weights())
@@ -893,14 +893,11 @@ def case_frame_drop(lanes=2):
     case.ready(start + 2 * model.BEAT_SPACING, 0)
     case.ready(start + 2 * model.BEAT_SPACING + 570, 1)
 
-    def refuses_whole_frames(result):
+    def holds_order(result):
         assert result.drops > 0, "no pixel is dropped"
-        labelled = [beat[1] for beat in result.beats if beat[0] == "PIX" and beat[3] == 7]
-        assert labelled == [1, 2, 3], "label 7 leaves at x %s, not only from the last frame's x 1" % labelled
-        reports = [beat for beat in result.beats if beat[0] == "OBJ"]
-        assert len(reports) == 1 and reports[0][3] == 3 and reports[0][4] & 1, \
-            "the last frame's object is not reported once, with three pixels and the partial flag"
-    case.checks.append(refuses_whole_frames)
+        old = model.simulate(case.lanes, case.model_events(), rules=frozenset())
+        assert old.statistics["order_faults"] > 0, "release 1.4's rules keep the order here"
+    case.checks.append(holds_order)
     case.notes.append("a frame dropped whole leaves the next with the stalled frame's line number and parity")
     case.finish()
     return case
