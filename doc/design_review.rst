@@ -243,11 +243,11 @@ E1     serious   Probe ``alias_frame``. A frame of three 2-beat      Made in 1.5
                  sweeps, and they leave at edges 10436 and 10468,
                  ahead of x 0 at 10612. RTL and model agree; the
                  model's search found 210 such variants.
-E2     minor     The same probe's only report merges 2 pixels of     None in release 1.5. Since then a line record never    ``frame_drop``: one report of 3 pixels
-                 the stalled frame with 3 of the frame after the     grows, so the frames are refused apart, and a flush    with the partial flag; ``alias_frame``,
-                 dropped one (the known weakness of grown records),  keeps the drop flags until it completes.               by hand, in release 1.5.
-                 and carries the flush flag but not the partial
-                 flag: a flush clears the drop flags as it starts,
+E2     minor     The same probe's only report merges 2 pixels of     None in release 1.5. Since then the pixels of a grown  ``frame_drop``, ``grown_records`` and
+                 the stalled frame with 3 of the frame after the     line record after its first line join no object and    ``flush_partial``, both lane counts;
+                 dropped one (the known weakness of grown records),  set the partial flag of their frame, the record after  ``alias_frame``, by hand, in release 1.5.
+                 and carries the flush flag but not the partial      a grown one takes the other frame bit, and a flush
+                 flag: a flush clears the drop flags as it starts,   keeps the drop flags for its own reports.
                  so an object that a flush closes never shows its
                  drops.
 E3     minor     The derivative's lockstep reference is no longer    The plan names the new reference, and ``make           ``make l2-lockstep``, ``make
@@ -527,5 +527,10 @@ Known weaknesses
 
 * Drop marking is by frame, not by object, so reports of a frame with drops
   carry the partial flag even when their own pixels were all kept.
+* When close scans fall behind (an output stall long enough to drop pixels, or
+  lines shorter than 64 beats), a line record grows past one line, and the
+  pixels after its first line are left out of the objects. Their results leave
+  with their labels, but no report counts them, and the reports of their frame
+  carry the partial flag.
 * A register access that straddles a core reset may be performed twice. No
   register has a side effect that shows it.

@@ -100,8 +100,8 @@ field                  meaning
 ``res_abund[47:32]``   COUNT of the object's pixels, saturating
 other bits             zero
 ``res_flags[0]``       partial: a labelled pixel of the object's frame was dropped
-                       before the report, since the last flush during which none
-                       was dropped
+                       or excluded before the report, since the last flush during
+                       which none was
 ``res_flags[1]``       saturated: SUM or COUNT would have passed its maximum
 ``res_flags[2]``       flush: closed by a flush
 ``res_flags[3]``       reused: closed because a new object took its label
@@ -121,6 +121,13 @@ sweeps, and the six that the pixel queue holds. In the two-lane case
 the two-lane block orders the pixels of a line by ``res_x``. Every pixel result of an
 object leaves before that object's report. Reports of one close scan leave in
 label order.
+
+A pixel is excluded from the objects when its line starts while two earlier
+lines still await their close scans, and so is every later pixel until a line
+starts with fewer waiting. An excluded pixel's result leaves as usual, with its
+label, but no report counts it. This happens only while the close scans lag
+behind the input, after an output stall long enough to drop pixels or with
+lines shorter than 64 beats.
 
 Pass-through
 ------------
@@ -207,9 +214,9 @@ register access and table access in one cycle   only one access is in progress a
 panel-set change at a frame start               the new set's first pixel waits until every lane is empty;
                                                 lanes never mix panel sets
 queue full                                      the arriving pixel is dropped, counted and flagged
-line start with two lines awaiting a scan       the beat and every later one are dropped, counted and
-                                                flagged until a close scan completes; no object continues
-                                                across the dropped beats
+line start with two lines awaiting a scan       the pixels from that beat until a line starts with fewer
+                                                waiting are excluded from the objects; a labelled one
+                                                sets the partial flag of its frame's reports
 flush against pixels in flight                  the flush waits until none is in flight, then closes all
 flush against a running close scan              the scan completes, then the flush runs
 flush requested twice                           merged into one while the first is pending; one requested

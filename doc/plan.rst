@@ -72,7 +72,7 @@ next pixel of the current line, x + 1. A line holds 16 to 256 beats, and a frame
 holds any number of lines. Lines are nominally 256 beats. The lower limit of 16
 keeps the pixels in flight within two lines, which the object unit's line
 tracking relies on. Lines shorter than 64 beats can let the close scans fall
-behind, and then the line records refuse beats, which are dropped.
+behind, which holds pixels in the dispatcher and can cause drops.
 
 Beats are accepted at most once every 64 cycles. A beat with ``pix_valid`` less
 than 64 cycles after the previous accepted beat, and a beat that would take x
@@ -82,8 +82,9 @@ After a core reset the pixel port ignores every beat until the memory clear has
 finished and a beat with ``pix_sof`` arrives. That beat is accepted as line 0, so
 no result ever carries coordinates counted from the middle of a frame.
 
-Each accepted beat is stamped with its line record and the record's frame bit
-``F``, or as refused (see the object unit).
+Each accepted beat is stamped with its frame parity, toggled by every
+``pix_sof`` beat, and with its line record, the record's frame bit ``F`` and
+whether it is excluded from the objects (see the object unit).
 
 The panel set for a frame is the ``PANEL`` field of ``CONTROL`` as read when the
 frame's ``pix_sof`` beat is accepted. Every pixel of the frame carries it.
@@ -161,11 +162,10 @@ of step ``count / 2``, odd counts are cycle B. A sweep is the 16 cycles from
 count 0 to count 15. All lanes share this counter.
 
 #. Push. A pixel that reaches the dispatcher at edge n is pushed into the queue
-   if the queue held fewer than six entries in the cycle ending at n and the
-   beat was not refused by the line records. Otherwise it is dropped:
-   ``DROP_COUNT`` advances, the next pixel result loaded into the output
-   register after edge n carries the gap flag, and a labelled pixel sets its frame's drop
-   flag in the object unit.
+   if the queue held fewer than six entries in the cycle ending at n. Otherwise
+   it is dropped: ``DROP_COUNT`` advances, the next pixel result loaded into the
+   output register after edge n carries the gap flag, and a labelled pixel sets its frame's
+   drop flag in the object unit.
 #. Staging. Each lane has a staging register. At an edge where the queue is not
    empty and some staging register is empty, the queue head moves to the
    lowest-numbered empty one, if the head may be released. At most one entry
@@ -282,30 +282,17 @@ reset.
 Line records
 ~~~~~~~~~~~~
 
-Pixels are grouped into line records, numbered modulo 4. A record is one line,
-or the part of a line after refused beats. Every accepted beat is stamped with
-the current record, and the block counts the pixels of each record that are
-still in flight (accepted but not yet retired or dropped). After reset the
-current record is 0 and record 3 counts as scanned.
+Pixels are grouped into line records, numbered modulo 4. Normally a record is
+one line. Every accepted beat is stamped with the current record, and the
+block counts the pixels of each record that are still in flight (accepted but
+not yet retired or dropped).
 
 A line is complete when the next line's first beat (``pix_sol`` or ``pix_sof``)
-is accepted. If fewer than two records are pending, that beat starts the next
-record and the current record becomes pending. A record that ends before a
-``pix_sof`` beat is marked as ending its frame.
-
-With two records pending, the current record never grows. The line start is
-refused instead, and so is every beat after it, until a close scan completes.
-A refused beat keeps the current record's number and frame bit, counts in
-flight for that record, and is dropped at the dispatcher exactly like a queue
-drop (see Drops). The first beat accepted after the scan, whether it starts a
-line or not, starts the next record, and the record before it becomes pending,
-marked as ending its frame. Such a record can start in the middle of a line,
-and whole lines and frames can be refused.
-
-Each record has a frame bit ``F``. A record that starts with a ``pix_sof`` beat
-or after refused beats takes the other value than the record before it.
-Every other record keeps it, so ``F`` changes at each frame start in normal
-traffic, and the first frame after reset has ``F = 1``.
+is accepted. The current record then becomes pending and the next record
+starts, unless two records are already pending. In that case the record
+grows by the next line. A record that ends before a ``pix_sof`` beat, and a
+record that has grown, is marked as ending its frame. After reset the current
+record is 0 and record 3 counts as scanned.
 
 A pending record's close scan starts when every pixel of it has left the
 lanes, the previous record's scan has finished, and the object unit is idle. The
@@ -321,47 +308,66 @@ The dispatcher releases a pixel only if its record is one or two after the
 last scanned record. Open entries during the scan of record k therefore belong
 to records k - 1, k and k + 1 only, so two bits of tag tell them apart. In
 normal traffic nothing waits on a scan. A long output stall holds pixels in the
-dispatcher instead, and the scans catch up when it ends. Beats are refused
-only when scans fall behind, which needs an output stall long enough to drop
-pixels, or lines shorter than 64 beats.
+dispatcher instead, and the scans catch up when it ends.
 
-An update never joins two objects, for these reasons:
+Records grow past one line only when scans fall behind, which needs an output
+stall long enough to drop pixels, or lines shorter than 64 beats. A grown
+record can span lines and frames that its tag and ``F`` cannot tell apart, so
+only its first line takes part in the objects:
+
+* The beat that grows a record, and every later beat of that record, is
+  excluded. An excluded pixel is queued, solved and delivered like any other,
+  with its label, but it never updates the object SRAM. A labelled one sets
+  the drop flags of its frame when it is counted in flight (see Drops).
+* Each record has a frame bit ``F``. A record that starts with a ``pix_sof``
+  beat, or after a grown record, takes the other value than the record before
+  it. Every other record keeps it, so in normal traffic ``F`` is the frame
+  parity, and the first frame after reset has ``F = 1``.
+* A grown record is scanned as ending its frame, so the entries of its first
+  line close with its own scan.
+
+An update never joins two objects, with either lane count, for these reasons.
+Only pixels of a record's first line update, so an entry with tag r holds
+pixels of r's first line.
 
 * An update of record r finds open entries of records r - 2 to r only. Entries
   of r - 3 are closed by the scan of r - 2, which completes before r is
   released. No entry of r + 1 exists yet, because pixels retire in record order
-  (one lane in input order, two lanes one record at a time).
-* An entry of record r itself holds pixels of the same line.
+  (one lane in input order, two lanes one line at a time).
+* An entry of record r holds pixels of the pixel's own line.
 * An entry of record r - 1 with the same ``F`` holds pixels of the line just
-  before in the same frame, because r - 1 and r then have no frame start and
-  no refused beat between them. Any other record r - 1 has the other ``F``,
-  and the entry is reported (reused) before the new object starts.
+  before in the same frame, because r - 1 then has not grown and r starts at
+  the ``pix_sol`` beat that ends r - 1's only line. After a frame start or a
+  grown record, r has the other ``F``, and the entry is reported (reused)
+  before the new object starts.
 * An entry of record r - 2 is never current. Its object is reported (reused)
   or closed by the scan of r - 1.
 
 Drops
 ~~~~~
 
-A dropped pixel counts as finished for its record. A pixel is dropped before
-the next record starts, so every drop belongs to the current record's frame,
-or to the frame that a refused ``pix_sof`` beat started. Each record keeps a
-drop flag for its frame, and every report takes the flag of its entry's
-record as the partial flag. The flags change at these edges, in this order of
-priority:
+A dropped pixel counts as finished for its record. A labelled pixel is lost
+to the objects when it is dropped or excluded. Both happen before the next
+beat is accepted, so every loss belongs to the current frame. Each record
+keeps a drop flag for the frame of its first line, and a report takes the
+flag of its entry's record as the partial flag. A frame that starts with an
+excluded ``pix_sof`` beat has no record until the first line start after the
+grown record, and a separate flag stands for it until then. The flags change
+at these edges, in this order of priority:
 
-#. When a flush completes with no labelled pixel dropped since it started, every
-   flag clears.
-#. A labelled drop sets the flag of every record of the current frame, or a
-   separate flag for the frame that a refused ``pix_sof`` beat started.
-#. A record that starts in the current frame takes the flag of the record
-   before it. A record that starts a frame takes the separate flag if it
-   starts after a refused ``pix_sof`` beat, and is clear otherwise.
+#. When a flush completes and no labelled pixel was lost since it started,
+   every flag clears.
+#. A labelled loss sets the flag of every record of the current frame, or the
+   separate flag. An excluded ``pix_sof`` beat sets the separate flag if it is
+   labelled and clears it otherwise.
+#. A record that starts with a ``pix_sof`` beat clears its flag. Any other
+   record takes the separate flag if its frame started inside the grown
+   record before it, and the flag of the record before it otherwise.
 
-A refused ``pix_sof`` beat also clears the separate flag. A report therefore
-carries partial exactly when a labelled pixel of its object's frame was dropped
-at an earlier edge and no flush has cleared the flags since. The flag is
-conservative: it marks every object of the frame that closes after the drop,
-not only the dropped pixel's own.
+A report therefore carries partial exactly when a labelled pixel of its
+object's frame was lost at an earlier edge and no flush has cleared the flags
+since. The flag is conservative: it marks every object of the frame that
+closes after the loss, not only the lost pixel's own.
 
 Operations
 ~~~~~~~~~~
@@ -377,7 +383,7 @@ register at the edge that ends its operation's fourth cycle, or later while
 that register is full.
 
 * Update, from the two-entry object FIFO, for a retired pixel with a non-zero
-  label. The entry is current for the pixel if it is valid, its F equals the
+  label that was not excluded. The entry is current for the pixel if it is valid, its F equals the
   pixel's, and its tag is the pixel's record or the one before. A current entry
   adds x_7 to SUM and 1 to COUNT, and takes the pixel's record as its tag. An
   entry that is valid but not current is reported (reused flag) and then
@@ -757,15 +763,13 @@ two lanes the RTL adds the following.
   wait behind a busy lane when both lanes were busy as it was released and
   the other lane finishes first. W counts both staging registers.
 * One line at a time. A pixel is marked as a line start when it is pushed
-  with another line number or frame bit than the pixel pushed before it,
+  with another line number or frame parity than the pixel pushed before it,
   or when a dropped pixel since then started a line (``entry_start``). A
   marked head is released only when both lanes, both staging registers and
   both result registers are empty (``line_hold``). The queue is in input
   order, so no result of a line or frame can leave after one of the next.
   The drop term covers a frame dropped whole, after which the next frame can
-  repeat the line number and frame bit of the one before it. A record that
-  starts after refused beats has the other frame bit, so its first pushed
-  pixel is marked even in the middle of a line.
+  repeat the line number and parity of the one before it.
 * Both lanes retiring in one step. At the edge ending count 15 each lane
   applies the retire test with the same W and the same ``fifo_room``, so both
   can retire at that edge. ``fifo_room`` is high only while the two-entry

@@ -37,8 +37,8 @@ case              what it exercises
                   the throughput figure and gives the activity for power
 ``smoke``         a short frame, every result checked
 ``backpressure``  long output stalls with drops, gap and partial flags; a stall of
-                  three lines whose close scans fall behind, so that the line on
-                  which a held object's label returns is refused
+                  three lines after which a new object takes the label of one
+                  whose close scan the stall held
 ``core_reset``    ``rst_n`` in mid-traffic with a lane held, a register access that
                   straddles it, an access and a ``pix_sof`` right after it
 ``edges``         saturating abundances, edge taps, both line offsets, extreme
@@ -87,17 +87,15 @@ every line end, and it waits 1,090 cycles past the port reset against the
 earlier, so that the labelled drop still meets the waiting report's load at
 the same edge. No check was changed.
 
-The model carries the dispatcher's rules of both releases. Under release
-1.4's rules (``RELEASE_14_RULES``) it rebuilds that release's two-lane cases
-exactly, save the ``ID`` read data, and the locked one-lane folder's
-``dual_retire`` and ``dual_reuse``, which therefore describe release 1.4's
-derivative and are checked by ``make cases`` as such. Every case is checked
-by the model for result order: no pixel result may leave after a result of a
-later line or frame. Three cases were written for the findings of the design
-reviews. ``order`` and ``stranded`` assert that release 1.4's rules show their
-fault. Since line records never grow, ``frame_drop`` refuses its third line
-and the next two frames whole, and asserts that label 7 leaves only from the
-last frame's x 1 to 3 and is reported once with the partial flag:
+The model carries the dispatcher's rules of both releases. The locked
+one-lane folder's ``dual_retire`` and ``dual_reuse`` are built under release
+1.4's rules (``RELEASE_14_RULES``), so they describe release 1.4's dispatcher
+with the present solver arithmetic, and ``make cases`` checks them as such.
+Every case is checked by the model for result order: no pixel result may
+leave after a result of a later line or frame. Three cases were written for
+the findings of the design reviews. Each asserts that release 1.4's rules
+show its fault. ``order`` runs at a CAP of 12, at which its slow pixels are
+still sweeping when the next frame's first pixel retires:
 
 ==============  ==================================================  ==============================================
 case            what it holds                                       first wrong beat on the earlier RTL
@@ -107,9 +105,9 @@ case            what it holds                                       first wrong 
                 output stall (D1)
 ``stranded``    one pixel of 56 sweeps among pixels of two; the     release 1.4: pixel result 11 at edge 10068, x
                 pixels after it go to the idle lane (D3)            12 y 0 where x 11 y 0 is due
-``frame_drop``  two frames refused whole after short lines; the     release 1.4: pixel result 5 at edge 10324, x 0
-                last frame's record starts at x 1 (E1, E2)          y 2 where x 1 y 0 is due; ``92252d2``: the
-                                                                    same at edge 10340
+``frame_drop``  a frame dropped whole leaves the next with the      release 1.4: pixel result 8 at edge 10420, x 2
+                stalled frame's line number and parity (E1)         y 0 where x 0 y 0 is due; ``92252d2``: the
+                                                                    same at edge 10436
 ==============  ==================================================  ==============================================
 
 ``make l2-compare-r14`` builds release 1.4's RTL with that release's bench and
@@ -202,32 +200,33 @@ beat under its own rule. ``make rule-descent`` requires the converged rule to
 pass on descent with exact residuals from every beat of ``converged_steps``
 and to fail on the step that floors each product.
 
-The model has the faults that these rules find, so on the present RTL all
-four cases pass the bench and fail their rules (frames and lines count from
-0 after each core reset):
+On the present RTL the bench passes all four cases with both lane counts and
+with the late change. The converged and flush rules pass, and so do the
+objects and partial rules on every report that the check can match. In
+``grown_records`` and ``partial_frames`` the close scans fall behind, line
+records grow, and the pixels after a grown record's first line are excluded
+from the objects (plan, Line records). Their results leave with their labels,
+and the check, which takes a report's pixels to be its label's next pixel
+results, cannot tell them apart in the trace. It finds a matching error at
+every later report of their labels, so ``make rule-cases``, ``make
+l2-rule-cases`` and ``make eco-rule-cases`` fail on these two cases. A copy
+of the check that was given the excluded beats from the model, run by hand and
+not kept in the project, passes the same rules on every report:
 
-===================  ====================================================  ====================================
-case                 one lane                                              two lanes
-===================  ====================================================  ====================================
-``converged_steps``  90 of 90 converged pixels keep a step of up to        96 of 96, the same figures
-                     160.5 LSB, up to 4.34% from the optimum (exact
-                     descent: 1.4 LSB and 0.24%)
-``grown_records``    a report of label 3 holds frames 9 and 11, one of     the label 50 report; partial wrong
-                     label 50 lines 6 and 8; 4 of 7 flush reports lack     on 7 of 32 reports, 7 of 7 flush
-                     partial                                               reports lack it
-``partial_frames``   partial wrong on 135 of 192 reports (129 lack it      131 of 192; 3 of 6 flush reports
-                     after a drop while the scans lag, 3 lack it and 3
-                     carry it without a drop around the stall); 3 of 6
-                     flush reports lack it
-``flush_partial``    both flush reports lack partial                       both
-===================  ====================================================  ====================================
+===================  =========================  ==========================  ===============================
+case                 one lane, matched          two lanes, matched          excluded beats known, one lane
+                     (matching errors)          (matching errors)           and two lanes
+===================  =========================  ==========================  ===============================
+``grown_records``    11 of 37 reports (26)      14 of 40 (26)               37 and 40 reports pass, 7 flush
+                                                                            reports each
+``partial_frames``   99 of 192 (93)             102 of 192 (90)             192 reports pass, 6 flush
+                                                                            reports each
+===================  =========================  ==========================  ===============================
 
-They are not CI steps while the RTL and the model have these faults. On the
-other committed cases the check finds no matching error, and it fails the
-converged rule on ``registers`` (7 of 405 converged pixels) and on the
-two-lane ``registers``, ``order``, ``stranded`` and ``close_in_flight``, the
-objects rule on the two-lane ``frame_drop`` (one report holds frames 1 and
-3) and the flush rule on the two-lane ``dual_retire``.
+On the other committed cases the check finds no matching error, and every
+rule passes except the partial rule on ``backpressure`` with either lane
+count. There one report carries partial for a frame whose labelled pixels
+were excluded, not dropped, and given the excluded beats it passes too.
 
 Mutants
 -------
