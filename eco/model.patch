@@ -10,7 +10,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -1084,6 +1086,113 @@
+@@ -1094,6 +1096,113 @@
      return case
  
  
@@ -124,7 +124,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  ORDER_CAP = 12
  ORDER_TAIL = ("slow", "fast", "slow")
  STRANDED_SLOW = "slowest"
-@@ -1095,16 +1204,20 @@
+@@ -1105,16 +1214,20 @@
  CASES = [case_smoke, case_workload, case_backpressure, case_panel, case_registers, case_core_reset,
           case_port_resets, case_objects, case_edges, case_scrambled, case_stalls,
           lambda: case_dual_retire(rules=model.RELEASE_14_RULES),
@@ -147,7 +147,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              continue
          result = case.run()
          with open(os.path.join(folder, case.name + ".stim"), "w") as stim:
-@@ -1126,6 +1239,9 @@
+@@ -1136,6 +1249,9 @@
                "queue_max %d mean_sweeps %.2f kinds %s"
                % (case.name, case.lanes, result.end, case.pixels, pixel_beats, object_beats,
                   result.drops, result.queue_max, mean, dict(sorted(statistics["retire_kinds"].items()))))
@@ -157,7 +157,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def check(folder):
-@@ -1198,8 +1314,9 @@
+@@ -1208,8 +1324,9 @@
  
  def main():
      parser = argparse.ArgumentParser(description="Build the test cases from the reference model.")

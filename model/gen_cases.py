@@ -1056,7 +1056,17 @@ def case_partial_frames(lanes=1):
     one_line_frames(case, start, PARTIAL_FRAMES, 64, label)
     case.ready(start + 2 * frame, 0)
     case.ready(start + 5 * frame, 1)
-    case.notes.append("drops while the close scans lag two frames; then a stall across three 64-beat frames")
+    reset_between(case)
+
+    # One-line frames of 16 beats labelled at x 0 to 3 only, under a stall of 1,500 cycles. A
+    # frame that loses only unlabelled pixels grows its record into the next frame, whose
+    # excluded labelled pixels must not mark the first frame's reports.
+    start = max(case.access_cycle, case.pixel_cycle)
+    one_line_frames(case, start, 12, 16, lambda x: 1 + x % 3 if x < 4 else 0)
+    case.ready(start + 512, 0)
+    case.ready(start + 2012, 1)
+    case.notes.append("drops while the close scans lag two frames; then a stall across three 64-beat frames; "
+                      "then a record grown from a frame without labelled drops")
     case.finish()
     return case
 
