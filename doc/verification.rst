@@ -187,7 +187,10 @@ case                 stimulus                                                   
                      lines under a stall of 4,500 cycles
 ``partial_frames``   sixty one-line frames of 16 beats with ``res_ready`` high;  partial
                      after a core reset, 64-beat one-line frames with the
-                     output stalled across frames 2 to 4
+                     output stalled across frames 2 to 4; after another,
+                     16-beat one-line frames labelled at x 0 to 3 under a
+                     stall of 1,500 cycles, so that a frame without labelled
+                     drops grows its record into the next
 ``flush_partial``    two 64-beat lines whose labels 9 and 10 lose pixels to a    flush
                      stall, closed by a flush
 ===================  ==========================================================  =========
@@ -219,8 +222,9 @@ case                 one lane, matched          two lanes, matched          excl
 ===================  =========================  ==========================  ===============================
 ``grown_records``    11 of 37 reports (26)      14 of 40 (26)               37 and 40 reports pass, 7 flush
                                                                             reports each
-``partial_frames``   99 of 192 (93)             102 of 192 (90)             192 reports pass, 6 flush
-                                                                            reports each
+``partial_frames``   129 of 222 (93)            119 of 224 (105), and one   222 and 224 reports pass, 9
+                                                report matched across two   flush reports each
+                                                frames
 ===================  =========================  ==========================  ===============================
 
 On the other committed cases the check finds no matching error, and every
