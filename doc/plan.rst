@@ -82,9 +82,9 @@ After a core reset the pixel port ignores every beat until the memory clear has
 finished and a beat with ``pix_sof`` arrives. That beat is accepted as line 0, so
 no result ever carries coordinates counted from the middle of a frame.
 
-Each accepted beat is stamped with its frame parity ``F``, toggled by every
-``pix_sof`` beat (the first frame after reset has ``F = 1``), and with its line
-record (see the object unit).
+Each accepted beat is stamped with its frame parity, toggled by every
+``pix_sof`` beat, and with its line record, the record's frame bit ``F`` and
+whether it is excluded from the objects (see the object unit).
 
 The panel set for a frame is the ``PANEL`` field of ``CONTROL`` as read when the
 frame's ``pix_sof`` beat is accepted. Every pixel of the frame carries it.
@@ -269,7 +269,7 @@ bits      field     meaning
 41:26     COUNT     saturating pixel count
 42        VALID     the entry holds an open object
 43        SAT       SUM or COUNT saturated
-44        F         frame parity of the object's pixels
+44        F         frame bit of the object's records
 46:45     TAG       line record of the object's latest pixel
 47        (zero)
 ========  ========  ====================================================
@@ -289,10 +289,10 @@ not yet retired or dropped).
 
 A line is complete when the next line's first beat (``pix_sol`` or ``pix_sof``)
 is accepted. The current record then becomes pending and the next record
-starts, unless two records are already pending. In that case the record simply
-grows by the next line. A record that ends before a ``pix_sof`` beat is marked
-as ending its frame. After reset the current record is 0 and record 3 counts as
-scanned.
+starts, unless two records are already pending. In that case the record
+grows by the next line. A record that ends before a ``pix_sof`` beat, and a
+record that has grown, is marked as ending its frame. After reset the current
+record is 0 and record 3 counts as scanned.
 
 A pending record's close scan starts when every pixel of it has left the
 lanes, the previous record's scan has finished, and the object unit is idle. The
@@ -311,21 +311,63 @@ normal traffic nothing waits on a scan. A long output stall holds pixels in the
 dispatcher instead, and the scans catch up when it ends.
 
 Records grow past one line only when scans fall behind, which needs an output
-stall long enough to drop pixels, or lines shorter than 64 beats. An object
-that ends inside a grown record is closed at the next scan rather than the
-line after its last pixel, and two objects with one label inside one grown
-record are reported as one. Reports of such frames carry the partial flag when
-labelled pixels were dropped.
+stall long enough to drop pixels, or lines shorter than 64 beats. A grown
+record can span lines and frames that its tag and ``F`` cannot tell apart, so
+only its first line takes part in the objects:
+
+* The beat that grows a record, and every later beat of that record, is
+  excluded. An excluded pixel is queued, solved and delivered like any other,
+  with its label, but it never updates the object SRAM. A labelled one sets
+  the drop flags of its frame when it is counted in flight (see Drops).
+* Each record has a frame bit ``F``. A record that starts with a ``pix_sof``
+  beat, or after a grown record, takes the other value than the record before
+  it. Every other record keeps it, so in normal traffic ``F`` is the frame
+  parity, and the first frame after reset has ``F = 1``.
+* A grown record is scanned as ending its frame, so the entries of its first
+  line close with its own scan.
+
+An update never joins two objects, with either lane count, for these reasons.
+Only pixels of a record's first line update, so an entry with tag r holds
+pixels of r's first line.
+
+* An update of record r finds open entries of records r - 2 to r only. Entries
+  of r - 3 are closed by the scan of r - 2, which completes before r is
+  released. No entry of r + 1 exists yet, because pixels retire in record order
+  (one lane in input order, two lanes one line at a time).
+* An entry of record r holds pixels of the pixel's own line.
+* An entry of record r - 1 with the same ``F`` holds pixels of the line just
+  before in the same frame, because r - 1 then has not grown and r starts at
+  the ``pix_sol`` beat that ends r - 1's only line. After a frame start or a
+  grown record, r has the other ``F``, and the entry is reported (reused)
+  before the new object starts.
+* An entry of record r - 2 is never current. Its object is reported (reused)
+  or closed by the scan of r - 1.
 
 Drops
 ~~~~~
 
-A dropped pixel counts as finished for its record. If its label is not zero, it
-sets the drop flag of its frame parity. Every report of an object of that
-parity carries the partial flag while the flag is set. The flag clears when the
-scan of the record that ends that frame completes, and both flags clear when a
-flush starts. The flag is conservative: it marks every object of the frame
-that closes after the drop, not only the dropped pixel's own.
+A dropped pixel counts as finished for its record. A labelled pixel is lost
+to the objects when it is dropped or excluded. Both happen before the next
+beat is accepted, so every loss belongs to the current frame. Each record
+keeps a drop flag for the frame of its first line, and a report takes the
+flag of its entry's record as the partial flag. A frame that starts with an
+excluded ``pix_sof`` beat has no record until the first line start after the
+grown record, and a separate flag stands for it until then. The flags change
+at these edges, in this order of priority:
+
+#. When a flush completes and no labelled pixel was lost since it started,
+   every flag clears.
+#. A labelled loss sets the flag of every record of the current frame, or the
+   separate flag. An excluded ``pix_sof`` beat sets the separate flag if it is
+   labelled and clears it otherwise.
+#. A record that starts with a ``pix_sof`` beat clears its flag. Any other
+   record takes the separate flag if its frame started inside the grown
+   record before it, and the flag of the record before it otherwise.
+
+A report therefore carries partial exactly when a labelled pixel of its
+object's frame was lost at an earlier edge and no flush has cleared the flags
+since. The flag is conservative: it marks every object of the frame that
+closes after the loss, not only the lost pixel's own.
 
 Operations
 ~~~~~~~~~~
@@ -341,7 +383,7 @@ register at the edge that ends its operation's fourth cycle, or later while
 that register is full.
 
 * Update, from the two-entry object FIFO, for a retired pixel with a non-zero
-  label. The entry is current for the pixel if it is valid, its F equals the
+  label that was not excluded. The entry is current for the pixel if it is valid, its F equals the
   pixel's, and its tag is the pixel's record or the one before. A current entry
   adds x_7 to SUM and 1 to COUNT, and takes the pixel's record as its tag. An
   entry that is valid but not current is reported (reused flag) and then
@@ -356,8 +398,9 @@ Flush
 ~~~~~
 
 A write of 1 to ``CONTROL.FLUSH`` requests a flush. It waits until no pixel is
-in flight, the object FIFO is empty and no operation is running, then clears
-both drop flags and closes every valid entry with the flush flag. A close scan
+in flight, the object FIFO is empty and no operation is running, then closes
+every valid entry with the flush flag. Its reports carry the partial flag like
+any other, and the drop flags clear as it completes (see Drops). A close scan
 that was running completes first. ``STATUS.FLUSH_BUSY`` is high from the write
 until the flush's last report has left the output register. A flush requested
 before a pending flush starts is merged with it, and one requested while its

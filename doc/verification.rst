@@ -187,7 +187,10 @@ case                 stimulus                                                   
                      lines under a stall of 4,500 cycles
 ``partial_frames``   sixty one-line frames of 16 beats with ``res_ready`` high;  partial
                      after a core reset, 64-beat one-line frames with the
-                     output stalled across frames 2 to 4
+                     output stalled across frames 2 to 4; after another,
+                     16-beat one-line frames labelled at x 0 to 3 under a
+                     stall of 1,500 cycles, so that a frame without labelled
+                     drops grows its record into the next
 ``flush_partial``    two 64-beat lines whose labels 9 and 10 lose pixels to a    flush
                      stall, closed by a flush
 ===================  ==========================================================  =========
@@ -200,32 +203,34 @@ beat under its own rule. ``make rule-descent`` requires the converged rule to
 pass on descent with exact residuals from every beat of ``converged_steps``
 and to fail on the step that floors each product.
 
-The model has the faults that these rules find, so on the present RTL all
-four cases pass the bench and fail their rules (frames and lines count from
-0 after each core reset):
+On the present RTL the bench passes all four cases with both lane counts and
+with the late change. The converged and flush rules pass, and so do the
+objects and partial rules on every report that the check can match. In
+``grown_records`` and ``partial_frames`` the close scans fall behind, line
+records grow, and the pixels after a grown record's first line are excluded
+from the objects (plan, Line records). Their results leave with their labels,
+and the check, which takes a report's pixels to be its label's next pixel
+results, cannot tell them apart in the trace. It finds a matching error at
+every later report of their labels, so ``make rule-cases``, ``make
+l2-rule-cases`` and ``make eco-rule-cases`` fail on these two cases. A copy
+of the check that was given the excluded beats from the model, run by hand and
+not kept in the project, passes the same rules on every report:
 
-===================  ====================================================  ====================================
-case                 one lane                                              two lanes
-===================  ====================================================  ====================================
-``converged_steps``  90 of 90 converged pixels keep a step of up to        96 of 96, the same figures
-                     160.5 LSB, up to 4.34% from the optimum (exact
-                     descent: 1.4 LSB and 0.24%)
-``grown_records``    a report of label 3 holds frames 9 and 11, one of     the label 50 report; partial wrong
-                     label 50 lines 6 and 8; 4 of 7 flush reports lack     on 7 of 32 reports, 7 of 7 flush
-                     partial                                               reports lack it
-``partial_frames``   partial wrong on 135 of 192 reports (129 lack it      131 of 192; 3 of 6 flush reports
-                     after a drop while the scans lag, 3 lack it and 3
-                     carry it without a drop around the stall); 3 of 6
-                     flush reports lack it
-``flush_partial``    both flush reports lack partial                       both
-===================  ====================================================  ====================================
+===================  =========================  ==========================  ===============================
+case                 one lane, matched          two lanes, matched          excluded beats known, one lane
+                     (matching errors)          (matching errors)           and two lanes
+===================  =========================  ==========================  ===============================
+``grown_records``    11 of 37 reports (26)      14 of 40 (26)               37 and 40 reports pass, 7 flush
+                                                                            reports each
+``partial_frames``   129 of 222 (93)            119 of 224 (105), and one   222 and 224 reports pass, 9
+                                                report matched across two   flush reports each
+                                                frames
+===================  =========================  ==========================  ===============================
 
-They are not CI steps while the RTL and the model have these faults. On the
-other committed cases the check finds no matching error, and it fails the
-converged rule on ``registers`` (7 of 405 converged pixels) and on the
-two-lane ``registers``, ``order``, ``stranded`` and ``close_in_flight``, the
-objects rule on the two-lane ``frame_drop`` (one report holds frames 1 and
-3) and the flush rule on the two-lane ``dual_retire``.
+On the other committed cases the check finds no matching error, and every
+rule passes except the partial rule on ``backpressure`` with either lane
+count. There one report carries partial for a frame whose labelled pixels
+were excluded, not dropped, and given the excluded beats it passes too.
 
 Mutants
 -------

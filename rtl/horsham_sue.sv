@@ -174,12 +174,15 @@ module horsham_sue #(
   logic [7:0]   meta_label;
   logic [2:0]   meta_panel;
   logic         meta_frame;
+  logic         meta_parity;
   logic [1:0]   meta_record;
+  logic         meta_excluded;
   logic [5:0]   pipe_phase;
   logic         clear_active;
   logic [7:0]   clear_addr;
   logic [1:0]   record_current;
   logic [1:0]   record_new_line;
+  logic         records_full;
 
   pixel_input u_pixel_input (
     .clk             (clk),
@@ -193,6 +196,7 @@ module horsham_sue #(
     .cfg_panel       (cfg_panel),
     .record_current  (record_current),
     .record_new_line (record_new_line),
+    .records_full    (records_full),
     .beat_accept     (beat_accept),
     .beat_new_line   (beat_new_line),
     .beat_new_frame  (beat_new_frame),
@@ -202,7 +206,9 @@ module horsham_sue #(
     .meta_label      (meta_label),
     .meta_panel      (meta_panel),
     .meta_frame      (meta_frame),
+    .meta_parity     (meta_parity),
     .meta_record     (meta_record),
+    .meta_excluded   (meta_excluded),
     .pipe_phase      (pipe_phase),
     .clear_active    (clear_active),
     .clear_addr      (clear_addr),
@@ -279,9 +285,9 @@ module horsham_sue #(
   logic [LANES*8-1:0]  retire_label;
   logic [LANES-1:0]    retire_frame;
   logic [LANES*2-1:0]  retire_record;
+  logic [LANES-1:0]    retire_excluded;
   logic [LANES*3-1:0]  retire_flags;
   logic                drop_label_nonzero;
-  logic                drop_frame;
   logic [1:0]          drop_record;
   logic [LANES-1:0]    result_free;
   logic                fifo_room;
@@ -299,7 +305,9 @@ module horsham_sue #(
     .meta_label         (meta_label),
     .meta_panel         (meta_panel),
     .meta_frame         (meta_frame),
+    .meta_parity        (meta_parity),
     .meta_record        (meta_record),
+    .meta_excluded      (meta_excluded),
     .cfg_threshold      (cfg_threshold),
     .cfg_cap            (cfg_cap),
     .gram_req           (gram_req),
@@ -320,10 +328,10 @@ module horsham_sue #(
     .retire_label       (retire_label),
     .retire_frame       (retire_frame),
     .retire_record      (retire_record),
+    .retire_excluded    (retire_excluded),
     .retire_flags       (retire_flags),
     .drop_event         (drop_event),
     .drop_label_nonzero (drop_label_nonzero),
-    .drop_frame         (drop_frame),
     .drop_record        (drop_record)
   );
 
@@ -344,19 +352,22 @@ module horsham_sue #(
     .beat_new_line      (beat_new_line),
     .beat_new_frame     (beat_new_frame),
     .meta_record        (meta_record),
+    .meta_excluded      (meta_excluded),
+    .meta_label         (meta_label),
     .clear_active       (clear_active),
     .clear_addr         (clear_addr),
     .record_current     (record_current),
     .record_new_line    (record_new_line),
+    .records_full       (records_full),
     .last_scanned       (last_scanned),
     .retire             (retire),
     .retire_abund       (retire_abund),
     .retire_label       (retire_label),
     .retire_frame       (retire_frame),
     .retire_record      (retire_record),
+    .retire_excluded    (retire_excluded),
     .drop_event         (drop_event),
     .drop_label_nonzero (drop_label_nonzero),
-    .drop_frame         (drop_frame),
     .drop_record        (drop_record),
     .fifo_room          (fifo_room),
     .flush_request      (flush_request),
