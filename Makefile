@@ -808,12 +808,42 @@ define rule_cases
 	done; [ $$failed -eq 0 ]
 endef
 
-.PHONY: rule-cases l2-rule-cases eco-rule-cases rule-descent
+.PHONY: rule-cases l2-rule-cases eco-rule-cases rule-descent rule-cases-before
 rule-cases:
 	$(call rule_cases,$(BUILD)/rule_cases,$(RTL) tb/horsham_sue_tb.sv,tests/cases)
 
 l2-rule-cases: $(L2_SOURCES)/tb/horsham_sue_tb.sv
 	$(call rule_cases,$(L2)/rule_cases,$(addprefix +define+,$(L2_DEFINES)) $(RTL) $<,tests/cases/l2)
+
+# Each rule case must fail its own rule on the RTL before the mends of the
+# solver's residual update and the object unit, by the check's verdict and not
+# by a crash. That RTL runs against the expected results of its own model, so
+# that the bench plays each case to its end.
+RULES_BEFORE := 5c3386d
+RULES_BEFORE_BUILD := $(BUILD)/rule_before
+
+rule-cases-before:
+	rm -rf $(RULES_BEFORE_BUILD)
+	mkdir -p $(RULES_BEFORE_BUILD)/src
+	git archive $(RULES_BEFORE) rtl model | tar -x -C $(RULES_BEFORE_BUILD)/src
+	scripts/build_bench.sh $(RULES_BEFORE_BUILD) $(THREADS) $(RULES_BEFORE_BUILD)/src/rtl/*.sv tb/horsham_sue_tb.sv
+	@mkdir -p $(RULES_BEFORE_BUILD)/cases
+	@failed=0; \
+	for entry in $(RULE_CASES); do \
+		name=$${entry%%:*}; rule=$${entry##*:}; \
+		cp tests/cases/$$name.stim $(RULES_BEFORE_BUILD)/cases/; \
+		python3 scripts/expected_from_model.py --model $(RULES_BEFORE_BUILD)/src/model --stim tests/cases/$$name.stim \
+			--out $(RULES_BEFORE_BUILD)/cases/$$name.exp || failed=1; \
+		$(RULES_BEFORE_BUILD)/obj/bench +case=$$name +case_dir=$(RULES_BEFORE_BUILD)/cases +trace +period_ns=7.512 \
+			> $(RULES_BEFORE_BUILD)/$$name.log 2>&1; \
+		python3 scripts/check_result_rules.py --stim tests/cases/$$name.stim --trace $(RULES_BEFORE_BUILD)/$$name.log \
+			--expect $$rule --no-exclusion > $(RULES_BEFORE_BUILD)/$$name.txt 2>&1; \
+		if grep -qE "^$$name: $$rule +FAIL: [0-9]+ checked, [1-9][0-9]* fail" $(RULES_BEFORE_BUILD)/$$name.txt; then \
+			grep -E "^$$name: $$rule " $(RULES_BEFORE_BUILD)/$$name.txt; \
+			echo "rule-cases-before: $$name fails its $$rule rule on $(RULES_BEFORE), as it must"; \
+		else tail -5 $(RULES_BEFORE_BUILD)/$$name.txt; \
+			echo "rule-cases-before: $$name does not fail its $$rule rule on $(RULES_BEFORE)"; failed=1; fi; \
+	done; [ $$failed -eq 0 ]
 
 # The converged rule must pass on descent with exact residuals from every
 # beat of converged_steps, and fail on the step that floors each product.

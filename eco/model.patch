@@ -217,8 +217,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                             "reports": 0, "framing_errors": 0, "reused": 0,
                             "out_of_order": 0, "last_retired": -1, "held_panel": 0, "held_record": 0,
                             "held_line": 0, "panel_switches": 0, "lanes_occupied": [],
--                           "order_faults": 0, "idle_first": 0, "stranded": 0}
-+                           "order_faults": 0, "idle_first": 0, "stranded": 0,
+-                           "order_faults": 0, "idle_first": 0, "stranded": 0, "excluded": []}
++                           "order_faults": 0, "idle_first": 0, "stranded": 0, "excluded": [],
 +                           "settings": {}}
          self.occupied_from = None
          self.reset_state(active_from=RESET_LATENCY)
@@ -253,7 +253,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          if address == ADDR_STATUS:
              ready = 1 if n >= self.clear_end else 0
              return (ready | (int(self.flush_busy()) << 1) | (int(self.framing) << 2)
-@@ -572,6 +583,7 @@
+@@ -574,6 +585,7 @@
              registers = self.registers
              threshold = registers.threshold
              cap = registers.effective_cap()
@@ -261,7 +261,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              room = FIFO_DEPTH - fifo_length >= lanes
              retired = []
              for l in range(lanes):
-@@ -583,8 +595,15 @@
+@@ -585,8 +597,15 @@
                          pixel.sweep_max = solver_sweep(pixel.residual, pixel.abundance, gram)
                          pixel.sweeps += 1
                      converged = pixel.sweep_max < threshold
@@ -279,7 +279,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                      # A held lane does not step. It retests with its held s and m and resumes
                      # sweeping if the test no longer passes.
                      if condition and not result_full[l] and room:
-@@ -599,6 +618,7 @@
+@@ -601,6 +620,7 @@
                          kind = "converged" if converged else ("early" if early else "capped")
                          statistics = self.statistics
                          statistics["retire_kinds"][kind] = statistics["retire_kinds"].get(kind, 0) + 1
@@ -287,7 +287,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                          statistics["sweeps"].append(pixel.sweeps)
                          if pixel.index < statistics["last_retired"]:
                              statistics["out_of_order"] += 1
-@@ -608,6 +628,7 @@
+@@ -610,6 +630,7 @@
                      elif condition:
                          pixel.frozen = True
                          self.statistics["frozen_edges"] += 1

@@ -228,7 +228,7 @@ class Core:
                            "reports": 0, "framing_errors": 0, "reused": 0,
                            "out_of_order": 0, "last_retired": -1, "held_panel": 0, "held_record": 0,
                            "held_line": 0, "panel_switches": 0, "lanes_occupied": [],
-                           "order_faults": 0, "idle_first": 0, "stranded": 0}
+                           "order_faults": 0, "idle_first": 0, "stranded": 0, "excluded": []}
         self.occupied_from = None
         self.reset_state(active_from=RESET_LATENCY)
 
@@ -423,6 +423,8 @@ class Core:
                       new_line=new_line, new_frame=bool(sof), line=self.line_sequence, b=None)
         pixel.b = self.register_pixel(pixel, channels)
         self.statistics["accepted"] += 1
+        if self.record_grown:
+            self.statistics["excluded"].append(edge)
         self.record_updates[edge + 2] = pixel
         self.pushes[edge + PIPE_LATENCY] = pixel
 

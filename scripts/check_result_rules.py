@@ -38,6 +38,7 @@ class Beat:
         self.index = 0
         self.result = None
         self.cut = False
+        self.excluded = False
 
 
 class Segment:
@@ -372,12 +373,12 @@ def check_converged(segment, tally, allowance, worst):
 
 def report_objects(segment, problems):
     # A report takes the oldest COUNT pixel results of its label not yet reported, and its SUM
-    # must be theirs.
+    # must be theirs. Pixels of a grown record's later lines join no object.
     waiting = {}
     objects = []
     for result in segment.results:
         if result.kind == 0:
-            if result.label:
+            if result.label and not (result.beat is not None and result.beat.excluded):
                 waiting.setdefault(result.label, []).append(result)
             continue
         pixels = waiting.get(result.label, [])
@@ -427,12 +428,12 @@ def ready_high(segment, first, last):
 
 def check_partial(segment, objects, tallies):
     # Drops are the labelled beats that no pixel result came from, dropped at acceptance at the
-    # earliest and at the dispatcher at the latest. A drop is before the report when it is before
+    # earliest and at the dispatcher at the latest, and the labelled beats left out of the objects. A drop is before the report when it is before
     # the earliest edge that can have loaded the report, and after it when it is past the
     # report's transfer; a drop between the two decides nothing.
     drops = {}
     for beat in segment.beats:
-        if beat.result is None and not beat.cut and beat.label:
+        if (beat.result is None or beat.excluded) and not beat.cut and beat.label:
             drops.setdefault(beat.frame, []).append(beat.cycle)
     results = segment.results
     position = {id(result): i for i, result in enumerate(results)}
@@ -498,6 +499,8 @@ def main():
     parser.add_argument("--expect", action="append", default=[], choices=RULES,
                         help="a rule that must check at least one item")
     parser.add_argument("--show", type=int, default=4, help="failures printed for each rule")
+    parser.add_argument("--no-exclusion", action="store_true",
+                        help="the RTL predates grown records' exclusion from the objects")
     arguments = parser.parse_args()
     if bool(arguments.trace) == bool(arguments.descent):
         parser.error("give either --trace or --descent")
@@ -505,6 +508,17 @@ def main():
     name = os.path.splitext(os.path.basename(arguments.stim))[0]
     lanes, events = read_stimulus(arguments.stim)
     segments = replay_front_end(events)
+
+    # Which beats a grown line record left out of the objects depends on when close scans end,
+    # which the trace does not show, so the model names them. RTL from before the exclusion
+    # leaves none out.
+    excluded = set()
+    if not arguments.no_exclusion:
+        model_lanes, model_events = model.read_stim(arguments.stim)
+        excluded = set(model.run(model_lanes, model_events, model.ACCESS_LATEST).statistics["excluded"])
+    for segment in segments:
+        for beat in segment.beats:
+            beat.excluded = beat.cycle in excluded
     if arguments.trace:
         read_trace(arguments.trace, segments)
     else:
