@@ -313,8 +313,8 @@ l2-bench-cases: $(L2_SOURCES)/tb/horsham_sue_tb.sv
 
 # The derivative's views and its own checks on the routed layout. The
 # lockstep runs the two-lane workload, order and stranded on the current RTL
-# against the revised derivative RTL frozen before any change for timing.
-L2_FROZEN_COMMIT := 4ec28b0
+# against the mended RTL frozen before any change for timing.
+L2_FROZEN_COMMIT := f98642f
 L2_LOCKSTEP_CASES := workload order stranded
 L2_VIEWS := $(L2)/views
 $(eval $(call hand_off_views,$(L2_VIEWS),$(L2_FLOW)))
@@ -335,17 +335,25 @@ $(L2_VIEWS)/lockstep.txt: $(RTL) $(L2_SOURCES)/tb/horsham_sue_tb.sv $(foreach na
 
 # Release 1.4's derivative RTL against the present one, on the two-lane
 # workload: the beats matched by pixel, and each difference traced by the
-# model to the rule that makes it. Release 1.4's side runs its own workload
-# case, whose stimulus differs only in the read data of one status read, on
-# the bench with that release's ID. Then order, stranded and frame_drop must
-# fail on release 1.4's RTL.
+# model to the rule that makes it. Release 1.4's lane is replaced by the
+# present one, which differs from it only by the rounded residual update, so
+# that the two sides differ by the dispatcher's rules alone. Release 1.4's side
+# runs its own workload case, whose stimulus differs only in the read data of
+# one status read, against the model under that release's rules, on the bench
+# with that release's ID. Then order, stranded and frame_drop must fail on
+# release 1.4's RTL.
 RELEASE_14 := c26e90b
+LANE_BEFORE_MEND := 5c3386d
 L2_COMPARE := $(L2)/compare_r14
 .PHONY: l2-compare-r14
 l2-compare-r14: $(L2_SOURCES)/tb/horsham_sue_tb.sv
 	rm -rf $(L2_COMPARE)
 	mkdir -p $(L2_COMPARE)/r14
 	git archive $(RELEASE_14) rtl tests/cases/l2 | tar -x -C $(L2_COMPARE)/r14
+	git diff --quiet $(RELEASE_14) $(LANE_BEFORE_MEND) -- rtl/solver_lane.sv
+	cp rtl/solver_lane.sv $(L2_COMPARE)/r14/rtl/solver_lane.sv
+	python3 scripts/expected_from_model.py --model model --release-14-rules --stim $(L2_COMPARE)/r14/tests/cases/l2/workload.stim \
+		--out $(L2_COMPARE)/r14/tests/cases/l2/workload.exp
 	sed -e 's/^  int    bench_lanes    = 1;/  int    bench_lanes    = 2;/' tb/horsham_sue_tb.sv > $(L2_COMPARE)/r14_tb.sv
 	[ $$(diff tb/horsham_sue_tb.sv $(L2_COMPARE)/r14_tb.sv | grep -c '^[<>]') -eq 2 ]
 	scripts/build_bench.sh $(L2_COMPARE)/r14_bench $(THREADS) +define+HORSHAM_SUE_LANES=2 $(L2_COMPARE)/r14/rtl/*.sv $(L2_COMPARE)/r14_tb.sv
@@ -856,24 +864,25 @@ rule-descent:
 	else grep 'converged FAIL' $(BUILD)/rule_cases/floor_descent.txt; \
 		echo "rule-descent: the floored step fails the converged rule, as it must"; fi
 
-# RELEASE 1.3 NETLIST
-# The one-lane netlist must stay byte for byte the one that release 1.3's RTL
+# FROZEN NETLIST
+# The one-lane netlist must stay byte for byte the one that the frozen RTL
 # gives, whatever the derivative adds to the sources.
-RELEASE_13 := 4ef7962
-RELEASE_13_BUILD := $(BUILD)/release13
+FROZEN_NETLIST_BUILD := $(BUILD)/frozen_netlist
 
 base-netlist: $(NETLIST)
-	rm -rf $(RELEASE_13_BUILD)
-	mkdir -p $(RELEASE_13_BUILD)/src
-	git archive $(RELEASE_13) rtl | tar -x -C $(RELEASE_13_BUILD)/src
-	$(call synthesize,$(RELEASE_13_BUILD)/synth,$(SDC_FILE),$$(ls $(RELEASE_13_BUILD)/src/rtl/*.sv | LC_ALL=C sort))
-	cmp $(RELEASE_13_BUILD)/synth/horsham_sue.v $(NETLIST)
-	@echo "base-netlist: the one-lane netlist equals the one from release 1.3's RTL ($(RELEASE_13))"
+	rm -rf $(FROZEN_NETLIST_BUILD)
+	mkdir -p $(FROZEN_NETLIST_BUILD)/src
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_NETLIST_BUILD)/src
+	$(call synthesize,$(FROZEN_NETLIST_BUILD)/synth,$(SDC_FILE),$$(ls $(FROZEN_NETLIST_BUILD)/src/rtl/*.sv | LC_ALL=C sort))
+	cmp $(FROZEN_NETLIST_BUILD)/synth/horsham_sue.v $(NETLIST)
+	@echo "base-netlist: the one-lane netlist equals the one from the frozen RTL ($(FROZEN_COMMIT))"
 
 # LOCKSTEP
-# The first frozen candidate. Every later RTL must deliver the workload's
-# beats in exactly the same cycles.
-FROZEN_COMMIT ?= d35801a
+# The RTL frozen after the mends of the solver's residual update and the
+# object unit, before any change for timing. Every later RTL must deliver the
+# workload's beats in exactly the same cycles. The first frozen candidate,
+# d35801a, differs from it by those mends.
+FROZEN_COMMIT ?= f98642f
 
 lockstep:
 	@test -n "$(FROZEN_COMMIT)" || (echo "lockstep: no frozen commit is named"; false)
@@ -890,7 +899,8 @@ lockstep-bad: lockstep
 validate:
 	for config in $(SIGNOFF) $(SIGNOFF_LATE) $(SIGNOFF_CELLS) $(SIGNOFF_L2) $(SIGNOFF_143); do signoff validate $$config || exit 1; done
 
-CI_STEPS := validate cases bench lockstep lockstep-bad eco-cases eco-bench eco-bench-lanes2 eco-lockstep \
+CI_STEPS := validate cases bench lockstep lockstep-bad rule-cases rule-descent rule-cases-before l2-rule-cases eco-rule-cases \
+	eco-cases eco-bench eco-bench-lanes2 eco-lockstep \
 	eco-lockstep-forms eco-lockstep-forms-bad loose-proof loose-proof-bad place check-floorplan check-floorplan-bad early equivalence \
 	base-netlist l2-cases l2-bench l2-bench-cases l2-lockstep l2-compare-r14 l2-place l2-check-floorplan l2-check-floorplan-bad l2-early \
 	g143-bench g143-lockstep g143-place g143-check-floorplan g143-utilization g143-early
@@ -905,10 +915,10 @@ ci-steps:
 # Steps that build the same file must share a lane, or two make calls would
 # write it at once: the base netlist and placement, each derivative's
 # netlist and placement, the patched sources and the two-lane bench source.
-CI_LANE_1 := validate cases lockstep lockstep-bad eco-cases eco-bench eco-bench-lanes2 eco-lockstep eco-lockstep-forms \
+CI_LANE_1 := validate cases lockstep lockstep-bad rule-cases rule-descent rule-cases-before eco-rule-cases eco-cases eco-bench eco-bench-lanes2 eco-lockstep eco-lockstep-forms \
 	eco-lockstep-forms-bad loose-proof loose-proof-bad check-floorplan-bad l2-cases l2-place l2-check-floorplan \
 	l2-check-floorplan-bad l2-early g143-place g143-check-floorplan g143-utilization g143-early
-CI_LANE_2 := bench place check-floorplan early equivalence base-netlist l2-bench l2-bench-cases l2-lockstep l2-compare-r14 \
+CI_LANE_2 := bench place check-floorplan early equivalence base-netlist l2-bench l2-bench-cases l2-rule-cases l2-lockstep l2-compare-r14 \
 	g143-bench g143-lockstep
 
 # One line for each lane. Every CI step must be in exactly one lane, so a
@@ -1087,11 +1097,12 @@ loose-proof-bad: $(ECO_SOURCES)/patched $(LOOSE_FORMAL)
 	else echo "loose-proof-bad: the wrong copy was not caught"; false; fi
 
 # FORMS OF THE LATE CHANGE
-# The revision as released in 1.2 against the patches as they stand, beat for
-# beat, on the workload and the late change's cases. Each case runs as
-# committed and with every solver write forced to SHIFT 0, 1, 3 and 7.
+# The revision as frozen with the mends, with its own patches, against the
+# patches as they stand, beat for beat, on the workload and the late change's
+# cases. Each case runs as committed and with every solver write forced to
+# SHIFT 0, 1, 3 and 7.
 .PHONY: eco-lockstep-forms eco-lockstep-forms-bad
-RELEASED := 2fb85f1
+RELEASED := f98642f
 FORMS := $(ECO)/lockstep_forms
 
 eco-lockstep-forms: $(ECO_SOURCES)/patched scripts/lockstep_forms.sh scripts/shift_variants.py scripts/compare_traces.sh

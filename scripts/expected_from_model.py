@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--model", required=True, help="folder holding horsham_sue_model.py")
     parser.add_argument("--stim", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release-14-rules", action="store_true", help="the dispatcher's rules of release 1.4")
     arguments = parser.parse_args()
 
     # The generator's writer binds to whichever model is loaded under the model's name.
@@ -26,7 +27,8 @@ def main():
     import gen_cases  # noqa: E402
 
     lanes, events = model.read_stim(arguments.stim)
-    holder = types.SimpleNamespace(result=model.simulate(lanes, events))
+    rules = model.RELEASE_14_RULES if arguments.release_14_rules else model.RULES
+    holder = types.SimpleNamespace(result=model.simulate(lanes, events, rules))
     with open(arguments.out, "w") as handle:
         handle.write(gen_cases.Case.exp_text(holder))
     return 0
