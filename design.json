@@ -52,7 +52,8 @@
       "+case=port_resets",
       "+case=registers",
       "+case=scrambled",
-      "+case=stalls"
+      "+case=stalls",
+      "+case=partial_frames"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,7 +52,8 @@
       "+case=port_resets +period_ns=6.975",
       "+case=registers +period_ns=6.975",
       "+case=scrambled +period_ns=6.975",
-      "+case=stalls +period_ns=6.975"
+      "+case=stalls +period_ns=6.975",
+      "+case=partial_frames +period_ns=6.975"
     ]
   },
   "spec": "doc/plan.rst",

@@ -19,12 +19,13 @@ workload = "case=workload,case_dir=l2"
 # BENCH
 # A bench takes twelve runs at most. The derivative's hazards (dual_retire,
 # dual_reuse, order, stranded, close_in_flight) are among its twelve. Three
-# cases that exercise nothing of the second lane, frame_drop and objects run
-# here for coverage and mutants; no drawn mutant is caught by objects alone.
+# cases that exercise nothing of the second lane, frame_drop, objects and
+# partial_frames run here for coverage and mutants; no drawn mutant is caught
+# by objects alone.
 # Every case of tests/cases/l2 runs in make l2-bench-cases.
 [[extra_bench]]
 top = "horsham_sue_tb"
 files = ["build/l2/src/tb/horsham_sue_tb.sv"]
 plusargs = ["+case=smoke +case_dir=tests/cases/l2", "+case=edges +case_dir=tests/cases/l2",
             "+case=scrambled +case_dir=tests/cases/l2", "+case=frame_drop +case_dir=tests/cases/l2",
-            "+case=objects +case_dir=tests/cases/l2"]
+            "+case=objects +case_dir=tests/cases/l2", "+case=partial_frames +case_dir=tests/cases/l2"]
