@@ -47,8 +47,8 @@ set scan_chains {clk 8 raw_clk 1 cfg_clk 1}   ;# clock and chain count, in port 
 set strong_register_pattern {}     ;# registers that take the 2x scan flop
 set scan_end_exclude {}            ;# registers that must not end a chain
 set scan_band 60.0                 ;# row band of the serpentine stitch order
-set scan_leaf_order placement      ;# after the tree: leaves in placement order, or by clock arrival
-set scan_arrival_bin 0             ;# ns, arrival order in bins that keep placement order, or by the picosecond
+set scan_leaf_order arrival        ;# after the tree: leaves in placement order, or by clock arrival
+set scan_arrival_bin 0.05          ;# ns, arrival order in bins that keep placement order, or by the picosecond
 set scan_bin_order placement       ;# within a rank: placement order, or nearest register first
 set solver_gate_pattern {u_register_file.*solver*gate*}
 set solver_leaf_limit 5
@@ -102,7 +102,7 @@ set early_port_inputs {pix_* raw_in_*}
 set port_register_advance 0.06
 set early_gate_pattern {}          ;# clock gates whose registers launch long paths
 set gate_clock_advance 0.0
-set late_port_outputs {}            ;# outputs whose registers must not take their clock before the mean
+set late_port_outputs res_*         ;# outputs whose registers must not take their clock before the mean
 set late_port_margin 0.10
 set late_steps 3
 set late_mean_exclude {}            ;# registers left out of that mean, a regular expression
@@ -123,13 +123,13 @@ set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}   ;# extracted capacitance 
 # ROUTING
 set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set hold_margin 0.02               ;# on global routes, before the timing ECO
-set route_hold_repair 1            ;# hold repair on global routes as well as in the timing ECO
+set route_hold_repair 0            ;# hold repair on global routes as well as in the timing ECO
 
 # TIMING ECO
 set eco_setup_margin 0.05          ;# on extracted wires, close to sign-off
 set eco_hold_margin 0.02
-set eco_hold_padding 1           ;# ends that meet the margin narrowly are padded as well
-set eco_port_reference_routed 0  ;# port budgets found again on the routed wires before repair
+set eco_hold_padding 0           ;# ends that meet the margin narrowly are padded as well
+set eco_port_reference_routed 1  ;# port budgets found again on the routed wires before repair
 set eco_limit_margin 5             ;# percent of the slew and capacitance limits
 
 # FINISH
