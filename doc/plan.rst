@@ -723,13 +723,17 @@ than a register gives, which the flow fixes with delay cells beside the macros.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d35801a``, the first frozen candidate. The
-routed block built from it has a die of 2421.7 x 1523.3 um (3.689 mm2) around
-a core of 2399.0 x 1500.7 um, and a utilization of 51.3% of the core, cells
-and macros counted, after the last repair. From here on an RTL change needs
-a reason from a report, a review or a failing test. The lockstep bench
-(``make lockstep``) runs the sustained workload on the frozen RTL and on the
-current one and requires every output beat in the same cycle.
+The RTL is frozen at commit ``f98642f``, before any change for timing. It
+differs from the first frozen candidate, ``d35801a``, by two mends of the
+function: the residuals keep two fraction bits and subtract rounded products
+(see the solver step), and a grown line record leaves its later pixels out of
+the objects while drop flags are kept by record (see the object unit). The
+workload's abundances therefore differ from the first candidate's. The
+routed block has a die of 2421.7 x 1523.3 um (3.689 mm2) around a core of
+2399.0 x 1500.7 um. From here on an RTL change needs a reason from a report,
+a review or a failing test. The lockstep bench (``make lockstep``) runs the
+sustained workload on the frozen RTL and on the current one and requires
+every output beat in the same cycle.
 
 Two-lane derivative
 -------------------
@@ -739,9 +743,8 @@ same ports and ``LANES`` = 2. Its design file sets the define
 ``HORSHAM_SUE_LANES``, from which the top takes the default of ``LANES``.
 Release 1.5 revises the derivative's RTL for the design review's findings D1,
 D3, D4 and D5 and for E1 of its fourth review, in logic that exists only at
-``LANES`` = 2; the RTL is otherwise that of the freeze (``d35801a``), and the
-one-lane block's netlist is unchanged. The revised derivative RTL was frozen
-at ``4ec28b0`` before any change for power or timing, and ``4ec28b0`` is the
+``LANES`` = 2, and the one-lane block's netlist is unchanged by it. Both lane
+counts carry the mends of the freeze, and ``f98642f`` is also the
 derivative's lockstep reference: the workload, ``order`` and ``stranded``
 must leave on the same cycles with the present RTL. The derivative ships the base function only, without the late
 change, in this release. It has its own outline,

@@ -110,30 +110,28 @@ case            what it holds                                       first wrong 
                                                                     same at edge 10436
 ==============  ==================================================  ==============================================
 
-``make l2-compare-r14`` builds release 1.4's RTL with that release's bench and
-shows all three failing there; ``frame_drop`` on ``92252d2`` was run by hand
+``make l2-compare-r14`` builds release 1.4's RTL with that release's bench,
+its lane replaced by the present one, which differs only by the rounded
+residual update, and shows all three failing there; ``frame_drop`` on ``92252d2`` was run by hand
 on the same bench. All twenty-one cases pass on the present RTL.
 
-``make l2-lockstep`` compares the present RTL with ``4ec28b0``, the revised
-derivative RTL frozen before any change for timing or power, on
-``workload``, ``order`` and ``stranded``, cycle for cycle. The derivative's
-Gram SRAM gating (``6177bca``) and its digit copy enable leave every beat on
-its cycle. The same target in release 1.4 compared with the base's freeze,
-``d35801a``, built at ``LANES`` = 2.
+``make l2-lockstep`` compares the present RTL with the freeze, ``f98642f``,
+built at ``LANES`` = 2, on ``workload``, ``order`` and ``stranded``, cycle for
+cycle.
 
-Against release 1.4's derivative on the workload, ``make l2-compare-r14``
-matches the 1,024 pixel results by pixel and traces each difference with the
-model run under each rule alone:
+Against release 1.4's derivative with the present lane on the workload,
+``make l2-compare-r14`` matches the 1,024 pixel results by pixel and traces
+each difference with the model run under each rule alone:
 
 =========================  =======  ==========================
 differ in                  pixels   traced to
 =========================  =======  ==========================
-cycle                      295      idle-lane release (D3)
-order                      145      idle-lane release (D3)
+cycle                      294      idle-lane release (D3)
+order                      165      idle-lane release (D3)
 value                      1        idle-lane release (D3)
 =========================  =======  ==========================
 
-Cycles move by -112 to +79, -36.6 on average. The value that moves is the
+Cycles move by -112 to +95, -30.6 on average. The value that moves is the
 pixel x 127, y 0 of the second frame: release 1.4 retired it early (flags
 10) because three pixels waited, and release 1.5, with a shorter queue, runs
 it to the cap (flags 2). The line-hold rule changes no beat of the workload,
@@ -203,34 +201,34 @@ beat under its own rule. ``make rule-descent`` requires the converged rule to
 pass on descent with exact residuals from every beat of ``converged_steps``
 and to fail on the step that floors each product.
 
-On the present RTL the bench passes all four cases with both lane counts and
-with the late change. The converged and flush rules pass, and so do the
-objects and partial rules on every report that the check can match. In
-``grown_records`` and ``partial_frames`` the close scans fall behind, line
-records grow, and the pixels after a grown record's first line are excluded
-from the objects (plan, Line records). Their results leave with their labels,
-and the check, which takes a report's pixels to be its label's next pixel
-results, cannot tell them apart in the trace. It finds a matching error at
-every later report of their labels, so ``make rule-cases``, ``make
-l2-rule-cases`` and ``make eco-rule-cases`` fail on these two cases. A copy
-of the check that was given the excluded beats from the model, run by hand and
-not kept in the project, passes the same rules on every report:
+The pixels after a grown record's first line are left out of the objects
+(plan, Line records), and their results leave with their labels, so the trace
+alone cannot tell them apart. The check therefore runs the model on the
+case's stimulus and takes from it which beats grown records left out. A
+report's pixels are then its label's next pixel results among the others,
+and a labelled beat left out counts as a drop for the partial rule. Every
+other input of the check comes from the stimulus and the trace.
 
-===================  =========================  ==========================  ===============================
-case                 one lane, matched          two lanes, matched          excluded beats known, one lane
-                     (matching errors)          (matching errors)           and two lanes
-===================  =========================  ==========================  ===============================
-``grown_records``    11 of 37 reports (26)      14 of 40 (26)               37 and 40 reports pass, 7 flush
-                                                                            reports each
-``partial_frames``   129 of 222 (93)            119 of 224 (105), and one   222 and 224 reports pass, 9
-                                                report matched across two   flush reports each
-                                                frames
-===================  =========================  ==========================  ===============================
+On the present RTL the bench and every rule pass on all four cases with both
+lane counts and with the late change. With one lane, ``converged_steps``
+checks 182 converged pixels, whose largest remaining step is 3.4 LSB against
+THRESHOLD 2 and whose worst distance from the optimum is 0.62%, and
+``grown_records``, ``partial_frames`` and ``flush_partial`` check 37, 222 and
+2 reports. ``make rule-cases-before`` runs the four cases on the RTL before
+the mends (``5c3386d``), against that RTL's own model so that the bench plays
+each case to its end, with no beat left out, and requires each case to fail
+its own rule. It does:
 
-On the other committed cases the check finds no matching error, and every
-rule passes except the partial rule on ``backpressure`` with either lane
-count. There one report carries partial for a frame whose labelled pixels
-were excluded, not dropped, and given the excluded beats it passes too.
+===================  =========  ====================================================
+case                 rule       on ``5c3386d``
+===================  =========  ====================================================
+``converged_steps``  converged  90 of 90 converged pixels fail; largest remaining
+                                step 160.5 LSB, 4.34% from the optimum
+``grown_records``    objects    2 of 39 reports join two objects
+``partial_frames``   partial    135 of 219 reports wrong: 132 lack partial after a
+                                drop, 3 carry it with no drop
+``flush_partial``    flush      both flush reports lack partial
+===================  =========  ====================================================
 
 Mutants
 -------
@@ -295,7 +293,10 @@ covers 99.6% of lines and 98.1% of branches, against 90% for each.
 Lockstep
 --------
 
-The RTL is frozen at ``d35801a``. ``make lockstep`` builds the testbench on
+The RTL is frozen at ``f98642f``, after the mends of the solver's residual
+update and the object unit. The first frozen candidate, ``d35801a``, gives
+other abundances on the workload, since its residuals drift, so it is no
+longer the reference. ``make lockstep`` builds the testbench on
 that commit's RTL and on the current one, runs the sustained workload with a
 trace of every transferred output beat, and requires the two traces to be
 equal, cycle for cycle (1,066 beats). ``make lockstep-bad`` moves one beat of
@@ -306,9 +307,10 @@ Speed grade
 -----------
 
 The 143 MHz grade runs the base's RTL, cases and locked testbench at
-``+period_ns=6.975``, eleven runs in its design file (the workload,
+``+period_ns=6.975``, twelve runs in its design file (the workload,
 ``smoke``, ``backpressure``, ``core_reset``, ``edges``, ``objects``,
-``panel``, ``port_resets``, ``registers``, ``scrambled`` and ``stalls``), and
+``panel``, ``port_resets``, ``registers``, ``scrambled``, ``stalls`` and
+``partial_frames``), and
 CI runs that bench (``make g143-bench``). The workload then prints
 2.2401 Mpixel/s against at least 2.24. ``make g143-lockstep`` runs the
 workload at the grade's period on the frozen RTL and on the grade's RTL with
