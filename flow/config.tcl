@@ -16,10 +16,13 @@ set clock_layers Metal2-Metal5
 
 # FLOORPLAN
 set core_utilization 0.48          ;# cells with scan and macros over the core
-set core_size {}                   ;# width and height in um, or derived from the netlist at core_utilization
+# The die of the RTL freeze, 2421.4 x 1523.3 um, within the outline's limit of
+# 3.69 mm2. The mended RTL needs more than the 48% core that three rows of
+# margin left inside it, so the margin is two rows and the core is fixed.
+set core_size {2406.24 1508.22}    ;# width and height in um, or derived from the netlist at core_utilization
 set max_placed_utilization 0.54    ;# after port buffers and repair
 set aspect_ratio 1.6               ;# width over height
-set core_margin 11.34              ;# three rows between core and die
+set core_margin 7.56               ;# two rows between core and die
 set macro_halo 8.0
 set west_strip 110.0               ;# pixel input and the vertical write bus
 set slot_channel 100.0             ;# between the facing macros of a line slot

@@ -3,9 +3,7 @@ set design_file designs/g143.json
 
 # FLOORPLAN
 # The grade takes the base's place on the chip top, so it keeps the base's
-# core (and with it the die, the pins and the straps) instead of deriving
-# one from its netlist. Its synthesized cells start at 48.0% of it.
-set core_size {2399.04 1500.66}
+# fixed core, and with it the die, the pins and the straps.
 
 # CLOCK SCHEDULE
 # The result registers at the east pins take a late leaf buffer, as in the
