@@ -2,8 +2,12 @@
 set design_file designs/l2.json
 
 # FLOORPLAN
-# Two lane regions side by side above the Gram SRAM, each of the one-lane
-# block's area (880.5 x 420 um) at the same density cap.
+# The derivative's core is derived from its netlist at 48%, with three rows
+# of margin, inside its own outline's limit. Two lane regions side by side
+# above the Gram SRAM, each of the one-lane block's area (880.5 x 420 um) at
+# the same density cap.
+set core_size {}
+set core_margin 11.34
 set lane_east_clearance 100.0       ;# the held result registers and the merge beside the east pins
 set lane_height 688.0
 
