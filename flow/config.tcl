@@ -54,7 +54,7 @@ set scan_leaf_order arrival        ;# after the tree: leaves in placement order,
 set scan_arrival_bin 0.05          ;# ns, arrival order in bins that keep placement order, or by the picosecond
 set scan_bin_order placement       ;# within a rank: placement order, or nearest register first
 set solver_gate_pattern {u_register_file.*solver*gate*}
-set solver_leaf_limit 5
+set solver_leaf_limit 4               ;# at least six leaves for the 22 sinks, 26 free for the late change's 20 flops
 
 # POWER GRID
 set rail_width 0.44

@@ -18,7 +18,8 @@ set_propagated_clock [all_clocks]
 
 # SOLVER CONTROL LEAF
 # Each leaf under the solver control register's clock gate keeps at most
-# five sinks, so that the late change's three flops stay within the limit.
+# solver_leaf_limit sinks, so that the late change's flops find room under
+# the fanout limit.
 set gate [lindex [get_cells $solver_gate_pattern] 0]
 set pending [list [get_net -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
 set split 0
