@@ -762,13 +762,18 @@ SOLVER_FREE_SINKS := 20
 check-floorplan-routed: $(FLOW_BUILD)/final.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --settings flow/config.tcl --solver-free-sinks $(SOLVER_FREE_SINKS)
 
-# A copy of the routed base with seven spare flops added to one solver leaf
-# keeps 19 free sinks, and the check must fail on that item.
+# A copy of the routed base whose split solver leaves are filled with spare
+# flops to the fanout limit of 8 keeps too few free sinks for the late
+# change, and the check must fail on that item.
 .PHONY: check-floorplan-solver-bad
 check-floorplan-solver-bad: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(BUILD)/solver_bad
-	@pins=$$(sed -nE 's/^ *- (spare_[^ ]*sdfrbpq[^ ]*) .*/( \1 CLK )/p' $(FLOW_BUILD)/final.def | head -7 | tr '\n' ' '); \
-	sed -E "/^ *- solver_leaf_net_1[0-9]* /s/ \+ USE CLOCK/ $$pins+ USE CLOCK/" $(FLOW_BUILD)/final.def > $(BUILD)/solver_bad/final.def
+	@sed -nE 's/^ *- (spare_[^ ]*sdfrbpq[^ ]*) .*/\1/p' $(FLOW_BUILD)/final.def > $(BUILD)/solver_bad/spares.txt
+	@awk 'NR == FNR { spare[++spares] = $$1; next } \
+		/^ *- solver_leaf_net_/ { sinks = gsub(/ CLK \)/, " CLK )"); added = ""; \
+			while (sinks < 8 && used < spares) { added = added "( " spare[++used] " CLK ) "; sinks++ } \
+			sub(/\+ USE CLOCK/, added "+ USE CLOCK") } { print }' \
+		$(BUILD)/solver_bad/spares.txt $(FLOW_BUILD)/final.def > $(BUILD)/solver_bad/final.def
 	@python3 scripts/check_floorplan.py --def $(BUILD)/solver_bad/final.def --settings flow/config.tcl --solver-free-sinks $(SOLVER_FREE_SINKS) \
 		--islands $(FLOW_BUILD)/spare_islands.txt > $(BUILD)/solver_bad/check.txt; status=$$?; grep -E '^(FAIL|Floorplan)' $(BUILD)/solver_bad/check.txt; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL  solver leaf:' $(BUILD)/solver_bad/check.txt; then \
