@@ -5,10 +5,17 @@ Horsham-SUE is delivered as one hard block with ``LANES`` = 1. These notes give
 what the chip top needs to place, connect, time and power it. Port behaviour is
 in the interface specification.
 
+The mended RTL is laid out in runs ``route-34`` (base), ``eco-6`` and
+``metal-14`` (the late change's forms), ``l2-28`` (derivative) and ``g143-4``
+(grade). A figure below that names an earlier run (``route-30``, ``eco-5``,
+``metal-13``, ``l2-25``, ``g143-3``) is that run's and was not measured again
+on the new layouts, pin positions included. The run notes give what was
+measured on the new layouts.
+
 Outline and pins
 ----------------
 
-The die is 2421.7 x 1523.3 um, long west to east, with neighbours expected on
+The die is 2421.4 x 1523.3 um, long west to east, with neighbours expected on
 the north and south edges. No pin lies on the north edge.
 
 ==========  ========================================  ===========================
@@ -29,8 +36,8 @@ straight through at that height.
 Layout
 ------
 
-The base revision is the frozen RTL (``d35801a``) in the layout of run
-``route-30``, unchanged since release 1.2. West of the middle, the twelve
+The base revision is the frozen RTL (``f98642f``) in the layout of run
+``route-34``. West of the middle, the twelve
 line-buffer SRAMs stand in three pairs of rows that face each other across
 their 100 um slot channels. The spectra SRAM is on the north edge to the
 east, and the object and Gram SRAMs form the south row. The solver
@@ -104,9 +111,7 @@ Views
 ``make eco-cells-views`` that of the delivered revision, the functional form
 of the late change, into ``build/eco/functional/views/``, and ``make
 eco-views`` that of the metal-only form into ``build/eco/views/``, each from
-its own layout. The base files come from the layout of run ``route-30``, and
-all three sets were rebuilt by the clean-checkout run of release 1.3 recorded
-in the run notes. ``make l2-views`` and ``make g143-views`` write the
+its own layout. The base files come from the layout of run ``route-34``. ``make l2-views`` and ``make g143-views`` write the
 derivative's and the grade's sets into ``build/l2/views/`` and
 ``build/g143/views/``. ``make signoff`` rebuilds all five sets with their
 layouts, as the clean-checkout run of release 1.6 did, and ``make views
@@ -127,7 +132,7 @@ file                             content
 ``horsham_sue_fast.spef``        parasitics with the fast corner's capacitance
 ``horsham_sue_func.sdc``         function mode constraints, written out flat
 ``horsham_sue_shift.sdc``        scan shift mode constraints, written out flat
-``lockstep.txt``                 the workload's beats against the first frozen RTL
+``lockstep.txt``                 the workload's beats against the frozen RTL
 ===============================  ===================================================
 
 Each Liberty model is written in a session that loads only its own corner,
@@ -135,7 +140,7 @@ from the constraints without input driving cells, so that the chip top's
 drivers are not counted twice. The mode SDC files leave out the driving cell
 for the same reason and need none of the block's other files. ``lockstep.txt``
 records the run of the sustained workload on the RTL of that revision against
-the first frozen RTL (``d35801a``). The base must deliver every one of its
+the frozen RTL (``f98642f``). The base must deliver every one of its
 1,066 beats in the same cycle, and so must the revision with SHIFT at 0.
 
 Density
@@ -147,7 +152,8 @@ script in density-only mode) on each revision's GDS and list each layer's
 global density, measured again from the GDS and held to the kit's own
 figures. The figures are information for the chip top's fill and not a check
 of the block. The die area of 3,689,103 um2 is the reference. The figures
-are those of release 1.2 (``route-30`` and ``metal-4``). Activ, GatPoly and
+are those of release 1.2 (``route-30`` and ``metal-4``) and were not
+measured again on ``route-34``. Activ, GatPoly and
 Metal1 are the same in both revisions, because the metal-only change adds
 no cell and almost no Metal1.
 
@@ -181,20 +187,20 @@ revision with the late change reads 0x53550101 and adds the SHIFT field of
 which make applies to a copy of the frozen sources. It exists in two forms
 on the same base layout, with the same RTL:
 
-* The functional form (``make eco-functional``, run ``eco-5``) places the
+* The functional form (``make eco-functional``, run ``eco-6``) places the
   change as new cells beside their neighbours on the routed base and repairs
-  timing with the flow's routed timing ECO. It adds 685 cells with fill,
-  removes 9, moves 42 and resizes 109. It is signed off
+  timing with the flow's routed timing ECO. It adds 326 cells, removes 1 and
+  moves 5. It is signed off
   (``signoff/horsham_sue_late_change_cells.toml``) and is the delivered
   revision. It changes every mask, fourteen in all: the new cells and the
   moved ones change Activ, GatPoly, Cont, pSD and NWell with the metals, so
   the mask order of the revision is the full set, the same as the base's.
-* The metal-only form (``make eco-layout``, run ``metal-13``) wires 506
+* The metal-only form (``make eco-layout``, run ``metal-14``) wires 467
   spare cells of the base in and routes only the changed nets. No cell is
   added, removed, moved or resized. Its front-end masks are the base's, and
   only Metal1 to Metal5 and Via1 to Via4 change (``make eco-masks``). It is
-  not signed off: it misses setup at the slow corner by 1.573 ns and the
-  slew, capacitance and fanout limits (the run notes give the figures).
+  not signed off: it misses setup at the slow corner by 2.429 ns and the
+  fanout limit on one pin (the run notes give the figures).
 
 Each form's views are written from its own layout, so the chip top is timed
 with the views of the form that it uses.
@@ -240,10 +246,10 @@ with ``LANES`` = 2, hardened as a block of its own from the same RTL. The
 lane count comes from the define in ``designs/l2.json``. The derivative's
 own dispatcher, merge, digit-copy and SRAM-read logic exists only at
 ``LANES`` = 2, so the one-lane netlist stays byte for byte the one that
-release 1.3's RTL gives (``make base-netlist``). It has the base's port
+the frozen RTL gives (``make base-netlist``). It has the base's port
 list, clocks, port budgets, pin layers and supply scheme. Its outline, pin
 positions, power and scan chain length differ. ``make signoff-l2`` builds
-its layout (run ``l2-25``) in ``build/l2/`` and runs its whole sign-off
+its layout (run ``l2-28``) in ``build/l2/`` and runs its whole sign-off
 (``signoff/horsham_sue_l2.toml``) and its own checks. ``make l2-views``
 builds its hand-off set into ``build/l2/views/`` from its own layout, with
 the same files as the base's.
@@ -390,7 +396,7 @@ The speed grade ``horsham_sue_143`` is the base block at a core clock of
 143.36 MHz (6.975 ns), for sensors with 8.75 kHz lines (2.24 Mpixel/s). It
 is the base's RTL with no define, synthesized at 6.975 ns and laid out on
 the base's core with its own layout settings (``flow/g143.tcl``) in
-``build/g143/``. ``make signoff-143`` builds it (run ``g143-3``) and runs
+``build/g143/``. ``make signoff-143`` builds it (run ``g143-4``) and runs
 its whole sign-off (``signoff/horsham_sue_143.toml``) and its own checks.
 The plan's section "143 MHz speed grade" derives its budgets.
 
