@@ -1,19 +1,19 @@
 name,figure,value
 horsham_sue,bench_cycles,77899
 horsham_sue,bench_throughput_mpix_s,2.08001
-horsham_sue,cell_area_um2,746604
-horsham_sue,core_area_um2,3.59942e+06
-horsham_sue,die_area_um2,3.6891e+06
-horsham_sue,excepted_endpoints,7738
+horsham_sue,cell_area_um2,749146
+horsham_sue,core_area_um2,3.62842e+06
+horsham_sue,die_area_um2,3.68855e+06
+horsham_sue,excepted_endpoints,7802
 horsham_sue,exceptions,18
-horsham_sue,hold_slack_ns,0.066042
+horsham_sue,hold_slack_ns,0.027872
 horsham_sue,max_delays_ns,73.536
 horsham_sue,period_ns,7.512
-horsham_sue,power_mw,34.2574
-horsham_sue,setup_slack_ns,0.074944
-horsham_sue,synth_cells,29124
-horsham_sue,timed_endpoints,33984
-horsham_sue,wire_length_um,4.51554e+06
+horsham_sue,power_mw,34.7225
+horsham_sue,setup_slack_ns,0.15589
+horsham_sue,synth_cells,29273
+horsham_sue,timed_endpoints,34170
+horsham_sue,wire_length_um,4.52434e+06
 horsham_sue-late_change,bench_cycles,77899
 horsham_sue-late_change,bench_throughput_mpix_s,2.08001
 horsham_sue-late_change,cell_area_um2,746604
