@@ -235,8 +235,10 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 the draw is not the same in every run. The testbench caught 29 of 30 and 16
-of 20 in ``route-9``, and 29 of 30 and 17 of 20 in the clean-checkout run of
-both revisions. The survivors change nothing at the ports:
+of 20 in ``route-9``, 29 of 30 and 17 of 20 in the clean-checkout run of
+both revisions, and 29 of 30 and 17 of 20 on the mended RTL in the base's
+whole run on ``route-34``, whose survivors are the ``line_buffer``,
+``pixel_input``, ``gram_fetch`` and ``solver_lane`` ones below. The survivors change nothing at the ports:
 
 * ``line_buffer``, a slot's read enable stuck at 1: the extra read only
   rewrites that slot's capture register while it holds the current line, and
@@ -288,7 +290,8 @@ Coverage
 --------
 
 CI runs sign-off's coverage check with the bench. On the frozen RTL the bench
-covers 99.6% of lines and 98.1% of branches, against 90% for each.
+covers 99.4% of lines and 97.9% of branches, against 90% for each (the
+base's whole run on ``route-34``).
 
 Lockstep
 --------
