@@ -52,7 +52,7 @@ and "not run" marks what was not measured on them.
 | equivalence, proved | final netlist equal to synthesis; to RTL with 354 of 22,830 points by random cycles | not run | not run | not run | not run |
 | lockstep, equal to the frozen RTL (`f98642f`) cycle for cycle | 1,066 beats equal | 1,066 beats equal (SHIFT = 0) | 1,066 beats equal (SHIFT = 0) | workload 1,066, `order` 66 and `stranded` 64 beats equal | 1,066 beats equal at 6.975 ns |
 | scan chains, none longer than the base's | 741 | the base's | the base's | **893, missed** (ten ports) | **744, 3 longer** |
-| scan shift and four-state reset on the routed netlist | pass | not run | not run | not run | not run |
+| scan shift and four-state reset on the routed netlist | pass | pass | pass | pass | pass |
 | ECO bounds: functional at most 300 moved; metal-only 0 added, removed, moved or resized, base layers, pins, outline, ports and clock tree kept | n/a | 326 added, 1 removed, 5 moved | 0, 0, 0; macros and pass-through flops kept | n/a | n/a |
 | power on the workload (typical corner), at most 36.5 mW | 34.72 mW | not run | not run | **36.518 mW, missed** (budget 36.5) | 37.31 mW (budget 37.5) |
 | hold-repair cells, not above release 1.1's 383 (the project's target: at most 300) | 97 | not run | the base's | 238 (budget 425); **3 repaired scan steps in chain 0, missed** | 176 |
