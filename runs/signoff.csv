@@ -31,19 +31,19 @@ horsham_sue-late_change,timed_endpoints,34164
 horsham_sue-late_change,wire_length_um,4.67135e+06
 horsham_sue-late_change_cells,bench_cycles,77899
 horsham_sue-late_change_cells,bench_throughput_mpix_s,2.08001
-horsham_sue-late_change_cells,cell_area_um2,755431
-horsham_sue-late_change_cells,core_area_um2,3.59942e+06
-horsham_sue-late_change_cells,die_area_um2,3.6891e+06
-horsham_sue-late_change_cells,excepted_endpoints,7912
+horsham_sue-late_change_cells,cell_area_um2,754787
+horsham_sue-late_change_cells,core_area_um2,3.62842e+06
+horsham_sue-late_change_cells,die_area_um2,3.68855e+06
+horsham_sue-late_change_cells,excepted_endpoints,7976
 horsham_sue-late_change_cells,exceptions,18
-horsham_sue-late_change_cells,hold_slack_ns,0.077312
+horsham_sue-late_change_cells,hold_slack_ns,0.029127
 horsham_sue-late_change_cells,max_delays_ns,73.536
 horsham_sue-late_change_cells,period_ns,7.512
-horsham_sue-late_change_cells,power_mw,34.5179
-horsham_sue-late_change_cells,setup_slack_ns,0.202799
-horsham_sue-late_change_cells,synth_cells,29439
-horsham_sue-late_change_cells,timed_endpoints,34254
-horsham_sue-late_change_cells,wire_length_um,4.58726e+06
+horsham_sue-late_change_cells,power_mw,34.9379
+horsham_sue-late_change_cells,setup_slack_ns,0.137264
+horsham_sue-late_change_cells,synth_cells,29670
+horsham_sue-late_change_cells,timed_endpoints,34440
+horsham_sue-late_change_cells,wire_length_um,4.59398e+06
 horsham_sue_143,bench_cycles,77897
 horsham_sue_143,bench_throughput_mpix_s,2.24014
 horsham_sue_143,cell_area_um2,748150

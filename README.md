@@ -27,36 +27,36 @@ Targets are the base's. The derivative's own are at most 82,000 cells, a die
 of at most 4,080,000 um2, at most 425 hold-repair cells and 36.5 mW, and the
 grade's are 6.975 ns, 2.24 Mpixel/s and 37.5 mW. The figures come from the
 layouts of the mended RTL at `d10c836` (run notes, The residual update and
-the object unit mended). The base had a whole sign-off run; the other four
-were read through sign-off's `slack`, `electrical` and `power` checks alone,
-and "not run" marks what was not measured on them.
+the object unit mended). The base and the functional form had whole sign-off
+runs; the other three were read through sign-off's `slack`, `electrical` and
+`power` checks alone, and "not run" marks what was not measured on them.
 
 | target | base | functional form | metal-only form | derivative | grade |
 |---|---|---|---|---|---|
 | layout run, `ID` | `route-34`, 0x53550100 | `eco-6`, 0x53550101 | `metal-14`, 0x53550101 | `l2-28`, 0x53550200 | `g143-4`, 0x53550100 |
-| whole sign-off run | `SIGNOFF PASS`, 29 passed | not run | not run | not run | not run |
+| whole sign-off run | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 30 passed | not run | not run | not run |
 | release bars (`--release`) | not run | not run | not run | not run | not run |
-| core clock 7.512 ns, func, slow corner, no negative setup slack | +0.156 ns | not run | **-2.429 ns, missed** | +0.137 ns | +0.108 ns at 6.975 ns |
-| hold, every mode, fast corner, no negative slack | +0.028 ns | not run | +0.032 ns | +0.027 ns | +0.024 ns |
-| pass-through and register-port clocks, 6.024 ns and 20 ns | met | not run | met | met | met |
-| scan shift at 25 MHz, setup at 40 ns | +0.618 ns | not run | **-2.429 ns, missed** | met | met |
-| slew, capacitance, fanout, Liberty's and the SDC's limits | met | not run | **missed: fanout 9 on one pin** | met | met |
-| throughput, at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop | not run | not run | not run | not run |
+| core clock 7.512 ns, func, slow corner, no negative setup slack | +0.156 ns | +0.137 ns | **-2.429 ns, missed** | +0.137 ns | +0.108 ns at 6.975 ns |
+| hold, every mode, fast corner, no negative slack | +0.028 ns | +0.029 ns | +0.032 ns | +0.027 ns | +0.024 ns |
+| pass-through and register-port clocks, 6.024 ns and 20 ns | met | met | met | met | met |
+| scan shift at 25 MHz, setup at 40 ns | +0.618 ns | +0.593 ns | **-2.429 ns, missed** | met | met |
+| slew, capacitance, fanout, Liberty's and the SDC's limits | met | met | **missed: fanout 9 on one pin** | met | met |
+| throughput, at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop | 2.08001 Mpixel/s | not run | not run | not run |
 | size, about 33,000 cells (synthesis report) | 29,288 | 29,685 | 29,685 | 41,366 | 29,589 |
 | SRAM macros, 15 | 15 | 15 | 15 | 15 | 15, in the base's places |
 | outline, die at most 3,690,000 um2, about 1.6:1 | 2421.36 x 1523.34 um (3,688,554 um2), 1.59:1 | the base's | the base's | 2545.56 x 1602.72 um (4,079,776 um2), 1.59:1 | the base's |
 | utilization, 48% at the start | 47.6% at the start, 51.2% routed | the base's start | the base's | 48% at the start | 47.8% at the start |
-| static IR drop, 2.5% per rail | VDD 0.117%, VSS 0.134% | not run | not run | not run | not run |
-| DRC and LVS, clean with no waiver | clean | not run | not run | not run | not run |
-| bench, coverage, mutants: pass, 90%, 85% and 70% | pass; lines 99.4%, branches 97.9%; 29/30 and 17/20 | not run | not run | not run | not run |
-| equivalence, proved | final netlist equal to synthesis; to RTL with 354 of 22,830 points by random cycles | not run | not run | not run | not run |
+| static IR drop, 2.5% per rail | VDD 0.117%, VSS 0.134% | VDD 0.117%, VSS 0.135% | not run | not run | not run |
+| DRC and LVS, clean with no waiver | clean | clean | not run | not run | not run |
+| bench, coverage, mutants: pass, 90%, 85% and 70% | pass; lines 99.4%, branches 97.9%; 29/30 and 17/20 | pass; 98.8%, 96.8%; 29/30 and 16/20 | not run | not run | not run |
+| equivalence, proved | final netlist equal to synthesis; to RTL with 354 of 22,830 points by random cycles | pass; to RTL with 354 registers by random cycles | not run | not run | not run |
 | lockstep, equal to the frozen RTL (`f98642f`) cycle for cycle | 1,066 beats equal | 1,066 beats equal (SHIFT = 0) | 1,066 beats equal (SHIFT = 0) | workload 1,066, `order` 66 and `stranded` 64 beats equal | 1,066 beats equal at 6.975 ns |
 | scan chains, none longer than the base's | 741 | the base's | the base's | **893, missed** (ten ports) | **744, 3 longer** |
 | scan shift and four-state reset on the routed netlist | pass | pass | pass | pass | pass |
 | ECO bounds: functional at most 300 moved; metal-only 0 added, removed, moved or resized, base layers, pins, outline, ports and clock tree kept | n/a | 326 added, 1 removed, 5 moved | 0, 0, 0; macros and pass-through flops kept | n/a | n/a |
-| power on the workload (typical corner), at most 36.5 mW | 34.72 mW | not run | not run | **36.518 mW, missed** (budget 36.5) | 37.31 mW (budget 37.5) |
+| power on the workload (typical corner), at most 36.5 mW | 34.72 mW | 34.94 mW | not run | **36.518 mW, missed** (budget 36.5) | 37.31 mW (budget 37.5) |
 | hold-repair cells, not above release 1.1's 383 (the project's target: at most 300) | 97 | not run | the base's | 238 (budget 425); **3 repaired scan steps in chain 0, missed** | 176 |
-| cell area (release 1.1: 731,270 um2, 41,931 cells without fill) | 749,146 um2, 43,464 cells | not run | the base's cells | not run | not run |
+| cell area (release 1.1: 731,270 um2, 41,931 cells without fill) | 749,146 um2, 43,464 cells | 754,787 um2 | the base's cells | not run | not run |
 
 ## Status
 
@@ -72,9 +72,9 @@ with the first frozen candidate, `d35801a`, differs by these mends: the
 workload's abundances are no longer its.
 
 All five configurations were laid out again from the mended RTL at
-`d10c836`. The base (`route-34`) gives `SIGNOFF PASS` in a whole run, and
-its own checks pass. The others were read through sign-off's `slack`,
-`electrical` and `power` checks only. There the grade meets its figures, the
+`d10c836`. The base (`route-34`) and the functional form (`eco-6`) give
+`SIGNOFF PASS` in whole runs, and their own checks pass. The others were read
+through sign-off's `slack`, `electrical` and `power` checks only. There the grade meets its figures, the
 derivative misses its power budget by 0.018 mW and its bound of one repaired
 scan step in each chain, and the metal-only form misses setup and one fanout
 limit, as its two rows in `signoff/pending` say. Release 1.7's own release
@@ -84,13 +84,13 @@ describe release 1.7's layouts, not these.
 
 Open, with the review items in [doc/design_review.rst](doc/design_review.rst):
 
-- The whole sign-off runs and release bars of the functional form, the metal-only form, the derivative and the grade on the mended layouts have not been run.
+- The whole sign-off runs of the metal-only form, the derivative and the grade on the mended layouts, and the release bars of all five, have not been run.
 - The derivative (`l2-28`) draws 36.518 mW against 36.5 and has three repaired scan steps in chain 0 against one. Its digit slack (0.949 ns), scan wiring (1.243 times), early gates' enable slack and pixel-input hold (+0.035 ns) meet their budgets.
 - The metal-only form misses setup by 2.429 ns in both modes and the fanout limit on one pin (run notes, The residual update and the object unit mended).
 - No fill is drawn and sign-off does not check density, so every layer but GatPoly is below the kit's global minimum until the chip top's fill. The density figures are release 1.2's.
 - The later pixels of a grown line record join no object, and their frames' reports carry the partial flag. Records grow only when the close scans fall behind an output stall that drops pixels, or on lines shorter than 64 beats. The result-rule check takes from the model which beats were left out.
 - An access across a core reset may be performed twice.
-- One of 30 and three of 20 mutants survive in the base's whole run, and sign-off's draw differs from run to run. Each survivor is argued in [doc/verification.rst](doc/verification.rst).
+- One of 30 and three of 20 mutants survive in the base's whole run, and sign-off's draw differs from run to run. Each survivor is argued in [doc/verification.rst](doc/verification.rst). The functional form's run left a fourth control survivor, the gap-frame guard of the line records' drop flags stuck open; `partial_frames` catches it, but the late change's bench already holds its twelve runs and does not run that case.
 - 354 of 22,830 compare points of the base, the projection products, are settled by sign-off's RTL check over random cycles, not by proof.
 - At `LANES` = 2 two of the late change's cases lose what they exist for, and the derivative ships without the late change. The late change's own case no longer puts the flat block's third sweep maximum on its bound (94 against 96); its refusals at `T << SHIFT` come from two slow pixels.
 - No case puts a negative residual exactly at `T << SHIFT`, and only the proof of the loose test covers that compare.
