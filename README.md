@@ -73,14 +73,15 @@ workload's abundances are no longer its.
 
 All five configurations were laid out again from the mended RTL at
 `d10c836`. The base (`route-34`) and the functional form (`eco-6`) give
-`SIGNOFF PASS` in whole runs, and their own checks pass. The others were read
+`SIGNOFF PASS` in whole runs, and the own checks that ran on them pass. The others were read
 through sign-off's `slack`, `electrical` and `power` checks only. There the grade meets its figures, the
 derivative misses its power budget by 0.018 mW and its bound of one repaired
 scan step in each chain, and the metal-only form misses setup and one fanout
 limit, as its two rows in `signoff/pending` say. Release 1.7's own release
-bars, run on its build of `5c3386d`, passed on the base, the functional
-form, the derivative and the grade and failed on the metal-only form. They
-describe release 1.7's layouts, not these.
+bars, run on its builds (`5c3386d` for the base and both forms, `74e9f70` for
+the derivative and the grade), passed on the base, the functional form, the
+derivative and the grade and failed on the metal-only form. They describe
+release 1.7's layouts, not these.
 
 Open, with the review items in [doc/design_review.rst](doc/design_review.rst):
 
@@ -95,7 +96,7 @@ Open, with the review items in [doc/design_review.rst](doc/design_review.rst):
 - At `LANES` = 2 two of the late change's cases lose what they exist for, and the derivative ships without the late change. The late change's own case no longer puts the flat block's third sweep maximum on its bound (94 against 96); its refusals at `T << SHIFT` come from two slow pixels.
 - No case puts a negative residual exactly at `T << SHIFT`, and only the proof of the loose test covers that compare.
 - The derivative's eight `clk` scan chains carry up to 893 flops, since its ten scan ports cannot hold its flops in chains of the base's 741, and the grade's synthesis gives chains of 744.
-- Read strictly, chain 0 of the derivative carries two repaired scan inputs against one (review P2).
+- Read strictly, chain 0 of release 1.7's derivative (`l2-25`) carried two repaired scan inputs against one (review P2).
 - The flow's reserve on the digit copies' paths also times two antenna diode inputs (review P1); `l2-28` was laid out without a fix.
 - The derivative's core reset reaches the pixel input through a tree whose shape is not designed.
 - The pixel-input hold of the grade (+0.024 ns) is set by the choice of the register that the input budgets refer to.
