@@ -16,19 +16,19 @@ horsham_sue,timed_endpoints,34170
 horsham_sue,wire_length_um,4.52434e+06
 horsham_sue-late_change,bench_cycles,77899
 horsham_sue-late_change,bench_throughput_mpix_s,2.08001
-horsham_sue-late_change,cell_area_um2,746604
-horsham_sue-late_change,core_area_um2,3.59942e+06
-horsham_sue-late_change,die_area_um2,3.6891e+06
-horsham_sue-late_change,excepted_endpoints,7952
+horsham_sue-late_change,cell_area_um2,749146
+horsham_sue-late_change,core_area_um2,3.62842e+06
+horsham_sue-late_change,die_area_um2,3.68855e+06
+horsham_sue-late_change,excepted_endpoints,8016
 horsham_sue-late_change,exceptions,18
-horsham_sue-late_change,hold_slack_ns,0.06604
+horsham_sue-late_change,hold_slack_ns,0.03167
 horsham_sue-late_change,max_delays_ns,73.536
 horsham_sue-late_change,period_ns,7.512
-horsham_sue-late_change,power_mw,34.5431
-horsham_sue-late_change,setup_slack_ns,-1.57311
-horsham_sue-late_change,synth_cells,29439
-horsham_sue-late_change,timed_endpoints,34164
-horsham_sue-late_change,wire_length_um,4.67135e+06
+horsham_sue-late_change,power_mw,34.9172
+horsham_sue-late_change,setup_slack_ns,-2.42899
+horsham_sue-late_change,synth_cells,29670
+horsham_sue-late_change,timed_endpoints,34350
+horsham_sue-late_change,wire_length_um,4.64612e+06
 horsham_sue-late_change_cells,bench_cycles,77899
 horsham_sue-late_change_cells,bench_throughput_mpix_s,2.08001
 horsham_sue-late_change_cells,cell_area_um2,754787
