@@ -95,6 +95,8 @@ set cts_buffer_distance 300       ;# the builder keeps no less on this floorplan
 set cts_max_skew 0.15
 set cts_leaf_buffer sg13g2_buf_4
 set cts_hold_margin 0.0            ;# real misses only, before the clock nets are routed
+set cts_scan_hold_repair 1         ;# scan steps repaired for hold at the tree as well as in the timing ECO
+set spare_leaf_buffer {}           ;# leaf buffer for leaves that clock spare flops only, or the builder's choice
 
 # CLOCK SCHEDULE
 # Advance over the balanced tree at the fast corner, in ns
@@ -132,6 +134,7 @@ set route_hold_repair 0            ;# hold repair on global routes as well as in
 set eco_setup_margin 0.05          ;# on extracted wires, close to sign-off
 set eco_hold_margin 0.02
 set eco_hold_padding 0           ;# ends that meet the margin narrowly are padded as well
+set eco_setup_buffering 1         ;# setup repair in the timing ECO may add buffers, or only size cells
 set eco_port_reference_routed 1  ;# port budgets found again on the routed wires before repair
 set eco_limit_margin 5             ;# percent of the slew and capacitance limits
 

@@ -328,6 +328,37 @@ if {[llength $late_port_outputs]} {
 }
 puts "Clock schedule: $late_groups buffers before output registers"
 
+# Spare leaves
+# A leaf whose sinks are all spare flops clocks nothing that the function
+# uses until a metal change takes one of them, yet the builder sizes it like
+# any leaf, and it switches every cycle. With spare_leaf_buffer set, such a
+# leaf that is larger is set to that buffer. The scan order below reads the
+# arrivals that follow.
+set spare_leaves 0
+if {$spare_leaf_buffer ne ""} {
+    set spare_master [[ord::get_db] findMaster $spare_leaf_buffer]
+    foreach inst [$block getInsts] {
+        if {![tree_cell $inst] || ![get_property [get_cells [$inst getName]] is_buffer]} continue
+        if {[[$inst getMaster] getWidth] <= [$spare_master getWidth]} continue
+        set net [output_net $inst]
+        if {$net eq "NULL"} continue
+        set loads [load_iterms $net]
+        if {![llength $loads]} continue
+        set spare_only 1
+        foreach iterm $loads {
+            if {![string match spare_* [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+                set spare_only 0
+                break
+            }
+        }
+        if {$spare_only} {
+            $inst swapMaster $spare_master
+            incr spare_leaves
+        }
+    }
+}
+puts "Clock tree: $spare_leaves leaves of spare flops only set to $spare_leaf_buffer"
+
 # SCAN ORDER
 # Within each chain the registers of one clock leaf now follow each other,
 # in the order in which their leaves first appear along the chain's
@@ -535,8 +566,20 @@ source flow/reserve.tcl
 
 # REPAIR
 # The SRAM inputs need some hold margin at the fast corner.
+# Without cts_scan_hold_repair the scan steps are left to the timing ECO,
+# which repairs hold on the routed wires: on the placement estimate some
+# gated subtrees arrive later than routed, and steps that meet hold once
+# routed took delay cells here. The exception lives in this session only.
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin
+if {!$cts_scan_hold_repair} {
+    set scan_inputs [get_pins -hierarchical */SCD]
+    if {![llength $scan_inputs]} {
+        error "Repair: no scan input found"
+    }
+    set_false_path -hold -to $scan_inputs
+    puts "Repair: hold at [llength $scan_inputs] scan inputs left to the timing ECO"
+}
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $cts_hold_margin
 
 # POWER RECOVERY

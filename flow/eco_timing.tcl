@@ -47,12 +47,12 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-if {![info exists eco_hold_options]} {
-    set eco_hold_options {}   ;# only the layout settings add options
+if {![info exists eco_repair_options]} {
+    set eco_repair_options {}   ;# only the layout settings add options
 }
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$eco_hold_options
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$eco_repair_options
 detailed_placement
 
 set changed {}

@@ -85,7 +85,22 @@ set scan_bin_order nearest
 # 37.52 mW.
 set power_recovery 100
 
+# SPARE LEAVES
+# In l2-28 the builder gave the spare flops 96 tree cells of their own for
+# 104 sinks, drawing 0.81 mW. Thirteen leaves that clock only spare flops
+# had a 16x buffer and drew 0.429 mW, 0.033 mW each with 0.019 of it
+# internal, where a 4x buffer on such a leaf drew about 0.009 mW. They take
+# the tree's leaf buffer.
+set spare_leaf_buffer sg13g2_buf_4
+
 # HOLD REPAIR
+# Scan steps are repaired for hold in the timing ECO only. In l2-28 the
+# tree's repair put delay cells on two steps into the object FIFO, whose
+# gated subtree the placement estimate gave a later clock than routing did:
+# routed, those steps met hold by about 0.06 ns without them, and chain 0
+# carried three repaired steps against one.
+set cts_scan_hold_repair 0
+
 # Hold is repaired on the routed parasitics of the timing ECO only. On global
 # routes some clock nets came out three to five times slower than routed
 # (0.336 ns for one inverter stage in l2-6), and repair there added 898 to
@@ -96,6 +111,15 @@ set route_hold_repair 0
 # found 35 ends under the margin, by 59 ps in all, and added 503 cells, most
 # of them to pad ends that met it.
 set eco_hold_padding 0
+
+# The timing ECO repairs setup by sizing alone. In l2-30 it found lane 0's
+# digit paths 0.342 ns short of their reserve on the routed wires; sizing
+# brought them to 0.061 ns short, and a pass of buffering then added 1,550
+# buffers for the last 0.116 ns, and repair and port buffers drew 6.44 mW
+# against l2-28's 6.18. On sign-off's parasitics those paths kept 0.960 ns,
+# 0.055 ns more than the flow's routed wires gave them, against a floor of
+# 0.790.
+set eco_setup_buffering 0
 
 # PORT BUDGETS IN THE TIMING ECO
 # Hold at sign-off was +0.008 ns on the pixel inputs in l2-16, where the
