@@ -536,7 +536,7 @@ G143_PERIOD := $(call core_period,$(G143_DESIGN))
 G143_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("%s=%s" % item for item in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(G143_DESIGN))
 G143_SETTINGS := $(FLOW_SETTINGS) flow/g143.tcl
 G143_OWN_CHECKS := g143-scan-shift g143-reset-x g143-check-floorplan-routed g143-drop-in g143-drop-in-bad g143-wrong-period g143-hold-cells g143-sram-clocks \
-	g143-clock-report g143-utilization g143-power-units
+	g143-clock-report g143-utilization g143-power-units g143-parasitics-net g143-parasitics-net-bad
 SIGNOFF_143 := signoff/horsham_sue_143.toml
 
 .PHONY: g143-synth g143-floorplan g143-place g143-cts g143-route g143-gds g143-views g143-bench g143-early \
@@ -695,6 +695,28 @@ g143-wrong-period:
 # The grade's synthesized cells with scan and the macros on the base's core.
 g143-utilization: $(G143_FLOW)/place.odb $(G143_NETLIST)
 	python3 scripts/check_floorplan.py --def $(G143_FLOW)/place.def $(G143_CHECK_SETTINGS) --netlist $(G143_NETLIST)
+
+# Sign-off's extraction of g143-4 leaves one pin of _08620_ outside the
+# net's resistor network, where the flow's extraction of the same DEF with
+# the same commands joins all six and LVS passes (signoff/pending). In its
+# place this check reads the flow's own extraction of that net, and must
+# fail on a copy that keeps only the net's first resistor.
+G143_PARASITICS_NETS := _08620_
+.PHONY: g143-parasitics-net g143-parasitics-net-bad
+g143-parasitics-net: $(G143_FLOW)/final.odb scripts/spef_net.py
+	python3 scripts/spef_net.py --spef $(G143_FLOW)/final_typ.spef $(addprefix --net ,$(G143_PARASITICS_NETS))
+
+g143-parasitics-net-bad: $(G143_FLOW)/final.odb scripts/spef_net.py
+	@mkdir -p $(G143)/parasitics_bad
+	@key=$$(awk '$$2 == "$(firstword $(G143_PARASITICS_NETS))" {print $$1; exit}' $(G143_FLOW)/final_typ.spef); \
+	awk -v key="$$key" '$$1 == "*D_NET" {net = $$2 == key} net && $$1 == "*RES" {res = 1; kept = 0; print; next} \
+		net && res && $$1 ~ /^[0-9]+$$/ {if (kept++) next} $$1 == "*END" {res = 0} {print}' \
+		$(G143_FLOW)/final_typ.spef > $(G143)/parasitics_bad/final_typ.spef
+	@if python3 scripts/spef_net.py --spef $(G143)/parasitics_bad/final_typ.spef --net $(firstword $(G143_PARASITICS_NETS)) \
+		> $(G143)/parasitics_bad/check.txt; then echo "g143-parasitics-net-bad: a cut net passed"; false; \
+	elif grep -q '^FAIL  net .* networks' $(G143)/parasitics_bad/check.txt; then \
+		cat $(G143)/parasitics_bad/check.txt; echo "g143-parasitics-net-bad: the cut net fails, as it must"; \
+	else echo "g143-parasitics-net-bad: the check stopped without its verdict"; cat $(G143)/parasitics_bad/check.txt; false; fi
 
 g143-scan-shift: $(G143_FLOW)/final.odb scripts/scan_chains.py tb/scan_shift_tb.sv
 	@mkdir -p $(G143)/scan
