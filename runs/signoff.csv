@@ -46,19 +46,19 @@ horsham_sue-late_change_cells,timed_endpoints,34440
 horsham_sue-late_change_cells,wire_length_um,4.59398e+06
 horsham_sue_143,bench_cycles,77897
 horsham_sue_143,bench_throughput_mpix_s,2.24014
-horsham_sue_143,cell_area_um2,748150
-horsham_sue_143,core_area_um2,3.59942e+06
-horsham_sue_143,die_area_um2,3.6891e+06
-horsham_sue_143,excepted_endpoints,7738
+horsham_sue_143,cell_area_um2,764898
+horsham_sue_143,core_area_um2,3.62842e+06
+horsham_sue_143,die_area_um2,3.68855e+06
+horsham_sue_143,excepted_endpoints,7802
 horsham_sue_143,exceptions,18
-horsham_sue_143,hold_slack_ns,0.018398
+horsham_sue_143,hold_slack_ns,0.023639
 horsham_sue_143,max_delays_ns,72.999
 horsham_sue_143,period_ns,6.975
-horsham_sue_143,power_mw,36.5513
-horsham_sue_143,setup_slack_ns,0.158402
-horsham_sue_143,synth_cells,29391
-horsham_sue_143,timed_endpoints,33990
-horsham_sue_143,wire_length_um,4.55889e+06
+horsham_sue_143,power_mw,37.3077
+horsham_sue_143,setup_slack_ns,0.108163
+horsham_sue_143,synth_cells,29574
+horsham_sue_143,timed_endpoints,34216
+horsham_sue_143,wire_length_um,4.8502e+06
 horsham_sue_l2,bench_cycles,77899
 horsham_sue_l2,bench_throughput_mpix_s,2.08001
 horsham_sue_l2,cell_area_um2,969615
