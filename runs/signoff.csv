@@ -61,16 +61,16 @@ horsham_sue_143,timed_endpoints,34216
 horsham_sue_143,wire_length_um,4.8502e+06
 horsham_sue_l2,bench_cycles,77899
 horsham_sue_l2,bench_throughput_mpix_s,2.08001
-horsham_sue_l2,cell_area_um2,969615
-horsham_sue_l2,core_area_um2,3.97142e+06
-horsham_sue_l2,die_area_um2,4.06559e+06
-horsham_sue_l2,excepted_endpoints,9664
+horsham_sue_l2,cell_area_um2,979912
+horsham_sue_l2,core_area_um2,3.98549e+06
+horsham_sue_l2,die_area_um2,4.07982e+06
+horsham_sue_l2,excepted_endpoints,9766
 horsham_sue_l2,exceptions,18
-horsham_sue_l2,hold_slack_ns,0.030625
+horsham_sue_l2,hold_slack_ns,0.027372
 horsham_sue_l2,max_delays_ns,73.536
 horsham_sue_l2,period_ns,7.512
-horsham_sue_l2,power_mw,35.6756
-horsham_sue_l2,setup_slack_ns,0.124565
-horsham_sue_l2,synth_cells,41157
-horsham_sue_l2,timed_endpoints,40578
-horsham_sue_l2,wire_length_um,7.00595e+06
+horsham_sue_l2,power_mw,36.2565
+horsham_sue_l2,setup_slack_ns,0.034843
+horsham_sue_l2,synth_cells,41351
+horsham_sue_l2,timed_endpoints,40868
+horsham_sue_l2,wire_length_um,7.08391e+06
