@@ -6,7 +6,7 @@ what the chip top needs to place, connect, time and power it. Port behaviour is
 in the interface specification.
 
 The mended RTL is laid out in runs ``route-34`` (base), ``eco-6`` and
-``metal-14`` (the late change's forms), ``l2-28`` (derivative) and ``g143-4``
+``metal-14`` (the late change's forms), ``l2-31`` (derivative) and ``g143-4``
 (grade). A figure below that names an earlier run (``route-30``, ``eco-5``,
 ``metal-13``, ``l2-25``, ``g143-3``) is that run's and was not measured again
 on the new layouts, pin positions included. The run notes give what was
@@ -15,8 +15,10 @@ measured on the new layouts.
 Outline and pins
 ----------------
 
-The die is 2421.4 x 1523.3 um, long west to east, with neighbours expected on
-the north and south edges. No pin lies on the north edge.
+The die is 2421.36 x 1523.34 um, long west to east, with neighbours expected
+on the north and south edges. No pin lies on the north edge. It is 0.36 um
+narrower than the die of release 1.7 (2421.72 um), so the east edge and its
+pins lie 0.36 um further west.
 
 ==========  ========================================  ===========================
 edge        ports                                     layer
@@ -249,14 +251,14 @@ own dispatcher, merge, digit-copy and SRAM-read logic exists only at
 the frozen RTL gives (``make base-netlist``). It has the base's port
 list, clocks, port budgets, pin layers and supply scheme. Its outline, pin
 positions, power and scan chain length differ. ``make signoff-l2`` builds
-its layout (run ``l2-28``) in ``build/l2/`` and runs its whole sign-off
+its layout (run ``l2-31``) in ``build/l2/`` and runs its whole sign-off
 (``signoff/horsham_sue_l2.toml``) and its own checks. ``make l2-views``
 builds its hand-off set into ``build/l2/views/`` from its own layout, with
 the same files as the base's.
 
 .. figure:: layout_l2.png
 
-   The routed derivative (``make build/l2/flow/route.png``, run ``l2-25``):
+   The routed derivative (``make build/l2/flow/route.png``, run ``l2-31``):
    SRAM macros outlined in navy, standard-cell density in sand, spare-cell
    islands in green, routing in slate and violet.
 
@@ -402,12 +404,12 @@ The plan's section "143 MHz speed grade" derives its budgets.
 
 .. figure:: layout_143.png
 
-   The routed grade (``make build/g143/flow/route.png``, run ``g143-3``) on
+   The routed grade (``make build/g143/flow/route.png``, run ``g143-4``) on
    the base's floorplan: SRAM macros outlined in navy, standard-cell density
    in sand, spare-cell islands in green, routing in slate and violet.
 
 The grade drops into the base's place on the chip top. It keeps the base's
-outline (2421.72 x 1523.34 um), core, pin edges, pin positions, pin order and
+outline (2421.36 x 1523.34 um), core, pin edges, pin positions, pin order and
 pin layers, its macro places, and its TopMetal1 supply straps at the same
 places. Its LEF differs from the base's below TopMetal1: its
 obstructions cover 0.15 to 0.24 mm2 more of Metal2 to Metal5, and its pins'

@@ -238,7 +238,10 @@ the draw is not the same in every run. The testbench caught 29 of 30 and 16
 of 20 in ``route-9``, 29 of 30 and 17 of 20 in the clean-checkout run of
 both revisions, and 29 of 30 and 17 of 20 on the mended RTL in the base's
 whole run on ``route-34``, whose survivors are the ``line_buffer``,
-``pixel_input``, ``gram_fetch`` and ``solver_lane`` ones below. The survivors change nothing at the ports:
+``pixel_input``, ``gram_fetch`` and ``solver_lane`` ones below. The grade's
+whole run on ``g143-4`` drew the same and left the same four, and the
+derivative's on ``l2-31`` caught 29 of 30 and 18 of 20 and left the
+``line_buffer``, ``pixel_input`` and ``gram_fetch`` ones. The survivors change nothing at the ports:
 
 * ``line_buffer``, a slot's read enable stuck at 1: the extra read only
   rewrites that slot's capture register while it holds the current line, and
@@ -320,9 +323,10 @@ workload at the grade's period on the frozen RTL and on the grade's RTL with
 its design file's defines (none in this release) and requires every output
 beat in the same cycle (1,066 beats). The grade's mutants and coverage
 (``make g143-mutants``) are those of the base's RTL and are not in CI; the
-grade's whole sign-off run (Release 1.6 in the run notes) gave 99.6% of
-lines, 98.1% of branches, and 29 of 30 and 17 of 20 mutants caught, with the
-same survivors as the base's argued ones.
+grade's whole sign-off run on ``g143-4`` (run notes, The residual update
+and the object unit mended) gave 99.4% of lines, 97.9% of branches, and 29
+of 30 and 17 of 20 mutants caught, with the same survivors as the base's
+argued ones.
 
 Routed netlist
 --------------

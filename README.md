@@ -26,37 +26,37 @@ solver and projection in the east half and the pass-through bus in the south.
 Targets are the base's. The derivative's own are at most 82,000 cells, a die
 of at most 4,080,000 um2, at most 425 hold-repair cells and 36.5 mW, and the
 grade's are 6.975 ns, 2.24 Mpixel/s and 37.5 mW. The figures come from the
-layouts of the mended RTL at `d10c836` (run notes, The residual update and
-the object unit mended). The base and the functional form had whole sign-off
-runs; the other three were read through sign-off's `slack`, `electrical` and
-`power` checks alone, and "not run" marks what was not measured on them.
+whole sign-off runs of the layouts of the mended RTL: the base, both
+late-change forms and the grade built at `d10c836`, the derivative at
+`d1a4c42` (run notes, The residual update and the object unit mended).
+"not run" marks what was not measured.
 
 | target | base | functional form | metal-only form | derivative | grade |
 |---|---|---|---|---|---|
-| layout run, `ID` | `route-34`, 0x53550100 | `eco-6`, 0x53550101 | `metal-14`, 0x53550101 | `l2-28`, 0x53550200 | `g143-4`, 0x53550100 |
-| whole sign-off run | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 30 passed | not run | not run | not run |
-| release bars (`--release`) | not run | not run | not run | not run | not run |
-| core clock 7.512 ns, func, slow corner, no negative setup slack | +0.156 ns | +0.137 ns | **-2.429 ns, missed** | +0.137 ns | +0.108 ns at 6.975 ns |
+| layout run, `ID` | `route-34`, 0x53550100 | `eco-6`, 0x53550101 | `metal-14`, 0x53550101 | `l2-31`, 0x53550200 | `g143-4`, 0x53550100 |
+| whole sign-off run | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF OPEN`, 28 passed, open `slack` and `electrical` | `SIGNOFF PASS`, 29 passed | **`SIGNOFF FAIL`**, 28 passed, failed `parasitics` (a `tool:` row) |
+| release bars (`--release`) | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 31 passed | not run (open pending rows) | `SIGNOFF PASS`, 30 passed | **`SIGNOFF FAIL`**, 29 passed, failed `parasitics` |
+| core clock 7.512 ns, func, slow corner, no negative setup slack | +0.156 ns | +0.137 ns | **-2.429 ns, missed** | +0.035 ns | +0.108 ns at 6.975 ns |
 | hold, every mode, fast corner, no negative slack | +0.028 ns | +0.029 ns | +0.032 ns | +0.027 ns | +0.024 ns |
 | pass-through and register-port clocks, 6.024 ns and 20 ns | met | met | met | met | met |
-| scan shift at 25 MHz, setup at 40 ns | +0.618 ns | +0.593 ns | **-2.429 ns, missed** | met | met |
+| scan shift at 25 MHz, setup at 40 ns | +0.618 ns | +0.593 ns | **-2.429 ns, missed** | +0.684 ns | +0.848 ns |
 | slew, capacitance, fanout, Liberty's and the SDC's limits | met | met | **missed: fanout 9 on one pin** | met | met |
-| throughput, at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop | 2.08001 Mpixel/s | not run | not run | not run |
+| throughput, at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop | 2.08001 Mpixel/s | 2.08001 Mpixel/s | 2.08001 Mpixel/s | 2.2401 Mpixel/s at 6.975 ns (target 2.24) |
 | size, about 33,000 cells (synthesis report) | 29,288 | 29,685 | 29,685 | 41,366 | 29,589 |
 | SRAM macros, 15 | 15 | 15 | 15 | 15 | 15, in the base's places |
-| outline, die at most 3,690,000 um2, about 1.6:1 | 2421.36 x 1523.34 um (3,688,554 um2), 1.59:1 | the base's | the base's | 2545.56 x 1602.72 um (4,079,776 um2), 1.59:1 | the base's |
-| utilization, 48% at the start | 47.6% at the start, 51.2% routed | the base's start | the base's | 48% at the start | 47.8% at the start |
-| static IR drop, 2.5% per rail | VDD 0.117%, VSS 0.134% | VDD 0.117%, VSS 0.135% | not run | not run | not run |
-| DRC and LVS, clean with no waiver | clean | clean | not run | not run | not run |
-| bench, coverage, mutants: pass, 90%, 85% and 70% | pass; lines 99.4%, branches 97.9%; 29/30 and 17/20 | pass; 98.8%, 96.8%; 29/30 and 16/20 | not run | not run | not run |
-| equivalence, proved | final netlist equal to synthesis; to RTL with 354 of 22,830 points by random cycles | pass; to RTL with 354 registers by random cycles | not run | not run | not run |
+| outline, die at most 3,690,000 um2, about 1.6:1 | 2421.36 x 1523.34 um (3,688,554 um2), 1.59:1 | the base's | the base's | 2545.56 x 1602.72 um (4,079,776 um2), 1.59:1 (limit 4,080,000) | the base's |
+| utilization, 48% at the start | 47.6% at the start, 51.2% routed | the base's start | the base's | 48% at the start, 52.4% routed | 47.8% at the start, 51.6% routed |
+| static IR drop, 2.5% per rail | VDD 0.117%, VSS 0.134% | VDD 0.117%, VSS 0.135% | VDD 0.117%, VSS 0.134% | VDD 0.176%, VSS 0.148% | VDD 0.109%, VSS 0.114% |
+| DRC and LVS, clean with no waiver | clean | clean | clean | clean | clean |
+| bench, coverage, mutants: pass, 90%, 85% and 70% | pass; lines 99.4%, branches 97.9%; 29/30 and 17/20 | pass; 98.8%, 96.8%; 29/30 and 16/20 | pass; 98.8%, 96.8%; 29/30 and 16/20 | pass; 99.8%, 98.3%; 29/30 and 18/20 | pass; 99.4%, 97.9%; 29/30 and 17/20 |
+| equivalence, proved | final netlist equal to synthesis; to RTL with 354 of 22,830 points by random cycles | pass; to RTL with 354 registers by random cycles | pass; to RTL with 354 of 22,962 points by random cycles | pass; to RTL with 562 of 26,670 points by random cycles | pass; to RTL with 354 of 22,830 points by random cycles |
 | lockstep, equal to the frozen RTL (`f98642f`) cycle for cycle | 1,066 beats equal | 1,066 beats equal (SHIFT = 0) | 1,066 beats equal (SHIFT = 0) | workload 1,066, `order` 66 and `stranded` 64 beats equal | 1,066 beats equal at 6.975 ns |
 | scan chains, none longer than the base's | 741 | the base's | the base's | **893, missed** (ten ports) | **744, 3 longer** |
 | scan shift and four-state reset on the routed netlist | pass | pass | pass | pass | pass |
 | ECO bounds: functional at most 300 moved; metal-only 0 added, removed, moved or resized, base layers, pins, outline, ports and clock tree kept | n/a | 326 added, 1 removed, 5 moved | 0, 0, 0; macros and pass-through flops kept | n/a | n/a |
-| power on the workload (typical corner), at most 36.5 mW | 34.72 mW | 34.94 mW | not run | **36.518 mW, missed** (budget 36.5) | 37.31 mW (budget 37.5) |
-| hold-repair cells, not above release 1.1's 383 (the project's target: at most 300) | 97 | not run | the base's | 238 (budget 425); **3 repaired scan steps in chain 0, missed** | 176 |
-| cell area (release 1.1: 731,270 um2, 41,931 cells without fill) | 749,146 um2, 43,464 cells | 754,787 um2 | the base's cells | not run | not run |
+| power on the workload (typical corner), at most 36.5 mW | 34.72 mW | 34.94 mW | 34.92 mW | 36.256 mW (budget 36.5) | 37.31 mW (budget 37.5) |
+| hold-repair cells, not above release 1.1's 383 (the project's target: at most 300) | 97 | not run | the base's | 237 (budget 425); one repaired scan step in each of chains 0, 2 and 3 | 176 |
+| cell area (release 1.1: 731,270 um2, 41,931 cells without fill) | 749,146 um2, 43,464 cells | 754,787 um2 | the base's cells | 979,912 um2 | 764,898 um2 |
 
 ## Status
 
@@ -71,13 +71,23 @@ change's forms and the one-lane netlist check refer to it. The comparison
 with the first frozen candidate, `d35801a`, differs by these mends: the
 workload's abundances are no longer its.
 
-All five configurations were laid out again from the mended RTL at
-`d10c836`. The base (`route-34`) and the functional form (`eco-6`) give
-`SIGNOFF PASS` in whole runs, and the own checks that ran on them pass. The others were read
-through sign-off's `slack`, `electrical` and `power` checks only. There the grade meets its figures, the
-derivative misses its power budget by 0.018 mW and its bound of one repaired
-scan step in each chain, and the metal-only form misses setup and one fanout
-limit, as its two rows in `signoff/pending` say. Release 1.7's own release
+All five configurations were laid out again from the mended RTL, and each
+had a whole sign-off run and its own checks. The base (`route-34`), the
+functional form (`eco-6`) and the derivative (`l2-31`) give `SIGNOFF PASS`,
+and their own checks pass. The derivative meets its budgets: 36.256 mW
+against 36.5, one repaired scan step in each chain that holds digit
+registers, digit copies at 0.889 and 0.923 ns, pixel-input hold +0.027 ns
+and scan wiring 1.226 times placement order. The metal-only form
+(`metal-14`) gives `SIGNOFF OPEN`: it misses setup by 2.429 ns and one
+fanout limit, as its two rows in `signoff/pending` say. The grade
+(`g143-4`) gives `SIGNOFF FAIL` on one check only: sign-off's extraction
+leaves one pin of one net out of the net's resistor network, where the
+flow's extraction of the same DEF joins it and LVS finds no open. That item
+stands in `signoff/pending` as a fault of the tool, and `make
+g143-parasitics-net` checks the net in its place; everything else in the
+grade's run and its own checks passes. The release bars then passed on
+the base, the functional form and the derivative and failed on the grade's
+parasitics item alone; the metal-only form's were not run. Release 1.7's own release
 bars, run on its builds (`5c3386d` for the base and both forms, `74e9f70` for
 the derivative and the grade), passed on the base, the functional form, the
 derivative and the grade and failed on the metal-only form. They describe
@@ -85,21 +95,22 @@ release 1.7's layouts, not these.
 
 Open, with the review items in [doc/design_review.rst](doc/design_review.rst):
 
-- The whole sign-off runs of the metal-only form, the derivative and the grade on the mended layouts, and the release bars of all five, have not been run.
-- The derivative (`l2-28`) draws 36.518 mW against 36.5 and has three repaired scan steps in chain 0 against one. Its digit slack (0.949 ns), scan wiring (1.243 times), early gates' enable slack and pixel-input hold (+0.035 ns) meet their budgets.
+- The metal-only form's release bars were not run, since its two pending rows are open items and the bars fail on any.
+- The grade's parasitics check fails on net `_08620_` in sign-off's extraction (a `tool:` row in `signoff/pending`); the grade is not signed off.
 - The metal-only form misses setup by 2.429 ns in both modes and the fanout limit on one pin (run notes, The residual update and the object unit mended).
 - No fill is drawn and sign-off does not check density, so every layer but GatPoly is below the kit's global minimum until the chip top's fill. The density figures are release 1.2's.
 - The later pixels of a grown line record join no object, and their frames' reports carry the partial flag. Records grow only when the close scans fall behind an output stall that drops pixels, or on lines shorter than 64 beats. The result-rule check takes from the model which beats were left out.
 - An access across a core reset may be performed twice.
-- One of 30 and three of 20 mutants survive in the base's whole run, and sign-off's draw differs from run to run. Each survivor is argued in [doc/verification.rst](doc/verification.rst). The functional form's run left a fourth control survivor, the gap-frame guard of the line records' drop flags stuck open; `partial_frames` catches it, but the late change's bench already holds its twelve runs and does not run that case.
-- 354 of 22,830 compare points of the base, the projection products, are settled by sign-off's RTL check over random cycles, not by proof.
+- One of 30 and three of 20 mutants survive in the base's and the grade's whole runs (two of 20 in the derivative's), and sign-off's draw differs from run to run. Each survivor is argued in [doc/verification.rst](doc/verification.rst). The runs of both late-change forms and the derivative's release bars left a further control survivor, the gap-frame guard of the line records' drop flags stuck open; `partial_frames` catches it, but the late change's bench already holds its twelve runs and does not run that case, and the derivative's release counts only its own twelve runs, of which `partial_frames` is not one.
+- 354 of 22,830 compare points of the base (562 of 26,670 in the derivative), the projection products, are settled by sign-off's RTL check over random cycles, not by proof.
 - At `LANES` = 2 two of the late change's cases lose what they exist for, and the derivative ships without the late change. The late change's own case no longer puts the flat block's third sweep maximum on its bound (94 against 96); its refusals at `T << SHIFT` come from two slow pixels.
 - No case puts a negative residual exactly at `T << SHIFT`, and only the proof of the loose test covers that compare.
 - The derivative's eight `clk` scan chains carry up to 893 flops, since its ten scan ports cannot hold its flops in chains of the base's 741, and the grade's synthesis gives chains of 744.
-- Read strictly, chain 0 of release 1.7's derivative (`l2-25`) carried two repaired scan inputs against one (review P2).
-- The flow's reserve on the digit copies' paths also times two antenna diode inputs (review P1); `l2-28` was laid out without a fix.
+- Read strictly, chains 0 and 2 of the derivative (`l2-31`, as `l2-25`) each carry two repaired scan inputs against one: the step into the chain's last register and the first register behind its scan input port (review P2).
+- The flow's reserve on the digit copies' paths also times two antenna diode inputs (review P1); `l2-31` was laid out without a fix.
 - The derivative's core reset reaches the pixel input through a tree whose shape is not designed.
 - The pixel-input hold of the grade (+0.024 ns) is set by the choice of the register that the input budgets refer to.
+- The mended base's die, and with it the grade's and both forms', is 0.36 um narrower than release 1.7's (2421.36 against 2421.72 um), so the east pins lie 0.36 um further west on the chip top.
 - The integration notes' pin positions, density and the derivative's and the grade's figure tables name release 1.7's runs and were not measured again.
 - The SRAM report's tables in the run notes of releases 1.1 to 1.5 show the last pin of each group, not its worst or mean, and were not rewritten.
 
@@ -116,7 +127,7 @@ Open, with the review items in [doc/design_review.rst](doc/design_review.rst):
 CI runs `.ci/run`, which runs the 39 steps of `make ci` in two lanes of four
 threads, steps that build the same file in one lane (`make ci-lanes`), and
 prints each step's log whole when it ends. From a fresh clone it passed all
-39 steps in 20.7 minutes on `4c187f3`, beside the functional form's whole
+39 steps in 20.8 minutes on `2a27858`, beside the derivative's whole
 sign-off run. Several steps also run their check on
 a bad copy, which must fail:
 
