@@ -28,7 +28,7 @@ of at most 4,080,000 um2, at most 425 hold-repair cells and 36.5 mW, and the
 grade's are 6.975 ns, 2.24 Mpixel/s and 37.5 mW. The figures come from the
 whole sign-off runs of the layouts of the mended RTL: the base, both
 late-change forms and the grade built at `d10c836`, the derivative at
-`d1a4c42` (run notes, The residual update and the object unit mended).
+`9e5a3be` (run notes, The residual update and the object unit mended).
 "not run" marks what was not measured.
 
 | target | base | functional form | metal-only form | derivative | grade |
