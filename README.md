@@ -128,7 +128,8 @@ CI runs `.ci/run`, which runs the 39 steps of `make ci` in two lanes of four
 threads, steps that build the same file in one lane (`make ci-lanes`), and
 prints each step's log whole when it ends. From a fresh clone it passed all
 39 steps in 20.8 minutes on `2a27858`, beside the derivative's whole
-sign-off run. Several steps also run their check on
+sign-off run, and in 18.4 minutes on `ecfcb2b`; the commit after it
+changes only this sentence. Several steps also run their check on
 a bad copy, which must fail:
 
 - `signoff validate` on all five configurations, and the check that the committed cases are the model's
