@@ -23,7 +23,7 @@ export CORE_PERIOD := $(call core_period,design.json)
 .PHONY: all synth floorplan place picture early equivalence check-floorplan check-floorplan-bad \
 	check-floorplan-routed bench ci ci-steps ci-lanes cts route eco-timing gds views scan-shift scan-shift-bad \
 	reset-x reset-x-bad signoff eco-sources eco-cases eco-bench eco-bench-lanes2 eco-lockstep eco-synth eco-layout eco-scan-shift eco-reset-x eco-check-floorplan \
-	eco-check-places eco-check-places-bad eco-views eco-path density eco-density eco-masks eco-functional validate \
+	eco-check-places eco-check-places-bad eco-views eco-path density eco-density eco-cells-density eco-masks eco-functional validate \
 	eco-cells-scan-shift eco-cells-reset-x eco-cells-check-floorplan eco-cells-check-places eco-cells-check-places-bad \
 	eco-cells-views eco-cells-masks clean FORCE
 
@@ -168,6 +168,12 @@ $(BUILD)/density/density.txt: $(FLOW_BUILD)/final.gds scripts/density.py
 eco-density: $(BUILD)/eco/density/density.txt
 
 $(BUILD)/eco/density/density.txt: $(BUILD)/eco/flow/final.gds scripts/density.py
+	$(PYTHON_EXE) scripts/density.py --gds $< --out $(@D) --threads $(THREADS) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)
+
+# The functional form's layout, named by path since FUNCTIONAL is set below.
+eco-cells-density: $(BUILD)/eco/functional/density/density.txt
+
+$(BUILD)/eco/functional/density/density.txt: $(BUILD)/eco/functional/flow/final.gds scripts/density.py
 	$(PYTHON_EXE) scripts/density.py --gds $< --out $(@D) --threads $(THREADS) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)
 
 # TWO-LANE DERIVATIVE
