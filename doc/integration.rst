@@ -5,20 +5,24 @@ Horsham-SUE is delivered as one hard block with ``LANES`` = 1. These notes give
 what the chip top needs to place, connect, time and power it. Port behaviour is
 in the interface specification.
 
-The mended RTL is laid out in runs ``route-34`` (base), ``eco-6`` and
+The layouts are those of runs ``route-34`` (base), ``eco-6`` and
 ``metal-14`` (the late change's forms), ``l2-31`` (derivative) and ``g143-4``
-(grade). A figure below that names an earlier run (``route-30``, ``eco-5``,
-``metal-13``, ``l2-25``, ``g143-3``) is that run's and was not measured again
-on the new layouts, pin positions included. The run notes give what was
-measured on the new layouts.
+(grade), and every figure below is measured on them. Their figures against
+the targets are in the README (Targets and results) and are not repeated
+here.
 
 Outline and pins
 ----------------
 
 The die is 2421.36 x 1523.34 um, long west to east, with neighbours expected
-on the north and south edges. No pin lies on the north edge. It is 0.36 um
-narrower than the die of release 1.7 (2421.72 um), so the east edge and its
-pins lie 0.36 um further west.
+on the north and south edges. No pin lies on the north edge. Against
+release 1.7 every pin and supply strap has moved: the die is 0.36 um narrower
+(2421.72 um then) and the core lies two rows inside it instead of three. The
+pass-through pins lie 3.78 um lower, the pixel pins 3.78 um higher, the
+result pins spread from 3.78 um lower to 3.78 um higher, the south pins lie
+0.48 um and the east pins 0.36 um further west, and the TopMetal1 straps
+lie 3.84 um further west at the same pitch, with one VSS strap more at the
+east edge. Take every position from the LEF.
 
 ==========  ========================================  ===========================
 edge        ports                                     layer
@@ -65,10 +69,10 @@ Routing and power
 Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1
 straps (``VDD`` and ``VSS``). TopMetal2 is left entirely to the chip top, which
 joins the block's straps from TopMetal2. The block's own static drop on the
-sustained workload, with its TopMetal1 pins held ideal, is 0.114% on VDD and
-0.135% on VSS (run ``route-30``), worst at an SRAM's early clock buffer on VDD
-and at an output buffer on the east edge on VSS. The chip top's share
-must be added to it, and the sum must stay within 2.5% per rail.
+sustained workload, with its TopMetal1 pins held ideal, is in the README's
+table; on both rails of the base it is worst at the input buffers of
+``raw_in_*`` on the west edge. The chip top's share must be added to it, and
+the sum must stay within 2.5% per rail.
 
 Clocks and timing
 -----------------
@@ -88,7 +92,8 @@ port registers, and every input is assumed driven by ``sg13g2_buf_4`` with
 20 fF on every output. The Liberty views give the port timing at each corner.
 
 Inside the block the SRAM clock pins are scheduled ahead of the registers:
-0.30 to 0.45 ns at the fast corner and about 2.3 times that at the slow one.
+0.25 to 0.43 ns at the fast corner and 0.70 to 1.18 ns at the slow one,
+by SRAM group (``make sram-clocks``).
 This is part of the layout and shows in the views; the chip top needs no
 latency of its own for it.
 
@@ -149,35 +154,34 @@ Density
 -------
 
 The block draws no fill, and sign-off does not judge density. ``make
-density`` and ``make eco-density`` run the kit's density rules (its DRC
-script in density-only mode) on each revision's GDS and list each layer's
-global density, measured again from the GDS and held to the kit's own
-figures. The figures are information for the chip top's fill and not a check
-of the block. The die area of 3,689,103 um2 is the reference. The figures
-are those of release 1.2 (``route-30`` and ``metal-4``) and were not
-measured again on ``route-34``. Activ, GatPoly and
-Metal1 are the same in both revisions, because the metal-only change adds
-no cell and almost no Metal1.
+density``, ``make eco-cells-density`` and ``make eco-density`` run the kit's
+density rules (its DRC script in density-only mode) on the GDS of the base,
+the functional form and the metal-only form (``route-34``, ``eco-6`` and
+``metal-14``), and list each layer's global density, measured again from
+the GDS and held to the kit's own figures. The figures are information for the chip top's fill and not a check of the
+block. The die area of 3,688,555 um2, as the kit counts it, is the
+reference. Activ, GatPoly, Metal1 and TopMetal1 are the same in the base
+and the metal-only form, which adds no cell and almost no Metal1.
 
-==========  ==========  ==========  ================  ====================
-layer       base %      revision %  kit's global      outside before fill
-==========  ==========  ==========  ================  ====================
-Activ       31.77       31.77       35 to 55          yes (AFil.g)
-GatPoly     24.05       24.05       at least 15       no
-Metal1      25.10       25.10       35 to 60          yes (M1.j)
-Metal2      15.82       15.90       35 to 60          yes (M2.j)
-Metal3      19.09       19.22       35 to 60          yes (M3.j)
-Metal4      20.23       20.45       35 to 60          yes (M4.j)
-Metal5      18.59       18.74       35 to 60          yes (M5.j)
-TopMetal1   5.76        5.76        25 to 70          yes (TM1.c)
-TopMetal2   0.00        0.00        25 to 70          yes (TM2.c)
-==========  ==========  ==========  ================  ====================
+==========  ==============  ==============  ==============  ================  ====================
+layer       base %          functional %    metal-only %    kit's global      outside before fill
+==========  ==============  ==============  ==============  ================  ====================
+Activ       32.02           32.04           32.02           35 to 55          yes (AFil.g)
+GatPoly     24.31           24.28           24.31           at least 15       no
+Metal1      25.22           25.26           25.22           35 to 60          yes (M1.j)
+Metal2      15.82           15.85           15.91           35 to 60          yes (M2.j)
+Metal3      18.90           18.99           19.07           35 to 60          yes (M3.j)
+Metal4      20.16           20.30           20.40           35 to 60          yes (M4.j)
+Metal5      18.92           19.04           19.10           35 to 60          yes (M5.j)
+TopMetal1   5.88            5.88            5.88            25 to 70          yes (TM1.c)
+TopMetal2   0.00            0.00            0.00            25 to 70          yes (TM2.c)
+==========  ==============  ==============  ==============  ================  ====================
 
 Every layer but GatPoly is below the kit's global minimum, so the chip top's
 fill must bring Activ and Metal1 to Metal5 to 35% and the two top metals to
 25%. The local rules also flag 800 x 800 um windows below 25% on Metal1 (5
-windows in each revision), Metal2 (17), Metal3 (14), Metal4 (12) and Metal5 (11).
-Where these windows lie was not examined. No layer is above a maximum.
+windows in each layout), Metal2 (17), Metal3 (14), Metal4 (12) and Metal5
+(11). Where these windows lie was not examined. No layer is above a maximum.
 
 Revisions
 ---------
@@ -197,7 +201,7 @@ on the same base layout, with the same RTL:
   revision. It changes every mask, fourteen in all: the new cells and the
   moved ones change Activ, GatPoly, Cont, pSD and NWell with the metals, so
   the mask order of the revision is the full set, the same as the base's.
-* The metal-only form (``make eco-layout``, run ``metal-14``) wires 467
+* The metal-only form (``make eco-layout``, run ``metal-14``) wires 502
   spare cells of the base in and routes only the changed nets. No cell is
   added, removed, moved or resized. Its front-end masks are the base's, and
   only Metal1 to Metal5 and Via1 to Via4 change (``make eco-masks``). It is
@@ -210,7 +214,7 @@ with the views of the form that it uses.
 Spare cells
 -----------
 
-The base holds 1,213 spare cells and 360 tie cells in 100 islands, placed by
+The base holds 1,244 spare cells and 371 tie cells in 103 islands, placed by
 the placement stage. The plan's section on spare cells gives the mix, the
 grid and the table of spares by type and region, with what the late change
 uses and leaves. ``make place`` writes the islands, one a line with its
@@ -271,48 +275,47 @@ dispatcher lies under the projection, and the result registers and the
 merge lie in the strip along the east edge. The spare islands stand every
 100 um over the solver and the register file, as in the base.
 
-The die of release 1.5 is 2542.68 x 1598.94 um (4,065,593 um2), 121.0 um
-wider and 75.6 um taller than the base's 2421.72 x 1523.34 um (release 1.4's
-was 1.44 um narrower), with neighbours expected on the
-north and south edges as before. Pins keep the base's edges, layers and
+The die is 2545.56 x 1602.72 um (4,079,820 um2), 124.2 um wider and
+79.38 um taller than the base's, with neighbours expected on the north and
+south edges as before. Pins keep the base's edges, layers and
 order, and are fixed by the floorplan. Positions are from the die's lower
 left corner, in um.
 
 ======  =================================================  ===================  ===================
 edge    ports, first to last                               derivative           base
 ======  =================================================  ===================  ===================
-west    ``raw_in_valid``, ``raw_in_data[0]`` to ``[127]``  y 142.0 to 303.2     y 142.0 to 303.2
-west    ``pix_data[191]`` to ``pix_data[0]``,              y 567.0 to 1562.8    y 491.4 to 1487.2
+west    ``raw_in_valid``, ``raw_in_data[0]`` to ``[127]``  y 142.0 to 303.2     y 138.2 to 299.5
+west    ``pix_data[191]`` to ``pix_data[0]``,              y 570.8 to 1566.6    y 495.2 to 1491.0
         ``pix_label``, ``pix_sol``, ``pix_sof``,
         ``pix_valid``
-east    ``raw_out_valid``, ``raw_out_data[0]`` to          y 142.0 to 303.2     y 142.0 to 303.2
+east    ``raw_out_valid``, ``raw_out_data[0]`` to          y 142.0 to 303.2     y 138.2 to 299.5
         ``[127]``
-east    ``res_valid``, ``res_ready``, ``res_kind``,        y 344.8 to 1520.4    y 344.8 to 1445.2
+east    ``res_valid``, ``res_ready``, ``res_kind``,        y 344.8 to 1524.2    y 341.0 to 1449.0
         ``res_flags``, ``res_label``, ``res_x``,
         ``res_y``, ``res_abund``
-south   ``scan_en``, ``scan_mode``, ``scan_in``,           x 972.0 to 1032.5    x 911.5 to 972.0
+south   ``scan_en``, ``scan_mode``, ``scan_in``,           x 973.4 to 1033.9    x 911.0 to 971.5
         ``scan_out``
-south   ``cfg_req``, ``cfg_we``, ``cfg_addr``,             x 1035.4 to 1260.0   x 974.9 to 1199.5
+south   ``cfg_req``, ``cfg_we``, ``cfg_addr``,             x 1036.8 to 1261.4   x 974.4 to 1199.0
         ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
-south   ``clk``, ``rst_n``, ``raw_clk``, ``raw_rst_n``,    x 1262.9 to 1277.3   x 1202.4 to 1216.8
+south   ``clk``, ``rst_n``, ``raw_clk``, ``raw_rst_n``,    x 1264.3 to 1278.7   x 1201.9 to 1216.3
         ``cfg_clk``, ``cfg_rst_n``
 ======  =================================================  ===================  ===================
 
-The pixel pins keep their 4.9 um pitch and move up with the line-buffer
-stack. The result pins start at the same height and spread over the taller
-edge (7.0 um pitch against 6.6 um). The south group keeps its 2.88 um pitch
-and moves 60.5 um east, to stay at the middle of the edge. The pass-through
-pins keep their height on both edges, so the frame store's bus still runs
-straight through.
+The pixel pins keep their 4.9 um pitch and move 75.6 um up with the
+line-buffer stack. The result pins spread over the taller edge (7.1 um
+pitch against 6.7 um). The south group keeps its 2.88 um pitch and moves
+62.4 um east, to stay at the middle of the edge. The pass-through pins lie
+at the same height on both edges, so the frame store's bus still runs
+straight through, 3.78 um above the base's.
 
 Against the base, the neighbours and the chip top see these changes:
 
 * The outline and pin positions above.
 * The same ports, clocks and budgets. The scan ports still serve ten chains,
-  eight on ``clk``, bit 8 on ``raw_clk`` and bit 9 on ``cfg_clk``. In the
-  routed layout (``l2-25``) the eight ``clk`` chains hold 888 flops (the
-  last 882) against the base's 738 (731), so a full shift takes 888 cycles
-  of the 40 ns clock. The other two chains keep 260 and 131 flops.
+  eight on ``clk``, bit 8 on ``raw_clk`` and bit 9 on ``cfg_clk``. The eight
+  ``clk`` chains hold 893 flops (the last 890) against the base's 741 (739),
+  so a full shift takes 893 cycles of the 40 ns clock. The other two chains
+  keep 260 and 131 flops.
 * The same register map and reset values, save ``ID``, whose bits 15:8 carry
   ``LANES``: the derivative reads 0x53550200 and the base 0x53550100. The
   derivative ships the base function only, without the late change.
@@ -321,75 +324,33 @@ Against the base, the neighbours and the chip top see these changes:
   order, the older of two waiting results first (the interface
   specification, Results). Pixels get more sweeps, so abundances and flags
   differ from the base's for the same input. On the sustained workload the
-  reference model retires no pixel of 1,024 by the early rule against 138,
-  and 119 at the cap against 32.
-* Power on the sustained workload at the typical corner is 35.68 mW in
-  sign-off's analysis of the routed layout (``l2-25``), against release
-  1.7's budget of 36.5 mW (see the plan, Derivative power recovery),
-  release 1.5's 37.52 mW and the base's 34.26 mW. The supply pins are still
-  the TopMetal1 straps, at the base's pitch over the wider core, and the
-  block's own static drop is 0.120% on VDD and 0.132% on VSS in release
-  1.7's sign-off run (base: 0.114% and 0.135%).
+  reference model retires no pixel of 1,024 by the early rule against 145,
+  and 145 at the cap against 43.
+* Power on the workload and the block's own static drop are in the README's
+  table, against the derivative's budget of 36.5 mW (see the plan,
+  Derivative power recovery). The supply pins are still the TopMetal1
+  straps, at the base's pitch over the wider core.
 
-The derivative's targets and its figures at sign-off:
+The derivative's own targets beyond the README's table, and its figures
+at sign-off:
 
 =====================================  ======================================  =================================================
-target                                 specification                           derivative (``l2-25``)
+target                                 specification                           derivative
 =====================================  ======================================  =================================================
-core clock, func, slow corner          7.512 ns, no negative setup slack       +0.125 ns
-hold, every mode, fast corner          no negative slack, ``pix_*`` +0.020 ns  +0.031 ns (``pix_data[100]``)
-pass-through and register-port clocks  6.024 ns and 20 ns                      met
-scan shift                             25 MHz                                  setup +0.757 ns at 40 ns
-slew, capacitance, fanout              Liberty's and the SDC's limits          met
-throughput                             at least 2.08 Mpixel/s                  2.08001 Mpixel/s, no drop
-size                                   at most 82,000 cells                    41,157 cells at synthesis (sign-off's count)
-outline                                die at most 4,080,000 um2, about 1.6:1  2542.7 x 1598.9 um (4,065,593 um2), 1.60:1
-utilization                            48% at the start                        52.3% routed
-static IR drop                         2.5% per rail                           VDD 0.120%, VSS 0.132%
-DRC and LVS                            clean, no waiver                        clean
-bench, coverage, mutants               pass, 90%, 85% and 70%                  pass; lines 100%, branches 98.5%; 29/30 and 17/20
-gatesim                                every run on both netlists              pass
-equivalence                            proved                                  final netlist equal to synthesis; to RTL with 530
-                                                                               of 7,597 registers by random cycles
-lockstep                               equal to the revised RTL (``4ec28b0``)  workload 1,066, ``order`` 66 and ``stranded`` 64
-                                                                               beats equal, cycle for cycle
+hold on ``pix_*``, fast corner         at least +0.020 ns                      +0.027 ns (``make l2-port-hold``)
 result order                           no result after one of a later line or  model check on all 16 two-lane cases; ``order``,
                                        frame                                   ``stranded`` and ``frame_drop`` fail on release
                                                                                1.4's RTL and pass
-digit copies' paths                    setup slack at least the base's 0.790   0.941 and 1.241 ns (sign-off's parasitics)
-                                       ns
-hold-repair cells                      at most 425                             206 (8 on four chains' last scan steps)
-scan chains                            every register, none longer than the    7,489 flops on ten chains; **888, missed** (ten
-                                       base's 738                              ports)
-power on the workload                  (typical corner), at most 36.5 mW       35.68 mW
+digit copies' paths                    setup slack at least the base's 0.790   0.889 and 0.923 ns on sign-off's parasitics
+                                       ns                                      (``make l2-digit-slack``)
+hold-repaired scan steps               at most one in each chain that holds    one in each of chains 0, 2 and 3 (``make
+                                       digit registers                         l2-hold-cells``)
+scan wiring                            at most 1.25 times the chains in        1.226 times (``make l2-scan-wiring``)
+                                       placement order
 =====================================  ======================================  =================================================
 
-The base against the derivative, each at its sign-off run:
-
-========================================================  ==============================  ==============================
-figure                                                    base (``route-30``)             derivative (``l2-25``)
-========================================================  ==============================  ==============================
-cells at synthesis, whole block                           29,124                          41,157
-cell area                                                 746,604 um2                     969,615 um2
-outline                                                   2421.7 x 1523.3 um              2542.7 x 1598.9 um
-utilization, start and routed                             48%, 51.5%                      48%, 52.3%
-setup, func, slow                                         +0.075 ns                       +0.125 ns
-hold, fast                                                +0.066 ns                       +0.031 ns
-setup, shift, slow                                        +1.225 ns                       +0.757 ns
-``clk`` insertion delay, slow (fast)                      0.98 to 2.38 ns (0.42 to 0.97)  1.30 to 3.16 ns (0.52 to 1.26)
-``clk`` setup skew between joined registers, slow (fast)  1.47 ns (0.75)                  2.35 ns (1.06)
-power: clock, registers, logic, SRAMs                     6.17, 12.11, 8.22, 7.76 mW      7.61, 13.48, 10.10, 4.50 mW
-power, total                                              34.26 mW                        35.68 mW (budget 36.50)
-hold-repair cells                                         361                             206 (8 on scan inputs)
-spare cells, tie cells, islands                           1,213, 360, 100                 2,130, 624, 163
-static IR drop, VDD and VSS                               0.114%, 0.135%                  0.120%, 0.132%
-DRC, LVS                                                  clean, clean                    clean, clean
-========================================================  ==============================  ==============================
-
-Insertion delay and skew come from ``make clock-report`` and ``make
-l2-clock-report`` on sign-off's parasitics. The ``clk`` figures include the
-SRAM clock pins and the digit copies, which the flow schedules early, and
-the skew includes the clock's uncertainty.
+Clock trees, power by group, hold cells and spares of the derivative stand
+beside the base's and the grade's under Clock trees, power and spares.
 
 143 MHz speed grade
 -------------------
@@ -412,8 +373,10 @@ The grade drops into the base's place on the chip top. It keeps the base's
 outline (2421.36 x 1523.34 um), core, pin edges, pin positions, pin order and
 pin layers, its macro places, and its TopMetal1 supply straps at the same
 places. Its LEF differs from the base's below TopMetal1: its
-obstructions cover 0.15 to 0.24 mm2 more of Metal2 to Metal5, and its pins'
-antenna figures differ (``clk``: 0.967 um2 of gate area against 1.934). The
+obstructions cover 0.157 mm2 more of Metal2, 0.155 more of Metal3, 0.011
+more of Metal4 and 0.023 less of Metal5, and its pins' antenna figures
+differ (``raw_clk``: 1.934 um2 of gate area against 1.451; ``clk``: 2.71 um2
+of partial metal area against 50.41). The
 chip top routes over the block on TopMetal2 only, so no wire of the top
 moves. Fill or wires that a top put below TopMetal2 over the base must be
 drawn again from the grade's merged GDS, and the top's antenna check must
@@ -435,80 +398,62 @@ Against the base, the chip top sees these changes:
   ``raw_clk``, ``cfg_clk`` and the shift clock are unchanged.
 * The workload delivers 2.2401 Mpixel/s at the new period, against
   2.08 at 7.512 ns.
-* The scan ports serve the same ten chains. In the routed layout the eight
-  ``clk`` chains hold 738 flops seven times and 734 (the base: 738 and 731),
-  so a full shift still takes 738 cycles of the 40 ns clock.
-* Power on the sustained workload at the typical corner is 36.55 mW
-  in sign-off's analysis of the routed layout, against a budget of 37.5 mW
-  and the base's 34.26 mW. The block's own static drop is 0.109% on VDD and 0.130% on VSS
-  of 1.2 V (sign-off's static analysis, ideal supplies at the TopMetal1 pins).
+* The scan ports serve the same ten chains. The eight ``clk`` chains hold
+  744 flops (the last 741) against the base's 741 (739), so a full shift
+  takes 744 cycles of the 40 ns clock, three more than the base's.
+* Power on the workload and the block's own static drop are in the README's
+  table, against the grade's budget of 37.5 mW.
 * The hand-off views come from ``make g143-views`` into
   ``build/g143/views/``, with the base's file names and the grade's timing.
 
-The grade's targets and its figures at sign-off:
+The grade's own targets beyond the README's table, and its figures at
+sign-off:
 
 =====================================  ========================================  ==================================================
-target                                 specification                             grade (``g143-3``)
+target                                 specification                             grade
 =====================================  ========================================  ==================================================
-core clock, func, slow corner          6.975 ns, no negative setup slack         +0.158 ns (a tap register)
-hold, every mode, fast corner          no negative slack                         +0.018 ns (pixel inputs)
-pass-through and register-port clocks  6.024 ns and 20 ns                        met
-scan shift                             25 MHz                                    setup +0.818 ns at 40 ns
-slew, capacitance, fanout              Liberty's and the SDC's limits            met
-throughput                             at least 2.24 Mpixel/s                    2.2401 Mpixel/s (77,897 cycles), no drop
-size                                   about 33,000 cells                        29,391 cells at synthesis (sign-off's count)
-SRAM macros                            15, in the base's places                  15, in the base's places
-outline                                the base's: die at most 3,690,000 um2,    2421.7 x 1523.3 um (3,689,103 um2), 1.60:1
-                                       about 1.6:1
 drop-in                                the base's die, core, pins and TopMetal1  equal (``make g143-drop-in``; a bad copy fails)
                                        straps
-utilization                            at most 48% at the start, on the base's   47.97% at the start, 51.6% routed
+utilization                            at most 48% at the start, on the base's   47.8% at the start (``make g143-utilization``)
                                        core
-static IR drop                         2.5% per rail                             VDD 0.109%, VSS 0.130%
-DRC and LVS                            clean, no waiver                          clean
-bench, coverage, mutants               pass at 6.975 ns, 90%, 85% and 70%        pass; lines 99.6%, branches 98.1%; 29/30 and 17/20
-equivalence                            proved                                    final netlist equal to synthesis; to RTL with 338
-                                                                                 of 22,734 points by random cycles
-lockstep                               equal to the frozen RTL at 6.975 ns       1,066 beats equal, cycle for cycle
 RTL                                    the base's; a change only behind a        unchanged, no define
                                        define in the grade's design file
-hold-repair cells                      at most 300                               141 (99 on input ports, 42 at SRAMs)
-power on the workload                  (typical corner), at most 37.5 mW         36.55 mW
-scan chains                            every register, none longer than the      6,291 flops on ten chains, 738 at most; scan shift
-                                       base's 738                                3,659 bits, 0 wrong
-four-state reset                       no unknown at the outputs after reset     pass on the routed netlist without delays (32
-                                                                                 pixel results, 2 object reports)
 =====================================  ========================================  ==================================================
 
-The base against the grade, each at its sign-off run:
+Power grows by 2.59 mW over the base's, 7.4%, where the periods' ratio is
+7.7%: the clock tree by 0.36 mW, the Gram SRAM by 0.51 mW, the hold cells
+by 0.14 mW and the pass-through, whose clock does not change, by 0.10 mW
+(``make g143-power-units``). In the grade's ``clk`` tree the earliest sink
+at the slow corner is the Gram SRAM's clock pin and the latest the result
+register ``res_label[1]``, which takes a late clock.
 
-========================================================  ==============================  ==============================
-figure                                                    base (``route-30``)             grade (``g143-3``)
-========================================================  ==============================  ==============================
-cells at synthesis (sign-off's count)                     29,124                          29,391
-cell area                                                 746,604 um2                     748,150 um2
-utilization, start and routed                             48%, 51.5%                      47.97%, 51.6%
-setup, func, slow                                         +0.075 ns                       +0.158 ns
-hold, fast                                                +0.066 ns                       +0.018 ns
-setup, shift, slow                                        +1.225 ns                       +0.818 ns
-``clk`` insertion delay, slow (fast)                      0.98 to 2.38 ns (0.42 to 0.97)  1.51 to 3.10 ns (0.59 to 1.24)
-``clk`` setup skew between joined registers, slow (fast)  1.47 ns (0.75)                  1.66 ns (0.77)
-power: clock, registers, logic with hold cells, SRAMs     6.17, 12.11, 8.22, 7.76 mW      6.65, 12.85, 8.69, 8.35 mW
-power, total                                              34.26 mW                        36.55 mW (budget 37.50)
-hold-repair cells                                         361 (203 on pixel inputs)       141 (99 on input ports)
-static IR drop, VDD and VSS                               0.114%, 0.135%                  0.109%, 0.130%
-DRC, LVS                                                  clean, clean                    clean, clean
-========================================================  ==============================  ==============================
+Clock trees, power and spares
+-----------------------------
 
-Power grows by 2.29 mW. Everything but the pass-through, whose clock does
-not change (+0.13 mW), grows by 7.7%, the ratio of the clock periods. The
-clock tree grows by 0.47 mW and the Gram SRAM by 0.51 mW, while the hold
-cells draw 0.22 mW less than the base's (``make g143-power-units``). In the
-grade's ``clk`` tree the earliest sink at the slow corner is a line-buffer
-SRAM's clock pin and the latest the result register ``res_valid``, which
-takes a late clock. Insertion delay and skew come from ``make clock-report``
-and ``make g143-clock-report`` on sign-off's parasitics, with the clock's
-uncertainty in the skew.
+These figures of the base (``route-34``), the derivative (``l2-31``) and the
+grade (``g143-4``) are not in the README's table:
+
+========================================================  =================  =================  =================
+figure                                                    base               derivative         grade
+========================================================  =================  =================  =================
+``clk`` insertion delay, slow corner                      1.04 to 2.67 ns    1.08 to 2.76 ns    1.35 to 3.07 ns
+``clk`` insertion delay, fast corner                      0.44 to 1.08 ns    0.47 to 1.14 ns    0.57 to 1.27 ns
+``clk`` setup skew between joined registers, slow (fast)  1.74 ns (0.81)     1.98 ns (0.95)     1.69 ns (0.82)
+power in mW: clock, registers, logic, SRAMs               6.72, 12.83,       7.70, 13.55,       7.08, 13.15,
+                                                          7.41, 7.76         10.49, 4.51        8.73, 8.35
+hold-repair cells on input ports, of all                  56 of 97           199 of 237         156 of 176
+spare cells (flops among them), tie cells, islands        1,244 (84), 371,   2,090 (154), 613,  1,430 (107), 421,
+                                                          103                159                113
+========================================================  =================  =================  =================
+
+Insertion delay and skew come from ``make clock-report``, ``make
+l2-clock-report`` and ``make g143-clock-report`` on sign-off's parasitics.
+The ``clk`` figures include the SRAM clock pins and, in the derivative, the
+digit copies, which the flow schedules early, and the skew includes the
+clock's uncertainty. Power by group is sign-off's on the sustained workload
+at the typical corner, with the hold cells in logic (``make l2-power-units``
+and ``make g143-power-units`` split it by unit). Hold cells come from ``make
+hold-cells``, ``make l2-hold-cells`` and ``make g143-hold-cells``.
 
 Make targets
 ------------
@@ -544,7 +489,8 @@ target                                             what it does
 ``make eco-layout``                                the late change as a metal-only ECO on the base's spares, to GDS
 ``make eco-views``                                 the metal-only form's hand-off set in ``build/eco/views/``
 ``make eco-masks``                                 the masks that the metal-only form changes
-``make eco-density``                               the kit's density rules on the revision's GDS, per layer
+``make eco-density``                               the kit's density rules on the metal-only form's GDS, per layer
+``make eco-cells-density``                         the kit's density rules on the functional form's GDS, per layer
 ``make eco-hold-cells``, ``make eco-sram-clocks``  the hold-cell and SRAM clock reports for the metal-only revision
 ``make signoff-l2``                                the two-lane derivative alone: its layout and views in
                                                    ``build/l2/``, its whole sign-off run

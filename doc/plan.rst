@@ -549,10 +549,11 @@ register's clock gate, and 25 in the lane on leaves of its free-running clock
 and of its step gate. The solver control register's gate already drives 22
 sinks, so the 20 that the change adds there fit only if its leaves keep 20
 sinks free under the fanout limit of 8 in all. The tree stage splits those
-leaves to five sinks or fewer, and the base's floorplan and scan check counts
-the free sinks on the routed layout: ``route-30`` keeps 26 in leaves of 1, 3,
-3, 5, 5 and 5 (``make check-floorplan-routed``), and a copy with seven more
-sinks on one leaf keeps 19 and fails (``make check-floorplan-solver-bad``).
+leaves to four sinks or fewer, and the base's floorplan and scan check counts
+the free sinks on the routed layout: ``route-34`` keeps 42 in leaves of 1, 1,
+1, 3, 4, 4, 4 and 4 (``make check-floorplan-routed``), and a copy whose
+leaves are filled with spare flops to the fanout limit keeps 9 and fails
+(``make check-floorplan-solver-bad``).
 Five leaves of 5, 5, 5, 5 and 2 would meet a limit of five sinks a leaf with
 only 18 free. The floorplan leaves room beside the lane's retire
 logic and the register file. In the metal-only form every new flop is a spare
@@ -597,37 +598,37 @@ with reset (``sdfrbpq``).
 * The spares are inserted by the placement stage, after global placement and
   before scan stitching. Every later stage keeps them.
 
-The set comes to 1,213 spares and 360 tie cells in 100 islands. The late
-change of release 1.3, made in metal on them (run ``metal-13``), uses 506:
-435 gates mapped onto the spare types (63 of them inverters that isolate base
-nets), 26 spare buffers and 45 flops, 28 of them outside the solver region.
+The set comes to 1,244 spares and 371 tie cells in 103 islands
+(``route-34``). The late change, made in metal on them (run ``metal-14``),
+uses 502: 422 gates mapped onto the spare types, among them inverters that
+isolate 28 of the 83 base nets that it reads, 35 spare buffers and 45 flops.
+19 of them, none a flop, lie outside the solver region.
 
 =================  ==============  =========  ==========================  ==========================
 type               solver region   elsewhere  late change, solver region  left in the solver region
 =================  ==============  =========  ==========================  ==========================
-``inv_1``          128             36         102                         26
-``nand2_1``        160             36         59                          101
-``nor2_1``         128             18         64                          64
-``a21oi_1``        96              18         39                          57
-``a22oi_1``        64              0          61                          3
-``o21ai_1``        128             18         53                          75
-``mux2_1``         64              18         26                          38
-``xor2_1``         32              0          2                           30
-``xnor2_1``        32              18         8                           24
-``buf_1``          32              0          5                           27
-``buf_4``          32              18         16                          16
-``dlygate4sd3``    32              18         0                           32
-``sdfrbpq_1``      80              7          43                          37
-total              1,008           205        478                         530
+``inv_1``          132             37         98                          34
+``nand2_1``        165             37         79                          86
+``nor2_1``         132             19         43                          89
+``a21oi_1``        99              19         29                          70
+``a22oi_1``        66              0          50                          16
+``o21ai_1``        132             18         67                          65
+``mux2_1``         66              19         31                          35
+``xor2_1``         33              0          5                           28
+``xnor2_1``        33              18         5                           28
+``buf_1``          33              0          7                           26
+``buf_4``          33              18         24                          9
+``dlygate4sd3``    33              18         0                           33
+``sdfrbpq_1``      80              4          45                          35
+total              1,037           207        483                         554
 =================  ==============  =========  ==========================  ==========================
 
 The mix was set from twice release 1.2's use of each type, rounded up to
 whole recipes, so that half of every type would stay in the solver region
 for a later change. The restructured change is not held to that: it takes
-what its timing needs and leaves 3 of the 64 ``a22oi_1`` and 26 of the 128
-``inv_1`` in the solver region. Outside it, 28 spares were used. The mix
-covers the change's cells, not its speed: in metal it still misses the
-clock by 1.57 ns (see the run notes).
+what its timing needs and leaves 16 of the 66 ``a22oi_1`` and 9 of the 33
+``buf_4`` in the solver region. The mix covers the change's cells, not its
+speed: in metal it misses the clock by 2.429 ns (see the run notes).
 
 Size
 ----
@@ -659,11 +660,15 @@ Floorplan
 
 The outline is about 1.6:1, long west to east, between neighbours on the north
 and south edges. Utilization counts cells and macros over the core, as the
-placer and sign-off count it. The floorplan script derives the core from the
-synthesized netlist: 1.107 mm2 of macros and 0.618 mm2 of cells counted as
-their scan twins, at 48%, give 3.60 mm2. At 1.6:1 that is a core of
-2399.0 x 1500.7 um and a die of 2421.7 x 1523.3 um, with three rows between
-core and die. The stack of line-buffer slots needs 1,013 um of the height and
+placer and sign-off count it. The base's die is held at that of the RTL
+freeze, within the specification's 3.69 mm2, and the floorplan script places
+a fixed core of 2406.24 x 1508.22 um in it, two rows (7.56 um) from each
+edge: a core derived from the netlist at 48% with three rows of margin
+would make a die of 3.691 mm2. In ``route-34`` the die is 2421.36 x
+1523.34 um (3,688,554 um2), and the core's rows, on the 0.48 um site grid,
+span 2405.76 x 1508.22 um (3,628,415 um2) from (7.68, 7.56) um. Its 1.107
+mm2 of macros and 0.621 mm2 of cells counted as their scan twins start at
+47.6%. The stack of line-buffer slots needs 1,013 um of the height and
 the south macro row another 119 um, which leaves the 70 um Metal5 band and
 the register file room above the south row.
 
@@ -729,9 +734,9 @@ function: the residuals keep two fraction bits and subtract rounded products
 (see the solver step), and a grown line record leaves its later pixels out of
 the objects while drop flags are kept by record (see the object unit). The
 workload's abundances therefore differ from the first candidate's. The
-routed block has a die of 2421.7 x 1523.3 um (3.689 mm2) around a core of
-2399.0 x 1500.7 um. From here on an RTL change needs a reason from a report,
-a review or a failing test. The lockstep bench (``make lockstep``) runs the
+routed block (``route-34``) has a die of 2421.36 x 1523.34 um (3.689 mm2)
+around a core of 2406.24 x 1508.22 um. From here on an RTL change needs a
+reason from a report, a review or a failing test. The lockstep bench (``make lockstep``) runs the
 sustained workload on the frozen RTL and on the current one and requires
 every output beat in the same cycle.
 
@@ -871,14 +876,14 @@ cells.
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan script derives the outline from the two-lane netlist as it does
-for the base. 1.107 mm2 of macros and 0.794 mm2 of cells counted as their scan
-twins, at 48%, give 3.96 mm2. At 1.6:1 that is a core of 2518.6 x 1576.3 um
-and a die of 2541.2 x 1598.9 um (4,063,290 um2, within the specification's
-4,080,000 um2); with the 2x digit registers release 1.5's core is 2520.0 um
-wide and its die 2542.7 x 1598.9 um (4,065,593 um2), with three rows between core and die. Two lane regions, each
-537.7 um wide, fill the 1,075 um between the line buffer's east channel and a
-100 um clearance at the core's east edge, and 688 um of height gives each the
+The floorplan script derives the derivative's core from its netlist. 1.107
+mm2 of macros and 0.801 mm2 of cells counted as their scan twins, at 48%,
+give 3.976 mm2. At 1.6:1, rounded up to whole sites and rows, that is a core
+of 2522.88 x 1580.04 um, and with three rows (11.34 um) between core and die
+a die of 2545.56 x 1602.72 um (4,079,820 um2, within the specification's
+4,080,000 um2; ``l2-31``). Two lane regions, each 539.8 um wide, fill the
+1,079.6 um between the line buffer's east channel and a 100 um clearance at
+the core's east edge, and 688 um of height gives each 0.371 mm2, about the
 area of the base's 880.5 x 420 um region (0.370 mm2).
 
 * Edges and pin order are the base's. ``pix_*`` lie along the west edge
@@ -890,12 +895,12 @@ area of the base's 880.5 x 420 um region (0.370 mm2).
   south row stays free of straps.
 * Macros keep the base's columns and orientations. The twelve line-buffer
   SRAMs stand in the three west slot pairs, stacked down from the core's top,
-  so the stack's lowest macro starts at y 544.3 um, 75.6 um higher than in
+  so the stack's lowest macro starts at y 548.1 um, 75.6 um higher than in
   the base. The spectra SRAM lies on the north edge above projection, the
   Gram and object SRAMs on the south edge.
 * The two lanes lie side by side along the Gram SRAM's pin edge. Lane 0's
-  region runs from x 1354.6 to 1892.2 um and lane 1's from 1892.2 to
-  2429.9 um, both from y 138.1 to 826.1 um. Each is capped at 40% density like
+  region runs from x 1354.6 to 1894.4 um and lane 1's from 1894.4 to
+  2434.2 um, both from y 138.1 to 826.1 um. Each is capped at 40% density like
   the base's, because each lane's step is bound by its wires as the base's
   is. The 100 um between the regions and the core's east edge are kept for
   the pass-through's second stage, the result registers and the merge.
@@ -928,11 +933,10 @@ area of the base's 880.5 x 420 um region (0.370 mm2).
   latest clock arrival to the earliest, and hold is repaired on routed
   parasitics only.
 * Spare islands stand at the base's density by region and tie cells follow
-  the base's rule. The larger solver region gives 2,130 spares (162 of them
-  flops) and 624 tie cells in 163 islands in the layout of release 1.5
-  (``l2-16``), against 2,062 (105), 620 and 161 in release 1.4's and 1,213
-  (87), 360 and 100 in the base. The power budget below was written from the
-  first placement's 140 spare flops.
+  the base's rule. The larger solver region gives 2,090 spares (154 of them
+  flops) and 613 tie cells in 159 islands (``l2-31``), against 1,244 (84),
+  371 and 103 in the base (``route-34``). The power budget below was written
+  from the first placement's 140 spare flops.
 
 Power budget
 ~~~~~~~~~~~~
@@ -1076,9 +1080,7 @@ above, hold at zero or above and at least +0.020 ns on ``pix_*``, each digit
 copy's setup slack at least the base's 0.790 ns on sign-off's parasitics, at
 most 425 hold cells with at most one repaired scan step in each chain that
 holds digit registers, and the scan wiring at most 1.25 times that of the
-chains in placement order. The base keeps ``route-30``, since both
-late-change forms are defined on it, and every measure is a setting of the
-derivative's own (``flow/l2.tcl``), so that no other layout changes.
+chains in placement order. Each measure is a setting in ``flow/l2.tcl``.
 
 A split of ``l2-16`` by cause (``make l2-power-split``) put the largest excess
 over the base in repair buffers held to 2x cells, 6.80 mW against 4.22 mW,
@@ -1155,8 +1157,8 @@ its databases rebuild byte for byte.
 Drop-in rules
 ~~~~~~~~~~~~~
 
-The grade keeps the base's outline and core (2421.72 x 1523.34 um around
-2399.04 x 1500.66 um) instead of deriving a core from its netlist, and with
+The grade keeps the base's outline and core (2421.36 x 1523.34 um around
+2406.24 x 1508.22 um) instead of deriving a core from its netlist, and with
 them the base's macro places, pin edges, pin order, pin layers and TopMetal1
 supply straps. The floorplan check compares the grade's routed layout with
 the base's, item by item (die, core, pins, straps), and the grade's LEF with
@@ -1167,12 +1169,9 @@ g143-drop-in-bad``). Every layout stage stops when the core period in the
 shell differs from its design file's (``make g143-wrong-period``).
 
 Starting utilization may be at most 48% on this core. The base starts at
-47.9% ((1.107 + 0.618) / 3.600 mm2), so the grade's synthesized cell area
-could grow by about 0.5% at most. The first synthesis at 6.975 ns gave
-29,406 cells (6,201 registers) against the base's 29,139. The standard cells
-grew by 0.31%, from 527,462 to 529,116 um2 (from 617,647 to 619,302 um2
-counted as their scan twins), and the grade starts at 47.97% (``make
-g143-utilization``), about 0.03% of the core below the limit.
+47.6% ((1.107 + 0.621) / 3.628 mm2), so the grade's cells, counted as their
+scan twins, may take at most 0.634 mm2. They take 0.626 mm2 (``g143-4``),
+and the grade starts at 47.8% (``make g143-utilization``).
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -1207,8 +1206,8 @@ the base's SRAM clock schedule and advances no register's clock.
 Hold and power budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Hold repair may add at most 300 cells. The base has 361, 206 of them on
-input ports, whose minimum input delay is 0 ns.
+Hold repair may add at most 300 cells. The base (``route-34``) has 97, 56
+of them on input ports, whose minimum input delay is 0 ns.
 
 Power on the sustained workload at the typical corner is budgeted by group
 from ``route-30``'s sign-off figures. Every group but the pass-through

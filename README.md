@@ -44,7 +44,7 @@ late-change forms and the grade built at `d10c836`, the derivative at
 | throughput, at least 2.08 Mpixel/s | 2.08001 Mpixel/s, no drop | 2.08001 Mpixel/s | 2.08001 Mpixel/s | 2.08001 Mpixel/s | 2.2401 Mpixel/s at 6.975 ns (target 2.24) |
 | size, about 33,000 cells (synthesis report) | 29,288 | 29,685 | 29,685 | 41,366 | 29,589 |
 | SRAM macros, 15 | 15 | 15 | 15 | 15 | 15, in the base's places |
-| outline, die at most 3,690,000 um2, about 1.6:1 | 2421.36 x 1523.34 um (3,688,554 um2), 1.59:1 | the base's | the base's | 2545.56 x 1602.72 um (4,079,776 um2), 1.59:1 (limit 4,080,000) | the base's |
+| outline, die at most 3,690,000 um2, about 1.6:1 | 2421.36 x 1523.34 um (3,688,554 um2), 1.59:1 | the base's | the base's | 2545.56 x 1602.72 um (4,079,820 um2), 1.59:1 (limit 4,080,000) | the base's |
 | utilization, 48% at the start | 47.6% at the start, 51.2% routed | the base's start | the base's | 48% at the start, 52.4% routed | 47.8% at the start, 51.6% routed |
 | static IR drop, 2.5% per rail | VDD 0.117%, VSS 0.134% | VDD 0.117%, VSS 0.135% | VDD 0.117%, VSS 0.134% | VDD 0.176%, VSS 0.148% | VDD 0.109%, VSS 0.114% |
 | DRC and LVS, clean with no waiver | clean | clean | clean | clean | clean |
@@ -98,7 +98,7 @@ Open, with the review items in [doc/design_review.rst](doc/design_review.rst):
 - The metal-only form's release bars were not run, since its two pending rows are open items and the bars fail on any.
 - The grade's parasitics check fails on net `_08620_` in sign-off's extraction (a `tool:` row in `signoff/pending`); the grade is not signed off.
 - The metal-only form misses setup by 2.429 ns in both modes and the fanout limit on one pin (run notes, The residual update and the object unit mended).
-- No fill is drawn and sign-off does not check density, so every layer but GatPoly is below the kit's global minimum until the chip top's fill. The density figures are release 1.2's.
+- No fill is drawn and sign-off does not check density, so every layer but GatPoly is below the kit's global minimum until the chip top's fill (integration notes, Density).
 - The later pixels of a grown line record join no object, and their frames' reports carry the partial flag. Records grow only when the close scans fall behind an output stall that drops pixels, or on lines shorter than 64 beats. The result-rule check takes from the model which beats were left out.
 - An access across a core reset may be performed twice.
 - One of 30 and three of 20 mutants survive in the base's and the grade's whole runs (two of 20 in the derivative's), and sign-off's draw differs from run to run. Each survivor is argued in [doc/verification.rst](doc/verification.rst). The runs of both late-change forms and the derivative's release bars left a further control survivor, the gap-frame guard of the line records' drop flags stuck open; `partial_frames` catches it, but the late change's bench already holds its twelve runs and does not run that case, and the derivative's release counts only its own twelve runs, of which `partial_frames` is not one.
@@ -110,8 +110,7 @@ Open, with the review items in [doc/design_review.rst](doc/design_review.rst):
 - The flow's reserve on the digit copies' paths also times two antenna diode inputs (review P1); `l2-31` was laid out without a fix.
 - The derivative's core reset reaches the pixel input through a tree whose shape is not designed.
 - The pixel-input hold of the grade (+0.024 ns) is set by the choice of the register that the input budgets refer to.
-- The mended base's die, and with it the grade's and both forms', is 0.36 um narrower than release 1.7's (2421.36 against 2421.72 um), so the east pins lie 0.36 um further west on the chip top.
-- The integration notes' pin positions, density and the derivative's and the grade's figure tables name release 1.7's runs and were not measured again.
+- Every pin and TopMetal1 strap of the base, and with it of the grade and both forms, lies elsewhere than in release 1.7: the die is 0.36 um narrower and the core two rows inside it instead of three, so pins move by up to 3.78 um and the straps 3.84 um west (integration notes, Outline and pins).
 - The SRAM report's tables in the run notes of releases 1.1 to 1.5 show the last pin of each group, not its worst or mean, and were not rewritten.
 
 ## Building and testing
@@ -122,7 +121,7 @@ Open, with the review items in [doc/design_review.rst](doc/design_review.rst):
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching of the base |
 | `make signoff` | all five layouts to GDS with their views, the five whole sign-off runs and the own checks on each routed design |
 | `make signoff-l2`, `make signoff-143`, `make eco-functional`, `make eco-layout` | the derivative or the grade alone with its own checks, and the late change's two forms on the routed base |
-| `make views eco-cells-views eco-views l2-views g143-views` | the views alone, into `build/views/`, `build/eco/functional/views/`, `build/eco/views/`, `build/l2/views/` and `build/g143/views/` (`make density eco-density` adds the density figures for the chip top's fill) |
+| `make views eco-cells-views eco-views l2-views g143-views` | the views alone, into `build/views/`, `build/eco/functional/views/`, `build/eco/views/`, `build/l2/views/` and `build/g143/views/` (`make density eco-cells-density eco-density` adds the density figures for the chip top's fill) |
 
 CI runs `.ci/run`, which runs the 39 steps of `make ci` in two lanes of four
 threads, steps that build the same file in one lane (`make ci-lanes`), and
