@@ -127,7 +127,7 @@ CI runs `.ci/run`, which runs the 39 steps of `make ci` in two lanes of four
 threads, steps that build the same file in one lane (`make ci-lanes`), and
 prints each step's log whole when it ends. From a fresh clone it passed all
 39 steps in 20.8 minutes on `2a27858`, beside the derivative's whole
-sign-off run, and in 18.4 minutes on `ecfcb2b`; the commit after it
+sign-off run, and in 17.8 minutes on `14c5bf6`; the commit after it
 changes only this sentence. Several steps also run their check on
 a bad copy, which must fail:
 
